@@ -40,7 +40,11 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=rate"]
+    "plusargs": [
+      "+test=workload", "+test=rate", "+test=reset_core", "+test=reset_acq",
+      "+test=reset_tap", "+test=reset_all", "+test=refuse", "+test=saturate",
+      "+test=regs_tap", "+test=mbist", "+test=overflow"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/efp_model.py",

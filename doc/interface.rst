@@ -1,0 +1,583 @@
+========================
+Ocanaridge-EFP interface
+========================
+
+The chip has 52 signal pads. The host sets up and starts an acquisition over
+SPI, the pusher takes ``push_trig``, the ADC feeds ``adc_data`` and the
+spectrum leaves on ``spec_data``. The JTAG TAP controls memory BIST and test
+mode. D is the overlap depth, 4 in this design. Pad positions are in
+*Ocanaridge-EFP pad map*. Why the chip behaves as it does is in
+*Ocanaridge-EFP specification*.
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 6 20 19 40
+
+   * - Port
+     - Dir
+     - Pad cell
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - ``sg13g2_IOPadIn``
+     - defines ``clk_core``
+     - core clock, 103 MHz
+   * - ``rst_n``
+     - in
+     - ``sg13g2_IOPadIn``
+     - asynchronous
+     - chip reset, active low, does not reset the TAP
+   * - ``push_trig``
+     - out
+     - ``sg13g2_IOPadOut16mA``
+     - ``clk_core``
+     - pusher trigger, active high, 8 core cycles wide
+   * - ``scan_en``
+     - in
+     - ``sg13g2_IOPadIn``
+     - ``clk_core`` in shift
+     - scan shift enable, acts only in test mode
+   * - ``spi_cs_n``
+     - in
+     - ``sg13g2_IOPadIn``
+     - asynchronous, sampled by ``clk_core``
+     - SPI select, active low
+   * - ``spi_sclk``
+     - in
+     - ``sg13g2_IOPadIn``
+     - asynchronous, sampled by ``clk_core``
+     - SPI clock, mode 0, at most 10 MHz
+   * - ``spi_mosi``
+     - in
+     - ``sg13g2_IOPadIn``
+     - asynchronous, sampled by ``clk_core``
+     - SPI data from the host
+   * - ``spi_miso``
+     - out
+     - ``sg13g2_IOPadTriOut4mA``
+     - ``clk_core``
+     - SPI data to the host, driven only while the chip is selected
+   * - ``jtag_trst_n``
+     - in
+     - ``sg13g2_IOPadIn``
+     - asynchronous
+     - TAP reset, active low, held low by boards in normal use
+   * - ``jtag_tck``
+     - in
+     - ``sg13g2_IOPadIn``
+     - defines ``clk_tck``
+     - TAP clock, at most 20 MHz
+   * - ``jtag_tms``
+     - in
+     - ``sg13g2_IOPadIn``
+     - ``clk_tck`` rising
+     - TAP mode select
+   * - ``jtag_tdi``
+     - in
+     - ``sg13g2_IOPadIn``
+     - ``clk_tck`` rising
+     - TAP data in
+   * - ``jtag_tdo``
+     - out
+     - ``sg13g2_IOPadTriOut4mA``
+     - ``clk_tck`` falling
+     - TAP data out, driven in Shift-IR and Shift-DR only
+   * - ``adc_clk``
+     - in
+     - ``sg13g2_IOPadIn``
+     - defines ``clk_adc``
+     - ADC clock, 50 MHz, data on both edges
+   * - ``adc_data[19:0]``
+     - in
+     - ``sg13g2_IOPadIn``
+     - ``clk_adc``, both edges
+     - one sample pair per edge, ``[9:0]`` the earlier sample and ``[19:10]``
+       the later, ``[7:0]`` also scan inputs 0 to 7 in test mode
+   * - ``spec_data[15:0]``
+     - out
+     - ``sg13g2_IOPadOut16mA``
+     - ``clk_spec_out``
+     - spectrum beat, ``[7:0]`` also scan outputs 0 to 7 in test mode
+   * - ``spec_valid``
+     - out
+     - ``sg13g2_IOPadOut16mA``
+     - ``clk_spec_out``
+     - beat valid, active high
+   * - ``spec_clk``
+     - out
+     - ``sg13g2_IOPadOut16mA``
+     - defines ``clk_spec_out``
+     - forwarded ``clk_spec``, 25.75 MHz
+
+The other 18 pads are supplies: five VDD, five VSS, four IOVDD and four IOVSS.
+
+In test mode ``spec_data[15:8]``, ``spec_valid`` and ``push_trig`` follow
+scanned registers and toggle during shift, and ``spec_clk`` carries
+``clk_core``.
+
+
+Port timing
+===========
+
+ADC input
+---------
+
+- ``adc_data`` changes between 0.5 ns and 4.5 ns after each edge of
+  ``adc_clk``, measured at the pins, on rising and falling edges alike.
+- A pair launched after one edge is captured on the next edge. The pair
+  captured on a rising edge holds samples 4n and 4n+1, and the pair captured
+  on the following falling edge holds 4n+2 and 4n+3.
+- ``adc_clk`` must not run faster than half the core clock (51.5 MHz). The
+  nominal 50 MHz leaves 3%.
+
+Spectrum output
+---------------
+
+``spec_data`` and ``spec_valid`` are launched on the rising edge of
+``clk_spec``, and ``spec_clk`` is that clock forwarded. The receiver samples on
+the rising edge of ``spec_clk``. At the pins the data is stable from 15.5 ns
+before a rising edge of ``spec_clk`` up to that edge, and changes only after
+it.
+
+SPI
+---
+
+SPI is mode 0 (``spi_sclk`` idles low, ``spi_mosi`` is sampled on the rising
+edge, ``spi_miso`` changes on the falling edge). The chip oversamples all three
+inputs with ``clk_core`` through two-stage synchronizers, which sets these
+limits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Parameter
+     - Min
+     - Max
+   * - ``spi_sclk`` frequency
+     -
+     - 10 MHz
+   * - ``spi_sclk`` high time and low time
+     - 45 ns
+     -
+   * - ``spi_cs_n`` falling to first rising ``spi_sclk``
+     - 50 ns
+     -
+   * - ``spi_mosi`` stable before and after rising ``spi_sclk``
+     - 20 ns
+     -
+   * - last rising ``spi_sclk`` to ``spi_cs_n`` rising
+     - 50 ns
+     -
+   * - ``spi_cs_n`` high between frames
+     - 100 ns
+     -
+
+``spi_miso`` changes 2 to 3 core cycles (at most 29.1 ns) after each falling
+edge of ``spi_sclk``, plus the pad delay. It is driven from 2 to 3 core cycles
+after ``spi_cs_n`` falls until 2 to 3 core cycles after it rises, and is
+high-impedance otherwise. At 10 MHz the host has a 50 ns half period from the
+falling edge to its sampling edge, which must cover this delay, the board and
+the host's setup time.
+
+JTAG
+----
+
+``jtag_tck`` runs at up to 20 MHz. ``jtag_tms`` and ``jtag_tdi`` are sampled
+on the rising edge and ``jtag_tdo`` changes on the falling edge. After
+``jtag_trst_n`` rises, ``jtag_tms`` must be high at the first rising edge of
+``jtag_tck``.
+
+Trigger
+-------
+
+``push_trig`` rises a fixed number of core cycles after the sequencer's match
+and is 8 core cycles (77.7 ns) wide. Its latency and its offset from bin 0 are
+given in *Ocanaridge-EFP specification*, Trigger timing.
+
+
+SPI frame
+=========
+
+One frame, framed by ``spi_cs_n`` low, carries one access. Bits go MSB first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1 to 8
+     - command
+     - bit 7 is 1 for a read and 0 for a write, bits 6:0 are the word address
+   * - 9 to 40
+     - data
+     - write data on ``spi_mosi``, or read data on ``spi_miso``
+
+- A write takes effect when the 40th bit has been sampled.
+- A read takes the register's value in the core cycle after the command byte
+  is complete. Bit 31 appears on ``spi_miso`` after the 8th falling edge of
+  ``spi_sclk`` and the host samples it on the 9th rising edge. The data bits
+  that the host sends during a read are ignored.
+- ``spi_miso`` is not defined during the command byte and during the data of a
+  write.
+- A frame that ends before the 40th rising edge is discarded. Edges after the
+  40th in the same frame are ignored.
+- Reads have no side effects.
+
+
+Registers
+=========
+
+All registers are 32 bits wide at word addresses. Unused bits and unused
+addresses read 0, and writes to them are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 52 16
+
+   * - Addr
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x00
+     - ID
+     - RO
+     - [31:8] 0x0EF040, [7:0] D
+     - constant
+   * - 0x01
+     - CONTROL
+     - WO
+     - bit 0 START, bit 1 ABORT (write 1 to act, reads 0)
+     - 0
+   * - 0x02
+     - ACQ_RESET
+     - RW
+     - bit 0 RESET
+     - 0
+   * - 0x03
+     - STATUS
+     - RO
+     - bit 0 BUSY, bit 1 CLEARING, bit 2 READOUT, bit 3 MBIST_ACTIVE, bit 4
+       ACQ_IN_RESET
+     - live
+   * - 0x04
+     - FLAGS
+     - RW1C
+     - bit 0 START_REFUSED, bit 1 INTERVAL_SHORT, bit 2 WRITE_IGNORED, bit 3
+       FIFO_OVERFLOW, bit 4 SATURATED, bit 5 ABORTED
+     - 0
+   * - 0x05
+     - FRAMES
+     - RW
+     - [31:0] sequences per acquisition
+     - 1
+   * - 0x06
+     - BASELINE
+     - RW
+     - [9:0] even lane, [25:16] odd lane
+     - 0
+   * - 0x07
+     - THRESHOLD
+     - RW
+     - [9:0] threshold for both lanes
+     - 0
+   * - 0x08
+     - PUSH_COUNT
+     - RO
+     - [31:0] pushes fired since the last accepted start
+     - 0
+   * - 0x09
+     - MEM_ADDR
+     - RW
+     - [9:0] word address, [19:16] macro index m
+     - 0
+   * - 0x0A
+     - MEM_DATA
+     - RW
+     - [31:0] memory word
+     - 0
+   * - 0x10 + i
+     - INTERVAL_i
+     - RW
+     - [15:0] pairs from push i to push i+1 of the sequence, i from 0 to 2D-1
+     - 256
+
+STATUS
+------
+
+- BUSY is set from an accepted START until readout has written its last zero,
+  or until the acquisition is aborted or reset.
+- CLEARING is set from the event that calls for a clear pass until the pass
+  has written its last word, including the time the pass waits for MBIST or
+  for the acquisition reset to end. It reads 1 while the acquisition path is in
+  reset.
+- READOUT is set while readout runs. BUSY is then also set.
+- MBIST_ACTIVE is set from the moment a BIST request reaches the controller
+  (including any wait for readout to finish) until the run has ended.
+- ACQ_IN_RESET is set while the acquisition path is in reset.
+
+The chip is idle, and accepts a START with legal settings, when bits 0 to 4
+all read 0. STATUS never reads idle between an abort, the end of a BIST run or
+the release of the acquisition reset and the end of the clear pass that
+follows.
+
+FLAGS
+-----
+
+Each flag is set by its event and stays set until the host writes 1 to it. A
+flag that is set and cleared in the same cycle stays set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Flag
+     - Set when
+   * - START_REFUSED
+     - a START is refused
+   * - INTERVAL_SHORT
+     - a START finds an interval below ceil(512 / D) pairs, whatever else
+       refused it (START_REFUSED is set as well)
+   * - WRITE_IGNORED
+     - a write to ``INTERVAL_i``, FRAMES, BASELINE or THRESHOLD arrives while
+       BUSY is set, or a write to MEM_ADDR or MEM_DATA arrives while the chip is
+       not idle
+   * - FIFO_OVERFLOW
+     - an ADC word is dropped because the FIFO is full
+   * - SATURATED
+     - an accumulate add saturates at 0xFFFFFFFF
+   * - ABORTED
+     - an acquisition is abandoned by ABORT or by the start of MBIST
+
+Other registers
+---------------
+
+- **ID** reads 0x0EF04004 at D = 4.
+- **FRAMES** is 32 bits so that saturation can be reached in a long
+  acquisition. An acquisition fires 2D x FRAMES pushes. FRAMES = 0 makes START
+  refused.
+- **PUSH_COUNT** counts modulo 2^32. It is cleared by an accepted START, by
+  ``rst_n`` and by the acquisition reset, and it keeps its value after an
+  abort. After a complete acquisition it reads 2D x FRAMES.
+- **MEM_ADDR** selects macro m = 2c + p (column c, p = 0 for even bins and 1
+  for odd bins) and a word. Bin b of histogram h is in macro
+  2 (h mod D) + (b mod 2) at word 512 (h >= D) + (b >> 1). A write to MEM_ADDR
+  also fetches that word through port A into MEM_DATA within 16 core cycles.
+  An index of 2D or more reaches no macro, and what MEM_DATA then reads is not
+  defined.
+- **MEM_DATA** reads the word fetched by the last accepted MEM_ADDR write. A
+  write to MEM_DATA writes the word at MEM_ADDR through port B and does not
+  change what MEM_DATA reads.
+- **INTERVAL_i** reset value of 256 pairs is legal for every D from 3 to 5.
+
+Frames are at least 40 ``spi_sclk`` periods long, so a memory access always
+completes before the next frame can read MEM_DATA or issue another access.
+
+
+Requests that meet
+==================
+
+Register writes by state
+------------------------
+
+The states are those of STATUS. Where two hold at once (MBIST with a clear
+pass waiting, or the acquisition reset with a clear pass waiting), a request is
+refused if either state refuses it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 16 14 13 13
+
+   * - Write
+     - Idle
+     - Clearing
+     - Acquiring (BUSY, not READOUT)
+     - Readout
+     - MBIST
+     - Acquisition reset
+   * - START
+     - accepted if FRAMES and intervals are legal
+     - refused
+     - refused
+     - refused
+     - refused
+     - refused
+   * - ABORT
+     - no effect
+     - no effect
+     - acquisition dropped, ABORTED, clear pass
+     - no effect
+     - no effect
+     - no effect
+   * - ``INTERVAL_i``, FRAMES, BASELINE, THRESHOLD
+     - written
+     - written
+     - ignored, WRITE_IGNORED
+     - ignored, WRITE_IGNORED
+     - written
+     - written
+   * - MEM_ADDR, MEM_DATA
+     - performed
+     - ignored, WRITE_IGNORED
+     - ignored, WRITE_IGNORED
+     - ignored, WRITE_IGNORED
+     - ignored, WRITE_IGNORED
+     - ignored, WRITE_IGNORED
+   * - ACQ_RESET = 1
+     - path reset, clear pass after release
+     - pass cut, restarted after release
+     - acquisition lost, ``push_trig`` low at once, no ABORTED
+     - spectrum cut short
+     - MBIST goes on, clear pass after both end
+     - no change
+
+Writes to FLAGS and to ACQ_RESET are taken in every state, and reads are served
+in every state. Writing 0 to ACQ_RESET releases the acquisition path, and a
+clear pass follows.
+
+MBIST requests by state
+-----------------------
+
+A run starts when the core sees RUN rise (see TAP).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - State when RUN rises
+     - Outcome
+   * - Idle
+     - the run starts, and a clear pass follows it
+   * - Clearing
+     - the run starts at once, and the clear pass runs again from the first
+       word after it
+   * - Acquiring
+     - the run starts at once, and the acquisition is dropped with ABORTED set
+   * - Readout
+     - the run waits until readout has written its last zero, so the spectrum
+       is complete
+   * - Acquisition reset
+     - the run starts, and the clear pass waits for both to end
+
+A run that ends early, because RUN falls or ``jtag_trst_n`` is asserted,
+leaves DONE at 0 and is followed by a clear pass.
+
+Other meetings
+--------------
+
+- **START and ABORT in one write.** Both act on the state before the write.
+  When idle the START is judged as usual and the ABORT has no effect. While
+  acquiring the ABORT acts and the START is refused.
+- **START in the cycle MBIST starts.** The order is free. Either the START is
+  refused, or it is accepted and the acquisition is then dropped with ABORTED
+  set. MBIST runs in both cases and a clear pass follows.
+- **Memory fetch when MBIST starts.** The order is free. The word in MEM_DATA
+  is then not defined, and the memories are cleared after MBIST anyway.
+- **Read of a register that changes.** A read returns the value in the core
+  cycle after the command byte. A change in that same cycle may or may not be
+  seen.
+- **STATUS.MBIST_ACTIVE and the TAP's MBIST status.** Both show the same state
+  through separate synchronizers and may differ for a few cycles of either
+  clock.
+- **RUN left at 1 across rst_n.** The core leaves reset with RUN seen as 0, so
+  it sees RUN rise and starts a new run.
+- **SCAN_MODE set during any activity.** The core's state is abandoned, the
+  macros are deselected and ACQ_RESET is blocked. SPI accesses in test mode
+  have no lasting effect, because leaving test mode resets the core, registers
+  included, and a clear pass follows. A BIST run with SCAN_MODE set reports
+  fails and is not valid.
+- **Reset of the spectrum domain during readout.** The spectrum stops short.
+  The host knows this because it issued the reset, and discards the partial
+  spectrum. The next spectrum starts with bin 0.
+- **FIFO full.** The word is dropped and FIFO_OVERFLOW is set. The acquisition
+  continues and its spectrum is not valid.
+- **Saturation.** The word stays at 0xFFFFFFFF, SATURATED is set and the
+  acquisition continues.
+- **The two ports of one macro.** They never address the same word in one
+  cycle (see *Ocanaridge-EFP specification*, Memory organisation).
+
+
+TAP
+===
+
+The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction
+register. Capture-IR loads 0001. Test-Logic-Reset selects IDCODE and clears
+RUN and SCAN_MODE. The chip has no boundary-scan register, so EXTEST and
+SAMPLE/PRELOAD are not provided. Data registers shift LSB first from
+``jtag_tdi`` to ``jtag_tdo``, and RUN and SCAN_MODE change on Update-DR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 32 30
+
+   * - Code
+     - Instruction
+     - Length
+     - Capture-DR
+     - Update-DR
+   * - 0001
+     - IDCODE
+     - 32
+     - 0x1EF04001
+     - none
+   * - 0100
+     - MBIST_CTRL
+     - 1
+     - RUN
+     - sets RUN
+   * - 0101
+     - MBIST_STATUS
+     - 4D+2 (18)
+     - {fail[4D-1:0], DONE, ACTIVE}
+     - none, read only
+   * - 0110
+     - SCAN_MODE
+     - 1
+     - SCAN_MODE
+     - sets SCAN_MODE
+   * - 1111 and every other code
+     - BYPASS
+     - 1
+     - 0
+     - none
+
+IDCODE is version 1 in bits 31:28, part number 0xEF04 in bits 27:12,
+manufacturer field 0 in bits 11:1 and 1 in bit 0.
+
+MBIST_STATUS has ACTIVE in bit 0 and DONE in bit 1. Bit 2 + 2m is the port A
+fail flag of macro m and bit 3 + 2m its port B flag. DONE is set when a run
+completes and cleared when the next run starts or by ``rst_n``. The fail flags
+are sticky through a run, cleared when a run starts, and valid when DONE is 1.
+
+A BIST run from the TAP:
+
+1. Load MBIST_CTRL and shift in 1. The run starts when the core sees RUN rise.
+2. Load MBIST_STATUS and read it until DONE is 1 (about 20,500 core cycles).
+3. Read the fail flags.
+4. Load MBIST_CTRL and shift in 0. RUN must fall before the next run can start.
+   A fall while the run is active stops it.
+
+
+Spectrum stream
+===============
+
+- A spectrum is exactly 2,048 beats, two for each bin from 0 to 1023 in
+  order.
+- The first beat of a bin carries bits 15:0 of the 32-bit minimum and the
+  second carries bits 31:16. The two beats of one bin are on consecutive
+  ``spec_clk`` cycles.
+- ``spec_valid`` is high on every beat. Gaps between bins are allowed, and
+  ``spec_data`` is not defined while ``spec_valid`` is low.
+- Bin b carries the minimum of bin b over the 2D histograms, each holding
+  FRAMES records.
+- One spectrum follows every acquisition that is not aborted or reset. The
+  first beat after reset, or after a complete spectrum, is the low half of
+  bin 0.

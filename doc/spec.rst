@@ -1,0 +1,684 @@
+============================
+Ocanaridge-EFP specification
+============================
+
+Ocanaridge-EFP fires the pusher of a time-of-flight mass spectrometer on an
+irregular, nonrepeating sequence of intervals and accumulates the ADC record
+that follows each push. Pushes come faster than a record lasts, so up to D
+records overlap in every sample. Each push is accumulated into the histogram of
+its place in the sequence. Because the intervals are irregular, the other
+pushes' records land on different bins in different histograms, and the minimum
+of each bin over all histograms removes them. The chip streams that minimum out
+as a 1,024-bin spectrum.
+
+The chip is one flat level, ``efp_chip``, in IHP SG13G2. It contains the pad
+ring, 2D two-port SRAM macros (``RM_IHPSG13_2P_1024x32_c2_bm_bist``) and the
+logic, with a 103 MHz core clock. D is the overlap depth (``OVERLAP_DEPTH``).
+Figures below are for D = 4 unless stated otherwise.
+
+Pins, registers, the SPI frame, the TAP and the stream format are specified in
+*Ocanaridge-EFP interface*. Pad positions are in *Ocanaridge-EFP pad map*.
+
+
+Operation
+=========
+
+Sample input
+------------
+
+The ADC sends four 10-bit samples per 50 MHz ``adc_clk`` period over 20 pins at
+double data rate, 200 MS/s in all. Each edge carries one sample pair, the
+earlier sample on ``adc_data[9:0]``. The receiver joins the pair captured on a
+rising edge and the pair captured on the following falling edge into one 40-bit
+word and writes it into an eight-word asynchronous FIFO with Gray-coded
+pointers. The core side reads one pair per core cycle. The core can therefore
+take 206 MS/s against the 200 MS/s that arrive, and the FIFO never fills while
+``adc_clk`` is at most half the core clock.
+
+Two lanes condition the pair. The even lane takes the earlier sample and the
+odd lane the later one. Each lane subtracts its own baseline, clips at zero and
+zeroes anything below the common threshold::
+
+    out = (s > baseline) ? s - baseline : 0
+    out = (out < threshold) ? 0 : out
+
+The result is a registered 10-bit unsigned sample. From the lanes on, all
+timing inside the core is counted in sample pairs.
+
+Push sequence
+-------------
+
+The host programs 2D intervals (``INTERVAL_i``, i from 0 to 2D-1), a frame
+count (``FRAMES``), the baselines and the threshold, and writes START. The
+first pair that leaves the lanes after the start is accepted is pair P(0), the
+first pair of push 0. Push k+1 starts at pair P(k+1) = P(k) + INTERVAL_(k mod
+2D).
+
+For push k:
+
+- it is served by slot k mod D,
+- it accumulates into histogram h = k mod 2D,
+- it covers the 512 pairs from P(k) on, and sample s lands in bin s - 2 P(k),
+  which runs from 0 to 1023.
+
+The sequencer raises ``push_trig`` for every push (see Trigger timing). A frame
+is one pass through the 2D intervals. After 2D x FRAMES pushes the sequencer
+stops firing, waits until the last window has drained through the pipelines
+and hands over to readout. Every histogram then holds exactly FRAMES records.
+
+The number of histograms equals the number of intervals, so histogram h always
+holds the pushes at place h of the sequence. With any other count a histogram
+would mix places, every histogram would see the same overlap pattern, and the
+minimum would remove nothing.
+
+The host chooses the intervals. The minimum removes another push's record from
+a bin only where at least one histogram has no overlap at that bin, which
+irregular, nonrepeating intervals provide. The chip does not check this.
+
+Accumulation
+------------
+
+The crossbar keeps one bin counter per slot. Every pair that falls in an active
+window is sent to the column of that push's slot, the even sample to the even
+macro and the odd sample to the odd macro. Each macro has its own accumulate
+pipeline. It reads the word on port A, registers ``A_DOUT`` directly at the
+pin, adds the sample with 32-bit saturation and writes the sum back on port B
+4 core cycles after the read.
+
+Every covered sample costs one read-modify-write even when it is zero, so the
+power drawn does not depend on the data. With D pushes covering every pair the
+core performs 2D read-modify-writes per cycle (8 at D = 4).
+
+Readout
+-------
+
+Readout starts when the last window has drained. For each bin b from 0 to 1023
+it reads the two histograms held by every column (from the even macro for even
+b, from the odd macro for odd b), writes zero back to both words on port B, and
+passes the running minimum along a registered chain from column 0 to column
+D-1. The 32-bit minimum goes to the formatter through a toggle handshake. The
+formatter sends it as two 16-bit beats, low half first, on ``spec_clk`` at a
+quarter of the core clock.
+
+The formatter sets the pace at one bin per eight core cycles, so a readout
+takes 8,192 core cycles (79.5 us). Once started, readout always completes all
+1,024 bins, and only a reset cuts it. It leaves every word at zero, so no clear
+pass is needed before the next acquisition. BUSY falls when readout has
+written its last zero.
+
+Clear pass
+----------
+
+The macros power up with random contents, and an acquisition that ends early
+leaves partial histograms. The clear pass writes zero to every word of every
+macro, with ports A and B writing different words, in 512 cycles. It runs
+after each of these events:
+
+- release of ``rst_n``,
+- release of the acquisition reset,
+- an aborted acquisition,
+- the end of a memory BIST run, however it ends,
+- leaving test mode, which resets the core (see Resets).
+
+A clear pass that is owed while MBIST runs or while the acquisition path is in
+reset waits until they end, and a later event restarts it from the first word.
+CLEARING is set from the event until the last word has been written, and START
+is refused while it is set.
+
+
+Sizes and margins
+=================
+
+Overlap depth
+-------------
+
+D is planned at 4 and accepted from 3 to 5. It is set once at the top level,
+at the first synthesis, to the value that comes nearest to the planned 31,000
+cells. The ID register reports it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Quantity
+     - Formula
+     - D = 4
+   * - push slots, columns
+     - D
+     - 4
+   * - intervals, histograms, pipelines, macros
+     - 2D
+     - 8
+   * - shortest interval (pairs)
+     - ceil(512 / D)
+     - 128
+   * - read-modify-writes per cycle at full overlap
+     - 2D
+     - 8
+   * - MBIST fail flags
+     - 4D
+     - 16
+
+Window and intervals
+--------------------
+
+The window is 1,024 bins of one sample each, which is 512 pairs or 5.12 us at
+200 MS/s. Intervals are 16-bit counts of pairs. One pair lasts 10 ns at the
+nominal ADC clock, so intervals range from the shortest legal value up to
+65,535 pairs (655 us).
+
+Counting in pairs makes every push start on an even sample. This is needed
+because ``push_trig`` can only mark a core cycle, which carries a whole pair.
+A push at an odd sample would fire in the same cycle as one at the even sample
+before it, its histogram would sit one bin late, and the minimum would erase
+peaks one bin wide.
+
+Shortest interval
+-----------------
+
+Pushes k and k+D use the same slot. Their windows must not overlap, which
+holds when the D intervals between them add up to at least 512 pairs. The chip
+checks the simpler rule that every interval is at least ceil(512 / D) pairs,
+which implies the sum rule and needs one comparison per interval. The minimum
+is 171 pairs at D = 3, 128 at D = 4 and 103 at D = 5. Under this rule at most D
+pushes cover any pair. A START with a shorter interval is refused.
+
+Memory organisation
+-------------------
+
+Histogram h lives in column c = h mod D. The column has two macros. Macro
+m = 2c (north row) holds the even bins and macro m = 2c + 1 (south row) the
+odd bins. Bin b of histogram h is the word at address {h >= D, b >> 1}, so
+histograms c and c + D share the column in the lower and upper 512 words.
+
+Accesses never collide, for these reasons:
+
+- Push k uses column k mod D, because h mod D = k mod D. The pushes active at
+  any time are consecutive and at most D in number, so each has a column of
+  its own.
+- Every push starts on an even sample, so the even sample of a pair always
+  falls in an even bin. The two samples of a pair go to the two different
+  macros of the column, and a pair never straddles two pushes of one slot.
+- Each macro therefore sees at most one read on port A and one write on port B
+  in a cycle. The write trails the read of the same word by the pipeline depth,
+  and one push visits each bin once, so the two ports never address the same
+  word in one cycle, and no word is read before its previous sum is written.
+- Pushes k and k+D share a column but lie in opposite halves of it, because
+  their histograms differ by D. Their windows are disjoint, so even back to
+  back they address different words.
+- Readout, the clear pass and host memory access run only while no
+  acquisition is active. MBIST uses the macros' own BIST ports, and the
+  controller holds ``MEN`` and ``BIST_MEN`` low for one cycle before and after
+  ``BIST_EN`` changes, as the macro requires.
+
+The macro has no conflict handling of its own, so these rules are what keeps
+the data correct.
+
+Rate
+----
+
+Input is 2 samples per core cycle at most, and at full overlap every sample
+costs D read-modify-writes. The throughput is measured by a bench run that
+drives ``adc_clk`` at exactly half the core clock, so that input equals
+capacity, with every interval at the shortest legal value. Over its
+acquisition window it must reach:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25
+
+   * - Figure
+     - Minimum
+   * - ``samples_per_cycle``
+     - 1.99
+   * - ``rmw_per_cycle``
+     - 7.96
+
+Its spectrum must match the reference model, so a lost sample fails the run.
+The power workload is a different run, at the nominal clocks.
+
+SRAM read budget
+----------------
+
+The SRAM read sets the clock. The budget from ``A_CLK`` to the register that
+takes ``A_DOUT``, at the slow corner, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - ns
+   * - period at 103 MHz
+     - 9.708
+   * - clock to data out, datasheet, wc_1d08V_125C, rising
+     - 7.48
+   * - 5% derate on that delay
+     - 0.37
+   * - setup uncertainty, 3% of the period
+     - 0.29
+   * - setup of the scan flip-flop (``sg13g2_sdfrbpq_1``, sharp edges)
+     - 0.32
+   * - slack before wiring
+     - 1.24
+
+The figures are from the macro's datasheet (RM_IHPSG13_2P_1024x32_c2_bm_bist,
+Timing Characteristics) and the standard-cell Liberty. The Liberty table gives
+7.41 to 7.71 ns over clock slew and load. We expect about 0.6 ns to be lost to
+wiring at global route, which leaves about 0.6 ns before the clock lead below.
+
+We therefore register ``A_DOUT`` and ``B_DOUT`` directly at the macro's pin
+edge with no logic in between, in the functional and the BIST path alike. The
+clock tree makes the macros' clock pins lead the pipeline registers by at least
+0.3 ns. The lead takes 0.3 ns from the paths into the macro, which have several
+nanoseconds of slack, and helps their hold. The macro's ``DIN`` hold is about
+1.0 ns and its ``ADDR`` hold about 0.85 ns at the slow corner, so hold buffers
+on the data and address inputs, functional and BIST, are expected.
+
+Core size
+---------
+
+The core is a 4:1 rectangle, long side south, sized at 53% utilization counted
+as standard cells plus macros over the core area:
+
+- eight macros of 685.49 x 385.37 um take 2.113 mm2,
+- the planned 31,000 cells at about 20 um2 each take 0.61 mm2 (an estimate
+  until the first synthesis),
+- the core is (2.113 + 0.61) / 0.53 = 5.14 mm2, which is 4.53 x 1.13 mm.
+
+The floorplan script repeats this sum from the synthesized netlist. We check
+that it fits:
+
+- The macro rows with 60 um gaps are 4 x 685.49 + 3 x 60 = 2,922 um long and
+  leave about 1.6 mm for the west and east blocks.
+- Two macro rows are 771 um high and leave about 360 um for the channel, the
+  south routing strip and the halos.
+- The south edge has 45 pads of 80 um, 3.6 mm of pad cells along a 4.53 mm
+  core edge, so the pads do not set the die width.
+
+Power and IR drop
+-----------------
+
+The power workload is full-rate acquisition at the nominal clocks (103 MHz
+core, 50 MHz ADC) with D pushes covering every sample. The macros dominate.
+The Liberty gives 48.3 pJ per read and 58.9 pJ per write at the typical corner,
+so a macro with one read and one write every cycle draws 11.0 mW, and eight
+draw 88 mW. These figures rest on the typical corner and are estimates.
+
+The requirement is a static drop under 2% per rail at 1.25 times the worse of
+full-rate acquisition and scan shift. Static drop is proportional to current,
+so at the power of each activity the limit is 2 / 1.25 = 1.6% per rail, which is
+17.3 mV of the 1.08 V slow-corner supply on VDD and on VSS separately. The
+chip is a single level, so no share of the budget is set aside for a level
+below it. The macros' own grids below Metal5 are not part of the analysis.
+
+We run the static analysis twice, each rail against 1.6%:
+
+- at the power of the full-rate workload,
+- with the activity of scan shift on the final netlist.
+
+The second run is needed because the two currents flow in different places.
+In shift the macros are deselected and every flip-flop toggles, including
+those of the east block, whose rails are fed only from the north and south
+edges.
+
+
+Floorplan
+=========
+
+The floorplan follows the data flow from the ADC pads in the south-west,
+through the macro rows, to the spectrum pads in the south-east.
+
+- **Macro rows.** The macros stand in two rows of D, facing each other across
+  a channel. The north row is unflipped with its pins on its south edge, and
+  the south row is mirrored with its pins on its north edge. Column c holds
+  macro 2c (north, even bins) above macro 2c + 1 (south, odd bins). Gaps of
+  about 60 um between macros, with halos, carry clock, scan and MBIST nets and
+  the straps.
+- **Channel.** The accumulate pipelines and BIST collars sit in the channel,
+  each under its macro's pin edge and bit-sliced with the pins, so that bits i
+  of ``DOUT``, ``DIN`` and ``BM`` lie within 20 um of each other.
+- **West block.** The receiver and FIFO sit in the south-west by the ADC pads,
+  the lanes and crossbar at the west mouth of the channel, and the sequencer
+  in the north-west next to the ``push_trig`` pad, which its fixed latency
+  requires.
+- **East block.** The end of the readout chain and the formatter sit in the
+  south-east by the spectrum pads. SPI, registers, TAP and MBIST controller sit
+  in the north-east by their pads. The readout's minimum chain runs from column
+  0 in the west to column D-1 in the east and ends at the formatter.
+- **South routing strip.** A strip between the south macro row and the core's
+  south edge carries the ADC, spectrum and scan nets to the two blocks. Every
+  regional chain starts and ends there, so this strip fills first and is sized
+  for those nets.
+- **Over the macros.** The macros block Metal1 to Metal4. Metal5 and TopMetal2
+  run east-west over them, and the only north-south layer above them is
+  TopMetal1, which carries the straps. Every north-south signal between the
+  channel and the strips or pads therefore passes through a gap or a row end,
+  and the gaps are sized for these nets as well as for the straps.
+- **Power.** A core ring and straps on TopMetal1 and TopMetal2 are fed by the
+  core supply pads. Metal1 rails feed the cells. Metal5 straps over each macro
+  cross its Metal4 ``VDD``, ``VDDARRAY`` and ``VSS`` pins, and ``VDDARRAY`` is
+  tied to VDD. Strap width and pitch come from the IR budget.
+- **Routing.** Signals may use Metal1 to TopMetal2. The die adds the pad ring,
+  a seal ring and fill.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 22 22 20
+
+   * - Clock
+     - Source
+     - ``func``
+     - ``mbist``
+     - ``shift``
+   * - ``clk_core``
+     - pad ``clk``
+     - 9.708 ns
+     - 9.708 ns
+     - 40 ns, the only scan clock
+   * - ``clk_adc``
+     - pad ``adc_clk``
+     - 20 ns, data on both edges
+     - 20 ns
+     - not defined, the ADC registers run on ``clk_core``
+   * - ``clk_tck``
+     - pad ``jtag_tck``
+     - 50 ns
+     - 50 ns
+     - 50 ns, TAP not scanned
+   * - ``clk_spec``
+     - ``clk_core`` divided by 4
+     - 38.832 ns
+     - 38.832 ns
+     - not defined, the spectrum registers run on ``clk_core``
+   * - ``clk_spec_out``
+     - generated on port ``spec_clk``
+     - 38.832 ns
+     - 38.832 ns
+     - not defined
+
+``clk_core``, ``clk_adc`` and ``clk_tck`` are asynchronous to each other.
+``clk_spec`` is synchronous to ``clk_core``. It is the registered top bit of a
+2-bit counter, with 50% duty, and is forwarded unchanged on ``spec_clk``.
+Setup uncertainty is 3% of each clock's period and hold uncertainty 50 ps, with
+5% on-chip variation. Timing is closed at the slow corner (1.08 V, 125 C) for
+setup and hold, and at the fast corner for hold. Each mode has its own
+constraint file arranged by clock and interface. The ``mbist`` mode times the
+collars and the macros' BIST pins at the functional clock.
+
+The falling-edge ADC capture registers are rising-edge registers on an inverted
+``adc_clk``. In test mode three clock multiplexers (``u_clk_adc_mux``,
+``u_clk_adc_fall_mux``, ``u_clk_spec_mux``) switch the ADC, falling-edge and
+divided domains to ``clk_core``. Every scanned register then runs on the rising
+edge of one clock.
+
+Clock domain crossings:
+
+- ADC to core through the FIFO, with two-stage synchronizers on the Gray
+  pointers.
+- SPI pins into the core through two-stage synchronizers, the SPI being
+  oversampled.
+- TAP to core for RUN and SCAN_MODE, and core to TAP for the MBIST status,
+  through two-stage synchronizers. The fail flags are stable once DONE is set.
+- Readout to formatter through a toggle handshake, which keeps the word stable
+  until the formatter has taken it.
+
+Clock gates (``sg13g2_slgcp_1`` behind a wrapper, with the scan enable as test
+enable) stop the MBIST controller and collars outside a run, the readout
+outside readout and clear pass, and the pipelines while the chip is not busy,
+not clearing and not serving a host memory access.
+
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 30 22
+
+   * - Reset
+     - Clears
+     - Leaves alone
+     - Minimum length
+   * - ``rst_n``
+     - every register on ``clk_core``, ``clk_adc`` and ``clk_spec``, that is
+       registers, SPI, acquisition path, MBIST controller and collars, clock
+       divider
+     - TAP (state, instruction, SCAN_MODE, RUN), SRAM contents
+     - 80 ns low with all clocks running
+   * - ACQ_RESET
+     - receiver, FIFO on both sides, lanes, sequencer, crossbar, pipelines,
+       readout, formatter
+     - registers, SPI, MBIST, TAP, clock divider
+     - 8 core cycles
+   * - ``jtag_trst_n``
+     - TAP
+     - everything else, apart from the effects of clearing RUN and SCAN_MODE
+     - 50 ns low
+
+Every reset asserts asynchronously. ``rst_n`` and ACQ_RESET are released
+through a two-flop reset synchronizer in each domain (``u_rst_sync_core``,
+``u_rst_sync_acq``, ``u_rst_sync_adc``, ``u_rst_sync_spec``).
+
+**rst_n alone.** The core returns to its reset state and a clear pass follows
+the release. The TAP is not reset, because IEEE 1149.1 does not allow a system
+reset to initialize it, and a board's scan chain through this TAP keeps
+shifting. SCAN_MODE and RUN therefore survive ``rst_n``. If RUN is 1 when the
+core leaves reset, the core sees RUN rise and starts a new MBIST run. The
+``spec_clk`` output stops low while ``rst_n`` is low. The minimum length of
+80 ns is four ``adc_clk`` periods, more than eight core cycles and two
+``clk_spec`` periods. It lets every domain's synchronizers and both sides of
+the FIFO and of the readout handshake settle in reset together before any of
+them is released.
+
+**Acquisition reset alone.** ACQ_RESET is a register bit, combined with
+``rst_n`` at the asynchronous input of the acquisition reset synchronizers in
+the core, ADC and spectrum domains. While it is 1 the acquisition path is held
+in reset and STATUS.ACQ_IN_RESET is 1. An acquisition in progress is lost
+without setting ABORTED, ``push_trig`` goes low at once even in the middle of
+a pulse, and a spectrum being sent stops short. PUSH_COUNT returns to 0. A
+clear pass follows the release. The minimum of 8 core cycles (77.7 ns) covers
+two ``clk_spec`` periods and more than three ``adc_clk`` periods. Two SPI
+writes are always further apart than that. In test mode ACQ_RESET is blocked.
+
+**jtag_trst_n alone.** The TAP goes to Test-Logic-Reset at once, with no
+release synchronizer, which clears the instruction to IDCODE and clears
+SCAN_MODE and RUN. A running MBIST then stops and a clear pass follows. If
+SCAN_MODE was set, the chip leaves test mode as below. Boards hold
+``jtag_trst_n`` low in normal use. The pad has no pull-down, so the pin must be
+driven. The host keeps ``jtag_tms`` high for the first rising ``jtag_tck``
+edge after release, so that a release close to that edge cannot move the TAP
+out of Test-Logic-Reset. The minimum of 50 ns is one TCK period.
+
+**Leaving test mode.** The two flops of every reset synchronizer are cleared
+while test mode is set, and release two clock edges of their own domain after
+test mode ends. Leaving test mode, by an update of SCAN_MODE, by
+Test-Logic-Reset or by ``jtag_trst_n``, therefore resets the whole core except
+the TAP, and a clear pass follows. The registers and the sequencer never keep
+a scan pattern into functional mode. The synchronizer flops are not scanned.
+Entering test mode applies no reset, and the core state is left to the tester's
+first load.
+
+**No transfer in reset.** No port accepts a transfer while the logic behind it
+is in reset:
+
+- ADC words are dropped while the acquisition path is in reset. After release
+  the receiver marks no word valid until it has captured one whole rising and
+  falling pair.
+- An SPI frame is either performed in full or ignored. A frame whose
+  ``spi_cs_n`` falls while ``rst_n`` is low is ignored, and so is any frame that
+  overlaps an ``rst_n`` pulse. A frame that starts within 100 ns after
+  ``rst_n`` rises may be either. START and memory access are refused while the
+  acquisition path is in reset.
+- The TAP ignores ``jtag_tck`` while ``jtag_trst_n`` is low.
+- ``push_trig`` and ``spec_valid`` are low while their domains are in reset.
+
+The bench applies each reset at its minimum length, alone and together, from a
+random start state, in mid-traffic and in each cycle of a transfer between
+clocks, and makes an access in the first cycle after each reset ends.
+
+
+Trigger timing
+==============
+
+``push_trig`` is driven directly by the sequencer's register ``trig_q``, which
+sits next to the pad. It rises exactly 1 core cycle after the cycle in
+which the sequencer matches the push's first pair, at most three as required,
+and stays high for 8 core cycles (77.7 ns). The latency is the same for every
+push. The shortest interval is 128 pairs, far longer than the pulse, so pulses
+never merge.
+
+The pair that becomes bin 0 is converted before the trigger leaves. It passes
+the receiver, the FIFO and the lanes first. The ``adc_clk`` edge that captures
+the bin-0 pair precedes the rising edge of ``push_trig`` at the pad by 6.0 to
+7.1 core cycles at the nominal clocks (zero-delay simulation, before pad and
+board delays). Within that window a fixed part of 6 core cycles is the
+receiver, FIFO and lane latency, and a part of one core cycle varies from push
+to push. That part comes from the FIFO's pointer
+synchronization and spans one core cycle (9.708 ns), about one pair. The host
+subtracts the fixed offset from flight times. The one-cycle spread widens every
+peak by up to one pair and cannot be removed, because the ADC and core clocks
+are asynchronous.
+
+
+Refusals and special cases
+==========================
+
+Starting
+--------
+
+A START is accepted only when all of the following hold:
+
+- BUSY is 0 (no acquisition or readout in progress),
+- no clear pass is running or owed (CLEARING is 0),
+- no MBIST run is active,
+- the acquisition path is out of reset,
+- FRAMES is not 0,
+- every interval is at least ceil(512 / D) pairs.
+
+Otherwise it is refused and START_REFUSED is set. INTERVAL_SHORT is also set
+when any interval is below the minimum, whatever else refused the start. The
+chip is ready for a START when STATUS bits 0 to 4 all read 0. BUSY stays set
+from the accepted start until readout has written its last zero. A START
+during readout would otherwise send new samples into words not yet read and
+make both ports of the same macros serve two jobs.
+
+Writes to ``INTERVAL_i``, FRAMES, BASELINE and THRESHOLD while BUSY is set are
+ignored and set WRITE_IGNORED, so the settings stay fixed through an
+acquisition and its readout.
+
+Ending early
+------------
+
+- **ABORT while acquiring** (BUSY set, readout not started). The sequencer
+  fires no further push, and a ``push_trig`` pulse already high completes its
+  8 cycles. The acquisition is dropped, BUSY falls, ABORTED is set and a clear
+  pass runs. No spectrum is sent.
+- **ABORT in any other state** has no effect and sets no flag. In particular
+  it does not cut a readout.
+- **MBIST requested while acquiring.** MBIST takes the memories at once and
+  the acquisition ends as for ABORT, with ABORTED set.
+- **MBIST requested during readout.** The march waits until readout has
+  written its last zero, so the spectrum is always complete. MBIST_ACTIVE rises
+  when the request reaches the controller and stays set through the wait, and
+  CLEARING is set as well because a clear pass is owed after the run. Starts are
+  refused from the request on.
+- **MBIST requested during a clear pass.** The run starts at once, and the
+  clear pass runs again from the first word after MBIST.
+
+Overflow and saturation
+-----------------------
+
+- **FIFO full.** A word that finds the FIFO full is dropped and FIFO_OVERFLOW
+  is set. The acquisition goes on, but the four samples are missing from the
+  pair count, so later pushes and bins shift by two pairs against real time
+  and that spectrum is not valid. This happens only when ``adc_clk`` exceeds
+  half the core clock.
+- **Saturation.** An add that would exceed 0xFFFFFFFF leaves the word at
+  0xFFFFFFFF and sets SATURATED. A full-scale sample adds 1,023 per record, so
+  saturation needs more than 4.2 million frames. Tests reach it by preloading
+  words near the maximum through MEM_ADDR and MEM_DATA. The minimum in readout
+  is then taken over the saturated values as they are.
+
+
+Test
+====
+
+Test mode
+---------
+
+Test mode is the SCAN_MODE bit of the TAP. While it is set:
+
+- The internal scan enable is ``scan_en`` AND test mode, from a kit AND cell
+  that is kept through synthesis. Outside test mode the pad has no effect.
+- Every scanned register runs on the rising edge of ``clk_core`` from the
+  ``clk`` pad.
+- Every macro is deselected (``MEN`` and ``BIST_MEN`` forced low), so that
+  after a load with the clock stopped the die is quiescent.
+- Every reset synchronizer passes ``rst_n`` straight through and ACQ_RESET is
+  blocked, so that no flip-flop on a chain can reset others during shift. The
+  tester holds ``rst_n`` high while shifting.
+- ``adc_data[7:0]`` are the scan inputs and ``spec_data[7:0]`` the scan
+  outputs of chains 0 to 7.
+
+``push_trig`` is driven by a scanned register and toggles during shift. Test
+mode is meant for the tester only, and boards cannot reach it while they hold
+``jtag_trst_n`` low.
+
+Scan
+----
+
+- Eight chains, ordered by placement, with lengths within 2% of each other.
+  The flip-flops of each chain have a bounding box smaller than a quarter of
+  the core.
+- Shift runs at 25 MHz on ``clk_core``.
+- A lockup latch (``sg13g2_dllrq_1``) sits wherever a chain passes from the
+  clock tree of one functional domain to another (``clk_core``, the rising and
+  falling ADC trees, ``clk_spec``). In test mode every one of these trees
+  carries the rising edge of ``clk_core``, so each latch holds for the usual
+  half cycle and none sits between opposite edges.
+- The TAP and the reset synchronizer flops (``u_*rst_sync*``) are not scanned.
+  No chain ends on the first stage of a synchronizer.
+- A scan shift simulation through every chain on the final netlist, with
+  patterns that toggle every flip-flop, shows each chain's length and order.
+
+Delta-IDDQ
+----------
+
+The customer's program measures IDDQ after each load and compares the
+readings. It loads one chain with a new pattern and reloads the other seven
+unchanged, so only that chain's region switches. Because each chain is
+confined to one region, a leakage fault shows up as a step in one region's
+reading. We report the estimated leakage of each chain's region.
+
+Memory BIST
+-----------
+
+The controller runs March C- on port A of every macro in parallel, then on
+port B::
+
+    {w0} up(r0, w1) up(r1, w0) down(r0, w1) down(r1, w0) {r0}
+
+Each port takes 10 x 1,024 = 10,240 operations, so a run takes 20,480 cycles
+plus 18 cycles at the start, between the ports and at the end, which is
+about 20,500 cycles or 199 us at 103 MHz. The requirement is under 40,000
+cycles.
+
+- The controller broadcasts to a collar at each macro, which registers the
+  broadcast once, drives the macro's BIST pins and compares the registered
+  ``DOUT`` with the expected word.
+- The BIST clock pins share the functional clock net, and ``BIST_EN`` selects
+  the BIST pins.
+- A fail flag per macro and port is sticky and is cleared when the next run
+  starts.
+- The run is started and read through the TAP (see *Ocanaridge-EFP interface*,
+  TAP).
+- Macros are deselected in test mode, so a run with SCAN_MODE set reports
+  fails and is not a valid test.
+
+On the final netlist the run must pass, and must flag a fault injected into
+one macro's model on the right macro and port.

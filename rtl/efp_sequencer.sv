@@ -1,0 +1,254 @@
+// Push sequencer that walks the interval table, fires the pusher and hands each push to a slot.
+module efp_sequencer #(
+  parameter int OVERLAP_DEPTH = 4
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          pair_valid,
+  input  logic [2*OVERLAP_DEPTH*16-1:0] cfg_interval,
+  input  logic [31:0]                   cfg_frames,
+  input  logic                          cmd_start,
+  input  logic                          cmd_abort,
+  input  logic                          clear_busy,
+  input  logic                          mbist_active,
+  input  logic                          readout_done,
+  output logic                          push_trig,
+  output logic                          start_valid,
+  output logic [OVERLAP_DEPTH-1:0]      start_slot,
+  output logic                          start_high,
+  output logic                          flush,
+  output logic                          readout_start,
+  output logic                          busy,
+  output logic                          aborting,
+  output logic                          ev_start_refused,
+  output logic                          ev_interval_short,
+  output logic                          ev_aborted,
+  output logic [31:0]                   push_count
+);
+
+  localparam int HISTOGRAMS = 2 * OVERLAP_DEPTH;
+  localparam int MIN_INTERVAL = (512 + OVERLAP_DEPTH - 1) / OVERLAP_DEPTH;
+
+  // The drain count ends on the last pair of the final window, 511 pairs after its push.
+  localparam logic [15:0] WINDOW_LAST = 16'd510;
+
+  // Covers the start path, the crossbar and the six bank stages up to the port B write.
+  localparam logic [15:0] SETTLE_CYCLES = 16'd11;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    FIRE,
+    DRAIN,
+    FLUSH,
+    READOUT,
+    ABORT
+  } state_t;
+
+  state_t                state_q;
+  logic [HISTOGRAMS-1:0] place_q;          // one-hot place of the next push in the sequence
+  logic [15:0]           count_q;
+  logic [15:0]           next_count_q;
+  logic [31:0]           frames_left_q;
+  logic [31:0]           push_count_q;
+  logic                  interval_short_q;
+  logic                  frames_zero_q;
+
+  logic                  trig_q;
+  logic [2:0]            trig_count_q;
+  logic                  start_valid_q;
+  logic [OVERLAP_DEPTH-1:0] start_slot_q;
+  logic                  start_high_q;
+  logic                  flush_q;
+  logic                  readout_start_q;
+  logic                  ev_start_refused_q;
+  logic                  ev_interval_short_q;
+  logic                  ev_aborted_q;
+
+  logic [15:0]           interval_selected;
+  logic                  interval_short;
+  logic                  acquiring;
+  logic                  count_zero;
+  logic                  abort_request;
+  logic                  match;
+  logic                  last_push;
+  logic                  start_refuse;
+  logic                  start_accept;
+
+  // INTERVAL TABLE
+  always_comb begin
+    interval_selected = '0;
+    interval_short = 1'b0;
+    for (int place = 0; place < HISTOGRAMS; place++) begin
+      if (place_q[place]) begin
+        interval_selected = interval_selected | cfg_interval[16*place +: 16];
+      end
+      if (cfg_interval[16*place +: 16] < 16'(MIN_INTERVAL)) begin
+        interval_short = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_count_q     <= '0;
+      interval_short_q <= 1'b0;
+      frames_zero_q    <= 1'b0;
+    end else begin
+      next_count_q     <= interval_selected - 16'd1;
+      interval_short_q <= interval_short;
+      frames_zero_q    <= (cfg_frames == '0);
+    end
+  end
+
+  // DECISIONS
+  assign acquiring = (state_q == FIRE) || (state_q == DRAIN) || (state_q == FLUSH);
+  assign count_zero = (count_q == '0);
+  assign abort_request = acquiring && (cmd_abort || mbist_active);
+  assign match = (state_q == FIRE) && pair_valid && count_zero && !abort_request;
+  assign last_push = place_q[HISTOGRAMS-1] && (frames_left_q == 32'd1);
+  assign start_refuse = cmd_start && ((state_q != IDLE) || clear_busy || mbist_active || interval_short_q
+                                      || frames_zero_q);
+  assign start_accept = cmd_start && !start_refuse;
+
+  // STATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q       <= IDLE;
+      place_q       <= HISTOGRAMS'(1);
+      count_q       <= '0;
+      frames_left_q <= '0;
+      push_count_q  <= '0;
+    end else begin
+      case (state_q)
+        IDLE: begin
+          if (start_accept) begin
+            state_q       <= FIRE;
+            count_q       <= '0;
+            frames_left_q <= cfg_frames;
+            push_count_q  <= '0;
+          end
+        end
+
+        FIRE: begin
+          if (abort_request) begin
+            state_q <= ABORT;
+            count_q <= SETTLE_CYCLES;
+            place_q <= HISTOGRAMS'(1);
+          end else if (match) begin
+            push_count_q <= push_count_q + 32'd1;
+            place_q      <= {place_q[HISTOGRAMS-2:0], place_q[HISTOGRAMS-1]};
+            if (place_q[HISTOGRAMS-1]) begin
+              frames_left_q <= frames_left_q - 32'd1;
+            end
+            if (last_push) begin
+              state_q <= DRAIN;
+              count_q <= WINDOW_LAST;
+            end else begin
+              count_q <= next_count_q;
+            end
+          end else if (pair_valid) begin
+            count_q <= count_q - 16'd1;
+          end
+        end
+
+        DRAIN: begin
+          if (abort_request) begin
+            state_q <= ABORT;
+            count_q <= SETTLE_CYCLES;
+          end else if (pair_valid) begin
+            if (count_zero) begin
+              state_q <= FLUSH;
+              count_q <= SETTLE_CYCLES;
+            end else begin
+              count_q <= count_q - 16'd1;
+            end
+          end
+        end
+
+        FLUSH: begin
+          if (abort_request) begin
+            state_q <= ABORT;
+            count_q <= SETTLE_CYCLES;
+          end else if (count_zero) begin
+            state_q <= READOUT;
+          end else begin
+            count_q <= count_q - 16'd1;
+          end
+        end
+
+        READOUT: begin
+          if (readout_done) begin
+            state_q <= IDLE;
+          end
+        end
+
+        ABORT: begin
+          if (count_zero) begin
+            state_q <= IDLE;
+          end else begin
+            count_q <= count_q - 16'd1;
+          end
+        end
+
+        default: begin
+          state_q <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // PUSH TRIGGER
+  // The pad is driven straight from trig_q, one cycle after the matching pair sits at the lane outputs.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trig_q       <= 1'b0;
+      trig_count_q <= '0;
+    end else if (match) begin
+      trig_q       <= 1'b1;
+      trig_count_q <= 3'd7;
+    end else if (trig_q) begin
+      if (trig_count_q == '0) begin
+        trig_q <= 1'b0;
+      end else begin
+        trig_count_q <= trig_count_q - 3'd1;
+      end
+    end
+  end
+
+  // SLOT START AND EVENTS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_valid_q       <= 1'b0;
+      start_slot_q        <= '0;
+      start_high_q        <= 1'b0;
+      flush_q             <= 1'b0;
+      readout_start_q     <= 1'b0;
+      ev_start_refused_q  <= 1'b0;
+      ev_interval_short_q <= 1'b0;
+      ev_aborted_q        <= 1'b0;
+    end else begin
+      start_valid_q       <= match;
+      start_slot_q        <= place_q[OVERLAP_DEPTH-1:0] | place_q[HISTOGRAMS-1:OVERLAP_DEPTH];
+      start_high_q        <= |place_q[HISTOGRAMS-1:OVERLAP_DEPTH];
+      flush_q             <= abort_request;
+      readout_start_q     <= (state_q == FLUSH) && count_zero && !abort_request;
+      ev_start_refused_q  <= start_refuse;
+      ev_interval_short_q <= start_refuse && interval_short_q;
+      ev_aborted_q        <= abort_request;
+    end
+  end
+
+  assign push_trig = trig_q;
+  assign start_valid = start_valid_q;
+  assign start_slot = start_slot_q;
+  assign start_high = start_high_q;
+  assign flush = flush_q;
+  assign readout_start = readout_start_q;
+  assign busy = (state_q != IDLE);
+  assign aborting = (state_q == ABORT);
+  assign ev_start_refused = ev_start_refused_q;
+  assign ev_interval_short = ev_interval_short_q;
+  assign ev_aborted = ev_aborted_q;
+  assign push_count = push_count_q;
+
+endmodule

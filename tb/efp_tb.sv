@@ -1,0 +1,1589 @@
+`timescale 1ns/1ps
+
+module efp_tb;
+
+  // REGISTER MAP
+  localparam logic [6:0] REG_ID         = 7'h00;
+  localparam logic [6:0] REG_CONTROL    = 7'h01;
+  localparam logic [6:0] REG_ACQ_RESET  = 7'h02;
+  localparam logic [6:0] REG_STATUS     = 7'h03;
+  localparam logic [6:0] REG_FLAGS      = 7'h04;
+  localparam logic [6:0] REG_FRAMES     = 7'h05;
+  localparam logic [6:0] REG_BASELINE   = 7'h06;
+  localparam logic [6:0] REG_THRESHOLD  = 7'h07;
+  localparam logic [6:0] REG_PUSH_COUNT = 7'h08;
+  localparam logic [6:0] REG_MEM_ADDR   = 7'h09;
+  localparam logic [6:0] REG_MEM_DATA   = 7'h0A;
+  localparam logic [6:0] REG_INTERVAL   = 7'h10;
+
+  localparam logic [31:0] START = 32'h1;
+  localparam logic [31:0] ABORT = 32'h2;
+
+  localparam logic [31:0] ST_BUSY      = 32'h01;
+  localparam logic [31:0] ST_CLEARING  = 32'h02;
+  localparam logic [31:0] ST_READOUT   = 32'h04;
+  localparam logic [31:0] ST_MBIST     = 32'h08;
+  localparam logic [31:0] ST_ACQ_RESET = 32'h10;
+
+  localparam logic [31:0] FL_START_REFUSED  = 32'h01;
+  localparam logic [31:0] FL_INTERVAL_SHORT = 32'h02;
+  localparam logic [31:0] FL_WRITE_IGNORED  = 32'h04;
+  localparam logic [31:0] FL_FIFO_OVERFLOW  = 32'h08;
+  localparam logic [31:0] FL_SATURATED      = 32'h10;
+  localparam logic [31:0] FL_ABORTED        = 32'h20;
+  localparam logic [31:0] FL_ALL            = 32'h3F;
+
+  // TAP INSTRUCTIONS
+  localparam logic [3:0] IR_IDCODE       = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL   = 4'b0100;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b0101;
+  localparam logic [3:0] IR_SCAN_MODE    = 4'b0110;
+  localparam logic [3:0] IR_BYPASS       = 4'b1111;
+  localparam logic [31:0] IDCODE         = 32'h1EF0_4001;
+
+  // LIMITS
+  localparam real RST_MIN_NS = 80.0;         // four adc_clk periods
+  localparam real TRST_MIN_NS = 50.0;
+  localparam int  CLEAR_CYCLES = 512;
+  localparam int  MBIST_CYCLE_LIMIT = 40000;
+  localparam int  TRIGGER_WIDTH = 8;
+  localparam int  WORDS_MAX = 4096;
+  localparam int  CFG_WORDS = 256;
+  localparam int  PUSHES_MAX = 256;
+  localparam int  BINS = 1024;
+
+  // PINS
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        spi_cs_n = 1'b1;
+  logic        spi_sclk = 1'b0;
+  logic        spi_mosi = 1'b0;
+  wire         spi_miso;
+  logic        jtag_trst_n = 1'b0;
+  logic        jtag_tck = 1'b0;
+  logic        jtag_tms = 1'b1;
+  logic        jtag_tdi = 1'b0;
+  wire         jtag_tdo;
+  logic        adc_clk = 1'b0;
+  logic [19:0] adc_data = 20'h0;
+  wire         push_trig;
+  wire [15:0]  spec_data;
+  wire         spec_valid;
+  wire         spec_clk;
+
+  efp_chip dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push_trig   (push_trig),
+    .scan_en     (scan_en),
+    .spi_cs_n    (spi_cs_n),
+    .spi_sclk    (spi_sclk),
+    .spi_mosi    (spi_mosi),
+    .spi_miso    (spi_miso),
+    .jtag_trst_n (jtag_trst_n),
+    .jtag_tck    (jtag_tck),
+    .jtag_tms    (jtag_tms),
+    .jtag_tdi    (jtag_tdi),
+    .jtag_tdo    (jtag_tdo),
+    .adc_clk     (adc_clk),
+    .adc_data    (adc_data),
+    .spec_data   (spec_data),
+    .spec_valid  (spec_valid),
+    .spec_clk    (spec_clk)
+  );
+
+  // RUN STATE
+  string test = "";
+  int    seed = 1;
+  real   watchdog_ns = 2.0e6;
+  int    errors = 0;
+  string first_error = "";
+  string phase = "power-up";
+  bit    monitors_on = 1'b0;
+
+  function automatic void error(input string text);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR: %s (%s, %0.1f ns)", text, phase, $realtime);
+    if (first_error == "")
+      first_error = text;
+  endfunction
+
+  function automatic void note(input string text);
+    $display("%0.1f ns: %s", $realtime, text);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors, first: %s", errors, first_error);
+    $finish;
+  endtask
+
+  // CORE CLOCK
+  real    core_period = 9.708;
+  longint core_cycles = 0;
+
+  initial begin
+    #1.0;
+    forever #(core_period / 2.0) clk = ~clk;
+  end
+
+  always @(posedge clk)
+    core_cycles <= core_cycles + 1;
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // ADC SOURCE
+  // Data changes adc_skew after each adc_clk edge and holds to the next one.
+  // adc_clk stops low when adc_run is cleared, and at the end of the period
+  // that captured word hold_after of the case.
+  real         adc_period = 20.0;
+  real         adc_skew = 2.5;
+  bit          adc_run = 1'b1;
+  bit          feed_on = 1'b0;
+  int          feed_next = 0;
+  int          feed_words = 0;
+  int          hold_after = -1;
+  logic [39:0] case_words [0:WORDS_MAX-1];
+  real         rise_time [0:WORDS_MAX-1];
+  real         fall_time [0:WORDS_MAX-1];
+
+  function automatic logic [39:0] junk_word();
+    logic [39:0] word;
+    for (int slot = 0; slot < 4; slot++)
+      word[10*slot +: 10] = 10'h300 | 10'($urandom_range(0, 255));
+    return word;
+  endfunction
+
+  initial begin : adc_source
+    logic [39:0] word;
+    int          index;
+    int          previous;
+    word = 40'h0;
+    index = -1;
+    previous = -1;
+    #3.1;
+    forever begin
+      wait (adc_run);
+      #(adc_period / 2.0 - adc_skew);
+      adc_clk = 1'b1;
+      if (index >= 0)
+        rise_time[index] = $realtime;
+      #(adc_skew);
+      adc_data = word[39:20];
+      #(adc_period / 2.0 - adc_skew);
+      adc_clk = 1'b0;
+      if (index >= 0)
+        fall_time[index] = $realtime;
+      #(adc_skew);
+      previous = index;
+      if (feed_on && feed_next < feed_words) begin
+        word = case_words[feed_next];
+        index = feed_next;
+        feed_next++;
+      end else begin
+        word = junk_word();
+        index = -1;
+      end
+      adc_data = word[19:0];
+      if (previous >= 0 && previous == hold_after) begin
+        adc_run = 1'b0;
+        hold_after = -1;
+      end
+    end
+  end
+
+  // PUSH MONITOR
+  int     push_count = 0;
+  real    push_time [0:PUSHES_MAX-1];
+  longint push_cycle [0:PUSHES_MAX-1];
+  int     trigger_high = 0;
+  int     width_errors = 0;
+  bit     width_check = 1'b0;
+
+  always @(posedge push_trig)
+    if (monitors_on) begin
+      if (push_count < PUSHES_MAX) begin
+        push_time[push_count] = $realtime;
+        push_cycle[push_count] = core_cycles;
+      end
+      push_count++;
+    end
+
+  always @(negedge clk)
+    if (monitors_on) begin
+      if (push_trig === 1'b1)
+        trigger_high++;
+      else if (trigger_high != 0) begin
+        if (width_check && trigger_high != TRIGGER_WIDTH) begin
+          width_errors++;
+          if (width_errors <= 4)
+            error($sformatf("push_trig high for %0d core cycles, %0d expected", trigger_high, TRIGGER_WIDTH));
+        end
+        trigger_high = 0;
+      end
+    end
+
+  // SPECTRUM MONITOR
+  // Data leaves on the rising edge of spec_clk, so the falling edge sees it settled.
+  int          beat_count = 0;
+  int          split_bins = 0;
+  logic [15:0] low_beat = 16'h0;
+  logic [31:0] got_spectrum [0:BINS-1];
+  bit          second_beat = 1'b0;
+
+  always @(negedge spec_clk)
+    if (monitors_on) begin
+      if (spec_valid === 1'b1) begin
+        if (!second_beat)
+          low_beat = spec_data;
+        else if (beat_count / 2 < BINS)
+          got_spectrum[beat_count / 2] = {spec_data, low_beat};
+        second_beat = !second_beat;
+        beat_count++;
+      end else if (second_beat) begin
+        split_bins++;
+        second_beat = 1'b0;
+      end
+    end
+
+  task automatic restart_monitors();
+    push_count = 0;
+    beat_count = 0;
+    split_bins = 0;
+    second_beat = 1'b0;
+    width_errors = 0;
+  endtask
+
+  // SPI MASTER
+  // Mode 0 at 10 MHz. MISO is read just before the rising SCLK edge that ends each bit.
+  real spi_half = 50.0;
+  real spi_gap = 100.0;
+
+  task automatic spi_frame(input logic [7:0] command, input logic [31:0] wdata, output logic [31:0] rdata);
+    rdata = 32'h0;
+    spi_cs_n = 1'b0;
+    for (int position = 39; position >= 0; position--) begin
+      spi_mosi = position >= 32 ? command[position - 32] : wdata[position];
+      #(spi_half - 1.0);
+      if (position < 32)
+        rdata[position] = spi_miso;
+      #(1.0);
+      spi_sclk = 1'b1;
+      #(spi_half);
+      spi_sclk = 1'b0;
+    end
+    #(spi_half);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(spi_gap);
+  endtask
+
+  task automatic reg_write(input logic [6:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    spi_frame({1'b0, address}, data, unused);
+  endtask
+
+  task automatic reg_read(input logic [6:0] address, output logic [31:0] data);
+    spi_frame({1'b1, address}, 32'h0, data);
+  endtask
+
+  task automatic expect_reg(input logic [6:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected)
+      error($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h", what, address, value, expected));
+  endtask
+
+  task automatic expect_flags(input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(REG_FLAGS, value);
+    if ((value & FL_ALL) !== expected)
+      error($sformatf("%s: FLAGS 0x%02h, expected 0x%02h", what, value & FL_ALL, expected));
+    reg_write(REG_FLAGS, FL_ALL);
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] expected, input real timeout_ns,
+                             input string what);
+    logic [31:0] value;
+    real         deadline;
+    deadline = $realtime + timeout_ns;
+    reg_read(REG_STATUS, value);
+    while ((value & mask) !== expected && $realtime < deadline)
+      reg_read(REG_STATUS, value);
+    if ((value & mask) !== expected)
+      error($sformatf("%s: STATUS 0x%02h after %0.0f ns", what, value, timeout_ns));
+  endtask
+
+  task automatic wait_idle(input string what);
+    wait_status(32'h1F, 32'h0, 1.0e6, what);
+  endtask
+
+  // TAP MASTER
+  // TCK runs only while a task drives it. TMS and TDI change after the falling
+  // edge, and TDO is read just before the rising edge.
+  real tck_period = 50.0;
+
+  task automatic tap_step(input logic tms, input logic tdi, output logic tdo);
+    jtag_tms = tms;
+    jtag_tdi = tdi;
+    #(tck_period / 2.0 - 1.0);
+    tdo = jtag_tdo;
+    #(1.0);
+    jtag_tck = 1'b1;
+    #(tck_period / 2.0);
+    jtag_tck = 1'b0;
+  endtask
+
+  task automatic tap_idle(input int count);
+    logic tdo;
+    repeat (count) tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_reset();
+    logic tdo;
+    repeat (5) tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_ir(input logic [3:0] code, output logic [3:0] captured);
+    logic tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int position = 0; position < 4; position++) begin
+      tap_step(position == 3, code[position], tdo);
+      captured[position] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  // From Run-Test/Idle through Shift-DR and Update-DR back to Run-Test/Idle.
+  task automatic tap_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    logic tdo;
+    data_out = 64'h0;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int position = 0; position < length; position++) begin
+      tap_step(position == length - 1, data_in[position], tdo);
+      data_out[position] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] code);
+    logic [3:0] captured;
+    tap_ir(code, captured);
+    if (captured[1:0] !== 2'b01)
+      error($sformatf("IR captured %04b, the two low bits must be 01", captured));
+  endtask
+
+  task automatic tap_write(input logic [3:0] code, input logic value);
+    logic [63:0] unused;
+    tap_instruction(code);
+    tap_dr(1, {63'h0, value}, unused);
+  endtask
+
+  task automatic expect_idcode(input string what);
+    logic [63:0] value;
+    tap_instruction(IR_IDCODE);
+    tap_dr(32, 64'h0, value);
+    if (value[31:0] !== IDCODE)
+      error($sformatf("%s: IDCODE 0x%08h", what, value[31:0]));
+  endtask
+
+  int depth = 4;
+  int histograms = 8;
+  int shortest = 128;
+
+  function automatic int status_length();
+    return 4 * depth + 2;
+  endfunction
+
+  task automatic mbist_status(output logic active, output logic done, output logic [19:0] fail);
+    logic [63:0] value;
+    tap_instruction(IR_MBIST_STATUS);
+    tap_dr(status_length(), 64'h0, value);
+    active = value[0];
+    done = value[1];
+    fail = 20'(value[63:2]) & 20'((64'h1 << (4 * depth)) - 1);
+  endtask
+
+  // CASE DATA
+  logic [31:0] case_cfg [0:CFG_WORDS-1];
+  logic [31:0] case_spectrum [0:BINS-1];
+  string       case_name = "";
+  int          case_pushes = 0;
+  int          push_pair [0:PUSHES_MAX-1];
+
+  task automatic load_case(input string name);
+    string base;
+    base = {"tests/cases/", name};
+    for (int index = 0; index < CFG_WORDS; index++)
+      case_cfg[index] = 32'h0;
+    $readmemh({base, ".cfg.hex"}, case_cfg);
+    $readmemh({base, ".words.hex"}, case_words);
+    $readmemh({base, ".spectrum.hex"}, case_spectrum);
+    case_name = name;
+    if (case_cfg[0] != 32'(depth)) begin
+      error($sformatf("case %s was generated for overlap depth %0d, the chip reports %0d (python3 model/gen_cases.py --depth %0d)",
+                      name, case_cfg[0], depth, depth));
+      finish_run();
+    end
+    feed_words = int'(case_cfg[4]);
+    case_pushes = int'(case_cfg[6]);
+    push_pair[0] = 0;
+    for (int k = 1; k < case_pushes && k < PUSHES_MAX; k++)
+      push_pair[k] = push_pair[k-1] + int'(case_cfg[16 + (k - 1) % histograms]);
+  endtask
+
+  task automatic program_case();
+    reg_write(REG_FRAMES, case_cfg[1]);
+    reg_write(REG_BASELINE, case_cfg[2]);
+    reg_write(REG_THRESHOLD, case_cfg[3]);
+    for (int index = 0; index < histograms; index++)
+      reg_write(REG_INTERVAL + 7'(index), case_cfg[16 + index]);
+  endtask
+
+  task automatic check_setting(input string what);
+    expect_reg(REG_FRAMES, case_cfg[1], what);
+    expect_reg(REG_BASELINE, case_cfg[2], what);
+    expect_reg(REG_THRESHOLD, case_cfg[3], what);
+    for (int index = 0; index < histograms; index++)
+      expect_reg(REG_INTERVAL + 7'(index), case_cfg[16 + index], what);
+  endtask
+
+  task automatic preload_case();
+    for (int entry = 0; entry < int'(case_cfg[5]); entry++) begin
+      reg_write(REG_MEM_ADDR, case_cfg[32 + 2 * entry]);
+      reg_write(REG_MEM_DATA, case_cfg[33 + 2 * entry]);
+    end
+    if (case_cfg[5] != 0) begin
+      reg_write(REG_MEM_ADDR, case_cfg[32]);
+      expect_reg(REG_MEM_DATA, case_cfg[33], "preloaded word read back");
+    end
+  endtask
+
+  // TRIGGER OFFSET
+  // Time from the adc_clk edge that captures a push's bin-0 pair to the rise
+  // of push_trig, in core cycles. Pushes on the rising-edge pair and on the
+  // falling-edge pair of a word are also kept apart, because their paths
+  // through the receiver differ by half an adc_clk period and one core cycle.
+  // Push 0 is left out, because its pair was captured before adc_clk stopped.
+  // Over both groups the spread is half an adc_clk period when that is
+  // longer than a core cycle, so only each group is held to one core cycle.
+  real offset_low [0:2];
+  real offset_high [0:2];
+  int  offset_count [0:2];
+
+  task automatic clear_offsets();
+    for (int group = 0; group < 3; group++) begin
+      offset_low[group] = 1.0e9;
+      offset_high[group] = -1.0e9;
+      offset_count[group] = 0;
+    end
+  endtask
+
+  task automatic add_offset(input int group, input real offset);
+    if (offset < offset_low[group])
+      offset_low[group] = offset;
+    if (offset > offset_high[group])
+      offset_high[group] = offset;
+    offset_count[group]++;
+  endtask
+
+  task automatic measure_offsets();
+    real captured;
+    real offset;
+    int  word;
+    for (int k = 1; k < case_pushes && k < push_count; k++) begin
+      word = push_pair[k] / 2;
+      captured = push_pair[k] % 2 == 0 ? rise_time[word] : fall_time[word];
+      offset = (push_time[k] - captured) / core_period;
+      add_offset(push_pair[k] % 2, offset);
+      add_offset(2, offset);
+    end
+  endtask
+
+  task automatic check_offsets();
+    string name [0:2];
+    name[0] = "rising-edge pairs";
+    name[1] = "falling-edge pairs";
+    name[2] = "all pushes";
+    for (int group = 0; group < 3; group++)
+      if (offset_count[group] > 0) begin
+        note($sformatf("trigger offset from the capturing adc_clk edge, %s: %0.3f to %0.3f core cycles over %0d pushes",
+                       name[group], offset_low[group], offset_high[group], offset_count[group]));
+        if (group < 2 && offset_high[group] - offset_low[group] > 1.0001)
+          error($sformatf("trigger offset of %s spreads over %0.3f core cycles", name[group],
+                          offset_high[group] - offset_low[group]));
+      end
+  endtask
+
+  // ACQUISITION
+  // The case's word 0 is captured, then adc_clk stops so that the FIFO and
+  // the lanes drain. START is accepted while nothing arrives, so the first
+  // word written after adc_clk resumes carries push 0's first pair.
+  task automatic acquire_begin(input logic [31:0] command = START);
+    logic [31:0] status;
+    feed_next = 0;
+    hold_after = 0;
+    feed_on = 1'b1;
+    wait (!adc_run);
+    wait_cycles(40);
+    restart_monitors();
+    width_check = 1'b1;
+    reg_write(REG_CONTROL, command);
+    reg_read(REG_STATUS, status);
+    if ((status & ST_BUSY) == 0)
+      error($sformatf("start of case %s refused, STATUS 0x%02h", case_name, status));
+    @(posedge clk);
+    #(0.3 + (core_period - 0.6) * real'($urandom_range(0, 999)) / 1000.0);
+    adc_run = 1'b1;
+  endtask
+
+  task automatic stop_feed();
+    feed_on = 1'b0;
+    width_check = 1'b0;
+  endtask
+
+  task automatic wait_pushes(input int count, input string what);
+    real deadline;
+    deadline = $realtime + 200000.0;
+    while (push_count < count && $realtime < deadline)
+      #(50.0);
+    if (push_count < count)
+      error($sformatf("%s: %0d pushes, waited for %0d", what, push_count, count));
+  endtask
+
+  task automatic wait_beats(input int count, input real timeout_ns);
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    while (beat_count < count && $realtime < deadline)
+      #(200.0);
+  endtask
+
+  function automatic real acquisition_ns();
+    return real'(feed_words) * adc_period + 12000.0 * core_period;
+  endfunction
+
+  task automatic collect_spectrum(input bit check_data);
+    int wrong;
+    wait_beats(2 * BINS, acquisition_ns());
+    #(500.0);
+    stop_feed();
+    if (beat_count != 2 * BINS)
+      error($sformatf("case %s: %0d spectrum beats, %0d expected", case_name, beat_count, 2 * BINS));
+    if (split_bins != 0)
+      error($sformatf("case %s: %0d bins with a gap between their two beats", case_name, split_bins));
+    if (push_count != case_pushes)
+      error($sformatf("case %s: %0d pushes, %0d expected", case_name, push_count, case_pushes));
+    if (check_data) begin
+      wrong = 0;
+      for (int bin = 0; bin < BINS; bin++)
+        if (got_spectrum[bin] !== case_spectrum[bin]) begin
+          wrong++;
+          if (wrong <= 8)
+            error($sformatf("case %s: bin %0d is 0x%08h, model 0x%08h", case_name, bin, got_spectrum[bin],
+                            case_spectrum[bin]));
+        end
+      if (wrong != 0)
+        error($sformatf("case %s: %0d of %0d bins differ from the model", case_name, wrong, BINS));
+      measure_offsets();
+    end
+  endtask
+
+  task automatic acquire_end(input bit check_data, input logic [31:0] flags_expected);
+    logic [31:0] value;
+    collect_spectrum(check_data);
+    wait_idle({"after case ", case_name});
+    expect_reg(REG_PUSH_COUNT, 32'(case_pushes), {"PUSH_COUNT after case ", case_name});
+    if (check_data) begin
+      reg_read(REG_FLAGS, value);
+      if ((value & FL_ALL) != flags_expected)
+        error($sformatf("case %s: FLAGS 0x%02h, expected 0x%02h", case_name, value & FL_ALL, flags_expected));
+      reg_write(REG_FLAGS, FL_ALL);
+    end
+  endtask
+
+  function automatic logic [31:0] case_flags();
+    return case_cfg[7] != 0 ? FL_SATURATED : 32'h0;
+  endfunction
+
+  task automatic acquire_case(input string name);
+    load_case(name);
+    program_case();
+    preload_case();
+    acquire_begin();
+    acquire_end(1'b1, case_flags());
+  endtask
+
+  task automatic expect_quiet(input real span_ns, input string what);
+    int pushes;
+    int beats;
+    pushes = push_count;
+    beats = beat_count;
+    #(span_ns);
+    if (push_count != pushes)
+      error($sformatf("%s: %0d pushes while the acquisition should be stopped", what, push_count - pushes));
+    if (beat_count != beats)
+      error($sformatf("%s: %0d spectrum beats while none should come", what, beat_count - beats));
+  endtask
+
+  // RESET PULSES
+  task automatic pulse_rst_n();
+    rst_n = 1'b0;
+    #(RST_MIN_NS);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_trst();
+    jtag_trst_n = 1'b0;
+    #(TRST_MIN_NS);
+    jtag_trst_n = 1'b1;
+  endtask
+
+  // TMS is high at the first rising TCK edge after TRST, as the TAP requires.
+  task automatic tap_leave_reset();
+    logic tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  // POWER-UP
+  // Boards hold jtag_trst_n low in normal use. With trst_low_first cleared it
+  // stays high, so the TAP starts from whatever state it powers up in until
+  // five TCK cycles with TMS high reset it.
+  task automatic read_identity();
+    logic [31:0] value;
+    reg_read(REG_ID, value);
+    if (value[31:8] !== 24'h0EF040)
+      error($sformatf("ID reads 0x%08h", value));
+    depth = int'(value[7:0]);
+    if (depth < 3 || depth > 5) begin
+      error($sformatf("overlap depth %0d outside 3 to 5", depth));
+      finish_run();
+    end
+    histograms = 2 * depth;
+    shortest = (512 + depth - 1) / depth;
+  endtask
+
+  task automatic power_up(input bit trst_low_first);
+    phase = "power-up";
+    rst_n = 1'b0;
+    jtag_trst_n = trst_low_first ? 1'b0 : 1'b1;
+    #(300.0);
+    rst_n = 1'b1;
+    monitors_on = 1'b1;
+    if (trst_low_first) begin
+      #(20.0);
+      jtag_trst_n = 1'b1;
+      tap_leave_reset();
+    end else begin
+      tap_reset();
+    end
+    #(150.0);
+    read_identity();
+    wait_idle("clear pass after power-up");
+    expect_flags(32'h0, "flags after power-up");
+  endtask
+
+  // RANDOM START STATE
+  task automatic scramble(input bit with_start);
+    reg_write(REG_FRAMES, $urandom_range(1, 3));
+    reg_write(REG_BASELINE, $urandom & 32'h03FF_03FF);
+    reg_write(REG_THRESHOLD, $urandom_range(0, 40));
+    for (int index = 0; index < histograms; index++)
+      if ($urandom_range(0, 1) == 1)
+        reg_write(REG_INTERVAL + 7'(index), 32'(shortest + $urandom_range(0, 200)));
+    dirty_memory(2);
+    if (with_start)
+      reg_write(REG_CONTROL, START);
+  endtask
+
+  task automatic dirty_memory(input int words);
+    repeat (words) begin
+      reg_write(REG_MEM_ADDR, 32'($urandom_range(0, histograms - 1)) << 16 | 32'($urandom_range(0, 1023)));
+      reg_write(REG_MEM_DATA, $urandom | 32'h8000_0000);
+    end
+  endtask
+
+  // Wait for a rising adc_clk edge, then step whole core cycles and a random
+  // fraction, so that a sweep over step lands once in every core cycle of a
+  // word's crossing.
+  task automatic align_to_adc(input int step);
+    @(posedge adc_clk);
+    #(real'(step) * core_period + 0.2 + real'($urandom_range(0, 999)) / 1000.0 * (core_period - 0.4));
+  endtask
+
+  task automatic defaults_after_core_reset(input string what);
+    expect_reg(REG_FRAMES, 32'h1, what);
+    expect_reg(REG_BASELINE, 32'h0, what);
+    expect_reg(REG_INTERVAL, 32'd256, what);
+    expect_reg(REG_INTERVAL + 7'(histograms - 1), 32'd256, what);
+    expect_reg(REG_ACQ_RESET, 32'h0, what);
+    expect_reg(REG_PUSH_COUNT, 32'h0, what);
+  endtask
+
+  // A frame that starts within 100 ns of a core reset's release may be
+  // performed or ignored, so the write in the first cycle is judged either way.
+  task automatic first_access_after_reset(input string what);
+    logic [31:0] value;
+    @(posedge clk);
+    #(1.0);
+    reg_write(REG_THRESHOLD, 32'h2A);
+    reg_read(REG_THRESHOLD, value);
+    if (value !== 32'h0 && value !== 32'h2A)
+      error($sformatf("%s: THRESHOLD 0x%08h after a write in the first cycle", what, value));
+    reg_write(REG_THRESHOLD, 32'h0);
+  endtask
+
+  //==========================================================================
+  // RUNS
+  //==========================================================================
+
+  task automatic run_workload();
+    int first;
+    int last;
+    power_up(1'b1);
+    phase = "workload";
+    acquire_case("full_rate");
+    first = int'(case_cfg[8]);
+    last = int'(case_cfg[9]);
+    $display("FIGURE full_rate_from_ns %0.1f", push_time[first]);
+    $display("FIGURE full_rate_to_ns %0.1f", push_time[last]);
+    check_offsets();
+  endtask
+
+  task automatic run_rate();
+    int  first;
+    int  last;
+    real cycles;
+    adc_period = 2.0 * core_period;
+    power_up(1'b1);
+    phase = "rate";
+    acquire_case("full_rate");
+    first = int'(case_cfg[8]);
+    last = int'(case_cfg[9]);
+    cycles = real'(push_cycle[last] - push_cycle[first]);
+    note($sformatf("pushes %0d to %0d: %0d pairs and %0d read-modify-writes in %0.0f core cycles",
+                   first, last, case_cfg[10], case_cfg[11], cycles));
+    $display("FIGURE samples_per_cycle %0.4f", 2.0 * real'(case_cfg[10]) / cycles);
+    $display("FIGURE rmw_per_cycle %0.4f", real'(case_cfg[11]) / cycles);
+    check_offsets();
+  endtask
+
+  task automatic run_overflow();
+    logic [31:0] value;
+    power_up(1'b1);
+    phase = "overflow";
+    load_case("mixed");
+    program_case();
+    adc_period = 14.0;
+    acquire_begin();
+    acquire_end(1'b0, 32'h0);
+    reg_read(REG_FLAGS, value);
+    if ((value & FL_FIFO_OVERFLOW) == 0)
+      error($sformatf("FIFO_OVERFLOW not set with adc_clk at %0.1f ns, FLAGS 0x%02h", adc_period, value));
+    adc_period = 20.0;
+    #(1000.0);
+    reg_write(REG_FLAGS, FL_ALL);
+    phase = "overflow, nominal afterwards";
+    acquire_begin();
+    acquire_end(1'b1, 32'h0);
+    check_offsets();
+  endtask
+
+  task automatic run_saturate();
+    power_up(1'b1);
+    phase = "near full";
+    acquire_case("near_full");
+    phase = "saturate";
+    acquire_case("saturate");
+    reg_write(REG_MEM_ADDR, case_cfg[32]);
+    expect_reg(REG_MEM_DATA, 32'h0, "preloaded word after readout");
+    phase = "saturate flag clears";
+    acquire_case("mixed");
+    check_offsets();
+  endtask
+
+  task automatic run_refuse();
+    logic [31:0] value;
+    int          pushes;
+    power_up(1'b1);
+
+    phase = "clear pass after rst_n";
+    pulse_rst_n();
+    #(110.0);
+    reg_read(REG_STATUS, value);
+    if ((value & ST_CLEARING) == 0 || (value & ST_BUSY) != 0)
+      error($sformatf("STATUS 0x%02h just after rst_n, clear pass expected", value));
+    pulse_rst_n();
+    #(110.0);
+    reg_write(REG_CONTROL, START);
+    reg_read(REG_STATUS, value);
+    if ((value & ST_BUSY) != 0)
+      error("start accepted during the clear pass");
+    expect_flags(FL_START_REFUSED, "start during the clear pass");
+    wait_idle("clear pass");
+
+    phase = "short interval";
+    load_case("mixed");
+    program_case();
+    reg_write(REG_INTERVAL + 7'(histograms - 1), 32'(shortest - 1));
+    restart_monitors();
+    reg_write(REG_CONTROL, START);
+    expect_quiet(3000.0, "start with a short interval");
+    expect_reg(REG_STATUS, 32'h0, "start with a short interval");
+    expect_flags(FL_START_REFUSED | FL_INTERVAL_SHORT, "start with a short interval");
+    reg_write(REG_INTERVAL + 7'(histograms - 1), 32'h0);
+    reg_write(REG_FRAMES, 32'h0);
+    reg_write(REG_CONTROL, START);
+    expect_flags(FL_START_REFUSED | FL_INTERVAL_SHORT, "start with a zero interval and FRAMES 0");
+    reg_write(REG_INTERVAL + 7'(histograms - 1), case_cfg[16 + histograms - 1]);
+
+    phase = "zero frames";
+    reg_write(REG_CONTROL, START);
+    expect_quiet(1000.0, "start with FRAMES 0");
+    expect_flags(FL_START_REFUSED, "start with FRAMES 0");
+    reg_write(REG_FRAMES, case_cfg[1]);
+
+    phase = "abort while idle";
+    reg_write(REG_CONTROL, ABORT);
+    expect_reg(REG_STATUS, 32'h0, "abort while idle");
+    expect_flags(32'h0, "abort while idle");
+
+    phase = "requests while acquiring";
+    acquire_begin(START | ABORT);
+    wait_pushes(2, phase);
+    reg_write(REG_CONTROL, START);
+    reg_write(REG_FRAMES, case_cfg[1] + 5);
+    reg_write(REG_MEM_DATA, 32'h0BAD_0BAD);
+    reg_read(REG_STATUS, value);
+    if ((value & 32'h1F) != ST_BUSY)
+      error($sformatf("STATUS 0x%02h while acquiring", value));
+    reg_read(REG_FLAGS, value);
+    if ((value & FL_ALL) != (FL_START_REFUSED | FL_WRITE_IGNORED))
+      error($sformatf("FLAGS 0x%02h after a start and writes while acquiring", value));
+    reg_write(REG_FLAGS, FL_ALL);
+
+    phase = "requests during readout";
+    wait_beats(600, acquisition_ns());
+    reg_write(REG_CONTROL, START);
+    reg_read(REG_STATUS, value);
+    if ((value & 32'h1F) != (ST_BUSY | ST_READOUT))
+      error($sformatf("STATUS 0x%02h during readout", value));
+    reg_write(REG_CONTROL, ABORT);
+    reg_write(REG_BASELINE, 32'h0);
+    reg_write(REG_THRESHOLD, 32'h0);
+    reg_write(REG_INTERVAL, 32'(shortest + 77));
+    reg_write(REG_MEM_ADDR, 32'h0000_0011);
+    acquire_end(1'b1, FL_START_REFUSED | FL_WRITE_IGNORED);
+    check_setting("writes while busy are ignored");
+
+    phase = "abort while acquiring";
+    dirty_memory(2);
+    acquire_begin();
+    wait_pushes(5, phase);
+    reg_write(REG_CONTROL, ABORT);
+    #(200.0);
+    if (push_trig !== 1'b0)
+      error("push_trig still high 200 ns after abort");
+    pushes = push_count;
+    expect_quiet(20000.0, "after abort");
+    stop_feed();
+    wait_idle("clear pass after abort");
+    expect_reg(REG_PUSH_COUNT, 32'(pushes), "PUSH_COUNT after abort");
+    expect_flags(FL_ABORTED, "abort while acquiring");
+
+    phase = "start and abort in one write while acquiring";
+    acquire_begin();
+    wait_pushes(2, phase);
+    reg_write(REG_CONTROL, START | ABORT);
+    expect_quiet(10000.0, phase);
+    stop_feed();
+    wait_idle("clear pass after abort");
+    expect_flags(FL_ABORTED | FL_START_REFUSED, phase);
+
+    phase = "acquisition after abort";
+    acquire_begin();
+    acquire_end(1'b1, case_flags());
+    check_offsets();
+  endtask
+
+  // The TAP keeps shifting IDCODE and then TDI through a pulse on rst_n.
+  task automatic pulse_during_shift();
+    logic        tdo;
+    logic [63:0] pattern;
+    logic [63:0] scan;
+    pattern = {32'hA5F0_3C69, 32'h0};
+    tap_instruction(IR_IDCODE);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int position = 0; position < 64; position++) begin
+      if (position == 20)
+        fork
+          pulse_rst_n();
+        join_none
+      tap_step(position == 63, pattern[position], tdo);
+      scan[position] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    if (scan[31:0] !== IDCODE || scan[63:32] !== 32'h0)
+      error($sformatf("Shift-DR through an rst_n pulse gives 0x%016h", scan));
+    wait_idle("clear pass after rst_n during Shift-DR");
+    defaults_after_core_reset("registers after rst_n during Shift-DR");
+  endtask
+
+  task automatic run_regs_tap();
+    logic [31:0] value;
+    logic [63:0] scan;
+    logic [63:0] pattern;
+    logic [3:0]  captured;
+    logic        active;
+    logic        done;
+    logic [19:0] fail;
+    power_up(1'b1);
+
+    phase = "register reset values";
+    expect_reg(REG_ID, {24'h0EF040, 8'(depth)}, "ID");
+    expect_reg(REG_CONTROL, 32'h0, "CONTROL");
+    expect_reg(REG_ACQ_RESET, 32'h0, "ACQ_RESET");
+    expect_reg(REG_STATUS, 32'h0, "STATUS");
+    expect_reg(REG_FLAGS, 32'h0, "FLAGS");
+    expect_reg(REG_FRAMES, 32'h1, "FRAMES");
+    expect_reg(REG_BASELINE, 32'h0, "BASELINE");
+    expect_reg(REG_THRESHOLD, 32'h0, "THRESHOLD");
+    expect_reg(REG_PUSH_COUNT, 32'h0, "PUSH_COUNT");
+    expect_reg(REG_MEM_ADDR, 32'h0, "MEM_ADDR");
+    for (int index = 0; index < histograms; index++)
+      expect_reg(REG_INTERVAL + 7'(index), 32'd256, "INTERVAL");
+
+    phase = "register fields";
+    reg_write(REG_FRAMES, 32'hFFFF_FFFF);
+    expect_reg(REG_FRAMES, 32'hFFFF_FFFF, "FRAMES all ones");
+    reg_write(REG_FRAMES, 32'h5A5A_A5A5);
+    expect_reg(REG_FRAMES, 32'h5A5A_A5A5, "FRAMES pattern");
+    reg_write(REG_BASELINE, 32'hFFFF_FFFF);
+    expect_reg(REG_BASELINE, 32'h03FF_03FF, "BASELINE all ones");
+    reg_write(REG_BASELINE, 32'h0155_02AA);
+    expect_reg(REG_BASELINE, 32'h0155_02AA, "BASELINE pattern");
+    reg_write(REG_THRESHOLD, 32'hFFFF_FFFF);
+    expect_reg(REG_THRESHOLD, 32'h0000_03FF, "THRESHOLD all ones");
+    for (int index = 0; index < histograms; index++) begin
+      reg_write(REG_INTERVAL + 7'(index), 32'hFFFF_0000 | 32'(1000 + 37 * index));
+      expect_reg(REG_INTERVAL + 7'(index), 32'(1000 + 37 * index), "INTERVAL fields");
+    end
+    reg_write(REG_INTERVAL, 32'h0000_FFFF);
+    expect_reg(REG_INTERVAL, 32'h0000_FFFF, "INTERVAL all ones");
+    reg_write(REG_MEM_ADDR, 32'hFFF0_FFFF | 32'(histograms - 1) << 16);
+    expect_reg(REG_MEM_ADDR, 32'(histograms - 1) << 16 | 32'h3FF, "MEM_ADDR fields");
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_STATUS, 32'h1F);
+    reg_write(REG_PUSH_COUNT, 32'h1234);
+    expect_reg(REG_ID, {24'h0EF040, 8'(depth)}, "ID after a write");
+    expect_reg(REG_STATUS, 32'h0, "STATUS after a write");
+    expect_reg(REG_PUSH_COUNT, 32'h0, "PUSH_COUNT after a write");
+    reg_write(REG_CONTROL, 32'hFFFF_FFFC);
+    expect_reg(REG_CONTROL, 32'h0, "CONTROL after a write");
+    expect_reg(REG_STATUS, 32'h0, "STATUS after a write to CONTROL without START");
+    for (int address = 7'h0B; address < 7'h10; address++) begin
+      reg_write(7'(address), 32'hFFFF_FFFF);
+      expect_reg(7'(address), 32'h0, "unused address");
+    end
+    for (int address = 7'h10 + histograms; address < 7'h80; address += 13) begin
+      reg_write(7'(address), 32'hFFFF_FFFF);
+      expect_reg(7'(address), 32'h0, "unused address");
+    end
+    expect_reg(REG_FRAMES, 32'h5A5A_A5A5, "FRAMES after writes to unused addresses");
+    reg_write(REG_ACQ_RESET, 32'hFFFF_FFFF);
+    expect_reg(REG_ACQ_RESET, 32'h1, "ACQ_RESET field");
+    expect_reg(REG_STATUS, ST_ACQ_RESET | ST_CLEARING, "STATUS in acquisition reset");
+    reg_write(REG_ACQ_RESET, 32'h0);
+    wait_idle("clear pass after the acquisition reset");
+
+    phase = "flags";
+    reg_write(REG_FRAMES, 32'h0);
+    reg_write(REG_CONTROL, START);
+    reg_write(REG_CONTROL, ABORT);
+    reg_write(REG_FLAGS, FL_INTERVAL_SHORT);
+    expect_reg(REG_FLAGS, FL_START_REFUSED, "FLAGS clear only the bits written");
+    reg_write(REG_FLAGS, FL_START_REFUSED);
+    expect_reg(REG_FLAGS, 32'h0, "FLAGS after write one to clear");
+    reg_write(REG_FRAMES, 32'h1);
+
+    phase = "memory access";
+    for (int macro = 0; macro < histograms; macro++) begin
+      reg_write(REG_MEM_ADDR, 32'(macro) << 16 | 32'(macro * 97 + 5));
+      reg_write(REG_MEM_DATA, 32'hC0DE_0000 | 32'(macro) << 12 | 32'(macro * 97 + 5));
+    end
+    for (int macro = 0; macro < histograms; macro++) begin
+      reg_write(REG_MEM_ADDR, 32'(macro) << 16 | 32'(macro * 97 + 5));
+      expect_reg(REG_MEM_DATA, 32'hC0DE_0000 | 32'(macro) << 12 | 32'(macro * 97 + 5), "memory word read back");
+    end
+    reg_write(REG_MEM_ADDR, 32'h0001_0000 | 32'(97 + 5));
+    reg_write(REG_MEM_DATA, 32'h7777_7777);
+    expect_reg(REG_MEM_DATA, 32'hC0DE_1000 | 32'(97 + 5), "MEM_DATA after a write keeps the fetched word");
+    reg_write(REG_MEM_ADDR, 32'h0000_0000);
+    expect_reg(REG_MEM_DATA, 32'h0, "untouched memory word");
+    expect_flags(32'h0, "memory access while idle");
+
+    phase = "rst_n clears memory";
+    pulse_rst_n();
+    wait_idle("clear pass after rst_n");
+    for (int macro = 0; macro < histograms; macro += 3) begin
+      reg_write(REG_MEM_ADDR, 32'(macro) << 16 | 32'(macro * 97 + 5));
+      expect_reg(REG_MEM_DATA, 32'h0, "memory word after the clear pass");
+    end
+
+    phase = "IDCODE and BYPASS";
+    tap_reset();
+    tap_dr(32, 64'h0, scan);
+    if (scan[31:0] !== IDCODE)
+      error($sformatf("IDCODE after Test-Logic-Reset is 0x%08h", scan[31:0]));
+    tap_ir(IR_BYPASS, captured);
+    if (captured !== 4'b0001)
+      error($sformatf("Capture-IR loads %04b", captured));
+    expect_idcode("IDCODE instruction");
+    pattern = 64'h0000_0000_B5C3_96A1;
+    tap_instruction(IR_BYPASS);
+    tap_dr(33, pattern, scan);
+    if (scan[0] !== 1'b0 || scan[32:1] !== pattern[31:0])
+      error($sformatf("BYPASS shifts out 0x%09h", scan[32:0]));
+    tap_instruction(4'b0011);
+    tap_dr(33, pattern, scan);
+    if (scan[0] !== 1'b0 || scan[32:1] !== pattern[31:0])
+      error($sformatf("unused instruction 0011 shifts out 0x%09h, BYPASS expected", scan[32:0]));
+
+    phase = "MBIST status while idle";
+    mbist_status(active, done, fail);
+    if (active !== 1'b0 || done !== 1'b0 || fail !== 20'h0)
+      error($sformatf("MBIST_STATUS active %b done %b fail 0x%05h while idle", active, done, fail));
+    tap_instruction(IR_MBIST_CTRL);
+    tap_dr(1, 64'h0, scan);
+    if (scan[0] !== 1'b0)
+      error("MBIST_CTRL captures RUN as 1 while idle");
+
+    phase = "rst_n during Shift-DR";
+    load_case("mixed");
+    program_case();
+    pulse_during_shift();
+
+    phase = "scan mode entry";
+    program_case();
+    tap_write(IR_SCAN_MODE, 1'b1);
+    tap_dr(1, 64'h1, scan);
+    if (scan[0] !== 1'b1)
+      error("SCAN_MODE does not read back 1");
+    scan_en = 1'b1;
+    for (int cycle = 0; cycle < 200; cycle++) begin
+      @(negedge clk);
+      scan_en = 1'($urandom_range(0, 1));
+      adc_data[7:0] = 8'($urandom);
+    end
+    scan_en = 1'b0;
+
+    phase = "rst_n in scan mode";
+    pulse_rst_n();
+    #(100.0);
+    tap_dr(1, 64'h1, scan);
+    if (scan[0] !== 1'b1)
+      error("SCAN_MODE cleared by rst_n");
+
+    phase = "scan mode exit";
+    tap_dr(1, 64'h0, scan);
+    first_access_after_reset(phase);
+    defaults_after_core_reset("registers after leaving scan mode");
+    wait_idle("clear pass after scan mode");
+    expect_flags(32'h0, "flags after scan mode");
+    phase = "acquisition after scan mode";
+    program_case();
+    acquire_begin();
+    acquire_end(1'b1, case_flags());
+    check_offsets();
+  endtask
+
+  task automatic run_mbist();
+    logic [31:0] value;
+    logic        active;
+    logic        done;
+    logic [19:0] fail;
+    real         begun;
+    power_up(1'b1);
+    load_case("mixed");
+    program_case();
+
+    phase = "MBIST pass";
+    tap_write(IR_MBIST_CTRL, 1'b1);
+    begun = $realtime;
+    reg_read(REG_STATUS, value);
+    if ((value & ST_MBIST) == 0)
+      error($sformatf("STATUS 0x%02h while MBIST runs", value));
+    reg_write(REG_CONTROL, START);
+    reg_write(REG_MEM_ADDR, 32'h0000_0001);
+    reg_write(REG_MEM_DATA, 32'h1111_1111);
+    reg_write(REG_FRAMES, case_cfg[1]);
+    reg_read(REG_STATUS, value);
+    if ((value & ST_BUSY) != 0)
+      error("start accepted while MBIST runs");
+    expect_flags(FL_START_REFUSED | FL_WRITE_IGNORED, "start and memory write while MBIST runs");
+    mbist_status(active, done, fail);
+    if (active !== 1'b1 || done !== 1'b0)
+      error($sformatf("MBIST_STATUS active %b done %b while running", active, done));
+    do begin
+      #(2000.0);
+      mbist_status(active, done, fail);
+    end while (done !== 1'b1 && $realtime - begun < 1.5 * MBIST_CYCLE_LIMIT * core_period);
+    $display("FIGURE mbist_cycles %0.0f", ($realtime - begun) / core_period);
+    if (done !== 1'b1 || active !== 1'b0)
+      error($sformatf("MBIST not done after %0.0f core cycles", ($realtime - begun) / core_period));
+    else if ($realtime - begun > MBIST_CYCLE_LIMIT * core_period)
+      error($sformatf("MBIST took %0.0f core cycles", ($realtime - begun) / core_period));
+    if (fail !== 20'h0)
+      error($sformatf("MBIST fails 0x%05h on a fault-free memory", fail));
+
+    phase = "RUN held across rst_n";
+    pulse_rst_n();
+    #(110.0);
+    reg_read(REG_STATUS, value);
+    if ((value & ST_MBIST) == 0)
+      error($sformatf("no new MBIST run after rst_n with RUN held, STATUS 0x%02h", value));
+    mbist_status(active, done, fail);
+    if (active !== 1'b1 || done !== 1'b0)
+      error($sformatf("MBIST_STATUS active %b done %b after rst_n with RUN held", active, done));
+    wait_cycles(3300);
+
+    phase = "MBIST stopped with RUN";
+    tap_write(IR_MBIST_CTRL, 1'b0);
+    program_case();
+    wait_idle("clear pass after a stopped MBIST");
+    mbist_status(active, done, fail);
+    if (active !== 1'b0 || done !== 1'b0)
+      error($sformatf("MBIST_STATUS active %b done %b after a stopped run", active, done));
+    acquire_begin();
+    acquire_end(1'b1, case_flags());
+
+    phase = "TRST during MBIST";
+    tap_write(IR_MBIST_CTRL, 1'b1);
+    wait_cycles(3200);
+    pulse_trst();
+    tap_leave_reset();
+    wait_idle("clear pass after TRST during MBIST");
+    acquire_begin();
+    acquire_end(1'b1, case_flags());
+
+    phase = "MBIST during acquisition";
+    acquire_begin();
+    wait_pushes(4, phase);
+    tap_write(IR_MBIST_CTRL, 1'b1);
+    #(200.0);
+    expect_quiet(20000.0, phase);
+    reg_read(REG_STATUS, value);
+    if ((value & (ST_MBIST | ST_BUSY)) != ST_MBIST)
+      error($sformatf("STATUS 0x%02h with MBIST over an acquisition", value));
+    tap_write(IR_MBIST_CTRL, 1'b0);
+    stop_feed();
+    wait_idle("clear pass after MBIST over an acquisition");
+    expect_flags(FL_ABORTED, phase);
+    acquire_begin();
+    acquire_end(1'b1, case_flags());
+
+    phase = "MBIST during readout";
+    acquire_begin();
+    wait_beats(200, acquisition_ns());
+    tap_write(IR_MBIST_CTRL, 1'b1);
+    reg_read(REG_STATUS, value);
+    if ((value & 32'h1F) != (ST_BUSY | ST_READOUT | ST_MBIST | ST_CLEARING))
+      error($sformatf("STATUS 0x%02h with MBIST asked for during readout", value));
+    mbist_status(active, done, fail);
+    if (active !== 1'b1)
+      error("MBIST_STATUS does not show the request that waits for readout");
+    collect_spectrum(1'b1);
+    wait_status(ST_MBIST | ST_BUSY, ST_MBIST, 20000.0, "MBIST after readout");
+    wait_cycles(2000);
+    tap_write(IR_MBIST_CTRL, 1'b0);
+    wait_idle("clear pass after MBIST");
+    expect_flags(32'h0, phase);
+    acquire_begin();
+    acquire_end(1'b1, case_flags());
+    check_offsets();
+  endtask
+
+  // RESETS
+  int sweep = 8;
+
+  // The reset in a sweep step must meet an acquisition that is firing.
+  task automatic expect_traffic(input int pushes_before, input string what);
+    if (push_count <= pushes_before)
+      error($sformatf("%s: no push fired before the reset, so it did not meet traffic", what));
+  endtask
+
+  task automatic reset_recovery(input string what, input bit core_reset);
+    if (core_reset) begin
+      fork
+        first_access_after_reset(what);
+        expect_quiet(5000.0, what);
+      join
+      defaults_after_core_reset(what);
+      wait_idle({"clear pass, ", what});
+      expect_flags(32'h0, what);
+      program_case();
+    end else begin
+      wait_idle({"clear pass, ", what});
+      reg_write(REG_FLAGS, FL_ALL);
+    end
+    acquire_begin();
+    acquire_end(1'b1, case_flags());
+  endtask
+
+  task automatic run_reset_core();
+    int pushes;
+    power_up(1'b1);
+    load_case("mixed");
+
+    for (int step = 0; step < sweep; step++) begin
+      phase = $sformatf("rst_n at step %0d of an ADC word crossing", step);
+      pushes = push_count;
+      scramble(1'b1);
+      #(real'($urandom_range(1000, 8000)));
+      align_to_adc(step);
+      expect_traffic(pushes, phase);
+      rst_n = 1'b0;
+      #(1.0);
+      if (push_trig !== 1'b0 || spec_valid !== 1'b0)
+        error("push_trig or spec_valid high during rst_n");
+      #(RST_MIN_NS - 1.0);
+      rst_n = 1'b1;
+      reset_recovery(phase, 1'b1);
+    end
+
+    phase = "rst_n during readout";
+    dirty_memory(2);
+    acquire_begin();
+    wait_beats(900, acquisition_ns());
+    pulse_rst_n();
+    stop_feed();
+    reset_recovery(phase, 1'b1);
+
+    phase = "SPI frames across rst_n";
+    reg_write(REG_FRAMES, 32'h7);
+    fork
+      reg_write(REG_FRAMES, 32'h9);
+      begin
+        #(1500.0);
+        pulse_rst_n();
+      end
+    join
+    expect_reg(REG_FRAMES, 32'h1, "write across an rst_n pulse");
+    fork
+      reg_write(REG_THRESHOLD, 32'h15);
+      begin
+        #(10.0);
+        pulse_rst_n();
+      end
+    join
+    expect_reg(REG_THRESHOLD, 32'h0, "write that starts just before rst_n");
+    fork
+      pulse_rst_n();
+      begin
+        #(40.0);
+        reg_write(REG_BASELINE, 32'h0033_0044);
+      end
+    join
+    expect_reg(REG_BASELINE, 32'h0, "write that starts during rst_n");
+    wait_idle("after frames across rst_n");
+
+    phase = "TAP through rst_n";
+    pulse_during_shift();
+    expect_idcode("IDCODE after rst_n");
+  endtask
+
+  task automatic run_reset_acq();
+    int          pushes;
+    logic [31:0] value;
+    power_up(1'b1);
+    load_case("mixed");
+    program_case();
+
+    for (int step = 0; step < sweep; step++) begin
+      phase = $sformatf("ACQ_RESET at step %0d of an ADC word crossing", step);
+      dirty_memory(1);
+      acquire_begin();
+      #(real'($urandom_range(2000, 15000)));
+      align_to_adc(step);
+      width_check = 1'b0;
+      pushes = push_count;
+      reg_write(REG_ACQ_RESET, 32'h1);
+      stop_feed();
+      if (pushes == 0 || beat_count != 0)
+        error("ACQ_RESET did not meet an acquisition that was firing");
+      if (push_trig !== 1'b0 || spec_valid !== 1'b0)
+        error("push_trig or spec_valid high in acquisition reset");
+      reg_read(REG_STATUS, value);
+      if ((value & 32'h1F) != (ST_ACQ_RESET | ST_CLEARING))
+        error($sformatf("STATUS 0x%02h in acquisition reset", value));
+      expect_reg(REG_PUSH_COUNT, 32'h0, "PUSH_COUNT in acquisition reset");
+      expect_quiet(200.0, "in acquisition reset");
+      reg_write(REG_ACQ_RESET, 32'h0);
+      reg_write(REG_CONTROL, START);
+      reg_read(REG_STATUS, value);
+      if ((value & ST_BUSY) != 0)
+        error("start accepted in the first frame after the acquisition reset");
+      expect_flags(FL_START_REFUSED, "start during the clear pass after ACQ_RESET");
+      check_setting("registers kept through ACQ_RESET");
+      reset_recovery(phase, 1'b0);
+    end
+
+    phase = "requests in acquisition reset";
+    reg_write(REG_ACQ_RESET, 32'h1);
+    reg_write(REG_CONTROL, START);
+    reg_write(REG_MEM_ADDR, 32'h0001_0002);
+    reg_write(REG_MEM_DATA, 32'hFFFF_FFFF);
+    reg_write(REG_THRESHOLD, case_cfg[3]);
+    expect_quiet(500.0, "start in acquisition reset");
+    expect_flags(FL_START_REFUSED | FL_WRITE_IGNORED, "requests in acquisition reset");
+    reg_write(REG_ACQ_RESET, 32'h0);
+    wait_idle("clear pass");
+
+    phase = "ACQ_RESET during readout";
+    acquire_begin();
+    wait_beats(1500, acquisition_ns());
+    width_check = 1'b0;
+    reg_write(REG_ACQ_RESET, 32'h1);
+    stop_feed();
+    expect_quiet(2000.0, "ACQ_RESET during readout");
+    reg_write(REG_ACQ_RESET, 32'h0);
+    reset_recovery(phase, 1'b0);
+
+    phase = "ACQ_RESET during the clear pass";
+    for (int macro = 0; macro < histograms; macro++) begin
+      reg_write(REG_MEM_ADDR, 32'(macro) << 16 | 32'(1023 - 2 * macro));
+      reg_write(REG_MEM_DATA, 32'hFFFF_FFF0);
+    end
+    reg_write(REG_ACQ_RESET, 32'h1);
+    reg_write(REG_ACQ_RESET, 32'h0);
+    reg_write(REG_ACQ_RESET, 32'h1);
+    reg_write(REG_ACQ_RESET, 32'h0);
+    reg_write(REG_FLAGS, FL_ALL);
+    reset_recovery(phase, 1'b0);
+    check_offsets();
+  endtask
+
+  // RUN rises on Update-DR. jtag_trst_n falls step core cycles after the
+  // rising TCK edge that enters Update-DR, and TMS stays high until the TAP
+  // is back in Test-Logic-Reset.
+  task automatic trst_after_run(input int step);
+    logic tdo;
+    tap_instruction(IR_MBIST_CTRL);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b1, tdo);
+    fork
+      begin
+        #(tck_period / 2.0 + 0.3 + real'(step) * core_period);
+        pulse_trst();
+      end
+      repeat (6) tap_step(1'b1, 1'b0, tdo);
+    join
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic run_reset_tap();
+    logic [31:0] value;
+    logic [63:0] scan;
+    logic        tdo;
+    power_up(1'b0);
+    load_case("mixed");
+    program_case();
+
+    phase = "TRST during Shift-DR";
+    tap_instruction(IR_BYPASS);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    repeat (5) tap_step(1'b0, 1'b1, tdo);
+    pulse_trst();
+
+    phase = "first TCK after TRST";
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int position = 0; position < 32; position++) begin
+      tap_step(position == 31, 1'b0, tdo);
+      scan[position] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    if (scan[31:0] !== IDCODE)
+      error($sformatf("IDCODE in the first scan after TRST is 0x%08h", scan[31:0]));
+
+    phase = "TCK ignored during TRST";
+    tap_instruction(IR_BYPASS);
+    jtag_trst_n = 1'b0;
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    jtag_trst_n = 1'b1;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_dr(32, 64'h0, scan);
+    if (scan[31:0] !== IDCODE)
+      error($sformatf("IDCODE after TCK during TRST is 0x%08h", scan[31:0]));
+
+    phase = "rst_n during Shift-DR";
+    pulse_during_shift();
+    program_case();
+
+    for (int step = 0; step < sweep; step++) begin
+      phase = $sformatf("TRST at step %0d of the MBIST start crossing", step);
+      dirty_memory(1);
+      trst_after_run(step);
+      wait_status(ST_MBIST, 32'h0, 1.5 * MBIST_CYCLE_LIMIT * core_period, phase);
+      reset_recovery(phase, 1'b0);
+      expect_idcode("IDCODE after the sweep step");
+    end
+
+    phase = "TRST in scan mode";
+    tap_write(IR_SCAN_MODE, 1'b1);
+    #(500.0);
+    pulse_trst();
+    fork
+      first_access_after_reset(phase);
+      tap_leave_reset();
+    join
+    defaults_after_core_reset("registers after TRST in scan mode");
+    wait_idle("clear pass after TRST in scan mode");
+    expect_flags(32'h0, "flags after scan mode");
+    program_case();
+
+    phase = "TRST during an acquisition";
+    acquire_begin();
+    wait_pushes(6, phase);
+    tap_instruction(IR_IDCODE);
+    fork
+      pulse_trst();
+      repeat (4) tap_step(1'b1, 1'b0, tdo);
+    join
+    tap_step(1'b0, 1'b0, tdo);
+    acquire_end(1'b1, case_flags());
+    expect_idcode("IDCODE after TRST during an acquisition");
+    check_offsets();
+  endtask
+
+  task automatic run_reset_all();
+    int          pushes;
+    logic [63:0] scan;
+    logic        tdo;
+    real         trst_length;
+    power_up(1'b1);
+    load_case("mixed");
+
+    for (int step = 0; step < sweep; step++) begin
+      phase = $sformatf("rst_n, TRST and ACQ_RESET at step %0d", step);
+      pushes = push_count;
+      scramble(1'b1);
+      expect_traffic(pushes, phase);
+      if (step % 2 == 1)
+        reg_write(REG_ACQ_RESET, 32'h1);
+      if (step % 3 == 2)
+        tap_write(IR_SCAN_MODE, 1'b1);
+      else
+        tap_write(IR_MBIST_CTRL, 1'b1);
+      align_to_adc(step);
+      trst_length = step % 2 == 0 ? TRST_MIN_NS : RST_MIN_NS + 20.0;
+      fork
+        pulse_rst_n();
+        begin
+          jtag_trst_n = 1'b0;
+          #(trst_length);
+          jtag_trst_n = 1'b1;
+        end
+      join
+      fork
+        first_access_after_reset(phase);
+        begin
+          tap_step(1'b1, 1'b0, tdo);
+          tap_step(1'b0, 1'b0, tdo);
+          tap_dr(32, 64'h0, scan);
+          if (scan[31:0] !== IDCODE)
+            error($sformatf("IDCODE right after both resets is 0x%08h", scan[31:0]));
+        end
+      join
+      defaults_after_core_reset(phase);
+      wait_status(32'h1F, 32'h0, 1.5 * MBIST_CYCLE_LIMIT * core_period, phase);
+      expect_flags(32'h0, phase);
+      program_case();
+      acquire_begin();
+      acquire_end(1'b1, case_flags());
+    end
+    check_offsets();
+  endtask
+
+  //==========================================================================
+  // MAIN
+  //==========================================================================
+
+  initial begin : watchdog
+    #(10.0);
+    #(watchdog_ns);
+    $display("BENCH FAIL watchdog after %0.0f ns in %s", watchdog_ns, phase);
+    $finish;
+  end
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 9.708;
+    void'($urandom(seed));
+    clear_offsets();
+    case (test)
+      "workload":    watchdog_ns = 1.0e6;
+      "rate":        watchdog_ns = 1.0e6;
+      "overflow":    watchdog_ns = 1.0e6;
+      "saturate":    watchdog_ns = 2.0e6;
+      "refuse":      watchdog_ns = 2.0e6;
+      "regs_tap":    watchdog_ns = 3.0e6;
+      "mbist":       watchdog_ns = 5.0e6;
+      "reset_core":  watchdog_ns = 6.0e6;
+      "reset_acq":   watchdog_ns = 6.0e6;
+      "reset_tap":   watchdog_ns = 6.0e6;
+      "reset_all":   watchdog_ns = 8.0e6;
+      default:       watchdog_ns = 1.0e5;
+    endcase
+    note($sformatf("test %s, seed %0d, core clock %0.3f ns", test, seed, core_period));
+    case (test)
+      "workload":    run_workload();
+      "rate":        run_rate();
+      "overflow":    run_overflow();
+      "saturate":    run_saturate();
+      "refuse":      run_refuse();
+      "regs_tap":    run_regs_tap();
+      "mbist":       run_mbist();
+      "reset_core":  run_reset_core();
+      "reset_acq":   run_reset_acq();
+      "reset_tap":   run_reset_tap();
+      "reset_all":   run_reset_all();
+      default:       error($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,75 @@
+// Four-state check that no output of efp_chip is unknown once both resets have acted.
+`timescale 1ns/1ps
+
+module four_state_tb;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        adc_clk = 1'b0;
+  logic [19:0] adc_data = '0;
+  logic        scan_en = 1'b0;
+  logic        spi_cs_n = 1'b1;
+  logic        spi_sclk = 1'b0;
+  logic        spi_mosi = 1'b0;
+  logic        jtag_trst_n = 1'b0;
+  logic        jtag_tck = 1'b0;
+  logic        jtag_tms = 1'b1;
+  logic        jtag_tdi = 1'b0;
+  wire         push_trig;
+  wire  [15:0] spec_data;
+  wire         spec_valid;
+  wire         spec_clk;
+  wire         spi_miso;
+  wire         jtag_tdo;
+
+  integer      errors = 0;
+  integer      cycles = 0;
+  bit          skip_trst;
+
+  efp_chip dut (
+    .clk(clk), .rst_n(rst_n), .push_trig(push_trig), .scan_en(scan_en),
+    .spi_cs_n(spi_cs_n), .spi_sclk(spi_sclk), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
+    .jtag_trst_n(jtag_trst_n), .jtag_tck(jtag_tck), .jtag_tms(jtag_tms), .jtag_tdi(jtag_tdi),
+    .jtag_tdo(jtag_tdo), .adc_clk(adc_clk), .adc_data(adc_data),
+    .spec_data(spec_data), .spec_valid(spec_valid), .spec_clk(spec_clk)
+  );
+
+  // CLOCKS
+  always #4.854 clk = ~clk;
+  always #10.0 adc_clk = ~adc_clk;
+  always #25.0 jtag_tck = ~jtag_tck;
+
+  // OUTPUT CHECK
+  // Tri-state pins may float (z) but must never be unknown.
+  task automatic check_outputs(input string when_text);
+    if ($isunknown(push_trig) || $isunknown(spec_valid) || $isunknown(spec_clk) || $isunknown(spec_data)) begin
+      $display("FAIL %s: push_trig=%b spec_valid=%b spec_clk=%b spec_data=%h", when_text, push_trig, spec_valid, spec_clk, spec_data);
+      errors = errors + 1;
+    end
+    if (spi_miso === 1'bx || jtag_tdo === 1'bx) begin
+      $display("FAIL %s: spi_miso=%b jtag_tdo=%b", when_text, spi_miso, jtag_tdo);
+      errors = errors + 1;
+    end
+  endtask
+
+  // SEQUENCE
+  // The bad-input mode leaves jtag_trst_n high, which must show up as unknown outputs.
+  initial begin
+    skip_trst = $test$plusargs("skip_trst");
+    if (skip_trst) jtag_trst_n = 1'b1;
+    #200;
+    rst_n = 1'b1;
+    if (!skip_trst) jtag_trst_n = 1'b1;
+    repeat (20) @(posedge clk);
+    check_outputs("after reset");
+    repeat (2000) begin
+      @(negedge clk);
+      cycles = cycles + 1;
+      if (errors < 5) check_outputs($sformatf("cycle %0d", cycles));
+    end
+    if (errors == 0) $display("FOUR-STATE PASS");
+    else $display("FOUR-STATE FAIL: %0d unknown samples", errors);
+    $finish;
+  end
+
+endmodule
