@@ -1,4 +1,4 @@
-include = "signoff/efp_chip.limits.toml"
+include = ["signoff/efp_chip.limits.toml", "signoff/efp_chip_ports.toml", "signoff/efp_chip_crossings.toml"]
 design = "design.json"
 patience = 4
 
