@@ -9,8 +9,14 @@ plan found four more cases, S1 to S4. S3 replaced the fix of R6. Every case
 below held for the plan as written, and every fix is part of
 *Ocanaridge-EFP specification*.
 
-Bench runs are named by their test name. Other checks are the sign-off
-command's checks and the project's own scripts on the final layout.
+The cases were worked at D = 4, the depth planned at the time. The design uses
+D = 5, and the covering runs are at that depth. Bench runs are named by their
+test name, and the cases they load are ``full_rate`` (workload and rate, every
+interval at the shortest legal value), ``mixed`` (refuse, the four reset runs,
+regs_tap, mbist and overflow) and ``near_full`` with ``saturate`` and
+``mixed`` (saturate). Other checks are the sign-off command's checks and the
+project's own scripts. Where a row rests on the routed layout, the check runs
+at the layout stage and has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -28,29 +34,38 @@ command's checks and the project's own scripts on the final layout.
      - high
      - Intervals are counted in sample pairs, so every push starts at an even
        sample.
-     - bench run workload (a fixed-flight-time peak in every histogram,
-       checked against the model)
+     - bench runs workload and rate. At D = 5 the shortest interval of 103
+       pairs is odd, so their pushes alternate between the first and the
+       second pair of a word, and the spectra are checked against the model.
+       The irregular intervals of the ``mixed`` case (refuse, saturate and
+       the reset runs) also start pushes on both pairs.
    * - R2
      - After an odd start one slot must serve bin 1023 of one push and bin 0
        of the next in one cycle, with one bin counter.
      - medium
      - None needed. R1 removes it, because a pair never straddles two pushes
        of one slot.
-     - bench run rate (shortest intervals, windows back to back)
+     - bench run rate (shortest intervals). At D = 5 the windows of one slot
+       are at least 3 pairs apart, so the case cannot arise, and the rate run
+       brings them closest.
    * - R3
      - At D = 3 or 5 with eight intervals, histogram k mod 2D mixes places of
        the sequence and the minimum removes nothing.
      - medium
      - The sequence has 2D intervals, so histogram h holds place h.
-     - bench run workload at the chosen D, against the model
+     - bench runs workload and rate at D = 5 with ten intervals, against the
+       model
    * - R4
      - The SRAMs power up random and only readout clears them, so the first
        spectrum and any after a reset or abort are wrong.
      - high
-     - A clear pass on both ports (512 cycles) follows ``rst_n``, the
-       acquisition reset and an abort, and START is refused until it ends.
-     - bench run reset_acq (acquisition after a reset in mid-run), bench run
-       reset_core, signoff gatesim (memories filled at random)
+     - A clear pass on both ports follows ``rst_n``, the acquisition reset and
+       an abort, and START is refused until it ends.
+     - bench runs reset_acq and reset_core (words written through MEM_ADDR
+       and MEM_DATA before a reset in mid-run, then a checked acquisition),
+       refuse (START during the clear pass), regs_tap (words read back as 0
+       after ``rst_n``), signoff gatesim (memories filled at random and with
+       all ones)
    * - R5
      - In shift, a 1 through the acquisition reset bit or a 0 through a reset
        synchronizer resets other chain flip-flops, so unloads are corrupt.
@@ -58,7 +73,7 @@ command's checks and the project's own scripts on the final layout.
      - In test mode the reset synchronizers pass ``rst_n`` through, ACQ_RESET
        is blocked and the tester holds ``rst_n`` high.
      - scan shift simulation on the final netlist, with patterns that toggle
-       those flip-flops
+       those flip-flops (layout stage)
    * - R6
      - ``rst_n`` did not reset the TAP. With ``jtag_trst_n`` floating, test mode
        can power up set, deselecting the macros and switching the clock
@@ -68,7 +83,8 @@ command's checks and the project's own scripts on the final layout.
        Boards hold ``jtag_trst_n`` low in normal use, which keeps the TAP in
        reset and test mode off.
      - four-state simulation with both resets, and with ``jtag_trst_n`` left
-       high as a case that must fail, and bench run reset_tap
+       high as a case that must fail, and bench run reset_tap (power-up with
+       ``jtag_trst_n`` high, TAP reset through ``jtag_tms``)
    * - R7
      - A lockup latch between the rising and falling trees of ``adc_clk``
        opens on the edge on which the falling-edge register samples, so the
@@ -78,7 +94,7 @@ command's checks and the project's own scripts on the final layout.
        ``clk_core``. Lockup latches sit only between the trees of functional
        domains.
      - scan shift simulation on the final netlist, chain lengths against the
-       scan definition
+       scan definition (layout stage)
    * - R8
      - In shift ``clk_adc`` and ``clk_core`` come from two asynchronous pads,
        so a chain that crosses them has no hold check and no fixed phase.
@@ -86,13 +102,14 @@ command's checks and the project's own scripts on the final layout.
      - One scan clock. The ADC and divided domains take ``clk_core`` through
        test clock multiplexers in test mode.
      - signoff timing, shift mode, slow and fast corners, and the scan shift
-       simulation
+       simulation (both layout stage)
    * - R9
      - A clock left out of one mode's constraints leaves its registers
        unclocked.
      - medium
      - Every clock that reaches a register is defined in every mode.
-     - signoff constrained and slack checks in func, mbist and shift
+     - signoff early check at placement (constrained endpoints in func,
+       mbist and shift), then signoff timing in every mode (layout stage)
    * - R10
      - The rate run's ADC clock (19.416 ns) is faster than the constrained
        20 ns, so it cannot be the power workload.
@@ -106,29 +123,32 @@ command's checks and the project's own scripts on the final layout.
      - low
      - Delay goes on each register's own clock branch or data input, not on
        the shared pad net, with the input transition set in the constraints.
-     - signoff timing, func mode, fast corner
+     - signoff timing, func mode, fast corner (layout stage)
    * - R12
      - The plan routed north-south signals over a macro row on Metal5, which
        runs east-west. Only TopMetal1 runs north-south over the macros.
      - low
      - Corrected. North-south nets are counted against the gaps and row ends.
      - global route congestion at the first placement, signoff routing
+       (layout stage)
    * - R13
      - The SRAM read slack is about 1.1 ns, not 1.4 ns, and about 0.6 ns
        worse at global route.
      - low
      - ``DOUT`` is registered at the pin, and the macro clock pins lead by at
        least 0.3 ns as a clock tree target.
-     - signoff early check at placement, signoff timing, func mode, slow
-       corner
+     - signoff early check at placement, then signoff timing, func mode, slow
+       corner (layout stage)
    * - R14
      - Bin 0 precedes ``push_trig`` by the receiver, FIFO and lane latency plus
        up to one core cycle of synchronizer uncertainty, which the plan did
        not state.
      - low
-     - The fixed offset and the one-cycle spread are stated in the
-       specification.
-     - bench run workload (offset measured on every push)
+     - The offset for each pair of a word and the one-cycle spread are
+       stated in the specification.
+     - every bench run that checks a spectrum except reset_core measures the
+       offset on every push and fails when the pushes on either pair of a
+       word spread over more than one core cycle
    * - S1
      - A START written during readout is accepted. The new push writes into
        words that readout has not reached, so those samples enter the old
@@ -137,7 +157,7 @@ command's checks and the project's own scripts on the final layout.
      - high
      - BUSY covers the time from an accepted START until readout has written
        its last zero, and a START meanwhile is refused and flagged.
-     - bench run refuse
+     - bench run refuse (START and settings written during readout)
    * - S2
      - Ending MBIST with ``jtag_trst_n`` leaves words at all ones with no clear
        pass, and a START during MBIST is accepted. Leaving scan mode keeps the
@@ -146,7 +166,10 @@ command's checks and the project's own scripts on the final layout.
      - START is refused during MBIST. A clear pass follows MBIST however it
        ends. Leaving test mode resets the core from unscanned synchronizer
        flip-flops, and a clear pass follows.
-     - bench runs mbist and reset_tap
+     - bench runs mbist (START and memory writes during MBIST, ``jtag_trst_n``
+       during MBIST), reset_tap (``jtag_trst_n`` in scan mode and in each
+       cycle of the MBIST start crossing) and regs_tap (acquisition after
+       leaving scan mode)
    * - S3
      - ``rst_n`` resets the TAP, which IEEE 1149.1 forbids. On a board chain
        the TAP drops out of Shift-DR while others shift, and in scan mode
@@ -155,7 +178,9 @@ command's checks and the project's own scripts on the final layout.
      - The TAP is reset by ``jtag_trst_n`` alone, asynchronously and with no
        release synchronizer, and boards hold it low in normal use. This
        replaces the fix of R6.
-     - bench run reset_tap (``rst_n`` during Shift-DR), four-state simulation
+     - bench runs reset_tap and reset_core (``rst_n`` during Shift-DR),
+       regs_tap (``rst_n`` in scan mode keeps SCAN_MODE), four-state
+       simulation
    * - S4
      - Scan shift was judged by total power only. Its current flows in other
        places than in acquisition, in the east block above all, which has no
@@ -164,4 +189,4 @@ command's checks and the project's own scripts on the final layout.
      - The static IR analysis runs a second time with scan-shift activity,
        each rail against the same 1.6%.
      - static IR analysis with scan-shift activity on the final layout,
-       next to signoff ir
+       next to signoff ir (layout stage)

@@ -5,7 +5,7 @@ Ocanaridge-EFP interface
 The chip has 52 signal pads. The host sets up and starts an acquisition over
 SPI, the pusher takes ``push_trig``, the ADC feeds ``adc_data`` and the
 spectrum leaves on ``spec_data``. The JTAG TAP controls memory BIST and test
-mode. D is the overlap depth, 4 in this design. Pad positions are in
+mode. D is the overlap depth, 5 in this design. Pad positions are in
 *Ocanaridge-EFP pad map*. Why the chip behaves as it does is in
 *Ocanaridge-EFP specification*.
 
@@ -36,7 +36,7 @@ Ports
      - out
      - ``sg13g2_IOPadOut16mA``
      - ``clk_core``
-     - pusher trigger, active high, 8 core cycles wide
+     - pusher trigger, active high
    * - ``scan_en``
      - in
      - ``sg13g2_IOPadIn``
@@ -181,24 +181,25 @@ limits:
 ``spi_miso`` changes 2 to 3 core cycles (at most 29.1 ns) after each falling
 edge of ``spi_sclk``, plus the pad delay. It is driven from 2 to 3 core cycles
 after ``spi_cs_n`` falls until 2 to 3 core cycles after it rises, and is
-high-impedance otherwise. At 10 MHz the host has a 50 ns half period from the
-falling edge to its sampling edge, which must cover this delay, the board and
-the host's setup time.
+high-impedance otherwise. A frame that was already running when ``rst_n`` was
+released never drives it. At 10 MHz the host samples 50 ns after the falling
+edge, which leaves about 21 ns for the pad delay, the board and the host's
+setup time.
 
 JTAG
 ----
 
 ``jtag_tck`` runs at up to 20 MHz. ``jtag_tms`` and ``jtag_tdi`` are sampled
-on the rising edge and ``jtag_tdo`` changes on the falling edge. After
-``jtag_trst_n`` rises, ``jtag_tms`` must be high at the first rising edge of
-``jtag_tck``.
+on the rising edge, and ``jtag_tdo`` and its output enable change on the
+falling edge. After ``jtag_trst_n`` rises, ``jtag_tms`` must be high at the
+first rising edge of ``jtag_tck``.
 
 Trigger
 -------
 
-``push_trig`` rises a fixed number of core cycles after the sequencer's match
-and is 8 core cycles (77.7 ns) wide. Its latency and its offset from bin 0 are
-given in *Ocanaridge-EFP specification*, Trigger timing.
+``push_trig`` is high for 8 core cycles (77.7 ns) for every push. Its latency
+and its offset from bin 0 are given in *Ocanaridge-EFP specification*, Trigger
+timing.
 
 
 SPI frame
@@ -220,11 +221,12 @@ One frame, framed by ``spi_cs_n`` low, carries one access. Bits go MSB first.
      - data
      - write data on ``spi_mosi``, or read data on ``spi_miso``
 
-- A write takes effect when the 40th bit has been sampled.
-- A read takes the register's value in the core cycle after the command byte
-  is complete. Bit 31 appears on ``spi_miso`` after the 8th falling edge of
-  ``spi_sclk`` and the host samples it on the 9th rising edge. The data bits
-  that the host sends during a read are ignored.
+- A write takes effect within 4 core cycles of the 40th rising edge of
+  ``spi_sclk``.
+- A read takes the register's value 2 to 3 core cycles after the 8th rising
+  edge of ``spi_sclk``. Bit 31 appears on ``spi_miso`` after the 8th falling
+  edge of ``spi_sclk`` and the host samples it on the 9th rising edge. The
+  data bits that the host sends during a read are ignored.
 - ``spi_miso`` is not defined during the command byte and during the data of a
   write.
 - A frame that ends before the 40th rising edge is discarded. Edges after the
@@ -236,7 +238,8 @@ Registers
 =========
 
 All registers are 32 bits wide at word addresses. Unused bits and unused
-addresses read 0, and writes to them are ignored.
+addresses read 0. Writes to unused addresses and to read-only registers are
+ignored and set no flag.
 
 .. list-table::
    :header-rows: 1
@@ -360,23 +363,23 @@ flag that is set and cleared in the same cycle stays set.
 Other registers
 ---------------
 
-- **ID** reads 0x0EF04004 at D = 4.
+- **ID** reads 0x0EF04005 at D = 5.
 - **FRAMES** is 32 bits so that saturation can be reached in a long
-  acquisition. An acquisition fires 2D x FRAMES pushes. FRAMES = 0 makes START
-  refused.
+  acquisition. FRAMES = 0 makes START refused.
 - **PUSH_COUNT** counts modulo 2^32. It is cleared by an accepted START, by
   ``rst_n`` and by the acquisition reset, and it keeps its value after an
   abort. After a complete acquisition it reads 2D x FRAMES.
 - **MEM_ADDR** selects macro m = 2c + p (column c, p = 0 for even bins and 1
   for odd bins) and a word. Bin b of histogram h is in macro
   2 (h mod D) + (b mod 2) at word 512 (h >= D) + (b >> 1). A write to MEM_ADDR
-  also fetches that word through port A into MEM_DATA within 16 core cycles.
-  An index of 2D or more reaches no macro, and what MEM_DATA then reads is not
-  defined.
+  also fetches that word through port A, and MEM_DATA holds it within 10 core
+  cycles of the 40th rising edge of ``spi_sclk``. A write that is ignored
+  leaves MEM_ADDR unchanged. An index of 2D or more reaches no macro. A fetch
+  from it returns 0, and a write to it is dropped without a flag.
 - **MEM_DATA** reads the word fetched by the last accepted MEM_ADDR write. A
   write to MEM_DATA writes the word at MEM_ADDR through port B and does not
   change what MEM_DATA reads.
-- **INTERVAL_i** reset value of 256 pairs is legal for every D from 3 to 5.
+- **INTERVAL_i** resets to a value that is legal for every D from 3 to 5.
 
 Frames are at least 40 ``spi_sclk`` periods long, so a memory access always
 completes before the next frame can read MEM_DATA or issue another access.
@@ -481,9 +484,8 @@ Other meetings
   set. MBIST runs in both cases and a clear pass follows.
 - **Memory fetch when MBIST starts.** The order is free. The word in MEM_DATA
   is then not defined, and the memories are cleared after MBIST anyway.
-- **Read of a register that changes.** A read returns the value in the core
-  cycle after the command byte. A change in that same cycle may or may not be
-  seen.
+- **Read of a register that changes.** A read takes the value in one core
+  cycle (see SPI frame). A change in that same cycle may or may not be seen.
 - **STATUS.MBIST_ACTIVE and the TAP's MBIST status.** Both show the same state
   through separate synchronizers and may differ for a few cycles of either
   clock.
@@ -493,7 +495,11 @@ Other meetings
   macros are deselected and ACQ_RESET is blocked. SPI accesses in test mode
   have no lasting effect, because leaving test mode resets the core, registers
   included, and a clear pass follows. A BIST run with SCAN_MODE set reports
-  fails and is not valid.
+  fails and is not valid. With ``clk`` or ``adc_clk`` running, setting
+  SCAN_MODE can glitch the ADC and spectrum clocks, so the tester stops them
+  first.
+- **ADC pairs stop during an acquisition.** The sequencer waits with BUSY set
+  and fires no push until pairs arrive again. ABORT or a reset ends the wait.
 - **Reset of the spectrum domain during readout.** The spectrum stops short.
   The host knows this because it issued the reset, and discards the partial
   spectrum. The next spectrum starts with bin 0.
@@ -512,7 +518,10 @@ The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction
 register. Capture-IR loads 0001. Test-Logic-Reset selects IDCODE and clears
 RUN and SCAN_MODE. The chip has no boundary-scan register, so EXTEST and
 SAMPLE/PRELOAD are not provided. Data registers shift LSB first from
-``jtag_tdi`` to ``jtag_tdo``, and RUN and SCAN_MODE change on Update-DR.
+``jtag_tdi`` to ``jtag_tdo``. The instruction, RUN and SCAN_MODE are updated
+on the rising edge of ``jtag_tck`` that leaves Update-IR or Update-DR, half a
+TCK period later than IEEE 1149.1 places the update. Only ``jtag_trst_n`` and
+the Test-Logic-Reset state reset the TAP.
 
 .. list-table::
    :header-rows: 1
@@ -535,7 +544,7 @@ SAMPLE/PRELOAD are not provided. Data registers shift LSB first from
      - sets RUN
    * - 0101
      - MBIST_STATUS
-     - 4D+2 (18)
+     - 4D+2 (22)
      - {fail[4D-1:0], DONE, ACTIVE}
      - none, read only
    * - 0110
@@ -550,17 +559,22 @@ SAMPLE/PRELOAD are not provided. Data registers shift LSB first from
      - none
 
 IDCODE is version 1 in bits 31:28, part number 0xEF04 in bits 27:12,
-manufacturer field 0 in bits 11:1 and 1 in bit 0.
+manufacturer field 0 in bits 11:1 and 1 in bit 0. A manufacturer field of 0 is
+not an assigned JEDEC identity, so board test software must be given this
+IDCODE explicitly.
 
 MBIST_STATUS has ACTIVE in bit 0 and DONE in bit 1. Bit 2 + 2m is the port A
 fail flag of macro m and bit 3 + 2m its port B flag. DONE is set when a run
-completes and cleared when the next run starts or by ``rst_n``. The fail flags
-are sticky through a run, cleared when a run starts, and valid when DONE is 1.
+completes and cleared when the next run starts or by ``rst_n``. ACTIVE falls
+only after DONE has risen, so a poll never reads both at 0 at the end of a
+run. The fail flags are sticky through a run, cleared when a run starts, and
+valid when DONE is 1.
 
 A BIST run from the TAP:
 
 1. Load MBIST_CTRL and shift in 1. The run starts when the core sees RUN rise.
-2. Load MBIST_STATUS and read it until DONE is 1 (about 20,500 core cycles).
+2. Load MBIST_STATUS and read it until DONE is 1 (run time in
+   *Ocanaridge-EFP specification*, Memory BIST).
 3. Read the fail flags.
 4. Load MBIST_CTRL and shift in 0. RUN must fall before the next run can start.
    A fall while the run is active stops it.
@@ -574,8 +588,10 @@ Spectrum stream
 - The first beat of a bin carries bits 15:0 of the 32-bit minimum and the
   second carries bits 31:16. The two beats of one bin are on consecutive
   ``spec_clk`` cycles.
-- ``spec_valid`` is high on every beat. Gaps between bins are allowed, and
-  ``spec_data`` is not defined while ``spec_valid`` is low.
+- ``spec_valid`` is high on every beat and low between most bins, because
+  readout produces a bin more slowly than two beats (see
+  *Ocanaridge-EFP specification*, Readout). The receiver must accept any gap
+  between bins. ``spec_data`` is not defined while ``spec_valid`` is low.
 - Bin b carries the minimum of bin b over the 2D histograms, each holding
   FRAMES records.
 - One spectrum follows every acquisition that is not aborted or reset. The

@@ -8,8 +8,8 @@ The pinout is that of the previous part, so that boards carry over. The ADC
 bus and the spectrum bus share the south edge in ascending order, and clock,
 reset, trigger, scan enable, SPI and JTAG are on the north edge. The north and
 south edges are listed from west to east, and the east and west edges from
-south to north. Scan uses eight ADC and eight spectrum data pads, so test adds
-no pad.
+south to north. Scan reuses eight ADC and eight spectrum data pads, so
+``scan_en`` is the only pad that test adds.
 
 The core supply pads stand in VDD and VSS pairs on the two long edges, next to
 the parts of the core that draw the most current. On the south edge one pair

@@ -13,8 +13,9 @@ as a 1,024-bin spectrum.
 
 The chip is one flat level, ``efp_chip``, in IHP SG13G2. It contains the pad
 ring, 2D two-port SRAM macros (``RM_IHPSG13_2P_1024x32_c2_bm_bist``) and the
-logic, with a 103 MHz core clock. D is the overlap depth (``OVERLAP_DEPTH``).
-Figures below are for D = 4 unless stated otherwise.
+logic, with a 103 MHz core clock. D is the overlap depth (``OVERLAP_DEPTH``),
+which is 5 in this design (see Overlap depth). Sizes are given as formulas in D
+with their values at D = 5.
 
 Pins, registers, the SPI frame, the TAP and the stream format are specified in
 *Ocanaridge-EFP interface*. Pad positions are in *Ocanaridge-EFP pad map*.
@@ -30,10 +31,12 @@ The ADC sends four 10-bit samples per 50 MHz ``adc_clk`` period over 20 pins at
 double data rate, 200 MS/s in all. Each edge carries one sample pair, the
 earlier sample on ``adc_data[9:0]``. The receiver joins the pair captured on a
 rising edge and the pair captured on the following falling edge into one 40-bit
-word and writes it into an eight-word asynchronous FIFO with Gray-coded
-pointers. The core side reads one pair per core cycle. The core can therefore
-take 206 MS/s against the 200 MS/s that arrive, and the FIFO never fills while
-``adc_clk`` is at most half the core clock.
+word and writes it, on the next rising edge, into an eight-word asynchronous
+FIFO with Gray-coded pointers. The core side presents the first pair of a word
+2 to 3 core cycles after that write and the second pair in the cycle after,
+one pair per core cycle. The core can therefore take 206 MS/s against the
+200 MS/s that arrive, and the FIFO never fills while ``adc_clk`` is at most
+half the core clock.
 
 Two lanes condition the pair. The even lane takes the earlier sample and the
 odd lane the later one. Each lane subtracts its own baseline, clips at zero and
@@ -82,12 +85,44 @@ The crossbar keeps one bin counter per slot. Every pair that falls in an active
 window is sent to the column of that push's slot, the even sample to the even
 macro and the odd sample to the odd macro. Each macro has its own accumulate
 pipeline. It reads the word on port A, registers ``A_DOUT`` directly at the
-pin, adds the sample with 32-bit saturation and writes the sum back on port B
-4 core cycles after the read.
+pin, adds the sample with 32-bit saturation and writes the sum back on port B.
+
+The path from the FIFO to the macros is a fixed pipeline with no stall. The
+table counts core clock edges from the edge that registers a pair at the FIFO
+output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Stage
+     - Edge
+   * - lane output register
+     - 1
+   * - ``push_trig`` register (``trig_q``), for a push that starts on this pair
+     - 2
+   * - crossbar column outputs, after three registers
+     - 4
+   * - port A request register
+     - 5
+   * - macro read (``A_CLK``)
+     - 6
+   * - ``A_DOUT`` register
+     - 7
+   * - saturating add
+     - 8
+   * - port B request register
+     - 9
+   * - macro write (``B_CLK``)
+     - 10
+
+The sequencer compares the pair count with the next push in the cycle the pair
+sits at the lane outputs, and its slot information passes two registers to
+meet the pair at the crossbar.
 
 Every covered sample costs one read-modify-write even when it is zero, so the
 power drawn does not depend on the data. With D pushes covering every pair the
-core performs 2D read-modify-writes per cycle (8 at D = 4).
+core performs 2D read-modify-writes per cycle.
 
 Readout
 -------
@@ -97,22 +132,28 @@ it reads the two histograms held by every column (from the even macro for even
 b, from the odd macro for odd b), writes zero back to both words on port B, and
 passes the running minimum along a registered chain from column 0 to column
 D-1. The 32-bit minimum goes to the formatter through a toggle handshake. The
-formatter sends it as two 16-bit beats, low half first, on ``spec_clk`` at a
-quarter of the core clock.
+formatter takes the word at the first ``clk_spec`` edge after the request,
+which is 1 to 4 core cycles later. It launches the low half on that edge and
+the high half on the next, as two 16-bit beats at a quarter of the core clock.
 
-The formatter sets the pace at one bin per eight core cycles, so a readout
-takes 8,192 core cycles (79.5 us). Once started, readout always completes all
-1,024 bins, and only a reset cuts it. It leaves every word at zero, so no clear
-pass is needed before the next acquisition. BUSY falls when readout has
-written its last zero.
+Readout has one bin in flight and takes D + 6 core cycles per bin, because
+each bin waits for the macro reads and the D stages of the minimum chain before
+the next bin is read. A readout therefore lasts 1,024 (D + 6) + 1 core
+cycles, 11,265 cycles (109.4 us) at D = 5. The formatter needs only 8 core
+cycles for the two beats of a bin, so readout sets the pace and the stream has
+gaps between bins.
+
+Once started, readout always completes all 1,024 bins, and only a reset cuts
+it. It leaves every word at zero, so no clear pass is needed before the next
+acquisition. BUSY falls when readout has written its last zero.
 
 Clear pass
 ----------
 
 The macros power up with random contents, and an acquisition that ends early
 leaves partial histograms. The clear pass writes zero to every word of every
-macro, with ports A and B writing different words, in 512 cycles. It runs
-after each of these events:
+macro in 512 cycles, port A writing word i and port B word i + 512 in the same
+cycle. It runs after each of these events:
 
 - release of ``rst_n``,
 - release of the acquisition reset,
@@ -122,8 +163,10 @@ after each of these events:
 
 A clear pass that is owed while MBIST runs or while the acquisition path is in
 reset waits until they end, and a later event restarts it from the first word.
-CLEARING is set from the event until the last word has been written, and START
-is refused while it is set.
+CLEARING is set from the event until the last write has been issued, two
+cycles before that write reaches the macro. START is refused while CLEARING is
+set, so a START within about 513 core cycles (5.0 us) after any reset is
+refused.
 
 
 Sizes and margins
@@ -132,32 +175,72 @@ Sizes and margins
 Overlap depth
 -------------
 
-D is planned at 4 and accepted from 3 to 5. It is set once at the top level,
-at the first synthesis, to the value that comes nearest to the planned 31,000
-cells. The ID register reports it.
+D was planned at 4 and is accepted from 3 to 5. It is set once, by the
+default of ``OVERLAP_DEPTH`` in ``efp_chip``, to the value whose first
+synthesis comes nearest to the planned 31,000 cells. The ID register reports
+it.
+
+We synthesized the full chip at each legal depth with Yosys, the SRAM macro as
+a black box, mapped to the SG13G2 standard cells. The counts are before scan
+insertion, clock tree and repair buffers, and include the 70 pads and the 2D
+macros. The area is that of the standard cells alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 16 28 28 28
+
+   * - D
+     - Cells
+     - Flip-flops
+     - Cell area (mm2)
+   * - 3
+     - 10,358
+     - 3,156
+     - 0.228
+   * - 4
+     - 12,362
+     - 3,820
+     - 0.275
+   * - 5
+     - 14,548
+     - 4,484
+     - 0.322
+
+All three are far below 31,000 cells, and D = 5 comes nearest, so we chose
+D = 5. No logic was added to reach a size. The cell count of the flow's
+synthesis is reported in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
 
    * - Quantity
      - Formula
-     - D = 4
+     - D = 5
    * - push slots, columns
      - D
-     - 4
+     - 5
    * - intervals, histograms, pipelines, macros
      - 2D
-     - 8
+     - 10
    * - shortest interval (pairs)
      - ceil(512 / D)
-     - 128
+     - 103
    * - read-modify-writes per cycle at full overlap
      - 2D
-     - 8
+     - 10
+   * - readout cycles per bin
+     - D + 6
+     - 11
+   * - clock gates
+     - 4D + 2
+     - 22
    * - MBIST fail flags
      - 4D
-     - 16
+     - 20
+   * - macro area (mm2)
+     - 2D x 0.2642
+     - 2.642
 
 Window and intervals
 --------------------
@@ -179,9 +262,13 @@ Shortest interval
 Pushes k and k+D use the same slot. Their windows must not overlap, which
 holds when the D intervals between them add up to at least 512 pairs. The chip
 checks the simpler rule that every interval is at least ceil(512 / D) pairs,
-which implies the sum rule and needs one comparison per interval. The minimum
-is 171 pairs at D = 3, 128 at D = 4 and 103 at D = 5. Under this rule at most D
-pushes cover any pair. A START with a shorter interval is refused.
+which implies the sum rule and needs one comparison per interval. Under this
+rule at most D pushes cover any pair. A START with a shorter interval is
+refused.
+
+Because 512 is not a multiple of 5, the D intervals between pushes k and k + D
+add up to at least 5 x 103 = 515 pairs at D = 5. The windows of one slot are
+then at least 3 pairs apart, and never back to back.
 
 Memory organisation
 -------------------
@@ -207,9 +294,9 @@ Accesses never collide, for these reasons:
   their histograms differ by D. Their windows are disjoint, so even back to
   back they address different words.
 - Readout, the clear pass and host memory access run only while no
-  acquisition is active. MBIST uses the macros' own BIST ports, and the
-  controller holds ``MEN`` and ``BIST_MEN`` low for one cycle before and after
-  ``BIST_EN`` changes, as the macro requires.
+  acquisition is active. MBIST uses the macros' own BIST ports. The macro
+  requires ``MEN`` and ``BIST_MEN`` low for one cycle before and after
+  ``BIST_EN`` changes, and the controller holds them low for three.
 
 The macro has no conflict handling of its own, so these rules are what keeps
 the data correct.
@@ -218,21 +305,29 @@ Rate
 ----
 
 Input is 2 samples per core cycle at most, and at full overlap every sample
-costs D read-modify-writes. The throughput is measured by a bench run that
-drives ``adc_clk`` at exactly half the core clock, so that input equals
-capacity, with every interval at the shortest legal value. Over its
-acquisition window it must reach:
+costs D read-modify-writes, so the capacity is 2D = 10 read-modify-writes per
+core cycle at D = 5. The requirement's two samples and eight read-modify-writes
+per core cycle were stated for D = 4.
+
+The throughput is measured by the rate run, which drives ``adc_clk`` at exactly
+half the core clock, so that input equals capacity, with every interval at the
+shortest legal value. At D = 5 those intervals leave 3 pairs in every 515
+covered by four pushes instead of five (see Shortest interval), so the run
+can reach at most 10 x 512 / 515 = 9.94 read-modify-writes per cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25
+   :widths: 40 30 30
 
    * - Figure
      - Minimum
+     - Rate run, D = 5
    * - ``samples_per_cycle``
      - 1.99
+     - 2.000
    * - ``rmw_per_cycle``
      - 7.96
+     - 9.94
 
 Its spectrum must match the reference model, so a lost sample fails the run.
 The power workload is a different run, at the nominal clocks.
@@ -281,19 +376,19 @@ Core size
 The core is a 4:1 rectangle, long side south, sized at 53% utilization counted
 as standard cells plus macros over the core area:
 
-- eight macros of 685.49 x 385.37 um take 2.113 mm2,
-- the planned 31,000 cells at about 20 um2 each take 0.61 mm2 (an estimate
-  until the first synthesis),
-- the core is (2.113 + 0.61) / 0.53 = 5.14 mm2, which is 4.53 x 1.13 mm.
+- ten macros of 685.49 x 385.37 um take 10 x 0.2642 = 2.642 mm2,
+- the standard cells of the first synthesis at D = 5 take 0.322 mm2 (an
+  estimate, before scan, clock tree and repair),
+- the core is (2.642 + 0.322) / 0.53 = 5.59 mm2, which is 4.73 x 1.18 mm.
 
-The floorplan script repeats this sum from the synthesized netlist. We check
-that it fits:
+The floorplan script repeats this sum from the netlist it places, with every
+flip-flop counted at the area of its scan equivalent. We check that it fits:
 
-- The macro rows with 60 um gaps are 4 x 685.49 + 3 x 60 = 2,922 um long and
-  leave about 1.6 mm for the west and east blocks.
-- Two macro rows are 771 um high and leave about 360 um for the channel, the
+- The macro rows with 60 um gaps are 5 x 685.49 + 4 x 60 = 3,667 um long and
+  leave about 1.06 mm for the west and east blocks.
+- Two macro rows are 771 um high and leave about 410 um for the channel, the
   south routing strip and the halos.
-- The south edge has 45 pads of 80 um, 3.6 mm of pad cells along a 4.53 mm
+- The south edge has 45 pads of 80 um, 3.6 mm of pad cells along a 4.73 mm
   core edge, so the pads do not set the die width.
 
 Power and IR drop
@@ -302,8 +397,9 @@ Power and IR drop
 The power workload is full-rate acquisition at the nominal clocks (103 MHz
 core, 50 MHz ADC) with D pushes covering every sample. The macros dominate.
 The Liberty gives 48.3 pJ per read and 58.9 pJ per write at the typical corner,
-so a macro with one read and one write every cycle draws 11.0 mW, and eight
-draw 88 mW. These figures rest on the typical corner and are estimates.
+so a macro with one read and one write every cycle draws 11.0 mW, and the ten
+macros draw 110 mW at full overlap. These figures rest on the typical corner
+and are estimates.
 
 The requirement is a static drop under 2% per rail at 1.25 times the worse of
 full-rate acquisition and scan shift. Static drop is proportional to current,
@@ -428,9 +524,11 @@ Clock domain crossings:
   until the formatter has taken it.
 
 Clock gates (``sg13g2_slgcp_1`` behind a wrapper, with the scan enable as test
-enable) stop the MBIST controller and collars outside a run, the readout
-outside readout and clear pass, and the pipelines while the chip is not busy,
-not clearing and not serving a host memory access.
+enable) sit at every pipeline and every collar, at the readout and at the MBIST
+controller. Each gate is open while a request for its unit arrives or is still
+in flight, so the pipelines run during acquisition, readout, the clear pass
+and a host memory access, and the collars and controller during an MBIST run.
+The macros themselves stay on the free-running clock.
 
 
 Resets
@@ -508,7 +606,8 @@ is in reset:
 
 - ADC words are dropped while the acquisition path is in reset. After release
   the receiver marks no word valid until it has captured one whole rising and
-  falling pair.
+  falling pair, so the first word is written on the second rising edge of
+  ``adc_clk`` after release.
 - An SPI frame is either performed in full or ignored. A frame whose
   ``spi_cs_n`` falls while ``rst_n`` is low is ignored, and so is any frame that
   overlaps an ``rst_n`` pulse. A frame that starts within 100 ns after
@@ -517,32 +616,54 @@ is in reset:
 - The TAP ignores ``jtag_tck`` while ``jtag_trst_n`` is low.
 - ``push_trig`` and ``spec_valid`` are low while their domains are in reset.
 
-The bench applies each reset at its minimum length, alone and together, from a
-random start state, in mid-traffic and in each cycle of a transfer between
-clocks, and makes an access in the first cycle after each reset ends.
+The testbench applies each reset at its minimum length, alone and together,
+from a random start state, in mid-traffic and in each cycle of a transfer
+between clocks, and makes an access in the first cycle after each reset ends.
 
 
 Trigger timing
 ==============
 
 ``push_trig`` is driven directly by the sequencer's register ``trig_q``, which
-sits next to the pad. It rises exactly 1 core cycle after the cycle in
-which the sequencer matches the push's first pair, at most three as required,
-and stays high for 8 core cycles (77.7 ns). The latency is the same for every
-push. The shortest interval is 128 pairs, far longer than the pulse, so pulses
-never merge.
+sits next to the pad. It rises 1 core cycle after the cycle in which the
+sequencer matches the push's first pair at the lane outputs, within the three
+cycles that the requirement allows, and the latency is the same for every
+push. The shortest interval is far longer than the pulse, so pulses never
+merge.
 
-The pair that becomes bin 0 is converted before the trigger leaves. It passes
-the receiver, the FIFO and the lanes first. The ``adc_clk`` edge that captures
-the bin-0 pair precedes the rising edge of ``push_trig`` at the pad by 6.0 to
-7.1 core cycles at the nominal clocks (zero-delay simulation, before pad and
-board delays). Within that window a fixed part of 6 core cycles is the
-receiver, FIFO and lane latency, and a part of one core cycle varies from push
-to push. That part comes from the FIFO's pointer
-synchronization and spans one core cycle (9.708 ns), about one pair. The host
-subtracts the fixed offset from flight times. The one-cycle spread widens every
-peak by up to one pair and cannot be removed, because the ADC and core clocks
-are asynchronous.
+The pair that becomes bin 0 passes the receiver, the FIFO and the lane before
+the trigger leaves. The offset below runs from the ``adc_clk`` edge that
+captures the bin-0 pair to the rising edge of ``push_trig``. It was measured by
+the testbench on every push at the nominal clocks, in zero-delay simulation,
+before pad and board delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Bin-0 pair
+     - Captured on
+     - Offset (core cycles)
+   * - first pair of a word
+     - rising edge
+     - 6.06 to 7.06
+   * - second pair of a word
+     - falling edge
+     - 6.03 to 7.03
+
+The fixed part is the latency of the receiver, the FIFO and the lane (see
+Sample input). The second pair of a word is captured half an ``adc_clk``
+period after the first and leaves the FIFO one core cycle after it, so its
+offset is shorter by 0.03 cycle at the nominal clocks. The varying part comes
+from the FIFO's pointer synchronization and spans one core cycle (9.708 ns),
+about one pair, for pushes on the same pair of a word. Over all pushes the
+spread is 1.03 core cycles. With ``adc_clk`` locked at exactly half the core
+clock, as in the rate run, every push has the same offset.
+
+The host subtracts the fixed offset from flight times. The one-cycle spread
+widens every peak by up to one pair and cannot be removed, because the ADC and
+core clocks are asynchronous. The testbench fails a run in which the offsets of
+either kind of pair spread over more than one core cycle.
 
 
 Refusals and special cases
@@ -576,7 +697,7 @@ Ending early
 
 - **ABORT while acquiring** (BUSY set, readout not started). The sequencer
   fires no further push, and a ``push_trig`` pulse already high completes its
-  8 cycles. The acquisition is dropped, BUSY falls, ABORTED is set and a clear
+  full width. The acquisition is dropped, BUSY falls, ABORTED is set and a clear
   pass runs. No spectrum is sent.
 - **ABORT in any other state** has no effect and sets no flag. In particular
   it does not cut a readout.
@@ -589,6 +710,9 @@ Ending early
   refused from the request on.
 - **MBIST requested during a clear pass.** The run starts at once, and the
   clear pass runs again from the first word after MBIST.
+- **ADC stops during an acquisition.** The sequencer counts pairs, not time,
+  so it waits with BUSY set until pairs arrive again. Only ABORT or a reset
+  ends such an acquisition.
 
 Overflow and saturation
 -----------------------
@@ -629,6 +753,11 @@ Test mode is the SCAN_MODE bit of the TAP. While it is set:
 mode is meant for the tester only, and boards cannot reach it while they hold
 ``jtag_trst_n`` low.
 
+The test clock multiplexers are plain kit multiplexers, so changing SCAN_MODE
+while the clocks run can glitch ``clk_adc`` and ``clk_spec``. The tester must
+stop ``clk`` and ``adc_clk`` before it sets SCAN_MODE. Leaving test mode needs
+no such care, because it resets the core (see Resets).
+
 Scan
 ----
 
@@ -663,10 +792,13 @@ port B::
 
     {w0} up(r0, w1) up(r1, w0) down(r0, w1) down(r1, w0) {r0}
 
-Each port takes 10 x 1,024 = 10,240 operations, so a run takes 20,480 cycles
-plus 18 cycles at the start, between the ports and at the end, which is
-about 20,500 cycles or 199 us at 103 MHz. The requirement is under 40,000
-cycles.
+Each port takes 10 x 1,024 = 10,240 operations, so the march takes 20,480
+cycles. With 18 cycles at the start, between the ports and at the end, a run
+takes 20,498 core cycles (199 us) from the rise of RUN at the output of its
+synchronizer to DONE, when the datapath is idle. A request that aborts an
+acquisition adds 13 cycles, and one made during readout waits for readout to
+end. The requirement is under 40,000 cycles. The march uses solid data
+backgrounds (all zeros and all ones) only.
 
 - The controller broadcasts to a collar at each macro, which registers the
   broadcast once, drives the macro's BIST pins and compares the registered
@@ -675,6 +807,9 @@ cycles.
   the BIST pins.
 - A fail flag per macro and port is sticky and is cleared when the next run
   starts.
+- ACTIVE falls 16 core cycles after DONE rises. The two reach the TAP through
+  separate synchronizers, and the gap keeps a poll from reading both at 0 at
+  the end of a run.
 - The run is started and read through the TAP (see *Ocanaridge-EFP interface*,
   TAP).
 - Macros are deselected in test mode, so a run with SCAN_MODE set reports
