@@ -72,8 +72,17 @@ set_output_delay -clock clk_core -min 0.0 [get_ports push_trig]
 set spi_inputs [get_ports {spi_cs_n spi_sclk spi_mosi}]
 
 # The SPI pins are oversampled through two-flop synchronizers, so they are bounded with no hold check.
+# The zero input delay only gives the pins an arrival, so that their synchronizer stages count as
+# constrained endpoints. The maximum delay below replaces the single-cycle check on these paths.
+set_input_delay 0.0 -clock clk_core $spi_inputs
 set_max_delay 4.0 -ignore_clock_latency -from $spi_inputs
 set_false_path -hold -from $spi_inputs
+
+# SPECTRUM CLOCK PIN
+# spec_clk carries clk_spec itself, and the spectrum bus is timed against clk_spec_out at this pin.
+# The zero output delay only refers the port to clk_spec, so it is not left as an unconstrained
+# endpoint; no data path ends there.
+set_output_delay 0.0 -clock clk_spec [get_ports spec_clk]
 
 # MISO is sampled by the master on its own SCLK, so it gets a bound from clk at its pin and no hold check.
 set_max_delay 11.5 -to [get_ports spi_miso]

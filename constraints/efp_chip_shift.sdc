@@ -51,6 +51,9 @@ set_output_delay -clock clk_core -min 0.0 $tester_outputs
 set spi_inputs [get_ports {spi_cs_n spi_sclk spi_mosi}]
 
 # The SPI pins are oversampled through two-flop synchronizers, so they are bounded with no hold check.
+# The zero input delay only gives the pins an arrival, so that their synchronizer stages count as
+# constrained endpoints. The maximum delay below replaces the single-cycle check on these paths.
+set_input_delay 0.0 -clock clk_core $spi_inputs
 set_max_delay 4.0 -ignore_clock_latency -from $spi_inputs
 set_false_path -hold -from $spi_inputs
 

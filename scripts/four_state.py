@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Four-state Icarus simulation of efp_chip: no output may be unknown after reset.
-
-With --bad the testbench leaves jtag_trst_n high, which must fail; the run then
-passes only if the check reports the unknown outputs.
-"""
 import argparse
 import json
 import os

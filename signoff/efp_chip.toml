@@ -38,3 +38,15 @@ sdc = ["constraints/efp_chip_mbist.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/efp_chip_shift.sdc"]
+
+# SCAN INSERTION
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["spec_data[0]", "spec_data[1]", "spec_data[2]", "spec_data[3]", "spec_data[4]", "spec_data[5]", "spec_data[6]", "spec_data[7]"]
+stage = "layout"
+reason = "the chains are stitched after global placement; scan_en selects the shift path, and spec_data[7:0] carry the chain outputs in test mode in place of the RTL's tie-offs"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the clock trees of two functional domains"

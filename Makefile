@@ -1,0 +1,106 @@
+.DEFAULT_GOAL := place
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+# SETTINGS
+NUM_CORES ?= 8
+BUILD_DIR ?= $(CURDIR)/build/efp_chip
+DESIGN_CONFIG ?= $(CURDIR)/flow/config.mk
+VERILOG_FILES ?= $(addprefix $(CURDIR)/,$(shell python3 -c \
+  "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+SDC_FILE ?= $(CURDIR)/constraints/efp_chip_flow.sdc
+PADMAP = $(CURDIR)/flow/padmap.csv
+FLOW_SCRIPTS = $(CURDIR)/flow/scripts
+STAMP_DIR = $(BUILD_DIR)/stamps
+RESULTS_DIR = $(BUILD_DIR)/results
+
+# Results, logs and reports all land under BUILD_DIR, whatever the design's
+# nickname and flow variant.
+ORFS = cd $(BUILD_DIR) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(DESIGN_CONFIG) NUM_CORES=$(NUM_CORES) WORK_HOME=$(BUILD_DIR) \
+  RESULTS_DIR=$(RESULTS_DIR) LOG_DIR=$(BUILD_DIR)/logs \
+  REPORTS_DIR=$(BUILD_DIR)/reports OBJECTS_DIR=$(BUILD_DIR)/objects
+
+# STAGE INPUTS
+# A stage reruns when the content of its inputs changes, never on dates
+# alone. Each stage's input list is hashed into a stamp file that is
+# rewritten only when the hash differs.
+SYNTH_INPUTS = $(VERILOG_FILES) $(SDC_FILE) $(DESIGN_CONFIG) $(FLOW_SCRIPTS)/synth_keep.tcl
+FLOORPLAN_INPUTS = $(STAMP_DIR)/synth.done $(SDC_FILE) $(DESIGN_CONFIG) $(PADMAP) \
+  $(addprefix $(FLOW_SCRIPTS)/,floorplan_size.tcl pad_ring.tcl scan_replace.tcl \
+  make_tracks.tcl fastroute.tcl macro_place.tcl cut_rows.tcl power_grid.tcl pad_straps.tcl \
+  check_grid.tcl)
+PLACE_INPUTS = $(STAMP_DIR)/floorplan.done $(DESIGN_CONFIG) $(FLOW_SCRIPTS)/check_place.tcl
+
+YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
+OPENROAD_VERSION := $(shell openroad -version 2>/dev/null | head -n 1)
+
+define record_inputs
+	@mkdir -p $(STAMP_DIR)
+	@{ sha256sum $(1) && echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "Inputs of $(basename $(@F)) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMP_DIR)/synth.inputs: FORCE
+	$(call record_inputs,$(SYNTH_INPUTS),$(YOSYS_VERSION) $(OPENROAD_VERSION))
+
+$(STAMP_DIR)/floorplan.inputs: $(STAMP_DIR)/synth.done FORCE
+	$(call record_inputs,$(FLOORPLAN_INPUTS),$(OPENROAD_VERSION))
+
+$(STAMP_DIR)/place.inputs: $(STAMP_DIR)/floorplan.done FORCE
+	$(call record_inputs,$(PLACE_INPUTS),$(OPENROAD_VERSION))
+
+# STAGES
+# Each stage is rerun from scratch with the flow's do- targets, which ignore
+# file dates. A stamp holds the hash of the stage's main result.
+.PHONY: synth floorplan place place-image ci-place clean
+
+synth: $(STAMP_DIR)/synth.done
+floorplan: $(STAMP_DIR)/floorplan.done
+place: $(STAMP_DIR)/place.done
+
+$(STAMP_DIR)/synth.done: $(STAMP_DIR)/synth.inputs
+	@mkdir -p $(BUILD_DIR)
+	$(ORFS) clean_synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	sha256sum $(RESULTS_DIR)/1_2_yosys.v > $@
+
+$(STAMP_DIR)/floorplan.done: $(STAMP_DIR)/floorplan.inputs
+	$(ORFS) clean_floorplan
+	$(ORFS) do-floorplan
+	sha256sum $(RESULTS_DIR)/2_floorplan.odb > $@
+
+$(STAMP_DIR)/place.done: $(STAMP_DIR)/place.inputs
+	$(ORFS) clean_place
+	$(ORFS) do-place
+	sha256sum $(RESULTS_DIR)/3_place.odb > $@
+
+# PICTURE
+PYTHON_EXE ?= python3
+PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+IMAGE_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+  $(PLATFORM_LEF)/sg13g2_io.lef $(PLATFORM_LEF)/bondpad_70x70.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
+
+place-image: $(BUILD_DIR)/place.png
+
+$(BUILD_DIR)/place.png: $(STAMP_DIR)/place.done $(FLOW_SCRIPTS)/place_image.py
+	echo "read_db $(RESULTS_DIR)/3_place.odb; write_def $(BUILD_DIR)/objects/3_place.def" \
+	  | openroad -no_init -exit -threads $(NUM_CORES)
+	$(PYTHON_EXE) $(FLOW_SCRIPTS)/place_image.py --def $(BUILD_DIR)/objects/3_place.def \
+	  $(addprefix --lef ,$(IMAGE_LEFS)) --output $@ 2>&1 | grep -v "No mapping for layer"
+
+# CI
+# Placement stops by itself on unconstrained endpoints, constraints that
+# match nothing, illegal macros and unconnected supplies. The floorplan
+# check then holds the placed design to the plan.
+ci-place: place
+	openroad -python -exit -threads $(NUM_CORES) scripts/check_floorplan.py \
+	  --odb $(RESULTS_DIR)/3_place.odb --floorplan-odb $(RESULTS_DIR)/2_1_floorplan.odb \
+	  --config $(DESIGN_CONFIG) --padmap $(PADMAP)
+
+clean:
+	rm -rf $(BUILD_DIR)

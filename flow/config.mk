@@ -1,0 +1,73 @@
+# DESIGN
+export DESIGN_NAME = efp_chip
+export PLATFORM    = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
+  "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+export SDC_FILE = $(PROJECT_DIR)/constraints/efp_chip_flow.sdc
+
+# LIBRARIES
+SRAM_NAME  = RM_IHPSG13_2P_1024x32_c2_bm_bist
+SRAM_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+IO_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+
+export ADDITIONAL_LEFS += $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS  += $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+
+# The pad Liberty comes from the kit, as sign-off reads it. Unlike the
+# platform's copy it marks every pad dont_use.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib \
+                        $(IO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib \
+                        $(IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+# Synthesis is flat. Flattening keeps the full instance path, joined by dots,
+# on every register, macro and kit cell, which is how the constraints name
+# them. Kept module boundaries would rename them with slashes.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_keep.tcl
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export DONT_USE_CELLS += sg13g2_IOPad*
+
+# FLOORPLAN
+export EFP_UTILIZATION    = 53         # percent, cells and macros over the core
+export EFP_ASPECT_RATIO   = 4          # core width over height
+export EFP_CORE_TO_PAD    = 40         # um from the pads' inner edge to the core, before snapping
+export EFP_MACRO_GAP      = 60         # um between macro columns
+export EFP_MACRO_HALO     = 10         # um around every macro
+export EFP_SOUTH_STRIP    = 60         # um between the south macro row and the core edge
+export EFP_PADMAP         = $(PROJECT_DIR)/flow/padmap.csv
+export EFP_SRAM_MASTER    = $(SRAM_NAME)
+export PRE_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/floorplan_size.tcl
+export FOOTPRINT_TCL      = $(FLOW_SCRIPTS)/pad_ring.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export MAKE_TRACKS        = $(FLOW_SCRIPTS)/make_tracks.tcl
+export FASTROUTE_TCL      = $(FLOW_SCRIPTS)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export MACRO_PLACE_HALO   = $(EFP_MACRO_HALO) $(EFP_MACRO_HALO)
+export TAPCELL_TCL        = $(FLOW_SCRIPTS)/cut_rows.tcl
+export PDN_TCL            = $(FLOW_SCRIPTS)/power_grid.tcl
+export POST_PDN_TCL       = $(FLOW_SCRIPTS)/pad_straps.tcl
+export DONT_BUFFER_PORTS  = 1
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = TopMetal2
+
+# PLACEMENT
+# Global placement is not timing driven. Until the chains are stitched every
+# scan input loops back to its own flop, and the timing-driven passes would
+# weight those placeholder nets like real ones.
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_place.tcl

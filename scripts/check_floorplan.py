@@ -1,0 +1,284 @@
+import argparse
+import csv
+import os
+import re
+import sys
+
+# TARGETS
+ASPECT_RATIO = 4.0
+ASPECT_TOLERANCE = 0.02
+UTILIZATION_PCT = 53.0
+UTILIZATION_TOLERANCE_PCT = 1.0
+MACRO_MASTER = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+MACRO_GAP_UM = (50.0, 80.0)
+MIN_ROUTING_LAYER = "Metal1"
+MAX_ROUTING_LAYER = "TopMetal2"
+
+results = []
+
+
+def report(item, passed, detail):
+    results.append(passed)
+    verdict = "PASS" if passed else "FAIL"
+    print(f"{verdict:<12} {item:<24} {detail}")
+
+
+def not_checked(item, detail):
+    print(f"{'NOT CHECKED':<12} {item:<24} {detail}")
+
+
+def read_config(path):
+    settings = {}
+    pattern = re.compile(r"^\s*(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[:?+]?=\s*(.*?)\s*$")
+    with open(path) as handle:
+        for line in handle:
+            match = pattern.match(line.split("#")[0])
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def load_block(odb, path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    if db.getChip() is None or db.getChip().getBlock() is None:
+        raise RuntimeError(f"{path} holds no design")
+    return db, db.getChip().getBlock()
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def box_of(rect, scale):
+    return (rect.xMin() / scale, rect.yMin() / scale, rect.xMax() / scale, rect.yMax() / scale)
+
+
+def bank_index(name):
+    match = re.search(r"g_bank\\?\[(\d+)\\?\]", name)
+    return int(match.group(1)) if match else None
+
+
+def check_outline(block, scale):
+    core = box_of(block.getCoreArea(), scale)
+    width = core[2] - core[0]
+    height = core[3] - core[1]
+    aspect = width / height
+    report("core aspect", abs(aspect / ASPECT_RATIO - 1) <= ASPECT_TOLERANCE,
+           f"{width:.2f} x {height:.2f} um, {aspect:.3f}:1, target {ASPECT_RATIO:.0f}:1 within 2%")
+    report("long side south", width > height, "the core's south edge is its long side")
+    return core
+
+
+def check_utilization(block, scale, core):
+    cell_area = 0.0
+    macro_area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight() / scale / scale
+        kind = master.getType()
+        if kind.startswith("CORE"):
+            cell_area += area
+        elif kind.startswith("BLOCK"):
+            macro_area += area
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    return 100.0 * (cell_area + macro_area) / core_area
+
+
+def check_macros(block, scale, core, settings):
+    macros = {}
+    for inst in block.getInsts():
+        if inst.getMaster().getName() == MACRO_MASTER:
+            macros[bank_index(inst.getName())] = inst
+    count = len(macros)
+    good_indices = count > 0 and count % 2 == 0 and sorted(macros) == list(range(count))
+    report("macro count", good_indices, f"{count} macros g_bank[0..{count - 1}]")
+    if not good_indices:
+        return []
+
+    columns = count // 2
+    north = [macros[2 * column] for column in range(columns)]
+    south = [macros[2 * column + 1] for column in range(columns)]
+    north_boxes = [box_of(inst.getBBox(), scale) for inst in north]
+    south_boxes = [box_of(inst.getBBox(), scale) for inst in south]
+
+    rows_level = (len({round(box[1], 3) for box in north_boxes}) == 1
+                  and len({round(box[1], 3) for box in south_boxes}) == 1)
+    north_above = min(box[1] for box in north_boxes) > max(box[3] for box in south_boxes)
+    report("macro rows", rows_level and north_above,
+           "even macros level in the north row, odd macros level in the south row below it")
+
+    orientations = [inst.getOrient() for inst in north] + [inst.getOrient() for inst in south]
+    report("macro orientation", all(o == "R0" for o in orientations[:columns])
+           and all(o == "MX" for o in orientations[columns:]),
+           "north row " + " ".join(orientations[:columns]) + ", south row "
+           + " ".join(orientations[columns:]))
+
+    facing = True
+    for inst, box, edge in [(i, b, "south") for i, b in zip(north, north_boxes)] + \
+                           [(i, b, "north") for i, b in zip(south, south_boxes)]:
+        for iterm in inst.getITerms():
+            if iterm.getSigType() != "SIGNAL":
+                continue
+            pin = box_of(iterm.getBBox(), scale)
+            at_edge = abs(pin[1] - box[1]) < 0.5 if edge == "south" else abs(pin[3] - box[3]) < 0.5
+            if not at_edge:
+                facing = False
+                print(f"             pin {inst.getName()}/{iterm.getMTerm().getName()} is not on the {edge} edge")
+                break
+    channel = min(box[1] for box in north_boxes) - max(box[3] for box in south_boxes)
+    report("pins face channel", facing, f"all signal pins on the channel side, channel {channel:.2f} um")
+
+    west_to_east = all(north_boxes[c][0] < north_boxes[c + 1][0] for c in range(columns - 1))
+    aligned = all(abs(n[0] - s[0]) < 0.01 for n, s in zip(north_boxes, south_boxes))
+    gaps = [north_boxes[c + 1][0] - north_boxes[c][2] for c in range(columns - 1)]
+    gaps_ok = all(MACRO_GAP_UM[0] <= gap <= MACRO_GAP_UM[1] for gap in gaps)
+    report("macro columns", west_to_east and aligned and gaps_ok,
+           "columns west to east, gaps " + ", ".join(f"{gap:.2f}" for gap in gaps) + " um")
+
+    inside = all(box[0] >= core[0] and box[1] >= core[1] and box[2] <= core[2] and box[3] <= core[3]
+                 for box in north_boxes + south_boxes)
+    report("macros in core", inside, "every macro lies inside the core")
+
+    halo_target = float(settings.get("EFP_MACRO_HALO", "0"))
+    halos = []
+    for inst in north + south:
+        halo = inst.getHalo()
+        if halo is None:
+            halos.append(0.0)
+        else:
+            halos.append(min(halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()) / scale)
+    report("macro halos", halo_target > 0 and all(h >= halo_target for h in halos),
+           f"smallest halo {min(halos):.2f} um, setting {halo_target:.2f} um")
+    return [(inst, box_of(inst.getBBox(), scale), h) for inst, h in zip(north + south, halos)]
+
+
+def check_keepouts(block, scale, macros):
+    kept_out = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo) for _, box, halo in macros]
+    intruders = 0
+    for inst in block.getInsts():
+        if not inst.getMaster().getType().startswith("CORE") or not inst.isPlaced():
+            continue
+        box = box_of(inst.getBBox(), scale)
+        if any(overlaps(box, zone) for zone in kept_out):
+            intruders += 1
+    report("halos kept free", intruders == 0, f"{intruders} standard cells inside a macro halo")
+
+    soft = [b for b in block.getBlockages() if b.isSoft()]
+    report("strip blockage", len(soft) >= 1, f"{len(soft)} soft blockage over the south routing strip")
+
+    north = sorted(box for inst, box, _ in macros if inst.getOrient() == "R0")
+    gaps = [(north[c][2], north[c + 1][0]) for c in range(len(north) - 1)]
+    gap_rows = 0
+    for row in block.getRows():
+        box = box_of(row.getBBox(), scale)
+        if any(box[0] >= left - 0.01 and box[2] <= right + 0.01 for left, right in gaps):
+            gap_rows += 1
+    report("gaps free of rows", gap_rows == 0, f"{gap_rows} rows between macro columns")
+
+
+def pad_instance(block, signal):
+    bterm = block.findBTerm(signal)
+    if bterm is not None and bterm.getNet() is not None:
+        for iterm in bterm.getNet().getITerms():
+            if iterm.getInst().getMaster().getType().startswith("PAD"):
+                return iterm.getInst()
+        return None
+    return block.findInst("u_pad_" + signal.lower())
+
+
+def check_pads(block, scale, padmap):
+    die = box_of(block.getDieArea(), scale)
+    expected = {"south": [], "north": [], "east": [], "west": []}
+    with open(padmap) as handle:
+        for row in csv.DictReader(handle):
+            expected[row["edge"]].append((int(row["position"]), row["signal"], row["cell"]))
+
+    for edge, rows in expected.items():
+        rows.sort()
+        placed = []
+        problems = []
+        for _, signal, cell in rows:
+            inst = pad_instance(block, signal)
+            if inst is None:
+                problems.append(f"{signal} has no pad")
+                continue
+            if inst.getMaster().getName() != cell:
+                problems.append(f"{signal} is a {inst.getMaster().getName()}")
+            box = box_of(inst.getBBox(), scale)
+            centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            distances = {"south": centre[1] - die[1], "north": die[3] - centre[1],
+                         "west": centre[0] - die[0], "east": die[2] - centre[0]}
+            if min(distances, key=distances.get) != edge:
+                problems.append(f"{signal} is not on the {edge} edge")
+            placed.append((centre[0] if edge in ("south", "north") else centre[1], signal))
+        order = [signal for _, signal in sorted(placed)]
+        wanted = [signal for _, signal, _ in rows]
+        if order != wanted and not problems:
+            first = next(i for i, (a, b) in enumerate(zip(order, wanted)) if a != b)
+            problems.append(f"order differs at position {first}: {order[first]} in place of {wanted[first]}")
+        direction = "west to east" if edge in ("south", "north") else "south to north"
+        report(f"pads {edge}", not problems,
+               "; ".join(problems) if problems else f"{len(rows)} pads in map order, {direction}")
+
+
+def check_layers(block, settings):
+    low = settings.get("MIN_ROUTING_LAYER")
+    high = settings.get("MAX_ROUTING_LAYER")
+    report("routing layers (flow)", low == MIN_ROUTING_LAYER and high == MAX_ROUTING_LAYER,
+           f"MIN_ROUTING_LAYER {low}, MAX_ROUTING_LAYER {high}")
+    tech = block.getDataBase().getTech()
+    levels = {layer.getRoutingLevel(): layer.getName() for layer in tech.getLayers()
+              if layer.getRoutingLevel() > 0}
+    low_db = levels.get(block.getMinRoutingLayer())
+    high_db = levels.get(block.getMaxRoutingLayer())
+    report("routing layers (db)", low_db == MIN_ROUTING_LAYER and high_db == MAX_ROUTING_LAYER,
+           f"database routes signals on {low_db} to {high_db}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True, help="placed database")
+    parser.add_argument("--floorplan-odb", required=True, help="database at the end of the floorplan")
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--padmap", required=True)
+    args = parser.parse_args()
+
+    for path in (args.odb, args.floorplan_odb, args.config, args.padmap):
+        if not os.path.isfile(path):
+            print(f"FAIL         input                    {path} is missing")
+            return 1
+
+    import odb
+
+    settings = read_config(args.config)
+    try:
+        _, floorplan = load_block(odb, args.floorplan_odb)
+        _, block = load_block(odb, args.odb)
+    except Exception as error:
+        print(f"FAIL         input                    {error}")
+        return 1
+    scale = block.getDbUnitsPerMicron()
+
+    core = check_outline(block, scale)
+    floorplan_core = box_of(floorplan.getCoreArea(), scale)
+    utilization = check_utilization(floorplan, scale, floorplan_core)
+    report("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
+           f"{utilization:.2f}% at the floorplan (cells and macros over the core), target "
+           f"{UTILIZATION_PCT:.0f}% within {UTILIZATION_TOLERANCE_PCT:.0f} point")
+    print(f"{'INFO':<12} {'placed utilization':<24} {check_utilization(block, scale, core):.2f}% "
+          "after placement and repair")
+    macros = check_macros(block, scale, core, settings)
+    if macros:
+        check_keepouts(block, scale, macros)
+    check_pads(block, scale, args.padmap)
+    check_layers(block, settings)
+    not_checked("scan chains", "chains are stitched after placement in a later stage")
+
+    failures = results.count(False)
+    print(f"{len(results) - failures} passed, {failures} failed, 1 not checked")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
