@@ -812,8 +812,8 @@ backgrounds (all zeros and all ones) only.
   the end of a run.
 - The run is started and read through the TAP (see *Ocanaridge-EFP interface*,
   TAP).
-- Macros are deselected in test mode, so a run with SCAN_MODE set reports
-  fails and is not a valid test.
+- Macros are deselected in test mode, so a run with SCAN_MODE set sets every
+  fail flag and is not a valid test.
 
 On the final netlist the run must pass, and must flag a fault injected into
 one macro's model on the right macro and port.

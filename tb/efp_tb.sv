@@ -46,6 +46,7 @@ module efp_tb;
   localparam real TRST_MIN_NS = 50.0;
   localparam int  CLEAR_CYCLES = 512;
   localparam int  MBIST_CYCLE_LIMIT = 40000;
+  localparam int  MBIST_MARCH_CYCLES = 20480;   // ten operations a word, 1,024 words, two ports
   localparam int  TRIGGER_WIDTH = 8;
   localparam int  WORDS_MAX = 4096;
   localparam int  CFG_WORDS = 256;
@@ -679,6 +680,12 @@ module efp_tb;
 
   task automatic power_up(input bit trst_low_first);
     phase = "power-up";
+
+    // A simulated asynchronous reset acts on its falling edge, and the TAP gets no TCK edge while
+    // TRST is low, so both resets are raised before the first clock edge and then fall.
+    rst_n = 1'b1;
+    jtag_trst_n = 1'b1;
+    #(0.5);
     rst_n = 1'b0;
     jtag_trst_n = trst_low_first ? 1'b0 : 1'b1;
     #(300.0);
@@ -862,6 +869,25 @@ module efp_tb;
     expect_reg(REG_STATUS, 32'h0, "abort while idle");
     expect_flags(32'h0, "abort while idle");
 
+    // No window may stay open after an abort, so pairs that arrive later must not reach the banks.
+    phase = "abort before the first pair";
+    adc_run = 1'b0;
+    #(2.0 * adc_period + 60.0 * core_period);
+    reg_write(REG_CONTROL, START);
+    reg_read(REG_STATUS, value);
+    if ((value & ST_BUSY) == 0)
+      error($sformatf("start refused with adc_clk stopped, STATUS 0x%02h", value));
+    reg_write(REG_CONTROL, ABORT);
+    wait_idle("clear pass after an abort before the first pair");
+    expect_reg(REG_PUSH_COUNT, 32'h0, phase);
+    expect_flags(FL_ABORTED, phase);
+    adc_run = 1'b1;
+    #(600.0 * adc_period);
+    for (int column = 0; column < depth; column++) begin
+      reg_write(REG_MEM_ADDR, 32'(2 * column) << 16);
+      expect_reg(REG_MEM_DATA, 32'h0, "first word of a column while idle after an abort");
+    end
+
     phase = "requests while acquiring";
     acquire_begin(START | ABORT);
     wait_pushes(2, phase);
@@ -917,7 +943,70 @@ module efp_tb;
     phase = "acquisition after abort";
     acquire_begin();
     acquire_end(1'b1, case_flags());
+
+    abort_sweep();
     check_offsets();
+  endtask
+
+  // ABORT AT THE END OF THE LAST WINDOW
+  // The sweep moves the last SCLK edge of an ABORT write across the time the last window's final
+  // pair reaches the lanes, and on past the start of readout. Every step must end either aborted,
+  // with no spectrum, or complete, with no ABORTED, and the sweep must see both.
+  task automatic abort_sweep();
+    logic [31:0] value;
+    real         window_end;
+    real         frame_start;
+    int          offset;
+    int          dropped;
+    int          completed;
+    dropped = 0;
+    completed = 0;
+    reg_write(REG_FRAMES, 32'h1);
+    for (int index = 0; index < histograms; index++)
+      reg_write(REG_INTERVAL + 7'(index), 32'(shortest));
+
+    for (int step = 0; step < 9; step++) begin
+      offset = 3 * step - 8;
+      phase = $sformatf("ABORT %0d core cycles after the last window ends", offset);
+      restart_monitors();
+      width_check = 1'b1;
+      reg_write(REG_CONTROL, START);
+      wait_pushes(histograms, phase);
+
+      // Pairs arrive at half an adc_clk period each, and the last push fired one cycle after its
+      // first pair sat at the lanes.
+      window_end = push_time[histograms - 1] - core_period + 511.0 * adc_period / 2.0;
+      frame_start = window_end + real'(offset) * core_period - 79.0 * spi_half;
+      if (frame_start > $realtime)
+        #(frame_start - $realtime);
+      reg_write(REG_CONTROL, ABORT);
+      wait_idle(phase);
+      #(500.0);
+
+      reg_read(REG_FLAGS, value);
+      if ((value & FL_ABORTED) != 0) begin
+        dropped++;
+        if (beat_count != 0)
+          error($sformatf("%0d spectrum beats from an acquisition that ABORTED dropped", beat_count));
+      end else begin
+        completed++;
+        if (beat_count != 2 * BINS)
+          error($sformatf("%0d spectrum beats from an acquisition that the late ABORT left alone", beat_count));
+      end
+      if ((value & FL_ALL & ~FL_ABORTED) != 0)
+        error($sformatf("FLAGS 0x%02h after an ABORT at the end of the last window", value & FL_ALL));
+      reg_write(REG_FLAGS, FL_ALL);
+      if (split_bins != 0)
+        error($sformatf("%0d bins with a gap between their two beats", split_bins));
+      if (push_count != histograms)
+        error($sformatf("%0d pushes, %0d expected", push_count, histograms));
+      expect_reg(REG_PUSH_COUNT, 32'(histograms), phase);
+    end
+
+    note($sformatf("ABORT at the end of the last window: %0d dropped, %0d complete", dropped, completed));
+    if (dropped == 0 || completed == 0)
+      error("the ABORT sweep did not reach across the start of readout");
+    width_check = 1'b0;
   endtask
 
   // The TAP keeps shifting IDCODE and then TDI through a pulse on rst_n.
@@ -946,8 +1035,63 @@ module efp_tb;
     defaults_after_core_reset("registers after rst_n during Shift-DR");
   endtask
 
+  // IDCODE is loaded and read back through Pause-IR and Pause-DR. Each pause is left once
+  // towards Shift and once towards Update.
+  task automatic tap_pause_scans();
+    logic [3:0]  captured;
+    logic [31:0] scan;
+    logic        tdo;
+    tap_instruction(IR_BYPASS);
+
+    // INSTRUCTION
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int position = 0; position < 4; position++) begin
+      tap_step(position == 1 || position == 3, IR_IDCODE[position], tdo);
+      captured[position] = tdo;
+      if (position == 1) begin
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+      end
+    end
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    if (captured !== 4'b0001)
+      error($sformatf("Capture-IR loads %04b on a scan through Pause-IR", captured));
+
+    // DATA
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int position = 0; position < 32; position++) begin
+      tap_step(position == 11 || position == 31, 1'b0, tdo);
+      scan[position] = tdo;
+      if (position == 11) begin
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+      end
+    end
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    if (scan !== IDCODE)
+      error($sformatf("IDCODE through Pause-IR and Pause-DR is 0x%08h", scan));
+    expect_idcode("IDCODE after leaving Pause-DR through Update-DR");
+  endtask
+
   task automatic run_regs_tap();
     logic [31:0] value;
+    int          mismatches;
     logic [63:0] scan;
     logic [63:0] pattern;
     logic [3:0]  captured;
@@ -1066,6 +1210,9 @@ module efp_tb;
     if (scan[0] !== 1'b0 || scan[32:1] !== pattern[31:0])
       error($sformatf("unused instruction 0011 shifts out 0x%09h, BYPASS expected", scan[32:0]));
 
+    phase = "TAP pause states";
+    tap_pause_scans();
+
     phase = "MBIST status while idle";
     mbist_status(active, done, fail);
     if (active !== 1'b0 || done !== 1'b0 || fail !== 20'h0)
@@ -1086,6 +1233,19 @@ module efp_tb;
     tap_dr(1, 64'h1, scan);
     if (scan[0] !== 1'b1)
       error("SCAN_MODE does not read back 1");
+    mismatches = 0;
+    repeat (40) begin
+      @(posedge clk);
+      #(core_period / 4.0);
+      if (spec_clk !== 1'b1)
+        mismatches++;
+      @(negedge clk);
+      #(core_period / 4.0);
+      if (spec_clk !== 1'b0)
+        mismatches++;
+    end
+    if (mismatches != 0)
+      error($sformatf("spec_clk differs from clk at %0d of 80 samples in test mode", mismatches));
     scan_en = 1'b1;
     for (int cycle = 0; cycle < 200; cycle++) begin
       @(negedge clk);
@@ -1107,10 +1267,12 @@ module efp_tb;
     defaults_after_core_reset("registers after leaving scan mode");
     wait_idle("clear pass after scan mode");
     expect_flags(32'h0, "flags after scan mode");
-    phase = "acquisition after scan mode";
+    phase = "acquisition after scan mode, scan_en high";
     program_case();
+    scan_en = 1'b1;
     acquire_begin();
     acquire_end(1'b1, case_flags());
+    scan_en = 1'b0;
     check_offsets();
   endtask
 
@@ -1150,6 +1312,9 @@ module efp_tb;
       error($sformatf("MBIST not done after %0.0f core cycles", ($realtime - begun) / core_period));
     else if ($realtime - begun > MBIST_CYCLE_LIMIT * core_period)
       error($sformatf("MBIST took %0.0f core cycles", ($realtime - begun) / core_period));
+    else if ($realtime - begun < MBIST_MARCH_CYCLES * core_period)
+      error($sformatf("MBIST done after %0.0f core cycles, shorter than the march of %0d", ($realtime - begun) / core_period,
+                      MBIST_MARCH_CYCLES));
     if (fail !== 20'h0)
       error($sformatf("MBIST fails 0x%05h on a fault-free memory", fail));
 
@@ -1217,6 +1382,25 @@ module efp_tb;
     expect_flags(32'h0, phase);
     acquire_begin();
     acquire_end(1'b1, case_flags());
+
+    // Test mode deselects every macro, so no port reads back the march and every flag must be set.
+    phase = "MBIST in test mode";
+    tap_write(IR_SCAN_MODE, 1'b1);
+    tap_write(IR_MBIST_CTRL, 1'b1);
+    begun = $realtime;
+    do begin
+      #(2000.0);
+      mbist_status(active, done, fail);
+    end while (done !== 1'b1 && $realtime - begun < 1.5 * MBIST_CYCLE_LIMIT * core_period);
+    if (done !== 1'b1)
+      error($sformatf("MBIST in test mode not done after %0.0f core cycles", ($realtime - begun) / core_period));
+    else if (fail !== 20'((64'h1 << (4 * depth)) - 1))
+      error($sformatf("MBIST in test mode fails 0x%05h, every port of every deselected macro must fail", fail));
+    tap_write(IR_MBIST_CTRL, 1'b0);
+    tap_write(IR_SCAN_MODE, 1'b0);
+    wait_idle("clear pass after test mode");
+    expect_flags(32'h0, phase);
+    defaults_after_core_reset(phase);
     check_offsets();
   endtask
 
@@ -1559,7 +1743,7 @@ module efp_tb;
       "rate":        watchdog_ns = 1.0e6;
       "overflow":    watchdog_ns = 1.0e6;
       "saturate":    watchdog_ns = 2.0e6;
-      "refuse":      watchdog_ns = 2.0e6;
+      "refuse":      watchdog_ns = 4.0e6;
       "regs_tap":    watchdog_ns = 3.0e6;
       "mbist":       watchdog_ns = 5.0e6;
       "reset_core":  watchdog_ns = 6.0e6;
