@@ -3,7 +3,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 # SETTINGS
-NUM_CORES ?= 8
+# Detailed routing gives a different result for each thread count, so the
+# count is fixed.
+override NUM_CORES := 8
 BUILD_DIR ?= $(CURDIR)/build/efp_chip
 DESIGN_CONFIG ?= $(CURDIR)/flow/config.mk
 VERILOG_FILES ?= $(addprefix $(CURDIR)/,$(shell python3 -c \
@@ -30,7 +32,14 @@ FLOORPLAN_INPUTS = $(STAMP_DIR)/synth.done $(SDC_FILE) $(DESIGN_CONFIG) $(PADMAP
   $(addprefix $(FLOW_SCRIPTS)/,floorplan_size.tcl pad_ring.tcl scan_replace.tcl \
   make_tracks.tcl fastroute.tcl macro_place.tcl cut_rows.tcl power_grid.tcl pad_straps.tcl \
   check_grid.tcl)
-PLACE_INPUTS = $(STAMP_DIR)/floorplan.done $(DESIGN_CONFIG) $(FLOW_SCRIPTS)/check_place.tcl
+PLACE_INPUTS = $(STAMP_DIR)/floorplan.done $(DESIGN_CONFIG) $(SDC_FILE) \
+  $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl check_place.tcl)
+CTS_INPUTS = $(STAMP_DIR)/place.done $(DESIGN_CONFIG) $(CURDIR)/flow/cts.mk $(SDC_FILE) \
+  $(FLOW_SCRIPTS)/cts_repair.tcl
+GRT_INPUTS = $(STAMP_DIR)/cts.done $(DESIGN_CONFIG) $(CURDIR)/flow/route.mk \
+  $(addprefix $(FLOW_SCRIPTS)/,fastroute.tcl antenna_repair.tcl)
+ROUTE_INPUTS = $(STAMP_DIR)/grt.done $(DESIGN_CONFIG) $(CURDIR)/flow/route.mk
+FINAL_INPUTS = $(STAMP_DIR)/route.done $(DESIGN_CONFIG) $(CURDIR)/flow/finish.mk
 
 YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null | head -n 1)
@@ -53,14 +62,30 @@ $(STAMP_DIR)/floorplan.inputs: $(STAMP_DIR)/synth.done FORCE
 $(STAMP_DIR)/place.inputs: $(STAMP_DIR)/floorplan.done FORCE
 	$(call record_inputs,$(PLACE_INPUTS),$(OPENROAD_VERSION))
 
+$(STAMP_DIR)/cts.inputs: $(STAMP_DIR)/place.done FORCE
+	$(call record_inputs,$(CTS_INPUTS),$(OPENROAD_VERSION))
+
+$(STAMP_DIR)/grt.inputs: $(STAMP_DIR)/cts.done FORCE
+	$(call record_inputs,$(GRT_INPUTS),$(OPENROAD_VERSION))
+
+$(STAMP_DIR)/route.inputs: $(STAMP_DIR)/grt.done FORCE
+	$(call record_inputs,$(ROUTE_INPUTS),$(OPENROAD_VERSION))
+
+$(STAMP_DIR)/final.inputs: $(STAMP_DIR)/route.done FORCE
+	$(call record_inputs,$(FINAL_INPUTS),$(OPENROAD_VERSION) $(shell klayout -v 2>/dev/null))
+
 # STAGES
 # Each stage is rerun from scratch with the flow's do- targets, which ignore
 # file dates. A stamp holds the hash of the stage's main result.
-.PHONY: synth floorplan place place-image ci-place clean
+.PHONY: synth floorplan place cts grt route final gds views place-image ci-place clean
 
 synth: $(STAMP_DIR)/synth.done
 floorplan: $(STAMP_DIR)/floorplan.done
 place: $(STAMP_DIR)/place.done
+cts: $(STAMP_DIR)/cts.done
+grt: $(STAMP_DIR)/grt.done
+route: $(STAMP_DIR)/route.done
+final gds: $(STAMP_DIR)/final.done
 
 $(STAMP_DIR)/synth.done: $(STAMP_DIR)/synth.inputs
 	@mkdir -p $(BUILD_DIR)
@@ -77,6 +102,52 @@ $(STAMP_DIR)/place.done: $(STAMP_DIR)/place.inputs
 	$(ORFS) clean_place
 	$(ORFS) do-place
 	sha256sum $(RESULTS_DIR)/3_place.odb > $@
+
+$(STAMP_DIR)/cts.done: $(STAMP_DIR)/cts.inputs
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	sha256sum $(RESULTS_DIR)/4_cts.odb > $@
+
+$(STAMP_DIR)/grt.done: $(STAMP_DIR)/grt.inputs
+	$(ORFS) clean_route
+	$(ORFS) do-5_1_grt
+	sha256sum $(RESULTS_DIR)/5_1_grt.odb > $@
+
+$(STAMP_DIR)/route.done: $(STAMP_DIR)/route.inputs
+	rm -f $(RESULTS_DIR)/5_2_route.odb $(RESULTS_DIR)/5_3_fillcell.odb $(RESULTS_DIR)/5_route.*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	sha256sum $(RESULTS_DIR)/5_route.odb > $@
+
+# FINAL DATABASE AND GDS
+# The seal ring spans the die, whose size is read from the final DEF. The
+# kit's filler then adds metal and active fill to the merged GDS, inside the
+# seal ring and in the top cell.
+KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+  klayout -n sg13g2 -zz
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+FILL_ARGS ?= -rd no_activ
+
+$(STAMP_DIR)/final.done: $(STAMP_DIR)/final.inputs
+	rm -f $(RESULTS_DIR)/6_* $(BUILD_DIR)/objects/sealring.gds
+	$(ORFS) do-finish
+	read -r width height < <(awk '/^UNITS DISTANCE MICRONS/ { unit = $$4 } \
+	  /^DIEAREA/ { print ($$7 - $$3) / unit, ($$8 - $$4) / unit }' $(RESULTS_DIR)/6_final.def) && \
+	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$width -rd height=$$height \
+	  -rd output=$(BUILD_DIR)/objects/sealring.gds 2>&1 | tee $(BUILD_DIR)/logs/6_sealring.log
+	$(ORFS) do-gds
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py $(FILL_ARGS) -rd output_file=$(RESULTS_DIR)/6_final.gds \
+	  $(RESULTS_DIR)/6_1_merged.gds 2>&1 | tee $(BUILD_DIR)/logs/6_fill.log
+	sha256sum $(RESULTS_DIR)/6_final.gds > $@
+
+# HAND-OFF VIEWS
+# Each corner's Liberty is written in a session of its own, since with
+# several corners loaded a view takes clock-to-output from the slow one.
+views: $(STAMP_DIR)/final.done
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=typ
+	$(ORFS) do-generate_abstract CORNERS=fast
+	ls -l $(RESULTS_DIR)/efp_chip.lef $(RESULTS_DIR)/efp_chip_*.lib $(RESULTS_DIR)/6_final.v \
+	  $(RESULTS_DIR)/6_final.spef $(RESULTS_DIR)/6_final.sdc $(RESULTS_DIR)/6_final.gds
 
 # PICTURE
 PYTHON_EXE ?= python3
@@ -101,6 +172,11 @@ ci-place: place
 	openroad -python -exit -threads $(NUM_CORES) scripts/check_floorplan.py \
 	  --odb $(RESULTS_DIR)/3_place.odb --floorplan-odb $(RESULTS_DIR)/2_1_floorplan.odb \
 	  --config $(DESIGN_CONFIG) --padmap $(PADMAP)
+	openroad -python -exit -threads 4 scripts/check_scan.py \
+	  --odb $(RESULTS_DIR)/3_place.odb --report $(BUILD_DIR)/reports/3_scan_chains.json
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# CONTINUOUS INTEGRATION AND SIGN-OFF
+include ci.mk

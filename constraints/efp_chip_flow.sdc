@@ -22,6 +22,12 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # The flow sources this file again after clock tree synthesis, with clock_tree_built set.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
+
+  # On the built tree the spectrum clock mux is held at its functional input. With the select free,
+  # clk_spec would take its early latency through the test input and its late latency through the
+  # divider, several ns apart, and hold repair would chase that spread. The shift mode times the
+  # spectrum registers on clk_core.
+  set_case_analysis 0 [get_pins u_core.u_clk_spec_mux.u_mux/S]
 }
 
 # DRIVERS AND LOADS
@@ -84,9 +90,14 @@ set_output_delay -clock clk_tck -min 0.0 [get_ports jtag_tdo]
 
 # SCAN
 # scan_en and test mode are left free here, so that the shift paths between scan flops get hold
-# repair. The sign-off modes hold both by case analysis. The enable gets half a core period.
-set_input_delay -clock clk_core -max 4.854 [get_ports scan_en]
+# repair. The sign-off modes hold both by case analysis.
+set_input_delay -clock clk_core -max 15.0 [get_ports scan_en]
 set_input_delay -clock clk_core -min 0.0 [get_ports scan_en]
+
+# scan_en only acts in test mode and changes only between shift and capture, at the 40 ns shift
+# period. Its paths are bounded by that period less the shift mode's 1.2 ns setup uncertainty, with
+# the tester's latest drive (15 ns) as the input delay, in place of the 9.708 ns core period.
+set_max_delay 38.8 -from [get_ports scan_en]
 
 # Test mode is set through the TAP long before the clocks that it selects run, so its paths are not
 # timed here. The sign-off modes hold it by case analysis.

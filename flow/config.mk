@@ -26,6 +26,9 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib \
                         $(IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib \
+                       $(IO_LIB_DIR)/sg13g2_io_typ_1p2V_3p3V_25C.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # SYNTHESIS
@@ -70,4 +73,12 @@ export MAX_ROUTING_LAYER = TopMetal2
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_place.tcl
+
+# LATER STAGES
+# The clock tree, routing and finishing settings are kept in files of their
+# own, so that changing them reruns only their stage and those after it.
+include $(PROJECT_DIR)/flow/cts.mk
+include $(PROJECT_DIR)/flow/route.mk
+include $(PROJECT_DIR)/flow/finish.mk

@@ -1,0 +1,23 @@
+# CLOCK TREE
+# Liberty allows a fanout of 8 on the clock nets too, so leaf clusters hold
+# at most 8 sinks and the trunk is buffered every 100 um.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# TIMING REPAIR AFTER THE TREE
+# The stock repair runs on the placement constraints. It is skipped, and the
+# hook reads the flow SDC again on the built tree before it repairs.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export EFP_FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+
+# SRAM CLOCK LEAD
+export EFP_SRAM_CLOCK_LEAD = 0.3          # ns, macro clock pins ahead of the pipeline registers
+export EFP_SRAM_CLOCK_LEAD_MARGIN = 0.05  # ns, kept for routing
+export EFP_SRAM_CLOCK_LEAD_BUFFER = sg13g2_buf_2
+export EFP_SRAM_CLOCK_LEAD_ROUNDS = 4
+
+# SPECTRUM BUS HOLD
+export EFP_SPEC_DELAY_CELL = sg13g2_dlygate4sd3_1
+export EFP_SPEC_DELAY_STAGES = 4         # about 1.2 ns at the fast corner

@@ -1,0 +1,220 @@
+# FORWARDED SPECTRUM CLOCK
+# The tree builder clones the spectrum clock mux next to the spec_clk pad. The
+# clone carries no generated clock, so spec_clk would lose clk_spec_out and
+# the spectrum bus its reference. The pad is put back on the mux's own output
+# through one buffer beside the mux, and the clone's input buffers go too.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set spec_mux [$block findInst u_core.u_clk_spec_mux.u_mux]
+set spec_pad_pin [[$block findInst u_pad_spec_clk] findITerm c2p]
+set spec_net [[$spec_mux findITerm X] getNet]
+set pad_net [$spec_pad_pin getNet]
+if { $pad_net != $spec_net } {
+  set clone_pin [$pad_net getFirstOutput]
+  set clone [$clone_pin getInst]
+  if { ![string match clone* [$clone getName]] } {
+    utl::error FLW 970 "spec_clk is driven by [$clone getName], neither the spectrum clock mux nor its clone."
+  }
+  set clone_inputs {}
+  foreach iterm [$clone getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+      lappend clone_inputs [$iterm getNet]
+    }
+  }
+  $spec_pad_pin disconnect
+  odb::dbInst_destroy $clone
+  odb::dbNet_destroy $pad_net
+  $spec_pad_pin connect $spec_net
+
+  # Buffers left driving nothing
+  while { [llength $clone_inputs] > 0 } {
+    set net [lindex $clone_inputs 0]
+    set clone_inputs [lrange $clone_inputs 1 end]
+    if { [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0 } {
+      continue
+    }
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if { ![string match sg13g2_buf* [[$driver getMaster] getName]] } {
+      continue
+    }
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    lappend clone_inputs $input_net
+  }
+
+  # Trunk buffer by the mux, pad driver at the core edge by the pad
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+  set trunk_buffer [odb::dbInst_create $block $buffer_master spec_clk_trunk_buf]
+  set trunk_net [odb::dbNet_create $block spec_clk_trunk]
+  set pad_buffer [odb::dbInst_create $block $buffer_master spec_clk_pad_buf]
+  set pad_net [odb::dbNet_create $block spec_clk_pad]
+  $spec_pad_pin disconnect
+  [$trunk_buffer findITerm A] connect $spec_net
+  [$trunk_buffer findITerm X] connect $trunk_net
+  [$pad_buffer findITerm A] connect $trunk_net
+  [$pad_buffer findITerm X] connect $pad_net
+  $spec_pad_pin connect $pad_net
+  $trunk_net setSigType CLOCK
+  $pad_net setSigType CLOCK
+  $trunk_buffer setLocation {*}[$spec_mux getLocation]
+  set core [$block getCoreArea]
+  set pad_box [[$block findInst u_pad_spec_clk] getBBox]
+  $pad_buffer setLocation [expr { ([$pad_box xMin] + [$pad_box xMax]) / 2 }] [expr { [$core yMin] + 2 * $dbu }]
+  foreach buffer [list $trunk_buffer $pad_buffer] {
+    $buffer setPlacementStatus PLACED
+  }
+  global_connect
+  puts "Spectrum clock pad moved from the clone of the mux to the mux output"
+}
+
+# CONSTRAINTS ON THE BUILT TREE
+# The flow SDC is read again with the tree in place, so that clocks are
+# propagated and the port delays follow the real latencies. SDC_FILE is no
+# longer set at this step, so the path comes in its own variable.
+set ::clock_tree_built 1
+read_sdc $::env(EFP_FLOW_SDC)
+estimate_parasitics -placement
+
+# SPECTRUM BUS HOLD
+# The forwarded clock reaches spec_clk through a 2 mm trunk and its pad, so at
+# the fast corner it comes about 0.85 ns after the bus data at the pins. With
+# both corners loaded the flow misreads the generated clocks' latency (by
+# several ns) and leaves these ports alone, so a fixed delay, sized from
+# single-corner timing, goes in front of each bus pad.
+set delay_cell [lindex [get_lib_cells */$::env(EFP_SPEC_DELAY_CELL)] 0]
+set core [$block getCoreArea]
+set spec_ports [lsort -dictionary [lmap port [get_ports {spec_data[*] spec_valid}] { get_full_name $port }]]
+foreach port $spec_ports {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set pad [$iterm getInst]
+    if { [string match sg13g2_IOPad* [[$pad getMaster] getName]] } {
+      break
+    }
+  }
+  set pad_box [$pad getBBox]
+  set location [list [expr { ([$pad_box xMin] + [$pad_box xMax]) / 2.0 / $dbu }] \
+                     [expr { [$core yMin] / double($dbu) + 2.0 }]]
+  for { set stage 0 } { $stage < $::env(EFP_SPEC_DELAY_STAGES) } { incr stage } {
+    set pad_pin [get_pins "[$pad getName]/c2p"]
+    insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pad_pin] -load_pins $pad_pin \
+      -location $location -buffer_name spec_hold_dly_${port}_$stage -net_name spec_hold_${port}_$stage
+  }
+}
+
+# SRAM CLOCK LEAD
+# The read path from the macro clock through DOUT binds the core clock, so
+# the macro clock pins must lead the registers that take DOUT and the
+# accumulators behind them. Where a bank's earliest such register comes less
+# than the lead after its macro, a buffer is put in front of those
+# registers' clock pins on their leaf net, and the bank is measured again.
+set lead_target [expr { $::env(EFP_SRAM_CLOCK_LEAD) + $::env(EFP_SRAM_CLOCK_LEAD_MARGIN) }]
+set lead_buffer [lindex [get_lib_cells */$::env(EFP_SRAM_CLOCK_LEAD_BUFFER)] 0]
+set lead_report [open $::env(REPORTS_DIR)/4_sram_clock_lead.rpt w]
+
+proc sram_clock_pins { bank } {
+  return [get_pins -quiet "u_core.g_bank\[$bank\].u_sram.u_macro/*CLK"]
+}
+
+proc pipeline_clock_pins { bank } {
+  set pins {}
+  foreach pattern [list "u_core.g_bank\[$bank\].u_sram.*" "u_core.g_bank\[$bank\].u_accum.*"] {
+    foreach inst [get_cells -quiet $pattern] {
+      if { [regexp {^sg13g2_s?df} [[[sta::sta_to_db_inst $inst] getMaster] getName]] } {
+        lappend pins [get_pins -of_objects $inst -filter "name == CLK"]
+      }
+    }
+  }
+  return $pins
+}
+
+proc latest_arrival { pins } {
+  set latest -1e9
+  foreach pin $pins {
+    set latest [expr { max($latest, [get_property $pin arrival_max_rise]) }]
+  }
+  return $latest
+}
+
+proc earliest_arrival { pins } {
+  set earliest 1e9
+  foreach pin $pins {
+    set earliest [expr { min($earliest, [get_property $pin arrival_max_rise]) }]
+  }
+  return $earliest
+}
+
+set banks [llength [get_cells -quiet u_core.g_bank*.u_sram.u_macro]]
+for { set round 0 } { $round < $::env(EFP_SRAM_CLOCK_LEAD_ROUNDS) } { incr round } {
+  set inserted 0
+  for { set bank 0 } { $bank < $banks } { incr bank } {
+    set sram_arrival [latest_arrival [sram_clock_pins $bank]]
+    set late_nets [dict create]
+    foreach pin [pipeline_clock_pins $bank] {
+      if { [get_property $pin arrival_max_rise] - $sram_arrival < $lead_target } {
+        dict lappend late_nets [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+    }
+    dict for {net pins} $late_nets {
+      set x 0
+      set y 0
+      foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] pin_x pin_y
+        set x [expr { $x + $pin_x }]
+        set y [expr { $y + $pin_y }]
+      }
+      set count [llength $pins]
+      insert_buffer -buffer_cell $lead_buffer -net [get_nets $net] -load_pins $pins \
+        -location [list [expr { $x / $count / double($dbu) }] [expr { $y / $count / double($dbu) }]] \
+        -buffer_name sram_lead_buf_${round}_$inserted -net_name sram_lead_clk_${round}_$inserted
+      incr inserted
+    }
+  }
+  puts $lead_report "Round $round: $inserted lead buffers inserted"
+  if { $inserted == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# Lead per bank, slow corner (latest arrivals) and fast corner (earliest)
+puts $lead_report [format "%-5s %12s %12s %10s %12s %12s %10s" bank sram_slow_ns reg_slow_ns lead_slow \
+  sram_fast_ns reg_fast_ns lead_fast]
+set worst_lead 1e9
+for { set bank 0 } { $bank < $banks } { incr bank } {
+  set sram_pins [sram_clock_pins $bank]
+  set register_pins [pipeline_clock_pins $bank]
+  set sram_slow [latest_arrival $sram_pins]
+  set register_slow [earliest_arrival $register_pins]
+  set sram_fast -1e9
+  set register_fast 1e9
+  foreach pin $sram_pins {
+    set sram_fast [expr { max($sram_fast, [get_property $pin arrival_min_rise]) }]
+  }
+  foreach pin $register_pins {
+    set register_fast [expr { min($register_fast, [get_property $pin arrival_min_rise]) }]
+  }
+  set worst_lead [expr { min($worst_lead, $register_slow - $sram_slow) }]
+  puts $lead_report [format "%-5d %12.3f %12.3f %10.3f %12.3f %12.3f %10.3f" $bank $sram_slow $register_slow \
+    [expr { $register_slow - $sram_slow }] $sram_fast $register_fast [expr { $register_fast - $sram_fast }]]
+}
+puts $lead_report [format "Worst lead at the slow corner: %.3f ns" $worst_lead]
+close $lead_report
+puts [format "SRAM clock lead: worst %.3f ns at the slow corner" $worst_lead]
+
+# TIMING REPAIR
+repair_timing_helper
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+set clock_report $::env(REPORTS_DIR)/4_clock_tree.rpt
+report_clock_skew -digits 3 > $clock_report
+report_worst_slack -max -digits 3 >> $clock_report
+report_worst_slack -min -digits 3 >> $clock_report
+report_tns -digits 3 >> $clock_report
