@@ -35,6 +35,7 @@ open. Figures below come from commit 00ef785 unless a row names another run.
 | scan | 8 chains within 2%, lockup latch at each domain change, each box under 1/4 of the core | 8 chains of 551 and 552 flops (0.18%), 6 lockup latches, boxes 1.9 to 4.1% of the core | place 2, `scripts/check_scan.py` |
 | scan shift | every chain shifts | 8 of 8 chains pass on the placed netlist (not yet the final one) | `scripts/scan_shift_sim.py` |
 | static IR drop | under 1.6% per rail at the workload's power | 0.65% VDD, 0.54% VSS (flow estimate, default activity) | `runs/place_grid.rst` |
+| logic and gate level (placed) | equivalence, structure, crossings, gate simulation | equiv, structure, crossings, size, placement, macros, grid and gatesim (22 of 22) pass on the placed netlist | `runs/placed_logic_checks.rst` |
 | four-state | no output unknown after reset | pass; fails when jtag_trst_n is left high | `scripts/four_state.py` |
 | cell count | about 31,000 (planned) | 17,128 after the flow's synthesis, D chosen to come nearest | `runs/first_synthesis.rst` |
 
