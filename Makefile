@@ -37,9 +37,10 @@ PLACE_INPUTS = $(STAMP_DIR)/floorplan.done $(DESIGN_CONFIG) $(SDC_FILE) \
 CTS_INPUTS = $(STAMP_DIR)/place.done $(DESIGN_CONFIG) $(CURDIR)/flow/cts.mk $(SDC_FILE) \
   $(FLOW_SCRIPTS)/cts_repair.tcl
 GRT_INPUTS = $(STAMP_DIR)/cts.done $(DESIGN_CONFIG) $(CURDIR)/flow/route.mk \
-  $(addprefix $(FLOW_SCRIPTS)/,fastroute.tcl antenna_repair.tcl)
+  $(addprefix $(FLOW_SCRIPTS)/,fastroute.tcl grt_repair.tcl)
 ROUTE_INPUTS = $(STAMP_DIR)/grt.done $(DESIGN_CONFIG) $(CURDIR)/flow/route.mk
-FINAL_INPUTS = $(STAMP_DIR)/route.done $(DESIGN_CONFIG) $(CURDIR)/flow/finish.mk
+FINAL_INPUTS = $(STAMP_DIR)/route.done $(DESIGN_CONFIG) $(CURDIR)/flow/finish.mk \
+  $(FLOW_SCRIPTS)/active_fill.py
 
 YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null | head -n 1)
@@ -120,8 +121,10 @@ $(STAMP_DIR)/route.done: $(STAMP_DIR)/route.inputs
 
 # FINAL DATABASE AND GDS
 # The seal ring spans the die, whose size is read from the final DEF. The
-# kit's filler then adds metal and active fill to the merged GDS, inside the
-# seal ring and in the top cell.
+# kit's seal ring cell takes its width along y and its height along x. Fill
+# is added to the merged GDS alone, inside the seal ring and in the top cell:
+# metal by the kit's filler, and Activ by an own script, since the kit's
+# Activ step runs flat over the whole die and takes far too long at this size.
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
   klayout -n sg13g2 -zz
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
@@ -130,13 +133,15 @@ FILL_ARGS ?= -rd no_activ
 $(STAMP_DIR)/final.done: $(STAMP_DIR)/final.inputs
 	rm -f $(RESULTS_DIR)/6_* $(BUILD_DIR)/objects/sealring.gds
 	$(ORFS) do-finish
-	read -r width height < <(awk '/^UNITS DISTANCE MICRONS/ { unit = $$4 } \
+	read -r die_x die_y < <(awk '/^UNITS DISTANCE MICRONS/ { unit = $$4 } \
 	  /^DIEAREA/ { print ($$7 - $$3) / unit, ($$8 - $$4) / unit }' $(RESULTS_DIR)/6_final.def) && \
-	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$width -rd height=$$height \
+	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$die_y -rd height=$$die_x \
 	  -rd output=$(BUILD_DIR)/objects/sealring.gds 2>&1 | tee $(BUILD_DIR)/logs/6_sealring.log
 	$(ORFS) do-gds
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py $(FILL_ARGS) -rd output_file=$(RESULTS_DIR)/6_final.gds \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py $(FILL_ARGS) -rd output_file=$(BUILD_DIR)/objects/6_2_metal_fill.gds \
 	  $(RESULTS_DIR)/6_1_merged.gds 2>&1 | tee $(BUILD_DIR)/logs/6_fill.log
+	$(PYTHON_EXE) $(FLOW_SCRIPTS)/active_fill.py --input $(BUILD_DIR)/objects/6_2_metal_fill.gds \
+	  --output $(RESULTS_DIR)/6_final.gds 2>&1 | tee -a $(BUILD_DIR)/logs/6_fill.log
 	sha256sum $(RESULTS_DIR)/6_final.gds > $@
 
 # HAND-OFF VIEWS

@@ -12,11 +12,17 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export EFP_FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
 
+# CLOCK PIN SLEW
+# The limit is 150 ps at the typical corner. The flow sees the slow corner,
+# where slews are about a third higher, so it holds them to 0.12 ns.
+export EFP_CLOCK_PIN_SLEW = 0.12
+export EFP_CLOCK_PIN_SLEW_BUFFER = sg13g2_buf_8
+
 # SRAM CLOCK LEAD
 export EFP_SRAM_CLOCK_LEAD = 0.3          # ns, macro clock pins ahead of the pipeline registers
 export EFP_SRAM_CLOCK_LEAD_MARGIN = 0.05  # ns, kept for routing
-export EFP_SRAM_CLOCK_LEAD_BUFFER = sg13g2_buf_2
-export EFP_SRAM_CLOCK_LEAD_ROUNDS = 4
+export EFP_SRAM_CLOCK_LEAD_BUFFER = sg13g2_buf_8
+export EFP_SRAM_CLOCK_LEAD_ROUNDS = 6
 
 # SPECTRUM BUS HOLD
 export EFP_SPEC_DELAY_CELL = sg13g2_dlygate4sd3_1

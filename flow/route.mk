@@ -1,13 +1,15 @@
 # GLOBAL ROUTE
-# Layer adjustments are in fastroute.tcl. Antennas are repaired in the hook
-# with a ratio margin, in place of the stock repair without one.
+# Layer adjustments are in fastroute.tcl. Repair and antenna repair run in the
+# hook, in place of the stock ones.
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antenna_repair.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
 
 # DETAILED ROUTE
-# Every repair round after detailed routing reroutes the design, so one round
-# is allowed there.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# Detailed routes are longer than the guides on some fanout nets, and one
+# round of diodes after routing left 31 nets over the ratio. Each round
+# reroutes around its diodes, so three are allowed.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # FILLER CELLS
 # Plain fill cells only, since the kit's decap cells break M1.b.

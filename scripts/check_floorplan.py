@@ -273,7 +273,7 @@ def main():
         check_keepouts(block, scale, macros)
     check_pads(block, scale, args.padmap)
     check_layers(block, settings)
-    not_checked("scan chains", "chains are stitched after placement in a later stage")
+    not_checked("scan chains", "held to the scan targets by check_scan.py on the same database")
 
     failures = results.count(False)
     print(f"{len(results) - failures} passed, {failures} failed, 1 not checked")

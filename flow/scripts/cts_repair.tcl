@@ -2,7 +2,8 @@
 # The tree builder clones the spectrum clock mux next to the spec_clk pad. The
 # clone carries no generated clock, so spec_clk would lose clk_spec_out and
 # the spectrum bus its reference. The pad is put back on the mux's own output
-# through one buffer beside the mux, and the clone's input buffers go too.
+# through a trunk buffer beside the mux and a driver beside the pad, and the
+# clone's input buffers go too.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set spec_mux [$block findInst u_core.u_clk_spec_mux.u_mux]
@@ -76,6 +77,53 @@ set ::clock_tree_built 1
 read_sdc $::env(EFP_FLOW_SDC)
 estimate_parasitics -placement
 
+# Pin position in dbu. A macro's clock pin lies hundreds of um from the
+# macro's origin, so the pin's own shapes are used.
+proc pin_position { pin } {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if { !$found } {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+# CLOCK PIN SLEW
+# Legalizing the tree moves some buffers by a few hundred um, which leaves a
+# few sinks far from their leaf driver with clock-pin slews up to 0.7 ns.
+# Such pins get a buffer of their own beside them, one for each group of
+# nearby pins on a net. This runs again after each round of lead buffers.
+proc repair_clock_pin_slew { } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set groups [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+    if { $slew > $::env(EFP_CLOCK_PIN_SLEW) } {
+      lassign [pin_position $pin] x y
+      set key [list [get_full_name [get_nets -of_objects $pin]] [expr { $x / (40 * $dbu) }] \
+        [expr { $y / (40 * $dbu) }]]
+      dict lappend groups $key $pin
+    }
+  }
+  set buffer [lindex [get_lib_cells */$::env(EFP_CLOCK_PIN_SLEW_BUFFER)] 0]
+  dict for {key pins} $groups {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [pin_position $pin] pin_x pin_y
+      set x [expr { $x + $pin_x }]
+      set y [expr { $y + $pin_y }]
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell $buffer -net [get_nets [lindex $key 0]] -load_pins $pins \
+      -location [list [expr { $x / $count / double($dbu) }] [expr { $y / $count / double($dbu) }]] \
+      -buffer_name clock_slew_buf -net_name clock_slew
+  }
+  puts "Clock pin slew: [dict size $groups] buffers for pins over $::env(EFP_CLOCK_PIN_SLEW) ns"
+  estimate_parasitics -placement
+}
+
+repair_clock_pin_slew
+
 # SPECTRUM BUS HOLD
 # The forwarded clock reaches spec_clk through a 2 mm trunk and its pad, so at
 # the fast corner it comes about 0.85 ns after the bus data at the pins. With
@@ -98,7 +146,7 @@ foreach port $spec_ports {
   for { set stage 0 } { $stage < $::env(EFP_SPEC_DELAY_STAGES) } { incr stage } {
     set pad_pin [get_pins "[$pad getName]/c2p"]
     insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pad_pin] -load_pins $pad_pin \
-      -location $location -buffer_name spec_hold_dly_${port}_$stage -net_name spec_hold_${port}_$stage
+      -location $location -buffer_name spec_hold_dly -net_name spec_hold
   }
 }
 
@@ -159,7 +207,7 @@ for { set round 0 } { $round < $::env(EFP_SRAM_CLOCK_LEAD_ROUNDS) } { incr round
       set x 0
       set y 0
       foreach pin $pins {
-        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] pin_x pin_y
+        lassign [pin_position $pin] pin_x pin_y
         set x [expr { $x + $pin_x }]
         set y [expr { $y + $pin_y }]
       }
@@ -171,10 +219,11 @@ for { set round 0 } { $round < $::env(EFP_SRAM_CLOCK_LEAD_ROUNDS) } { incr round
     }
   }
   puts $lead_report "Round $round: $inserted lead buffers inserted"
+  estimate_parasitics -placement
+  repair_clock_pin_slew
   if { $inserted == 0 } {
     break
   }
-  estimate_parasitics -placement
 }
 
 # Lead per bank, slow corner (latest arrivals) and fast corner (earliest)

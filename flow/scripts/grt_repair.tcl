@@ -1,0 +1,33 @@
+# REPAIR ON GLOBAL ROUTES
+# The stock repair in this step legalizes with the default search window, in
+# which a buffer dropped on a long wire over a macro finds no site. The same
+# repair runs here with a window wide enough to leave the macro.
+set displacement {1000 500}
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement -max_displacement $displacement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental
+detailed_placement -max_displacement $displacement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+# ANTENNAS
+# Diodes go in at 30% below the rule's ratio, so that detailed routing, which
+# may take longer paths than the guides, rarely breaks it again.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+# REPORTS
+estimate_parasitics -global_routing
+set report $::env(REPORTS_DIR)/5_global_route_timing.rpt
+report_worst_slack -max -digits 3 > $report
+report_worst_slack -min -digits 3 >> $report
+report_tns -digits 3 >> $report
+report_checks -path_delay max -group_path_count 5 -format end -digits 3 >> $report
+report_checks -path_delay min -group_path_count 5 -format end -digits 3 >> $report
