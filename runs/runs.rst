@@ -37,3 +37,33 @@ Each row is one flow run of ``efp_chip`` at D = 5. Slack is at the slow corner
      - not run
      - 3,101,700
      - place_grid.rst
+   * - cts 1
+     - bd3ae3d
+     - clock tree, repaired
+     - +0.040 (flow, single-corner sessions)
+     - 0
+     - -0.087
+     - 
+     - 
+     - 3,151,670
+     - 
+   * - route 1
+     - between 00ef785 and bd3ae3d (one antenna round after detailed route)
+     - routed, filled, sealed GDS
+     - -0.331 (signoff, slow); flow +0.187
+     - -0.438
+     - +0.042 (signoff)
+     - 0
+     - 0 router markers; 31 antenna nets
+     - 3,188,424
+     - route_1_timing.rst, route_1_signoff.rst
+   * - route 2
+     - bd3ae3d
+     - routed, filled, sealed GDS, three antenna rounds
+     - +0.187 (flow, single-corner sessions)
+     - 0
+     - +0.041 (flow)
+     - 0
+     - 0 router markers; 4 antenna nets
+     - 3,189,317
+     - not yet judged by signoff

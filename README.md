@@ -12,19 +12,21 @@ ring of 70 pads. The specification is in `doc/spec.rst`, the ports and registers
 
 ![Placed layout](runs/place.png)
 
-The picture shows the placed design (run "place 2" in `runs/runs.rst`): the ten macros in two
+The picture shows the placed design (run "place 2" in `runs/runs.rst`, commit 00ef785): the ten macros in two
 facing rows, the logic in the channel between them and the pad ring around the core.
 
-**Status: not signed off.** The RTL, bench, constraints and the flow through placement with
-stitched scan chains are in place. Clock tree, routing, GDS and the full `signoff run` are still
-open. Figures below come from commit 00ef785 unless a row names another run.
+**Status: not signed off.** The RTL, bench, constraints and the whole flow to a routed, filled
+and sealed GDS are in place, and the sign-off command has judged the first routed database group by
+group. Its misses (setup on two far-bank endpoints, ADC port skew, slew and SRAM output capacitance,
+antennas) stand in `signoff/pending`. No single `signoff run` of every check has been made yet.
+Figures below come from the runs named in each row, on the commits given in `runs/runs.rst`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) | +0.911 ns worst functional setup slack at placement (slow corner, placement parasitics, ideal clocks) | place 2 |
-| placed timing bar | worst setup slack no worse than -0.49 ns in func and mbist | +0.911 ns (flow SDC); sign-off timing not run | place 2 |
+| core clock | 103 MHz (9.708 ns), setup and hold in every mode at slow and fast | setup -0.331 ns (func and mbist, slow, 2 of 10,394 endpoints), hold +0.042 ns worst over all modes and corners | route 1, `signoff --only timing` |
+| placed timing bar | worst setup slack no worse than -0.49 ns in func and mbist | +0.911 ns at placement (flow SDC, placement parasitics) | place 2 |
 | rate | 2 samples and 2D read-modify-writes per cycle (goals 1.99 and 7.96) | 2.000 samples and 9.94 read-modify-writes per cycle | bench run `rate` |
 | bench | every run passes | 11 of 11 runs pass | `signoff --only lock,design,bench,mutants`, commit 28e2e41 |
 | coverage | 90% of lines and branches | 97.2% of lines, 93.1% of branches | `signoff --only mutants,coverage`, commit e07c5ba RTL |
@@ -34,26 +36,34 @@ open. Figures below come from commit 00ef785 unless a row names another run.
 | core shape | 4:1, long side south, 53% utilization | 4812 x 1206 um (3.99:1), 52.85% at floorplan, 53.44% placed | place 2 |
 | scan | 8 chains within 2%, lockup latch at each domain change, each box under 1/4 of the core | 8 chains of 551 and 552 flops (0.18%), 6 lockup latches, boxes 1.9 to 4.1% of the core | place 2, `scripts/check_scan.py` |
 | scan shift | every chain shifts | 8 of 8 chains pass on the placed netlist (not yet the final one) | `scripts/scan_shift_sim.py` |
-| static IR drop | under 1.6% per rail at the workload's power | 0.65% VDD, 0.54% VSS (flow estimate, default activity) | `runs/place_grid.rst` |
-| logic and gate level (placed) | equivalence, structure, crossings, gate simulation | equiv, structure, crossings, size, placement, macros, grid and gatesim (22 of 22) pass on the placed netlist | `runs/placed_logic_checks.rst` |
+| static IR drop | under 1.6% per rail at the workload's power | signoff `ir` PASS on both rails at the full-rate workload | route 1, `runs/route_1_signoff.rst` |
+| logic and gate level | equivalence, structure, crossings, gate simulation | equiv, rtl, structure, crossings, size and gatesim (22 of 22, final netlist) pass | route 1, `runs/route_1_signoff.rst` |
+| layout | placement, routing, grid, antennas | placement, macros, grid and routing pass; 31 antenna nets fail (4 after the later repair rounds, not yet judged) | route 1 |
+| LVS | no error | PASS, 25 of 25 | route 1 |
+| clocks | port-register skew within budget, clock slew under 150 ps | ADC port skew 0.865 ns against 0.6 ns; clock-pin slew at most 92 ps (flow, typical) | route 1 |
+| electrical | slew, capacitance, fanout | 769 pins over slew at slow, 6 SRAM DOUT pins over capacitance | route 1 |
 | four-state | no output unknown after reset | pass; fails when jtag_trst_n is left high | `scripts/four_state.py` |
 | cell count | about 31,000 (planned) | 17,128 after the flow's synthesis, D chosen to come nearest | `runs/first_synthesis.rst` |
 
 ## Open items
 
-- Clock tree, routing, fill, seal ring, GDS and the hand-off views: the stages exist in the
-  Makefile and have not completed a run yet.
-- The full `signoff run signoff/efp_chip.toml` (timing in every mode and corner, power, IR,
-  DRC, LVS, equivalence, gate simulation) has not run. Nothing here is signed off.
-- `signoff/pending` lists the mutant survivors (24 of 30 caught) with the reason for each, and
-  a project row on the specification's `cells = 62000`, which states twice the requirements'
-  planned 31,000 cells as the planned size.
+- Timing: setup -0.331 ns on the readout's clear broadcast into the far bank, ADC port-register
+  skew, slew and SRAM DOUT capacitance (`runs/route_1_timing.rst`). The SRAM clock lead of
+  0.3 ns (design review R13) is met at the slow corner (0.352 ns worst) but not at the fast one.
+- Antennas: 31 nets in route 1; the flow's three repair rounds leave 4, not yet judged.
+- DRC of the full chip was still running on route 1 when these figures were written; its result is
+  not recorded here.
+- No single full `signoff run signoff/efp_chip.toml` and no `make signoff` from a clean checkout
+  yet. Scan shift and MBIST simulations have run on the placed netlist and on RTL, not yet on the
+  final netlist; the MBIST fault-injection run does not exist yet.
+- `signoff/pending` lists every known miss with its figure, the mutant survivors (24 of 30
+  caught) and a project row on the specification's `cells = 62000`, which states twice the
+  requirements' planned 31,000 cells as the planned size.
 - Static IR drop with scan-shift activity (second review case S4) has no script yet.
-- MBIST on the final netlist with a fault injected into one macro model has not run.
 - A START with `adc_clk` stopped across a reset release is accepted while the ADC domain is
   still in reset; the specification leaves that case open.
 - The placer pulls the plan's west and east blocks into the channel; no region constraint
-  enforces them yet.
+  enforces them yet. 4,725 tie cells (one per tied pin) are left as the flow makes them.
 
 ## Tools
 
@@ -66,7 +76,7 @@ read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with pytes
 | command | what it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | the flow stages into `build/efp_chip/` |
-| `make cts`, `make route`, `make final` | clock tree, routing and the finished GDS (not yet run to the end) |
+| `make cts`, `make route`, `make final`, `make views` | clock tree, routing, the finished GDS with seal ring and fill, and the hand-off views |
 | `make ci-place` | placement, then the floorplan and scan checks |
 | `make ci` | the CI test command: the function checks of `signoff`, the flow through placement with `signoff --early`, the model tests and the four-state simulation |
 | `signoff run signoff/efp_chip.toml` | the sign-off of the finished layout |
