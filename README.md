@@ -51,8 +51,9 @@ Figures below come from the runs named in each row, on the commits given in `run
   skew, slew and SRAM DOUT capacitance (`runs/route_1_timing.rst`). The SRAM clock lead of
   0.3 ns (design review R13) is met at the slow corner (0.352 ns worst) but not at the fast one.
 - Antennas: 31 nets in route 1; the flow's three repair rounds leave 4, not yet judged.
-- DRC of the full chip was still running on route 1 when these figures were written; its result is
-  not recorded here.
+- DRC of the full chip had not finished on route 1 at landing. Its partial marker files show
+  TopVia2 spacing and width at the pad straps, Metal1, Metal5 and GatPoly fill density, and
+  slots on the TopMetal rings (`runs/route_1_signoff.rst`); the verdict is not recorded.
 - No single full `signoff run signoff/efp_chip.toml` and no `make signoff` from a clean checkout
   yet. Scan shift and MBIST simulations have run on the placed netlist and on RTL, not yet on the
   final netlist; the MBIST fault-injection run does not exist yet.
