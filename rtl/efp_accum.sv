@@ -31,6 +31,9 @@ module efp_accum (
   logic        gclk;
   logic        clock_enable;
 
+  logic        clear_q;
+  logic [8:0]  clear_addr_q;
+
   logic        a_men_q;
   logic        a_wen_q;
   logic        a_ren_q;
@@ -67,10 +70,27 @@ module efp_accum (
   logic [9:0]  b_addr_q;
   logic [31:0] b_din_q;
 
+  // LOCAL COPY OF THE CLEAR REQUEST
+  // The readout drives the clear request to every bank across the core. Each bank takes it into a
+  // register of its own on the free-running clock, one cycle later, so that the long wire ends at
+  // one flop and the local copy drives the port muxes. The readout holds its busy and idle flags
+  // one cycle longer to cover the delay.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_q <= 1'b0;
+    end else begin
+      clear_q <= clear_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clear_addr_q <= clear_addr;
+  end
+
   // CLOCK GATE
   // The bank clock runs while a request arrives or any stage still holds one, so every port enable
   // is back at zero before the clock stops. The macro itself stays on the free-running clock.
-  assign clock_enable = acc_valid | ro_read | clear_valid | debug_read | debug_write
+  assign clock_enable = acc_valid | ro_read | clear_q | debug_read | debug_write
                       | a_men_q | accumulate_2_q | readout_2_q | fetch_2_q
                       | accumulate_3_q | readout_3_q | fetch_3_q | write_4_q | b_men_q;
 
@@ -93,9 +113,9 @@ module efp_accum (
       first_1_q      <= 1'b0;
       fetch_1_q      <= 1'b0;
     end else begin
-      a_men_q        <= clear_valid | acc_valid | ro_read | debug_read;
-      a_wen_q        <= clear_valid;
-      a_ren_q        <= ~clear_valid & (acc_valid | ro_read | debug_read);
+      a_men_q        <= clear_q | acc_valid | ro_read | debug_read;
+      a_wen_q        <= clear_q;
+      a_ren_q        <= ~clear_q & (acc_valid | ro_read | debug_read);
       accumulate_1_q <= acc_valid;
       readout_1_q    <= ro_read;
       first_1_q      <= ro_first;
@@ -104,8 +124,8 @@ module efp_accum (
   end
 
   always_ff @(posedge gclk) begin
-    if (clear_valid) begin
-      a_addr_q <= {1'b0, clear_addr};
+    if (clear_q) begin
+      a_addr_q <= {1'b0, clear_addr_q};
     end else if (acc_valid) begin
       a_addr_q <= acc_addr;
     end else if (ro_read) begin
@@ -193,13 +213,13 @@ module efp_accum (
     if (!rst_n) begin
       b_men_q <= 1'b0;
     end else begin
-      b_men_q <= clear_valid | debug_write | write_4_q;
+      b_men_q <= clear_q | debug_write | write_4_q;
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (clear_valid) begin
-      b_addr_q <= {1'b1, clear_addr};
+    if (clear_q) begin
+      b_addr_q <= {1'b1, clear_addr_q};
       b_din_q  <= '0;
     end else if (debug_write) begin
       b_addr_q <= debug_addr;

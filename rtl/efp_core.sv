@@ -107,6 +107,7 @@ module efp_core #(
   logic                          readout_done;
   logic                          clearing;
   logic                          clear_valid;
+  logic                          clear_active;
   logic [8:0]                    clear_addr;
   logic                          ro_read;
   logic                          ro_first;
@@ -240,7 +241,7 @@ module efp_core #(
     .q     ({mbist_done_tck, mbist_active_tck})
   );
 
-  assign datapath_idle = ~seq_busy & ~clear_valid & ~readout_active;
+  assign datapath_idle = ~seq_busy & ~clear_active & ~readout_active;
 
   efp_mbist u_mbist (
     .clk           (clk),
@@ -571,6 +572,7 @@ module efp_core #(
     .readout_done   (readout_done),
     .clearing       (clearing),
     .clear_valid    (clear_valid),
+    .clear_active   (clear_active),
     .clear_addr     (clear_addr),
     .ro_read        (ro_read),
     .ro_first       (ro_first),

@@ -13,6 +13,7 @@ module efp_readout #(
   output logic                          readout_done,
   output logic                          clearing,
   output logic                          clear_valid,
+  output logic                          clear_active,
   output logic [8:0]                    clear_addr,
   output logic                          ro_read,
   output logic                          ro_first,
@@ -41,6 +42,7 @@ module efp_readout #(
 
   logic                 clear_pending_q;
   logic                 clear_running_q;
+  logic                 clear_tail_q;
   logic [8:0]           clear_addr_q;
   logic                 clear_begin;
   logic                 clear_last;
@@ -63,7 +65,7 @@ module efp_readout #(
 
   // CLOCK GATE
   assign clock_enable = readout_start | seq_aborting | mbist_active | clear_pending_q | clear_running_q
-                      | (state_q != RO_IDLE) | readout_done_q;
+                      | clear_tail_q | (state_q != RO_IDLE) | readout_done_q;
 
   efp_clock_gate u_clock_gate (
     .clk         (clk),
@@ -83,8 +85,11 @@ module efp_readout #(
     if (!rst_n) begin
       clear_pending_q <= 1'b1;
       clear_running_q <= 1'b0;
+      clear_tail_q    <= 1'b0;
       clear_addr_q    <= '0;
     end else begin
+      clear_tail_q <= clear_running_q;
+
       if (mbist_active || seq_aborting) begin
         clear_pending_q <= 1'b1;
       end else if (clear_last) begin
@@ -105,8 +110,11 @@ module efp_readout #(
     end
   end
 
-  assign clearing = clear_pending_q | clear_running_q;
+  // Each bank acts on the request one cycle after it leaves here, so the pass counts as running
+  // for one cycle after its last request.
+  assign clearing = clear_pending_q | clear_running_q | clear_tail_q;
   assign clear_valid = clear_running_q;
+  assign clear_active = clear_running_q | clear_tail_q;
   assign clear_addr = clear_addr_q;
 
   // BIN SEQUENCE
