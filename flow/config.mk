@@ -76,6 +76,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_place.tcl
 
+# REPAIR MARGINS
+# On the first routed database the sign-off found SRAM DOUT nets 34% over
+# their pin's capacitance limit and slews over the limits that repair had
+# met on placement estimates. Repair therefore keeps these margins (percent)
+# on the limits at every stage.
+export CAP_MARGIN  = 35
+export SLEW_MARGIN = 30
+
 # LATER STAGES
 # The clock tree, routing and finishing settings are kept in files of their
 # own, so that changing them reruns only their stage and those after it.
