@@ -18,6 +18,14 @@ export HOLD_SLACK_MARGIN = 0.1
 export EFP_CLOCK_PIN_SLEW = 0.12
 export EFP_CLOCK_PIN_SLEW_BUFFER = sg13g2_buf_8
 
+# ADC PORT REGISTER SKEW
+# Spread allowed between the ADC capture registers' clock arrivals, against
+# the specification's 0.6 ns about the mean (3% of 20 ns with macros), and
+# the delay cell put in front of the early ones.
+export EFP_ADC_PORT_SPREAD = 0.4         # ns
+export EFP_ADC_PORT_DELAY_CELL = sg13g2_dlygate4sd1_1
+export EFP_ADC_PORT_ROUNDS = 8
+
 # SRAM CLOCK LEAD
 export EFP_SRAM_CLOCK_LEAD = 0.3          # ns, macro clock pins ahead of the pipeline registers
 export EFP_SRAM_CLOCK_LEAD_MARGIN = 0.05  # ns, kept for routing

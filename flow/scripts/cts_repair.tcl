@@ -150,6 +150,97 @@ foreach port $spec_ports {
   }
 }
 
+# ADC PORT REGISTER SKEW
+# The falling-edge capture registers (fall_q) hang behind their own clock mux and came
+# 1.7 ns after the rising-edge ones on the first routed database, while every
+# register on a port path must stay within 0.6 ns of the mean arrival. Delay
+# cells go in front of the early registers' clock pins, leaf net by leaf
+# net, until the arrivals spread by less than the target.
+set adc_skew_target $::env(EFP_ADC_PORT_SPREAD)
+set adc_delay_cell [lindex [get_lib_cells */$::env(EFP_ADC_PORT_DELAY_CELL)] 0]
+set adc_report [open $::env(REPORTS_DIR)/4_adc_port_skew.rpt w]
+
+proc port_clock_pins { patterns } {
+  set pins {}
+  foreach cell [get_cells $patterns] {
+    set pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+    if { $pin != "" } {
+      lappend pins $pin
+    }
+  }
+  if { [llength $pins] == 0 } {
+    utl::error FLW 972 "No capture register matches $patterns."
+  }
+  return $pins
+}
+
+# Clock network delay of clk_adc to a capture register, from the worst path
+# into its D pin. The flow SDC leaves test_mode free, so clk_core reaches the
+# same pins through the test clock mux and is skipped.
+proc port_latency { pin } {
+  set data_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "name == D"]
+  foreach path_end [find_timing_paths -to $data_pin -path_delay max -group_path_count 10 \
+      -endpoint_path_count 10] {
+    if { [get_full_name [$path_end target_clk]] == "clk_adc" } {
+      return [sta::time_sta_ui [$path_end target_clk_delay]]
+    }
+  }
+  utl::error FLW 971 "No clk_adc path into [get_full_name $data_pin]."
+}
+
+proc port_latency_range { pins } {
+  set latest -1e9
+  set earliest 1e9
+  foreach pin $pins {
+    set latency [port_latency $pin]
+    set latest [expr { max($latest, $latency) }]
+    set earliest [expr { min($earliest, $latency) }]
+  }
+  return [list $earliest $latest]
+}
+
+set adc_pins [port_clock_pins {u_core.u_adc_rx.rise_q* u_core.u_adc_rx.fall_q*}]
+for { set round 0 } { $round < $::env(EFP_ADC_PORT_ROUNDS) } { incr round } {
+  lassign [port_latency_range $adc_pins] earliest latest
+  puts $adc_report [format "Round %d: %d registers, arrivals %.3f to %.3f ns" $round [llength $adc_pins] \
+    $earliest $latest]
+  if { $latest - $earliest < $adc_skew_target } {
+    break
+  }
+  set early_nets [dict create]
+  set net_objects [dict create]
+  foreach pin $adc_pins {
+    if { [port_latency $pin] < $latest - $adc_skew_target / 2.0 } {
+      set net [get_nets -of_objects $pin]
+      dict lappend early_nets [get_full_name $net] $pin
+      dict set net_objects [get_full_name $net] $net
+    }
+  }
+  set inserted 0
+  dict for {net pins} $early_nets {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [pin_position $pin] pin_x pin_y
+      set x [expr { $x + $pin_x }]
+      set y [expr { $y + $pin_y }]
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell $adc_delay_cell -net [dict get $net_objects $net] -load_pins $pins \
+      -location [list [expr { $x / $count / double($dbu) }] [expr { $y / $count / double($dbu) }]] \
+      -buffer_name adc_skew_dly_${round}_$inserted -net_name adc_skew_clk_${round}_$inserted
+    incr inserted
+  }
+  puts $adc_report "Round $round: $inserted delay cells inserted"
+  estimate_parasitics -placement
+  repair_clock_pin_slew
+}
+lassign [port_latency_range $adc_pins] earliest latest
+set spread [expr { $latest - $earliest }]
+puts $adc_report [format "ADC capture register arrivals %.3f to %.3f ns after %d rounds" $earliest $latest $round]
+close $adc_report
+puts [format "ADC port register spread: %.3f ns" $spread]
+
 # SRAM CLOCK LEAD
 # The read path from the macro clock through DOUT binds the core clock, so
 # the macro clock pins must lead the registers that take DOUT and the
