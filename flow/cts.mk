@@ -17,6 +17,7 @@ export HOLD_SLACK_MARGIN = 0.1
 # where slews are about a third higher, so it holds them to 0.12 ns.
 export EFP_CLOCK_PIN_SLEW = 0.12
 export EFP_CLOCK_PIN_SLEW_BUFFER = sg13g2_buf_8
+export EFP_CLOCK_FANOUT_BUFFER = sg13g2_buf_16
 
 # ADC PORT REGISTER SKEW
 # Spread allowed between the ADC capture registers' clock arrivals, against
@@ -25,6 +26,7 @@ export EFP_CLOCK_PIN_SLEW_BUFFER = sg13g2_buf_8
 export EFP_ADC_PORT_SPREAD = 0.4         # ns
 export EFP_ADC_PORT_DELAY_CELL = sg13g2_dlygate4sd1_1
 export EFP_ADC_PORT_ROUNDS = 8
+export EFP_ADC_PORT_SCENE = slow
 
 # SRAM CLOCK LEAD
 export EFP_SRAM_CLOCK_LEAD = 0.3          # ns, macro clock pins ahead of the pipeline registers

@@ -122,6 +122,58 @@ proc repair_clock_pin_slew { } {
   estimate_parasitics -placement
 }
 
+# CLOCK FANOUT
+# The tree builder leaves a few branch points that drive 16 buffers, while
+# the kit's Liberty limits clock nets to a fanout of 8 as well. Their loads
+# are split by position between new buffers of at most 8 loads each.
+proc repair_clock_fanout { limit } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [lindex [get_lib_cells */$::env(EFP_CLOCK_FANOUT_BUFFER)] 0]
+  set inserted 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [$iterm getAvgXY] found x y
+        if { !$found } {
+          lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if { [llength $loads] <= $limit } {
+      continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr { int(ceil([llength $loads] / double($limit))) }]
+    set size [expr { int(ceil([llength $loads] / double($groups))) }]
+    for { set first 0 } { $first < [llength $loads] } { incr first $size } {
+      set group [lrange $loads $first [expr { $first + $size - 1 }]]
+      set x 0
+      set y 0
+      set pins {}
+      foreach load $group {
+        lassign $load load_x load_y name
+        set x [expr { $x + $load_x }]
+        set y [expr { $y + $load_y }]
+        lappend pins [get_pins $name]
+      }
+      set count [llength $group]
+      insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] -load_pins $pins \
+        -location [list [expr { $x / $count / double($dbu) }] [expr { $y / $count / double($dbu) }]] \
+        -buffer_name clock_fanout_buf -net_name clock_fanout
+      incr inserted
+    }
+  }
+  puts "Clock fanout: $inserted buffers for clock nets over $limit loads"
+  estimate_parasitics -placement
+}
+
+repair_clock_fanout 8
 repair_clock_pin_slew
 
 # SPECTRUM BUS HOLD
@@ -175,12 +227,14 @@ proc port_clock_pins { patterns } {
 }
 
 # Clock network delay of clk_adc to a capture register, from the worst path
-# into its D pin. The flow SDC leaves test_mode free, so clk_core reaches the
-# same pins through the test clock mux and is skipped.
+# into its D pin at one corner. The flow SDC leaves test_mode free, so
+# clk_core reaches the same pins through the test clock mux and is skipped.
+# Without a corner, the worst path of some pins came from the fast one, so
+# the first tree got five delay cells on the late registers.
 proc port_latency { pin } {
   set data_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "name == D"]
-  foreach path_end [find_timing_paths -to $data_pin -path_delay max -group_path_count 10 \
-      -endpoint_path_count 10] {
+  foreach path_end [find_timing_paths -to $data_pin -path_delay max -scenes $::env(EFP_ADC_PORT_SCENE) \
+      -group_path_count 10 -endpoint_path_count 10] {
     if { [get_full_name [$path_end target_clk]] == "clk_adc" } {
       return [sta::time_sta_ui [$path_end target_clk_delay]]
     }
