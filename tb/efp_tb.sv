@@ -52,6 +52,7 @@ module efp_tb;
   localparam int  CFG_WORDS = 256;
   localparam int  PUSHES_MAX = 256;
   localparam int  BINS = 1024;
+  localparam int  SCAN_FLUSH_CYCLES = 5000;  // more than the chip's flip-flops
 
   // PINS
   logic        clk = 1'b0;
@@ -124,12 +125,18 @@ module efp_tb;
   endtask
 
   // CORE CLOCK
+  // clk stops low while clk_run is cleared and resumes on the same grid.
   real    core_period = 9.708;
   longint core_cycles = 0;
+  bit     clk_run = 1'b1;
 
   initial begin
     #1.0;
-    forever #(core_period / 2.0) clk = ~clk;
+    forever begin
+      #(core_period / 2.0);
+      if (clk_run || clk)
+        clk = ~clk;
+    end
   end
 
   always @(posedge clk)
@@ -141,11 +148,13 @@ module efp_tb;
 
   // ADC SOURCE
   // Data changes adc_skew after each adc_clk edge and holds to the next one.
-  // adc_clk stops low when adc_run is cleared, and at the end of the period
-  // that captured word hold_after of the case.
+  // adc_clk stops low when adc_run is cleared, at the end of the period
+  // that captured word hold_after of the case, and after adc_periods periods
+  // when that is set.
   real         adc_period = 20.0;
   real         adc_skew = 2.5;
   bit          adc_run = 1'b1;
+  int          adc_periods = 0;
   bit          feed_on = 1'b0;
   int          feed_next = 0;
   int          feed_words = 0;
@@ -195,6 +204,11 @@ module efp_tb;
       if (previous >= 0 && previous == hold_after) begin
         adc_run = 1'b0;
         hold_after = -1;
+      end
+      if (adc_periods > 0) begin
+        adc_periods--;
+        if (adc_periods == 0)
+          adc_run = 1'b0;
       end
     end
   end
@@ -638,6 +652,15 @@ module efp_tb;
       error($sformatf("%s: %0d pushes while the acquisition should be stopped", what, push_count - pushes));
     if (beat_count != beats)
       error($sformatf("%s: %0d spectrum beats while none should come", what, beat_count - beats));
+  endtask
+
+  // Both clocks stop low, as the tester must before it sets SCAN_MODE.
+  task automatic stop_clocks();
+    adc_run = 1'b0;
+    #(2.0 * adc_period);
+    @(negedge clk);
+    clk_run = 1'b0;
+    #(2.0 * core_period);
   endtask
 
   // RESET PULSES
@@ -1273,6 +1296,37 @@ module efp_tb;
     acquire_begin();
     acquire_end(1'b1, case_flags());
     scan_en = 1'b0;
+
+    // Bin 1023 of every histogram starts at 0x00FF0000, so the last beat that the formatter holds has a low
+    // byte of ones. Scan outputs that still followed the formatter would show it after the flush.
+    phase = "scan outputs in test mode";
+    for (int histogram = 0; histogram < histograms; histogram++) begin
+      reg_write(REG_MEM_ADDR, 32'(2 * (histogram % depth) + 1) << 16 | 32'(512 * (histogram / depth) + 511));
+      reg_write(REG_MEM_DATA, 32'h00FF_0000);
+    end
+    case_spectrum[BINS - 1] += 32'h00FF_0000;
+    acquire_begin();
+    acquire_end(1'b1, case_flags());
+    stop_clocks();
+    tap_write(IR_SCAN_MODE, 1'b1);
+    clk_run = 1'b1;
+    scan_en = 1'b1;
+    adc_data[7:0] = 8'h00;
+    wait_cycles(SCAN_FLUSH_CYCLES);
+    mismatches = 0;
+    repeat (64) begin
+      @(negedge clk);
+      if (spec_data[7:0] !== 8'h00)
+        mismatches++;
+    end
+    if (mismatches != 0)
+      error($sformatf("spec_data[7:0] not 0 at %0d of 64 cycles after a flush with zeros in test mode", mismatches));
+    scan_en = 1'b0;
+    tap_write(IR_SCAN_MODE, 1'b0);
+    adc_run = 1'b1;
+    wait_idle("clear pass after the scan flush");
+    defaults_after_core_reset("registers after the scan flush");
+    expect_flags(32'h0, phase);
     check_offsets();
   endtask
 
@@ -1561,6 +1615,34 @@ module efp_tb;
     reg_write(REG_ACQ_RESET, 32'h0);
     reg_write(REG_FLAGS, FL_ALL);
     reset_recovery(phase, 1'b0);
+
+    // The receiver's reset synchronizer lets go on the second adc_clk edge after ACQ_RESET clears, and the
+    // first word written holds the pairs captured after that edge. Case word 0 is therefore sent in the third
+    // period, and nothing from the two periods before it may reach the lanes.
+    phase = "ACQ_RESET released with adc_clk stopped";
+    adc_run = 1'b0;
+    #(2.0 * adc_period);
+    reg_write(REG_ACQ_RESET, 32'h1);
+    reg_write(REG_ACQ_RESET, 32'h0);
+    feed_on = 1'b0;
+    feed_next = 0;
+    adc_periods = 2;
+    adc_run = 1'b1;
+    repeat (2) @(posedge adc_clk);
+    feed_on = 1'b1;
+    wait (!adc_run);
+    wait_idle({"clear pass, ", phase});
+    reg_write(REG_FLAGS, FL_ALL);
+    restart_monitors();
+    width_check = 1'b1;
+    reg_write(REG_CONTROL, START);
+    reg_read(REG_STATUS, value);
+    if ((value & ST_BUSY) == 0)
+      error($sformatf("start refused after ACQ_RESET with adc_clk stopped, STATUS 0x%02h", value));
+    @(posedge clk);
+    #(0.3 + (core_period - 0.6) * real'($urandom_range(0, 999)) / 1000.0);
+    adc_run = 1'b1;
+    acquire_end(1'b1, case_flags());
     check_offsets();
   endtask
 
