@@ -9,3 +9,26 @@ ci:
 .PHONY: signoff
 signoff: $(STAMP_DIR)/final.done
 	signoff run signoff/efp_chip.toml -j $(NUM_CORES)
+
+# OWN CHECKS ON THE FINAL LAYOUT
+# Scan shift through every chain and memory BIST with and without an injected
+# fault, on the final netlist; chain lengths and leakage, scan-shift against
+# workload power with the static drop at 1.25 times each, and the clock
+# insertion at the slow and fast corners, on the final database.
+CHECKS_DIR = $(BUILD_DIR)/checks
+.PHONY: checks
+checks: $(STAMP_DIR)/final.done
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/scan_shift_sim.py --netlist $(RESULTS_DIR)/6_final.v \
+	  --chains $(RESULTS_DIR)/3_scan_definition.json --work $(CHECKS_DIR)/scan_shift \
+	  2>&1 | tee $(CHECKS_DIR)/scan_shift.log
+	python3 scripts/mbist_sim.py --netlist $(RESULTS_DIR)/6_final.v --work $(CHECKS_DIR)/mbist \
+	  2>&1 | tee $(CHECKS_DIR)/mbist.log
+	python3 scripts/mbist_sim.py --netlist $(RESULTS_DIR)/6_final.v --work $(CHECKS_DIR)/mbist_fault \
+	  --inject-fault 2>&1 | tee $(CHECKS_DIR)/mbist_fault.log
+	openroad -python -exit -threads 4 scripts/check_scan.py --odb $(RESULTS_DIR)/6_final.odb \
+	  --report $(CHECKS_DIR)/scan_chains.json 2>&1 | tee $(CHECKS_DIR)/check_scan.log
+	EFP_REPORT_DIR=$(CHECKS_DIR)/power openroad -exit -threads 4 scripts/shift_power.tcl \
+	  2>&1 | tee $(CHECKS_DIR)/shift_power.log
+	EFP_CORNER=slow openroad -exit -threads 4 scripts/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock_slow.log
+	EFP_CORNER=fast openroad -exit -threads 4 scripts/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock_fast.log

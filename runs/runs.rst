@@ -67,3 +67,33 @@ Each row is one flow run of ``efp_chip`` at D = 5. Slack is at the slow corner
      - 0 router markers; 4 antenna nets
      - 3,189,317
      - not yet judged by signoff
+   * - place 3
+     - e96dc17
+     - detailed placement, checks pass, chains stitched (8 of 552 and 553)
+     - +0.626 (flow)
+     - 0
+     - not repaired
+     - 
+     - not run
+     - 3,118,885
+     - 
+   * - route 3
+     - b69b94f
+     - routed, filled, sealed GDS
+     - +0.741 (signoff, slow)
+     - 0
+     - -3.426 (signoff, ADC capture registers)
+     - 0
+     - 0 router markers; 0 antenna nets
+     - 3,212,998
+     - route_3_4_signoff.rst
+   * - route 4
+     - f1456a2
+     - routed, filled, sealed GDS
+     - +0.346 (signoff, slow)
+     - 0
+     - +0.053 (signoff)
+     - 0
+     - 0 router markers; 0 antenna nets
+     - 3,211,315
+     - route_3_4_signoff.rst

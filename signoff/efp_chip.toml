@@ -45,8 +45,8 @@ sdc = ["constraints/efp_chip_shift.sdc"]
 
 # OUTPUT PAD BOND PINS
 [[timing.macro_pin]]
-name = ["g_pad_spec_data[0].u_pad/pad", "g_pad_spec_data[1].u_pad/pad", "g_pad_spec_data[2].u_pad/pad", "g_pad_spec_data[3].u_pad/pad", "g_pad_spec_data[4].u_pad/pad", "g_pad_spec_data[5].u_pad/pad", "g_pad_spec_data[6].u_pad/pad", "g_pad_spec_data[7].u_pad/pad", "g_pad_spec_data[8].u_pad/pad", "g_pad_spec_data[9].u_pad/pad", "g_pad_spec_data[10].u_pad/pad", "g_pad_spec_data[11].u_pad/pad", "g_pad_spec_data[12].u_pad/pad", "g_pad_spec_data[13].u_pad/pad", "g_pad_spec_data[14].u_pad/pad", "g_pad_spec_data[15].u_pad/pad", "u_pad_spec_valid/pad", "u_pad_spec_clk/pad", "u_pad_push_trig/pad", "u_pad_spi_miso/pad", "u_pad_jtag_tdo/pad", "IO_BOND_g_pad_spec_data[0].u_pad/pad", "IO_BOND_g_pad_spec_data[1].u_pad/pad", "IO_BOND_g_pad_spec_data[2].u_pad/pad", "IO_BOND_g_pad_spec_data[3].u_pad/pad", "IO_BOND_g_pad_spec_data[4].u_pad/pad", "IO_BOND_g_pad_spec_data[5].u_pad/pad", "IO_BOND_g_pad_spec_data[6].u_pad/pad", "IO_BOND_g_pad_spec_data[7].u_pad/pad", "IO_BOND_g_pad_spec_data[8].u_pad/pad", "IO_BOND_g_pad_spec_data[9].u_pad/pad", "IO_BOND_g_pad_spec_data[10].u_pad/pad", "IO_BOND_g_pad_spec_data[11].u_pad/pad", "IO_BOND_g_pad_spec_data[12].u_pad/pad", "IO_BOND_g_pad_spec_data[13].u_pad/pad", "IO_BOND_g_pad_spec_data[14].u_pad/pad", "IO_BOND_g_pad_spec_data[15].u_pad/pad", "IO_BOND_u_pad_spec_valid/pad", "IO_BOND_u_pad_spec_clk/pad", "IO_BOND_u_pad_push_trig/pad", "IO_BOND_u_pad_spi_miso/pad", "IO_BOND_u_pad_jtag_tdo/pad"]
-reason = "the board loads of the specification (10 pF on the 16 mA pads, 5 pF on the 4 mA tri-state pads) lie above the output pads' Liberty capacitance limits (2.1 pF and 0.66 pF at the slow corner), while their delay tables reach 15 pF and 10 pF; the pads' outside pins and their bond pads are held to the tables' range"
+name = ["g_pad_spec_data[0].u_pad/pad", "g_pad_spec_data[1].u_pad/pad", "g_pad_spec_data[2].u_pad/pad", "g_pad_spec_data[3].u_pad/pad", "g_pad_spec_data[4].u_pad/pad", "g_pad_spec_data[5].u_pad/pad", "g_pad_spec_data[6].u_pad/pad", "g_pad_spec_data[7].u_pad/pad", "g_pad_spec_data[8].u_pad/pad", "g_pad_spec_data[9].u_pad/pad", "g_pad_spec_data[10].u_pad/pad", "g_pad_spec_data[11].u_pad/pad", "g_pad_spec_data[12].u_pad/pad", "g_pad_spec_data[13].u_pad/pad", "g_pad_spec_data[14].u_pad/pad", "g_pad_spec_data[15].u_pad/pad", "u_pad_spec_valid/pad", "u_pad_spec_clk/pad", "u_pad_push_trig/pad", "u_pad_spi_miso/pad", "u_pad_jtag_tdo/pad"]
+reason = "the board loads of the specification (10 pF on the 16 mA pads, 5 pF on the 4 mA tri-state pads) lie above the output pads' Liberty capacitance limits (2.1 pF and 0.66 pF at the slow corner), while their delay tables reach 15 pF and 10 pF; the pads' outside pins are held to the tables' range"
 
 # SCAN INSERTION
 [[inserted]]

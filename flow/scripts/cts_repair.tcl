@@ -203,13 +203,16 @@ foreach port $spec_ports {
 }
 
 # ADC PORT REGISTER SKEW
-# The falling-edge capture registers (fall_q) hang behind their own clock mux and came
-# 1.7 ns after the rising-edge ones on the first routed database, while every
-# register on a port path must stay within 0.6 ns of the mean arrival. Delay
-# cells go in front of the early registers' clock pins, leaf net by leaf
-# net, until the arrivals spread by less than the target.
+# Every register on a port path must lie within 0.6 ns (3% of 20 ns) of the
+# mean clock arrival over all registers of its clock. The falling-edge
+# capture registers (fall_q) sit behind their own clock mux and subtree, and
+# came about 0.9 ns after the rest of the clk_adc domain on the routed
+# databases. Delay cells therefore go in front of every clk_adc register that
+# arrives earlier than the latest capture register did after the tree, leaf
+# net by leaf net, until the domain's earliest register lies within the
+# target of it. The target stays fixed: chasing the latest register, which
+# moved up as its nets were split, ran away on an earlier trial.
 set adc_skew_target $::env(EFP_ADC_PORT_SPREAD)
-set adc_delay_cell [lindex [get_lib_cells */$::env(EFP_ADC_PORT_DELAY_CELL)] 0]
 set adc_report [open $::env(REPORTS_DIR)/4_adc_port_skew.rpt w]
 
 proc port_clock_pins { patterns } {
@@ -226,27 +229,34 @@ proc port_clock_pins { patterns } {
   return $pins
 }
 
-# Clock network delay of clk_adc to a capture register, from the worst path
-# into its D pin at one corner. The flow SDC leaves test_mode free, so
-# clk_core reaches the same pins through the test clock mux and is skipped.
-# Without a corner, the worst path of some pins came from the fast one, so
-# the first tree got five delay cells on the late registers.
+# Clock network delay of clk_adc to a register, from the worst path into its
+# D pin at one corner, or "" for a register with no such path. The flow SDC
+# leaves test_mode free, so clk_core reaches the same pins through the test
+# clock mux and is skipped. Without a corner, the worst path of some pins
+# came from the fast one, and the first tree got five delay cells on
+# registers that were already late.
 proc port_latency { pin } {
-  set data_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "name == D"]
+  set data_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "name == D"]
+  if { $data_pin == "" } {
+    return ""
+  }
   foreach path_end [find_timing_paths -to $data_pin -path_delay max -scenes $::env(EFP_ADC_PORT_SCENE) \
       -group_path_count 10 -endpoint_path_count 10] {
     if { [get_full_name [$path_end target_clk]] == "clk_adc" } {
       return [sta::time_sta_ui [$path_end target_clk_delay]]
     }
   }
-  utl::error FLW 971 "No clk_adc path into [get_full_name $data_pin]."
+  return ""
 }
 
-proc port_latency_range { pins } {
+proc latency_range { pins } {
   set latest -1e9
   set earliest 1e9
   foreach pin $pins {
     set latency [port_latency $pin]
+    if { $latency == "" } {
+      continue
+    }
     set latest [expr { max($latest, $latency) }]
     set earliest [expr { min($earliest, $latency) }]
   }
@@ -254,21 +264,27 @@ proc port_latency_range { pins } {
 }
 
 set adc_pins [port_clock_pins {u_core.u_adc_rx.rise_q* u_core.u_adc_rx.fall_q*}]
+set adc_domain [all_registers -clock clk_adc -clock_pins]
+set delay_cell [lindex [get_lib_cells */$::env(EFP_ADC_PORT_DELAY_CELL)] 0]
+lassign [latency_range $adc_pins] port_earliest adc_target
 for { set round 0 } { $round < $::env(EFP_ADC_PORT_ROUNDS) } { incr round } {
-  lassign [port_latency_range $adc_pins] earliest latest
-  puts $adc_report [format "Round %d: %d registers, arrivals %.3f to %.3f ns" $round [llength $adc_pins] \
-    $earliest $latest]
-  if { $latest - $earliest < $adc_skew_target } {
+  lassign [latency_range $adc_pins] port_earliest port_latest
+  lassign [latency_range $adc_domain] domain_earliest domain_latest
+  puts $adc_report [format "Round %d: capture registers %.3f to %.3f ns, %d domain registers %.3f to %.3f ns" \
+    $round $port_earliest $port_latest [llength $adc_domain] $domain_earliest $domain_latest]
+  if { $adc_target - $domain_earliest < $adc_skew_target } {
     break
   }
   set early_nets [dict create]
   set net_objects [dict create]
-  foreach pin $adc_pins {
-    if { [port_latency $pin] < $latest - $adc_skew_target / 2.0 } {
-      set net [get_nets -of_objects $pin]
-      dict lappend early_nets [get_full_name $net] $pin
-      dict set net_objects [get_full_name $net] $net
+  foreach pin $adc_domain {
+    set latency [port_latency $pin]
+    if { $latency == "" || $latency >= $adc_target - $adc_skew_target / 2.0 } {
+      continue
     }
+    set net [get_nets -of_objects $pin]
+    dict lappend early_nets [get_full_name $net] $pin
+    dict set net_objects [get_full_name $net] $net
   }
   set inserted 0
   dict for {net pins} $early_nets {
@@ -280,7 +296,7 @@ for { set round 0 } { $round < $::env(EFP_ADC_PORT_ROUNDS) } { incr round } {
       set y [expr { $y + $pin_y }]
     }
     set count [llength $pins]
-    insert_buffer -buffer_cell $adc_delay_cell -net [dict get $net_objects $net] -load_pins $pins \
+    insert_buffer -buffer_cell $delay_cell -net [dict get $net_objects $net] -load_pins $pins \
       -location [list [expr { $x / $count / double($dbu) }] [expr { $y / $count / double($dbu) }]] \
       -buffer_name adc_skew_dly_${round}_$inserted -net_name adc_skew_clk_${round}_$inserted
     incr inserted
@@ -289,11 +305,13 @@ for { set round 0 } { $round < $::env(EFP_ADC_PORT_ROUNDS) } { incr round } {
   estimate_parasitics -placement
   repair_clock_pin_slew
 }
-lassign [port_latency_range $adc_pins] earliest latest
-set spread [expr { $latest - $earliest }]
-puts $adc_report [format "ADC capture register arrivals %.3f to %.3f ns after %d rounds" $earliest $latest $round]
+lassign [latency_range $adc_pins] port_earliest port_latest
+lassign [latency_range $adc_domain] domain_earliest domain_latest
+puts $adc_report [format "After %d rounds: capture registers %.3f to %.3f ns, domain %.3f to %.3f ns" \
+  $round $port_earliest $port_latest $domain_earliest $domain_latest]
 close $adc_report
-puts [format "ADC port register spread: %.3f ns" $spread]
+puts [format "ADC capture registers %.3f to %.3f ns, clk_adc domain from %.3f ns" $port_earliest $port_latest \
+  $domain_earliest]
 
 # SRAM CLOCK LEAD
 # The read path from the macro clock through DOUT binds the core clock, so

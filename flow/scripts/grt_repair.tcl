@@ -5,6 +5,10 @@
 set displacement {1000 500}
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+
+# Routed slews on route 4 came up to 3% over the limit on eight nets that
+# this repair had met with the 30% margin, so it keeps 45% here.
+set ::env(SLEW_MARGIN) 45
 repair_design_helper
 global_route -start_incremental
 detailed_placement -max_displacement $displacement
