@@ -123,8 +123,9 @@ $(STAMP_DIR)/route.done: $(STAMP_DIR)/route.inputs
 # The seal ring spans the die, whose size is read from the final DEF. The
 # kit's seal ring cell takes its width along y and its height along x. Fill
 # is added to the merged GDS alone, inside the seal ring and in the top cell:
-# metal by the kit's filler, and Activ by an own script, since the kit's
-# Activ step runs flat over the whole die and takes far too long at this size.
+# metal by the kit's filler, then Activ, GatPoly and the Metal1 and Metal5
+# that the filler leaves out by an own script, since the kit's Activ and
+# GatPoly step runs flat over the whole die and takes far too long at this size.
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
   klayout -n sg13g2 -zz
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts

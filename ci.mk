@@ -32,3 +32,4 @@ checks: $(STAMP_DIR)/final.done
 	  2>&1 | tee $(CHECKS_DIR)/shift_power.log
 	EFP_CORNER=slow openroad -exit -threads 4 scripts/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock_slow.log
 	EFP_CORNER=fast openroad -exit -threads 4 scripts/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock_fast.log
+	openroad -exit -threads 4 scripts/check_bond_pads.tcl 2>&1 | tee $(CHECKS_DIR)/bond_pads.log
