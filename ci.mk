@@ -27,7 +27,7 @@ checks: $(STAMP_DIR)/final.done
 	python3 scripts/mbist_sim.py --netlist $(RESULTS_DIR)/6_final.v --work $(CHECKS_DIR)/mbist_fault \
 	  --inject-fault 2>&1 | tee $(CHECKS_DIR)/mbist_fault.log
 	openroad -python -exit -threads 4 scripts/check_scan.py --odb $(RESULTS_DIR)/6_final.odb \
-	  --report $(CHECKS_DIR)/scan_chains.json 2>&1 | tee $(CHECKS_DIR)/check_scan.log
+	  --report $(BUILD_DIR)/reports/3_scan_chains.json 2>&1 | tee $(CHECKS_DIR)/check_scan.log
 	EFP_REPORT_DIR=$(CHECKS_DIR)/power openroad -exit -threads 4 scripts/shift_power.tcl \
 	  2>&1 | tee $(CHECKS_DIR)/shift_power.log
 	EFP_CORNER=slow openroad -exit -threads 4 scripts/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock_slow.log

@@ -97,3 +97,13 @@ Each row is one flow run of ``efp_chip`` at D = 5. Slack is at the slow corner
      - 0 router markers; 0 antenna nets
      - 3,211,315
      - route_3_4_signoff.rst
+   * - route 5
+     - c6f0a93 (fill of cf11576)
+     - routed, filled, sealed GDS
+     - +0.029 (signoff, slow)
+     - 0
+     - +0.045 (signoff)
+     - 0
+     - 0 router markers; 0 antenna nets; density passes
+     - 3,219,314
+     - route_5_signoff.rst, route_5_checks.rst

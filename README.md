@@ -5,66 +5,81 @@ spectrometer's pusher on an irregular sequence of intervals, accumulates the ADC
 follows each push into the SRAM histogram of that push's place in the sequence, and streams
 out the minimum of each bin over all histograms, which removes the records of overlapping
 pushes. At the chosen overlap depth D = 5 the chip holds ten two-port 1024x32 SRAMs, ten
-accumulate pipelines and 17,128 cells, runs its core at 103 MHz from a pad, and sits in a
-ring of 70 pads. The specification is in `doc/spec.rst`, the ports and registers in
+accumulate pipelines and about 17,300 cells, runs its core at 103 MHz from a pad, and sits in
+a ring of 70 pads. The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the pad map in `doc/pads.rst` and the plan review in
 `doc/design_review.rst`.
 
-![Placed layout](runs/place.png)
+![Routed and filled layout](runs/final.png)
 
-The picture shows the placed design (run "place 2" in `runs/runs.rst`, commit 00ef785): the ten macros in two
-facing rows, the logic in the channel between them and the pad ring around the core.
+The picture shows the routed and filled database of route 5 (commit cf11576, see
+`runs/runs.rst`): the ten macros in two facing rows, the logic in the channel and at both
+ends, the pad ring and the seal ring. `runs/place.png` shows the placement of place 2.
 
-**Status: not signed off.** The RTL, bench, constraints and the whole flow to a routed, filled
-and sealed GDS are in place, and the sign-off command has judged the first routed database group by
-group. Its misses (setup on two far-bank endpoints, ADC port skew, slew and SRAM output capacitance,
-antennas) stand in `signoff/pending`. No single `signoff run` of every check has been made yet.
-Figures below come from the runs named in each row, on the commits given in `runs/runs.rst`.
+**Status: not signed off.** The whole flow runs from RTL to a routed, filled and sealed GDS
+with `make`, and `signoff run signoff/efp_chip.toml` has judged every group on route 5.
+Timing (setup, hold, port skew, clocks), LVS, antennas, IR, the bench, coverage and the
+mutant bar pass. Two items stay open in `signoff/pending`: slew on the kit's bond-pad
+instances under the board load, which the sign-off command cannot take as a pad pin (a
+`tool:` row, with an own check standing in), and the TopMetal2 wide-line spacing rule TM2.bR
+of the DRC deck. Figures below come from the runs named in each row.
+
+**RTL freeze** is declared at commit 5447ab1. Later RTL changes need a reason from a report,
+a review or a failing test, named in the commit.
 
 ## Targets and results
 
+Figures are from route 5 (flow of commit c6f0a93, fill of commit cf11576) unless a row says
+otherwise. "signoff" means `signoff run signoff/efp_chip.toml`, in full (`build/signoff/efp_chip/`).
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns), setup and hold in every mode at slow and fast | setup -0.331 ns (func and mbist, slow, 2 of 10,394 endpoints), hold +0.042 ns worst over all modes and corners | route 1, `signoff --only timing` |
-| placed timing bar | worst setup slack no worse than -0.49 ns in func and mbist | +0.911 ns at placement (flow SDC, placement parasitics) | place 2 |
-| rate | 2 samples and 2D read-modify-writes per cycle (goals 1.99 and 7.96) | 2.000 samples and 9.94 read-modify-writes per cycle | bench run `rate` |
-| bench | every run passes | 11 of 11 runs pass | `signoff --only lock,design,bench,mutants`, commit 28e2e41 |
-| coverage | 90% of lines and branches | 97.2% of lines, 93.1% of branches | `signoff --only mutants,coverage`, commit e07c5ba RTL |
-| mutants | 26 of 30, 14 of 20 in control logic | 24 of 30, 19 of 20 (pending, see below) | commit 28e2e41 |
+| core clock | 103 MHz (9.708 ns), setup and hold in every mode at slow and fast | setup +0.029 ns, hold +0.045 ns, worst over func, mbist and shift at the slow, typical and fast corners | route 5, signoff |
+| port timing | ADC and spectrum budgets, port registers within 0.6 ns of their clock's mean | all port budgets met; clocks check 36 of 36 | route 5, signoff |
+| electrical | slew, capacitance and fanout limits | met on every core pin; 21 bond-pad pins over the SDC's 1 ns under the board load (pending, `tool:`) | route 5, signoff |
+| rate | 2 samples and 2D read-modify-writes per cycle (goals 1.99 and 7.96) | 2.000 samples and 9.94 read-modify-writes per cycle | bench run `rate`, signoff |
+| bench | every run passes, on RTL and on both netlists | 11 of 11 runs; gatesim 22 of 22 | signoff |
+| coverage | 90% of lines and branches | 3 of 3 coverage items pass | signoff |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 19 of 20 | signoff, commit bedb9bb |
 | push trigger latency | at most 3 core cycles from match to pad | 1 core cycle to the pad register, plus pad delay | RTL, bench offset checks |
-| memory BIST | March C- on both ports of every macro, under 40,000 cycles | 20,498 cycles on RTL | bench run `mbist` |
-| core shape | 4:1, long side south, 53% utilization | 4812 x 1206 um (3.99:1), 52.85% at floorplan, 53.44% placed | place 2 |
-| scan | 8 chains within 2%, lockup latch at each domain change, each box under 1/4 of the core | 8 chains of 551 and 552 flops (0.18%), 6 lockup latches, boxes 1.9 to 4.1% of the core | place 2, `scripts/check_scan.py` |
-| scan shift | every chain shifts | 8 of 8 chains pass on the placed netlist (not yet the final one) | `scripts/scan_shift_sim.py` |
-| static IR drop | under 1.6% per rail at the workload's power | signoff `ir` PASS on both rails at the full-rate workload | route 1, `runs/route_1_signoff.rst` |
-| logic and gate level | equivalence, structure, crossings, gate simulation | equiv, rtl, structure, crossings, size and gatesim (22 of 22, final netlist) pass | route 1, `runs/route_1_signoff.rst` |
-| layout | placement, routing, grid, antennas | placement, macros, grid and routing pass; 31 antenna nets fail (4 after the later repair rounds, not yet judged) | route 1 |
-| LVS | no error | PASS, 25 of 25 | route 1 |
-| clocks | port-register skew within budget, clock slew under 150 ps | ADC port skew 0.865 ns against 0.6 ns; clock-pin slew at most 92 ps (flow, typical) | route 1 |
-| electrical | slew, capacitance, fanout | 769 pins over slew at slow, 6 SRAM DOUT pins over capacitance | route 1 |
+| memory BIST | March C- on both ports of every macro, under 40,000 cycles | 20,519 core cycles at the pins on the final netlist; an injected stuck bit in bank 3 is flagged on bank 3 alone | `make checks`, `scripts/mbist_sim.py` |
+| scan | 8 chains within 2%, lockup latch at each domain change, each box under 1/4 of the core | 8 chains of 552 and 553 flops (0.18%), 6 lockup latches, boxes 1.8 to 4.5% of the core; all 8 shift on the final netlist | `make checks`, `scripts/check_scan.py`, `scripts/scan_shift_sim.py` |
+| static IR drop | under 1.6% per rail at the workload's power | signoff ir passes on both rails | route 5, signoff |
+| scan-shift IR (review S4) | each rail under 2% at 1.25 times the worse of shift and workload power | workload 136.8 mW, shift 16.6 mW; worst 7.5 mV at 1.25 times (0.70% of 1.08 V) | `make checks`, `scripts/shift_power.tcl` |
+| chain leakage | per-region estimate for the delta-IDDQ program | 0.89 to 1.99 uA per chain region, 12.5 uA in all (typical corner) | `make checks`, `scripts/check_scan.py` |
+| clock tree | IHP fanout of 8, SRAM clock lead of 0.3 ns (R13) | fanout met; lead 0.361 ns worst at the slow corner (flow); insertion 1.99 to 3.92 ns on clk_core, 2.03 to 3.19 ns on clk_adc (slow) | route 5, `scripts/clock_report.tcl` |
+| core shape | 4:1, long side south, 53% utilization | 4812 x 1206 um, 52.85% at floorplan, 55.47% routed | route 5, `scripts/clock_report.tcl` |
+| layout | placement, routing, grid, antennas, LVS | all pass; 0 router markers, 0 antenna nets, LVS 25 of 25 | route 5, signoff |
+| density | the kit's density rules after fill | pass (kit deck, density part) | route 5, `run_drc.py --density_only` |
+| DRC | no marker | see signoff drc (TM2.bR expected, pending) | route 5, signoff |
 | four-state | no output unknown after reset | pass; fails when jtag_trst_n is left high | `scripts/four_state.py` |
-| cell count | about 31,000 (planned) | 17,128 after the flow's synthesis, D chosen to come nearest | `runs/first_synthesis.rst` |
+| cell count | about 31,000 (planned) | 17,263 mapped cells | signoff size |
 
 ## Open items
 
-- Timing: setup -0.331 ns on the readout's clear broadcast into the far bank, ADC port-register
-  skew, slew and SRAM DOUT capacitance (`runs/route_1_timing.rst`). The SRAM clock lead of
-  0.3 ns (design review R13) is met at the slow corner (0.352 ns worst) but not at the fast one.
-- Antennas: 31 nets in route 1; the flow's three repair rounds leave 4, not yet judged.
-- DRC of the full chip had not finished on route 1 at landing. Its partial marker files show
-  TopVia2 spacing and width at the pad straps, Metal1, Metal5 and GatPoly fill density, and
-  slots on the TopMetal rings (`runs/route_1_signoff.rst`); the verdict is not recorded.
-- No single full `signoff run signoff/efp_chip.toml` and no `make signoff` from a clean checkout
-  yet. Scan shift and MBIST simulations have run on the placed netlist and on RTL, not yet on the
-  final netlist; the MBIST fault-injection run does not exist yet.
-- `signoff/pending` lists every known miss with its figure, the mutant survivors (24 of 30
-  caught) and a project row on the specification's `cells = 62000`, which states twice the
-  requirements' planned 31,000 cells as the planned size.
-- Static IR drop with scan-shift activity (second review case S4) has no script yet.
-- A START with `adc_clk` stopped across a reset release is accepted while the ADC domain is
-  still in reset; the specification leaves that case open.
+- Bond-pad slew (`tool:` row). The output pads' outside pins are listed under
+  `timing.macro_pin`, and the sign-off command then holds their board load to the pads' delay
+  tables. The kit's bond-pad instances on the same nets (`IO_BOND_*/pad`) are refused there,
+  so they stay held to the SDC's 1 ns (worst 5.6 ns on the 4 mA pads into 5 pF).
+  `scripts/check_bond_pads.tcl` stands in: every bond pad is driven by one listed pad and sees
+  no worse slew than its outside pin.
+- DRC. Route 3's deck run showed TM2.bR, the kit's rule for 5 um spacing next to TopMetal2
+  lines wider than 5 um over runs of 50 um, broken by 10 signal wires beside the 6 um core
+  straps. The fix is to keep signal routing off TopMetal2 or to narrow the straps to 5 um,
+  which reruns the flow from the floorplan. Pad.fR markers are the kit's bond pad against its
+  I/O cell, which the sign-off command notes and does not count.
+- `signoff/pending` also holds a project row on the specification's `cells = 62000`, which
+  states twice the requirements' planned 31,000 cells as the planned size.
+- Mutants 3, 8, 20, 21 and 90 survive. None changes a pin behaviour that the specification
+  defines at RTL (reasons in the mutant notes of the last bench change, commit bedb9bb).
+- There is no ECO stage on the routed database. A trial ECO script on a copy of an earlier
+  routed chip repaired hold but took setup from +0.041 to -0.444 ns, since repair timed its
+  new nets without wires, so the last fixes were made in the tree and route stages instead.
 - The placer pulls the plan's west and east blocks into the channel; no region constraint
-  enforces them yet. 4,725 tie cells (one per tied pin) are left as the flow makes them.
+  enforces them. 4,725 tie cells (one per tied pin) are left as the flow makes them.
+- The SRAM clock lead of 0.3 ns is a slow-corner target, since R13 concerns the slow-corner
+  read slack. At the fast corner the lead is smaller and one bank's registers come before its
+  macro.
 
 ## Tools
 
@@ -78,18 +93,21 @@ read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with pytes
 |---|---|
 | `make synth`, `make floorplan`, `make place` | the flow stages into `build/efp_chip/` |
 | `make cts`, `make route`, `make final`, `make views` | clock tree, routing, the finished GDS with seal ring and fill, and the hand-off views |
+| `make signoff` | every stage to the GDS, then the whole sign-off (`signoff run signoff/efp_chip.toml`) |
+| `make checks` | the own checks on the final layout: scan shift, MBIST with and without a fault, chains and leakage, shift power and IR, clock insertion, bond pads |
 | `make ci-place` | placement, then the floorplan and scan checks |
 | `make ci` | the CI test command: the function checks of `signoff`, the flow through placement with `signoff --early`, the model tests and the four-state simulation |
-| `signoff run signoff/efp_chip.toml` | the sign-off of the finished layout |
 
-`.ci/run` installs what the tests need and calls `make ci`.
+`.ci/run` installs what the tests need and calls `make ci`. A stage reruns when the content of
+its inputs changes. `signoff run signoff/efp_chip.toml -D results=FOLDER` judges a copy of
+the results.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the top-level bench, the four-state bench and the scan shift bench |
+| `tb/` | the top-level bench, the four-state bench, the scan shift bench and the netlist MBIST bench |
 | `model/` | the Python reference model and the generator of the bench's expected data |
 | `tests/cases/` | generated expected data (each file names its generator command) |
 | `constraints/` | one SDC per mode and the flow's SDC |
@@ -97,4 +115,4 @@ read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with pytes
 | `scripts/` | own checks and the CI runner |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, pad map and design review |
-| `runs/` | run table, run records and the layout picture |
+| `runs/` | run table, run records and the layout pictures |
