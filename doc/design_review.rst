@@ -15,8 +15,8 @@ test name, and the cases they load are ``full_rate`` (workload and rate, every
 interval at the shortest legal value), ``mixed`` (refuse, the four reset runs,
 regs_tap, mbist and overflow) and ``near_full`` with ``saturate`` and
 ``mixed`` (saturate). Other checks are the sign-off command's checks and the
-project's own scripts. Where a row rests on the routed layout, the check runs
-at the layout stage and has not run yet.
+project's own scripts. Where a row rests on the routed layout, the check ran
+on route 5 (``runs/route_5_checks.rst`` and the sign-off run of that database).
 
 .. list-table::
    :header-rows: 1
