@@ -107,3 +107,13 @@ Each row is one flow run of ``efp_chip`` at D = 5. Slack is at the slow corner
      - 0 router markers; 0 antenna nets; density passes
      - 3,219,314
      - route_5_signoff.rst, route_5_checks.rst
+   * - route 6 (trial)
+     - 4e2a67d with 4.8 um TopMetal2 straps, not committed
+     - routed, filled, sealed GDS
+     - -0.367 (signoff, slow, 8 endpoints in the sequencer)
+     - -2.07
+     - +0.043 (signoff)
+     - 0
+     - 0 router markers; TM2.bR clear (kit deck, topmetal2 table)
+     - 3,217,672
+     - route_5_signoff.rst

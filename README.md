@@ -16,13 +16,15 @@ The picture shows the routed and filled database of route 5 (commit cf11576, see
 `runs/runs.rst`): the ten macros in two facing rows, the logic in the channel and at both
 ends, the pad ring and the seal ring. `runs/place.png` shows the placement of place 2.
 
-**Status: not signed off.** The whole flow runs from RTL to a routed, filled and sealed GDS
-with `make`, and `signoff run signoff/efp_chip.toml` has judged every group on route 5.
-Timing (setup, hold, port skew, clocks), LVS, antennas, IR, the bench, coverage and the
-mutant bar pass. Two items stay open in `signoff/pending`: slew on the kit's bond-pad
-instances under the board load, which the sign-off command cannot take as a pad pin (a
-`tool:` row, with an own check standing in), and the TopMetal2 wide-line spacing rule TM2.bR
-of the DRC deck. Figures below come from the runs named in each row.
+**Status: not signed off (SIGNOFF OPEN).** The whole flow runs from RTL to a routed,
+filled and sealed GDS with `make`, and one full `signoff run signoff/efp_chip.toml --record`
+on route 5 passed 27 checks with two open, both listed in `signoff/pending`
+(`runs/route_5_signoff.rst`). Timing in every mode and corner, clocks and port skew, LVS,
+antennas, power, IR, the bench on RTL and netlists, coverage and the mutant bar pass. Open are
+slew on the kit's bond-pad instances under the board load, which the sign-off command cannot
+take as a pad pin (a `tool:` row, with an own check standing in), and two DRC rules: TM2.bR
+(7 markers, TopMetal2 wires beside the 6 um straps) and M5Fil.b (2 markers in the own Metal5
+fill). `runs/signoff.csv` holds the run's figures, written by `signoff run --record`.
 
 **RTL freeze** is declared at commit 5447ab1. Later RTL changes need a reason from a report,
 a review or a failing test, named in the commit.
@@ -44,16 +46,16 @@ otherwise. "signoff" means `signoff run signoff/efp_chip.toml`, in full (`build/
 | push trigger latency | at most 3 core cycles from match to pad | 1 core cycle to the pad register, plus pad delay | RTL, bench offset checks |
 | memory BIST | March C- on both ports of every macro, under 40,000 cycles | 20,519 core cycles at the pins on the final netlist; an injected stuck bit in bank 3 is flagged on bank 3 alone | `make checks`, `scripts/mbist_sim.py` |
 | scan | 8 chains within 2%, lockup latch at each domain change, each box under 1/4 of the core | 8 chains of 552 and 553 flops (0.18%), 6 lockup latches, boxes 1.8 to 4.5% of the core; all 8 shift on the final netlist | `make checks`, `scripts/check_scan.py`, `scripts/scan_shift_sim.py` |
-| static IR drop | under 1.6% per rail at the workload's power | signoff ir passes on both rails | route 5, signoff |
-| scan-shift IR (review S4) | each rail under 2% at 1.25 times the worse of shift and workload power | workload 136.8 mW, shift 16.6 mW; worst 7.5 mV at 1.25 times (0.70% of 1.08 V) | `make checks`, `scripts/shift_power.tcl` |
+| power and static IR drop | under 1.6% per rail at the workload's power | 31.2 mW on the bench workload; signoff ir passes on both rails | route 5, signoff |
+| scan-shift IR (review S4) | each rail under 2% at 1.25 times the worse of shift and workload power | shift 16.6 mW against a functional 136.8 mW (default activity with every macro reading and writing each cycle, over four times the sign-off's workload power); worst 7.5 mV at 1.25 times (0.70% of 1.08 V) | `make checks`, `scripts/shift_power.tcl` |
 | chain leakage | per-region estimate for the delta-IDDQ program | 0.89 to 1.99 uA per chain region, 12.5 uA in all (typical corner) | `make checks`, `scripts/check_scan.py` |
 | clock tree | IHP fanout of 8, SRAM clock lead of 0.3 ns (R13) | fanout met; lead 0.361 ns worst at the slow corner (flow); insertion 1.99 to 3.92 ns on clk_core, 2.03 to 3.19 ns on clk_adc (slow) | route 5, `scripts/clock_report.tcl` |
 | core shape | 4:1, long side south, 53% utilization | 4812 x 1206 um, 52.85% at floorplan, 55.47% routed | route 5, `scripts/clock_report.tcl` |
 | layout | placement, routing, grid, antennas, LVS | all pass; 0 router markers, 0 antenna nets, LVS 25 of 25 | route 5, signoff |
-| density | the kit's density rules after fill | pass (kit deck, density part) | route 5, `run_drc.py --density_only` |
-| DRC | no marker | see signoff drc (TM2.bR expected, pending) | route 5, signoff |
+| density | the kit's density rules after fill | pass | route 5, signoff drc |
+| DRC | no marker | TM2.bR 7 and M5Fil.b 2 (pending); TopVia2 and slit markers of route 1 gone | route 5, signoff |
 | four-state | no output unknown after reset | pass; fails when jtag_trst_n is left high | `scripts/four_state.py` |
-| cell count | about 31,000 (planned) | 17,263 mapped cells | signoff size |
+| cell count | about 31,000 (planned) | 17,263 mapped cells (19,160 with the flow's buffers) | signoff size |
 
 ## Open items
 
@@ -63,11 +65,15 @@ otherwise. "signoff" means `signoff run signoff/efp_chip.toml`, in full (`build/
   so they stay held to the SDC's 1 ns (worst 5.6 ns on the 4 mA pads into 5 pF).
   `scripts/check_bond_pads.tcl` stands in: every bond pad is driven by one listed pad and sees
   no worse slew than its outside pin.
-- DRC. Route 3's deck run showed TM2.bR, the kit's rule for 5 um spacing next to TopMetal2
-  lines wider than 5 um over runs of 50 um, broken by 10 signal wires beside the 6 um core
-  straps. The fix is to keep signal routing off TopMetal2 or to narrow the straps to 5 um,
-  which reruns the flow from the floorplan. Pad.fR markers are the kit's bond pad against its
-  I/O cell, which the sign-off command notes and does not count.
+- DRC. TM2.bR, the kit's rule for 5 um of space beside TopMetal2 lines wider than 5 um over
+  runs of 50 um, is broken by 7 signal wires beside the 6 um core straps. A trial with 4.8 um
+  straps (route 6) cleared it, but its moved placement missed setup by 0.367 ns on 8 sequencer
+  endpoints, so it was not kept. M5Fil.b is broken by two own Metal5 fill boxes 0.27 and
+  0.40 um from other fill. Pad.fR markers are the kit's bond pad against its I/O cell, which
+  the sign-off command notes and does not count.
+- A clean checkout's `make final` reproduced the floorplan, placement and clock tree
+  databases of route 5 exactly, but not its global-route database. `make signoff` from a
+  clean checkout has not run in one piece yet.
 - `signoff/pending` also holds a project row on the specification's `cells = 62000`, which
   states twice the requirements' planned 31,000 cells as the planned size.
 - Mutants 3, 8, 20, 21 and 90 survive. None changes a pin behaviour that the specification
