@@ -71,9 +71,11 @@ otherwise. "signoff" means `signoff run signoff/efp_chip.toml`, in full (`build/
   endpoints, so it was not kept. M5Fil.b is broken by two own Metal5 fill boxes 0.27 and
   0.40 um from other fill. Pad.fR markers are the kit's bond pad against its I/O cell, which
   the sign-off command notes and does not count.
-- A clean checkout's `make final` reproduced the floorplan, placement and clock tree
-  databases of route 5 exactly, but not its global-route database. `make signoff` from a
-  clean checkout has not run in one piece yet.
+- A clean checkout's `make final` (commit ed00114) rebuilt route 5: the floorplan, placement,
+  clock-tree and routed databases have the same hashes, and sign-off timing on its results gave
+  the same figures (setup +0.029 ns, hold +0.045 ns). Its global-route database and final GDS
+  differ from route 5's in their bytes, which was not looked into. `make signoff` from a clean
+  checkout has not run in one piece.
 - `signoff/pending` also holds a project row on the specification's `cells = 62000`, which
   states twice the requirements' planned 31,000 cells as the planned size.
 - Mutants 3, 8, 20, 21 and 90 survive. None changes a pin behaviour that the specification
