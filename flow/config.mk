@@ -42,8 +42,10 @@ export REMOVE_ABC_BUFFERS = 1
 export DONT_USE_CELLS += sg13g2_IOPad*
 
 # FLOORPLAN
-export EFP_UTILIZATION    = 53         # percent, cells and macros over the core
-export EFP_ASPECT_RATIO   = 4          # core width over height
+export EFP_CORE_WIDTH     = 4812.96    # um, outline at RTL freeze: 10027 sites
+export EFP_CORE_HEIGHT    = 1205.82    # um, 319 rows
+export EFP_UTILIZATION    = 53         # percent, cells and macros over the core at RTL freeze
+export EFP_UTILIZATION_SLACK = 2       # points that the netlist may add before the outline is too small
 export EFP_CORE_TO_PAD    = 40         # um from the pads' inner edge to the core, before snapping
 export EFP_MACRO_GAP      = 60         # um between macro columns
 export EFP_MACRO_HALO     = 10         # um around every macro
@@ -75,6 +77,15 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_place.tcl
+
+# A buffer that repair puts beside a north pad lands above a macro column,
+# about 160 rows from the nearest free site, which is beyond the stock
+# window of 100 rows.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 500}
+
+# SCAN INPUTS
+# Buffer that takes each chain's first scan data pin off its ADC pad's net.
+export EFP_SCAN_INPUT_BUFFER = sg13g2_buf_4
 
 # REPAIR MARGINS
 # On the first routed database the sign-off found SRAM DOUT nets 34% over

@@ -8,6 +8,9 @@ import sys
 ASPECT_RATIO = 4.0
 ASPECT_TOLERANCE = 0.02
 UTILIZATION_PCT = 53.0
+DIE_UM = (5538.72, 1931.58)
+DIE_AREA_MAX_UM2 = 10700000.0
+OUTLINE_TOLERANCE_UM = 0.005
 UTILIZATION_TOLERANCE_PCT = 1.0
 MACRO_MASTER = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 MACRO_GAP_UM = (50.0, 80.0)
@@ -59,10 +62,22 @@ def bank_index(name):
     return int(match.group(1)) if match else None
 
 
-def check_outline(block, scale):
+def check_outline(block, scale, settings):
     core = box_of(block.getCoreArea(), scale)
     width = core[2] - core[0]
     height = core[3] - core[1]
+    die = box_of(block.getDieArea(), scale)
+    die_width = die[2] - die[0]
+    die_height = die[3] - die[1]
+    report("die outline", abs(die_width - DIE_UM[0]) <= OUTLINE_TOLERANCE_UM
+           and abs(die_height - DIE_UM[1]) <= OUTLINE_TOLERANCE_UM
+           and die_width * die_height <= DIE_AREA_MAX_UM2,
+           f"{die_width:.2f} x {die_height:.2f} um, {die_width * die_height:,.0f} um2, the outline at RTL "
+           f"freeze is {DIE_UM[0]:.2f} x {DIE_UM[1]:.2f} um within {DIE_AREA_MAX_UM2:,.0f} um2")
+    wanted = (float(settings.get("EFP_CORE_WIDTH", "nan")), float(settings.get("EFP_CORE_HEIGHT", "nan")))
+    report("core outline", abs(width - wanted[0]) <= OUTLINE_TOLERANCE_UM
+           and abs(height - wanted[1]) <= OUTLINE_TOLERANCE_UM,
+           f"{width:.2f} x {height:.2f} um against the settings' {wanted[0]:.2f} x {wanted[1]:.2f} um")
     aspect = width / height
     report("core aspect", abs(aspect / ASPECT_RATIO - 1) <= ASPECT_TOLERANCE,
            f"{width:.2f} x {height:.2f} um, {aspect:.3f}:1, target {ASPECT_RATIO:.0f}:1 within 2%")
@@ -260,7 +275,7 @@ def main():
         return 1
     scale = block.getDbUnitsPerMicron()
 
-    core = check_outline(block, scale)
+    core = check_outline(block, scale, settings)
     floorplan_core = box_of(floorplan.getCoreArea(), scale)
     utilization = check_utilization(floorplan, scale, floorplan_core)
     report("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,

@@ -39,14 +39,16 @@ foreach inst [$block getInsts] {
 }
 
 # CORE
-# Width snaps up to the site (0.48 um) and height up to the row (3.78 um).
-set site_width 0.48
-set row_height 3.78
-set utilization [expr { $::env(EFP_UTILIZATION) / 100.0 }]
-set core_target [expr { ($cell_area + $macro_area) / $utilization }]
-set core_width [expr { sqrt($core_target * $::env(EFP_ASPECT_RATIO)) }]
-set core_width [expr { ceil($core_width / $site_width) * $site_width }]
-set core_height [expr { ceil($core_target / $core_width / $row_height) * $row_height }]
+# The outline is fixed at the one of RTL freeze, so that a late fix cannot
+# move it. The netlist's own area must still fit it near the starting
+# utilization.
+set core_width $::env(EFP_CORE_WIDTH)
+set core_height $::env(EFP_CORE_HEIGHT)
+set utilization [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }]
+if { $utilization > $::env(EFP_UTILIZATION) + $::env(EFP_UTILIZATION_SLACK) } {
+  utl::error FLW 902 [format "The netlist fills %.2f%% of the fixed core, over %s%% plus %s points." \
+    $utilization $::env(EFP_UTILIZATION) $::env(EFP_UTILIZATION_SLACK)]
+}
 
 # DIE
 # The margin from die edge to core holds the seal ring offset, the bond pads,
@@ -85,7 +87,7 @@ puts $report [format "cell area             %.0f um2" $cell_area]
 puts $report [format "macro area            %.0f um2" $macro_area]
 puts $report [format "core                  %.2f x %.2f um" $core_width $core_height]
 puts $report [format "die                   %.2f x %.2f um" $die_width $die_height]
-puts $report [format "utilization           %.2f %%" [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }]]
+puts $report [format "utilization           %.2f %%" $utilization]
 puts $report [format "aspect ratio          %.3f" [expr { $core_width / $core_height }]]
 close $report
 puts "Core area $::env(CORE_AREA), die area $::env(DIE_AREA)"
