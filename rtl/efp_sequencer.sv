@@ -49,6 +49,7 @@ module efp_sequencer #(
   logic [15:0]           count_q;
   logic [15:0]           next_count_q;
   logic [31:0]           frames_left_q;
+  logic                  frames_step_q;    // last place of a sequence fired last cycle
   logic [31:0]           push_count_q;
   logic                  interval_short_q;
   logic                  frames_zero_q;
@@ -73,6 +74,7 @@ module efp_sequencer #(
   logic                  last_push;
   logic                  start_refuse;
   logic                  start_accept;
+  logic                  start_load;
 
   // INTERVAL TABLE
   always_comb begin
@@ -109,6 +111,7 @@ module efp_sequencer #(
   assign start_refuse = cmd_start && ((state_q != IDLE) || clear_busy || mbist_active || interval_short_q
                                       || frames_zero_q);
   assign start_accept = cmd_start && !start_refuse;
+  assign start_load = (state_q == IDLE) && start_accept;
 
   // STATE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -116,7 +119,6 @@ module efp_sequencer #(
       state_q       <= IDLE;
       place_q       <= HISTOGRAMS'(1);
       count_q       <= '0;
-      frames_left_q <= '0;
       push_count_q  <= '0;
     end else begin
       case (state_q)
@@ -124,7 +126,6 @@ module efp_sequencer #(
           if (start_accept) begin
             state_q       <= FIRE;
             count_q       <= '0;
-            frames_left_q <= cfg_frames;
             push_count_q  <= '0;
           end
         end
@@ -137,9 +138,6 @@ module efp_sequencer #(
           end else if (match) begin
             push_count_q <= push_count_q + 32'd1;
             place_q      <= {place_q[HISTOGRAMS-2:0], place_q[HISTOGRAMS-1]};
-            if (place_q[HISTOGRAMS-1]) begin
-              frames_left_q <= frames_left_q - 32'd1;
-            end
             if (last_push) begin
               state_q <= DRAIN;
               count_q <= WINDOW_LAST;
@@ -194,6 +192,24 @@ module efp_sequencer #(
           state_q <= IDLE;
         end
       endcase
+    end
+  end
+
+  // FRAME COUNT
+  // The count steps one cycle after the last place of a sequence fires, which keeps the push
+  // decision off the 32-bit decrement. It is next read at the following last place, at least
+  // MIN_INTERVAL pairs later, and is never loaded while a step is pending.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frames_left_q <= '0;
+      frames_step_q <= 1'b0;
+    end else begin
+      frames_step_q <= match && place_q[HISTOGRAMS-1];
+      if (start_load) begin
+        frames_left_q <= cfg_frames;
+      end else if (frames_step_q) begin
+        frames_left_q <= frames_left_q - 32'd1;
+      end
     end
   end
 
