@@ -38,3 +38,12 @@ export EFP_SRAM_CLOCK_LEAD_ROUNDS = 6
 # SPECTRUM BUS HOLD
 export EFP_SPEC_DELAY_CELL = sg13g2_dlygate4sd3_1
 export EFP_SPEC_DELAY_STAGES = 4         # about 1.2 ns at the fast corner
+
+# GATED BRANCHES
+# Offset allowed between the mean clock arrival under each clock gate and
+# that of the free-running registers, and the buffer put in front of an
+# early gate, about 0.1 ns at the slow corner. A 0.24 ns delay cell
+# overshot the tolerance on five gates of the first trial.
+export EFP_GATE_BRANCH_TOLERANCE = 0.1   # ns
+export EFP_GATE_BRANCH_DELAY_CELL = sg13g2_buf_2
+export EFP_GATE_BRANCH_ROUNDS = 8

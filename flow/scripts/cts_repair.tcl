@@ -176,6 +176,159 @@ proc repair_clock_fanout { limit } {
 repair_clock_fanout 8
 repair_clock_pin_slew
 
+# GATED BRANCHES
+# The tree builder taps every clock gate at about the same depth, whatever the
+# size of the subtree below it. On route 5 the readout's gated subtree, which
+# spans 2.2 mm, reached its registers 0.7 ns after the free-running tree, and
+# the MBIST collars' small subtrees came 0.3 ns before it. Hold repair then put
+# delay cells on the paths between them, which cost setup elsewhere. Each gate
+# whose registers arrive late on average is moved up the tree to a net that is
+# early by about as much, and each gate whose registers arrive early gets delay
+# cells in front of its clock pin, until its mean lies within the tolerance of
+# the free-running registers' mean. The report gives each round's figures
+# before its action.
+set gate_tolerance $::env(EFP_GATE_BRANCH_TOLERANCE)
+set gate_delay_cell [lindex [get_lib_cells */$::env(EFP_GATE_BRANCH_DELAY_CELL)] 0]
+set gate_report [open $::env(REPORTS_DIR)/4_gated_branches.rpt w]
+
+proc sta_pin { iterm } {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc branch_sinks { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^sg13g2_(buf|inv)_} $master] } {
+      set output [$inst findITerm [expr { [string match *inv* $master] ? "Y" : "X" }]]
+      if { [$output getNet] != "NULL" } {
+        set sinks [concat $sinks [branch_sinks [$output getNet]]]
+      }
+    } elseif { [regexp {^sg13g2_s?d[fl]} $master] } {
+      lappend sinks [sta_pin $iterm]
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival { pins } {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr { $total + [get_property $pin arrival_max_rise] }]
+  }
+  return [expr { $total / [llength $pins] }]
+}
+
+# Free-running clk_core registers: those under no gate and on no other clock
+set gates [lsort -command { apply { { a b } { string compare [$a getName] [$b getName] } } } \
+  [lmap cell [get_cells -hierarchical *u_clock_gate.u_gate] { sta::sta_to_db_inst $cell }]]
+set gated_pins [dict create]
+foreach inst $gates {
+  set gclk_net [[$inst findITerm GCLK] getNet]
+  foreach pin [branch_sinks $gclk_net] {
+    dict set gated_pins [get_full_name $pin] 1
+  }
+}
+set free_pins {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  if { [dict exists $gated_pins [get_full_name $pin]] || [llength [get_property $pin clocks]] != 1 } {
+    continue
+  }
+  if { [regexp {^sg13g2_s?d[fl]} [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] getName]] } {
+    lappend free_pins $pin
+  }
+}
+set free_mean [mean_arrival $free_pins]
+puts $gate_report [format "Free-running clk_core registers: %d, mean arrival %.3f ns" [llength $free_pins] $free_mean]
+
+# Nets up the tree from a gate's clock pin, with the arrival at each net's loads
+proc tree_ancestors { iterm } {
+  set ancestors {}
+  set net [$iterm getNet]
+  while { $net != "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^sg13g2_(buf)_} [[$inst getMaster] getName]] } {
+      break
+    }
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    lappend ancestors [list $net [get_property [sta_pin $input] arrival_max_rise]]
+  }
+  return $ancestors
+}
+
+proc remove_dead_buffers { net } {
+  while { $net != "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if { ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]] } {
+      return
+    }
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
+puts $gate_report [format "%-44s %8s %8s %8s %8s  %s" gate sinks clk_ns mean_ns offset_ns action]
+foreach inst $gates {
+  set gate [$inst getName]
+  set clock_iterm [$inst findITerm CLK]
+  set sinks [branch_sinks [[$inst findITerm GCLK] getNet]]
+  if { [llength $sinks] == 0 } {
+    utl::error FLW 973 "Clock gate $gate drives no register."
+  }
+  for { set round 0 } { $round < $::env(EFP_GATE_BRANCH_ROUNDS) } { incr round } {
+    set clock_pin [sta_pin $clock_iterm]
+    set gate_arrival [get_property $clock_pin arrival_max_rise]
+    set branch_mean [mean_arrival $sinks]
+    set offset [expr { $branch_mean - $free_mean }]
+    set action none
+    if { $offset > $gate_tolerance } {
+      set wanted [expr { $gate_arrival - $offset }]
+      set chosen ""
+      foreach ancestor [tree_ancestors $clock_iterm] {
+        lassign $ancestor net arrival
+        set chosen $net
+        if { $arrival <= $wanted + $gate_tolerance / 2.0 } {
+          break
+        }
+      }
+      if { $chosen == "" } {
+        set action "late, no tree net above"
+      } else {
+        set old_net [$clock_iterm getNet]
+        $clock_iterm disconnect
+        $clock_iterm connect $chosen
+        remove_dead_buffers $old_net
+        set action "moved to [$chosen getName]"
+      }
+    } elseif { $offset < -$gate_tolerance } {
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $gate_delay_cell -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+        -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+        -buffer_name gate_branch_dly -net_name gate_branch_clk
+      set action "delay cell added"
+    }
+    puts $gate_report [format "%-44s %8d %8.3f %8.3f %8.3f  %s" $gate [llength $sinks] $gate_arrival \
+      $branch_mean $offset $action]
+    if { $action == "none" || [string match late* $action] } {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
+close $gate_report
+repair_clock_pin_slew
+
 # SPECTRUM BUS HOLD
 # The forwarded clock reaches spec_clk through a 2 mm trunk and its pad, so at
 # the fast corner it comes about 0.85 ns after the bus data at the pins. With
@@ -416,6 +569,8 @@ puts [format "SRAM clock lead: worst %.3f ns at the slow corner" $worst_lead]
 
 # TIMING REPAIR
 repair_timing_helper
+source $::env(FLOW_SCRIPTS)/scan_input_taps.tcl
+estimate_parasitics -placement
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
