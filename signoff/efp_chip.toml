@@ -14,6 +14,14 @@ gds = "$results/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
+# POWER
+# Power is averaged over the workload's full-rate acquisition, from its first
+# to its last push, as the bench reports them (full_rate_from_ns and
+# full_rate_to_ns), so that power-up, the clear pass and readout don't dilute it.
+[power]
+from_ns = 83999.5
+to_ns = 120055.0
+
 # CORNERS
 [[corner]]
 name = "slow_1p08V_125C"
