@@ -577,7 +577,8 @@ A BIST run from the TAP:
    *Ocanaridge-EFP specification*, Memory BIST).
 3. Read the fail flags.
 4. Load MBIST_CTRL and shift in 0. RUN must fall before the next run can start.
-   A fall while the run is active stops it.
+   A fall before the march has issued its last operation stops the run (see
+   *Ocanaridge-EFP specification*, Memory BIST).
 
 
 Spectrum stream

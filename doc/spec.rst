@@ -793,12 +793,20 @@ port B::
     {w0} up(r0, w1) up(r1, w0) down(r0, w1) down(r1, w0) {r0}
 
 Each port takes 10 x 1,024 = 10,240 operations, so the march takes 20,480
-cycles. With 18 cycles at the start, between the ports and at the end, a run
-takes 20,498 core cycles (199 us) from the rise of RUN at the output of its
-synchronizer to DONE, when the datapath is idle. A request that aborts an
-acquisition adds 13 cycles, and one made during readout waits for readout to
-end. The requirement is under 40,000 cycles. The march uses solid data
-backgrounds (all zeros and all ones) only.
+cycles. With 14 cycles before the march and 4 after it, a run takes 20,498
+core cycles (199 us) from the rise of RUN at the output of its synchronizer to
+DONE, when the datapath is idle. A request that aborts an acquisition adds 13
+cycles, and one made during readout waits for readout to end. The requirement
+is under 40,000 cycles. The march uses solid data backgrounds (all zeros and
+all ones) only.
+
+A fall of RUN stops the run only while the march still has operations to
+issue. The run completes when RUN stays high at the controller for at least
+20,494 core cycles after its rise, which covers the 14 cycles before the march
+and the march itself. A fall that arrives sooner stops the run before its last
+read, and DONE stays 0. A later fall lets the run finish. Both edges of RUN
+pass the same two-flop synchronizer, so the length seen by the controller
+equals the time between the two updates of RUN to within one core cycle.
 
 - The controller broadcasts to a collar at each macro, which registers the
   broadcast once, drives the macro's BIST pins and compares the registered

@@ -229,3 +229,41 @@ def rate_window(setting):
     pairs = starts[last] - starts[first]
     rmw = 2 * sum(count[starts[first]:starts[last]])
     return first, last, pairs, rmw
+
+
+# MEMORY BIST
+
+MACRO_WORDS = 1024
+MBIST_PORTS = 2
+MBIST_LEAD_CYCLES = 14
+MBIST_TAIL_CYCLES = 4
+MBIST_CYCLE_LIMIT = 40000
+
+# March C-, one tuple per element: address order, then its operations on every word.
+MARCH_C_MINUS = [
+    ("any", "w0"),
+    ("up", "r0", "w1"),
+    ("up", "r1", "w0"),
+    ("down", "r0", "w1"),
+    ("down", "r1", "w0"),
+    ("any", "r0"),
+]
+
+
+def march_cycles(words=MACRO_WORDS):
+    """One operation per core cycle, port A and then port B."""
+    per_word = sum(len(element) - 1 for element in MARCH_C_MINUS)
+    return MBIST_PORTS * per_word * words
+
+
+def mbist_cycles():
+    """Core cycles from the rise of RUN at the controller to DONE, with the datapath idle."""
+    return MBIST_LEAD_CYCLES + march_cycles() + MBIST_TAIL_CYCLES
+
+
+def mbist_completes(run_high_cycles):
+    """Whether a run ends with DONE set, given how long RUN stays high at the controller.
+
+    A fall stops the run only while the march still has operations to issue.
+    """
+    return run_high_cycles >= MBIST_LEAD_CYCLES + march_cycles()

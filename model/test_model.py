@@ -141,3 +141,15 @@ def test_generated_peaks_survive_minimum():
     for flight, height, width in gen_cases.PEAKS:
         if width == 1 and height < 900:
             assert result.spectrum[flight] == setting.frames * height, flight
+
+
+def test_mbist_run_length():
+    assert model.march_cycles() == 20480
+    assert model.mbist_cycles() == 20498
+    assert model.mbist_cycles() < model.MBIST_CYCLE_LIMIT
+    boundary = model.MBIST_LEAD_CYCLES + model.march_cycles()
+    assert boundary == 20494
+    assert model.mbist_completes(boundary)
+    assert model.mbist_completes(model.mbist_cycles())
+    assert not model.mbist_completes(boundary - 1)
+    assert not model.mbist_completes(0)

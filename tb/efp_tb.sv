@@ -47,6 +47,7 @@ module efp_tb;
   localparam int  CLEAR_CYCLES = 512;
   localparam int  MBIST_CYCLE_LIMIT = 40000;
   localparam int  MBIST_MARCH_CYCLES = 20480;   // ten operations a word, 1,024 words, two ports
+  localparam int  MBIST_RUN_HIGH = 20494;       // RUN high at the controller up to the last read
   localparam int  TRIGGER_WIDTH = 8;
   localparam int  WORDS_MAX = 4096;
   localparam int  CFG_WORDS = 256;
@@ -423,6 +424,33 @@ module efp_tb;
   function automatic int status_length();
     return 4 * depth + 2;
   endfunction
+
+  // Shifts one bit into the selected register and stops in Update-DR, so that the update edge
+  // can be placed later.
+  task automatic tap_enter_update(input logic value);
+    logic tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, value, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+  endtask
+
+  // The update edge comes half a core cycle after the clk edge counted as cycle, or after the next
+  // one when cycle has passed. Updates placed this way cross to the core in the same number of clk
+  // edges.
+  task automatic tap_update_at(input longint cycle, output longint taken);
+    jtag_tms = 1'b0;
+    jtag_tdi = 1'b0;
+    do
+      @(posedge clk);
+    while (core_cycles < cycle);
+    taken = core_cycles;
+    #(core_period / 2.0);
+    jtag_tck = 1'b1;
+    #(tck_period / 2.0);
+    jtag_tck = 1'b0;
+  endtask
 
   task automatic mbist_status(output logic active, output logic done, output logic [19:0] fail);
     logic [63:0] value;
@@ -1437,6 +1465,11 @@ module efp_tb;
     acquire_begin();
     acquire_end(1'b1, case_flags());
 
+    phase = "RUN falls after the last read";
+    mbist_run_length(MBIST_RUN_HIGH);
+    phase = "RUN falls before the last read";
+    mbist_run_length(MBIST_RUN_HIGH - 1);
+
     // Test mode deselects every macro, so no port reads back the march and every flag must be set.
     phase = "MBIST in test mode";
     tap_write(IR_SCAN_MODE, 1'b1);
@@ -1456,6 +1489,40 @@ module efp_tb;
     expect_flags(32'h0, phase);
     defaults_after_core_reset(phase);
     check_offsets();
+  endtask
+
+  // RUN LENGTH AT THE END OF THE MARCH
+  // RUN is held high for exactly high_cycles at the controller. The run must complete from
+  // MBIST_RUN_HIGH cycles on and stop with DONE at 0 below that.
+  task automatic mbist_run_length(input int high_cycles);
+    longint risen;
+    longint fallen;
+    logic   active;
+    logic   done;
+    logic [19:0] fail;
+    tap_instruction(IR_MBIST_CTRL);
+    tap_enter_update(1'b1);
+    tap_update_at(0, risen);
+    tap_enter_update(1'b0);
+    tap_update_at(risen + longint'(high_cycles), fallen);
+    if (fallen != risen + longint'(high_cycles))
+      error($sformatf("RUN fell %0d core cycles after it rose, %0d intended", fallen - risen, high_cycles));
+    wait_cycles(60);
+    mbist_status(active, done, fail);
+    if (active !== 1'b0)
+      error($sformatf("MBIST_STATUS active after RUN was high for %0d core cycles", high_cycles));
+    if (high_cycles >= MBIST_RUN_HIGH) begin
+      if (done !== 1'b1)
+        error($sformatf("run stopped with RUN high for %0d core cycles, it must complete from %0d on", high_cycles,
+                        MBIST_RUN_HIGH));
+      else if (fail !== 20'h0)
+        error($sformatf("MBIST fails 0x%05h on a fault-free memory", fail));
+    end else if (done !== 1'b0) begin
+      error($sformatf("run completed with RUN high for %0d core cycles, it must stop below %0d", high_cycles,
+                      MBIST_RUN_HIGH));
+    end
+    wait_idle({"clear pass, ", phase});
+    expect_flags(32'h0, phase);
   endtask
 
   // RESETS
