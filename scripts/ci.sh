@@ -20,7 +20,7 @@ flow_and_early() {
   signoff run "$CONFIG" --early build/efp_chip/results/3_place.odb -j 2 --out "$CI_DIR/early"
 }
 
-run_step function signoff run "$CONFIG" --only lock,design,bench,mutants -j 4 --out "$CI_DIR/function"
+run_step function signoff run "$CONFIG" --only lock,design,bench,mutants,coverage -j 4 --out "$CI_DIR/function"
 run_step flow flow_and_early
 run_step model python3 -m pytest -q model
 run_step four_state python3 scripts/four_state.py --out "$CI_DIR/four_state"
