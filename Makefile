@@ -35,9 +35,9 @@ FLOORPLAN_INPUTS = $(STAMP_DIR)/synth.done $(SDC_FILE) $(DESIGN_CONFIG) $(PADMAP
 PLACE_INPUTS = $(STAMP_DIR)/floorplan.done $(DESIGN_CONFIG) $(SDC_FILE) \
   $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl check_place.tcl)
 CTS_INPUTS = $(STAMP_DIR)/place.done $(DESIGN_CONFIG) $(CURDIR)/flow/cts.mk $(SDC_FILE) \
-  $(FLOW_SCRIPTS)/cts_repair.tcl
+  $(addprefix $(FLOW_SCRIPTS)/,cts_repair.tcl scan_input_taps.tcl)
 GRT_INPUTS = $(STAMP_DIR)/cts.done $(DESIGN_CONFIG) $(CURDIR)/flow/route.mk \
-  $(addprefix $(FLOW_SCRIPTS)/,fastroute.tcl grt_repair.tcl)
+  $(addprefix $(FLOW_SCRIPTS)/,fastroute.tcl grt_repair.tcl scan_input_taps.tcl)
 ROUTE_INPUTS = $(STAMP_DIR)/grt.done $(DESIGN_CONFIG) $(CURDIR)/flow/route.mk
 FINAL_INPUTS = $(STAMP_DIR)/route.done $(DESIGN_CONFIG) $(CURDIR)/flow/finish.mk \
   $(FLOW_SCRIPTS)/active_fill.py
@@ -146,14 +146,7 @@ $(STAMP_DIR)/final.done: $(STAMP_DIR)/final.inputs
 	sha256sum $(RESULTS_DIR)/6_final.gds > $@
 
 # HAND-OFF VIEWS
-# Each corner's Liberty is written in a session of its own, since with
-# several corners loaded a view takes clock-to-output from the slow one.
-views: $(STAMP_DIR)/final.done
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=typ
-	$(ORFS) do-generate_abstract CORNERS=fast
-	ls -l $(RESULTS_DIR)/efp_chip.lef $(RESULTS_DIR)/efp_chip_*.lib $(RESULTS_DIR)/6_final.v \
-	  $(RESULTS_DIR)/6_final.spef $(RESULTS_DIR)/6_final.sdc $(RESULTS_DIR)/6_final.gds
+include views.mk
 
 # PICTURE
 PYTHON_EXE ?= python3

@@ -1,0 +1,284 @@
+===============================
+Ocanaridge-EFP production test
+===============================
+
+The chip is tested through its own pins: eight scan chains for the logic and
+for the delta-IDDQ program, and a memory BIST for the ten SRAM macros. Both are
+reached through the IEEE 1149.1 TAP, and neither needs a pin beyond
+``scan_en``. Scan runs on ``clk`` alone. MBIST runs at the functional clock
+with test mode off. The TAP instructions and registers are specified in
+*Ocanaridge-EFP interface*, TAP, and the test structures in
+*Ocanaridge-EFP specification*, Test.
+
+``make views`` writes the test program data from the final database into
+``build/efp_chip/views/``:
+
+- ``scan_chains.json``, the chain definition, with each chain's scan-in and
+  scan-out pad, its flops in shift order and the place of its lockup latch,
+- ``iddq_regions.csv``, the region table of the delta-IDDQ program.
+
+Figures marked "route 5" come from the build of route 5 (flow of commit
+c6f0a93, fill of commit cf11576). They are to be refreshed from the final
+database.
+
+
+Scan
+====
+
+Entering test mode
+------------------
+
+The tester must stop ``clk`` and ``adc_clk`` before it sets SCAN_MODE,
+because the test clock multiplexers are plain kit cells and can glitch the ADC
+and spectrum clocks. It holds ``rst_n`` high and ``scan_en`` low. Then:
+
+1. Release ``jtag_trst_n`` and keep ``jtag_tms`` high for the first rising
+   ``jtag_tck`` edge.
+2. Go to Test-Logic-Reset (five TCK cycles with TMS high) and on to
+   Run-Test/Idle.
+3. Shift the instruction 0110 (SCAN_MODE) into the instruction register, LSB
+   first.
+4. Shift a single 1 through Shift-DR. SCAN_MODE is set on the rising TCK edge
+   that leaves Update-DR.
+
+The scan shift bench does this in 23 TCK cycles at 20 MHz. In test mode
+``spec_clk`` follows ``clk``, which the bench uses to confirm the entry before
+it shifts. Entering test mode applies no reset, so the first load sets the core
+state.
+
+Shift
+-----
+
+Shift runs at 25 MHz (40 ns) on ``clk`` with ``scan_en`` high. All eight chains
+shift together, chain k from ``adc_data[k]`` to ``spec_data[k]``. The shift
+constraints assume that the tester drives ``adc_data`` 5 to 15 ns after a
+rising ``clk`` edge and strobes ``spec_data`` 10 ns before the next rising
+edge. Flop 1 of a chain is the one next to its scan input, so the bit applied
+in the first cycle sits in the last flop after a full load.
+
+.. list-table:: Chains (route 5)
+   :header-rows: 1
+   :widths: 10 16 16 12 46
+
+   * - Chain
+     - Scan in
+     - Scan out
+     - Flops
+     - Lockup latch
+   * - 0
+     - ``adc_data[0]``
+     - ``spec_data[0]``
+     - 553
+     - after flop 534 (``clk_core`` to ``clk_adc``)
+   * - 1
+     - ``adc_data[1]``
+     - ``spec_data[1]``
+     - 553
+     - after flop 415
+   * - 2
+     - ``adc_data[2]``
+     - ``spec_data[2]``
+     - 553
+     - after flop 443
+   * - 3
+     - ``adc_data[3]``
+     - ``spec_data[3]``
+     - 553
+     - after flop 110 (``clk_adc`` to ``clk_core``)
+   * - 4
+     - ``adc_data[4]``
+     - ``spec_data[4]``
+     - 553
+     - none
+   * - 5
+     - ``adc_data[5]``
+     - ``spec_data[5]``
+     - 553
+     - none
+   * - 6
+     - ``adc_data[6]``
+     - ``spec_data[6]``
+     - 553
+     - after flop 539 (``clk_core`` to ``clk_spec``)
+   * - 7
+     - ``adc_data[7]``
+     - ``spec_data[7]``
+     - 552
+     - after flop 531
+
+A lockup latch adds no shift cycle, so a full load takes as many cycles as the
+longest chain has flops. Flop 351 of chain 3 is the ACQ_RESET register, whose
+output reaches asynchronous clears. ACQ_RESET is blocked in test mode, and the
+scan shift simulation on the final netlist showed that this flop carries both
+values during a shift without disturbing the chains.
+
+During shift ``spec_data[15:8]``, ``spec_valid`` and ``push_trig`` follow
+scanned registers and toggle, so the load board must not treat them as
+functional outputs.
+
+Leaving test mode
+-----------------
+
+Test mode ends when SCAN_MODE is cleared by shifting a 0 through the same
+data register, by Test-Logic-Reset or by ``jtag_trst_n`` low. Leaving test mode
+resets the whole core except the TAP, and a clear pass of the macros follows,
+so no scan state survives into functional mode. START is refused until that
+clear pass has ended.
+
+
+Delta-IDDQ
+==========
+
+Each chain's flops lie in one region of the core, and the regions tile it. In
+test mode the macros are deselected, so with the clock stopped after a load the
+die is quiescent. A leakage defect therefore shows up as a step in the supply
+current when the pattern in its region changes.
+
+We expect the program to run as follows:
+
+1. Load all eight chains with a base pattern, stop ``clk`` and measure IDDQ.
+2. Load one chain with a new pattern and reload the other seven with exactly
+   the bits that they held, which means applying the base pattern to them
+   again. Stop ``clk`` and measure.
+3. Take the difference from the base reading. It belongs to the region of the
+   loaded chain, because only that region switched.
+4. Repeat for each chain and for as many patterns as the program needs.
+
+``rst_n`` stays high throughout, as for any shift.
+
+A region's figure is the estimated leakage of every standard cell and macro
+whose centre lies in its rectangle, summed from the kit's Liberty at two
+corners. It gives the scale of the region's quiescent current. A difference
+between two readings that is large against the region's figure points to a
+defect in that region. The figures rest on Liberty leakage tables only and are
+estimates. The pads have no leakage in their Liberty and are left out.
+
+.. list-table:: Regions (route 5)
+   :header-rows: 1
+   :widths: 8 10 30 10 16 16
+
+   * - Chain
+     - Flops
+     - Region (um, x0 y0 x1 y1)
+     - Macros
+     - Typical, 1.20 V, 25 C (nA)
+     - Slow, 1.08 V, 125 C (nA)
+   * - 0
+     - 553
+     - 362.88 362.88 1665.31 1568.70
+     - 2
+     - 1,834
+     - 10,819
+   * - 1
+     - 553
+     - 1665.31 362.88 1999.02 1568.70
+     - 0
+     - 885
+     - 4,372
+   * - 2
+     - 553
+     - 1999.02 362.88 2311.77 1568.70
+     - 2
+     - 1,984
+     - 11,637
+   * - 3
+     - 553
+     - 2311.77 362.88 2662.32 1568.70
+     - 0
+     - 958
+     - 4,791
+   * - 4
+     - 553
+     - 2662.32 362.88 2964.55 1568.70
+     - 2
+     - 1,948
+     - 11,501
+   * - 5
+     - 553
+     - 2964.55 362.88 3427.91 1568.70
+     - 0
+     - 995
+     - 4,945
+   * - 6
+     - 553
+     - 3427.91 362.88 3829.08 1568.70
+     - 2
+     - 1,993
+     - 11,685
+   * - 7
+     - 552
+     - 3829.08 362.88 5175.84 1568.70
+     - 2
+     - 1,944
+     - 11,368
+
+The regions of chains 0 and 7 also hold the west and east blocks, so their
+rectangles are large, although their flops' own boxes stay under a quarter of
+the core. ``iddq_regions.csv`` also gives each chain's flop box and cell count.
+
+
+Memory BIST
+===========
+
+The run needs test mode off, since the macros are deselected in test mode and
+a run with SCAN_MODE set reports every port as failing. ``clk`` runs at
+103 MHz and ``rst_n`` is high.
+
+1. Shift instruction 0100 (MBIST_CTRL) and a data bit of 1. RUN is set on the
+   TCK edge that leaves Update-DR, and the march starts when the core sees it
+   rise.
+2. Shift instruction 0101 (MBIST_STATUS) and poll it. Only the two low bits,
+   ACTIVE (bit 0) and DONE (bit 1), need to be shifted for a poll.
+3. When DONE is 1, shift all 22 bits and read the fail flags.
+4. Shift instruction 0100 and a data bit of 0. RUN must fall before another
+   run can start.
+
+The march is March C- on port A of all macros in parallel and then on port B,
+20,480 core cycles at the macro pins. On the final netlist of route 5 DONE was
+captured 20,519 core cycles (199 us) after the TCK edge that set RUN, within
+the 40,000 cycles allowed.
+
+.. list-table:: MBIST_STATUS
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bit
+     - Meaning
+   * - 0
+     - ACTIVE, set while a run is in progress
+   * - 1
+     - DONE, set when a run completes
+   * - 2 + 2m
+     - port A fail flag of macro m, m from 0 to 9
+   * - 3 + 2m
+     - port B fail flag of macro m
+
+
+Expected results
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Test
+     - Expected
+     - Seen
+   * - IDCODE
+     - 0x1EF04001
+     - route 5 netlist
+   * - scan, every chain
+     - the unload equals the load, shifted by the chain's length
+     - route 5 netlist, 8 of 8
+   * - MBIST, good part
+     - MBIST_STATUS 0x000002 (DONE, no fail flag)
+     - route 5 netlist
+   * - MBIST, stuck bit in macro 3
+     - MBIST_STATUS 0x000302 (bits 8 and 9)
+     - route 5 netlist, injected fault
+   * - delta-IDDQ
+     - steps small against each region's figure above
+     - not measured
+
+The scan, MBIST and IDCODE results are from zero-delay simulation of the final
+netlist (``make checks``), not from silicon. No IDDQ figure has been measured.
