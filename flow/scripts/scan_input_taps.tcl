@@ -2,11 +2,13 @@
 # Scan data enters on the ADC pads, whose outputs hold repair delays by about
 # 3 ns for the capture registers. The first flop of each chain sat behind those
 # delay cells, which left its functional bound from the pad at +0.029 ns on
-# route 5. Its scan data pin is moved back onto the pad's own net, through a
-# buffer beside the pad so that the long wire to the flop does not slow the
-# pad's output: the path has no hold check in the functional modes, and in
-# shift mode the tester's 5 ns hold time covers it. Buffers left driving
-# nothing are removed.
+# route 5. Where that flop runs on clk_core, its scan data pin is moved back
+# onto the pad's own net, through a buffer beside the pad so that the long
+# wire to the flop does not slow the pad's output: the path crosses from
+# clk_adc and has no hold check in the functional modes, and in shift mode
+# the tester's 5 ns hold time covers it. A first flop on clk_adc keeps the
+# delay cells, since the functional modes check its hold against the pad.
+# Buffers left driving nothing are removed.
 set tap_block [ord::get_db_block]
 set tap_moved 0
 foreach tap_port [lsort -dictionary [lmap port [get_ports adc_data*] { get_full_name $port }]] {
@@ -38,7 +40,12 @@ foreach tap_port [lsort -dictionary [lmap port [get_ports adc_data*] { get_full_
           lappend queue [list [$output getNet] [expr { $delayed || [string match sg13g2_dlygate* $master] }]]
         }
       } elseif { $delayed && [[$iterm getMTerm] getName] == "SCD" } {
-        lappend late_pins $iterm
+        set clock_names [lmap clock [get_property [get_pins "[[$iterm getInst] getName]/CLK"] clocks] {
+          get_name $clock
+        }]
+        if { [lsearch -exact $clock_names clk_adc] < 0 } {
+          lappend late_pins $iterm
+        }
       }
     }
   }
