@@ -37,8 +37,8 @@ KEEP_OUT_UM = 1.5  # from every cell outline (AFil.i 1.5, GFil.d to GFil.f 1.1)
 METAL_SPACE_UM = 0.5  # to drawn metal and other fill (MFil.b and MFil.c are 0.42)
 TRANS_SPACE_UM = 1.0
 METAL_BOXES_UM = [(4.0, 4.0), (4.0, 2.0), (2.0, 4.0), (2.0, 2.0), (1.2, 1.2)]
-# Free strips narrower than this are dropped. They are mostly the gaps in
-# the kit's own pattern, and filling those took Metal5 past its 60% limit.
+# Strips too narrow for a box this wide are dropped. They are mostly the gaps
+# in the kit's own pattern, and filling those took Metal5 past its 60% limit.
 METAL_MIN_FREE_UM = 1.2
 METAL_TARGET = 0.35  # tiles already covered this far get no more fill
 TILE_UM = 200.0
@@ -69,12 +69,12 @@ def square_cell(name, layers, pitch):
 
 # A free polygon that follows the seal ring's 45 degree corners can give its
 # fill an origin off the drawing grid, so it is filled on the global grid.
-def fill(region, cell, box, row_step, column_step, margin=db.Vector()):
+def fill(region, cell, box, row_step, column_step):
     left = db.Region()
     for polygons, origin in [(region.rectilinear(), None), (region.non_rectilinear(), db.Point(0, 0))]:
         parts = db.Region()
         untouched = db.Region()
-        top.fill_region(polygons, cell.cell_index(), box, row_step, column_step, origin, parts, margin,
+        top.fill_region(polygons, cell.cell_index(), box, row_step, column_step, origin, parts, db.Vector(),
                         untouched)
         left += parts + untouched
     return left
@@ -118,6 +118,11 @@ for spec in FEOL_LAYERS:
     index = layout.find_layer(*spec)
     if index is not None:
         outlines.insert(db.Region(top.shapes(index)))
+# Activ and GatPoly fill from an earlier step sits in cells left out above
+for spec in [ACTIV_FILL, GATPOLY_FILL]:
+    index = layout.find_layer(*spec)
+    if index is not None:
+        outlines.insert(db.Region(top.begin_shapes_rec(index)))
 outlines.merge()
 feol_region = inside - outlines.sized(um(KEEP_OUT_UM))
 
@@ -137,8 +142,10 @@ if feol_cell.parent_cells() == 0:
 # The kit's filler steps its boxes on one fixed grid, so the bands between
 # the rails of fill-cell rows and the gaps between sparse wires are mostly
 # left empty. Here each free polygon gets its own origin. The free area is
-# found in tiles and cut apart along the tile edges by METAL_SPACE_UM, which
-# keeps the origins local and boxes from two tiles apart.
+# found in tiles and cut apart along the tile edges, which keeps the origins
+# local. Boxes from two origins are kept apart only by their footprints, so
+# each footprint carries half of METAL_SPACE_UM around its box and the free
+# area keeps the other half from metal, fill and TRANS.
 tiles = db.TilingProcessor()
 tiles.threads = args.threads
 tiles.dbu = dbu
@@ -153,8 +160,8 @@ tiles.tile_border(TRANS_SPACE_UM + 1.0, TRANS_SPACE_UM + 1.0)
 tiles.input("inside", inside)
 tiles.input("trans", layout, top.cell_index(), layout.layer(*TRANS))
 tiles.input("no_fill", layout, top.cell_index(), layout.layer(*NO_METAL_FILL))
-tiles.var("space", um(METAL_SPACE_UM))
-tiles.var("trans_space", um(TRANS_SPACE_UM))
+tiles.var("keep_out", um(METAL_SPACE_UM / 2))
+tiles.var("trans_keep_out", um(TRANS_SPACE_UM - METAL_SPACE_UM / 2))
 
 
 class TileAreas(db.TileOutputReceiver):
@@ -173,21 +180,22 @@ for name, number in METALS.items():
     free[name] = db.Region()
     tiles.output(f"{name}_free", free[name])
     tiles.queue(
-        f"var blocked = {name}_drawn.sized(space) + {name}_pin.sized(space) + {name}_filler.sized(space)"
-        f" + {name}_nofill + {name}_slit + trans.sized(trans_space) + no_fill;"
+        f"var blocked = {name}_drawn.sized(keep_out) + {name}_pin.sized(keep_out)"
+        f" + {name}_filler.sized(keep_out) + {name}_nofill + {name}_slit + trans.sized(trans_keep_out) + no_fill;"
         f"_output({name}_free, inside - blocked)")
     covered[name] = TileAreas()
     tiles.output(f"{name}_covered", covered[name])
     tiles.queue(f"_output({name}_covered, (({name}_drawn + {name}_filler) & _tile).area, false)")
 tiles.execute("Free metal area")
 
+seam = um(GRID_NM / 1000)
 seams = db.Region()
 for column in range(columns + 1):
     x = um(extent.left + column * TILE_UM)
-    seams.insert(db.Box(x - um(METAL_SPACE_UM / 2), um(extent.bottom), x + um(METAL_SPACE_UM / 2), um(extent.top)))
+    seams.insert(db.Box(x - seam, um(extent.bottom), x + seam, um(extent.top)))
 for row in range(rows + 1):
     y = um(extent.bottom + row * TILE_UM)
-    seams.insert(db.Box(um(extent.left), y - um(METAL_SPACE_UM / 2), um(extent.right), y + um(METAL_SPACE_UM / 2)))
+    seams.insert(db.Box(um(extent.left), y - seam, um(extent.right), y + seam))
 
 for name, number in METALS.items():
     layer = layout.layer(number, 22)
@@ -196,15 +204,16 @@ for name, number in METALS.items():
     for tile, covered_area in covered[name].areas.values():
         if covered_area > METAL_TARGET * tile.area():
             dense.insert(tile)
-    half = um(METAL_MIN_FREE_UM / 2)
+    half = um((METAL_MIN_FREE_UM + METAL_SPACE_UM) / 2)
     cut = free[name] - seams - dense
     remaining = cut.sized(-half).sized(half) & cut
+    margin = um(METAL_SPACE_UM / 2)
     for width, height in METAL_BOXES_UM:
         cell = layout.create_cell(f"efp_{name.lower()}_fill_{width:g}x{height:g}")
         cell.shapes(layer).insert(db.Box(0, 0, um(width), um(height)))
-        remaining = fill(remaining, cell, db.Box(0, 0, um(width), um(height)),
-                         db.Vector(um(width + METAL_SPACE_UM), 0), db.Vector(0, um(height + METAL_SPACE_UM)),
-                         db.Vector(um(METAL_SPACE_UM), um(METAL_SPACE_UM)))
+        footprint = db.Box(-margin, -margin, um(width) + margin, um(height) + margin)
+        remaining = fill(remaining, cell, footprint, db.Vector(footprint.width(), 0),
+                         db.Vector(0, footprint.height()))
         failed += off_grid(cell)
         if cell.parent_cells() == 0:
             cell.delete()
@@ -216,5 +225,9 @@ if failed:
     raise SystemExit(f"{failed} fill cells placed off the {GRID_NM} nm grid")
 if len(layout.top_cells()) != 1:
     raise SystemExit(f"More than one top cell: {', '.join(cell.name for cell in layout.top_cells())}")
-layout.write(args.output)
+# KLayout writes the current time into every library and cell record, which
+# made two builds of the same design differ. The dates are written as zeros.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(args.output, options)
 print(f"Fill written to {args.output} in {time.time() - start:.0f} s")
