@@ -28,6 +28,12 @@ repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
+# The diodes' master is new to the database, and its pin access classes were
+# numbered in memory order, so two builds of route 5 wrote global-route
+# databases that differed in those numbers alone. Pin access is built again
+# to number them in a fixed order.
+pin_access
+
 # REPORTS
 estimate_parasitics -global_routing
 set report $::env(REPORTS_DIR)/5_global_route_timing.rpt
