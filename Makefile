@@ -39,7 +39,9 @@ CTS_INPUTS = $(STAMP_DIR)/place.done $(DESIGN_CONFIG) $(CURDIR)/flow/cts.mk $(SD
 GRT_INPUTS = $(STAMP_DIR)/cts.done $(DESIGN_CONFIG) $(CURDIR)/flow/route.mk \
   $(addprefix $(FLOW_SCRIPTS)/,fastroute.tcl grt_repair.tcl scan_input_taps.tcl)
 ROUTE_INPUTS = $(STAMP_DIR)/grt.done $(DESIGN_CONFIG) $(CURDIR)/flow/route.mk
-FINAL_INPUTS = $(STAMP_DIR)/route.done $(DESIGN_CONFIG) $(CURDIR)/flow/finish.mk \
+ECO_INPUTS = $(STAMP_DIR)/route.done $(DESIGN_CONFIG) $(CURDIR)/flow/eco.mk \
+  $(addprefix $(FLOW_SCRIPTS)/,eco.tcl eco_corner.tcl)
+FINAL_INPUTS = $(STAMP_DIR)/eco.done $(DESIGN_CONFIG) $(CURDIR)/flow/finish.mk \
   $(FLOW_SCRIPTS)/active_fill.py
 
 YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
@@ -72,13 +74,16 @@ $(STAMP_DIR)/grt.inputs: $(STAMP_DIR)/cts.done FORCE
 $(STAMP_DIR)/route.inputs: $(STAMP_DIR)/grt.done FORCE
 	$(call record_inputs,$(ROUTE_INPUTS),$(OPENROAD_VERSION))
 
-$(STAMP_DIR)/final.inputs: $(STAMP_DIR)/route.done FORCE
+$(STAMP_DIR)/eco.inputs: $(STAMP_DIR)/route.done FORCE
+	$(call record_inputs,$(ECO_INPUTS),$(OPENROAD_VERSION))
+
+$(STAMP_DIR)/final.inputs: $(STAMP_DIR)/eco.done FORCE
 	$(call record_inputs,$(FINAL_INPUTS),$(OPENROAD_VERSION) $(shell klayout -v 2>/dev/null))
 
 # STAGES
 # Each stage is rerun from scratch with the flow's do- targets, which ignore
 # file dates. A stamp holds the hash of the stage's main result.
-.PHONY: synth floorplan place cts grt route final gds views place-image ci-place clean
+.PHONY: synth floorplan place cts grt route eco final gds views place-image ci-place clean
 
 synth: $(STAMP_DIR)/synth.done
 floorplan: $(STAMP_DIR)/floorplan.done
@@ -86,6 +91,7 @@ place: $(STAMP_DIR)/place.done
 cts: $(STAMP_DIR)/cts.done
 grt: $(STAMP_DIR)/grt.done
 route: $(STAMP_DIR)/route.done
+eco: $(STAMP_DIR)/eco.done
 final gds: $(STAMP_DIR)/final.done
 
 $(STAMP_DIR)/synth.done: $(STAMP_DIR)/synth.inputs
@@ -116,7 +122,16 @@ $(STAMP_DIR)/grt.done: $(STAMP_DIR)/grt.inputs
 
 $(STAMP_DIR)/route.done: $(STAMP_DIR)/route.inputs
 	rm -f $(RESULTS_DIR)/5_2_route.odb $(RESULTS_DIR)/5_3_fillcell.odb $(RESULTS_DIR)/5_route.*
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell
+	sha256sum $(RESULTS_DIR)/5_3_fillcell.odb > $@
+
+# ECO
+# The last misses are repaired on the routed database, with each corner
+# extracted and timed in a session of its own, and only the changed nets are
+# routed again. 5_route.odb is written only if no check is worse after it.
+$(STAMP_DIR)/eco.done: $(STAMP_DIR)/eco.inputs
+	rm -f $(RESULTS_DIR)/5_route.* $(BUILD_DIR)/reports/5_eco.rpt
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	sha256sum $(RESULTS_DIR)/5_route.odb > $@
 
 # FINAL DATABASE AND GDS

@@ -101,3 +101,4 @@ export SLEW_MARGIN = 30
 include $(PROJECT_DIR)/flow/cts.mk
 include $(PROJECT_DIR)/flow/route.mk
 include $(PROJECT_DIR)/flow/finish.mk
+include $(PROJECT_DIR)/flow/eco.mk

@@ -1,0 +1,21 @@
+# ROUTED PARASITICS
+# Sign-off times the slow corner with the extraction rules' capacitance
+# times 1.12 and the fast corner with 0.88. The ECO scales its extraction
+# the same way, which put route 6 at -0.367 ns, as sign-off found it. With
+# the rules' nominal values it read +0.050 ns and saw nothing to repair.
+export EFP_ECO_CAP_SCALE_SLOW = 1.12
+export EFP_ECO_CAP_SCALE_FAST = 0.88
+
+# REPAIR MARGINS
+# The ECO repairs on extracted wires, so its margins only cover the nets
+# that it reroutes. The flow's hold margin (0.1 ns) would put delay cells on
+# every endpoint below it, not only on those that miss.
+export EFP_ECO_SETUP_MARGIN = 0.05   # ns
+export EFP_ECO_HOLD_MARGIN  = 0.03   # ns
+export EFP_ECO_SLEW_MARGIN  = 10     # percent
+export EFP_ECO_CAP_MARGIN   = 10     # percent
+
+# LEGALIZATION WINDOW
+# As at global route, a cell dropped on a long wire over a macro must be able
+# to leave it.
+export EFP_ECO_DISPLACEMENT = 1000 500   # um, x and y

@@ -1,0 +1,372 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+
+set start_time [clock seconds]
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set objects $::env(OBJECTS_DIR)
+set input_odb $results/5_3_fillcell.odb
+set route_sdc $results/5_1_grt.sdc
+file mkdir $reports $objects
+
+# CORNER FIGURES
+# Each corner is extracted and timed in a session of its own. With both
+# corners loaded, OpenSTA takes the generated clocks' latency from the wrong
+# one: on route 6 spec_data hold read -4.5 ns that way, and +0.67 ns with the
+# fast corner alone, as in sign-off.
+proc corner_figures { odb stage corner } {
+  set name 5_4_eco_${stage}_$corner
+  set ::env(EFP_ECO_CORNER) $corner
+  set ::env(EFP_ECO_ODB) $odb
+  set ::env(EFP_ECO_SDC) $::route_sdc
+  set ::env(EFP_ECO_SPEF) $::env(OBJECTS_DIR)/$name.spef
+  set ::env(EFP_ECO_FIGURES) $::env(OBJECTS_DIR)/$name.figures
+  file delete $::env(EFP_ECO_FIGURES)
+  set log $::env(LOG_DIR)/$name.log
+  if { [catch { exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads [ord::thread_count] \
+                  $::env(FLOW_SCRIPTS)/eco_corner.tcl >& $log }]
+       || ![file exists $::env(EFP_ECO_FIGURES)] } {
+    utl::error FLW 980 "Timing of $odb at the $corner corner failed, see $log."
+  }
+  set file [open $::env(EFP_ECO_FIGURES)]
+  set figures [read -nonewline $file]
+  close $file
+  puts "ECO $stage, $corner corner: $figures"
+  return $figures
+}
+
+proc write_report { after notes } {
+  set lines [list "ECO of $::input_odb" ""]
+  lappend lines [format "%-24s %10s %10s" figure before after]
+  foreach corner $::env(CORNERS) {
+    foreach key {setup hold setup_endpoints hold_endpoints slew capacitance fanout board antenna} {
+      lappend lines [format "%-24s %10s %10s" ${key}_$corner [dict get $::before $corner $key] \
+        [dict get $after $corner $key]]
+    }
+  }
+  lappend lines "" "Run time [expr { [clock seconds] - $::start_time }] s" {*}$notes
+  set report [open $::env(REPORTS_DIR)/5_eco.rpt w]
+  puts $report [join $lines "\n"]
+  close $report
+  puts [join $lines "\n"]
+}
+
+set before [dict create]
+foreach corner $::env(CORNERS) {
+  dict set before $corner [corner_figures $input_odb before $corner]
+}
+set setup_miss 0
+set hold_miss 0
+set electrical_miss 0
+set antenna_miss 0
+dict for {corner figures} $before {
+  if { [dict get $figures antenna] > 0 } {
+    set antenna_miss 1
+  }
+  if { [dict get $figures setup] < 0 } {
+    set setup_miss 1
+  }
+  if { [dict get $figures hold] < 0 } {
+    set hold_miss 1
+  }
+  if { [dict get $figures slew] + [dict get $figures capacitance] + [dict get $figures fanout] > 0 } {
+    set electrical_miss 1
+  }
+}
+
+set route_drc_report $reports/5_route_drc.rpt
+set route_violations_before n/a
+if { [file exists $route_drc_report] } {
+  set file [open $route_drc_report]
+  set route_violations_before [regexp -all {violation type} [read $file]]
+  close $file
+}
+
+# NOTHING TO REPAIR
+if { !$setup_miss && !$hold_miss && !$electrical_miss && !$antenna_miss } {
+  file copy -force $input_odb $results/5_route.odb
+  file copy -force $route_sdc $results/5_route.sdc
+  write_report $before [list "Nothing misses, so 5_route.odb is 5_3_fillcell.odb unchanged." \
+    "Routing violations $route_violations_before"]
+  exit
+}
+
+# DESIGN AND PARASITICS
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $input_odb
+read_sdc $route_sdc
+if { [env_var_exists_and_non_empty LAYER_PARASITICS_FILE] } {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+set_dont_use $::env(DONT_USE_CELLS)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $objects/5_4_eco_before_${corner}.spef
+}
+set block [ord::get_db_block]
+
+# The generated clocks' paths are timed against the wrong latency in this
+# session, so repair leaves them alone. The corner sessions still judge them
+# before and after.
+set generated_clocks {}
+foreach clock [all_clocks] {
+  if { [get_property $clock is_generated] } {
+    lappend generated_clocks $clock
+  }
+}
+set_false_path -from $generated_clocks
+set_false_path -to $generated_clocks
+
+puts [format "ECO session: worst setup %.3f ns, worst hold %.3f ns" [sta::worst_slack -max] \
+  [sta::worst_slack -min]]
+
+# The flow's own delay cells set the spectrum bus hold, the ADC port skew,
+# the gated branches' balance and the SRAM clock lead, and the scan input
+# buffers keep the pads' outputs light. Repair leaves them as they are.
+set_dont_touch [get_cells -quiet {spec_hold_dly* adc_skew_dly* gate_branch_dly* sram_lead_buf* scan_input_buf*}]
+
+# SNAPSHOT
+# A cell is compared by master, location and orientation, and a net by the
+# state of every cell on it, so a moved or resized cell marks its nets too.
+remove_fillers
+
+proc cell_state { inst } {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_state { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[cell_state $inst]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set nets_before [$net getName] [net_state $net]
+  }
+}
+
+global_route -start_incremental
+
+# SIZING
+# Sizing comes first. It runs with no parasitics estimation, so that the nets
+# of a resized cell keep their extracted parasitics, as they keep their
+# wires. With placement estimates, the first resize on route 6 took the
+# worst path from -0.367 to +0.014 ns in this session, and it came out at
+# -0.095 ns once routed and extracted. Buffer removal stays off, since
+# removing a buffer on the routed database crashed the resizer on an earlier
+# trial.
+set footprint {}
+if { [env_var_equals MATCH_CELL_FOOTPRINT 1] } {
+  set footprint -match_cell_footprint
+}
+set setup_margin $::env(EFP_ECO_SETUP_MARGIN)
+set hold_margin $::env(EFP_ECO_HOLD_MARGIN)
+if { $setup_miss } {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering \
+    -skip_gate_cloning -skip_buffer_removal {*}$footprint -verbose
+}
+
+# BUFFERING
+# New and split nets get placement estimates from here on. Every other net
+# keeps its extracted parasitics.
+est::set_parasitics_src placement
+if { $electrical_miss } {
+  repair_design -slew_margin $::env(EFP_ECO_SLEW_MARGIN) -cap_margin $::env(EFP_ECO_CAP_MARGIN) \
+    {*}$footprint -verbose
+}
+if { $setup_miss && [sta::worst_slack -max] < $setup_margin } {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal \
+    {*}$footprint -verbose
+}
+
+if { [sta::worst_slack -min] < $hold_margin } {
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$footprint -verbose
+}
+puts [format "ECO session after repair: worst setup %.3f ns, worst hold %.3f ns" \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# LEGALIZATION
+# Cells that repair left alone are locked, so that only new and resized
+# cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+       && [dict get $cells_before $name] eq [cell_state $inst] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement -max_displacement $::env(EFP_ECO_DISPLACEMENT)
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# GLOBAL ROUTES OF CHANGED NETS
+set changed_nets {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name [$net getName]
+  if { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_state $net] } {
+    lappend changed_nets $net
+  }
+}
+foreach net $changed_nets {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# DETAILED ROUTING
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -verbose 1
+if { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] } {
+  set route_args $::env(DETAILED_ROUTE_ARGS)
+} else {
+  lappend route_args -drc_report_iter_step 5
+}
+set route_args [concat [list -output_drc $reports/5_eco_route_drc.rpt] $route_args]
+
+# The router can stop with DRT-1231 on a pin of a net that the ECO did not
+# touch. Such nets lose their wires too, and the router runs once more.
+proc route_design { } {
+  utl::teeStringBegin
+  set failed [catch { detailed_route {*}$::route_args } message]
+  set log [utl::teeStringEnd]
+  if { !$failed } {
+    return
+  }
+  set pins [lsort -unique [regexp -all -inline -line {Pin \S+ does not have access point} $log]]
+  if { ![string match *DRT-1231* $message] || [llength $pins] == 0 } {
+    error $message
+  }
+  foreach line $pins {
+    set net [[[ord::get_db_block] findITerm [lindex $line 1]] getNet]
+    puts "Rerouting [$net getName] for the pin without access [lindex $line 1]"
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$::route_args
+}
+
+route_design
+set antenna_rounds 0
+if { !$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] } {
+  while { [check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+    repair_antennas
+    route_design
+    incr antenna_rounds
+  }
+}
+set route_violations [drt::detailed_route_num_drvs]
+set antenna_nets [check_antennas -report_file $reports/5_eco_antennas.log]
+set unrouted [expr { ![design_is_routed] }]
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+set eco_odb $objects/5_4_eco.odb
+write_db $eco_odb
+
+# REPORT
+set inserted 0
+set resized 0
+set moved 0
+set changed_cells {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "CORE_SPACER" } {
+    continue
+  }
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if { ![dict exists $cells_before $name] } {
+    incr inserted
+    lappend changed_cells "  $name $master, inserted"
+    continue
+  }
+  set master_before [lindex [dict get $cells_before $name] 0]
+  if { $master_before ne $master } {
+    incr resized
+    lappend changed_cells "  $name $master_before to $master"
+  } elseif { [dict get $cells_before $name] ne [cell_state $inst] } {
+    incr moved
+  }
+}
+set removed 0
+dict for {name state} $cells_before {
+  if { [$block findInst $name] eq "NULL" } {
+    incr removed
+  }
+}
+
+set after [dict create]
+foreach corner $::env(CORNERS) {
+  dict set after $corner [corner_figures $eco_odb after $corner]
+}
+
+# A figure is worse when it misses after the ECO and by more than before.
+set worse {}
+foreach corner $::env(CORNERS) {
+  foreach key {setup hold} {
+    set value [dict get $after $corner $key]
+    if { $value < 0 && $value < [dict get $before $corner $key] } {
+      lappend worse ${key}_$corner
+    }
+  }
+  foreach key {setup_endpoints hold_endpoints slew capacitance fanout antenna} {
+    if { [dict get $after $corner $key] > [dict get $before $corner $key] } {
+      lappend worse ${key}_$corner
+    }
+  }
+}
+
+write_report $after [list \
+  "Cells inserted $inserted, resized $resized, moved $moved, removed $removed" \
+  "Nets rerouted [llength $changed_nets], antenna rounds $antenna_rounds, antenna nets $antenna_nets" \
+  "Routing violations $route_violations_before before, $route_violations after" \
+  "Worse after the ECO: [expr { [llength $worse] > 0 ? [join $worse {, }] : {none} }]" \
+  "" "Cells inserted or resized:" {*}[lsort $changed_cells]]
+
+if { $unrouted } {
+  utl::error FLW 981 "The ECO left unrouted nets."
+}
+if { $route_violations > 0 } {
+  utl::error FLW 982 "The ECO left $route_violations routing violations, see $reports/5_eco_route_drc.rpt."
+}
+if { $antenna_nets > 0 } {
+  utl::error FLW 984 "The ECO left $antenna_nets nets over the antenna ratio, see $reports/5_eco_antennas.log."
+}
+if { [llength $worse] > 0 } {
+  utl::error FLW 983 "Timing is worse after the ECO: [join $worse {, }]."
+}
+file rename -force $eco_odb $results/5_route.odb
+file copy -force $route_sdc $results/5_route.sdc
