@@ -83,7 +83,7 @@ $(STAMP_DIR)/final.inputs: $(STAMP_DIR)/eco.done FORCE
 # STAGES
 # Each stage is rerun from scratch with the flow's do- targets, which ignore
 # file dates. A stamp holds the hash of the stage's main result.
-.PHONY: synth floorplan place cts grt route eco final gds views place-image ci-place clean
+.PHONY: synth floorplan place cts grt route eco final gds views place-image final-image ci-place clean
 
 synth: $(STAMP_DIR)/synth.done
 floorplan: $(STAMP_DIR)/floorplan.done
@@ -170,12 +170,19 @@ IMAGE_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef 
   $(PLATFORM_LEF)/sg13g2_io.lef $(PLATFORM_LEF)/bondpad_70x70.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
 
+# Cells are coloured by unit in both pictures; the final one shows the routed
+# database without fill.
 place-image: $(BUILD_DIR)/place.png
+final-image: $(BUILD_DIR)/final_units.png
 
 $(BUILD_DIR)/place.png: $(STAMP_DIR)/place.done $(FLOW_SCRIPTS)/place_image.py
 	echo "read_db $(RESULTS_DIR)/3_place.odb; write_def $(BUILD_DIR)/objects/3_place.def" \
 	  | openroad -no_init -exit -threads $(NUM_CORES)
-	$(PYTHON_EXE) $(FLOW_SCRIPTS)/place_image.py --def $(BUILD_DIR)/objects/3_place.def \
+	$(PYTHON_EXE) $(FLOW_SCRIPTS)/place_image.py --def $(BUILD_DIR)/objects/3_place.def --units --width 1400 \
+	  $(addprefix --lef ,$(IMAGE_LEFS)) --output $@ 2>&1 | grep -v "No mapping for layer"
+
+$(BUILD_DIR)/final_units.png: $(STAMP_DIR)/final.done $(FLOW_SCRIPTS)/place_image.py
+	$(PYTHON_EXE) $(FLOW_SCRIPTS)/place_image.py --def $(RESULTS_DIR)/6_final.def --units --width 1400 \
 	  $(addprefix --lef ,$(IMAGE_LEFS)) --output $@ 2>&1 | grep -v "No mapping for layer"
 
 # CI

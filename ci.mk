@@ -12,9 +12,10 @@ signoff: $(STAMP_DIR)/final.done
 
 # OWN CHECKS ON THE FINAL LAYOUT
 # Scan shift through every chain and memory BIST with and without an injected
-# fault, on the final netlist; chain lengths and leakage, scan-shift against
-# workload power with the static drop at 1.25 times each, and the clock
-# insertion at the slow and fast corners, on the final database.
+# fault, on the final netlist; chain lengths and leakage; the bench workload on
+# the final netlist, traced over its full-rate window, and the static drop of
+# each rail at 1.25 times the worse of that workload and scan shift; and the
+# clock insertion by branch at the slow and fast corners, on the final database.
 CHECKS_DIR = $(BUILD_DIR)/checks
 .PHONY: checks
 checks: $(STAMP_DIR)/final.done
@@ -28,8 +29,11 @@ checks: $(STAMP_DIR)/final.done
 	  --inject-fault 2>&1 | tee $(CHECKS_DIR)/mbist_fault.log
 	openroad -python -exit -threads 4 scripts/check_scan.py --odb $(RESULTS_DIR)/6_final.odb \
 	  --report $(BUILD_DIR)/reports/3_scan_chains.json 2>&1 | tee $(CHECKS_DIR)/check_scan.log
-	EFP_REPORT_DIR=$(CHECKS_DIR)/power openroad -exit -threads 4 scripts/shift_power.tcl \
+	python3 scripts/workload_sim.py --netlist $(RESULTS_DIR)/6_final.v --work $(CHECKS_DIR)/workload \
+	  2>&1 | tee $(CHECKS_DIR)/workload.log
+	EFP_ODB=$(RESULTS_DIR)/6_final.odb EFP_REPORT_DIR=$(CHECKS_DIR)/power \
+	  EFP_ACTIVITY=$(CHECKS_DIR)/workload/workload.vcd openroad -exit -threads 2 scripts/shift_power.tcl \
 	  2>&1 | tee $(CHECKS_DIR)/shift_power.log
-	EFP_CORNER=slow openroad -exit -threads 4 scripts/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock_slow.log
-	EFP_CORNER=fast openroad -exit -threads 4 scripts/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock_fast.log
-	openroad -exit -threads 4 scripts/check_bond_pads.tcl 2>&1 | tee $(CHECKS_DIR)/bond_pads.log
+	EFP_ODB=$(RESULTS_DIR)/6_final.odb EFP_CORNER=slow openroad -exit -threads 4 scripts/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock_slow.log
+	EFP_ODB=$(RESULTS_DIR)/6_final.odb EFP_CORNER=fast openroad -exit -threads 4 scripts/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock_fast.log
+	EFP_ODB=$(RESULTS_DIR)/6_final.odb openroad -exit -threads 4 scripts/check_bond_pads.tcl 2>&1 | tee $(CHECKS_DIR)/bond_pads.log

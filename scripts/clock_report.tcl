@@ -117,15 +117,18 @@ proc latencies { clock pins } {
   return $result
 }
 
-proc summary { label values } {
+proc spread { label values } {
   if { [llength $values] == 0 } {
-    error "No register clock pins found for $label."
+    error "No clock pins found for $label."
   }
   set sorted [lsort -real $values]
-  set low [lindex $sorted 0]
-  set high [lindex $sorted end]
   set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
-  return [format "%-16s %9d %8.3f %8.3f %8.3f %8.3f" $label [llength $values] $low $mean $high \
+  return [list [llength $values] [lindex $sorted 0] $mean [lindex $sorted end]]
+}
+
+proc summary { label values { width 16 } } {
+  lassign [spread $label $values] count low mean high
+  return [format "%-*s %9d %8.3f %8.3f %8.3f %8.3f" $width $label $count $low $mean $high \
     [expr { $high - $low }]]
 }
 
@@ -146,6 +149,116 @@ foreach master $macro_masters {
 }
 lappend rows [summary "clk_core macros" [latencies [get_clocks clk_core] $macro_pins]]
 
+# CLK_CORE BRANCHES
+# Each clock pin is followed up the tree through buffers, inverters and delay cells to the first
+# other cell, which is a clock gate on a gated branch and the clock pad on the free-running tree.
+proc tree_root { iterm } {
+  set path {}
+  set net [$iterm getNet]
+  while { $net != "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] } {
+      return [list $inst $path]
+    }
+    lappend path [$inst getName]
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list "" $path]
+}
+
+proc plain_name { name } {
+  return [string map {\\ ""} [regsub {^u_core\.} $name ""]]
+}
+
+set core_clock [get_clocks clk_core]
+set branch_pins [dict create]
+set gate_names [dict create]
+set lead_pins {}
+set seen [dict create]
+foreach pin [concat [all_registers -clock $core_clock -clock_pins] $macro_pins] {
+  if { [dict exists $seen [get_full_name $pin]] } {
+    continue
+  }
+  dict set seen [get_full_name $pin] 1
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  lassign [tree_root $iterm] root path
+  if { $root != "" && [string match sg13g2_*lgcp* [[$root getMaster] getName]] } {
+    set branch "[plain_name [regsub {\.u_clock_gate\.u_gate$} [$root getName] ""]] gclk"
+    dict set gate_names $branch [$root getName]
+  } elseif { [[$inst getMaster] isBlock] } {
+    set branch "free macro clock pins"
+  } elseif { [string match "*.u_sram.*" [$inst getName]] } {
+    set branch "free u_sram registers"
+  } else {
+    set branch "free register tree"
+  }
+  dict lappend branch_pins $branch $pin
+  if { [lsearch -glob $path sram_lead_buf_*] >= 0 } {
+    lappend lead_pins $pin
+  }
+}
+set lead_inputs {}
+foreach cell [get_cells -quiet sram_lead_buf_*] {
+  lappend lead_inputs [get_pins -of_objects $cell -filter "direction == input"]
+}
+
+# Rows go free-running first, then the gated branches by unit and bank, with each bank unit's
+# branches also taken together.
+set branches [lsort -dictionary [dict keys $branch_pins]]
+set free {}
+foreach name {"free register tree" "free u_sram registers" "free macro clock pins"} {
+  if { [dict exists $branch_pins $name] } {
+    lappend free $name
+  }
+}
+set gated {}
+foreach pattern {*u_readout* *u_mbist* *u_accum* *u_collar* *} {
+  foreach branch [lsearch -all -inline -glob $branches "$pattern gclk"] {
+    if { [lsearch -exact $gated $branch] < 0 } {
+      lappend gated $branch
+    }
+  }
+}
+if { [llength $gated] == 0 || [llength $free] == 0 } {
+  error "Found gated branches {$gated} and free-running groups {$free} on clk_core."
+}
+set branch_rows {}
+foreach branch [concat $free $gated] {
+  lappend branch_rows [summary $branch [latencies $core_clock [dict get $branch_pins $branch]] 32]
+}
+foreach unit {u_accum u_collar} {
+  set pins {}
+  foreach branch [lsearch -all -inline -glob $gated "*.$unit gclk"] {
+    set pins [concat $pins [dict get $branch_pins $branch]]
+  }
+  lappend branch_rows [summary "all $unit gclk" [latencies $core_clock $pins] 32]
+}
+if { [llength $lead_pins] > 0 } {
+  lappend branch_rows [summary "after sram_lead_buf" [latencies $core_clock $lead_pins] 32]
+  lappend branch_rows [summary "sram_lead_buf inputs" [latencies $core_clock $lead_inputs] 32]
+}
+
+# Gate arrival against the spread below each gate
+set gate_rows {}
+foreach branch $gated {
+  set gate_pin [get_pins "[dict get $gate_names $branch]/CLK"]
+  set gate_arrival [lindex [latencies $core_clock $gate_pin] 0]
+  if { $gate_arrival == "" } {
+    error "No clk_core arrival at [get_full_name $gate_pin]."
+  }
+  set below {}
+  foreach latency [latencies $core_clock [dict get $branch_pins $branch]] {
+    lappend below [expr { $latency - $gate_arrival }]
+  }
+  lassign [spread $branch $below] count low mean high
+  lappend gate_rows [format "%-32s %8.3f %9d %8.3f %8.3f %8.3f" $branch $gate_arrival $count $low $mean $high]
+}
+
 # REPORT
 puts ""
 puts "Clock report of [file tail $odb_file], corner $corner, parasitics [file tail $parasitics],\
@@ -155,5 +268,18 @@ puts [format "Utilization %.2f%% (cells %.0f um2 in %d, macros %.0f um2 in %d, c
 puts ""
 puts [format "%-16s %9s %8s %8s %8s %8s" clock "pins" "min ns" "mean ns" "max ns" "skew ns"]
 foreach row $rows {
+  puts $row
+}
+
+puts ""
+puts "clk_core insertion by branch"
+puts [format "%-32s %9s %8s %8s %8s %8s" branch "pins" "min ns" "mean ns" "max ns" "skew ns"]
+foreach row $branch_rows {
+  puts $row
+}
+puts ""
+puts "Gated branches: arrival at the gate's clock pin and delay from the gate to its leaves"
+puts [format "%-32s %8s %9s %8s %8s %8s" branch "gate ns" "leaves" "min ns" "mean ns" "max ns"]
+foreach row $gate_rows {
   puts $row
 }

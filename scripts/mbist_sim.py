@@ -1,48 +1,20 @@
 #!/usr/bin/env python3
 import argparse
-import os
 import re
 import shutil
-import signal
-import subprocess
 import sys
 import time
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
-FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
-PDK = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
-STD_LIBERTY = FLOW_HOME / "platforms" / "ihp-sg13g2" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib"
-IO_LIBERTY = PDK / "sg13g2_io" / "lib" / "sg13g2_io_typ_1p2V_3p3V_25C.lib"
-SRAM_CORE = PDK / "sg13g2_sram" / "verilog" / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-SRAM_WRAPPER = PDK / "sg13g2_sram" / "verilog" / "RM_IHPSG13_2P_1024x32_c2_bm_bist.v"
-MACRO = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+from netlist_sim import (DEFAULT_NETLIST, MACRO, ROOT, SRAM_CORE, SRAM_WRAPPER, VERILATOR_OPTIONS,
+                         SimulationError, build_models, check_inputs, macro_instances, read_netlist, run)
+
 BENCH = ROOT / "tb" / "mbist_netlist_tb.sv"
-DEFAULT_NETLIST = ROOT / "build" / "efp_chip" / "results" / "6_final.v"
 
 CORE_PERIOD = 9.708
 WORDS = 1024
 OPERATIONS = 10 * WORDS
 DEFAULT_FAULT = "3:0x2a5:13:1"
-
-# read_liberty leaves out integrated clock gates, so they are modelled here.
-CLOCK_GATE_MODELS = """
-module sg13g2_lgcp_1 (input GATE, input CLK, output GCLK);
-  reg enable_latch;
-  always_latch if (!CLK) enable_latch = GATE;
-  assign GCLK = CLK & enable_latch;
-endmodule
-
-module sg13g2_slgcp_1 (input GATE, input SCE, input CLK, output GCLK);
-  reg enable_latch;
-  always_latch if (!CLK) enable_latch = GATE | SCE;
-  assign GCLK = CLK & enable_latch;
-endmodule
-"""
-
-# Cells without logic, which a netlist written from the layout still lists.
-PHYSICAL_CELLS = re.compile(r"^(sg13g2_Filler\d+|sg13g2_Corner|bondpad_\w+|sg13g2_fill_\d+|"
-                            r"sg13g2_decap_\d+|sg13g2_antennanp|sealring\w*)$")
 
 # The fault sits in the patched copy of the array model and picks its instance by name at time 0.
 # Port 2 is the cell itself, seen by both ports. Ports 0 and 1 are a fault in the read path of
@@ -87,24 +59,6 @@ def fail(message):
     sys.exit(1)
 
 
-# Verilator runs make and the compiler below it, so a time-out ends the whole process group.
-def run(command, log, timeout):
-    try:
-        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.PIPE, text=True,
-                                   start_new_session=True)
-    except OSError as error:
-        fail(f"cannot run {command[0]}: {error}")
-    try:
-        stdout, stderr = process.communicate(timeout=timeout)
-    except subprocess.TimeoutExpired:
-        os.killpg(process.pid, signal.SIGKILL)
-        process.communicate()
-        log.write_text(f"time-out after {timeout:.0f} s: {' '.join(map(str, command))}\n")
-        fail(f"time-out after {timeout:.0f} s in {Path(command[0]).name}, see {log}")
-    log.write_text(stdout + stderr)
-    return subprocess.CompletedProcess(command, process.returncode, stdout, stderr)
-
-
 def parse_fault(text):
     fields = text.split(":")
     if len(fields) != 4:
@@ -116,49 +70,6 @@ def parse_fault(text):
     if not (0 <= address < WORDS and 0 <= bit < 32 and value in (0, 1) and bank >= 0):
         raise argparse.ArgumentTypeError(f"'{text}' is out of range (word 0 to 1023, bit 0 to 31, value 0 or 1)")
     return bank, address, bit, value
-
-
-def macro_instances(netlist_text):
-    """Bank index and instance name of every macro, from the flat netlist."""
-    banks = {}
-    for name in re.findall(rf"^\s*{MACRO}\s+(\\\S+|\w+)\s*\(", netlist_text, re.M):
-        plain = name.lstrip("\\")
-        match = re.search(r"g_bank\[(\d+)\]", plain)
-        if not match:
-            fail(f"macro instance {plain} carries no bank index")
-        banks[int(match.group(1))] = plain
-    return banks
-
-
-def build_models(work, netlist_text):
-    models = work / "cells_liberty.v"
-    script = (f"read_liberty -ignore_miss_func {STD_LIBERTY}; read_liberty {IO_LIBERTY}; "
-              f"delete sg13g2_lgcp_1 sg13g2_slgcp_1; write_verilog -noattr {models}")
-    result = run(["yosys", "-q", "-p", script], work / "models.log", 300)
-    if result.returncode != 0 or not models.exists():
-        fail(f"yosys could not write cell models from Liberty, see {work / 'models.log'}")
-    gates = work / "cells_clock_gate.v"
-    gates.write_text(CLOCK_GATE_MODELS)
-
-    defined = set()
-    for path in [models, gates, SRAM_CORE, SRAM_WRAPPER]:
-        defined.update(re.findall(r"^\s*module\s+(\w+)", path.read_text(), re.M))
-    used = {}
-    for master, body in re.findall(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\((.*?)\);", netlist_text, re.M | re.S):
-        if master in ("module", "input", "output", "inout", "wire", "assign"):
-            continue
-        used.setdefault(master, set()).update(re.findall(r"\.(\w+)\s*\(", body))
-    stubs = []
-    for master, pins in sorted(used.items()):
-        if master in defined or master == "efp_chip":
-            continue
-        if not PHYSICAL_CELLS.match(master):
-            fail(f"no model for cell {master}")
-        ports = ", ".join(f"input wire {pin}" for pin in sorted(pins))
-        stubs.append(f"module {master} ({ports});\nendmodule\n")
-    physical = work / "cells_physical.v"
-    physical.write_text("\n".join(stubs))
-    return [models, gates, physical]
 
 
 def patch_sram_core(work):
@@ -308,9 +219,7 @@ def main():
 
     # INPUTS
     netlist = Path(args.netlist)
-    for path in [netlist, BENCH, STD_LIBERTY, IO_LIBERTY, SRAM_CORE, SRAM_WRAPPER]:
-        if not path.exists():
-            fail(f"missing {path}")
+    check_inputs([netlist, BENCH])
     for tool in ["yosys", "verilator"]:
         if shutil.which(tool) is None:
             fail(f"{tool} not found")
@@ -319,12 +228,8 @@ def main():
         shutil.rmtree(work)
     work.mkdir(parents=True)
 
-    netlist_text = netlist.read_text()
-    if not re.search(r"^\s*module\s+efp_chip\b", netlist_text, re.M):
-        fail(f"{netlist} holds no module efp_chip")
+    netlist_text = read_netlist(netlist)
     banks = macro_instances(netlist_text)
-    if sorted(banks) != list(range(len(banks))) or not banks:
-        fail(f"the netlist holds macros of banks {sorted(banks)}")
     print(f"netlist {netlist}: {len(banks)} macros {MACRO}")
 
     models = build_models(work, netlist_text)
@@ -344,12 +249,9 @@ def main():
               f"{'cell' if port == 2 else 'port ' + args.fault_port + ' read path'}")
 
     # BUILD
-    # FUNCTIONAL selects the kit model's branch without timing checks, whose delayed nets
-    # Verilator would leave undriven.
     remaining = args.timeout - (time.monotonic() - started)
-    build = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
-             "-DFUNCTIONAL", "--x-assign", "unique", "--x-initial", "unique", "--top-module", "mbist_netlist_tb",
-             "-j", "2", "-CFLAGS", "-O1", "--Mdir", str(work / "obj"), "-o", "mbist_sim",
+    build = ["verilator", "--binary", *VERILATOR_OPTIONS, "--top-module", "mbist_netlist_tb",
+             "--Mdir", str(work / "obj"), "-o", "mbist_sim",
              *map(str, models), str(sram_core), str(SRAM_WRAPPER), str(netlist), str(BENCH)]
     result = run(build, work / "build.log", max(remaining, 1))
     binary = work / "obj" / "mbist_sim"
@@ -387,4 +289,7 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except SimulationError as error:
+        fail(str(error))

@@ -12,12 +12,15 @@ proc setting { name default } {
 set odb_file [file normalize [setting EFP_ODB $root/build/efp_chip/results/6_final.odb]]
 set parasitics [setting EFP_PARASITICS [file rootname $odb_file].spef]
 set report_dir [file normalize [setting EFP_REPORT_DIR $root/build/efp_chip/reports]]
+set activity_file [file normalize [setting EFP_ACTIVITY $root/build/efp_chip/checks/workload/workload.vcd]]
+set activity_scope [setting EFP_ACTIVITY_SCOPE TOP/efp_tb/dut]
 set mode [setting EFP_MODE ""]
 
 set supply 1.08                       ;# V, slow corner
 set nominal 1.2                       ;# V
-set margin 1.25                       ;# on each mode's power
+set margin 1.25                       ;# on the worse mode's drop
 set limit_pct 2.0                     ;# per rail, at that margin
+set annotated_min 0.95                ;# share of the cell outputs that the VCD must annotate
 set modes {func shift}
 set periods {func 9.708 shift 40.0}   ;# ns, clk_core
 
@@ -60,16 +63,17 @@ if { $mode == "" } {
 
   puts ""
   puts "Static IR drop of [file tail $odb_file], slow corner, parasitics [file tail $parasitics]"
-  puts [format "Limit %.1f%% of the %.2f V supply (%.1f mV) per rail at %.2f times each mode's power" \
-    $limit_pct $supply [expr { $limit_pct * $supply * 10 }] $margin]
+  foreach mode $modes {
+    puts "$mode: [result [dict get $summary $mode] $mode activity]"
+  }
   puts ""
-  puts [format "%-6s %9s %8s %4s %9s %9s %8s %8s %6s  %s" mode "power mW" "pads mW" rail "drop mV" \
-    "x$margin mV" "% 1.2 V" "% 1.08 V" result "worst at"]
-  set failed 0
-  set worst_pct 0.0
+  puts [format "%-6s %9s %9s %8s %4s %9s %8s  %s" mode "power mW" "macro mW" "pads mW" rail "drop mV" \
+    "% 1.08 V" "worst at"]
+  set worst [dict create]
   foreach mode $modes {
     set results [dict get $summary $mode]
     set power [result $results $mode core_mw]
+    set macro [result $results $mode macro_mw]
     set pads [result $results $mode pad_mw]
     foreach rail {VDD VSS} {
       set drop [result $results $mode drop_${rail}_mv]
@@ -77,18 +81,55 @@ if { $mode == "" } {
       if { ![string is double -strict $drop] || ![string is double -strict $power] } {
         error "Unparsed $mode figures: power '$power', $rail drop '$drop'."
       }
-      set scaled [expr { $drop * $margin }]
-      set of_supply [expr { $scaled / $supply / 10 }]
-      set worst_pct [expr { max($worst_pct, $of_supply) }]
-      set verdict pass
-      if { $of_supply > $limit_pct } {
-        set verdict FAIL
-        set failed 1
+      if { ![dict exists $worst $rail] || $drop > [lindex [dict get $worst $rail] 1] } {
+        dict set worst $rail [list $mode $drop]
       }
-      puts [format "%-6s %9.2f %8.2f %4s %9.2f %9.2f %8.2f %8.2f %6s  %s" $mode $power $pads $rail \
-        $drop $scaled [expr { $scaled / $nominal / 10 }] $of_supply $verdict $where]
+      puts [format "%-6s %9.2f %9.2f %8.2f %4s %9.2f %8.2f  %s" $mode $power $macro $pads $rail $drop \
+        [expr { $drop / $supply / 10 }] $where]
     }
   }
+
+  # Each rail is judged at the margin on the worse of the two modes' drops.
+  puts ""
+  puts [format "Limit %.1f%% of the %.2f V supply (%.1f mV) per rail at %.2f times the worse mode's drop" \
+    $limit_pct $supply [expr { $limit_pct * $supply * 10 }] $margin]
+  puts [format "%-4s %-6s %9s %9s %8s %8s %6s" rail mode "drop mV" "x$margin mV" "% 1.2 V" "% 1.08 V" result]
+  set failed 0
+  set worst_pct 0.0
+  foreach rail {VDD VSS} {
+    lassign [dict get $worst $rail] mode drop
+    set scaled [expr { $drop * $margin }]
+    set of_supply [expr { $scaled / $supply / 10 }]
+    set worst_pct [expr { max($worst_pct, $of_supply) }]
+    set verdict pass
+    if { $of_supply > $limit_pct } {
+      set verdict FAIL
+      set failed 1
+    }
+    puts [format "%-4s %-6s %9.2f %9.2f %8.2f %8.2f %6s" $rail $mode $drop $scaled \
+      [expr { $scaled / $nominal / 10 }] $of_supply $verdict]
+  }
+
+  # SRAM SHARE
+  # The macro's clock pin draws its access energy, which the Liberty gives per port for a read and
+  # for a write. Full rate reads on port A and writes on port B of every macro in every cycle.
+  set results [dict get $summary func]
+  set macros [result $results func macros]
+  set frequency [expr { 1.0e3 / [dict get $periods func] }]
+  set read_pj [result $results func read_pj]
+  set write_pj [result $results func write_pj]
+  set full_mw [expr { $macros * ($read_pj + $write_pj) * $frequency / 1000.0 }]
+  set macro [result $results func macro_mw]
+  set implied [expr { $macro * 1000.0 / (($read_pj + $write_pj) * $frequency) }]
+  puts ""
+  puts [format "SRAM in func: %.2f mW of %.2f mW (%.1f%%)" $macro [result $results func core_mw] \
+    [expr { 100.0 * $macro / [result $results func core_mw] }]]
+  puts [format "Liberty, slow corner: %.1f pJ a read, %.1f pJ a write, so %d macros reading and writing\
+    every cycle at %.1f MHz draw %.1f mW" $read_pj $write_pj $macros $frequency $full_mw]
+  puts [format "The func SRAM power is %.2f reads and writes per cycle at that energy (full rate %d)" \
+    $implied $macros]
+  puts [format "From the VCD's enable duties: %.2f reads and %.2f writes per cycle" \
+    [result $results func reads_per_cycle] [result $results func writes_per_cycle]]
   puts ""
   puts [format "Worst drop %.2f%% of %.2f V against %.1f%%" $worst_pct $supply $limit_pct]
   exit $failed
@@ -166,14 +207,82 @@ proc hold_pins { cells pin_duty } {
 }
 
 # ACTIVITY
-# No bench run leaves a VCD or SAIF, so the activity is stated here.
 if { $mode == "func" } {
-  # Full-rate acquisition: every macro reads on port A and writes on port B in every core cycle.
-  # The logic keeps OpenSTA's default, 0.1 transitions per core period on every input with a
-  # duty of 0.5, carried through the logic and the registers.
-  hold_pins $macros {A_MEN 1 A_REN 1 A_WEN 0 B_MEN 1 B_WEN 1 B_REN 0 \
-    A_BIST_EN 0 B_BIST_EN 0 A_BIST_MEN 0 B_BIST_MEN 0}
-  set activity "macros read on A and write on B every cycle, logic at the default activity"
+  # Full-rate acquisition: the bench's workload on the final netlist, traced over its full-rate
+  # window alone. Pins that the VCD leaves out take activity carried through the logic.
+  if { ![file readable $activity_file] } {
+    error "Cannot read $activity_file (scripts/workload_sim.py writes it)."
+  }
+
+  # The trace's first and last time steps give the window it covers.
+  set handle [open $activity_file]
+  set from ""
+  set unit ""
+  while { $from == "" && [gets $handle line] >= 0 } {
+    regexp {^\s*\$timescale\s+(\S+)\s+\$end} $line -> unit
+    regexp {^#(\d+)$} $line -> from
+  }
+  if { $unit != "1ps" } {
+    error "[file tail $activity_file] has the time unit '$unit', not 1ps."
+  }
+  seek $handle [expr { max(0, [file size $activity_file] - 65536) }]
+  set to ""
+  foreach line [split [read $handle] "\n"] {
+    regexp {^#(\d+)$} $line -> to
+  }
+  close $handle
+  if { $from == "" || $to == "" || $to <= $from } {
+    error "[file tail $activity_file] holds no time steps."
+  }
+  read_vcd -scope $activity_scope $activity_file
+
+  # Only the cells' outputs are traced, since every load pin takes its driver's activity, so the
+  # share of annotated output pins is the measure of the trace.
+  sta::redirect_string_begin
+  report_activity_annotation -report_annotated
+  set annotation [sta::redirect_string_end]
+  set annotated_pins [dict create]
+  foreach line [split $annotation "\n"] {
+    if { [regexp {^\s+vcd\s+(\S+)\s*$} $line -> name] } {
+      dict set annotated_pins $name 1
+    }
+  }
+  set outputs [get_pins -hierarchical * -filter "direction == output"]
+  set annotated 0
+  foreach pin $outputs {
+    if { [dict exists $annotated_pins [get_full_name $pin]] } {
+      incr annotated
+    }
+  }
+  set pins [llength $outputs]
+  puts [format "%s annotates %d of %d cell output pins and %d pins in all" [file tail $activity_file] \
+    $annotated $pins [dict size $annotated_pins]]
+  if { $pins == 0 || $annotated < $annotated_min * $pins } {
+    error "[file tail $activity_file] annotates $annotated of $pins cell output pins,\
+      under [expr { 100 * $annotated_min }]%."
+  }
+
+  # Reads and writes per cycle, as the power model sees them: each enable's share of time high.
+  proc duty { pin } {
+    set activity [get_property $pin activity]
+    if { [lsearch -exact {vcd propagated} [lindex $activity 2]] < 0 } {
+      error "[get_full_name $pin] takes no activity from the VCD ($activity)."
+    }
+    return [lindex $activity 1]
+  }
+  set reads 0.0
+  set writes 0.0
+  foreach macro $macros {
+    foreach port {A B} {
+      set enable [duty [get_pins -of_objects $macro -filter "lib_pin_name == ${port}_MEN"]]
+      set read [duty [get_pins -of_objects $macro -filter "lib_pin_name == ${port}_REN"]]
+      set write [duty [get_pins -of_objects $macro -filter "lib_pin_name == ${port}_WEN"]]
+      set reads [expr { $reads + $enable * $read * (1 - $write) }]
+      set writes [expr { $writes + $enable * $write * (1 - $read) }]
+    }
+  }
+  set activity [format "%s from %s, %.1f to %.1f ns, %d of %d cell outputs annotated" [file tail $activity_file] \
+    $activity_scope [expr { $from / 1000.0 }] [expr { $to / 1000.0 }] $annotated $pins]
 } else {
   # Shift: every flip-flop and lockup latch on a chain takes new random data, which changes in
   # half the cycles, so its output makes 0.5 transitions per clk_core period. The scan inputs do
@@ -335,12 +444,44 @@ proc pad_sources { block net_name master volts path } {
   return $pads
 }
 
+# SRAM ACCESS ENERGY
+# Port A's clock pin carries the energy of a read and of a write at the corner's Liberty.
+proc access_energy { liberty } {
+  set handle [open $liberty]
+  set text [read $handle]
+  close $handle
+  set start [string first "pin(A_CLK)" $text]
+  set end [string first "bus(A_DIN)" $text $start]
+  if { $start < 0 || $end < 0 } {
+    error "No A_CLK pin in $liberty."
+  }
+  set energy [dict create]
+  set pattern {when\s*:\s*"([^"]*)";\s*rise_power\("scalar"\)\s*\{\s*values\s*\(([0-9.]+)\)}
+  foreach { -> when value } [regexp -all -inline $pattern [string range $text $start $end]] {
+    dict set energy [string map {" " ""} $when] $value
+  }
+  foreach key {A_MEN&!A_WEN&A_REN A_MEN&A_WEN&!A_REN} {
+    if { ![dict exists $energy $key] } {
+      error "No A_CLK rise energy when $key in $liberty."
+    }
+  }
+  return [list [dict get $energy A_MEN&!A_WEN&A_REN] [dict get $energy A_MEN&A_WEN&!A_REN]]
+}
+
 # STATIC IR DROP
 set results_file [open $report_dir/shift_power_$mode.results w]
 puts $results_file "activity $activity"
 puts $results_file [format "core_mw %.3f" [expr { [dict get $power Total] - [dict get $power Pad] }]]
 puts $results_file [format "pad_mw %.3f" [dict get $power Pad]]
 puts $results_file [format "macro_mw %.3f" [dict get $power Macro]]
+puts $results_file "macros [llength $macros]"
+if { $mode == "func" } {
+  puts $results_file [format "reads_per_cycle %.3f" $reads]
+  puts $results_file [format "writes_per_cycle %.3f" $writes]
+  lassign [access_energy [lindex $libs 1]] read_pj write_pj
+  puts $results_file [format "read_pj %.4f" $read_pj]
+  puts $results_file [format "write_pj %.4f" $write_pj]
+}
 foreach { rail master volts } [list VDD sg13g2_IOPadVdd $supply VSS sg13g2_IOPadVss 0.0] {
   set sources $report_dir/shift_power_$mode.$rail.vsrc
   set voltages $report_dir/shift_power_$mode.$rail.voltage.csv
