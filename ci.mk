@@ -8,7 +8,7 @@ ci:
 # every mode and corner. Its report lands in build/signoff/efp_chip/.
 .PHONY: signoff
 signoff: $(STAMP_DIR)/final.done
-	signoff run signoff/efp_chip.toml -j $(NUM_CORES)
+	signoff run signoff/efp_chip.toml --record -j $(NUM_CORES)
 
 # OWN CHECKS ON THE FINAL LAYOUT
 # Scan shift through every chain and memory BIST with and without an injected
