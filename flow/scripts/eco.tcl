@@ -122,8 +122,11 @@ puts [format "ECO session: worst setup %.3f ns, worst hold %.3f ns" [sta::worst_
 
 # The flow's own delay cells set the spectrum bus hold, the ADC port skew,
 # the gated branches' balance and the SRAM clock lead, and the scan input
-# buffers keep the pads' outputs light. Repair leaves them as they are.
-set_dont_touch [get_cells -quiet {spec_hold_dly* adc_skew_dly* gate_branch_dly* sram_lead_buf* scan_input_buf*}]
+# buffers keep the pads' outputs light. Repair leaves them as they are. The
+# mark is taken off again after repair, since global_connect passes over
+# cells that carry it: on route 8 all 418 of them were left off the supplies.
+set kept_cells [get_cells -quiet {spec_hold_dly* adc_skew_dly* gate_branch_dly* sram_lead_buf* scan_input_buf*}]
+set_dont_touch $kept_cells
 
 # SNAPSHOT
 # A cell is compared by master, location and orientation, and a net by the
@@ -196,6 +199,7 @@ if { [sta::worst_slack -min] < $hold_margin } {
 }
 puts [format "ECO session after repair: worst setup %.3f ns, worst hold %.3f ns" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
+unset_dont_touch $kept_cells
 
 # LEGALIZATION
 # Cells that repair left alone are locked, so that only new and resized
@@ -294,6 +298,18 @@ set unrouted [expr { ![design_is_routed] }]
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
+set unpowered 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL" } {
+      incr unpowered
+      break
+    }
+  }
+}
+if { $unpowered > 0 } {
+  utl::error FLW 985 "$unpowered cells have a supply pin on no net after global_connect."
+}
 set eco_odb $objects/5_4_eco.odb
 write_db $eco_odb
 
