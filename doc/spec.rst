@@ -434,14 +434,16 @@ through the macro rows, to the spectrum pads in the south-east.
 - **Channel.** The accumulate pipelines and BIST collars sit in the channel,
   each under its macro's pin edge and bit-sliced with the pins, so that bits i
   of ``DOUT``, ``DIN`` and ``BM`` lie within 20 um of each other.
-- **West block.** The receiver and FIFO sit in the south-west by the ADC pads,
-  the lanes and crossbar at the west mouth of the channel, and the sequencer
-  in the north-west next to the ``push_trig`` pad, which its fixed latency
-  requires.
-- **East block.** The end of the readout chain and the formatter sit in the
-  south-east by the spectrum pads. SPI, registers, TAP and MBIST controller sit
-  in the north-east by their pads. The readout's minimum chain runs from column
-  0 in the west to column D-1 in the east and ends at the formatter.
+- **West block.** The plan put the receiver and FIFO in the south-west by the
+  ADC pads, the lanes and crossbar at the west mouth of the channel, and the
+  sequencer in the north-west next to the ``push_trig`` pad. These units are
+  placed in the channel instead (see below), and ``push_trig`` still meets
+  its fixed latency from there.
+- **East block.** The plan put the end of the readout chain and the formatter
+  in the south-east by the spectrum pads, and SPI, registers, TAP and MBIST
+  controller in the north-east by their pads. These units are placed in the
+  channel as well. The readout's minimum chain runs from column 0 in the west
+  to column D-1 in the east and ends at the formatter.
 - **South routing strip.** A strip between the south macro row and the core's
   south edge carries the ADC, spectrum and scan nets to the two blocks. Every
   regional chain starts and ends there, so this strip fills first and is sized
@@ -457,6 +459,64 @@ through the macro rows, to the spectrum pads in the south-east.
   tied to VDD. Strap width and pitch come from the IR budget.
 - **Routing.** Signals may use Metal1 to TopMetal2. The die adds the pad ring,
   a seal ring and fill.
+
+Placement of the corner blocks
+------------------------------
+
+Without constraints the global placer puts the sequencer, receiver, FIFO,
+formatter, SPI, registers, TAP and MBIST controller in the channel, next to
+the lanes, crossbar, accumulators and readout that they exchange data with,
+and leaves both row ends empty. We tried placing them by region instead: the
+sequencer in the north-west by ``push_trig``, the receiver and FIFO in the
+south-west, the formatter in the south-east, and SPI, registers, TAP and
+MBIST controller in the north-east. A second trial also held the lanes and
+crossbar at the west mouth of the channel. Both started from the floorplan of
+route 7 and were measured after detailed placement with placement parasitics
+and ideal clocks at the slow corner. Port figures are the same under the
+functional constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - HPWL (m)
+     - WNS (ns)
+     - TNS (ns)
+     - ``push_trig`` slack (ns)
+     - ADC capture, worst (ns)
+     - Spectrum bus, worst (ns)
+     - Global route overflow
+   * - Channel (adopted)
+     - 1.88
+     - +0.64
+     - 0
+     - 3.54
+     - 2.46
+     - 16.30
+     - 0
+   * - Corner regions
+     - 4.27
+     - -17.46
+     - -1909
+     - 4.15
+     - 2.50
+     - 16.10
+     - 58
+   * - Corner regions and west mouth
+     - 4.81
+     - -15.28
+     - -2896
+     - 4.22
+     - 2.50
+     - 16.12
+     - not run
+
+The regions gain at most 0.6 ns on a port, and every port meets its
+constraint either way. They stretch the nets between the corner blocks and
+the channel across the core instead. The worst paths run from the readout to
+the sequencer and from the FIFO to the lanes, repair adds about 4,900
+buffers, and setup fails on about 600 endpoints. We therefore set no regions.
+The row ends are left free for repair and clock-tree buffers.
 
 
 Clocks
