@@ -11,11 +11,12 @@ signoff: $(STAMP_DIR)/final.done
 	signoff run signoff/efp_chip.toml --record -j $(NUM_CORES)
 
 # OWN CHECKS ON THE FINAL LAYOUT
-# Scan shift through every chain and memory BIST with and without an injected
-# fault, on the final netlist; chain lengths and leakage; the bench workload on
-# the final netlist, traced over its full-rate window, and the static drop of
-# each rail at 1.25 times the worse of that workload and scan shift; and the
-# clock insertion by branch at the slow and fast corners, on the final database.
+# Scan shift through every chain, memory BIST with and without an injected
+# fault, and the four-state run after reset, on the final netlist; chain
+# lengths and leakage; the bench workload on the final netlist, traced over
+# its full-rate window, and the static drop of each rail at 1.25 times the
+# worse of that workload and scan shift; and the clock insertion by branch at
+# the slow and fast corners, on the final database.
 CHECKS_DIR = $(BUILD_DIR)/checks
 .PHONY: checks
 checks: $(STAMP_DIR)/final.done
@@ -27,6 +28,8 @@ checks: $(STAMP_DIR)/final.done
 	  2>&1 | tee $(CHECKS_DIR)/mbist.log
 	python3 scripts/mbist_sim.py --netlist $(RESULTS_DIR)/6_final.v --work $(CHECKS_DIR)/mbist_fault \
 	  --inject-fault 2>&1 | tee $(CHECKS_DIR)/mbist_fault.log
+	python3 scripts/four_state.py --netlist $(RESULTS_DIR)/6_final.v --out $(CHECKS_DIR)/four_state \
+	  2>&1 | tee $(CHECKS_DIR)/four_state.log
 	openroad -python -exit -threads 4 scripts/check_scan.py --odb $(RESULTS_DIR)/6_final.odb \
 	  --report $(BUILD_DIR)/reports/3_scan_chains.json 2>&1 | tee $(CHECKS_DIR)/check_scan.log
 	python3 scripts/workload_sim.py --netlist $(RESULTS_DIR)/6_final.v --work $(CHECKS_DIR)/workload \
