@@ -16,7 +16,9 @@ interval at the shortest legal value), ``mixed`` (refuse, the four reset runs,
 regs_tap, mbist and overflow) and ``near_full`` with ``saturate`` and
 ``mixed`` (saturate). Other checks are the sign-off command's checks and the
 project's own scripts. Where a row rests on the routed layout, the check ran
-on route 5 (``runs/route_5_checks.rst`` and the sign-off run of that database).
+on the release build, a clean checkout of commit b88fd55 built and signed off
+by ``make signoff`` with ``make checks`` on the same build
+(``runs/release_run.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -188,5 +190,7 @@ on route 5 (``runs/route_5_checks.rst`` and the sign-off run of that database).
      - medium
      - The static IR analysis runs a second time with scan-shift activity,
        each rail against the same 1.6%.
-     - static IR analysis with scan-shift activity on the final layout,
+     - ``scripts/shift_power.tcl`` in ``make checks``: static IR with
+       scan-shift activity and with the bench workload traced on the final
+       netlist, each rail at 1.25 times the worse of the two against 2%,
        next to signoff ir (layout stage)

@@ -2,15 +2,14 @@
 Ocanaridge-EFP integration notes
 ==================================
 
-Ocanaridge-EFP is a single die, ``efp_chip``, 5538.72 x 1931.58 um on route 5,
-with 70 pads in ``sg13g2`` I/O cells and the kit's 70 x 70 um bond pads on
-TopMetal2.
+Ocanaridge-EFP is a single die, ``efp_chip``, 5538.72 x 1931.58 um around a
+core of 4812.96 x 1205.82 um (release build of commit b88fd55, floorplan
+report), with 70 pads in ``sg13g2`` I/O cells and the kit's 70 x 70 um bond
+pads on TopMetal2.
 It is handed off as the views that ``make views`` writes into
 ``build/efp_chip/views/`` from the final database. Pins and registers are
 specified in *Ocanaridge-EFP interface* and pad positions in *Ocanaridge-EFP
-pad map*. Figures marked "route 5" come from the route 5 build (flow of commit
-c6f0a93, fill of commit cf11576) and are to be refreshed from the final
-database.
+pad map*.
 
 .. list-table:: Views
    :header-rows: 1
@@ -150,20 +149,27 @@ pads. At the power of either activity that leaves 1.6% of 1.08 V, which is
 17.3 mV on VDD and on VSS separately. The whole budget is spent on the die, so
 the package and board drop comes on top of it and is not covered here.
 
-.. list-table:: Power and drop (route 5)
+The first and last figures below are from the release build's sign-off. The
+others are from its ``make checks``, which takes the functional activity from
+the trace of the bench workload and toggles every scan flop on half the shift
+cycles.
+
+.. list-table:: Power and drop
    :header-rows: 1
    :widths: 55 45
 
    * - Figure
      - Value
-   * - power on the bench workload, slow corner
-     - 31.2 mW
+   * - power over the bench workload's full-rate window, slow corner (sign-off)
+     - 115.8 mW
+   * - functional power on the traced workload, slow corner
+     - 112.5 mW
    * - scan shift power
-     - 16.6 mW
-   * - functional power estimate, every macro reading and writing each cycle
-     - 136.8 mW
-   * - worst static drop at 1.25 times that estimate
-     - 7.5 mV (0.70% of 1.08 V)
+     - 16.5 mW
+   * - worst static drop at 1.25 times the functional power
+     - 6.4 mV on VSS (0.59% of 1.08 V)
+   * - worst static drop at the sign-off's power
+     - 6.91 mV on VSS (0.64%), 5.51 mV on VDD (0.51%)
 
 
 Clocks
@@ -284,24 +290,25 @@ ADC and spectrum buses
 
    * - Bus
      - Rule at the pins
-     - Setup slack (route 5)
-     - Hold slack (route 5)
+     - Setup slack
+     - Hold slack
    * - ``adc_data`` in
      - changes 0.5 to 4.5 ns after each edge of ``adc_clk``; captured on the
        next edge
-     - 2.349 ns
-     - 0.207 ns
+     - 2.625 ns
+     - 0.132 ns
    * - ``spec_data``, ``spec_valid`` out
      - stable from 15.5 ns before a rising ``spec_clk`` edge up to it, changes
        after it
-     - 17.646 ns
-     - 0.720 ns
+     - 17.730 ns
+     - 0.712 ns
 
-The figures are the worst over the three corners, from the sign-off's timing
-run on the route 5 database. Setup and the ADC hold are worst at the slow
-corner, the spectrum hold at the fast one. The ADC figures are those into the
-receiver's rising and falling capture registers. ``push_trig`` reaches its pin within one core period
-of the ``clk`` edge that sets it and stays high for 8 core cycles (77.7 ns).
+The figures are the worst over the three corners in the functional mode, from
+the sign-off's timing run on the release build's database. Setup and the ADC
+hold are worst at the slow corner, the spectrum hold at the fast one. The ADC
+figures are those into the receiver's rising and falling capture registers.
+``push_trig`` reaches its pin within one core period of the ``clk`` edge that
+sets it and stays high for 8 core cycles (77.7 ns).
 
 
 Operating limits
@@ -317,18 +324,18 @@ analysed.
 Open items
 ==========
 
-The chip is not signed off. These items are open on route 5:
+The chip is not signed off. Sign-off timing on the release build gives a
+setup slack of +0.660 ns and a hold slack of +0.050 ns over every mode and
+corner, and its sign-off found no DRC marker. These items are open:
 
 - **Bond-pad slew.** Under the board loads the kit's bond-pad instances on the
   output nets see up to 5.595 ns on the 4 mA pads and 2.812 ns on the 16 mA
   pads at the slow corner, against the constraints' 1 ns. The sign-off cannot
   take these instances as pad pins, and an own check shows each no slower than
   its pad's outside pin.
-- **DRC.** TM2.bR is broken by 7 signal wires beside the TopMetal2 core straps,
-  and M5Fil.b by 2 of the own Metal5 fill boxes.
-- **Cell count.** The specification's planned cell count does not agree with
-  the requirements' (a project row in the pending list).
 - **Timing model.** The spectrum bus has no arc in the Liberty views, for the
   reason given at the top.
-- **Rebuild.** A clean checkout's rebuild gave the same routed database and
-  timing, but a GDS that differs in its bytes, which was not looked into.
+- **Views read-back.** The check of ``make views`` fails one item on the
+  release build. The port slack of the views differs from the sign-off's on
+  2 ports, such as ``adc_data[0]`` with a setup slack of 3.4578 ns in the
+  views against 3.0481 ns in the sign-off. The cause is under investigation.

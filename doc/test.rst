@@ -17,9 +17,9 @@ with test mode off. The TAP instructions and registers are specified in
   scan-out pad, its flops in shift order and the place of its lockup latch,
 - ``iddq_regions.csv``, the region table of the delta-IDDQ program.
 
-Figures marked "route 5" come from the build of route 5 (flow of commit
-c6f0a93, fill of commit cf11576). They are to be refreshed from the final
-database.
+The chain and region figures below are those of the release build (commit
+b88fd55, ``make views``), and the simulation results are from its
+``make checks``.
 
 
 Scan
@@ -56,7 +56,7 @@ rising ``clk`` edge and strobes ``spec_data`` 10 ns before the next rising
 edge. Flop 1 of a chain is the one next to its scan input, so the bit applied
 in the first cycle sits in the last flop after a full load.
 
-.. list-table:: Chains (route 5)
+.. list-table:: Chains
    :header-rows: 1
    :widths: 10 16 16 12 46
 
@@ -69,22 +69,22 @@ in the first cycle sits in the last flop after a full load.
      - ``adc_data[0]``
      - ``spec_data[0]``
      - 553
-     - after flop 534 (``clk_core`` to ``clk_adc``)
+     - after flop 532 (``clk_core`` to ``clk_adc``)
    * - 1
      - ``adc_data[1]``
      - ``spec_data[1]``
      - 553
-     - after flop 415
+     - after flop 394
    * - 2
      - ``adc_data[2]``
      - ``spec_data[2]``
      - 553
-     - after flop 443
+     - after flop 430
    * - 3
      - ``adc_data[3]``
      - ``spec_data[3]``
      - 553
-     - after flop 110 (``clk_adc`` to ``clk_core``)
+     - after flop 74 (``clk_adc`` to ``clk_core``)
    * - 4
      - ``adc_data[4]``
      - ``spec_data[4]``
@@ -99,15 +99,15 @@ in the first cycle sits in the last flop after a full load.
      - ``adc_data[6]``
      - ``spec_data[6]``
      - 553
-     - after flop 539 (``clk_core`` to ``clk_spec``)
+     - after flop 537 (``clk_core`` to ``clk_spec``)
    * - 7
      - ``adc_data[7]``
      - ``spec_data[7]``
-     - 552
-     - after flop 531
+     - 553
+     - after flop 534
 
-A lockup latch adds no shift cycle, so a full load takes as many cycles as the
-longest chain has flops. Flop 351 of chain 3 is the ACQ_RESET register, whose
+A lockup latch adds no shift cycle, so a full load takes 553 cycles, the
+length of every chain. Flop 240 of chain 3 is the ACQ_RESET register, whose
 output reaches asynchronous clears. ACQ_RESET is blocked in test mode, and the
 scan shift simulation on the final netlist showed that this flop carries both
 values during a shift without disturbing the chains.
@@ -153,7 +153,7 @@ between two readings that is large against the region's figure points to a
 defect in that region. The figures rest on Liberty leakage tables only and are
 estimates. The pads have no leakage in their Liberty and are left out.
 
-.. list-table:: Regions (route 5)
+.. list-table:: Regions
    :header-rows: 1
    :widths: 8 10 30 10 16 16
 
@@ -165,52 +165,52 @@ estimates. The pads have no leakage in their Liberty and are left out.
      - Slow, 1.08 V, 125 C (nA)
    * - 0
      - 553
-     - 362.88 362.88 1665.31 1568.70
+     - 362.88 362.88 1665.21 1568.70
      - 2
-     - 1,834
-     - 10,819
+     - 1,842
+     - 10,851
    * - 1
      - 553
-     - 1665.31 362.88 1999.02 1568.70
+     - 1665.21 362.88 2010.55 1568.70
      - 0
-     - 885
-     - 4,372
+     - 873
+     - 4,307
    * - 2
      - 553
-     - 1999.02 362.88 2311.77 1568.70
+     - 2010.55 362.88 2322.64 1568.70
      - 2
-     - 1,984
-     - 11,637
+     - 1,942
+     - 11,433
    * - 3
      - 553
-     - 2311.77 362.88 2662.32 1568.70
+     - 2322.64 362.88 2657.12 1568.70
      - 0
-     - 958
-     - 4,791
+     - 927
+     - 4,643
    * - 4
      - 553
-     - 2662.32 362.88 2964.55 1568.70
+     - 2657.12 362.88 2965.33 1568.70
      - 2
-     - 1,948
-     - 11,501
+     - 1,929
+     - 11,393
    * - 5
      - 553
-     - 2964.55 362.88 3427.91 1568.70
+     - 2965.33 362.88 3432.23 1568.70
      - 0
-     - 995
-     - 4,945
+     - 941
+     - 4,674
    * - 6
      - 553
-     - 3427.91 362.88 3829.08 1568.70
+     - 3432.23 362.88 3817.84 1568.70
      - 2
-     - 1,993
-     - 11,685
+     - 1,961
+     - 11,531
    * - 7
-     - 552
-     - 3829.08 362.88 5175.84 1568.70
+     - 553
+     - 3817.84 362.88 5175.84 1568.70
      - 2
-     - 1,944
-     - 11,368
+     - 1,950
+     - 11,410
 
 The regions of chains 0 and 7 also hold the west and east blocks, so their
 rectangles are large, although their flops' own boxes stay under a quarter of
@@ -234,9 +234,9 @@ a run with SCAN_MODE set reports every port as failing. ``clk`` runs at
    run can start.
 
 The march is March C- on port A of all macros in parallel and then on port B,
-20,480 core cycles at the macro pins. On the final netlist of route 5 DONE was
-captured 20,519 core cycles (199 us) after the TCK edge that set RUN, within
-the 40,000 cycles allowed.
+20,480 core cycles at the macro pins. On the final netlist DONE was captured
+20,519 core cycles (199 us) after the TCK edge that set RUN, within the
+40,000 cycles allowed.
 
 .. list-table:: MBIST_STATUS
    :header-rows: 1
@@ -266,16 +266,16 @@ Expected results
      - Seen
    * - IDCODE
      - 0x1EF04001
-     - route 5 netlist
+     - final netlist
    * - scan, every chain
      - the unload equals the load, shifted by the chain's length
-     - route 5 netlist, 8 of 8
+     - final netlist, 8 of 8
    * - MBIST, good part
      - MBIST_STATUS 0x000002 (DONE, no fail flag)
-     - route 5 netlist
+     - final netlist
    * - MBIST, stuck bit in macro 3
      - MBIST_STATUS 0x000302 (bits 8 and 9)
-     - route 5 netlist, injected fault
+     - final netlist, injected fault
    * - delta-IDDQ
      - steps small against each region's figure above
      - not measured
