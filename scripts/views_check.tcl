@@ -94,11 +94,13 @@ if { $part == "parasitics" } {
 
 # PORT TIMING
 # Worst slack of every path that starts at an ADC input or ends at a spectrum output, at the
-# pins, for comparison with the sign-off and with the model.
+# pins, for comparison with the sign-off and with the model. A port's paths can fall in several
+# path groups (a scan data pin behind a max_delay beside the clk_adc capture), and the search
+# lists them group by group, so they are sorted by slack before the first is taken.
 if { $part == "parasitics" && $mode != "" } {
   foreach port [get_ports {adc_data[*]}] {
     foreach kind {max min} {
-      set path [lindex [find_timing_paths -from $port -path_delay $kind -group_path_count 1] 0]
+      set path [lindex [find_timing_paths -from $port -path_delay $kind -group_path_count 1 -sort_by_slack] 0]
       if { [llength $path] > 0 } {
         puts [format "PORT %s %s %.4f %s" [get_full_name $port] $kind [get_property $path slack] \
           [get_full_name [get_property $path endpoint]]]
@@ -107,7 +109,7 @@ if { $part == "parasitics" && $mode != "" } {
   }
   foreach port [get_ports {spec_data[*] spec_valid}] {
     foreach kind {max min} {
-      set path [lindex [find_timing_paths -to $port -path_delay $kind -group_path_count 1] 0]
+      set path [lindex [find_timing_paths -to $port -path_delay $kind -group_path_count 1 -sort_by_slack] 0]
       if { [llength $path] > 0 } {
         puts [format "PORT %s %s %.4f %s" [get_full_name $port] $kind [get_property $path slack] \
           [get_full_name [get_property $path startpoint]]]
