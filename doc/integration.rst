@@ -335,7 +335,3 @@ corner, and its sign-off found no DRC marker. These items are open:
   its pad's outside pin.
 - **Timing model.** The spectrum bus has no arc in the Liberty views, for the
   reason given at the top.
-- **Views read-back.** The check of ``make views`` fails one item on the
-  release build. The port slack of the views differs from the sign-off's on
-  2 ports, such as ``adc_data[0]`` with a setup slack of 3.4578 ns in the
-  views against 3.0481 ns in the sign-off. The cause is under investigation.

@@ -117,3 +117,43 @@ Each row is one flow run of ``efp_chip`` at D = 5. Slack is at the slow corner
      - 0 router markers; TM2.bR clear (kit deck, topmetal2 table)
      - 3,217,672
      - route_5_signoff.rst
+   * - route 6 with ECO (trial)
+     - ECO script of c471a3d on a copy of route 6
+     - routed ECO database, timing only
+     - +0.079 (signoff timing, slow)
+     - 0
+     - +0.043 (signoff)
+     - 0
+     - 0 router markers; 9 cells resized, 8 inserted
+     - not measured
+     - route_7_8.rst
+   * - place trials A and B
+     - route 7's floorplan with corner regions (scripts outside the repository)
+     - detailed placement, global route for A
+     - -17.46 (A), -15.28 (B), placement estimates
+     - -1909 (A), -2896 (B)
+     - not repaired
+     - 58 (A), not run (B)
+     - not run
+     - 3,201,689 (A), 3,212,913 (B)
+     - doc/spec.rst, floorplan
+   * - route 7
+     - 4263729 (draft fill script)
+     - routed database; final stage stopped
+     - +0.747 (signoff timing, slow)
+     - 0
+     - -0.878 (signoff, a scan input on clk_adc)
+     - 0
+     - 0 router markers; 1 antenna net; 16 core pins over the slew limit
+     - 3,118,269 at placement
+     - route_7_8.rst
+   * - route 8
+     - c471a3d
+     - routed, ECO, filled, sealed GDS
+     - +0.660 (signoff, slow)
+     - 0
+     - +0.050 (signoff)
+     - 0
+     - 0 router markers; 0 antenna nets; ECO cleared 8 slew misses; 418 cells left off the supplies by the ECO (grid and ir fail)
+     - 3,210,553
+     - route_7_8.rst
