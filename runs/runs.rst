@@ -157,3 +157,13 @@ Each row is one flow run of ``efp_chip`` at D = 5. Slack is at the slow corner
      - 0 router markers; 0 antenna nets; ECO cleared 8 slew misses; 418 cells left off the supplies by the ECO (grid and ir fail)
      - 3,210,553
      - route_7_8.rst
+   * - release run
+     - b88fd55, clean checkout, make signoff and make checks
+     - routed, ECO, filled, sealed GDS; SIGNOFF OPEN (27 pass, electrical open on the tool: row)
+     - +0.660 (signoff, slow)
+     - 0
+     - +0.050 (signoff)
+     - 0
+     - 0 router markers; 0 antenna nets; DRC 0 markers; LVS 25 of 25
+     - 3,210,553
+     - release_run.rst

@@ -5,89 +5,127 @@ spectrometer's pusher on an irregular sequence of intervals, accumulates the ADC
 follows each push into the SRAM histogram of that push's place in the sequence, and streams
 out the minimum of each bin over all histograms, which removes the records of overlapping
 pushes. At the chosen overlap depth D = 5 the chip holds ten two-port 1024x32 SRAMs, ten
-accumulate pipelines and about 17,300 cells, runs its core at 103 MHz from a pad, and sits in
-a ring of 70 pads. The specification is in `doc/spec.rst`, the ports and registers in
-`doc/interface.rst`, the pad map in `doc/pads.rst` and the plan review in
-`doc/design_review.rst`.
+accumulate pipelines and about 17,200 cells, runs its core at 103 MHz from a pad, and sits in
+a ring of 70 pads on a die of 5538.7 x 1931.6 um.
 
-![Routed and filled layout](runs/final.png)
+![Routed layout without fill, cells coloured by unit](runs/final_units.png)
 
-The picture shows the routed and filled database of route 5 (commit cf11576, see
-`runs/runs.rst`): the ten macros in two facing rows, the logic in the channel and at both
-ends, the pad ring and the seal ring. `runs/place.png` shows the placement of place 2.
+The picture shows the release build's routed database without fill cells or wires: the ten macros
+in two facing rows, the logic in the channel between them, coloured by unit, the pad ring and
+the seal ring outline. `runs/place_units.png` shows the same placement before the clock tree.
 
-**Status: not signed off (SIGNOFF OPEN).** The whole flow runs from RTL to a routed,
-filled and sealed GDS with `make`, and one full `signoff run signoff/efp_chip.toml --record`
-on route 5 passed 27 checks with two open, both listed in `signoff/pending`
-(`runs/route_5_signoff.rst`). Timing in every mode and corner, clocks and port skew, LVS,
-antennas, power, IR, the bench on RTL and netlists, coverage and the mutant bar pass. Open are
-slew on the kit's bond-pad instances under the board load, which the sign-off command cannot
-take as a pad pin (a `tool:` row, with an own check standing in), and two DRC rules: TM2.bR
-(7 markers, TopMetal2 wires beside the 6 um straps) and M5Fil.b (2 markers in the own Metal5
-fill). `runs/signoff.csv` holds the run's figures, written by `signoff run --record`.
+**Status: not signed off (SIGNOFF OPEN).** A clean checkout of commit b88fd55 ran
+`make signoff` in one piece (the release run, `runs/release_run.rst`): RTL to a routed,
+filled and sealed GDS with the ECO stage, then every sign-off check, with its figures
+recorded in `runs/signoff.csv`. It ended SIGNOFF OPEN with 27 checks passing and electrical
+open. The one row in `signoff/pending` is a `tool:` row: the sign-off command refuses the
+kit's bond-pad instances as pad pins, so 21 bond-pad pins stay held to the SDC's 1 ns slew
+under the board load, and `scripts/check_bond_pads.tcl` stands in. `make checks` passed on
+the same build. No DRC marker is left, no core pin is over a limit, and setup has +0.660 ns
+at the slow corner.
 
-**RTL freeze** is declared at commit 5447ab1. Later RTL changes need a reason from a report,
-a review or a failing test, named in the commit.
+**RTL freeze** was declared at commit 5447ab1. One RTL change followed, with its reason from
+a slack report (commit 5d38f72, the sequencer's frame count); the outline of RTL freeze is
+fixed in the flow's settings.
 
 ## Targets and results
 
-Figures are from route 5 (flow of commit c6f0a93, fill of commit cf11576) unless a row says
-otherwise. "signoff" means `signoff run signoff/efp_chip.toml`, in full (`build/signoff/efp_chip/`).
+Figures are from the release run (clean checkout of commit b88fd55, `make signoff` and
+`make checks`) unless a row says otherwise. "signoff" means `signoff run
+signoff/efp_chip.toml --record`, in full. Slack is the worst over func, mbist and shift at
+the slow, typical and fast corners, with extracted parasitics and 5% OCV.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns), setup and hold in every mode at slow and fast | setup +0.029 ns, hold +0.045 ns, worst over func, mbist and shift at the slow, typical and fast corners | route 5, signoff |
-| port timing | ADC and spectrum budgets, port registers within 0.6 ns of their clock's mean | all port budgets met; clocks check 36 of 36 | route 5, signoff |
-| electrical | slew, capacitance and fanout limits | met on every core pin; 21 bond-pad pins over the SDC's 1 ns under the board load (pending, `tool:`) | route 5, signoff |
+| core clock | 103 MHz (9.708 ns), setup and hold in every mode at slow and fast | setup +0.660 ns (func, slow), hold +0.050 ns (fast) | release run, signoff |
+| port timing | ADC and spectrum budgets, port registers within 0.6 ns of their clock's mean | all port budgets met; clocks 36 of 36 | release run, signoff |
+| electrical | slew, capacitance and fanout limits | met on every core pin; 21 bond-pad pins over the SDC's 1 ns under the board load (pending, `tool:`) | release run, signoff |
 | rate | 2 samples and 2D read-modify-writes per cycle (goals 1.99 and 7.96) | 2.000 samples and 9.94 read-modify-writes per cycle | bench run `rate`, signoff |
-| bench | every run passes, on RTL and on both netlists | 11 of 11 runs; gatesim 22 of 22 | signoff |
-| coverage | 90% of lines and branches | 3 of 3 coverage items pass | signoff |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 19 of 20 | signoff, commit bedb9bb |
-| push trigger latency | at most 3 core cycles from match to pad | 1 core cycle to the pad register, plus pad delay | RTL, bench offset checks |
-| memory BIST | March C- on both ports of every macro, under 40,000 cycles | 20,519 core cycles at the pins on the final netlist; an injected stuck bit in bank 3 is flagged on bank 3 alone | `make checks`, `scripts/mbist_sim.py` |
-| scan | 8 chains within 2%, lockup latch at each domain change, each box under 1/4 of the core | 8 chains of 552 and 553 flops (0.18%), 6 lockup latches, boxes 1.8 to 4.5% of the core; all 8 shift on the final netlist | `make checks`, `scripts/check_scan.py`, `scripts/scan_shift_sim.py` |
-| power and static IR drop | under 1.6% per rail at the workload's power | 31.2 mW on the bench workload; signoff ir passes on both rails | route 5, signoff |
-| scan-shift IR (review S4) | each rail under 2% at 1.25 times the worse of shift and workload power | shift 16.6 mW against a functional 136.8 mW (default activity with every macro reading and writing each cycle, over four times the sign-off's workload power); worst 7.5 mV at 1.25 times (0.70% of 1.08 V) | `make checks`, `scripts/shift_power.tcl` |
-| chain leakage | per-region estimate for the delta-IDDQ program | 0.89 to 1.99 uA per chain region, 12.5 uA in all (typical corner) | `make checks`, `scripts/check_scan.py` |
-| clock tree | IHP fanout of 8, SRAM clock lead of 0.3 ns (R13) | fanout met; lead 0.361 ns worst at the slow corner (flow); insertion 1.99 to 3.92 ns on clk_core, 2.03 to 3.19 ns on clk_adc (slow) | route 5, `scripts/clock_report.tcl` |
-| core shape | 4:1, long side south, 53% utilization | 4812 x 1206 um, 52.85% at floorplan, 55.47% routed | route 5, `scripts/clock_report.tcl` |
-| layout | placement, routing, grid, antennas, LVS | all pass; 0 router markers, 0 antenna nets, LVS 25 of 25 | route 5, signoff |
-| density | the kit's density rules after fill | pass | route 5, signoff drc |
-| DRC | no marker | TM2.bR 7 and M5Fil.b 2 (pending); TopVia2 and slit markers of route 1 gone | route 5, signoff |
-| four-state | no output unknown after reset | pass; fails when jtag_trst_n is left high | `scripts/four_state.py` |
-| cell count | about 31,000 (planned) | 17,263 mapped cells (19,160 with the flow's buffers) | signoff size |
+| bench | every run passes, on RTL and on both netlists | 11 of 11 runs; gatesim 22 of 22 | release run, signoff |
+| coverage | 90% of lines and branches | 3 of 3 coverage items pass | release run, signoff |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 | release run, signoff |
+| cells | 17,300 planned (limit 34,600) | 17,204 mapped cells (19,047 with the flow's buffers) | release run, signoff size |
+| outline | die at most 10,700,000 um2, fixed at RTL freeze | 5538.72 x 1931.58 um (10,698,481 um2), core 4812.96 x 1205.82 um | release run, signoff goals, `scripts/check_floorplan.py` |
+| utilization | 53% at the floorplan | 52.88% at the floorplan, 55.32% routed | release run |
+| power | workload power over the full-rate window | 115.8 mW, 79.1 mW of it in the macros | release run, signoff power |
+| static IR drop | under 1.6% per rail at the workload's power | 0.64% on VSS (6.91 mV) and 0.51% on VDD (5.51 mV) | release run, signoff ir |
+| scan-shift IR (review S4) | each rail under 2% at 1.25 times the worse of shift and workload | workload 112.5 mW (traced on the final netlist), shift 16.5 mW; worst 6.39 mV on VSS at 1.25 times (0.59% of 1.08 V) | `make checks`, `scripts/shift_power.tcl` |
+| memory BIST | March C- on both ports of every macro, under 40,000 cycles | 20,519 core cycles at the pins on the final netlist (the RTL bench reports 20,663 by its own count); an injected stuck bit in bank 3 is flagged on bank 3 alone | `make checks`, signoff bench |
+| scan | 8 chains within 2%, lockup latch at each domain change | 8 chains of 552 and 553 flops, 6 lockup latches; all 8 shift on the final netlist | `make checks` |
+| chain leakage | per-region estimate for the delta-IDDQ program | 12.4 uA in all at the typical corner, 70.2 uA at 125 C | `make views`, `doc/test.rst` |
+| four-state | no control output unknown after reset | pass on RTL (CI) and on the final netlist | `scripts/four_state.py` |
+| clock tree | IHP fanout of 8, SRAM clock lead of 0.3 ns (R13) | see the clock table below | `make checks`, `scripts/clock_report.tcl` |
+| layout | placement, routing, grid, antennas, LVS | all pass; 0 router markers, 0 antenna nets, LVS 25 of 25 | release run, signoff |
+| DRC | no marker | 0 markers; density passes | release run, signoff drc |
+
+Clock insertion at the pins of each clock's registers, from `scripts/clock_report.tcl` on the
+release build (`make checks`):
+
+| clock | corner | pins | min (ns) | mean (ns) | max (ns) | skew (ns) |
+|---|---|---|---|---|---|---|
+| clk_core | slow | 4,041 | 1.986 | 2.927 | 3.449 | 1.463 |
+| clk_core macro pins | slow | 40 | 1.986 | 2.108 | 2.371 | 0.385 |
+| clk_adc | slow | 380 | 2.014 | 2.885 | 3.097 | 1.083 |
+| clk_tck | slow | 64 | 1.978 | 2.072 | 2.794 | 0.816 |
+| clk_spec | slow | 37 | 4.259 | 4.263 | 4.273 | 0.014 |
+| clk_core | fast | 4,041 | 0.916 | 1.352 | 1.575 | 0.659 |
+| clk_core macro pins | fast | 40 | 0.916 | 0.989 | 1.134 | 0.218 |
+| clk_adc | fast | 380 | 0.917 | 1.283 | 1.373 | 0.455 |
+| clk_tck | fast | 64 | 0.894 | 0.944 | 1.240 | 0.346 |
+| clk_spec | fast | 37 | 1.918 | 1.922 | 1.927 | 0.009 |
+
+The macro clock pins lead the registers by the 0.3 ns target of R13, as designed. The rest of
+clk_core's spread comes from the SRAM lead buffers, which hold each bank's pipeline registers
+behind its macro (bank 5's by 0.45 ns, open item below). On route 5 clk_core ran from 1.988 to
+3.921 ns at the slow corner, with the readout's gated branch 0.7 ns late.
+
+## Closed since route 5
+
+- Setup margin: +0.029 to +0.660 ns, from an RTL change in the sequencer, gated clock branches
+  balanced after the tree (225 to 39 hold buffers) and scan inputs taken off the ADC pads'
+  delay cells (`runs/route_7_8.rst`, with the ten worst paths before and after).
+- DRC: TM2.bR (7 markers) with 4.8 um TopMetal2 straps, and M5Fil.b (2) with the own fill kept
+  0.5 um from all other fill.
+- An ECO stage (`make eco`) on the routed database, with each corner extracted and timed on its
+  own; on route 6 it took setup from -0.367 to +0.079 ns, on the release build it cleared 8
+  slew misses.
+- Power over the workload's full-rate window (115.8 mW, 79.1 mW of it in the macros, against
+  the Liberty's 84.6 mW for ten banks reading and writing every cycle), and the scan-shift IR
+  check on the traced workload.
+- Clock insertion by branch in `scripts/clock_report.tcl`; the readout's gated branch no longer
+  comes 0.7 ns late.
+- Mutant 90 is caught (20 of 20 in control logic); coverage runs in CI.
+- Repeatability: the release build rebuilt route 8's floorplan, placement, clock-tree,
+  global-route and routed databases and its final GDS with the same hashes (`runs/route_7_8.rst`).
+- The corner blocks stay in the channel, with the figures of two region trials in the
+  specification's floorplan section.
+- Hand-off views, test program data, `doc/test.rst` and `doc/integration.rst`.
 
 ## Open items
 
-- Bond-pad slew (`tool:` row). The output pads' outside pins are listed under
-  `timing.macro_pin`, and the sign-off command then holds their board load to the pads' delay
-  tables. The kit's bond-pad instances on the same nets (`IO_BOND_*/pad`) are refused there,
-  so they stay held to the SDC's 1 ns (worst 5.6 ns on the 4 mA pads into 5 pF).
-  `scripts/check_bond_pads.tcl` stands in: every bond pad is driven by one listed pad and sees
-  no worse slew than its outside pin.
-- DRC. TM2.bR, the kit's rule for 5 um of space beside TopMetal2 lines wider than 5 um over
-  runs of 50 um, is broken by 7 signal wires beside the 6 um core straps. A trial with 4.8 um
-  straps (route 6) cleared it, but its moved placement missed setup by 0.367 ns on 8 sequencer
-  endpoints, so it was not kept. M5Fil.b is broken by two own Metal5 fill boxes 0.27 and
-  0.40 um from other fill. Pad.fR markers are the kit's bond pad against its I/O cell, which
-  the sign-off command notes and does not count.
-- A clean checkout's `make final` (commit ed00114) rebuilt route 5: the floorplan, placement,
-  clock-tree and routed databases have the same hashes, and sign-off timing on its results gave
-  the same figures (setup +0.029 ns, hold +0.045 ns). Its global-route database and final GDS
-  differ from route 5's in their bytes, which was not looked into. `make signoff` from a clean
-  checkout has not run in one piece.
-- `signoff/pending` also holds a project row on the specification's `cells = 62000`, which
-  states twice the requirements' planned 31,000 cells as the planned size.
-- Mutants 3, 8, 20, 21 and 90 survive. None changes a pin behaviour that the specification
-  defines at RTL (reasons in the mutant notes of the last bench change, commit bedb9bb).
-- There is no ECO stage on the routed database. A trial ECO script on a copy of an earlier
-  routed chip repaired hold but took setup from +0.041 to -0.444 ns, since repair timed its
-  new nets without wires, so the last fixes were made in the tree and route stages instead.
-- The placer pulls the plan's west and east blocks into the channel; no region constraint
-  enforces them. 4,725 tie cells (one per tied pin) are left as the flow makes them.
+- Bond-pad slew (`tool:` row, tried again with signoff 1.6d). The output pads' outside pins
+  are listed under `timing.macro_pin`, and the sign-off command then holds their board load to
+  the pads' delay tables. The kit's bond-pad instances on the same nets (`IO_BOND_*/pad`) are
+  refused there ("matches no macro or pad pin"), so they stay held to the SDC's 1 ns (worst
+  5.6 ns on the 4 mA pads into 5 pF). `scripts/check_bond_pads.tcl` stands in: every bond pad
+  is driven by one listed pad and sees no worse slew than its outside pin.
+- Release 1.0 is not made. `signoff run signoff/efp_chip.toml --release` was not run on the
+  release run's checkout in this session (a whole run takes about 90 minutes), and with the
+  `tool:` row open it cannot pass, since the release bars allow nothing open.
+- Bank 5's accumulator registers reach their clock 0.45 ns after the free-running tree,
+  behind five SRAM lead buffers that keep them 0.35 ns after bank 5's macro, whose clock
+  comes late among the ten (`runs/route_7_8.rst`). It costs no timing check; moving late
+  macro clocks up the tree instead of delaying their registers is not done.
+- Under `constraints/efp_chip_func.sdc`, paths from `adc_data` to a scan chain's first flop
+  in the clk_spec domain have no common period with clk_adc (STA-1010), so they are held to a
+  bound of about 2,988 ns. The flow's SDC has a false path for them; the sign-off modes do
+  not. They are met on the release build.
+- Mutants 3, 8, 20 and 21 survive. Each changes no pin behaviour that the specification
+  defines (reasons in the commit that settled mutant 90, 766d8cc).
+- The functional power figures come from a zero-delay run, so glitch power is left out.
 - The SRAM clock lead of 0.3 ns is a slow-corner target, since R13 concerns the slow-corner
-  read slack. At the fast corner the lead is smaller and one bank's registers come before its
-  macro.
+  read slack. At the fast corner the lead is smaller.
+- 4,725 tie cells (one per tied pin) are left as the flow makes them.
 
 ## Tools
 
@@ -100,11 +138,13 @@ read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with pytes
 | command | what it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | the flow stages into `build/efp_chip/` |
-| `make cts`, `make route`, `make final`, `make views` | clock tree, routing, the finished GDS with seal ring and fill, and the hand-off views |
-| `make signoff` | every stage to the GDS, then the whole sign-off (`signoff run signoff/efp_chip.toml`) |
-| `make checks` | the own checks on the final layout: scan shift, MBIST with and without a fault, chains and leakage, shift power and IR, clock insertion, bond pads |
+| `make cts`, `make route`, `make eco`, `make final` | clock tree, routing, the ECO on the routed database, and the finished GDS with seal ring and fill |
+| `make signoff` | every stage to the GDS, then the whole sign-off with its record (`signoff run signoff/efp_chip.toml --record`) |
+| `make checks` | the own checks on the final layout: scan shift, MBIST with and without a fault, chains and leakage, the traced workload and shift power with IR, clock insertion by branch, bond pads |
+| `make views` | the hand-off views and the test program data, read back against the sign-off's timing |
+| `make place-image`, `make final-image` | the pictures, cells coloured by unit |
 | `make ci-place` | placement, then the floorplan and scan checks |
-| `make ci` | the CI test command: the function checks of `signoff`, the flow through placement with `signoff --early`, the model tests and the four-state simulation |
+| `make ci` | the CI test command: the function checks of `signoff` (lock, design, bench, mutants, coverage), the flow through placement with `signoff --early`, the model tests and the four-state simulation |
 
 `.ci/run` installs what the tests need and calls `make ci`. A stage reruns when the content of
 its inputs changes. `signoff run signoff/efp_chip.toml -D results=FOLDER` judges a copy of
@@ -120,7 +160,7 @@ the results.
 | `tests/cases/` | generated expected data (each file names its generator command) |
 | `constraints/` | one SDC per mode and the flow's SDC |
 | `flow/` | ORFS configuration, pad map and hook scripts |
-| `scripts/` | own checks and the CI runner |
+| `scripts/` | own checks, the views and the CI runner |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
-| `doc/` | specification, interface, pad map and design review |
+| `doc/` | specification, interface, pad map, design review, test and integration notes |
 | `runs/` | run table, run records and the layout pictures |
