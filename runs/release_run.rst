@@ -110,9 +110,12 @@ fault: both set-ups time the same paths with the same delays, and the
 read-back took the first path of the first path group (a scan data pin
 behind its max_delay) where the sign-off takes the worst over all groups
 (the clk_adc capture register). With the read-back sorting by slack (commit
-6459bff), the same views pass on a copy: 37 ports within 0.001 ns, worst
-setup 2.0527 ns on the ADC bus and 17.7297 ns on the spectrum bus. The
-views themselves are those of b88fd55's scripts.
+6459bff), the same views pass on a copy against the release run's full
+sign-off: ``VIEWS CHECK PASS``, 37 ports within 0.001 ns, worst setup
+2.0527 ns on the ADC bus and 17.7297 ns on the spectrum bus. The views
+themselves are those of b88fd55's scripts, and the release checkout's own
+``make views`` (its read-back of b88fd55) still ends ``VIEWS CHECK FAIL`` on
+that item.
 
 Not run
 -------
