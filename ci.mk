@@ -12,7 +12,8 @@ signoff: $(STAMP_DIR)/final.done
 
 # OWN CHECKS ON THE FINAL LAYOUT
 # Scan shift through every chain, memory BIST with and without an injected
-# fault, and the four-state run after reset, on the final netlist; chain
+# fault, and the four-state run after reset, on the final netlist, with each
+# of its two bad inputs (TAP reset or core reset left out) seen to fail; chain
 # lengths and leakage; the bench workload on the final netlist, traced over
 # its full-rate window, and the static drop of each rail at 1.25 times the
 # worse of that workload and scan shift; and the clock insertion by branch at
@@ -30,6 +31,10 @@ checks: $(STAMP_DIR)/final.done
 	  --inject-fault 2>&1 | tee $(CHECKS_DIR)/mbist_fault.log
 	python3 scripts/four_state.py --netlist $(RESULTS_DIR)/6_final.v --out $(CHECKS_DIR)/four_state \
 	  2>&1 | tee $(CHECKS_DIR)/four_state.log
+	python3 scripts/four_state.py --netlist $(RESULTS_DIR)/6_final.v --bad trst \
+	  --out $(CHECKS_DIR)/four_state_bad_trst 2>&1 | tee $(CHECKS_DIR)/four_state_bad_trst.log
+	python3 scripts/four_state.py --netlist $(RESULTS_DIR)/6_final.v --bad rst \
+	  --out $(CHECKS_DIR)/four_state_bad_rst 2>&1 | tee $(CHECKS_DIR)/four_state_bad_rst.log
 	openroad -python -exit -threads 4 scripts/check_scan.py --odb $(RESULTS_DIR)/6_final.odb \
 	  --report $(BUILD_DIR)/reports/3_scan_chains.json 2>&1 | tee $(CHECKS_DIR)/check_scan.log
 	python3 scripts/workload_sim.py --netlist $(RESULTS_DIR)/6_final.v --work $(CHECKS_DIR)/workload \

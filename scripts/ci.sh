@@ -24,7 +24,8 @@ run_step function signoff run "$CONFIG" --only lock,design,bench,mutants,coverag
 run_step flow flow_and_early
 run_step model python3 -m pytest -q model
 run_step four_state python3 scripts/four_state.py --out "$CI_DIR/four_state"
-run_step four_state_bad_input python3 scripts/four_state.py --bad --out "$CI_DIR/four_state_bad"
+run_step four_state_bad_trst python3 scripts/four_state.py --bad trst --out "$CI_DIR/four_state_bad"
+run_step four_state_bad_rst python3 scripts/four_state.py --bad rst --out "$CI_DIR/four_state_bad_rst"
 wait
 
 # SUMMARY

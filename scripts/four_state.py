@@ -19,7 +19,9 @@ KIT_MODELS = [
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--bad", action="store_true", help="leave jtag_trst_n high; the check must fail")
+    parser.add_argument("--bad", nargs="?", const="trst", choices=["trst", "rst"],
+                        help="leave out the TAP reset (trst, the default) or the core reset (rst); "
+                             "the check must then fail")
     parser.add_argument("--netlist", help="simulate this netlist in place of the RTL")
     parser.add_argument("--out", default="build/four_state")
     args = parser.parse_args()
@@ -44,7 +46,7 @@ def main():
         print("FOUR-STATE FAIL: compile error")
         return 1
 
-    run_cmd = ["vvp", "-n", str(binary)] + (["+skip_trst"] if args.bad else [])
+    run_cmd = ["vvp", "-n", str(binary)] + (["+skip_" + args.bad] if args.bad else [])
     try:
         result = subprocess.run(run_cmd, capture_output=True, text=True, timeout=600)
     except subprocess.TimeoutExpired:

@@ -4,14 +4,14 @@
 module four_state_tb;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n;
   logic        adc_clk = 1'b0;
   logic [19:0] adc_data = '0;
   logic        scan_en = 1'b0;
   logic        spi_cs_n = 1'b1;
   logic        spi_sclk = 1'b0;
   logic        spi_mosi = 1'b0;
-  logic        jtag_trst_n = 1'b0;
+  logic        jtag_trst_n;
   logic        jtag_tck = 1'b0;
   logic        jtag_tms = 1'b1;
   logic        jtag_tdi = 1'b0;
@@ -25,6 +25,7 @@ module four_state_tb;
   integer      errors = 0;
   integer      cycles = 0;
   bit          skip_trst;
+  bit          skip_rst;
 
   efp_chip dut (
     .clk(clk), .rst_n(rst_n), .push_trig(push_trig), .scan_en(scan_en),
@@ -53,10 +54,19 @@ module four_state_tb;
   endtask
 
   // SEQUENCE
-  // The bad-input mode leaves jtag_trst_n high, which must show up as unknown outputs.
+  // Two bad inputs must each show up as unknown outputs. +skip_trst leaves
+  // jtag_trst_n high and jtag_tms low, so that neither the TAP reset nor five
+  // TCK cycles with TMS high set the TAP controller's state. +skip_rst holds
+  // rst_n high from the start, so that the core's reset never acts. Both
+  // resets start unknown rather than low in their declarations: a declared
+  // low start would act as a reset of no width on the netlist's flops, whose
+  // models clear at the level of RESET_B.
   initial begin
     skip_trst = $test$plusargs("skip_trst");
-    if (skip_trst) jtag_trst_n = 1'b1;
+    skip_rst = $test$plusargs("skip_rst");
+    rst_n = skip_rst ? 1'b1 : 1'b0;
+    jtag_trst_n = skip_trst ? 1'b1 : 1'b0;
+    if (skip_trst) jtag_tms = 1'b0;
     #200;
     rst_n = 1'b1;
     if (!skip_trst) jtag_trst_n = 1'b1;
