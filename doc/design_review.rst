@@ -84,9 +84,11 @@ by ``make signoff`` with ``make checks`` on the same build
      - The plan's fix (``rst_n`` also resets the TAP) was replaced by S3.
        Boards hold ``jtag_trst_n`` low in normal use, which keeps the TAP in
        reset and test mode off.
-     - four-state simulation with both resets, and with ``jtag_trst_n`` left
-       high as a case that must fail, and bench run reset_tap (power-up with
-       ``jtag_trst_n`` high, TAP reset through ``jtag_tms``)
+     - four-state simulation with both resets on RTL and on the final
+       netlist, and with the TAP reset (``jtag_trst_n`` high, ``jtag_tms``
+       low) or the core reset left out as cases that must fail, and bench run
+       reset_tap (power-up with ``jtag_trst_n`` high, TAP reset through
+       ``jtag_tms``)
    * - R7
      - A lockup latch between the rising and falling trees of ``adc_clk``
        opens on the edge on which the falling-edge register samples, so the

@@ -186,6 +186,61 @@ open.
 
 Repeatability
 -------------
+
+Route 5's clean-checkout rebuild differed from route 5 in two files. The
+global-route database numbered the pin access classes of the antenna diodes,
+whose master first appears in that step, in memory order; the step now builds
+pin access again at its end (commit f3d27a8). The GDS carried KLayout's write
+time in every library and cell record; it is now written with zero dates
+(commit 4565984).
+
+Three builds of the same flow inputs were then compared by MD5 of their
+results: the development build of route 8, a clean checkout of b88fd55 (the
+release run) and a clean checkout of cffc960, each built from an empty folder
+by ``make final`` at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - route 8
+     - b88fd55
+     - cffc960
+   * - ``2_floorplan.odb``
+     - 918b82f29d34
+     - same
+     - same
+   * - ``3_place.odb``
+     - 4939bb2ee7b2
+     - same
+     - same
+   * - ``4_cts.odb``
+     - 381f511dcb50
+     - same
+     - same
+   * - ``5_1_grt.odb``
+     - 1941172d7580
+     - same
+     - same
+   * - ``5_route.odb``
+     - fca20e399417
+     - same
+     - same
+   * - ``6_final.gds``
+     - 7f68562e9a4d
+     - same
+     - same
+   * - ``6_final.v``
+     - 90411bf445d3
+     - same
+     - same
+
+The synthesised netlists ``1_2_yosys.v`` differ, but only in Yosys's ``src``
+attributes, which hold the path of each RTL file relative to the build
+folder; the floorplan database that is read from them is the same. The
+development build's ``6_final.odb`` is older than its routed database and was
+left out.
+
 Not run or not checked
 ----------------------
 

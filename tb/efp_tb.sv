@@ -1527,6 +1527,7 @@ module efp_tb;
 
   // RESETS
   int sweep = 8;
+  int pointer_sweep = 40;  // half-period steps over 20 words, more than the 16 read pointer values
 
   // The reset in a sweep step must meet an acquisition that is firing.
   task automatic expect_traffic(input int pushes_before, input string what);
@@ -1553,7 +1554,8 @@ module efp_tb;
   endtask
 
   task automatic run_reset_core();
-    int pushes;
+    int          pushes;
+    logic [31:0] value;
     power_up(1'b1);
     load_case("mixed");
 
@@ -1580,6 +1582,24 @@ module efp_tb;
     pulse_rst_n();
     stop_feed();
     reset_recovery(phase, 1'b1);
+
+    // The gap from each release to the next pulse grows by half an adc_clk period, so that the FIFO read
+    // pointer meets the reset at every value while adc_clk streams. A whole period is too coarse because
+    // the core clock shifts the pointer at the reset by up to one word. rst_n clears FLAGS, so each
+    // release is checked before the next pulse.
+    phase = "rst_n over every FIFO read pointer";
+    wait_idle(phase);
+    @(posedge adc_clk);
+    #(0.25 * adc_period);
+    for (int step = 0; step < pointer_sweep; step++) begin
+      pulse_rst_n();
+      #(200.0);
+      reg_read(REG_FLAGS, value);
+      if ((value & FL_FIFO_OVERFLOW) != 0)
+        error($sformatf("FIFO_OVERFLOW set after rst_n at step %0d, FLAGS 0x%02h", step, value & FL_ALL));
+      #(0.5 * real'(step) * adc_period);
+    end
+    wait_idle({"clear pass, ", phase});
 
     phase = "SPI frames across rst_n";
     reg_write(REG_FRAMES, 32'h7);
@@ -1682,6 +1702,21 @@ module efp_tb;
     reg_write(REG_ACQ_RESET, 32'h0);
     reg_write(REG_FLAGS, FL_ALL);
     reset_recovery(phase, 1'b0);
+
+    // The gap from each release to the next ACQ_RESET grows by half an adc_clk period, so that the FIFO
+    // read pointer meets the reset at every value while adc_clk streams. A whole period is too coarse
+    // because the core clock shifts the pointer at the reset by up to one word.
+    phase = "ACQ_RESET over every FIFO read pointer";
+    reg_write(REG_FLAGS, FL_ALL);
+    @(posedge adc_clk);
+    #(0.25 * adc_period);
+    for (int step = 0; step < pointer_sweep; step++) begin
+      reg_write(REG_ACQ_RESET, 32'h1);
+      reg_write(REG_ACQ_RESET, 32'h0);
+      #(0.5 * real'(step) * adc_period);
+    end
+    wait_idle({"clear pass, ", phase});
+    expect_flags(32'h0, phase);
 
     // The receiver's reset synchronizer lets go on the second adc_clk edge after ACQ_RESET clears, and the
     // first word written holds the pairs captured after that edge. Case word 0 is therefore sent in the third

@@ -53,7 +53,7 @@ the slow, typical and fast corners, with extracted parasitics and 5% OCV.
 | memory BIST | March C- on both ports of every macro, under 40,000 cycles | 20,519 core cycles at the pins on the final netlist (the RTL bench reports 20,663 by its own count); an injected stuck bit in bank 3 is flagged on bank 3 alone | `make checks`, signoff bench |
 | scan | 8 chains within 2%, lockup latch at each domain change | 8 chains of 552 and 553 flops, 6 lockup latches; all 8 shift on the final netlist | `make checks` |
 | chain leakage | per-region estimate for the delta-IDDQ program | 12.4 uA in all at the typical corner, 70.2 uA at 125 C | `make views`, `doc/test.rst` |
-| four-state | no control output unknown after reset | pass on RTL (CI) and on the final netlist | `scripts/four_state.py` |
+| four-state | no control output unknown after reset | pass on RTL (CI) and on the final netlist; with the TAP reset or the core reset left out, both fail | `scripts/four_state.py` |
 | clock tree | IHP fanout of 8, SRAM clock lead of 0.3 ns (R13) | see the clock table below | `make checks`, `scripts/clock_report.tcl` |
 | layout | placement, routing, grid, antennas, LVS | all pass; 0 router markers, 0 antenna nets, LVS 25 of 25 | release run, signoff |
 | DRC | no marker | 0 markers; density passes | release run, signoff drc |
@@ -120,8 +120,11 @@ behind its macro (bank 5's by 0.45 ns, open item below). On route 5 clk_core ran
   in the clk_spec domain have no common period with clk_adc (STA-1010), so they are held to a
   bound of about 2,988 ns. The flow's SDC has a false path for them; the sign-off modes do
   not. They are met on the release build.
-- Mutants 3, 8, 20 and 21 survive. Each changes no pin behaviour that the specification
-  defines (reasons in the commit that settled mutant 90, 766d8cc).
+- Mutants 3, 8, 20 and 21 survive, and the 'all' draw meets its bar of 26 of 30 exactly. By
+  reading the RTL, none of them changes an output of the RTL; mutant 20 is caught by the scan
+  shift simulation on a netlist with the same change, and the FIFO reset sweeps added for
+  mutant 21 catch a synchronizer that keeps its contents through reset but not the mutant
+  (`runs/mutants.rst`). None was proved equivalent.
 - The functional power figures come from a zero-delay run, so glitch power is left out.
 - The SRAM clock lead of 0.3 ns is a slow-corner target, since R13 concerns the slow-corner
   read slack. At the fast corner the lead is smaller.
