@@ -16,9 +16,9 @@ interval at the shortest legal value), ``mixed`` (refuse, the four reset runs,
 regs_tap, mbist and overflow) and ``near_full`` with ``saturate`` and
 ``mixed`` (saturate). Other checks are the sign-off command's checks and the
 project's own scripts. Where a row rests on the routed layout, the check ran
-on the release build, a clean checkout of commit b88fd55 built and signed off
-by ``make signoff`` with ``make checks`` on the same build
-(``runs/release_run.rst``).
+on release 1.0, a clean checkout of commit 5f9d12b built and signed off by
+``make signoff`` with ``make checks`` on the same build (run record *Release
+1.0*).
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ Ocanaridge-EFP integration notes
 ==================================
 
 Ocanaridge-EFP is a single die, ``efp_chip``, 5538.72 x 1931.58 um around a
-core of 4812.96 x 1205.82 um (release build of commit b88fd55, floorplan
+core of 4812.96 x 1205.82 um (release 1.0, commit 5f9d12b, floorplan
 report), with 70 pads in ``sg13g2`` I/O cells and the kit's 70 x 70 um bond
 pads on TopMetal2.
 It is handed off as the views that ``make views`` writes into
@@ -149,7 +149,7 @@ pads. At the power of either activity that leaves 1.6% of 1.08 V, which is
 17.3 mV on VDD and on VSS separately. The whole budget is spent on the die, so
 the package and board drop comes on top of it and is not covered here.
 
-The first and last figures below are from the release build's sign-off. The
+The first and last figures below are from the sign-off of release 1.0. The
 others are from its ``make checks``, which takes the functional activity from
 the trace of the bench workload and toggles every scan flop on half the shift
 cycles.
@@ -295,7 +295,7 @@ ADC and spectrum buses
    * - ``adc_data`` in
      - changes 0.5 to 4.5 ns after each edge of ``adc_clk``; captured on the
        next edge
-     - 2.625 ns
+     - 2.522 ns
      - 0.132 ns
    * - ``spec_data``, ``spec_valid`` out
      - stable from 15.5 ns before a rising ``spec_clk`` edge up to it, changes
@@ -304,9 +304,10 @@ ADC and spectrum buses
      - 0.712 ns
 
 The figures are the worst over the three corners in the functional mode, from
-the sign-off's timing run on the release build's database. Setup and the ADC
-hold are worst at the slow corner, the spectrum hold at the fast one. The ADC
-figures are those into the receiver's rising and falling capture registers.
+the sign-off's timing run on release 1.0. Setup and the ADC hold are worst at
+the slow corner, the spectrum hold at the fast one. The ADC figures are the
+worst into the receiver's rising and falling capture registers (``adc_data[3]``
+into a rising-edge register for setup).
 ``push_trig`` reaches its pin within one core period of the ``clk`` edge that
 sets it and stays high for 8 core cycles (77.7 ns).
 
@@ -324,7 +325,7 @@ analysed.
 Open items
 ==========
 
-The chip is not signed off. Sign-off timing on the release build gives a
+The chip is not signed off. Sign-off timing on release 1.0 gives a
 setup slack of +0.660 ns and a hold slack of +0.050 ns over every mode and
 corner, and its sign-off found no DRC marker. These items are open:
 

@@ -177,8 +177,8 @@ Overlap depth
 
 D was planned at 4 and is accepted from 3 to 5. It is set once, by the
 default of ``OVERLAP_DEPTH`` in ``efp_chip``, to the value whose first
-synthesis comes nearest to the planned 31,000 cells. The ID register reports
-it.
+synthesis comes nearest to the 31,000 cells that were planned when D was
+chosen. The ID register reports it.
 
 We synthesized the full chip at each legal depth with Yosys, the SRAM macro as
 a black box, mapped to the SG13G2 standard cells. The counts are before scan
@@ -207,8 +207,10 @@ macros. The area is that of the standard cells alone.
      - 0.322
 
 All three are far below 31,000 cells, and D = 5 comes nearest, so we chose
-D = 5. No logic was added to reach a size. The cell count of the flow's
-synthesis is reported in the README.
+D = 5. No logic was added to reach a size. The specification's planned size
+was then corrected to the first synthesis of the flow at D = 5 (about 17,300
+cells), with a setting of twice that, 34,600, because synthesis settings alone
+move the count by half. Release 1.0 maps 17,204 cells.
 
 .. list-table::
    :header-rows: 1

@@ -17,9 +17,9 @@ with test mode off. The TAP instructions and registers are specified in
   scan-out pad, its flops in shift order and the place of its lockup latch,
 - ``iddq_regions.csv``, the region table of the delta-IDDQ program.
 
-The chain and region figures below are those of the release build (commit
-b88fd55, ``make views``), and the simulation results are from its
-``make checks``.
+The chain and region figures below are those of release 1.0 (a clean
+checkout of commit 5f9d12b, ``make views``), and the simulation results are
+from its ``make checks``.
 
 
 Scan
@@ -41,7 +41,7 @@ and spectrum clocks. It holds ``rst_n`` high and ``scan_en`` low. Then:
 4. Shift a single 1 through Shift-DR. SCAN_MODE is set on the rising TCK edge
    that leaves Update-DR.
 
-The scan shift bench does this in 23 TCK cycles at 20 MHz. In test mode
+The scan shift bench does this in 22 TCK cycles at 20 MHz. In test mode
 ``spec_clk`` follows ``clk``, which the bench uses to confirm the entry before
 it shifts. Entering test mode applies no reset, so the first load sets the core
 state.

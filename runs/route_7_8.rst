@@ -31,7 +31,8 @@ Results
 -------
 
 Sign-off timing (``signoff run signoff/efp_chip.toml --only timing``) on
-each final database, slow corner, and the flow's own reports:
+each final database, setup at the slow corner and hold at the worst corner,
+and the flow's own reports:
 
 .. list-table::
    :header-rows: 1
@@ -184,6 +185,20 @@ step and does not see them. It costs no timing check on route 8; moving the
 late macro clocks up the tree instead of delaying their registers is left
 open.
 
+Supplies after the ECO
+----------------------
+
+The first sign-off of route 8 failed grid and ir: 418 cells had no supply
+net. They were the SRAM lead buffers, the ADC skew and spectrum hold delay
+cells, the gate branch buffers and the scan input buffers, which the ECO
+marks dont_touch during repair, and ``global_connect`` passes over such
+cells. The ECO now takes the marks off after repair and stops with FLW-0985
+if any cell is left with a supply pin on no net. On the first route 8
+database that count gave 418 and stopped the stage. The ECO was run again on
+route 8 (commit b88fd55) with no such cell and the same repair (8 slew misses
+cleared, 9 cells resized, 6 inserted), and that database is the one that the
+release run rebuilt.
+
 Repeatability
 -------------
 
@@ -194,10 +209,10 @@ pin access again at its end (commit f3d27a8). The GDS carried KLayout's write
 time in every library and cell record; it is now written with zero dates
 (commit 4565984).
 
-Three builds of the same flow inputs were then compared by MD5 of their
-results: the development build of route 8, a clean checkout of b88fd55 (the
-release run) and a clean checkout of cffc960, each built from an empty folder
-by ``make final`` at 8 threads.
+Four builds of the same flow inputs were then compared by MD5 of their
+results: the development build of route 8 and clean checkouts of b88fd55,
+cffc960 and 5f9d12b (release 1.0), each of the last three built from an empty
+folder by ``make final`` at 8 threads.
 
 .. list-table::
    :header-rows: 1
@@ -206,32 +221,40 @@ by ``make final`` at 8 threads.
      - route 8
      - b88fd55
      - cffc960
+     - 5f9d12b
    * - ``2_floorplan.odb``
      - 918b82f29d34
+     - same
      - same
      - same
    * - ``3_place.odb``
      - 4939bb2ee7b2
      - same
      - same
+     - same
    * - ``4_cts.odb``
      - 381f511dcb50
+     - same
      - same
      - same
    * - ``5_1_grt.odb``
      - 1941172d7580
      - same
      - same
+     - same
    * - ``5_route.odb``
      - fca20e399417
+     - same
      - same
      - same
    * - ``6_final.gds``
      - 7f68562e9a4d
      - same
      - same
+     - same
    * - ``6_final.v``
      - 90411bf445d3
+     - same
      - same
      - same
 

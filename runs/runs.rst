@@ -1,8 +1,10 @@
 Runs
 ====
 
-Each row is one flow run of ``efp_chip`` at D = 5. Slack is at the slow corner
-(1.08 V, 125 C, 5% OCV); area is standard cells plus macros.
+Each row is one flow run of ``efp_chip`` at D = 5. Setup slack is at the
+slow corner (1.08 V, 125 C, 5% OCV). Sign-off hold is the worst over all
+corners, which has been the fast corner (1.32 V, -40 C) from route 5 on. Area
+is standard cells plus macros.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +169,13 @@ Each row is one flow run of ``efp_chip`` at D = 5. Slack is at the slow corner
      - 0 router markers; 0 antenna nets; DRC 0 markers; LVS 25 of 25
      - 3,210,553
      - release_run.rst
+   * - release 1.0
+     - 5f9d12b, clean checkout, make signoff, make checks, signoff --release, make views
+     - routed, ECO, filled, sealed GDS, same hashes as route 8; SIGNOFF OPEN (27 pass, electrical open on the tool: row); release run SIGNOFF FAIL on the same item
+     - +0.660 (signoff, slow)
+     - 0
+     - +0.050 (signoff)
+     - 0
+     - 0 router markers; 0 antenna nets; DRC 0 markers; LVS 25 of 25
+     - 3,210,553
+     - release_1_0.rst
