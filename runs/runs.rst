@@ -138,7 +138,7 @@ is standard cells plus macros.
      - 58 (A), not run (B)
      - not run
      - 3,201,689 (A), 3,212,913 (B)
-     - doc/spec.rst, floorplan
+     - *Ocanaridge-EFP specification*, Floorplan
    * - route 7
      - 4263729 (draft fill script)
      - routed database; final stage stopped
