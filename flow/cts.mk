@@ -29,6 +29,13 @@ export EFP_ADC_PORT_DELAY_CELL = sg13g2_dlygate4sd1_1
 export EFP_ADC_PORT_ROUNDS = 8
 export EFP_ADC_PORT_SCENE = slow
 
+# MACRO CLOCK PINS
+# Farthest that a macro clock pin may lie from its driver before it is moved
+# onto a net that drives another clock pin of its macro. The leaves nearest
+# the macros lay 20 to 220 um from their pins on release 1.0, the far ones
+# 370 to 1,500 um.
+export EFP_MACRO_CLOCK_REACH = 250        # um
+
 # SRAM CLOCK LEAD
 export EFP_SRAM_CLOCK_LEAD = 0.3          # ns, macro clock pins ahead of the pipeline registers
 export EFP_SRAM_CLOCK_LEAD_MARGIN = 0.05  # ns, kept for routing

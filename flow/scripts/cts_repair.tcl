@@ -174,6 +174,115 @@ proc repair_clock_fanout { limit } {
 }
 
 repair_clock_fanout 8
+
+# MACRO CLOCK PINS
+# The tree builder clusters the 40 macro clock pins (A_CLK, B_CLK, A_BIST_CLK
+# and B_BIST_CLK of each bank) on a tree of their own and hangs some of them
+# on a leaf that serves another macro. On release 1.0 bank 5's A_CLK was
+# driven from a leaf 1.5 mm away through two repeaters, while its other three
+# pins sat 200 um from their leaf. At placement that wire read 0.5 ns late
+# (0.2 ns once routed), so the SRAM lead below put five buffers in front of
+# the bank's 260 pipeline registers, which came 0.45 ns after the rest of the
+# clock domain on the routed chip. Each macro clock pin whose driver lies
+# farther than EFP_MACRO_CLOCK_REACH from it is moved onto the nearest net
+# that drives another clock pin of the same macro from within that reach and
+# has room under the fanout limit. Repeaters and leaves left driving nothing
+# are removed.
+proc remove_dead_buffers { net } {
+  while { $net != "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if { ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]] } {
+      return
+    }
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
+proc iterm_position { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+proc driver_distance { net x y } {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    return 1e12
+  }
+  lassign [iterm_position $driver] driver_x driver_y
+  return [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
+}
+
+proc net_sinks { net } {
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr sinks
+    }
+  }
+  return $sinks
+}
+
+set macro_reach [expr { $::env(EFP_MACRO_CLOCK_REACH) * $dbu }]
+set macro_report [open $::env(REPORTS_DIR)/4_macro_clock_pins.rpt w]
+puts $macro_report [format "%-44s %-11s %-30s %9s  %s" macro pin net driver_um action]
+set macros [lsort -command { apply { { a b } { string compare [$a getName] [$b getName] } } } \
+  [lmap cell [get_cells -quiet u_core.g_bank*.u_sram.u_macro] { sta::sta_to_db_inst $cell }]]
+if { [llength $macros] == 0 } {
+  utl::error FLW 974 "No SRAM macro found for the macro clock pins."
+}
+set moved_pins 0
+foreach macro $macros {
+  set clock_iterms {}
+  foreach iterm [$macro getITerms] {
+    if { [string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] != "NULL" &&
+         [[$iterm getNet] getSigType] == "CLOCK" } {
+      lappend clock_iterms $iterm
+    }
+  }
+  foreach iterm $clock_iterms {
+    lassign [iterm_position $iterm] x y
+    set net [$iterm getNet]
+    set net_name [$net getName]
+    set distance [driver_distance $net $x $y]
+    set action none
+    if { $distance > $macro_reach } {
+      set chosen ""
+      set chosen_distance 1e12
+      foreach other $clock_iterms {
+        set other_net [$other getNet]
+        if { $other_net == $net } {
+          continue
+        }
+        set other_distance [driver_distance $other_net $x $y]
+        if { $other_distance <= $macro_reach && $other_distance < $chosen_distance &&
+             [net_sinks $other_net] < 8 } {
+          set chosen $other_net
+          set chosen_distance $other_distance
+        }
+      }
+      if { $chosen == "" } {
+        set action "far, no net of this macro within reach"
+      } else {
+        $iterm disconnect
+        $iterm connect $chosen
+        remove_dead_buffers $net
+        set action [format "moved to %s, driver at %.0f um" [$chosen getName] [expr { $chosen_distance / double($dbu) }]]
+        incr moved_pins
+      }
+    }
+    puts $macro_report [format "%-44s %-11s %-30s %9.0f  %s" [$macro getName] [[$iterm getMTerm] getName] \
+      $net_name [expr { $distance / double($dbu) }] $action]
+  }
+}
+close $macro_report
+puts "Macro clock pins: $moved_pins moved to a net of their own macro"
+estimate_parasitics -placement
 repair_clock_pin_slew
 
 # GATED BRANCHES
@@ -263,19 +372,6 @@ proc tree_ancestors { iterm } {
     lappend ancestors [list $net [get_property [sta_pin $input] arrival_max_rise]]
   }
   return $ancestors
-}
-
-proc remove_dead_buffers { net } {
-  while { $net != "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
-    set driver [[lindex [$net getITerms] 0] getInst]
-    if { ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]] } {
-      return
-    }
-    set input_net [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $input_net
-  }
 }
 
 puts $gate_report [format "%-44s %8s %8s %8s %8s  %s" gate sinks clk_ns mean_ns offset_ns action]
