@@ -179,3 +179,23 @@ is standard cells plus macros.
      - 0 router markers; 0 antenna nets; DRC 0 markers; LVS 25 of 25
      - 3,210,553
      - release_1_0.rst
+   * - route 9 (working tree)
+     - flow files of 6255db1, before the commit
+     - clock tree and global route from release 1.0's placement; stopped there once the clean checkout of 6255db1 had started
+     - -0.128 (global route, flow's two-corner estimate, clk_spec)
+     - -0.233
+     - not judged
+     - 0
+     - not run
+     - not judged
+     - release_1_1.rst
+   * - release 1.1
+     - 6255db1, clean checkout, make signoff, make checks, signoff --release, make views
+     - routed, ECO, filled, sealed GDS; SIGNOFF OPEN (27 pass, electrical open on the tool: row); release run SIGNOFF FAIL on electrical and record
+     - +0.461 (signoff, slow)
+     - 0
+     - +0.047 (signoff)
+     - 0
+     - 0 router markers; 0 antenna nets; DRC 0 markers; LVS 25 of 25
+     - 3,203,210
+     - release_1_1.rst
