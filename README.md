@@ -14,7 +14,7 @@ The picture shows release 1.1's routed database without fill cells or wires: the
 in two facing rows, the logic in the channel between them, coloured by unit, the pad ring and
 the seal ring outline. `runs/place_units.png` shows the same placement before the clock tree.
 
-**Status: release 1.1 is commit 6255db1, and it is not signed off.** A clean checkout of
+**Status: release 1.1 is commit 6255db1 (tag v1.1), and it is not signed off.** A clean checkout of
 6255db1 ran `make final`, `make signoff`, `make checks`, `signoff run
 signoff/efp_chip.toml --release` and `make views` (`runs/release_1_1.rst`). `make signoff`
 ended SIGNOFF OPEN with 27 checks passing and electrical open. The release run ended SIGNOFF
@@ -22,8 +22,9 @@ FAIL on electrical and on the record check: it compared the setup slack with rel
 record before `make signoff` had renewed it. The one row in `signoff/pending` is a `tool:`
 row: the sign-off command refuses the kit's bond-pad instances as pad pins, so 21 bond-pad
 pins stay held to the SDC's 1 ns slew under the board load, and `scripts/check_bond_pads.tcl`
-stands in. `make checks` and `make views` (VIEWS CHECK PASS) passed on the same build. No DRC marker is left, with the kit's
-extra rules, no core pin is over a limit, and setup has +0.461 ns at the slow corner. Release
+stands in. `make checks` and `make views` (VIEWS CHECK PASS) passed on the same build. No
+DRC marker is left, with the kit's extra rules, no core pin is over a limit, and setup has
++0.461 ns at the slow corner. Release
 1.1 differs from release 1.0 (commit 5f9d12b, `runs/release_1_0.rst`) only in the clock-tree
 step, which now keeps every macro clock pin on a leaf beside its macro; bank 5's registers no
 longer come 0.45 ns late. The figures below come from the release 1.1 build unless a row
