@@ -184,11 +184,15 @@ def main():
             match = re.match(r"^PORT (\S+) (max|min) ([-0-9.]+) (\S+)$", line)
             if match:
                 view_ports[(match.group(1), match.group(2))] = float(match.group(3))
-            if line.startswith("CAPTURE "):
-                captured[line.split()[1]] = line.split()[2]
-            match = re.match(r"^NOMINAL (\S+) (max|min) (rising|falling) ([-0-9.]+)$", line)
-            if match:
-                nominal[match.groups()[:3]] = float(match.group(4))
+
+    # NOMINAL ADC CAPTURE
+    lines = session(views, args.threads, part="nominal", corner="slow", mode="func")
+    for line in lines:
+        if line.startswith("CAPTURE "):
+            captured[line.split()[1]] = line.split()[2]
+        match = re.match(r"^NOMINAL (\S+) (max|min) (rising|falling) ([-0-9.]+)$", line)
+        if match:
+            nominal[match.groups()[:3]] = float(match.group(4))
 
     # CONSTRAINTS
     for mode in MODES:
@@ -229,8 +233,8 @@ def main():
 
     # MODEL AGAINST THE SIGN-OFF
     # The slow model's setup and hold margins at the ADC pins, turned into slack with the ADC
-    # budget. They must match the views timed without derates, as the model is made, and the
-    # sign-off, which derates, may only be worse.
+    # budget. They must match the views timed without derates and board driver, as the model is
+    # made, and the sign-off, which derates, may only be worse.
     model = models.get("slow", {})
     rows = []
     misses = []
@@ -255,7 +259,7 @@ def main():
                                   f"sign-off {measured:.3f} ns")
     if rows:
         print()
-        print("Slow model against the views without derates and against the sign-off, ADC capture (ns)")
+        print("Slow model against the views without derates or board driver and against the sign-off, ADC capture (ns)")
         print(f"{'port':<14} {'check':<6} {'edge':<8} {'margin':>7} {'model':>7} {'nominal':>8} {'signoff':>8}")
         for name, check, edge, margin, predicted, plain, measured in rows:
             print(f"{name:<14} {check:<6} {edge:<8} {margin:>7.3f} {predicted:>7.3f} {plain:>8.3f} {measured:>8.3f}")
@@ -263,7 +267,7 @@ def main():
     worst = {check: min((row[6] for row in rows if row[1] == check), default=float("nan")) for check in ("setup", "hold")}
     spread = [row[4] - row[6] for row in rows]
     item(not misses and len(rows) == 80, "slow model against the sign-off, ADC capture",
-         f"80 checks; model within {MODEL_AGREEMENT} ns of the views without derates, and the sign-off "
+         f"80 checks; model within {MODEL_AGREEMENT} ns of the views without derates or board driver, and the sign-off "
          f"{min(spread):.3f} to {max(spread):.3f} ns below it; worst sign-off slack setup {worst['setup']:.3f}, "
          f"hold {worst['hold']:.3f} ns" if not misses and len(rows) == 80
          else f"{len(misses)} differ, such as {misses[0]}" if misses else f"{len(rows)} checks")

@@ -68,11 +68,18 @@ puts "NETLIST instances [llength [get_cells *]] ports [llength [get_ports *]] un
 # CONSTRAINTS
 if { $mode != "" } {
   set ::clock_tree_built 1
-  read_sdc $views_dir/efp_chip_$mode.sdc
+  if { $part == "nominal" } {
+    read_sdc_without_drivers $views_dir/efp_chip_$mode.sdc $views_dir/logs/nominal_$mode.sdc
+  } else {
+    read_sdc $views_dir/efp_chip_$mode.sdc
+  }
   puts "CONSTRAINTS $mode clocks [llength [all_clocks]]"
 }
 
 # PARASITICS
+if { $part == "nominal" } {
+  read_spef $views_dir/efp_chip_$corner.spef
+}
 if { $part == "parasitics" } {
   read_spef $views_dir/efp_chip_$corner.spef
   report_parasitic_annotation -report_unannotated
@@ -119,9 +126,10 @@ if { $part == "parasitics" && $mode != "" } {
 }
 
 # NOMINAL ADC CAPTURE
-# Without the derates, as the model is made, into every register on adc_clk. The receiver's
-# falling-edge registers are rising-edge flops on the inverted clock, so they are told by name.
-if { $part == "parasitics" && $mode != "" } {
+# Without the derates and the board driver, as the model is made, into every register on adc_clk.
+# The receiver's falling-edge registers are rising-edge flops on the inverted clock, so they are
+# told by name.
+if { $part == "nominal" && $mode != "" } {
   foreach type {-cell_delay -net_delay} {
     set_timing_derate -early $type 1.0
     set_timing_derate -late $type 1.0

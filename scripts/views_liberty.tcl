@@ -28,13 +28,13 @@ foreach lib [corner_libraries $corner] {
 }
 read_db $odb_file
 read_spef $spef_file
-read_sdc $sdc_file
+read_sdc_without_drivers $sdc_file $views_dir/logs/model_func_$corner.sdc
 
 # The forwarded clock on spec_clk is left out of the model. Kept, it gives spec_clk an arc from
 # itself, and the spectrum bus gets no arc either way, since its clock is made inside the chip.
 delete_generated_clock [get_clocks clk_spec_out]
 
 # MODEL
-# The model is of the functional mode. Port delays, loads and derates are set aside while it is
-# made, so its arcs are nominal at the pins and its output delays follow the load.
+# The model is of the functional mode. Port delays, loads, derates and the board driver are set
+# aside while it is made, so its arcs are nominal at the pins and its output delays follow the load.
 write_timing_model -library_name efp_chip_$corner -cell_name efp_chip $views_dir/efp_chip_$corner.lib

@@ -38,3 +38,27 @@ proc kit_lefs { } {
     $platform_lef/sg13g2_io.lef $platform_lef/bondpad_70x70.lef \
     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef]
 }
+
+# BOARD DRIVER
+# write_timing_model counts the SDC's set_driving_cell into every arc, and the integrator's own
+# driver would come on top of it. Models, and the timing they are compared with, read the SDC
+# without it.
+proc read_sdc_without_drivers { sdc_file scratch_file } {
+  set source [open $sdc_file]
+  set scratch [open $scratch_file w]
+  set dropped 0
+  while { [gets $source line] >= 0 } {
+    if { [string match "set_driving_cell *" $line] } {
+      incr dropped
+      continue
+    }
+    puts $scratch $line
+  }
+  close $source
+  close $scratch
+  if { $dropped == 0 } {
+    error "$sdc_file sets no driving cell."
+  }
+  read_sdc $scratch_file
+  return $dropped
+}
