@@ -16,9 +16,9 @@ interval at the shortest legal value), ``mixed`` (refuse, the four reset runs,
 regs_tap, mbist and overflow) and ``near_full`` with ``saturate`` and
 ``mixed`` (saturate). Other checks are the sign-off command's checks and the
 project's own scripts. Where a row rests on the routed layout, the check ran
-on release 1.0, a clean checkout of commit 5f9d12b built and signed off by
-``make signoff`` with ``make checks`` on the same build (run record *Release
-1.0*).
+on release 1.1, a clean checkout of commit 6255db1 built and run through the
+sign-off by ``make signoff`` with ``make checks`` on the same build (run
+record *Release 1.1*).
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ Ocanaridge-EFP integration notes
 ==================================
 
 Ocanaridge-EFP is a single die, ``efp_chip``, 5538.72 x 1931.58 um around a
-core of 4812.96 x 1205.82 um (release 1.0, commit 5f9d12b, floorplan
+core of 4812.96 x 1205.82 um (release 1.1, commit 6255db1, floorplan
 report), with 70 pads in ``sg13g2`` I/O cells and the kit's 70 x 70 um bond
 pads on TopMetal2.
 It is handed off as the views that ``make views`` writes into
@@ -35,9 +35,10 @@ pad map*.
    * - ``scan_chains.json``, ``iddq_regions.csv``
      - test program data (*Ocanaridge-EFP production test*)
 
-The timing models are nominal. Port delays, loads and derates are set aside
-while they are made, so the board's loads and the 5% on-chip variation must be
-applied by the user. The spectrum bus, ``spec_clk`` and ``scan_en`` have no arc
+The timing models are nominal. Port delays, loads, derates and the
+constraints' board driver (``sg13g2_buf_4`` on every input) are set aside while
+they are made, so the board's drivers and loads and the 5% on-chip variation
+must be applied by the user. The spectrum bus, ``spec_clk`` and ``scan_en`` have no arc
 in the models: the spectrum bus runs on a clock divided inside the chip, which a
 model cannot name, and ``scan_en`` is held low in functional mode. The spectrum
 bus is timed by its relation at the pins below.
@@ -149,7 +150,7 @@ pads. At the power of either activity that leaves 1.6% of 1.08 V, which is
 17.3 mV on VDD and on VSS separately. The whole budget is spent on the die, so
 the package and board drop comes on top of it and is not covered here.
 
-The first and last figures below are from the sign-off of release 1.0. The
+The first and last figures below are from the sign-off of release 1.1. The
 others are from its ``make checks``, which takes the functional activity from
 the trace of the bench workload and toggles every scan flop on half the shift
 cycles.
@@ -161,15 +162,15 @@ cycles.
    * - Figure
      - Value
    * - power over the bench workload's full-rate window, slow corner (sign-off)
-     - 115.8 mW
+     - 114.2 mW
    * - functional power on the traced workload, slow corner
-     - 112.5 mW
+     - 111.0 mW
    * - scan shift power
-     - 16.5 mW
+     - 16.1 mW
    * - worst static drop at 1.25 times the functional power
-     - 6.4 mV on VSS (0.59% of 1.08 V)
+     - 6.2 mV on VDD (0.58% of 1.08 V)
    * - worst static drop at the sign-off's power
-     - 6.91 mV on VSS (0.64%), 5.51 mV on VDD (0.51%)
+     - 6.64 mV on VSS (0.61%), 5.44 mV on VDD (0.50%)
 
 
 Clocks
@@ -295,19 +296,23 @@ ADC and spectrum buses
    * - ``adc_data`` in
      - changes 0.5 to 4.5 ns after each edge of ``adc_clk``; captured on the
        next edge
-     - 2.522 ns
-     - 0.132 ns
+     - 2.646 ns
+     - 0.118 ns
    * - ``spec_data``, ``spec_valid`` out
      - stable from 15.5 ns before a rising ``spec_clk`` edge up to it, changes
        after it
-     - 17.730 ns
-     - 0.712 ns
+     - 17.559 ns
+     - 0.711 ns
 
 The figures are the worst over the three corners in the functional mode, from
-the sign-off's timing run on release 1.0. Setup and the ADC hold are worst at
+the sign-off's timing run on release 1.1. Setup and the ADC hold are worst at
 the slow corner, the spectrum hold at the fast one. The ADC figures are the
-worst into the receiver's rising and falling capture registers (``adc_data[3]``
-into a rising-edge register for setup).
+worst into the receiver's rising and falling capture registers, both on a
+falling-edge register (``adc_data[3]`` for setup, ``adc_data[4]`` for hold).
+The timing run also lists the paths from ``adc_data[0]`` to ``adc_data[7]``,
+which are the scan inputs, to the first flop of each chain. They are timed in
+functional mode, though unused there, and the worst has 2.055 ns of setup
+slack (``adc_data[6]``).
 ``push_trig`` reaches its pin within one core period of the ``clk`` edge that
 sets it and stays high for 8 core cycles (77.7 ns).
 
@@ -325,8 +330,8 @@ analysed.
 Open items
 ==========
 
-The chip is not signed off. Sign-off timing on release 1.0 gives a
-setup slack of +0.660 ns and a hold slack of +0.050 ns over every mode and
+The chip is not signed off. Sign-off timing on release 1.1 gives a
+setup slack of +0.461 ns and a hold slack of +0.047 ns over every mode and
 corner, and its sign-off found no DRC marker. These items are open:
 
 - **Bond-pad slew.** Under the board loads the kit's bond-pad instances on the

@@ -17,8 +17,8 @@ with test mode off. The TAP instructions and registers are specified in
   scan-out pad, its flops in shift order and the place of its lockup latch,
 - ``iddq_regions.csv``, the region table of the delta-IDDQ program.
 
-The chain and region figures below are those of release 1.0 (a clean
-checkout of commit 5f9d12b, ``make views``), and the simulation results are
+The chain and region figures below are those of release 1.1 (a clean
+checkout of commit 6255db1, ``make views``), and the simulation results are
 from its ``make checks``.
 
 
@@ -167,50 +167,50 @@ estimates. The pads have no leakage in their Liberty and are left out.
      - 553
      - 362.88 362.88 1665.21 1568.70
      - 2
-     - 1,842
-     - 10,851
+     - 1,830
+     - 10,791
    * - 1
      - 553
      - 1665.21 362.88 2010.55 1568.70
      - 0
-     - 873
-     - 4,307
+     - 854
+     - 4,214
    * - 2
      - 553
      - 2010.55 362.88 2322.64 1568.70
      - 2
-     - 1,942
-     - 11,433
+     - 1,926
+     - 11,352
    * - 3
      - 553
      - 2322.64 362.88 2657.12 1568.70
      - 0
-     - 927
-     - 4,643
+     - 892
+     - 4,453
    * - 4
      - 553
      - 2657.12 362.88 2965.33 1568.70
      - 2
-     - 1,929
-     - 11,393
+     - 1,864
+     - 11,042
    * - 5
      - 553
      - 2965.33 362.88 3432.23 1568.70
      - 0
-     - 941
-     - 4,674
+     - 918
+     - 4,554
    * - 6
      - 553
      - 3432.23 362.88 3817.84 1568.70
      - 2
-     - 1,961
-     - 11,531
+     - 1,960
+     - 11,525
    * - 7
      - 553
      - 3817.84 362.88 5175.84 1568.70
      - 2
      - 1,950
-     - 11,410
+     - 11,406
 
 The regions of chains 0 and 7 also hold the west and east blocks, so their
 rectangles are large, although their flops' own boxes stay under a quarter of
