@@ -45,3 +45,12 @@ checks: $(STAMP_DIR)/final.done
 	EFP_ODB=$(RESULTS_DIR)/6_final.odb EFP_CORNER=slow openroad -exit -threads 4 scripts/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock_slow.log
 	EFP_ODB=$(RESULTS_DIR)/6_final.odb EFP_CORNER=fast openroad -exit -threads 4 scripts/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock_fast.log
 	EFP_ODB=$(RESULTS_DIR)/6_final.odb openroad -exit -threads 4 scripts/check_bond_pads.tcl 2>&1 | tee $(CHECKS_DIR)/bond_pads.log
+
+# STRICT ANTENNA DECK
+# The kit's antenna deck with a diode counted only on the layers where it is
+# joined, on the final GDS. It takes about an hour, so it is not part of checks.
+.PHONY: antenna-strict
+antenna-strict: $(STAMP_DIR)/final.done
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_antenna_strict.py --gds $(RESULTS_DIR)/6_final.gds --top efp_chip \
+	  --out $(CHECKS_DIR)/antenna_strict --threads 4 2>&1 | tee $(CHECKS_DIR)/antenna_strict.log
