@@ -199,3 +199,13 @@ is standard cells plus macros.
      - 0 router markers; 0 antenna nets; DRC 0 markers; LVS 25 of 25
      - 3,203,210
      - release_1_1.rst
+   * - release 1.2
+     - daa267c, clean checkout, make signoff, make checks, signoff --release, make views
+     - routed, ECO, filled, sealed GDS, same hashes as release 1.1; SIGNOFF OPEN (27 pass, electrical open on the tool: row); release run SIGNOFF FAIL on electrical alone, record passes
+     - +0.461 (signoff, slow)
+     - 0
+     - +0.047 (signoff)
+     - 0
+     - 0 router markers; 0 antenna nets (strict deck: 12 gate shapes); DRC 0 markers; LVS 25 of 25
+     - 3,203,210
+     - release_1_2.rst
