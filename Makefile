@@ -47,10 +47,12 @@ FINAL_INPUTS = $(STAMP_DIR)/eco.done $(DESIGN_CONFIG) $(CURDIR)/flow/finish.mk \
 YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null | head -n 1)
 
+# Each make writes its own scratch file, so that two at once in one build
+# folder cannot read each other's half-written list as a change.
 define record_inputs
 	@mkdir -p $(STAMP_DIR)
-	@{ sha256sum $(1) && echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "Inputs of $(basename $(@F)) changed"; fi
+	@scratch=$@.$$$$; { sha256sum $(1) && echo "$(2)"; } > $$scratch; \
+	  if cmp -s $$scratch $@; then rm -f $$scratch; else mv $$scratch $@; echo "Inputs of $(basename $(@F)) changed"; fi
 endef
 
 .PHONY: FORCE

@@ -188,7 +188,8 @@ read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with pytes
 | `make ci` | the CI test command: the function checks of `signoff` (lock, design, bench, mutants, coverage), the flow through placement with `signoff --early`, the model tests and the four-state simulation |
 
 `.ci/run` installs what the tests need and calls `make ci`. A stage reruns when the content of
-its inputs changes. `signoff run signoff/efp_chip.toml -D results=FOLDER` judges a copy of
+its inputs changes. Run one `make` at a time in a build folder: two at once can both start a stage
+that is out of date. `signoff run signoff/efp_chip.toml -D results=FOLDER` judges a copy of
 the results.
 
 ## Layout of the repository
