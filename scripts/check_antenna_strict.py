@@ -53,11 +53,13 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", default="4")
     args = parser.parse_args()
-    out = Path(args.out)
+    # KLayout takes a relative report path from the GDS's folder.
+    out = Path(args.out).resolve()
+    gds = Path(args.gds).resolve()
     out.mkdir(parents=True, exist_ok=True)
     kit_deck = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc"
-    if not kit_deck.exists() or not Path(args.gds).exists():
-        sys.exit(f"STRICT ANTENNA FAIL: missing {kit_deck if not kit_deck.exists() else args.gds}")
+    if not kit_deck.exists() or not gds.exists():
+        sys.exit(f"STRICT ANTENNA FAIL: missing {kit_deck if not kit_deck.exists() else gds}")
 
     deck = out / "antenna_strict.drc"
     report = out / "antenna_strict.lyrdb"
@@ -65,7 +67,7 @@ def main():
     report.unlink(missing_ok=True)
 
     # DECK RUN
-    command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={args.gds}", "-rd", f"topcell={args.top}",
+    command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={gds}", "-rd", f"topcell={args.top}",
                "-rd", f"report={report}", "-rd", f"threads={args.threads}"]
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=TIMEOUT)
