@@ -19,3 +19,16 @@ export EFP_ECO_CAP_MARGIN   = 10     # percent
 # As at global route, a cell dropped on a long wire over a macro must be able
 # to leave it.
 export EFP_ECO_DISPLACEMENT = 1000 500   # um, x and y
+
+# ANTENNA DIODES
+# The kit's antenna deck, with a diode counted only on the layers where it is
+# joined (make antenna-strict), flags four gates on release 1.2 whose drivers
+# join their nets on Metal4 or Metal5. Three are inside banks 8 and 9 behind
+# these address pins (cumulative ratio 250, 255 and 233 on Metal3, against
+# 200), since the deck counts the macros' own Metal2 from pin to gate, and one
+# is the reset input of a bank 8 flop (203). OpenROAD's check passes all four.
+# Each pin gets a diode beside it.
+export EFP_ECO_DIODE_PINS = u_core.g_bank[8].u_sram.u_macro/A_ADDR[9] \
+  u_core.g_bank[9].u_sram.u_macro/A_ADDR[9] \
+  u_core.g_bank[9].u_sram.u_macro/A_ADDR[7] \
+  u_core.g_bank[8].u_accum.fetch_1_q*/RESET_B

@@ -209,3 +209,13 @@ is standard cells plus macros.
      - 0 router markers; 0 antenna nets (strict deck: 12 gate shapes); DRC 0 markers; LVS 25 of 25
      - 3,203,210
      - release_1_2.rst
+   * - eco diodes (working tree)
+     - flow files of the commit that adds the ECO's antenna diodes, from release 1.2's routed database
+     - routed again, ECO with 4 antenna diodes, filled, sealed GDS; SIGNOFF OPEN (28 pass with the lock, electrical open on the tool: row); strict antenna deck PASS
+     - +0.461 (signoff, slow)
+     - 0
+     - +0.047 (signoff)
+     - 0
+     - 0 router markers; 0 antenna nets; strict deck 0; DRC 0 markers; LVS 25 of 25
+     - 3,203,232
+     - antenna_diodes.rst

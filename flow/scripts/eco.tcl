@@ -81,8 +81,13 @@ if { [file exists $route_drc_report] } {
   close $file
 }
 
+set diode_pins {}
+if { [env_var_exists_and_non_empty EFP_ECO_DIODE_PINS] } {
+  set diode_pins $::env(EFP_ECO_DIODE_PINS)
+}
+
 # NOTHING TO REPAIR
-if { !$setup_miss && !$hold_miss && !$electrical_miss && !$antenna_miss } {
+if { !$setup_miss && !$hold_miss && !$electrical_miss && !$antenna_miss && [llength $diode_pins] == 0 } {
   file copy -force $input_odb $results/5_route.odb
   file copy -force $route_sdc $results/5_route.sdc
   write_report $before [list "Nothing misses, so 5_route.odb is 5_3_fillcell.odb unchanged." \
@@ -200,6 +205,47 @@ if { [sta::worst_slack -min] < $hold_margin } {
 puts [format "ECO session after repair: worst setup %.3f ns, worst hold %.3f ns" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 unset_dont_touch $kept_cells
+
+# ANTENNA DIODES
+# Each listed pin gets a diode on its net, dropped one row outside the pin's cell on the side
+# that the pin is nearer, and the legalizer finds it a site. The net is routed again with it.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set diodes {}
+# A listed instance may end in a wildcard, and must match exactly one cell.
+foreach pin_name $diode_pins {
+  set pattern [string map {"[" "\\[" "]" "\\]"} [file dirname $pin_name]]
+  set matches {}
+  foreach candidate [$block getInsts] {
+    if { [string match $pattern [string map {"\\" ""} [$candidate getName]]] } {
+      lappend matches $candidate
+    }
+  }
+  set iterm NULL
+  if { [llength $matches] == 1 } {
+    set inst [lindex $matches 0]
+    set iterm [$inst findITerm [file tail $pin_name]]
+  }
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+    utl::error FLW 986 "Antenna diode pin $pin_name matches [llength $matches] cells, or is on no net."
+  }
+  set net [$iterm getNet]
+  set pin_box [$iterm getBBox]
+  set cell_box [$inst getBBox]
+  set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+  if { [$pin_box yMin] - [$cell_box yMin] <= [$cell_box yMax] - [$pin_box yMax] } {
+    set y [expr { [$cell_box yMin] - 2 * $row_height }]
+  } else {
+    set y [expr { [$cell_box yMax] + $row_height }]
+  }
+  set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_[llength $diodes]]
+  $diode setOrient R0
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  lappend diodes $diode
+  puts "Antenna diode [$diode getName] on [$net getName] at $pin_name"
+}
 
 # LEGALIZATION
 # Cells that repair left alone are locked, so that only new and resized
@@ -367,6 +413,7 @@ foreach corner $::env(CORNERS) {
 
 write_report $after [list \
   "Cells inserted $inserted, resized $resized, moved $moved, removed $removed" \
+  "Antenna diodes [llength $diodes] at [expr { [llength $diode_pins] > 0 ? [join $diode_pins {, }] : {no pin} }]" \
   "Nets rerouted [llength $changed_nets], antenna rounds $antenna_rounds, antenna nets $antenna_nets" \
   "Routing violations $route_violations_before before, $route_violations after" \
   "Worse after the ECO: [expr { [llength $worse] > 0 ? [join $worse {, }] : {none} }]" \

@@ -129,9 +129,12 @@ with the readout's gated branch 0.7 ns late.
 - Antennas under the strict deck (`make antenna-strict`). On release 1.2's GDS it flags 12
   gate shapes over the deck's ratio of 200 on Metal3 and above: gates inside banks 8 and 9
   behind `A_ADDR[9]` (cumulative ratios 250 and 255) and bank 9's `A_ADDR[7]` (233), and the
-  reset input of one bank 8 flop (203). Each net's driver joins it only on Metal4 or Metal5,
-  and the deck also counts the macros' own Metal2 from pin to gate. The sign-off's antenna
-  check and OpenROAD's pass all four nets. Release 1.2 carries no fix.
+  reset input of one bank 8 flop (203), whose drivers join only on Metal4 or Metal5. The
+  sign-off's antenna check and OpenROAD's pass all four nets. The ECO stage now puts a diode
+  beside each of the four pins; a working-tree run of that flow passed the strict deck, ended
+  SIGNOFF OPEN on the same `tool:` row alone and passed `make checks`
+  (`runs/antenna_diodes.rst`), and `runs/signoff.csv` holds its figures. No clean checkout or
+  release run has been made of it, so release 1.2 still carries the flagged gates.
 - Setup margin fell from +0.660 ns on release 1.0 to +0.461 ns. The worst path lies inside the
   readout's gated branch (`u_readout.bin_q[0]` to `u_readout.running_q[1][22]`), through a
   tree of `sg13g2_buf_1` fan-out buffers with slews up to 0.79 ns that the flow's repair left
