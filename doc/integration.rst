@@ -341,3 +341,9 @@ corner, and its sign-off found no DRC marker. These items are open:
   its pad's outside pin.
 - **Timing model.** The spectrum bus has no arc in the Liberty views, for the
   reason given at the top.
+- **Antennas.** The kit's antenna deck, with a diode counted only on the
+  layers where it is joined, flags four gates of releases 1.1 and 1.2 at
+  cumulative ratios of 203 to 255 against 200 (three inside banks 8 and 9
+  behind address pins, one at a flop's reset input). The flow after release
+  1.2 puts a diode beside each of them, and that layout passes the deck, but
+  no release carries it yet.
