@@ -11,13 +11,14 @@ signoff: $(STAMP_DIR)/final.done
 	signoff run signoff/efp_chip.toml --record -j $(NUM_CORES)
 
 # OWN CHECKS ON THE FINAL LAYOUT
-# Scan shift through every chain, memory BIST with and without an injected
-# fault, and the four-state run after reset, on the final netlist, with each
-# of its two bad inputs (TAP reset or core reset left out) seen to fail; chain
-# lengths and leakage; the bench workload on the final netlist, traced over
-# its full-rate window, and the static drop of each rail at 1.25 times the
-# worse of that workload and scan shift; and the clock insertion by branch at
-# the slow and fast corners, on the final database.
+# Scan shift through every chain, with two bad inputs (two chain links
+# exchanged, the scan enable's test mode inverted) seen to fail; memory BIST
+# with and without an injected fault; the four-state run after reset, with
+# each of its two bad inputs (TAP reset or core reset left out) seen to fail;
+# chain lengths and leakage; the bench workload traced over its full-rate
+# window, and the static drop of each rail at 1.25 times the worse of that
+# workload and scan shift; the clock insertion by branch at the slow and fast
+# corners. All on the final netlist and database.
 CHECKS_DIR = $(BUILD_DIR)/checks
 .PHONY: checks
 checks: $(STAMP_DIR)/final.done
@@ -25,6 +26,12 @@ checks: $(STAMP_DIR)/final.done
 	python3 scripts/scan_shift_sim.py --netlist $(RESULTS_DIR)/6_final.v \
 	  --chains $(RESULTS_DIR)/3_scan_definition.json --work $(CHECKS_DIR)/scan_shift \
 	  2>&1 | tee $(CHECKS_DIR)/scan_shift.log
+	python3 scripts/scan_shift_sim.py --netlist $(RESULTS_DIR)/6_final.v --bad links \
+	  --chains $(RESULTS_DIR)/3_scan_definition.json --work $(CHECKS_DIR)/scan_shift_bad_links \
+	  2>&1 | tee $(CHECKS_DIR)/scan_shift_bad_links.log
+	python3 scripts/scan_shift_sim.py --netlist $(RESULTS_DIR)/6_final.v --bad test-mode \
+	  --chains $(RESULTS_DIR)/3_scan_definition.json --work $(CHECKS_DIR)/scan_shift_bad_test_mode \
+	  2>&1 | tee $(CHECKS_DIR)/scan_shift_bad_test_mode.log
 	python3 scripts/mbist_sim.py --netlist $(RESULTS_DIR)/6_final.v --work $(CHECKS_DIR)/mbist \
 	  2>&1 | tee $(CHECKS_DIR)/mbist.log
 	python3 scripts/mbist_sim.py --netlist $(RESULTS_DIR)/6_final.v --work $(CHECKS_DIR)/mbist_fault \

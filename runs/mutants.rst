@@ -84,7 +84,20 @@ inversion, made by hand in a copy of route 8's netlist (``.B(~net8683)`` on
     SCAN SHIFT FAIL 2276 mismatches
     scan shift: 0 passed, 8 failed
 
-This was a single run by hand, not a step of ``make checks``.
+That was a run by hand. Since then ``make checks`` makes the same inversion
+in a copy of the final netlist (``scripts/scan_shift_sim.py --bad
+test-mode``) and passes only if the shift fails. On the working tree's final
+netlist (the antenna-diode build that ``runs/antenna_diodes.rst`` records)
+it gave::
+
+    bad input: test mode inverted at u_core.u_scan_enable.u_and/B
+    scan shift: 0 passed, 8 failed
+    scan shift check caught the bad input
+
+and with the inversion taken out of a scratch copy of the script, the same
+run failed with "SCAN SHIFT FAIL: the bad input was not caught". This checks
+the layout's netlist, not the RTL, so the mutant still survives the
+sign-off's draw.
 
 Mutant 21
 ---------

@@ -20,6 +20,7 @@ SRAM_MODELS = [
 ]
 BENCH = ROOT / "tb" / "scan_shift_tb.sv"
 CHAINS = 8
+SCAN_ENABLE_CELL = "u_core.u_scan_enable.u_and"
 
 # read_liberty leaves out integrated clock gates, so they are modelled here.
 CLOCK_GATE_MODELS = """
@@ -158,13 +159,28 @@ def swap_links(netlist_text, chains):
     return text
 
 
+def invert_test_mode(netlist_text):
+    """Invert the test mode input of the scan enable's AND cell."""
+    name = verilog_name(SCAN_ENABLE_CELL)
+    start = netlist_text.find(" " + name + " (")
+    if start < 0:
+        fail(f"cell {SCAN_ENABLE_CELL} not found in the netlist")
+    end = netlist_text.find(");", start)
+    match = re.search(r"\.B\((.*?)\)\s*[,)]", netlist_text[start:end + 2], re.S)
+    if not match:
+        fail(f"cell {SCAN_ENABLE_CELL} has no B connection in the netlist")
+    print(f"bad input: test mode inverted at {SCAN_ENABLE_CELL}/B")
+    return netlist_text[:start + match.start(1)] + "~" + netlist_text[start + match.start(1):]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Scan shift simulation through every chain of a netlist.")
     parser.add_argument("--netlist", required=True, help="gate-level efp_chip from the stitched or final database")
     parser.add_argument("--chains", required=True, help="scan definition written by the stitch (3_scan_definition.json)")
     parser.add_argument("--work", default="build/scan_shift", help="folder for models, build and logs")
-    parser.add_argument("--swap-links", action="store_true",
-                        help="simulate a copy of the netlist with two chain links exchanged; the run must fail")
+    parser.add_argument("--bad", choices=["links", "test-mode"],
+                        help="simulate a copy of the netlist with two chain links exchanged (links) or the scan "
+                             "enable's test mode input inverted (test-mode); the check passes only if the shift fails")
     parser.add_argument("--seed", type=int, default=1, help="seed of the random start state")
     parser.add_argument("--timeout", type=int, default=270, help="limit for build and run together, in seconds")
     args = parser.parse_args()
@@ -187,8 +203,10 @@ def main():
     netlist_text = netlist.read_text()
     if not re.search(r"^\s*module\s+efp_chip\b", netlist_text, re.M):
         fail(f"{netlist} holds no module efp_chip")
-    if args.swap_links:
+    if args.bad == "links":
         netlist_text = swap_links(netlist_text, chains)
+    elif args.bad == "test-mode":
+        netlist_text = invert_test_mode(netlist_text)
     design = work / "netlist.v"
     design.write_text(netlist_text)
 
@@ -235,6 +253,11 @@ def main():
     failed_chains = sum(1 for line in chain_lines if not line.split()[7] == "0")
     print(f"{cycles} shift cycles at 25 MHz, {time.monotonic() - started:.0f} s")
     print(f"scan shift: {CHAINS - failed_chains} passed, {failed_chains} failed")
+    if args.bad:
+        if len(chain_lines) == CHAINS and failed_chains > 0:
+            print("scan shift check caught the bad input")
+            return 0
+        fail("the bad input was not caught")
     if not passed:
         fail(f"see {work / 'run.log'}")
     print("SCAN SHIFT PASS")
