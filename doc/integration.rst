@@ -330,9 +330,9 @@ analysed.
 Open items
 ==========
 
-The chip is not signed off. Sign-off timing on release 1.1 gives a
+The chip is not signed off. Sign-off timing on releases 1.1 to 1.3 gives a
 setup slack of +0.461 ns and a hold slack of +0.047 ns over every mode and
-corner, and its sign-off found no DRC marker. These items are open:
+corner, and their sign-off found no DRC marker. These items are open:
 
 - **Bond-pad slew.** Under the board loads the kit's bond-pad instances on the
   output nets see up to 5.595 ns on the 4 mA pads and 2.812 ns on the 16 mA
@@ -341,9 +341,10 @@ corner, and its sign-off found no DRC marker. These items are open:
   its pad's outside pin.
 - **Timing model.** The spectrum bus has no arc in the Liberty views, for the
   reason given at the top.
-- **Antennas.** The kit's antenna deck, with a diode counted only on the
-  layers where it is joined, flags four gates of releases 1.1 and 1.2 at
-  cumulative ratios of 203 to 255 against 200 (three inside banks 8 and 9
-  behind address pins, one at a flop's reset input). The flow after release
-  1.2 puts a diode beside each of them, and that layout passes the deck, but
-  no release carries it yet.
+
+The kit's antenna deck, with a diode counted only on the layers where it is
+joined, flagged four gates of releases 1.1 and 1.2 at cumulative ratios of
+203 to 255 against 200 (three inside banks 8 and 9 behind address pins, one at
+a flop's reset input). Release 1.3 has a diode beside each of them and passes
+that deck. The diodes are placed by pin name, so a layout that moves the
+routing must be run through the deck again.

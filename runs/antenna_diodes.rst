@@ -98,7 +98,7 @@ strict deck. It is not a clean checkout, and no release run was made on it.
      - 29,590, 561,559 um2
    * - wire length
      - 2,265,238 um
-     - 2,265,260 um
+     - 2,265,258 um
 
 ``make checks`` passed on the same build (scan shift 8 of 8, MBIST DONE at
 20,519 cycles and the bank 3 fault flagged, four-state with both bad inputs
@@ -109,6 +109,7 @@ release 1.2's by at most 1 ps and 0.01 mW. The sign-off renewed
 Not done
 --------
 
-The fix is in the flow but in no release: release 1.2 carries the 12 flagged
-gate shapes. The pins are listed from this run of the strict deck, so a change
+The fix was in no release when this run was made: release 1.2 carries the 12
+flagged gate shapes. Release 1.3 carries the diodes, and the strict deck passes
+on its GDS (``runs/release_1_3.rst``). The pins are listed from this run of the strict deck, so a change
 that moves the routing must be followed by ``make antenna-strict`` again.

@@ -217,5 +217,15 @@ is standard cells plus macros.
      - +0.047 (signoff)
      - 0
      - 0 router markers; 0 antenna nets; strict deck 0; DRC 0 markers; LVS 25 of 25
-     - 3,203,232
+     - 3,203,231
      - antenna_diodes.rst
+   * - release 1.3
+     - 97f79df, clean checkout, make signoff, make checks, signoff --release, make views, make antenna-strict
+     - routed, ECO with 4 antenna diodes, filled, sealed GDS, same hashes as the eco diodes run; SIGNOFF OPEN (27 pass, electrical open on the tool: row); release run SIGNOFF FAIL on electrical alone, record passes
+     - +0.461 (signoff, slow)
+     - 0
+     - +0.047 (signoff)
+     - 0
+     - 0 router markers; 0 antenna nets (strict deck: pass); DRC 0 markers; LVS 25 of 25
+     - 3,203,231
+     - release_1_3.rst

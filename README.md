@@ -10,24 +10,23 @@ a ring of 70 pads on a die of 5538.7 x 1931.6 um.
 
 ![Routed layout without fill, cells coloured by unit](runs/final_units.png)
 
-The picture shows release 1.1's routed database, which release 1.2 rebuilt with the same hash,
-without fill cells or wires: the ten macros
+The picture shows release 1.3's routed database without fill cells or wires: the ten macros
 in two facing rows, the logic in the channel between them, coloured by unit, the pad ring and
 the seal ring outline. `runs/place_units.png` shows the same placement before the clock tree.
 
-**Status: release 1.2 is commit daa267c (tag v1.2), and it is not signed off.** A clean
-checkout of daa267c ran `make final`, `make signoff`, `make checks`, `signoff run
-signoff/efp_chip.toml --release` and `make views` (`runs/release_1_2.rst`). `make signoff`
-ended SIGNOFF OPEN with 27 checks passing and electrical open, and the release run ended
-SIGNOFF FAIL on electrical alone, with the record check passing. The one row in
-`signoff/pending` is a `tool:` row: the sign-off command refuses the kit's bond-pad instances
-as pad pins, so 21 bond-pad pins stay held to the SDC's 1 ns slew under the board load, and
-`scripts/check_bond_pads.tcl` stands in. `make checks` and `make views` (VIEWS CHECK PASS)
-passed on the same build. No DRC marker is left, with the kit's extra rules, no core pin is
-over a limit, and setup has +0.461 ns at the slow corner. Release 1.2 rebuilt release 1.1's
-databases (commit 6255db1, `runs/release_1_1.rst`) with the same hashes; it differs in the
-Liberty views, which no longer carry the constraints' board driver. The figures below come
-from the release 1.2 build unless a row says otherwise.
+**Status: release 1.3 is commit 97f79df (tag v1.3), and it is not signed off.** A clean
+checkout of 97f79df ran `make final`, `make signoff`, `make checks`, `signoff run
+signoff/efp_chip.toml --release`, `make views` and `make antenna-strict`
+(`runs/release_1_3.rst`). `make signoff` ended SIGNOFF OPEN with 27 checks passing and
+electrical open, and the release run ended SIGNOFF FAIL on electrical alone, with the record
+check passing. The one row in `signoff/pending` is a `tool:` row: the sign-off command refuses
+the kit's bond-pad instances as pad pins, so 21 bond-pad pins stay held to the SDC's 1 ns slew
+under the board load, and `scripts/check_bond_pads.tcl` stands in. `make checks` and `make
+views` (VIEWS CHECK PASS) passed on the same build. No DRC marker is left, with the kit's extra
+rules, no core pin is over a limit, and setup has +0.461 ns at the slow corner. Release 1.3
+differs from release 1.2 (commit daa267c, `runs/release_1_2.rst`) by four antenna diodes that
+the ECO stage places beside the pins that the strict antenna deck flagged on release 1.2, and
+the strict deck passes on its GDS. The figures below come from the release 1.3 build unless a row says otherwise.
 
 **RTL freeze** was declared at commit 5447ab1. One RTL change followed, with its reason from
 a slack report (commit 5d38f72, the sequencer's frame count); the outline of RTL freeze is
@@ -36,35 +35,35 @@ fixed in the flow's settings.
 ## Targets and results
 
 Each row names its run. "Release run" is `signoff run signoff/efp_chip.toml --release` on the
-clean checkout of release 1.2, in full, and "signoff" is `make signoff` on the clean checkout
+clean checkout of release 1.3, in full, and "signoff" is `make signoff` on the clean checkout
 of the release that the row names. Slack is the worst over func, mbist and shift at the slow,
 typical and fast corners, with extracted parasitics and 5% OCV.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns), setup and hold in every mode at slow and fast | setup +0.461 ns (func, slow), hold +0.047 ns (fast) | release 1.2, release run |
-| port timing | ADC and spectrum budgets, port registers near their clock's mean (the sign-off's limit for each clock, 0.5 ns on clk_core, 0.6 ns on clk_adc) | all port budgets met; ADC capture setup +2.646 ns (+2.055 ns on the scan-in paths of adc_data[7:0]), spectrum bus +17.559 ns; clocks 36 of 36 | release 1.2, release run and `make views` |
-| electrical | slew, capacitance and fanout limits | met on every core pin; 21 bond-pad pins over the SDC's 1 ns under the board load (pending, `tool:`) | release 1.2, release run |
+| core clock | 103 MHz (9.708 ns), setup and hold in every mode at slow and fast | setup +0.461 ns (func, slow), hold +0.047 ns (fast) | release 1.3, release run |
+| port timing | ADC and spectrum budgets, port registers near their clock's mean (the sign-off's limit for each clock, 0.5 ns on clk_core, 0.6 ns on clk_adc) | all port budgets met; ADC capture setup +2.646 ns (+2.055 ns on the scan-in paths of adc_data[7:0]), spectrum bus +17.559 ns; clocks 36 of 36 | release 1.3, release run and `make views` |
+| electrical | slew, capacitance and fanout limits | met on every core pin; 21 bond-pad pins over the SDC's 1 ns under the board load (pending, `tool:`) | release 1.3, release run |
 | rate | 2 samples and 8 read-modify-writes per cycle (goals 1.99 and 7.96) | 2.000 samples and 9.94 read-modify-writes per cycle at D = 5 | bench run `rate`, signoff |
-| bench | every run passes, on RTL and on both netlists | 11 of 11 runs (16 of 16 items); gatesim 22 of 22 | release 1.2, release run |
-| coverage | 90% of lines and branches | 3 of 3 coverage items pass (98.9% of lines, 98.0% of branches) | release 1.2, release run |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 | release 1.2, release run |
-| cells | 17,300 planned, set at 34,600 in the specification's limits | 17,204 mapped cells (19,047 with the flow's buffers) | release 1.2, release run size |
-| outline | die at most 10,700,000 um2, fixed at RTL freeze | 5538.72 x 1931.58 um (10,698,481 um2), core 4812.96 x 1205.82 um | release 1.2, release run goals, `scripts/check_floorplan.py` |
-| utilization | 53% at the floorplan | 52.88% at the floorplan, 55.19% routed | release 1.2 |
-| power | workload power over the full-rate window | 114.2 mW, 79.1 mW of it in the macros | release 1.2, release run power |
-| static IR drop | under 1.6% per rail at the workload's power | 0.61% on VSS (6.64 mV) and 0.50% on VDD (5.44 mV) | release 1.2, release run ir |
+| bench | every run passes, on RTL and on both netlists | 11 of 11 runs (16 of 16 items); gatesim 22 of 22 | release 1.3, release run |
+| coverage | 90% of lines and branches | 3 of 3 coverage items pass (98.9% of lines, 98.0% of branches) | release 1.3, release run |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 | release 1.3, release run |
+| cells | 17,300 planned, set at 34,600 in the specification's limits | 17,204 mapped cells (19,047 with the flow's buffers) | release 1.3, release run size |
+| outline | die at most 10,700,000 um2, fixed at RTL freeze | 5538.72 x 1931.58 um (10,698,481 um2), core 4812.96 x 1205.82 um | release 1.3, release run goals, `scripts/check_floorplan.py` |
+| utilization | 53% at the floorplan | 52.88% at the floorplan, 55.19% routed | release 1.3 |
+| power | workload power over the full-rate window | 114.2 mW, 79.1 mW of it in the macros | release 1.3, release run power |
+| static IR drop | under 1.6% per rail at the workload's power | 0.61% on VSS (6.64 mV) and 0.50% on VDD (5.44 mV) | release 1.3, release run ir |
 | scan-shift IR (review S4) | each rail under 2% at 1.25 times the worse of shift and workload | workload 111.0 mW (traced on the final netlist), shift 16.1 mW; worst 6.23 mV on VDD at 1.25 times (0.58% of 1.08 V) | `make checks`, `scripts/shift_power.tcl` |
 | memory BIST | March C- on both ports of every macro, under 40,000 cycles | 20,519 core cycles at the pins on the final netlist (the RTL bench reports 20,663 by its own count); an injected stuck bit in bank 3 is flagged on bank 3 alone | `make checks`, signoff bench |
-| scan | 8 chains within 2%, lockup latch at each domain change | 8 chains of 553 flops, 6 lockup latches; all 8 shift on the final netlist | `make checks` |
-| chain leakage | per-region estimate for the delta-IDDQ program | 12.2 uA in all at the typical corner, 69.3 uA at 125 C (release 1.2) | `make views`, *Ocanaridge-EFP production test* |
+| scan | 8 chains within 2%, lockup latch at each domain change | 8 chains of 553 flops, 6 lockup latches; all 8 shift on the final netlist, and the shift fails with two chain links exchanged or with the scan enable's test mode inverted | `make checks` (the bad inputs on the working tree's netlist, which has release 1.3's hash) |
+| chain leakage | per-region estimate for the delta-IDDQ program | 12.2 uA in all at the typical corner, 69.3 uA at 125 C (release 1.3) | `make views`, *Ocanaridge-EFP production test* |
 | four-state | no control output unknown after reset | pass on RTL (CI) and on the final netlist; with the TAP reset or the core reset left out, both fail | `scripts/four_state.py` |
 | clock tree | IHP fanout of 8, SRAM clock lead of 0.3 ns (R13) | see the clock table below | `make checks`, `scripts/clock_report.tcl` |
-| layout | placement, routing, grid, antennas, LVS | all pass; 0 router markers, 0 antenna nets, LVS 25 of 25 | release 1.2, release run |
-| DRC | no marker | 0 markers with the kit's extra rules; density passes; 842 Pad.fR markers inside the kit's bond pads and I/O cells are not counted by the sign-off | release 1.2, signoff drc |
+| layout | placement, routing, grid, antennas, LVS | all pass; 0 router markers, 0 antenna nets, LVS 25 of 25; the strict antenna deck passes (`make antenna-strict`) | release 1.3, release run |
+| DRC | no marker | 0 markers with the kit's extra rules; density passes; 842 Pad.fR markers inside the kit's bond pads and I/O cells are not counted by the sign-off | release 1.3, signoff drc |
 
 Clock insertion at the pins of each clock's registers, from `scripts/clock_report.tcl` on
-release 1.2 (`make checks`, the same as on release 1.1):
+release 1.3 (`make checks`, the same as on releases 1.1 and 1.2):
 
 | clock | corner | pins | min (ns) | mean (ns) | max (ns) | skew (ns) |
 |---|---|---|---|---|---|---|
@@ -96,7 +95,7 @@ with the readout's gated branch 0.7 ns late.
 - An ECO stage (`make eco`) on the routed database, with each corner extracted and timed on its
   own; on route 6 it took setup from -0.367 to +0.079 ns, and on releases 1.1 and 1.2 it
   cleared 14 slew misses and 2 antenna nets.
-- Power over the workload's full-rate window (114.2 mW on release 1.2, 79.1 mW of it in the macros, against
+- Power over the workload's full-rate window (114.2 mW on release 1.3, 79.1 mW of it in the macros, against
   the Liberty's 84.6 mW for ten banks reading and writing every cycle), and the scan-shift IR
   check on the traced workload.
 - Clock insertion by branch in `scripts/clock_report.tcl`; the readout's gated branch no longer
@@ -112,11 +111,18 @@ with the readout's gated branch 0.7 ns late.
   no width on the netlist's flops.
 - The corner blocks stay in the channel, with the figures of two region trials in the
   specification's floorplan section.
-- Hand-off views and test program data, read back by `make views` on releases 1.0 to 1.2 (VIEWS
+- Hand-off views and test program data, read back by `make views` on releases 1.0 to 1.3 (VIEWS
   CHECK PASS), with the production test and integration notes in `doc/`, which give release
   1.1's figures. Since release 1.2 the Liberty views leave out the constraints' board driver,
   which `write_timing_model` had counted into every arc (0.36 ns on `adc_clk`).
-- The release run's record check passes (release 1.2).
+- The release run's record check passes (releases 1.2 and 1.3).
+- Antennas under the kit's deck with a diode counted only on the layers where it is joined
+  (`make antenna-strict`). On release 1.2's GDS it flagged 12 gate shapes over the ratio of
+  200 (cumulative ratios 203 to 255) on four nets whose drivers join only on Metal4 or Metal5:
+  three behind address pins inside banks 8 and 9 and one flop's reset input. The ECO stage puts
+  a diode beside each of the four pins (`runs/antenna_diodes.rst`), and the deck passes on
+  release 1.3's GDS (`runs/release_1_3.rst`). The pins are named in `flow/eco.mk`, so a change
+  that moves the routing needs the deck again.
 
 ## Open items
 
@@ -126,19 +132,16 @@ with the readout's gated branch 0.7 ns late.
   refused there ("matches no macro or pad pin"), so they stay held to the SDC's 1 ns (worst
   5.6 ns on the 4 mA pads into 5 pF). `scripts/check_bond_pads.tcl` stands in: every bond pad
   is driven by one listed pad and sees no worse slew than its outside pin.
-- Antennas under the strict deck (`make antenna-strict`). On release 1.2's GDS it flags 12
-  gate shapes over the deck's ratio of 200 on Metal3 and above: gates inside banks 8 and 9
-  behind `A_ADDR[9]` (cumulative ratios 250 and 255) and bank 9's `A_ADDR[7]` (233), and the
-  reset input of one bank 8 flop (203), whose drivers join only on Metal4 or Metal5. The
-  sign-off's antenna check and OpenROAD's pass all four nets. The ECO stage now puts a diode
-  beside each of the four pins; a working-tree run of that flow passed the strict deck, ended
-  SIGNOFF OPEN on the same `tool:` row alone and passed `make checks`
-  (`runs/antenna_diodes.rst`), and `runs/signoff.csv` holds its figures. No clean checkout or
-  release run has been made of it, so release 1.2 still carries the flagged gates.
 - Setup margin fell from +0.660 ns on release 1.0 to +0.461 ns. The worst path lies inside the
-  readout's gated branch (`u_readout.bin_q[0]` to `u_readout.running_q[1][22]`), through a
-  tree of `sg13g2_buf_1` fan-out buffers with slews up to 0.79 ns that the flow's repair left
-  as they are.
+  readout's gated branch (`u_readout.bin_q[0]` to `u_readout.running_q[1][22]`). Synthesis
+  merged `bin_q[0]` with `ro_parity_q`, which selects the five 32-bit column multiplexers, and
+  its fan-out passes an `sg13g2_buf_4` into 338 fF and five levels of `sg13g2_buf_1` (3.1 ns,
+  slews up to 0.79 ns) before column 1's comparator. The flow's repair leaves the tree as it
+  is, and the ECO's repair, at a margin of 0.05 ns, acts only on paths below it. A trial of the
+  ECO on a copy of release 1.3's build, repairing below a margin of 0.8 ns, added 5 buffers and
+  took the readout path past 0.491 ns in the ECO's own timing, where an ADC receiver path then
+  limited it. It was stopped before routing and not signed off, and the margin was left as
+  it is.
 - The lock check is not applicable in a clean clone, which lies outside the workspace that
   holds the locked limits. In the workspace `signoff lock` passes on the same limits file.
 - The timing logs of every mode carry STA-1010 warnings ("no common period") for clk_core
@@ -149,10 +152,11 @@ with the readout's gated branch 0.7 ns late.
   OpenROAD at the slow corner with the sign-off's parasitics and each mode's SDC) found no
   path from clk_adc to clk_spec, and no endpoint in func, mbist or shift whose required time exceeds 100 ns.
 - Mutants 3, 8, 20 and 21 survive, and the 'all' draw meets its bar of 26 of 30 exactly. By
-  reading the RTL, none of them changes an output of the RTL; mutant 20 is caught by the scan
-  shift simulation on a netlist with the same change, and the FIFO reset sweeps added for
-  mutant 21 catch a synchronizer that keeps its contents through reset but not the mutant
-  (`runs/mutants.rst`). None was proved equivalent.
+  reading the RTL, none of them changes an output of the RTL; mutant 20's change is caught by
+  the scan shift simulation on the final netlist, which `make checks` now runs as a bad input,
+  and the FIFO reset sweeps added for mutant 21 catch a synchronizer that keeps its contents
+  through reset but not the mutant (`runs/mutants.rst`). A bench check on internal signals is
+  refused by the sign-off's design check. None was proved equivalent.
 - The functional power figures come from a zero-delay run, so glitch power is left out.
 - The SRAM clock lead of 0.3 ns is a slow-corner target, since R13 concerns the slow-corner
   read slack. At the fast corner the lead is smaller: on release 1.1 the macro clock pins
