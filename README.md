@@ -26,7 +26,8 @@ views` (VIEWS CHECK PASS) passed on the same build. No DRC marker is left, with 
 rules, no core pin is over a limit, and setup has +0.461 ns at the slow corner. Release 1.3
 differs from release 1.2 (commit daa267c, `runs/release_1_2.rst`) by four antenna diodes that
 the ECO stage places beside the pins that the strict antenna deck flagged on release 1.2, and
-the strict deck passes on its GDS. The figures below come from the release 1.3 build unless a row says otherwise.
+the strict deck passes on its GDS. The figures below come from the release 1.3 build unless
+a row says otherwise.
 
 **RTL freeze** was declared at commit 5447ab1. One RTL change followed, with its reason from
 a slack report (commit 5d38f72, the sequencer's frame count); the outline of RTL freeze is
