@@ -229,3 +229,13 @@ is standard cells plus macros.
      - 0 router markers; 0 antenna nets (strict deck: pass); DRC 0 markers; LVS 25 of 25
      - 3,203,231
      - release_1_3.rst
+   * - eco margin trial (working tree)
+     - release 1.3's build copied, ECO with repair below a setup margin of 0.8 ns (scratch change, taken back)
+     - ECO repair only, stopped during its detailed routing; not signed off
+     - +0.491 in the ECO's own timing after repair (+0.252 before)
+     - not measured
+     - +0.047 (ECO timing)
+     - not run
+     - not run
+     - not measured
+     - eco_margin_trial.rst

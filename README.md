@@ -142,7 +142,7 @@ with the readout's gated branch 0.7 ns late.
   ECO on a copy of release 1.3's build, repairing below a margin of 0.8 ns, added 5 buffers and
   took the readout path past 0.491 ns in the ECO's own timing, where an ADC receiver path then
   limited it. It was stopped before routing and not signed off, and the margin was left as
-  it is.
+  it is (`runs/eco_margin_trial.rst`).
 - The lock check is not applicable in a clean clone, which lies outside the workspace that
   holds the locked limits. In the workspace `signoff lock` passes on the same limits file.
 - The timing logs of every mode carry STA-1010 warnings ("no common period") for clk_core
