@@ -141,7 +141,7 @@ with the readout's gated branch 0.7 ns late.
   is, and the ECO's repair, at a margin of 0.05 ns, acts only on paths below it. A trial of the
   ECO on a copy of release 1.3's build, repairing below a margin of 0.8 ns, added 5 buffers and
   took the readout path past 0.491 ns in the ECO's own timing, where an ADC receiver path then
-  limited it. It was stopped before routing and not signed off, and the margin was left as
+  limited it. It was stopped during the ECO's routing and not signed off, and the margin was left as
   it is (`runs/eco_margin_trial.rst`).
 - The lock check is not applicable in a clean clone, which lies outside the workspace that
   holds the locked limits. In the workspace `signoff lock` passes on the same limits file.
