@@ -9,16 +9,24 @@ plan found four more cases, S1 to S4. S3 replaced the fix of R6. Every case
 below held for the plan as written, and every fix is part of
 *Ocanaridge-EFP specification*.
 
-The cases were worked at D = 4, the depth planned at the time. The design uses
-D = 5, and the covering runs are at that depth. Bench runs are named by their
-test name, and the cases they load are ``full_rate`` (workload and rate, every
-interval at the shortest legal value), ``mixed`` (refuse, the four reset runs,
-regs_tap, mbist and overflow) and ``near_full`` with ``saturate`` and
-``mixed`` (saturate). Other checks are the sign-off command's checks and the
-project's own scripts. Where a row rests on the routed layout, the check ran
-on release 1.1, a clean checkout of commit 6255db1 built and run through the
-sign-off by ``make signoff`` with ``make checks`` on the same build (run
-record *Release 1.1*).
+The cases were first worked at D = 4, the depth planned at the time, and then
+worked again at D = 5, the depth of the design. No fix depends on D. Where a
+row has a figure that does, it is given at D = 5: R1 and R2 (the shortest
+interval of 103 pairs and the gap of 3 pairs between the windows of one slot),
+R3 (ten intervals), R4 (ten macros cleared in one pass) and S1 (the length of
+a readout). The other rows concern resets, test mode, clocks, constraints,
+routing, timing and the trigger offset, and read the same at both depths.
+
+Bench runs are named by their test name, and the cases they load are
+``full_rate`` (workload and rate, every interval at the shortest legal value),
+``mixed`` (refuse, the four reset runs, regs_tap, mbist and overflow) and
+``near_full`` with ``saturate`` and ``mixed`` (saturate). Other checks are the
+sign-off command's checks and the project's own scripts. Where a row rests on
+the routed layout, the check ran on release 1.3, a clean checkout of commit
+97f79df built and run through the sign-off by ``make signoff`` with ``make
+checks`` on the same build (run record *Release 1.3*). The early check at
+placement is CI's, on commit 08acd7c, whose RTL, constraints and flow are those
+of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +70,8 @@ record *Release 1.1*).
        spectrum and any after a reset or abort are wrong.
      - high
      - A clear pass on both ports follows ``rst_n``, the acquisition reset and
-       an abort, and START is refused until it ends.
+       an abort, and START is refused until it ends. At D = 5 it clears all
+       ten macros in the same 512 cycles.
      - bench runs reset_acq and reset_core (words written through MEM_ADDR
        and MEM_DATA before a reset in mid-run, then a checked acquisition),
        refuse (START during the clear pass), regs_tap (words read back as 0
@@ -142,7 +151,9 @@ record *Release 1.1*).
      - ``DOUT`` is registered at the pin, and the macro clock pins lead by at
        least 0.3 ns as a clock tree target.
      - signoff early check at placement, then signoff timing, func mode, slow
-       corner (layout stage)
+       corner (layout stage). On release 1.3 the worst read path, bank 0's
+       ``A_DOUT[1]``, has +1.192 ns at the slow corner, and the worst on port
+       B +1.246 ns (bank 4).
    * - R14
      - Bin 0 precedes ``push_trig`` by the receiver, FIFO and lane latency plus
        up to one core cycle of synchronizer uncertainty, which the plan did
@@ -161,7 +172,8 @@ record *Release 1.1*).
      - high
      - BUSY covers the time from an accepted START until readout has written
        its last zero, and a START meanwhile is refused and flagged.
-     - bench run refuse (START and settings written during readout)
+     - bench run refuse (START and settings written during readout). At
+       D = 5 a readout lasts 11,265 core cycles (109.4 us).
    * - S2
      - Ending MBIST with ``jtag_trst_n`` leaves words at all ones with no clear
        pass, and a START during MBIST is accepted. Leaving scan mode keeps the
@@ -190,8 +202,10 @@ record *Release 1.1*).
        places than in acquisition, in the east block above all, which has no
        core supply pad on its own edge, so a drop over 1.6% there goes unseen.
      - medium
-     - The static IR analysis runs a second time with scan-shift activity,
-       each rail against the same 1.6%.
+     - The static IR analysis runs a second time with scan-shift activity.
+       Each rail must stay under 2% at 1.25 times the worse of shift and
+       the workload, which is the 1.6% at the workload's power that the
+       sign-off holds.
      - ``scripts/shift_power.tcl`` in ``make checks``: static IR with
        scan-shift activity and with the bench workload traced on the final
        netlist, each rail at 1.25 times the worse of the two against 2%,

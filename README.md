@@ -169,8 +169,6 @@ with the readout's gated branch 0.7 ns late.
   makes them.
 - The Liberty views carry no arc for the spectrum bus, whose clock is made inside the chip;
   its pin timing is given in the integration notes.
-- The design review's cases were worked at D = 4 and not again at D = 5; the runs that cover
-  them are at D = 5.
 - The sign-off's equivalence check compares only with `scan_en` = 0 and leaves out
   `spec_data[7:0]`, which carry the scan outputs; the scan shift simulation covers those
   pins in test mode.
