@@ -190,7 +190,7 @@ $(BUILD_DIR)/final_units.png: $(STAMP_DIR)/final.done $(FLOW_SCRIPTS)/place_imag
 # CI
 # Placement stops by itself on unconstrained endpoints, constraints that
 # match nothing, illegal macros and unconnected supplies. The floorplan
-# check then holds the placed design to the plan.
+# check then holds the placed design to the floorplan and scan targets.
 ci-place: place
 	openroad -python -exit -threads $(NUM_CORES) scripts/check_floorplan.py \
 	  --odb $(RESULTS_DIR)/3_place.odb --floorplan-odb $(RESULTS_DIR)/2_1_floorplan.odb \

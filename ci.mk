@@ -5,10 +5,24 @@ ci:
 
 # SIGN-OFF
 # The machine's sign-off command judges the finished layout and the views of
-# every mode and corner. Its report lands in build/signoff/efp_chip/.
+# every mode and corner, and its report lands in build/signoff/efp_chip/. The
+# own checks and then the strict antenna deck run beside it on the same
+# build, each with its log under checks/. The target fails when any of them
+# fails, after all have ended. The own checks are started by a plain make
+# rather than $$(MAKE), so that make -n does not start them.
 .PHONY: signoff
 signoff: $(STAMP_DIR)/final.done
-	signoff run signoff/efp_chip.toml --record -j $(NUM_CORES)
+	mkdir -p $(CHECKS_DIR)
+	rm -f $(CHECKS_DIR)/own_checks.rc
+	( make --no-print-directory checks > $(CHECKS_DIR)/make_checks.log 2>&1 && \
+	  make --no-print-directory antenna-strict > $(CHECKS_DIR)/make_antenna_strict.log 2>&1; \
+	  echo $$? > $(CHECKS_DIR)/own_checks.rc ) & \
+	signoff run signoff/efp_chip.toml --record -j $(NUM_CORES); signoff_rc=$$?; \
+	wait; \
+	own_rc=$$(cat $(CHECKS_DIR)/own_checks.rc 2>/dev/null || echo missing); \
+	echo "sign-off command exit $$signoff_rc"; \
+	echo "own checks and strict antenna deck exit $$own_rc (make_checks.log, make_antenna_strict.log)"; \
+	test "$$signoff_rc" = 0 && test "$$own_rc" = 0
 
 # OWN CHECKS ON THE FINAL LAYOUT
 # Scan shift through every chain, with two bad inputs (two chain links

@@ -3,7 +3,7 @@ Ocanaridge-EFP integration notes
 ==================================
 
 Ocanaridge-EFP is a single die, ``efp_chip``, 5538.72 x 1931.58 um around a
-core of 4812.96 x 1205.82 um (release 1.1, commit 6255db1, floorplan
+core of 4812.96 x 1205.82 um (release 1.3, commit 97f79df, floorplan
 report), with 70 pads in ``sg13g2`` I/O cells and the kit's 70 x 70 um bond
 pads on TopMetal2.
 It is handed off as the views that ``make views`` writes into
@@ -150,7 +150,7 @@ pads. At the power of either activity that leaves 1.6% of 1.08 V, which is
 17.3 mV on VDD and on VSS separately. The whole budget is spent on the die, so
 the package and board drop comes on top of it and is not covered here.
 
-The first and last figures below are from the sign-off of release 1.1. The
+The first and last figures below are from the sign-off of release 1.3. The
 others are from its ``make checks``, which takes the functional activity from
 the trace of the bench workload and toggles every scan flop on half the shift
 cycles.
@@ -168,7 +168,7 @@ cycles.
    * - scan shift power
      - 16.1 mW
    * - worst static drop at 1.25 times the functional power
-     - 6.2 mV on VDD (0.58% of 1.08 V)
+     - 6.23 mV on VDD (0.58% of 1.08 V)
    * - worst static drop at the sign-off's power
      - 6.64 mV on VSS (0.61%), 5.44 mV on VDD (0.50%)
 
@@ -305,7 +305,7 @@ ADC and spectrum buses
      - 0.711 ns
 
 The figures are the worst over the three corners in the functional mode, from
-the sign-off's timing run on release 1.1. Setup and the ADC hold are worst at
+the sign-off's timing run on release 1.3. Setup and the ADC hold are worst at
 the slow corner, the spectrum hold at the fast one. The ADC figures are the
 worst into the receiver's rising and falling capture registers, both on a
 falling-edge register (``adc_data[3]`` for setup, ``adc_data[4]`` for hold).
@@ -330,9 +330,9 @@ analysed.
 Open items
 ==========
 
-The chip is not signed off. Sign-off timing on releases 1.1 to 1.3 gives a
-setup slack of +0.461 ns and a hold slack of +0.047 ns over every mode and
-corner, and their sign-off found no DRC marker. These items are open:
+The chip is not signed off. Sign-off timing on release 1.3 gives a setup
+slack of +0.461 ns and a hold slack of +0.047 ns over every mode and corner,
+and its sign-off found no DRC marker. These items are open:
 
 - **Bond-pad slew.** Under the board loads the kit's bond-pad instances on the
   output nets see up to 5.595 ns on the 4 mA pads and 2.812 ns on the 16 mA
@@ -343,8 +343,8 @@ corner, and their sign-off found no DRC marker. These items are open:
   reason given at the top.
 
 The kit's antenna deck, with a diode counted only on the layers where it is
-joined, flagged four gates of releases 1.1 and 1.2 at cumulative ratios of
-203 to 255 against 200 (three inside banks 8 and 9 behind address pins, one at
-a flop's reset input). Release 1.3 has a diode beside each of them and passes
+joined, flagged 12 gate shapes on four nets of release 1.2's GDS, which is
+also release 1.1's, at cumulative ratios of 203 to 255 against 200 (three nets
+inside banks 8 and 9 behind address pins, one at a flop's reset input). Release 1.3 has a diode beside each of them and passes
 that deck. The diodes are placed by pin name, so a layout that moves the
 routing must be run through the deck again.

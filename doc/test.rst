@@ -17,8 +17,8 @@ with test mode off. The TAP instructions and registers are specified in
   scan-out pad, its flops in shift order and the place of its lockup latch,
 - ``iddq_regions.csv``, the region table of the delta-IDDQ program.
 
-The chain and region figures below are those of release 1.1 (a clean
-checkout of commit 6255db1, ``make views``), and the simulation results are
+The chain and region figures below are those of release 1.3 (a clean
+checkout of commit 97f79df, ``make views``), and the simulation results are
 from its ``make checks``.
 
 
