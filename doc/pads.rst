@@ -11,12 +11,17 @@ south edges are listed from west to east, and the east and west edges from
 south to north. Scan reuses eight ADC and eight spectrum data pads, so
 ``scan_en`` is the only pad that test adds.
 
-The core supply pads stand in VDD and VSS pairs on the two long edges, next to
-the parts of the core that draw the most current. On the south edge one pair
-sits inside the ADC bus, by the receiver, and one inside the spectrum bus, by
-the formatter and the east end of the macro rows. On the north edge pairs sit
-at both ends, above the sequencer and above the SPI, register and TAP block,
-and one in the middle above the macro rows. One IOVDD and IOVSS pair on every
+The core supply pads stand in VDD and VSS pairs on the two long edges, spread
+along the macro rows and the channel, which draw the most current. On the
+south edge one pair sits inside the ADC bus, toward the west end of the rows,
+and one inside the spectrum bus, toward their east end. On the north edge
+pairs sit at both ends and one in the middle above the macro rows. The pad
+map was drawn when the plan put the receiver, sequencer, formatter and the
+SPI, register and TAP block at the core's ends. These units were then placed
+in the channel (see *Ocanaridge-EFP specification*, Placement of the corner
+blocks), and the supply pads were left where they were, since the pinout is
+that of the previous part and the static drop stays well inside its limit
+(see *Ocanaridge-EFP specification*, Power and IR drop). One IOVDD and IOVSS pair on every
 edge feeds the pad ring, and on the south edge it separates the ADC inputs from
 the 16 mA spectrum drivers.
 

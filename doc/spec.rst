@@ -210,7 +210,7 @@ All three are far below 31,000 cells, and D = 5 comes nearest, so we chose
 D = 5. No logic was added to reach a size. The specification's planned size
 was then corrected to the first synthesis of the flow at D = 5 (about 17,300
 cells), with a setting of twice that, 34,600, because synthesis settings alone
-move the count by half. Release 1.0 maps 17,204 cells.
+move the count by half. Releases 1.0 to 1.3 map 17,204 cells.
 
 .. list-table::
    :header-rows: 1
@@ -695,9 +695,11 @@ merge.
 
 The pair that becomes bin 0 passes the receiver, the FIFO and the lane before
 the trigger leaves. The offset below runs from the ``adc_clk`` edge that
-captures the bin-0 pair to the rising edge of ``push_trig``. It was measured by
-the testbench on every push at the nominal clocks, in zero-delay simulation,
-before pad and board delays.
+captures the bin-0 pair to the rising edge of ``push_trig``. The testbench
+measures it on every push, in zero-delay simulation before pad and board
+delays. The table gives the range over the bench runs that fire pushes at the
+nominal clocks (every run but rate and reset_core) in the sign-off's bench
+check of release 1.3.
 
 .. list-table::
    :header-rows: 1

@@ -45,10 +45,10 @@ is standard cells plus macros.
      - +0.040 (flow, single-corner sessions)
      - 0
      - -0.087
-     - 
-     - 
+     - not measured
+     - not run
      - 3,151,670
-     - 
+     - no record
    * - route 1
      - between 00ef785 and bd3ae3d (one antenna round after detailed route)
      - routed, filled, sealed GDS
@@ -75,10 +75,10 @@ is standard cells plus macros.
      - +0.626 (flow)
      - 0
      - not repaired
-     - 
+     - not measured
      - not run
      - 3,118,885
-     - 
+     - no record
    * - route 3
      - b69b94f
      - routed, filled, sealed GDS

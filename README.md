@@ -22,8 +22,8 @@ electrical open, and the release run ended SIGNOFF FAIL on electrical alone, wit
 check passing. The one row in `signoff/pending` is a `tool:` row: the sign-off command refuses
 the kit's bond-pad instances as pad pins, so 21 bond-pad pins stay held to the SDC's 1 ns slew
 under the board load, and `scripts/check_bond_pads.tcl` stands in. `make checks` and `make
-views` (VIEWS CHECK PASS) passed on the same build. No DRC marker is left, with the kit's extra
-rules, no core pin is over a limit, and setup has +0.461 ns at the slow corner. Release 1.3
+views` (VIEWS CHECK PASS) passed on the same build. The sign-off counts no DRC marker, with the
+kit's extra rules, no core pin is over a limit, and setup has +0.461 ns at the slow corner. Release 1.3
 differs from release 1.2 (commit daa267c, `runs/release_1_2.rst`) by four antenna diodes that
 the ECO stage places beside the pins that the strict antenna deck flagged on release 1.2, and
 the strict deck passes on its GDS. The figures below come from the release 1.3 build unless
@@ -43,7 +43,10 @@ typical and fast corners, with extracted parasitics and 5% OCV.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 103 MHz (9.708 ns), setup and hold in every mode at slow and fast | setup +0.461 ns (func, slow), hold +0.047 ns (fast) | release 1.3, release run |
-| port timing | ADC and spectrum budgets, port registers near their clock's mean (the sign-off's limit for each clock, 0.5 ns on clk_core, 0.6 ns on clk_adc) | all port budgets met; ADC capture setup +2.646 ns (+2.055 ns on the scan-in paths of adc_data[7:0]), spectrum bus +17.559 ns; clocks 36 of 36 | release 1.3, release run and `make views` |
+| port timing | ADC and spectrum budgets, port registers near their clock's mean (the specification's limit for each clock, 0.5 ns on clk_core, 0.6 ns on clk_adc) | all port budgets met; ADC capture setup +2.646 ns (+2.055 ns on the scan-in paths of adc_data[7:0]), spectrum bus +17.559 ns; clocks 36 of 36 | release 1.3, release run and `make views` |
+| push trigger | fixed latency, at most 3 core cycles from sequencer match to pad | `trig_q` 1 cycle after the match, then clock pad to `push_trig` pad within one period: output slack +0.835 ns (slow) | release 1.3, release run |
+| SPI | up to 10 MHz, oversampled | every bench run drives SPI mode 0 at 10 MHz | signoff bench |
+| core and layers | 4:1 rectangle, long side south, Metal1 to TopMetal2 | core 4812.96 x 1205.82 um (3.99:1), routed on Metal1 to TopMetal2 | release 1.3, release run routing, `scripts/check_floorplan.py` |
 | electrical | slew, capacitance and fanout limits | met on every core pin; 21 bond-pad pins over the SDC's 1 ns under the board load (pending, `tool:`) | release 1.3, release run |
 | rate | 2 samples and 8 read-modify-writes per cycle (goals 1.99 and 7.96) | 2.000 samples and 9.94 read-modify-writes per cycle at D = 5 | bench run `rate`, signoff |
 | bench | every run passes, on RTL and on both netlists | 11 of 11 runs (16 of 16 items); gatesim 22 of 22 | release 1.3, release run |
@@ -54,13 +57,13 @@ typical and fast corners, with extracted parasitics and 5% OCV.
 | utilization | 53% at the floorplan | 52.88% at the floorplan, 55.19% routed | release 1.3 |
 | power | workload power over the full-rate window | 114.2 mW, 79.1 mW of it in the macros | release 1.3, release run power |
 | static IR drop | under 1.6% per rail at the workload's power | 0.61% on VSS (6.64 mV) and 0.50% on VDD (5.44 mV) | release 1.3, release run ir |
-| scan-shift IR (review S4) | each rail under 2% at 1.25 times the worse of shift and workload | workload 111.0 mW (traced on the final netlist), shift 16.1 mW; worst 6.23 mV on VDD at 1.25 times (0.58% of 1.08 V) | `make checks`, `scripts/shift_power.tcl` |
-| memory BIST | March C- on both ports of every macro, under 40,000 cycles | 20,519 core cycles at the pins on the final netlist (the RTL bench reports 20,663 by its own count); an injected stuck bit in bank 3 is flagged on bank 3 alone | `make checks`, signoff bench |
-| scan | 8 chains within 2%, lockup latch at each domain change | 8 chains of 553 flops, 6 lockup latches; all 8 shift on the final netlist, and the shift fails with two chain links exchanged or with the scan enable's test mode inverted | `make checks` (the bad inputs on the working tree's netlist, which has release 1.3's hash) |
+| scan-shift IR (review S4) | each rail under 2% at 1.25 times the worse of shift and workload | workload 111.0 mW (traced on the final netlist), shift 16.1 mW; worst 6.23 mV on VDD at 1.25 times (0.58% of 1.08 V). The script's drop at the workload (4.98 mV VDD, 4.86 mV VSS) is below the sign-off's (5.44 and 6.64 mV at 114.2 mW), and the cause was not looked into; 1.25 times the sign-off's worst is 8.30 mV (0.77%) | `make checks`, `scripts/shift_power.tcl` |
+| memory BIST | March C- on both ports of every macro, under 40,000 cycles | 20,480 cycles of march at the macro pins, DONE 20,519 core cycles after the TCK edge that sets RUN on the final netlist (the RTL bench polls every 2 us and first reads DONE at 20,663); an injected stuck bit in bank 3 is flagged on bank 3 alone | `make checks`, signoff bench |
+| scan | 8 chains within 2%, lockup latch at each domain change, each chain's box under a quarter of the core | 8 chains of 553 flops, 6 lockup latches, largest box 4.6% of the core (chain 7); all 8 shift on the final netlist, and the shift fails with two chain links exchanged or with the scan enable's test mode inverted | `make checks` (the bad inputs on the working tree's netlist, which has release 1.3's hash) |
 | chain leakage | per-region estimate for the delta-IDDQ program | 12.2 uA in all at the typical corner, 69.3 uA at 125 C (release 1.3) | `make views`, *Ocanaridge-EFP production test* |
-| four-state | no control output unknown after reset | pass on RTL (CI) and on the final netlist; with the TAP reset or the core reset left out, both fail | `scripts/four_state.py` |
+| four-state | no control output unknown after reset | pass on RTL (CI on a fresh clone of 08acd7c) and on the final netlist; with the TAP reset or the core reset left out, both fail | `scripts/four_state.py` |
 | clock tree | IHP fanout of 8, SRAM clock lead of 0.3 ns (R13) | see the clock table below | `make checks`, `scripts/clock_report.tcl` |
-| layout | placement, routing, grid, antennas, LVS | all pass; 0 router markers, 0 antenna nets, LVS 25 of 25; the strict antenna deck passes (`make antenna-strict`) | release 1.3, release run |
+| layout | placement, routing, grid, antennas, LVS | all pass; 0 router markers, 0 antenna nets, LVS 25 of 25 (the SRAM, pad, bond-pad and I/O filler cells as the kit's black boxes); the strict antenna deck passes (`make antenna-strict`) | release 1.3, release run |
 | DRC | no marker | 0 markers with the kit's extra rules; density passes; 842 Pad.fR markers inside the kit's bond pads and I/O cells are not counted by the sign-off | release 1.3, signoff drc |
 
 Clock insertion at the pins of each clock's registers, from `scripts/clock_report.tcl` on
@@ -185,7 +188,7 @@ read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with pytes
 |---|---|
 | `make synth`, `make floorplan`, `make place` | the flow stages into `build/efp_chip/` |
 | `make cts`, `make route`, `make eco`, `make final` | clock tree, routing, the ECO on the routed database, and the finished GDS with seal ring and fill |
-| `make signoff` | every stage to the GDS, then the whole sign-off with its record (`signoff run signoff/efp_chip.toml --record`) |
+| `make signoff` | every stage to the GDS, then the whole sign-off with its record (`signoff run signoff/efp_chip.toml --record`) and, beside it on the same build, `make checks` followed by `make antenna-strict`; it fails if any of them fails |
 | `make checks` | the own checks on the final layout: scan shift, MBIST with and without a fault, chains and leakage, the traced workload and shift power with IR, clock insertion by branch, bond pads |
 | `make views` | the hand-off views and the test program data, read back against the sign-off's timing |
 | `make antenna-strict` | the kit's antenna deck with a diode counted only on the layers where it is joined, on the final GDS (about an hour) |
