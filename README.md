@@ -172,6 +172,11 @@ with the readout's gated branch 0.7 ns late.
   makes them.
 - The Liberty views carry no arc for the spectrum bus, whose clock is made inside the chip;
   its pin timing is given in the integration notes.
+- The TAP has IEEE 1149.1's state machine, BYPASS and IDCODE, but no boundary-scan register, so
+  EXTEST and SAMPLE/PRELOAD are not provided and a board test sees the chip as a bypass and
+  an IDCODE only. Its updates come half a TCK period later than the standard places them, the
+  IDCODE's manufacturer field is 0, and `jtag_trst_n` has no pull-down, so boards must hold it
+  low (*Ocanaridge-EFP interface*, TAP).
 - The sign-off's equivalence check compares only with `scan_en` = 0 and leaves out
   `spec_data[7:0]`, which carry the scan outputs; the scan shift simulation covers those
   pins in test mode.
