@@ -5,7 +5,8 @@ Design review
 Before design work the plan was reviewed against the requirements by working
 concrete cases through it: operation, limits and mode changes, and budgets.
 R1 to R14 are the findings of that review. A second review of the corrected
-plan found four more cases, S1 to S4. S3 replaced the fix of R6. Every case
+plan found four more cases, S1 to S4. S3 replaced the fix of R6. T1 to T5
+come from a review of two later changes, at the end. Every case
 below held for the plan as written, and every fix is part of
 *Ocanaridge-EFP specification*.
 
@@ -210,3 +211,76 @@ of release 1.3.
        scan-shift activity and with the bench workload traced on the final
        netlist, each rail at 1.25 times the worse of the two against 2%,
        next to signoff ir (layout stage)
+
+Review of the later changes
+===========================
+
+Two changes to the architecture came after the review: the overlap depth of
+D = 5 in place of the planned 4, and the placement of the sequencer, receiver,
+FIFO, formatter, SPI, registers, TAP and MBIST controller in the channel in
+place of the core's ends. They were reviewed in the same way, from the
+requirements and the specification alone. The review found no case that
+breaks the function. The cases that held cover the core and pad budgets at
+D = 5, the setup budgets of ``push_trig``, the ADC and spectrum buses, SPI,
+TCK and scan, slot reuse and address collisions at D = 5, the rate, the
+readout length, the MBIST cycle count with a full readout wait (31,763 cycles
+at most), the register fields for ten macros and intervals, and the macro
+power arithmetic. Its findings are T1 to T5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - The placement comparison uses ideal clocks at the slow corner, so it
+       says nothing of port hold. With the ADC capture registers in the
+       channel, the ``adc_clk`` tree is longer than the data path from the
+       south pads, and the ADC hold budget is 0.45 ns less the flop's hold
+       time.
+     - medium
+     - None to the placement. Hold is judged with propagated clocks at the
+       fast corner by the sign-off, and the specification's placement section
+       now says so and points at the pin figures.
+     - signoff timing, func mode, fast corner, on release 1.3: ADC hold
+       +0.118 ns and spectrum hold +0.711 ns (*Ocanaridge-EFP integration
+       notes*, ADC and spectrum buses)
+   * - T2
+     - The pad map kept the supply pads on a drop that the specification did
+       not state, and the specification still argued from an east block fed
+       from the north and south edges. Ten macros draw 25% more than eight.
+     - medium
+     - The pad map points at the measured drop, and the east-block sentence
+       is replaced.
+     - signoff ir at the workload's power, and ``scripts/shift_power.tcl``
+       with the traced workload and with scan shift (layout stage)
+   * - T3
+     - The requirements give eight macros, eight intervals, four overlapping
+       records and eight read-modify-writes per cycle. At D = 5 the design has
+       ten, ten, five and ten, and only the rate was reconciled.
+     - medium
+     - The specification's overlap depth section states that these are the
+       figures of D = 4, which the accepted range of 3 to 5 scales, and that
+       none of the specification's limits counts macros or intervals.
+     - signoff macros (ten macros placed), bench runs workload and rate at
+       D = 5 with ten intervals
+   * - T4
+     - The specification said that ``trig_q`` sits next to the pad. It is
+       placed in the channel.
+     - low
+     - Corrected. The fixed latency still holds: one register cycle, then
+       the clock-to-pad path within one core period.
+     - signoff timing, port budget of ``push_trig`` in func and mbist (layout
+       stage)
+   * - T5
+     - Stale text: the row ends kept for the west and east blocks, the south
+       strip leading to the two blocks, and "at most 0.6 ns on a port" where
+       the second trial gained 0.68 ns on ``push_trig``.
+     - low
+     - Corrected in the specification's core size, floorplan and placement
+       sections.
+     - none needed (text)

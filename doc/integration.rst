@@ -172,6 +172,11 @@ cycles.
    * - worst static drop at the sign-off's power
      - 6.64 mV on VSS (0.61%), 5.44 mV on VDD (0.50%)
 
+The own check's drop at the traced workload (4.98 mV on VDD, 4.86 mV on VSS)
+is lower than the sign-off's, and we have not looked into why. Taken at 1.25
+times, the sign-off's worst drop gives 8.30 mV (0.77%), also inside the
+limit.
+
 
 Clocks
 ======

@@ -20,8 +20,8 @@ map was drawn when the plan put the receiver, sequencer, formatter and the
 SPI, register and TAP block at the core's ends. These units were then placed
 in the channel (see *Ocanaridge-EFP specification*, Placement of the corner
 blocks), and the supply pads were left where they were, since the pinout is
-that of the previous part and the static drop stays well inside its limit
-(see *Ocanaridge-EFP specification*, Power and IR drop). One IOVDD and IOVSS pair on every
+that of the previous part and the static drop on the routed chip stays well
+inside its limit (see *Ocanaridge-EFP integration notes*, Supplies). One IOVDD and IOVSS pair on every
 edge feeds the pad ring, and on the south edge it separates the ADC inputs from
 the 16 mA spectrum drivers.
 

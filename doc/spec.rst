@@ -180,6 +180,13 @@ default of ``OVERLAP_DEPTH`` in ``efp_chip``, to the value whose first
 synthesis comes nearest to the 31,000 cells that were planned when D was
 chosen. The ID register reports it.
 
+The requirements' figures of eight macros, eight intervals, up to four
+overlapping records and eight read-modify-writes per cycle are those of
+D = 4. Their accepted range of D from 3 to 5, with twice D macros, sets them
+at D = 5 to ten macros, ten intervals, five records and ten read-modify-writes
+(see the table below). None of the specification's limits counts macros or
+intervals.
+
 We synthesized the full chip at each legal depth with Yosys, the SRAM macro as
 a black box, mapped to the SG13G2 standard cells. The counts are before scan
 insertion, clock tree and repair buffers, and include the 70 pads and the 2D
@@ -387,7 +394,9 @@ The floorplan script repeats this sum from the netlist it places, with every
 flip-flop counted at the area of its scan equivalent. We check that it fits:
 
 - The macro rows with 60 um gaps are 5 x 685.49 + 4 x 60 = 3,667 um long and
-  leave about 1.06 mm for the west and east blocks.
+  leave about 1.06 mm at the row ends. The plan kept it for the west and east
+  blocks, and with those placed in the channel it holds repair and clock-tree
+  buffers.
 - Two macro rows are 771 um high and leave about 410 um for the channel, the
   south routing strip and the halos.
 - The south edge has 45 pads of 80 um, 3.6 mm of pad cells along a 4.73 mm
@@ -416,9 +425,9 @@ We run the static analysis twice, each rail against 1.6%:
 - with the activity of scan shift on the final netlist.
 
 The second run is needed because the two currents flow in different places.
-In shift the macros are deselected and every flip-flop toggles, including
-those of the east block, whose rails are fed only from the north and south
-edges.
+In shift the macros are deselected and every flip-flop toggles, so the
+current is drawn by the logic in the channel and not by the macros, and the
+worst drop can sit in another place than in acquisition.
 
 
 Floorplan
@@ -447,7 +456,8 @@ through the macro rows, to the spectrum pads in the south-east.
   channel as well. The readout's minimum chain runs from column 0 in the west
   to column D-1 in the east and ends at the formatter.
 - **South routing strip.** A strip between the south macro row and the core's
-  south edge carries the ADC, spectrum and scan nets to the two blocks. Every
+  south edge carries the ADC, spectrum and scan nets along the edge to the
+  gaps and row ends that lead into the channel. Every
   regional chain starts and ends there, so this strip fills first and is sized
   for those nets.
 - **Over the macros.** The macros block Metal1 to Metal4. Metal5 and TopMetal2
@@ -513,8 +523,12 @@ functional constraints.
      - 16.12
      - not run
 
-The regions gain at most 0.6 ns on a port, and every port meets its
-constraint either way. They stretch the nets between the corner blocks and
+The regions gain at most 0.68 ns on a port (``push_trig`` in the second
+trial), and every port meets its setup constraint either way. Port hold is
+not in the table, because the clocks are ideal there. With propagated clocks
+the sign-off holds every ADC and spectrum port at the fast corner on the
+adopted placement (see *Ocanaridge-EFP integration notes*, ADC and spectrum
+buses). They stretch the nets between the corner blocks and
 the channel across the core instead. The worst paths run from the readout to
 the sequencer and from the FIFO to the lanes, repair adds about 4,900
 buffers, and setup fails on about 600 endpoints. We therefore set no regions.
@@ -687,7 +701,9 @@ Trigger timing
 ==============
 
 ``push_trig`` is driven directly by the sequencer's register ``trig_q``, which
-sits next to the pad. It rises 1 core cycle after the cycle in which the
+is placed in the channel with the sequencer. Its path from the clock pad to
+the ``push_trig`` pad is held to one core period by a port budget of the
+sign-off. It rises 1 core cycle after the cycle in which the
 sequencer matches the push's first pair at the lane outputs, within the three
 cycles that the requirement allows, and the latency is the same for every
 push. The shortest interval is far longer than the pulse, so pulses never
