@@ -693,8 +693,24 @@ is in reset:
 - ``push_trig`` and ``spec_valid`` are low while their domains are in reset.
 
 The testbench applies each reset at its minimum length, alone and together,
-from a random start state, in mid-traffic and in each cycle of a transfer
-between clocks, and makes an access in the first cycle after each reset ends.
+from a random start state and in mid-traffic, and makes an access in the
+first cycle after each reset ends. The pulses are swept across the transfers
+between clocks:
+
+- the ADC word into the FIFO, with ``rst_n`` and ACQ_RESET meeting every read
+  pointer,
+- the start of MBIST from the TAP, with ``jtag_trst_n`` in each cycle of the
+  crossing,
+- the readout handshake to the formatter, with ``rst_n`` and ACQ_RESET in 16
+  consecutive core cycles from two cycles before a request to after both
+  beats, each of the four formatter lags met four times,
+- the SPI frame, with ``rst_n`` in each SCLK cycle of a write frame and of a
+  read frame.
+
+ACQ_RESET is made by two SPI writes, so its shortest pulse is two
+back-to-back frames (about 4.2 us), far longer than its 8-cycle minimum. The
+handshake sweep meets 16 of the 54 combinations of core cycle and formatter
+lag, not all of them.
 
 
 Trigger timing

@@ -96,6 +96,9 @@ module efp_tb;
     .spec_clk    (spec_clk)
   );
 
+  // The host side pulls MISO up, so a pin that the chip leaves undriven reads 1.
+  pullup (spi_miso);
+
   // RUN STATE
   string test = "";
   int    seed = 1;
@@ -151,7 +154,8 @@ module efp_tb;
   // Data changes adc_skew after each adc_clk edge and holds to the next one.
   // adc_clk stops low when adc_run is cleared, at the end of the period
   // that captured word hold_after of the case, and after adc_periods periods
-  // when that is set.
+  // when that is set. Outside the case words every sample is flat_level when
+  // that is set, and random junk otherwise.
   real         adc_period = 20.0;
   real         adc_skew = 2.5;
   bit          adc_run = 1'b1;
@@ -160,12 +164,15 @@ module efp_tb;
   int          feed_next = 0;
   int          feed_words = 0;
   int          hold_after = -1;
+  int          flat_level = -1;
   logic [39:0] case_words [0:WORDS_MAX-1];
   real         rise_time [0:WORDS_MAX-1];
   real         fall_time [0:WORDS_MAX-1];
 
   function automatic logic [39:0] junk_word();
     logic [39:0] word;
+    if (flat_level >= 0)
+      return {4{10'(flat_level)}};
     for (int slot = 0; slot < 4; slot++)
       word[10*slot +: 10] = 10'h300 | 10'($urandom_range(0, 255));
     return word;
@@ -247,18 +254,22 @@ module efp_tb;
 
   // SPECTRUM MONITOR
   // Data leaves on the rising edge of spec_clk, so the falling edge sees it settled.
+  // low_beat_time holds the rising edge that launched each bin's low half.
   int          beat_count = 0;
   int          split_bins = 0;
   logic [15:0] low_beat = 16'h0;
   logic [31:0] got_spectrum [0:BINS-1];
+  real         low_beat_time [0:BINS-1];
   bit          second_beat = 1'b0;
 
   always @(negedge spec_clk)
     if (monitors_on) begin
       if (spec_valid === 1'b1) begin
-        if (!second_beat)
+        if (!second_beat) begin
           low_beat = spec_data;
-        else if (beat_count / 2 < BINS)
+          if (beat_count / 2 < BINS)
+            low_beat_time[beat_count / 2] = $realtime - 2.0 * core_period;
+        end else if (beat_count / 2 < BINS)
           got_spectrum[beat_count / 2] = {spec_data, low_beat};
         second_beat = !second_beat;
         beat_count++;
@@ -267,6 +278,18 @@ module efp_tb;
         second_beat = 1'b0;
       end
     end
+
+  // From a reset that cuts a spectrum until the next start, spec_valid must stay low, and spec_clk
+  // must stay low while rst_n is.
+  bit spec_quiet = 1'b0;
+
+  always @(posedge spec_valid)
+    if (monitors_on && spec_quiet)
+      error("spec_valid rose after a reset cut the spectrum");
+
+  always @(posedge spec_clk)
+    if (monitors_on && spec_quiet && rst_n === 1'b0)
+      error("spec_clk rose while rst_n is low");
 
   task automatic restart_monitors();
     push_count = 0;
@@ -1553,6 +1576,330 @@ module efp_tb;
     acquire_end(1'b1, case_flags());
   endtask
 
+  // READOUT HANDSHAKE
+  // Readout requests a bin every depth + 6 core cycles, and the formatter launches its low half on
+  // the first spec_clk edge after the request, 1 to 4 core cycles later. The lead that fits the
+  // first beats of a spectrum places every later request to the core cycle.
+  localparam int PROBE_BINS = 5;
+  localparam int HANDSHAKE_FIRST = -2;   // core cycles from the request
+  localparam int HANDSHAKE_STEPS = 16;
+
+  int  request_lead = 0;
+  int  flat_frames = 1;
+  int  flat_baseline_even = 0;
+  int  flat_baseline_odd = 0;
+  int  flat_threshold = 0;
+
+  function automatic int bin_period();
+    return depth + 6;
+  endfunction
+
+  // Core cycles from the low beat of bin 0 to the request of bin.
+  function automatic int request_offset(input int bin);
+    return bin_period() * bin - request_lead;
+  endfunction
+
+  function automatic int spec_lag(input int bin);
+    return 4 - (request_offset(bin) % 4 + 4) % 4;
+  endfunction
+
+  function automatic real request_time(input int bin);
+    return low_beat_time[0] + real'(request_offset(bin)) * core_period;
+  endfunction
+
+  task automatic find_requests(input string what);
+    real deadline;
+    int  seen;
+    bit  fits;
+    deadline = $realtime + acquisition_ns();
+    while (beat_count < 2 * PROBE_BINS - 1 && $realtime < deadline)
+      #(20.0);
+    if (beat_count < 2 * PROBE_BINS - 1) begin
+      error($sformatf("%s: %0d spectrum beats, the readout did not start", what, beat_count));
+      return;
+    end
+    for (request_lead = 1; request_lead <= 4; request_lead++) begin
+      fits = 1'b1;
+      for (int bin = 1; bin < PROBE_BINS; bin++) begin
+        seen = int'((low_beat_time[bin] - low_beat_time[0]) / core_period);
+        if (seen != request_offset(bin) + spec_lag(bin))
+          fits = 1'b0;
+      end
+      if (fits)
+        return;
+    end
+    request_lead = 1;
+    error($sformatf("%s: low beats of bins 0 to %0d are not one request every %0d core cycles", what,
+                    PROBE_BINS - 1, bin_period()));
+  endtask
+
+  function automatic int first_bin(input real earliest);
+    int first;
+    first = int'((earliest - low_beat_time[0]) / (real'(bin_period()) * core_period)) + 1;
+    return first < PROBE_BINS ? PROBE_BINS : first;
+  endfunction
+
+  // First bin whose request comes after earliest and whose low beat lags it by lag cycles.
+  function automatic int pick_bin(input real earliest, input int lag);
+    int first;
+    first = first_bin(earliest);
+    for (int bin = first; bin < first + 4; bin++)
+      if (spec_lag(bin) == lag)
+        return bin;
+    return first;
+  endfunction
+
+  function automatic logic [31:0] flat_bin(input int bin);
+    int baseline;
+    int sample;
+    baseline = bin % 2 == 0 ? flat_baseline_even : flat_baseline_odd;
+    sample = flat_level > baseline ? flat_level - baseline : 0;
+    if (sample < flat_threshold)
+      sample = 0;
+    return 32'(flat_frames * sample);
+  endfunction
+
+  // Every bin sent so far carries the flat level, so a word left over from the acquisition
+  // before the last reset shows up here.
+  task automatic check_flat_bins(input string what);
+    int wrong;
+    wrong = 0;
+    for (int bin = 0; bin < beat_count / 2 && bin < BINS; bin++)
+      if (got_spectrum[bin] !== flat_bin(bin)) begin
+        wrong++;
+        if (wrong <= 2)
+          error($sformatf("%s: bin %0d is 0x%08h, 0x%08h expected for flat level %0d", what, bin, got_spectrum[bin],
+                          flat_bin(bin), flat_level));
+      end
+    if (split_bins != 0)
+      error($sformatf("%s: %0d bins with a gap between their two beats", what, split_bins));
+    if (push_count != histograms * flat_frames)
+      error($sformatf("%s: %0d pushes, %0d expected", what, push_count, histograms * flat_frames));
+  endtask
+
+  task automatic start_flat(input int step);
+    flat_level = 150 + (53 * step) % 700;
+    spec_quiet = 1'b0;
+    restart_monitors();
+    width_check = 1'b1;
+    reg_write(REG_CONTROL, START);
+  endtask
+
+  // Bin 1023 of one histogram, which a readout cut early has not reached, is zero after the clear pass.
+  task automatic expect_cleared(input int step, input string what);
+    int histogram;
+    histogram = step % histograms;
+    reg_write(REG_MEM_ADDR, 32'(2 * (histogram % depth) + 1) << 16 | 32'(512 * (histogram / depth) + 511));
+    expect_reg(REG_MEM_DATA, 32'h0, {"bin 1023 after the clear pass, ", what});
+  endtask
+
+  // The reset hits the state of core cycle offset after the request of one bin, for offsets
+  // from before the request to after both beats. In each group of four steps the formatter's
+  // edge lags the request by another number of cycles, so every spec_clk phase meets every
+  // part of the handshake. rst_n falls inside the cycle, and ACQ_RESET takes effect on the
+  // edge that ends it. The ACQ_RESET write is timed from its last SCLK edge, and the first
+  // pulse measures how many core edges the write takes, from the fall of spec_valid in a beat.
+  task automatic handshake_sweep(input bit core_reset);
+    string name;
+    int    write_lag;
+    int    offset;
+    int    bin;
+    int    lag;
+    real   effect;
+    real   last_edge;
+    real   fall;
+    logic [31:0] value;
+    name = core_reset ? "rst_n" : "ACQ_RESET";
+    write_lag = 4;
+    phase = {name, " over the readout handshake"};
+    adc_run = 1'b1;
+    feed_on = 1'b0;
+    hold_after = -1;
+    if (core_reset) begin
+      pulse_rst_n();
+      wait_idle(phase);
+      flat_frames = 1;
+      flat_baseline_even = 0;
+      flat_baseline_odd = 0;
+      flat_threshold = 0;
+    end else begin
+      flat_frames = int'(case_cfg[1]);
+      flat_baseline_even = int'(case_cfg[2][9:0]);
+      flat_baseline_odd = int'(case_cfg[2][25:16]);
+      flat_threshold = int'(case_cfg[3][9:0]);
+    end
+    start_flat(0);
+
+    for (int step = core_reset ? 0 : -1; step < HANDSHAKE_STEPS; step++) begin
+      find_requests(phase);
+      offset = HANDSHAKE_FIRST + step;
+      lag = 1 + (step / 4) % 4;
+
+      // PULSE
+      if (core_reset) begin
+        bin = pick_bin($realtime + 4.0 * core_period, lag);
+        effect = request_time(bin) + (real'(offset) + 0.2 + 0.6 * real'($urandom_range(0, 999)) / 1000.0) * core_period;
+        phase = $sformatf("rst_n in cycle %0d of the handshake of bin %0d, formatter edge at request + %0d",
+                          offset, bin, spec_lag(bin));
+        #(effect - 0.5 - $realtime);
+        check_flat_bins(phase);
+        #(0.5);
+        rst_n = 1'b0;
+        spec_quiet = 1'b1;
+        #(0.5);
+        if (spec_valid !== 1'b0 || spec_clk !== 1'b0 || push_trig !== 1'b0)
+          error($sformatf("spec_valid %b, spec_clk %b, push_trig %b just after rst_n fell", spec_valid, spec_clk,
+                          push_trig));
+        #(RST_MIN_NS - 0.5);
+        rst_n = 1'b1;
+      end else if (step < 0) begin
+        bin = first_bin($realtime + 79.0 * spi_half + 100.0);
+        last_edge = request_time(bin) + (real'(spec_lag(bin)) + 2.5) * core_period;
+        phase = $sformatf("ACQ_RESET timed from the low beat of bin %0d", bin);
+        fork
+          begin
+            #(last_edge - 79.0 * spi_half - $realtime);
+            reg_write(REG_ACQ_RESET, 32'h1);
+            reg_write(REG_ACQ_RESET, 32'h0);
+          end
+          begin
+            #(last_edge - $realtime);
+            check_flat_bins(phase);
+            if (spec_valid !== 1'b1)
+              error("spec_valid low in the middle of a bin, the ACQ_RESET write cannot be timed");
+            wait (spec_valid !== 1'b1);
+            fall = $realtime;
+            spec_quiet = 1'b1;
+            write_lag = int'((fall - last_edge) / core_period + 0.5);
+            note($sformatf("ACQ_RESET takes effect %0d core edges after the last SCLK edge of its write", write_lag));
+            if (write_lag < 1 || write_lag > 4) begin
+              error($sformatf("ACQ_RESET took effect %0.1f ns after the last SCLK edge of its write", fall - last_edge));
+              write_lag = 4;
+            end
+          end
+        join
+      end else begin
+        bin = pick_bin($realtime + 79.0 * spi_half + real'(write_lag + 4) * core_period + 100.0, lag);
+        effect = request_time(bin) + real'(offset + 1) * core_period;
+        last_edge = effect - (real'(write_lag) - 0.5) * core_period;
+        phase = $sformatf("ACQ_RESET in cycle %0d of the handshake of bin %0d, formatter edge at request + %0d",
+                          offset, bin, spec_lag(bin));
+
+        // Two back-to-back writes make the shortest pulse that SPI allows, about 4.2 us, which is
+        // far above the specification's minimum of 8 core cycles.
+        fork
+          begin
+            #(last_edge - 79.0 * spi_half - $realtime);
+            reg_write(REG_ACQ_RESET, 32'h1);
+            reg_write(REG_ACQ_RESET, 32'h0);
+          end
+          begin
+            #(effect - 0.5 - $realtime);
+            check_flat_bins(phase);
+            #(1.0);
+            spec_quiet = 1'b1;
+            if (spec_valid !== 1'b0 || push_trig !== 1'b0)
+              error($sformatf("spec_valid %b, push_trig %b just after ACQ_RESET took effect", spec_valid, push_trig));
+          end
+        join
+      end
+
+      // RECOVERY
+      if (core_reset) begin
+        first_access_after_reset(phase);
+        wait_idle({"clear pass, ", phase});
+      end else begin
+        reg_write(REG_CONTROL, START);
+        reg_read(REG_STATUS, value);
+        if ((value & (ST_BUSY | ST_READOUT | ST_MBIST | ST_ACQ_RESET)) != 0)
+          error($sformatf("%s: STATUS 0x%02h after a start in the first frame after the reset", phase, value));
+        wait_idle({"clear pass, ", phase});
+      end
+      expect_reg(REG_PUSH_COUNT, 32'h0, phase);
+      expect_cleared(step + 1, phase);
+      if (step < HANDSHAKE_STEPS - 1)
+        start_flat(step + 1);
+      expect_flags(core_reset ? 32'h0 : FL_START_REFUSED, phase);
+    end
+
+    phase = {name, " over the readout handshake, checked acquisition"};
+    spec_quiet = 1'b0;
+    flat_level = -1;
+    if (core_reset)
+      program_case();
+    acquire_begin();
+    acquire_end(1'b1, case_flags());
+  endtask
+
+  // SPI FRAMES ACROSS rst_n
+  // rst_n falls reset_at ns after spi_cs_n, or before it when negative. From that fall to the end
+  // of the frame the chip must leave MISO undriven.
+  task automatic frame_across_reset(input logic [7:0] command, input logic [31:0] wdata, input real reset_at);
+    logic [31:0] unused;
+    real         lead;
+    real         released;
+    real         frame_end;
+    int          driven;
+    lead = reset_at < 0.0 ? -reset_at : 0.0;
+    released = $realtime + lead + reset_at + RST_MIN_NS;
+    frame_end = $realtime + lead + 81.0 * spi_half;
+    driven = 0;
+    fork
+      begin
+        #(lead + reset_at);
+        pulse_rst_n();
+      end
+      begin
+        #(lead);
+        spi_frame(command, wdata, unused);
+      end
+      begin
+        #(lead + reset_at + 0.1);
+        while ($realtime < frame_end) begin
+          if (spi_miso !== 1'b1)
+            driven++;
+          #(5.0);
+        end
+      end
+    join
+    if (driven != 0)
+      error($sformatf("spi_miso driven at %0d of its samples after rst_n fell", driven));
+
+    // A frame that starts within 100 ns after rst_n rises may be ignored.
+    if ($realtime < released + 150.0)
+      #(released + 150.0 - $realtime);
+  endtask
+
+  // In step 0 spi_cs_n falls 10 ns before rst_n rises, which leaves the frame all its SCLK edges.
+  // Steps 1 to 40 start the pulse a little after each rising SCLK edge, at four points of that
+  // bit's synchronizer transfer, and step 41 starts it after the write has taken effect, before
+  // spi_cs_n rises.
+  function automatic real frame_reset_at(input int step);
+    if (step == 0)
+      return 10.0 - RST_MIN_NS;
+    if (step > 40)
+      return 79.0 * spi_half + 45.0;
+    return spi_half + 2.0 * spi_half * real'(step - 1) + 4.0 + 8.0 * real'(step % 4);
+  endfunction
+
+  task automatic spi_reset_sweep();
+    logic [31:0] pattern;
+    for (int step = 0; step <= 41; step++) begin
+      phase = $sformatf("rst_n in SCLK cycle %0d of a write frame", step);
+      pattern = 32'h8000_005A | 32'(step) << 8;
+      frame_across_reset({1'b0, REG_FRAMES}, pattern, frame_reset_at(step));
+      expect_reg(REG_FRAMES, 32'h1, {"write frame across rst_n, ", phase});
+      reg_write(REG_FRAMES, 32'h0100_0000 + 32'(step));
+      expect_reg(REG_FRAMES, 32'h0100_0000 + 32'(step), {"first write after ", phase});
+    end
+    for (int step = 0; step <= 41; step++) begin
+      phase = $sformatf("rst_n in SCLK cycle %0d of a read frame", step);
+      frame_across_reset({1'b1, REG_ID}, 32'h0, frame_reset_at(step));
+      expect_reg(REG_ID, {24'h0EF040, 8'(depth)}, {"first read after ", phase});
+    end
+    wait_idle({"clear pass, ", phase});
+  endtask
+
   task automatic run_reset_core();
     int          pushes;
     logic [31:0] value;
@@ -1632,6 +1979,9 @@ module efp_tb;
     phase = "TAP through rst_n";
     pulse_during_shift();
     expect_idcode("IDCODE after rst_n");
+
+    spi_reset_sweep();
+    handshake_sweep(1'b1);
   endtask
 
   task automatic run_reset_acq();
@@ -1745,6 +2095,8 @@ module efp_tb;
     #(0.3 + (core_period - 0.6) * real'($urandom_range(0, 999)) / 1000.0);
     adc_run = 1'b1;
     acquire_end(1'b1, case_flags());
+
+    handshake_sweep(1'b0);
     check_offsets();
   endtask
 
@@ -1930,8 +2282,8 @@ module efp_tb;
       "refuse":      watchdog_ns = 4.0e6;
       "regs_tap":    watchdog_ns = 3.0e6;
       "mbist":       watchdog_ns = 5.0e6;
-      "reset_core":  watchdog_ns = 6.0e6;
-      "reset_acq":   watchdog_ns = 6.0e6;
+      "reset_core":  watchdog_ns = 9.0e6;
+      "reset_acq":   watchdog_ns = 8.0e6;
       "reset_tap":   watchdog_ns = 6.0e6;
       "reset_all":   watchdog_ns = 8.0e6;
       default:       watchdog_ns = 1.0e5;
