@@ -161,7 +161,12 @@ with the readout's gated branch 0.7 ns late.
   and the FIFO reset sweeps added for mutant 21 catch a synchronizer that keeps its contents
   through reset but not the mutant (`runs/mutants.rst`). A bench check on internal signals is
   refused by the sign-off's design check. None was proved equivalent.
-- The functional power figures come from a zero-delay run, so glitch power is left out.
+- The functional power figures come from a zero-delay run, so glitch power is left out. The
+  own IR check's drop at the traced workload is lower than the sign-off's (4.98 against 5.44 mV
+  on VDD, 4.86 against 6.64 mV on VSS), and the cause has not been looked into.
+- The reset sweeps across the readout handshake meet 16 of the 54 combinations of core cycle
+  and formatter lag, and ACQ_RESET, made by two SPI writes, is never shorter than about 4.2 us
+  against its minimum of 8 core cycles (`runs/reset_sweeps.rst`).
 - The SRAM clock lead of 0.3 ns is a slow-corner target, since R13 concerns the slow-corner
   read slack. At the fast corner the lead is smaller: on release 1.1 the macro clock pins
   reach at most 1.068 ns and the pipeline registers start at 1.278 ns; the clock-tree stage's
