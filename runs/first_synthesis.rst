@@ -32,4 +32,6 @@ The flow's own synthesis (ORFS, ABC_AREA = 1) then gave 17,128 cells without
 the 1,755 ABC buffers, 326,598 um2 of cell area and 4,484 flip-flops. The
 specification's limit file states ``cells = 62000`` as twice the planned
 31,000, which loosens signoff's size check; this is listed in signoff/pending
-under its own key, with the count against 1.5 x 31,000.
+under its own key, with the count against 1.5 x 31,000. (Later the
+specification's limit was corrected to 34,600 cells, twice the first
+synthesis at D = 5, and the pending row was removed.)

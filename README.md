@@ -60,7 +60,7 @@ typical and fast corners, with extracted parasitics and 5% OCV.
 | scan-shift IR (review S4) | each rail under 2% at 1.25 times the worse of shift and workload | workload 111.0 mW (traced on the final netlist), shift 16.1 mW; worst 6.23 mV on VDD at 1.25 times (0.58% of 1.08 V). The script's drop at the workload (4.98 mV VDD, 4.86 mV VSS) is below the sign-off's (5.44 and 6.64 mV at 114.2 mW), and the cause was not looked into; 1.25 times the sign-off's worst is 8.30 mV (0.77%) | `make checks`, `scripts/shift_power.tcl` |
 | memory BIST | March C- on both ports of every macro, under 40,000 cycles | 20,480 cycles of march at the macro pins, DONE 20,519 core cycles after the TCK edge that sets RUN on the final netlist (the RTL bench polls every 2 us and first reads DONE at 20,663); an injected stuck bit in bank 3 is flagged on bank 3 alone | `make checks`, signoff bench |
 | scan | 8 chains within 2%, lockup latch at each domain change, each chain's box under a quarter of the core | 8 chains of 553 flops, 6 lockup latches, largest box 4.6% of the core (chain 7); all 8 shift on the final netlist, and the shift fails with two chain links exchanged or with the scan enable's test mode inverted | `make checks` (the bad inputs on the working tree's netlist, which has release 1.3's hash) |
-| chain leakage | per-region estimate for the delta-IDDQ program | 12.2 uA in all at the typical corner, 69.3 uA at 125 C (release 1.3) | `make views`, *Ocanaridge-EFP production test* |
+| chain leakage | per-region estimate for the delta-IDDQ program | 12.2 uA in all at the typical corner, 69.3 uA at 125 C (release 1.3), estimates from the Liberty leakage tables | `make views`, *Ocanaridge-EFP production test* |
 | four-state | no control output unknown after reset | pass on RTL (CI on a fresh clone of 08acd7c) and on the final netlist; with the TAP reset or the core reset left out, both fail | `scripts/four_state.py` |
 | clock tree | IHP fanout of 8, SRAM clock lead of 0.3 ns (R13) | see the clock table below | `make checks`, `scripts/clock_report.tcl` |
 | layout | placement, routing, grid, antennas, LVS | all pass; 0 router markers, 0 antenna nets, LVS 25 of 25 (the SRAM, pad, bond-pad and I/O filler cells as the kit's black boxes); the strict antenna deck passes (`make antenna-strict`) | release 1.3, release run |
