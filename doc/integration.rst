@@ -150,10 +150,11 @@ pads. At the power of either activity that leaves 1.6% of 1.08 V, which is
 17.3 mV on VDD and on VSS separately. The whole budget is spent on the die, so
 the package and board drop comes on top of it and is not covered here.
 
-The first and last figures below are from the sign-off of release 1.3. The
-others are from its ``make checks``, which takes the functional activity from
-the trace of the bench workload and toggles every scan flop on half the shift
-cycles.
+The first and last figures below are from the sign-off of release 1.4. The
+others are from the own check (``scripts/shift_power.tcl``) on the release 1.4
+build, which takes the functional activity from the trace of the bench
+workload and toggles every scan flop on half the shift cycles
+(*Own IR check against the sign-off's ir*).
 
 .. list-table:: Power and drop
    :header-rows: 1
@@ -168,14 +169,13 @@ cycles.
    * - scan shift power
      - 16.1 mW
    * - worst static drop at 1.25 times the functional power
-     - 6.23 mV on VDD (0.58% of 1.08 V)
+     - 8.25 mV on VSS (0.76% of 1.08 V)
    * - worst static drop at the sign-off's power
      - 6.64 mV on VSS (0.61%), 5.44 mV on VDD (0.50%)
 
-The own check's drop at the traced workload (4.98 mV on VDD, 4.86 mV on VSS)
-is lower than the sign-off's, and we have not looked into why. Taken at 1.25
-times, the sign-off's worst drop gives 8.30 mV (0.77%), also inside the
-limit.
+At the traced workload the own check gives 5.38 mV on VDD and 6.60 mV on
+VSS, within 0.07 mV of the sign-off's drop at every cell pin, since both feed
+each rail at the bond pads of its supply pads.
 
 
 Clocks

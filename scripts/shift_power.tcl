@@ -385,11 +385,21 @@ foreach name {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
 }
 
 # SUPPLY PADS
-# Each rail is fed where the straps of its own core supply pads meet the top of the grid. The
-# solver takes square sources, so the straps' extent is tiled with squares of its short side.
+# Each rail is fed at the bond pads of its own core supply pads, which are the net's block pins on
+# the top layer of its grid, so that the pad straps and their via cuts carry the rail's current.
+# The solver joins a source square only to nodes on the net's top layer, or to the nearest one when
+# the square holds none, so a source placed over a strap on a lower layer feeds the ring instead.
 proc pad_sources { block net_name master volts path } {
   set dbu [$block getDbUnitsPerMicron]
   set net [$block findNet $net_name]
+  set top_level 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] } {
+        set top_level [expr { max($top_level, [[$box getTechLayer] getRoutingLevel]) }]
+      }
+    }
+  }
   set handle [open $path w]
   set pads 0
   foreach inst [$block getInsts] {
@@ -397,43 +407,43 @@ proc pad_sources { block net_name master volts path } {
       continue
     }
     set pad [$inst getBBox]
-    set low_x ""
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if { [$box isVia] || [$box getWireShapeType] != "STRIPE" } {
-          continue
+    set pins {}
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if { [$box isVia] || [[$box getTechLayer] getRoutingLevel] != $top_level } {
+            continue
+          }
+          if { [$box xMax] < [$pad xMin] || [$box xMin] > [$pad xMax] || [$box yMax] < [$pad yMin] ||
+               [$box yMin] > [$pad yMax] } {
+            continue
+          }
+          lappend pins $box
         }
-        if { [$box xMax] < [$pad xMin] || [$box xMin] > [$pad xMax] || [$box yMax] < [$pad yMin] ||
-             [$box yMin] > [$pad yMax] } {
-          continue
-        }
-        if { $low_x == "" } {
-          lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] low_x low_y high_x high_y
-        }
-        set low_x [expr { min($low_x, [$box xMin]) }]
-        set low_y [expr { min($low_y, [$box yMin]) }]
-        set high_x [expr { max($high_x, [$box xMax]) }]
-        set high_y [expr { max($high_y, [$box yMax]) }]
       }
     }
-    if { $low_x == "" } {
-      error "[$inst getName] has no strap to the $net_name grid."
+    if { [llength $pins] == 0 } {
+      error "[$inst getName] has no $net_name pin on the top layer of the grid."
     }
-    set width [expr { $high_x - $low_x }]
-    set height [expr { $high_y - $low_y }]
-    set side [expr { min($width, $height) }]
-    set count [expr { int(ceil(double(max($width, $height)) / $side)) }]
-    for { set i 0 } { $i < $count } { incr i } {
-      set along [expr { $count == 1 ? 0.5 : double($i) / ($count - 1) }]
-      if { $width >= $height } {
-        set x [expr { $low_x + $side / 2.0 + $along * ($width - $side) }]
-        set y [expr { ($low_y + $high_y) / 2.0 }]
-      } else {
-        set x [expr { ($low_x + $high_x) / 2.0 }]
-        set y [expr { $low_y + $side / 2.0 + $along * ($height - $side) }]
+
+    # The solver takes square sources, so a pin is tiled with squares of its short side.
+    foreach box $pins {
+      set width [$box getDX]
+      set height [$box getDY]
+      set side [expr { min($width, $height) }]
+      set count [expr { int(ceil(double(max($width, $height)) / $side)) }]
+      for { set i 0 } { $i < $count } { incr i } {
+        set along [expr { $count == 1 ? 0.5 : double($i) / ($count - 1) }]
+        if { $width >= $height } {
+          set x [expr { [$box xMin] + $side / 2.0 + $along * ($width - $side) }]
+          set y [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
+        } else {
+          set x [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
+          set y [expr { [$box yMin] + $side / 2.0 + $along * ($height - $side) }]
+        }
+        puts $handle [format "%.3f,%.3f,%.3f,%.3f" [expr { $x / $dbu }] [expr { $y / $dbu }] \
+          [expr { double($side) / $dbu }] $volts]
       }
-      puts $handle [format "%.3f,%.3f,%.3f,%.3f" [expr { $x / $dbu }] [expr { $y / $dbu }] \
-        [expr { double($side) / $dbu }] $volts]
     }
     incr pads
   }

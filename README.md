@@ -57,7 +57,7 @@ typical and fast corners, with extracted parasitics and 5% OCV.
 | utilization | 53% at the floorplan | 52.88% at the floorplan, 55.19% routed | release 1.3 |
 | power | workload power over the full-rate window | 114.2 mW, 79.1 mW of it in the macros | release 1.3, release run power |
 | static IR drop | under 1.6% per rail at the workload's power | 0.61% on VSS (6.64 mV) and 0.50% on VDD (5.44 mV) | release 1.3, release run ir |
-| scan-shift IR (review S4) | each rail under 2% at 1.25 times the worse of shift and workload | workload 111.0 mW (traced on the final netlist), shift 16.1 mW; worst 6.23 mV on VDD at 1.25 times (0.58% of 1.08 V). The script's drop at the workload (4.98 mV VDD, 4.86 mV VSS) is below the sign-off's (5.44 and 6.64 mV at 114.2 mW), and the cause was not looked into; 1.25 times the sign-off's worst is 8.30 mV (0.77%) | `make checks`, `scripts/shift_power.tcl` |
+| scan-shift IR (review S4) | each rail under 2% at 1.25 times the worse of shift and workload | workload 111.0 mW (traced on the final netlist), shift 16.1 mW; worst 8.25 mV on VSS at 1.25 times (0.76% of 1.08 V). At the workload the script gives 5.38 mV on VDD and 6.60 mV on VSS, against the sign-off's 5.44 and 6.64 mV | `scripts/shift_power.tcl` of the working tree on the release 1.4 build (`runs/ir_compare.rst`) |
 | memory BIST | March C- on both ports of every macro, under 40,000 cycles | 20,480 cycles of march at the macro pins, DONE 20,519 core cycles after the TCK edge that sets RUN on the final netlist (the RTL bench polls every 2 us and first reads DONE at 20,663); an injected stuck bit in bank 3 is flagged on bank 3 alone | `make checks`, signoff bench |
 | scan | 8 chains within 2%, lockup latch at each domain change, each chain's box under a quarter of the core | 8 chains of 553 flops, 6 lockup latches, largest box 4.6% of the core (chain 7); all 8 shift on the final netlist, and the shift fails with two chain links exchanged or with the scan enable's test mode inverted | `make checks` (the bad inputs on the working tree's netlist, which has release 1.3's hash) |
 | chain leakage | per-region estimate for the delta-IDDQ program | 12.2 uA in all at the typical corner, 69.3 uA at 125 C (release 1.3), estimates from the Liberty leakage tables | `make views`, *Ocanaridge-EFP production test* |
@@ -161,9 +161,13 @@ with the readout's gated branch 0.7 ns late.
   and the FIFO reset sweeps added for mutant 21 catch a synchronizer that keeps its contents
   through reset but not the mutant (`runs/mutants.rst`). A bench check on internal signals is
   refused by the sign-off's design check. None was proved equivalent.
-- The functional power figures come from a zero-delay run, so glitch power is left out. The
-  own IR check's drop at the traced workload is lower than the sign-off's (4.98 against 5.44 mV
-  on VDD, 4.86 against 6.64 mV on VSS), and the cause has not been looked into.
+- The functional power figures come from a zero-delay run, so glitch power is left out.
+- The own IR check read lower than the sign-off (4.98 against 5.44 mV on VDD, 4.86 against
+  6.64 mV on VSS on release 1.3) because it fed each rail over the pad straps, and the solver
+  joins a source only to TopMetal2, so the VSS pads' TopMetal1 straps carried no current. It now
+  feeds each rail at its supply pads' bond pads, and on the release 1.4 build comes within
+  0.07 mV of the sign-off at every cell pin (`runs/ir_compare.rst`). Release 1.4's own `make
+  checks` still ran the old script.
 - The reset sweeps across the readout handshake meet 16 of the 54 combinations of core cycle
   and formatter lag, and ACQ_RESET, made by two SPI writes, is never shorter than about 4.2 us
   against its minimum of 8 core cycles (`runs/reset_sweeps.rst`).
