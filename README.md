@@ -161,7 +161,11 @@ with the readout's gated branch 0.7 ns late.
   and the FIFO reset sweeps added for mutant 21 catch a synchronizer that keeps its contents
   through reset but not the mutant (`runs/mutants.rst`). A bench check on internal signals is
   refused by the sign-off's design check. None was proved equivalent.
-- The functional power figures come from a zero-delay run, so glitch power is left out.
+- The functional power figures come from zero-delay runs. A timed run of the workload on the
+  final netlist of the release 1.4 build, with SDF delays at the slow corner, adds 0.15 mW
+  (0.14%) over the full-rate window, most of it in logic ahead of the FIFO and accumulators
+  (`runs/glitch_power.rst`). Only one corner and one seed were run, without OCV, and a glitch
+  is counted at full swing.
 - The own IR check read lower than the sign-off (4.98 against 5.44 mV on VDD, 4.86 against
   6.64 mV on VSS on release 1.3) because it fed each rail over the pad straps, and the solver
   joins a source only to TopMetal2, so the VSS pads' TopMetal1 straps carried no current. It now
