@@ -304,4 +304,12 @@ power session read the Verilator trace under the Icarus scope::
     Error: glitch_power.tcl, 69 workload.vcd annotates 0 of 30173 cell output
     pins, under 95%.
 
-The other two were not tried on a bad input.
+The other two failed together on one bad input, an SDF kept with
+``--reuse-sdf`` in which every IOPATH delay was multiplied by 8 and every
+fourth INTERCONNECT entry named a load pin that no cell has::
+
+    timed: BENCH FAIL 2 errors, first: ID reads 0xffffffff, 407 s
+       15173 x SDF ERROR: Could not find handles for both ports!
+    the timed run ended with BENCH FAIL 2 errors, first: ID reads 0xffffffff
+    Icarus refused 15178 SDF entries, over 1% of them
+    GLITCH POWER FAIL: see the run logs
