@@ -701,16 +701,26 @@ between clocks:
   pointer,
 - the start of MBIST from the TAP, with ``jtag_trst_n`` in each cycle of the
   crossing,
-- the readout handshake to the formatter, with ``rst_n`` and ACQ_RESET in 16
-  consecutive core cycles from two cycles before a request to after both
-  beats, each of the four formatter lags met four times,
+- the readout handshake to the formatter, with ``rst_n`` and ACQ_RESET in
+  each of the D + 6 core cycles of a bin period from two cycles before a
+  request, at each of the four formatter lags,
 - the SPI frame, with ``rst_n`` in each SCLK cycle of a write frame and of a
   read frame.
 
 ACQ_RESET is made by two SPI writes, so its shortest pulse is two
-back-to-back frames (about 4.2 us), far longer than its 8-cycle minimum. The
-handshake sweep meets 16 of the 54 combinations of core cycle and formatter
-lag, not all of them.
+back-to-back frames (about 4.2 us), far longer than its 8-cycle minimum. A later
+cycle of one bin is an earlier cycle of the next, whose lag is one more, so
+the 4 (D + 6) steps of the handshake sweep meet every combination of core
+cycle and formatter lag.
+
+In zero-delay simulation a request made on a core edge that is also a
+``clk_spec`` edge is taken on that same edge, because ``clk_spec`` comes from
+a register and changes after the request. In the chip the hold check of that
+edge keeps the request out, and it is taken one ``clk_spec`` period later.
+The RTL and netlist benches therefore see a formatter lag of 0 to 3 core
+cycles where the chip has 1 to 4. The handshake waits for the acknowledge, so
+only the place of the gaps in the stream differs, and the workload run of the
+final netlist with SDF delays passes the same checks.
 
 
 Trigger timing

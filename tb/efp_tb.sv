@@ -1582,7 +1582,6 @@ module efp_tb;
   // first beats of a spectrum places every later request to the core cycle.
   localparam int PROBE_BINS = 5;
   localparam int HANDSHAKE_FIRST = -2;   // core cycles from the request
-  localparam int HANDSHAKE_STEPS = 16;
 
   int  request_lead = 0;
   int  flat_frames = 1;
@@ -1592,6 +1591,11 @@ module efp_tb;
 
   function automatic int bin_period();
     return depth + 6;
+  endfunction
+
+  // One step for every core cycle of a bin period in each of the four formatter lags.
+  function automatic int handshake_steps();
+    return 4 * bin_period();
   endfunction
 
   // Core cycles from the low beat of bin 0 to the request of bin.
@@ -1693,12 +1697,14 @@ module efp_tb;
     expect_reg(REG_MEM_DATA, 32'h0, {"bin 1023 after the clear pass, ", what});
   endtask
 
-  // The reset hits the state of core cycle offset after the request of one bin, for offsets
-  // from before the request to after both beats. In each group of four steps the formatter's
-  // edge lags the request by another number of cycles, so every spec_clk phase meets every
-  // part of the handshake. rst_n falls inside the cycle, and ACQ_RESET takes effect on the
-  // edge that ends it. The ACQ_RESET write is timed from its last SCLK edge, and the first
-  // pulse measures how many core edges the write takes, from the fall of spec_valid in a beat.
+  // The reset hits the state of core cycle offset after the request of one bin, for the D + 6
+  // offsets of one bin period from two cycles before the request. Each group of D + 6 steps uses
+  // bins of one formatter lag, 1 to 4 in turn, so every cycle of the handshake meets every
+  // spec_clk phase once. A later cycle of one bin is an earlier cycle of the next, whose lag is
+  // one more (4 wraps to 1), so a wider window would only repeat combinations.
+  // rst_n falls inside the cycle, and ACQ_RESET takes effect on the edge that ends it. The
+  // ACQ_RESET write is timed from its last SCLK edge, and the first pulse measures how many core
+  // edges the write takes, from the fall of spec_valid in a beat.
   task automatic handshake_sweep(input bit core_reset);
     string name;
     int    write_lag;
@@ -1709,6 +1715,7 @@ module efp_tb;
     real   last_edge;
     real   fall;
     logic [31:0] value;
+    bit    met [int];   // by cycle and lag
     name = core_reset ? "rst_n" : "ACQ_RESET";
     write_lag = 4;
     phase = {name, " over the readout handshake"};
@@ -1730,10 +1737,10 @@ module efp_tb;
     end
     start_flat(0);
 
-    for (int step = core_reset ? 0 : -1; step < HANDSHAKE_STEPS; step++) begin
+    for (int step = core_reset ? 0 : -1; step < handshake_steps(); step++) begin
       find_requests(phase);
-      offset = HANDSHAKE_FIRST + step;
-      lag = 1 + (step / 4) % 4;
+      offset = HANDSHAKE_FIRST + step % bin_period();
+      lag = 1 + step / bin_period();
 
       // PULSE
       if (core_reset) begin
@@ -1804,6 +1811,11 @@ module efp_tb;
         join
       end
 
+      if (step >= 0) begin
+        met[4 * (offset - HANDSHAKE_FIRST) + spec_lag(bin) - 1] = 1'b1;
+        note(phase);
+      end
+
       // RECOVERY
       if (core_reset) begin
         first_access_after_reset(phase);
@@ -1817,10 +1829,16 @@ module efp_tb;
       end
       expect_reg(REG_PUSH_COUNT, 32'h0, phase);
       expect_cleared(step + 1, phase);
-      if (step < HANDSHAKE_STEPS - 1)
+      if (step < handshake_steps() - 1)
         start_flat(step + 1);
       expect_flags(core_reset ? 32'h0 : FL_START_REFUSED, phase);
     end
+
+    if (met.num() != handshake_steps())
+      error($sformatf("%s met %0d of the %0d combinations of handshake cycle and formatter lag", name, met.num(),
+                      handshake_steps()));
+    else
+      note($sformatf("%s met all %0d combinations of handshake cycle and formatter lag", name, met.num()));
 
     phase = {name, " over the readout handshake, checked acquisition"};
     spec_quiet = 1'b0;

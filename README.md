@@ -172,9 +172,14 @@ with the readout's gated branch 0.7 ns late.
   feeds each rail at its supply pads' bond pads, and on the release 1.4 build comes within
   0.07 mV of the sign-off at every cell pin (`runs/ir_compare.rst`). Release 1.4's own `make
   checks` still ran the old script.
-- The reset sweeps across the readout handshake meet 16 of the 54 combinations of core cycle
-  and formatter lag, and ACQ_RESET, made by two SPI writes, is never shorter than about 4.2 us
-  against its minimum of 8 core cycles (`runs/reset_sweeps.rst`).
+- ACQ_RESET, made by two SPI writes, is never shorter than about 4.2 us against its minimum of
+  8 core cycles. The readout-handshake reset sweeps meet all 44 combinations of bin-period
+  cycle and formatter lag (`runs/reset_sweeps.rst`), run after release 1.4 on its netlists.
+- In zero-delay simulation, RTL and netlist, the formatter takes a request made on a core edge
+  that is also a `clk_spec` edge on that same edge, one `clk_spec` period earlier than the
+  chip, where the hold check of that edge keeps it out. The benches thus see formatter lags of
+  0 to 3 core cycles where the chip has 1 to 4. The handshake waits for the acknowledge, and
+  the timed workload run of `runs/glitch_power.rst` passes the bench.
 - The SRAM clock lead of 0.3 ns is a slow-corner target, since R13 concerns the slow-corner
   read slack. At the fast corner the lead is smaller: on release 1.1 the macro clock pins
   reach at most 1.068 ns and the pipeline registers start at 1.278 ns; the clock-tree stage's
