@@ -239,3 +239,13 @@ is standard cells plus macros.
      - not run
      - not measured
      - eco_margin_trial.rst
+   * - release 1.4
+     - 106907c, clean checkout, make signoff (with make checks and make antenna-strict), signoff --release, make views
+     - routed, ECO with 4 antenna diodes, filled, sealed GDS, same hashes as release 1.3; SIGNOFF OPEN (27 pass, electrical open on the tool: row); release run SIGNOFF FAIL on electrical alone, record passes
+     - +0.461 (signoff, slow)
+     - 0
+     - +0.047 (signoff)
+     - 0
+     - 0 router markers; 0 antenna nets (strict deck: pass); DRC 0 markers; LVS 25 of 25
+     - 3,203,231
+     - release_1_4.rst

@@ -10,24 +10,26 @@ a ring of 70 pads on a die of 5538.7 x 1931.6 um.
 
 ![Routed layout without fill, cells coloured by unit](runs/final_units.png)
 
-The picture shows release 1.3's routed database without fill cells or wires: the ten macros
-in two facing rows, the logic in the channel between them, coloured by unit, the pad ring and
-the seal ring outline. `runs/place_units.png` shows the same placement before the clock tree.
+The picture shows release 1.3's routed database, which release 1.4 rebuilt with the same
+hashes, without fill cells or wires: the ten macros in two facing rows, the logic in the
+channel between them, coloured by unit, the pad ring and the seal ring outline.
+`runs/place_units.png` shows the same placement before the clock tree.
 
-**Status: release 1.3 is commit 97f79df (tag v1.3), and it is not signed off.** A clean
-checkout of 97f79df ran `make final`, `make signoff`, `make checks`, `signoff run
-signoff/efp_chip.toml --release`, `make views` and `make antenna-strict`
-(`runs/release_1_3.rst`). `make signoff` ended SIGNOFF OPEN with 27 checks passing and
+**Status: release 1.4 is commit 106907c, and it is not signed off.** A clean checkout of
+106907c ran `make final`, `make signoff` (the sign-off with its record, `make checks` and
+`make antenna-strict`), `signoff run signoff/efp_chip.toml --release` and `make views`
+(`runs/release_1_4.rst`). `make signoff` ended SIGNOFF OPEN with 27 checks passing and
 electrical open, and the release run ended SIGNOFF FAIL on electrical alone, with the record
 check passing. The one row in `signoff/pending` is a `tool:` row: the sign-off command refuses
 the kit's bond-pad instances as pad pins, so 21 bond-pad pins stay held to the SDC's 1 ns slew
-under the board load, and `scripts/check_bond_pads.tcl` stands in. `make checks` and `make
-views` (VIEWS CHECK PASS) passed on the same build. The sign-off counts no DRC marker, with the
-kit's extra rules, no core pin is over a limit, and setup has +0.461 ns at the slow corner. Release 1.3
-differs from release 1.2 (commit daa267c, `runs/release_1_2.rst`) by four antenna diodes that
-the ECO stage places beside the pins that the strict antenna deck flagged on release 1.2, and
-the strict deck passes on its GDS. The figures below come from the release 1.3 build unless
-a row says otherwise.
+under the board load, and `scripts/check_bond_pads.tcl` stands in. The own checks, the strict
+antenna deck and `make views` (VIEWS CHECK PASS) passed on the same build. The sign-off counts
+no DRC marker, with the kit's extra rules, no core pin is over a limit, and setup has +0.461 ns
+at the slow corner. Release 1.4 has the RTL, constraints and flow of release 1.3 (commit
+97f79df, `runs/release_1_3.rst`), and its databases, GDS and netlist have the same hashes. It
+adds the reset sweeps of the bench, the IR check's feed at the bond pads and the combined
+`make signoff`. The figures below come from the release 1.4 build unless a row says
+otherwise. `.ci/run` passed on a fresh clone of 1454904 with an empty HOME in 654 s.
 
 **RTL freeze** was declared at commit 5447ab1. One RTL change followed, with its reason from
 a slack report (commit 5d38f72, the sequencer's frame count); the outline of RTL freeze is
@@ -36,38 +38,38 @@ fixed in the flow's settings.
 ## Targets and results
 
 Each row names its run. "Release run" is `signoff run signoff/efp_chip.toml --release` on the
-clean checkout of release 1.3, in full, and "signoff" is `make signoff` on the clean checkout
+clean checkout of release 1.4, in full, and "signoff" is `make signoff` on the clean checkout
 of the release that the row names. Slack is the worst over func, mbist and shift at the slow,
 typical and fast corners, with extracted parasitics and 5% OCV.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns), setup and hold in every mode at slow and fast | setup +0.461 ns (func, slow), hold +0.047 ns (fast) | release 1.3, release run |
-| port timing | ADC and spectrum budgets, port registers near their clock's mean (the specification's limit for each clock, 0.5 ns on clk_core, 0.6 ns on clk_adc) | all port budgets met; ADC capture setup +2.646 ns (+2.055 ns on the scan-in paths of adc_data[7:0]), spectrum bus +17.559 ns; clocks 36 of 36 | release 1.3, release run and `make views` |
-| push trigger | fixed latency, at most 3 core cycles from sequencer match to pad | `trig_q` 1 cycle after the match, then clock pad to `push_trig` pad within one period: output slack +0.835 ns (slow) | release 1.3, release run |
+| core clock | 103 MHz (9.708 ns), setup and hold in every mode at slow and fast | setup +0.461 ns (func, slow), hold +0.047 ns (fast) | release 1.4, release run |
+| port timing | ADC and spectrum budgets, port registers near their clock's mean (the specification's limit for each clock, 0.5 ns on clk_core, 0.6 ns on clk_adc) | all port budgets met; ADC capture setup +2.646 ns (+2.055 ns on the scan-in paths of adc_data[7:0]), spectrum bus +17.559 ns; clocks 36 of 36 | release 1.4, release run and `make views` |
+| push trigger | fixed latency, at most 3 core cycles from sequencer match to pad | `trig_q` 1 cycle after the match, then clock pad to `push_trig` pad within one period: output slack +0.835 ns (slow) | release 1.4, release run |
 | SPI | up to 10 MHz, oversampled | every bench run drives SPI mode 0 at 10 MHz | signoff bench |
-| core and layers | 4:1 rectangle, long side south, Metal1 to TopMetal2 | core 4812.96 x 1205.82 um (3.99:1), routed on Metal1 to TopMetal2 | release 1.3, release run routing, `scripts/check_floorplan.py` |
-| electrical | slew, capacitance and fanout limits | met on every core pin; 21 bond-pad pins over the SDC's 1 ns under the board load (pending, `tool:`) | release 1.3, release run |
+| core and layers | 4:1 rectangle, long side south, Metal1 to TopMetal2 | core 4812.96 x 1205.82 um (3.99:1), routed on Metal1 to TopMetal2 | release 1.4, release run routing, `scripts/check_floorplan.py` |
+| electrical | slew, capacitance and fanout limits | met on every core pin; 21 bond-pad pins over the SDC's 1 ns under the board load (pending, `tool:`) | release 1.4, release run |
 | rate | 2 samples and 8 read-modify-writes per cycle (goals 1.99 and 7.96) | 2.000 samples and 9.94 read-modify-writes per cycle at D = 5 | bench run `rate`, signoff |
-| bench | every run passes, on RTL and on both netlists | 11 of 11 runs (16 of 16 items); gatesim 22 of 22 | release 1.3, release run |
-| coverage | 90% of lines and branches | 3 of 3 coverage items pass (98.9% of lines, 98.0% of branches) | release 1.3, release run |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 | release 1.3, release run |
-| cells | 17,300 planned, set at 34,600 in the specification's limits | 17,204 mapped cells (19,047 with the flow's buffers) | release 1.3, release run size |
-| outline | die at most 10,700,000 um2, fixed at RTL freeze | 5538.72 x 1931.58 um (10,698,481 um2), core 4812.96 x 1205.82 um | release 1.3, release run goals, `scripts/check_floorplan.py` |
-| utilization | 53% at the floorplan | 52.88% at the floorplan, 55.19% routed | release 1.3 |
-| power | workload power over the full-rate window | 114.2 mW, 79.1 mW of it in the macros | release 1.3, release run power |
-| static IR drop | under 1.6% per rail at the workload's power | 0.61% on VSS (6.64 mV) and 0.50% on VDD (5.44 mV) | release 1.3, release run ir |
-| scan-shift IR (review S4) | each rail under 2% at 1.25 times the worse of shift and workload | workload 111.0 mW (traced on the final netlist), shift 16.1 mW; worst 8.25 mV on VSS at 1.25 times (0.76% of 1.08 V). At the workload the script gives 5.38 mV on VDD and 6.60 mV on VSS, against the sign-off's 5.44 and 6.64 mV | `scripts/shift_power.tcl` of the working tree on the release 1.4 build (`runs/ir_compare.rst`) |
+| bench | every run passes, on RTL and on both netlists | 11 of 11 runs (16 of 16 items); gatesim 22 of 22 | release 1.4, release run |
+| coverage | 90% of lines and branches | 3 of 3 coverage items pass (98.9% of lines, 98.0% of branches) | release 1.4, release run |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 | release 1.4, release run |
+| cells | 17,300 planned, set at 34,600 in the specification's limits | 17,204 mapped cells (19,047 with the flow's buffers) | release 1.4, release run size |
+| outline | die at most 10,700,000 um2, fixed at RTL freeze | 5538.72 x 1931.58 um (10,698,481 um2), core 4812.96 x 1205.82 um | release 1.4, release run goals, `scripts/check_floorplan.py` |
+| utilization | 53% at the floorplan | 52.88% at the floorplan, 55.19% routed | release 1.4 |
+| power | workload power over the full-rate window | 114.2 mW, 79.1 mW of it in the macros | release 1.4, release run power |
+| static IR drop | under 1.6% per rail at the workload's power | 0.61% on VSS (6.64 mV) and 0.50% on VDD (5.44 mV) | release 1.4, release run ir |
+| scan-shift IR (review S4) | each rail under 2% at 1.25 times the worse of shift and workload | workload 111.0 mW (traced on the final netlist), shift 16.1 mW; worst 8.25 mV on VSS at 1.25 times (0.76% of 1.08 V). At the workload the script gives 5.38 mV on VDD and 6.60 mV on VSS, against the sign-off's 5.44 and 6.64 mV | `make checks` on release 1.4, `scripts/shift_power.tcl` (`runs/ir_compare.rst`) |
 | memory BIST | March C- on both ports of every macro, under 40,000 cycles | 20,480 cycles of march at the macro pins, DONE 20,519 core cycles after the TCK edge that sets RUN on the final netlist (the RTL bench polls every 2 us and first reads DONE at 20,663); an injected stuck bit in bank 3 is flagged on bank 3 alone | `make checks`, signoff bench |
-| scan | 8 chains within 2%, lockup latch at each domain change, each chain's box under a quarter of the core | 8 chains of 553 flops, 6 lockup latches, largest box 4.6% of the core (chain 7); all 8 shift on the final netlist, and the shift fails with two chain links exchanged or with the scan enable's test mode inverted | `make checks` (the bad inputs on the working tree's netlist, which has release 1.3's hash) |
-| chain leakage | per-region estimate for the delta-IDDQ program | 12.2 uA in all at the typical corner, 69.3 uA at 125 C (release 1.3), estimates from the Liberty leakage tables | `make views`, *Ocanaridge-EFP production test* |
-| four-state | no control output unknown after reset | pass on RTL (CI on a fresh clone of 08acd7c) and on the final netlist; with the TAP reset or the core reset left out, both fail | `scripts/four_state.py` |
+| scan | 8 chains within 2%, lockup latch at each domain change, each chain's box under a quarter of the core | 8 chains of 553 flops, 6 lockup latches, largest box 4.6% of the core (chain 7); all 8 shift on the final netlist, and the shift fails with two chain links exchanged or with the scan enable's test mode inverted | `make checks` on release 1.4 |
+| chain leakage | per-region estimate for the delta-IDDQ program | 12.2 uA in all at the typical corner, 69.3 uA at 125 C (releases 1.3 and 1.4), estimates from the Liberty leakage tables | `make views`, *Ocanaridge-EFP production test* |
+| four-state | no control output unknown after reset | pass on RTL (CI on a fresh clone of 1454904) and on the final netlist; with the TAP reset or the core reset left out, both fail | `scripts/four_state.py` |
 | clock tree | IHP fanout of 8, SRAM clock lead of 0.3 ns (R13) | see the clock table below | `make checks`, `scripts/clock_report.tcl` |
-| layout | placement, routing, grid, antennas, LVS | all pass; 0 router markers, 0 antenna nets, LVS 25 of 25 (the SRAM, pad, bond-pad and I/O filler cells as the kit's black boxes); the strict antenna deck passes (`make antenna-strict`) | release 1.3, release run |
-| DRC | no marker | 0 markers with the kit's extra rules; density passes; 842 Pad.fR markers inside the kit's bond pads and I/O cells are not counted by the sign-off | release 1.3, signoff drc |
+| layout | placement, routing, grid, antennas, LVS | all pass; 0 router markers, 0 antenna nets, LVS 25 of 25 (the SRAM, pad, bond-pad and I/O filler cells as the kit's black boxes); the strict antenna deck passes (`make antenna-strict`) | release 1.4, release run |
+| DRC | no marker | 0 markers with the kit's extra rules; density passes; 842 Pad.fR markers inside the kit's bond pads and I/O cells are not counted by the sign-off | release 1.4, signoff drc |
 
 Clock insertion at the pins of each clock's registers, from `scripts/clock_report.tcl` on
-release 1.3 (`make checks`, the same as on releases 1.1 and 1.2):
+release 1.4 (`make checks`, the same as on releases 1.1 to 1.3):
 
 | clock | corner | pins | min (ns) | mean (ns) | max (ns) | skew (ns) |
 |---|---|---|---|---|---|---|
@@ -99,7 +101,7 @@ with the readout's gated branch 0.7 ns late.
 - An ECO stage (`make eco`) on the routed database, with each corner extracted and timed on its
   own; on route 6 it took setup from -0.367 to +0.079 ns, and on releases 1.1 and 1.2 it
   cleared 14 slew misses and 2 antenna nets.
-- Power over the workload's full-rate window (114.2 mW on release 1.3, 79.1 mW of it in the macros, against
+- Power over the workload's full-rate window (114.2 mW on releases 1.3 and 1.4, 79.1 mW of it in the macros, against
   the Liberty's 84.6 mW for ten banks reading and writing every cycle), and the scan-shift IR
   check on the traced workload.
 - Clock insertion by branch in `scripts/clock_report.tcl`; the readout's gated branch no longer
@@ -115,11 +117,16 @@ with the readout's gated branch 0.7 ns late.
   no width on the netlist's flops.
 - The corner blocks stay in the channel, with the figures of two region trials in the
   specification's floorplan section.
-- Hand-off views and test program data, read back by `make views` on releases 1.0 to 1.3 (VIEWS
+- Hand-off views and test program data, read back by `make views` on releases 1.0 to 1.4 (VIEWS
   CHECK PASS), with the production test and integration notes in `doc/`, which give release
   1.1's figures. Since release 1.2 the Liberty views leave out the constraints' board driver,
   which `write_timing_model` had counted into every arc (0.36 ns on `adc_clk`).
-- The release run's record check passes (releases 1.2 and 1.3).
+- The release run's record check passes (releases 1.2 to 1.4).
+- The own IR check read lower than the sign-off (4.98 against 5.44 mV on VDD, 4.86 against
+  6.64 mV on VSS on release 1.3) because it fed each rail over the pad straps, and the solver
+  joins a source only to TopMetal2, so the VSS pads' TopMetal1 straps carried no current. It
+  feeds each rail at its supply pads' bond pads since release 1.4, and comes within 0.07 mV of
+  the sign-off at every cell pin (`runs/ir_compare.rst`).
 - Antennas under the kit's deck with a diode counted only on the layers where it is joined
   (`make antenna-strict`). On release 1.2's GDS it flagged 12 gate shapes over the ratio of
   200 (cumulative ratios 203 to 255) on four nets whose drivers join only on Metal4 or Metal5:
@@ -166,12 +173,6 @@ with the readout's gated branch 0.7 ns late.
   (0.14%) over the full-rate window, most of it in logic ahead of the FIFO and accumulators
   (`runs/glitch_power.rst`). Only one corner and one seed were run, without OCV, and a glitch
   is counted at full swing.
-- The own IR check read lower than the sign-off (4.98 against 5.44 mV on VDD, 4.86 against
-  6.64 mV on VSS on release 1.3) because it fed each rail over the pad straps, and the solver
-  joins a source only to TopMetal2, so the VSS pads' TopMetal1 straps carried no current. It now
-  feeds each rail at its supply pads' bond pads, and on the release 1.4 build comes within
-  0.07 mV of the sign-off at every cell pin (`runs/ir_compare.rst`). Release 1.4's own `make
-  checks` still ran the old script.
 - ACQ_RESET, made by two SPI writes, is never shorter than about 4.2 us against its minimum of
   8 core cycles. The readout-handshake reset sweeps meet all 44 combinations of bin-period
   cycle and formatter lag (`runs/reset_sweeps.rst`), run after release 1.4 on its netlists.
