@@ -25,9 +25,10 @@ Bench runs are named by their test name, and the cases they load are
 sign-off command's checks and the project's own scripts. Where a row rests on
 the routed layout, the check ran on release 1.3, a clean checkout of commit
 97f79df built and run through the sign-off by ``make signoff`` with ``make
-checks`` on the same build (run record *Release 1.3*). The early check at
-placement is CI's, on commit 08acd7c, whose RTL, constraints and flow are those
-of release 1.3.
+checks`` on the same build (run record *Release 1.3*). Release 1.4 (commit
+106907c) rebuilt the same databases and gave the same sign-off figures (run
+record *Release 1.4*). The early check at placement is CI's, on commit
+1454904, whose RTL, constraints and flow are those of both releases.
 
 .. list-table::
    :header-rows: 1

@@ -335,7 +335,7 @@ analysed.
 Open items
 ==========
 
-The chip is not signed off. Sign-off timing on release 1.3 gives a setup
+The chip is not signed off. Sign-off timing on releases 1.3 and 1.4 gives a setup
 slack of +0.461 ns and a hold slack of +0.047 ns over every mode and corner,
 and its sign-off found no DRC marker. These items are open:
 
