@@ -247,8 +247,8 @@ power arithmetic. Its findings are T1 to T5.
      - None to the placement. Hold is judged with propagated clocks at the
        fast corner by the sign-off, and the specification's placement section
        now says so and points at the pin figures.
-     - signoff timing, func mode, fast corner, on release 1.3: ADC hold
-       +0.118 ns and spectrum hold +0.711 ns (*Ocanaridge-EFP integration
+     - signoff timing, func mode, on release 1.3: ADC hold +0.118 ns (slow
+       corner) and spectrum hold +0.711 ns (fast corner) (*Ocanaridge-EFP integration
        notes*, ADC and spectrum buses)
    * - T2
      - The pad map kept the supply pads on a drop that the specification did

@@ -337,7 +337,7 @@ Open items
 
 The chip is not signed off. Sign-off timing on releases 1.3 and 1.4 gives a setup
 slack of +0.461 ns and a hold slack of +0.047 ns over every mode and corner,
-and its sign-off found no DRC marker. These items are open:
+and its sign-off counted no DRC marker with the kit's extra rules. These items are open:
 
 - **Bond-pad slew.** Under the board loads the kit's bond-pad instances on the
   output nets see up to 5.595 ns on the 4 mA pads and 2.812 ns on the 16 mA

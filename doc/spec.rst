@@ -713,14 +713,14 @@ cycle of one bin is an earlier cycle of the next, whose lag is one more, so
 the 4 (D + 6) steps of the handshake sweep meet every combination of core
 cycle and formatter lag.
 
-In zero-delay simulation a request made on a core edge that is also a
+In zero-delay RTL simulation a request made on a core edge that is also a
 ``clk_spec`` edge is taken on that same edge, because ``clk_spec`` comes from
-a register and changes after the request. In the chip the hold check of that
-edge keeps the request out, and it is taken one ``clk_spec`` period later.
-The RTL and netlist benches therefore see a formatter lag of 0 to 3 core
-cycles where the chip has 1 to 4. The handshake waits for the acknowledge, so
-only the place of the gaps in the stream differs, and the workload run of the
-final netlist with SDF delays passes the same checks.
+a register and changes after the request. The constraints time that edge as a
+hold check, so in the chip the request is taken one ``clk_spec`` period later.
+The RTL bench therefore sees a formatter lag of 0 to 3 core cycles where the
+chip has 1 to 4. The handshake waits for the acknowledge, so only the place
+of the gaps in the stream differs. The workload run of the final netlist with
+SDF delays passes its bench, but the reset sweeps were not run with delays.
 
 
 Trigger timing

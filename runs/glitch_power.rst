@@ -13,7 +13,8 @@ power session over the same window.
 Method
 ------
 
-The database is the release build of commit 04e1901 (the build folder's
+The database is a clean build of commit 04e1901, whose databases release 1.4
+rebuilt with the same hashes (the build folder's
 ``6_final.odb``, ``6_final.v`` and ``6_final.spef``, copied after the flow
 had written them and compared by SHA-256 once its log ended with ``final
 rc=0``). ``scripts/glitch_power.py`` does the following.
@@ -272,8 +273,9 @@ Not checked
 - Every glitch that passes is counted as a full-swing transition, and every
   pulse shorter than a path's delay is removed. In silicon a short pulse is
   partly attenuated, which was not modelled.
-- The sign-off's own power check was not run on this database, so its
-  figure is not compared here.
+- The sign-off's power check on the same build gave 114.21 mW from its own
+  simulation, with 2.76 mW in the pads, and was not compared with these
+  figures term by term.
 - Transitions to or from x, which ``read_vcd`` counts as half, were 32,254
   in the zero-delay trace and 33,387 in the timed one. Where they come from
   was not looked into.

@@ -63,6 +63,7 @@ four-state with both bad inputs caught, chains, the traced workload, clock
 insertion (the same table as release 1.3), bond pads, and the IR check with
 the new feed::
 
+    shift      16.07      1.44     0.01  VDD      1.00     0.09  clkbuf_1_0_1_core_clk_regs (2565, 995 um) from 5 pads
     VDD  func        5.38      6.72     0.56     0.62   pass
     VSS  func        6.60      8.25     0.69     0.76   pass
     Worst drop 0.76% of 1.08 V against 2.0%

@@ -139,7 +139,8 @@ Runs
 with the netlists of a clean build of commit 04e1901 (``-D results``), which
 have release 1.4's hashes, on the committed
 bench (before) and on the new one (after), each in its own output folder on
-the same machine. The RTL wall times in the first row come from
+the same machine, which is not the one that gave the first version's times
+above, so the two sets of times differ. The RTL wall times in the first row come from
 ``--only bench`` runs, which have the machine to themselves.
 
 .. list-table::

@@ -119,7 +119,7 @@ with the readout's gated branch 0.7 ns late.
   specification's floorplan section.
 - Hand-off views and test program data, read back by `make views` on releases 1.0 to 1.4 (VIEWS
   CHECK PASS), with the production test and integration notes in `doc/`, which give release
-  1.1's figures. Since release 1.2 the Liberty views leave out the constraints' board driver,
+  1.3's figures. Since release 1.2 the Liberty views leave out the constraints' board driver,
   which `write_timing_model` had counted into every arc (0.36 ns on `adc_clk`).
 - The release run's record check passes (releases 1.2 to 1.4).
 - The own IR check read lower than the sign-off (4.98 against 5.44 mV on VDD, 4.86 against
@@ -169,18 +169,19 @@ with the readout's gated branch 0.7 ns late.
   through reset but not the mutant (`runs/mutants.rst`). A bench check on internal signals is
   refused by the sign-off's design check. None was proved equivalent.
 - The functional power figures come from zero-delay runs. A timed run of the workload on the
-  final netlist of the release 1.4 build, with SDF delays at the slow corner, adds 0.15 mW
+  final netlist of a clean build of 04e1901, which has release 1.4's hashes, with SDF delays at the slow corner, adds 0.15 mW
   (0.14%) over the full-rate window, most of it in logic ahead of the FIFO and accumulators
   (`runs/glitch_power.rst`). Only one corner and one seed were run, without OCV, and a glitch
   is counted at full swing.
 - ACQ_RESET, made by two SPI writes, is never shorter than about 4.2 us against its minimum of
   8 core cycles. The readout-handshake reset sweeps meet all 44 combinations of bin-period
-  cycle and formatter lag (`runs/reset_sweeps.rst`), run after release 1.4 on its netlists.
-- In zero-delay simulation, RTL and netlist, the formatter takes a request made on a core edge
-  that is also a `clk_spec` edge on that same edge, one `clk_spec` period earlier than the
-  chip, where the hold check of that edge keeps it out. The benches thus see formatter lags of
-  0 to 3 core cycles where the chip has 1 to 4. The handshake waits for the acknowledge, and
-  the timed workload run of `runs/glitch_power.rst` passes the bench.
+  cycle and formatter lag (`runs/reset_sweeps.rst`), run after release 1.4 on netlists with its hashes.
+- In zero-delay RTL simulation the formatter takes a request made on a core edge that is also a
+  `clk_spec` edge on that same edge, one `clk_spec` period earlier than the chip, where the
+  constraints time that edge as a hold check. The RTL bench thus sees formatter lags of 0 to 3
+  core cycles where the chip has 1 to 4; the zero-delay netlist runs were not probed. The
+  handshake waits for the acknowledge, and the timed workload run of `runs/glitch_power.rst`
+  passes its bench; the reset sweeps were not run with delays.
 - The SRAM clock lead of 0.3 ns is a slow-corner target, since R13 concerns the slow-corner
   read slack. At the fast corner the lead is smaller: on release 1.1 the macro clock pins
   reach at most 1.068 ns and the pipeline registers start at 1.278 ns; the clock-tree stage's
