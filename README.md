@@ -101,9 +101,9 @@ with the readout's gated branch 0.7 ns late.
 - An ECO stage (`make eco`) on the routed database, with each corner extracted and timed on its
   own; on route 6 it took setup from -0.367 to +0.079 ns, and on releases 1.1 and 1.2 it
   cleared 14 slew misses and 2 antenna nets.
-- Power over the workload's full-rate window (114.2 mW on releases 1.3 and 1.4, 79.1 mW of it in the macros, against
-  the Liberty's 84.6 mW for ten banks reading and writing every cycle), and the scan-shift IR
-  check on the traced workload.
+- Power over the workload's full-rate window (114.2 mW on releases 1.3 and 1.4, 79.1 mW of it
+  in the macros, against the Liberty's 84.6 mW for ten banks reading and writing every cycle),
+  and the scan-shift IR check on the traced workload.
 - Clock insertion by branch in `scripts/clock_report.tcl`; the readout's gated branch no longer
   comes 0.7 ns late, and since release 1.1 no macro clock pin hangs on a leaf far from its
   macro, so the SRAM lead step adds no buffer and bank 5's registers are no longer 0.45 ns late
@@ -140,28 +140,29 @@ with the readout's gated branch 0.7 ns late.
 - Bond-pad slew (`tool:` row, tried again with signoff 1.6d). The output pads' outside pins
   are listed under `timing.macro_pin`, and the sign-off command then holds their board load to
   the pads' delay tables. The kit's bond-pad instances on the same nets (`IO_BOND_*/pad`) are
-  refused there ("matches no macro or pad pin"), so they stay held to the SDC's 1 ns (worst
-  5.6 ns on the 4 mA pads into 5 pF). `scripts/check_bond_pads.tcl` stands in: every bond pad
-  is driven by one listed pad and sees no worse slew than its outside pin.
+  refused there ("matches no macro or pad pin"; the platform's `bondpad_70x70` LEF is CLASS
+  COVER and has no Liberty), so they stay held to the SDC's 1 ns (worst 5.6 ns on the 4 mA
+  pads into 5 pF). `scripts/check_bond_pads.tcl` stands in: every bond pad is driven by one
+  listed pad and sees no worse slew than its outside pin.
 - Setup margin fell from +0.660 ns on release 1.0 to +0.461 ns. The worst path lies inside the
   readout's gated branch (`u_readout.bin_q[0]` to `u_readout.running_q[1][22]`). Synthesis
   merged `bin_q[0]` with `ro_parity_q`, which selects the five 32-bit column multiplexers, and
   its fan-out passes an `sg13g2_buf_4` into 338 fF and five levels of `sg13g2_buf_1` (3.1 ns,
   slews up to 0.79 ns) before column 1's comparator. The flow's repair leaves the tree as it
-  is, and the ECO's repair, at a margin of 0.05 ns, acts only on paths below it. A trial of the
-  ECO on a copy of release 1.3's build, repairing below a margin of 0.8 ns, added 5 buffers and
-  took the readout path past 0.491 ns in the ECO's own timing, where an ADC receiver path then
-  limited it. It was stopped during the ECO's routing and not signed off, and the margin was left as
-  it is (`runs/eco_margin_trial.rst`).
+  is, and the ECO's repair, at a margin of 0.05 ns, acts only on paths below it. A trial of
+  the ECO on a copy of release 1.3's build, repairing below a margin of 0.8 ns, added 5
+  buffers and took the readout path past 0.491 ns in the ECO's own timing, where an ADC
+  receiver path then limited it. It was stopped during the ECO's routing and not signed off,
+  and the margin was left as it is (`runs/eco_margin_trial.rst`).
 - The lock check is not applicable in a clean clone, which lies outside the workspace that
   holds the locked limits. In the workspace `signoff lock` passes on the same limits file.
-- The timing logs of every mode carry STA-1010 warnings ("no common period") for clk_core
-  with clk_adc and with clk_tck. The SDCs bound every path between clk_core and either of
-  them by a `set_max_delay` of one core period. An earlier version of this list said that
-  paths from `adc_data` to a scan chain's first flop in the clk_spec domain were held to a
-  bound of about 2,988 ns. A probe by hand on release 1.0's database (not part of `make`;
-  OpenROAD at the slow corner with the sign-off's parasitics and each mode's SDC) found no
-  path from clk_adc to clk_spec, and no endpoint in func, mbist or shift whose required time exceeds 100 ns.
+- The timing logs of every mode carry STA-1010 warnings ("no common period") for clk_core with
+  clk_adc and with clk_tck. The SDCs bound every path between clk_core and either of them by a
+  `set_max_delay` of one core period. An earlier version of this list said that paths from
+  `adc_data` to a scan chain's first flop in the clk_spec domain were held to a bound of about
+  2,988 ns. A probe by hand on release 1.0's database (not part of `make`; OpenROAD at the
+  slow corner with the sign-off's parasitics and each mode's SDC) found no path from clk_adc
+  to clk_spec, and no endpoint in func, mbist or shift whose required time exceeds 100 ns.
 - Mutants 3, 8, 20 and 21 survive, and the 'all' draw meets its bar of 26 of 30 exactly. By
   reading the RTL, none of them changes an output of the RTL; mutant 20's change is caught by
   the scan shift simulation on the final netlist, which `make checks` now runs as a bad input,
@@ -169,13 +170,14 @@ with the readout's gated branch 0.7 ns late.
   through reset but not the mutant (`runs/mutants.rst`). A bench check on internal signals is
   refused by the sign-off's design check. None was proved equivalent.
 - The functional power figures come from zero-delay runs. A timed run of the workload on the
-  final netlist of a clean build of 04e1901, which has release 1.4's hashes, with SDF delays at the slow corner, adds 0.15 mW
-  (0.14%) over the full-rate window, most of it in logic ahead of the FIFO and accumulators
-  (`runs/glitch_power.rst`). Only one corner and one seed were run, without OCV, and a glitch
-  is counted at full swing.
+  final netlist of a clean build of 04e1901, which has release 1.4's hashes, with SDF delays
+  at the slow corner, adds 0.15 mW (0.14%) over the full-rate window, most of it in logic
+  ahead of the FIFO and accumulators (`runs/glitch_power.rst`). Only one corner and one seed
+  were run, without OCV, and a glitch is counted at full swing.
 - ACQ_RESET, made by two SPI writes, is never shorter than about 4.2 us against its minimum of
   8 core cycles. The readout-handshake reset sweeps meet all 44 combinations of bin-period
-  cycle and formatter lag (`runs/reset_sweeps.rst`), run after release 1.4 on netlists with its hashes.
+  cycle and formatter lag (`runs/reset_sweeps.rst`), run after release 1.4 on netlists with
+  its hashes.
 - In zero-delay RTL simulation the formatter takes a request made on a core edge that is also a
   `clk_spec` edge on that same edge, one `clk_spec` period earlier than the chip, where the
   constraints time that edge as a hold check. The RTL bench thus sees formatter lags of 0 to 3
