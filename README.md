@@ -29,7 +29,8 @@ at the slow corner. Release 1.4 has the RTL, constraints and flow of release 1.3
 97f79df, `runs/release_1_3.rst`), and its databases, GDS and netlist have the same hashes. It
 adds the reset sweeps of the bench, the IR check's feed at the bond pads and the combined
 `make signoff`. The figures below come from the release 1.4 build unless a row says
-otherwise. `.ci/run` passed on a fresh clone of 1454904 with an empty HOME in 654 s.
+otherwise. `.ci/run` passed on fresh clones of 1454904 (654 s, beside the release's sign-off) and of
+4919c3b (515 s), each with an empty HOME.
 
 **RTL freeze** was declared at commit 5447ab1. One RTL change followed, with its reason from
 a slack report (commit 5d38f72, the sequencer's frame count); the outline of RTL freeze is
