@@ -20,6 +20,9 @@
     "rtl/efp_spi.sv",
     "rtl/efp_regs.sv",
     "rtl/efp_tap.sv",
+    "rtl/efp_bscan_input.sv",
+    "rtl/efp_bscan_output.sv",
+    "rtl/efp_boundary.sv",
     "rtl/efp_mbist.sv",
     "rtl/efp_mbist_collar.sv",
     "rtl/efp_core.sv",

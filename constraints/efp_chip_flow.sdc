@@ -103,6 +103,10 @@ set_max_delay 38.8 -from [get_ports scan_en]
 # timed here. The sign-off modes hold it by case analysis.
 set_false_path -through [get_pins u_core.u_tap.test_mode*/Q]
 
+# EXTEST is loaded through the TAP and its pin paths are timed in the boundary-scan mode alone, so
+# the flow holds it off as the functional mode does.
+set_case_analysis 0 [get_pins u_core.u_tap.extest*/Q]
+
 # The scan outputs reach spec_data[7:0] only in test mode, where the shift mode times them against
 # clk_core. Against clk_spec_out they would be held to a capture edge that never applies.
 set_false_path -through [get_pins {u_core.g_scan_out[*].u_scan_out.u_mux/A1}]

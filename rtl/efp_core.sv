@@ -41,6 +41,12 @@ module efp_core #(
 
   // Test control
   logic                          test_mode;
+  logic                          extest;
+  logic                          tap_reset;
+  logic                          bsr_capture;
+  logic                          bsr_shift;
+  logic                          bsr_update;
+  logic                          bsr_tdo;
   logic                          scan_enable;
   logic                          mbist_run;
   logic                          mbist_run_core;
@@ -118,6 +124,11 @@ module efp_core #(
   logic                          ro_req;
   logic                          fmt_ack;
   logic [15:0]                   spec_data_func;
+  logic [15:0]                   spec_data_core;
+  logic                          spec_valid_core;
+  logic                          push_trig_core;
+  logic                          spi_miso_core;
+  logic                          spi_miso_oe_core;
 
   // Banks
   logic [HISTOGRAMS-1:0]         bank_saturated;
@@ -166,8 +177,6 @@ module efp_core #(
     .clk_out (clk_spec)
   );
 
-  assign spec_clk = clk_spec;
-
   // RESETS
   // The acquisition reset bit joins the pad reset at the asynchronous inputs. Test mode passes the
   // pad reset straight through, which keeps the bit from resetting flops during shift.
@@ -214,6 +223,12 @@ module efp_core #(
     .tdo          (jtag_tdo),
     .tdo_oe       (jtag_tdo_oe),
     .test_mode    (test_mode),
+    .extest       (extest),
+    .tap_reset    (tap_reset),
+    .bsr_capture  (bsr_capture),
+    .bsr_shift    (bsr_shift),
+    .bsr_update   (bsr_update),
+    .bsr_tdo      (bsr_tdo),
     .mbist_run    (mbist_run),
     .mbist_active (mbist_active_tck),
     .mbist_done   (mbist_done_tck),
@@ -270,8 +285,8 @@ module efp_core #(
     .spi_cs_n    (spi_cs_n),
     .spi_sclk    (spi_sclk),
     .spi_mosi    (spi_mosi),
-    .spi_miso    (spi_miso),
-    .spi_miso_oe (spi_miso_oe),
+    .spi_miso    (spi_miso_core),
+    .spi_miso_oe (spi_miso_oe_core),
     .reg_wr      (reg_wr),
     .reg_addr    (reg_addr),
     .reg_wdata   (reg_wdata),
@@ -402,7 +417,7 @@ module efp_core #(
     .clear_busy        (clearing),
     .mbist_active      (mbist_active),
     .readout_done      (readout_done),
-    .push_trig         (push_trig),
+    .push_trig         (push_trig_core),
     .start_valid       (start_valid),
     .start_slot        (start_slot),
     .start_high        (start_high),
@@ -591,7 +606,7 @@ module efp_core #(
     .ro_data    (ro_data),
     .fmt_ack    (fmt_ack),
     .spec_data  (spec_data_func),
-    .spec_valid (spec_valid)
+    .spec_valid (spec_valid_core)
   );
 
   // SCAN OUTPUTS
@@ -599,10 +614,44 @@ module efp_core #(
     efp_scan_out u_scan_out (
       .func      (spec_data_func[chain]),
       .test_mode (test_mode),
-      .out       (spec_data[chain])
+      .out       (spec_data_core[chain])
     );
   end
 
-  assign spec_data[15:8] = spec_data_func[15:8];
+  assign spec_data_core[15:8] = spec_data_func[15:8];
+
+  // BOUNDARY SCAN
+  efp_boundary u_boundary (
+    .tck              (jtag_tck),
+    .trst_n           (jtag_trst_n),
+    .tap_reset        (tap_reset),
+    .extest           (extest),
+    .capture          (bsr_capture),
+    .shift            (bsr_shift),
+    .update           (bsr_update),
+    .tdi              (jtag_tdi),
+    .tdo              (bsr_tdo),
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .spi_cs_n         (spi_cs_n),
+    .spi_sclk         (spi_sclk),
+    .spi_mosi         (spi_mosi),
+    .adc_clk          (adc_clk),
+    .adc_data         (adc_data),
+    .push_trig_core   (push_trig_core),
+    .spi_miso_core    (spi_miso_core),
+    .spi_miso_oe_core (spi_miso_oe_core),
+    .spec_data_func   (spec_data_func),
+    .spec_data_core   (spec_data_core),
+    .spec_valid_core  (spec_valid_core),
+    .spec_clk_core    (clk_spec),
+    .push_trig        (push_trig),
+    .spi_miso         (spi_miso),
+    .spi_miso_oe      (spi_miso_oe),
+    .spec_data        (spec_data),
+    .spec_valid       (spec_valid),
+    .spec_clk         (spec_clk)
+  );
 
 endmodule

@@ -9,6 +9,12 @@ module efp_tap #(
   output logic                       tdo,
   output logic                       tdo_oe,
   output logic                       test_mode,
+  output logic                       extest,
+  output logic                       tap_reset,
+  output logic                       bsr_capture,
+  output logic                       bsr_shift,
+  output logic                       bsr_update,
+  input  logic                       bsr_tdo,
   output logic                       mbist_run,
   input  logic                       mbist_active,
   input  logic                       mbist_done,
@@ -17,9 +23,11 @@ module efp_tap #(
 
   localparam int STATUS_BITS = 4 * OVERLAP_DEPTH + 2;
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h1EF0_4001;  // version 1, part 0xEF04, manufacturer 0
+  localparam logic [31:0] IDCODE_VALUE = 32'h2EF0_4001;  // version 2, part 0xEF04, manufacturer 0
 
+  localparam logic [3:0] INSTRUCTION_EXTEST       = 4'b0000;
   localparam logic [3:0] INSTRUCTION_IDCODE       = 4'b0001;
+  localparam logic [3:0] INSTRUCTION_SAMPLE       = 4'b0010;
   localparam logic [3:0] INSTRUCTION_MBIST_CTRL   = 4'b0100;
   localparam logic [3:0] INSTRUCTION_MBIST_STATUS = 4'b0101;
   localparam logic [3:0] INSTRUCTION_SCAN_MODE    = 4'b0110;
@@ -47,8 +55,10 @@ module efp_tap #(
   logic [3:0]  ir_shift_q;
   logic [3:0]  ir_q;
   logic [31:0] dr_shift_q;
+  logic        extest_q;
   logic        test_mode_q;
   logic        mbist_run_q;
+  logic        boundary_selected;
 
   // STATE MACHINE
   always_comb begin
@@ -85,21 +95,41 @@ module efp_tap #(
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift_q <= '0;
-      ir_q       <= INSTRUCTION_IDCODE;
-    end else begin
-      case (state_q)
-        TEST_LOGIC_RESET: ir_q <= INSTRUCTION_IDCODE;
-        CAPTURE_IR:       ir_shift_q <= 4'b0001;
-        SHIFT_IR:         ir_shift_q <= {tdi, ir_shift_q[3:1]};
-        UPDATE_IR:        ir_q <= ir_shift_q;
-        default:          ;
-      endcase
+    end else if (state_q == CAPTURE_IR) begin
+      ir_shift_q <= 4'b0001;
+    end else if (state_q == SHIFT_IR) begin
+      ir_shift_q <= {tdi, ir_shift_q[3:1]};
     end
   end
 
+  // The instruction and the EXTEST select change on the falling edge in Update-IR, and
+  // Test-Logic-Reset restores IDCODE with the pins given back to the core.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      ir_q     <= INSTRUCTION_IDCODE;
+      extest_q <= 1'b0;
+    end else if (state_q == TEST_LOGIC_RESET) begin
+      ir_q     <= INSTRUCTION_IDCODE;
+      extest_q <= 1'b0;
+    end else if (state_q == UPDATE_IR) begin
+      ir_q     <= ir_shift_q;
+      extest_q <= (ir_shift_q == INSTRUCTION_EXTEST);
+    end
+  end
+
+  assign extest = extest_q;
+
+  // BOUNDARY-SCAN REGISTER CONTROL
+  assign boundary_selected = (ir_q == INSTRUCTION_EXTEST) || (ir_q == INSTRUCTION_SAMPLE);
+  assign tap_reset         = (state_q == TEST_LOGIC_RESET);
+  assign bsr_capture       = boundary_selected && (state_q == CAPTURE_DR);
+  assign bsr_shift         = boundary_selected && (state_q == SHIFT_DR);
+  assign bsr_update        = boundary_selected && (state_q == UPDATE_DR);
+
   // DATA REGISTERS
-  // One shift register serves every instruction. Its length follows the instruction, and every
-  // unused code selects the one-bit bypass path.
+  // One shift register serves every instruction but EXTEST and SAMPLE/PRELOAD, which select the
+  // boundary-scan register. Its length follows the instruction, and every unused code selects the
+  // one-bit bypass path.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       dr_shift_q <= '0;
@@ -121,15 +151,16 @@ module efp_tap #(
   end
 
   // CONTROL BITS
-  // The bits are updated on the rising edge that leaves Update-DR, half a TCK period after the
-  // falling edge that the standard names.
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Loading EXTEST clears the scan mode bit, so that test mode and EXTEST are never on together.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       test_mode_q <= 1'b0;
       mbist_run_q <= 1'b0;
     end else if (state_q == TEST_LOGIC_RESET) begin
       test_mode_q <= 1'b0;
       mbist_run_q <= 1'b0;
+    end else if (state_q == UPDATE_IR && ir_shift_q == INSTRUCTION_EXTEST) begin
+      test_mode_q <= 1'b0;
     end else if (state_q == UPDATE_DR && ir_q == INSTRUCTION_SCAN_MODE) begin
       test_mode_q <= dr_shift_q[0];
     end else if (state_q == UPDATE_DR && ir_q == INSTRUCTION_MBIST_CTRL) begin
@@ -149,6 +180,8 @@ module efp_tap #(
       tdo_oe <= (state_q == SHIFT_IR) || (state_q == SHIFT_DR);
       if (state_q == SHIFT_IR) begin
         tdo <= ir_shift_q[0];
+      end else if (state_q == SHIFT_DR && boundary_selected) begin
+        tdo <= bsr_tdo;
       end else if (state_q == SHIFT_DR) begin
         tdo <= dr_shift_q[0];
       end

@@ -1,12 +1,13 @@
 # SCAN FLOPS
 # Flops are swapped for their scan twins here, so that placement and its
 # timing see the scan cells. It must run before the power grid, since
-# scan_replace fails on IHP once the grid exists. The TAP and the two flops
-# of each reset synchronizer stay plain, because no chain passes through them.
+# scan_replace fails on IHP once the grid exists. The TAP, the boundary-scan
+# register and the two flops of each reset synchronizer stay plain, because no
+# chain passes through them.
 set block [ord::get_db_block]
 set plain_flops {}
 foreach inst [$block getInsts] {
-  if { [regexp {u_rst_sync[a-z_]*\.sync_q[12]|\mu_tap\.} [$inst getName]] } {
+  if { [regexp {u_rst_sync[a-z_]*\.sync_q[12]|\mu_tap\.|\mu_boundary\.} [$inst getName]] } {
     lappend plain_flops $inst
     $inst setDoNotTouch true
   }
