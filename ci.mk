@@ -29,13 +29,15 @@ signoff: $(STAMP_DIR)/final.done
 # exchanged, the scan enable's test mode inverted) seen to fail; memory BIST
 # with and without an injected fault; the four-state run after reset, with
 # each of its two bad inputs (TAP reset or core reset left out) seen to fail;
+# SAMPLE/PRELOAD and EXTEST driven from the BSDL alone, with a copy of the
+# BSDL that exchanges two cells seen to fail;
 # chain lengths and leakage; the bench workload traced over its full-rate
 # window, and the static drop of each rail at 1.25 times the worse of that
 # workload and scan shift; the clock insertion by branch at the slow and fast
 # corners. All on the final netlist and database.
 CHECKS_DIR = $(BUILD_DIR)/checks
 .PHONY: checks
-checks: $(STAMP_DIR)/final.done
+checks: $(STAMP_DIR)/final.done $(BSDL_FILE)
 	mkdir -p $(CHECKS_DIR)
 	python3 scripts/scan_shift_sim.py --netlist $(RESULTS_DIR)/6_final.v \
 	  --chains $(RESULTS_DIR)/3_scan_definition.json --work $(CHECKS_DIR)/scan_shift \
@@ -56,6 +58,10 @@ checks: $(STAMP_DIR)/final.done
 	  --out $(CHECKS_DIR)/four_state_bad_trst 2>&1 | tee $(CHECKS_DIR)/four_state_bad_trst.log
 	python3 scripts/four_state.py --netlist $(RESULTS_DIR)/6_final.v --bad rst \
 	  --out $(CHECKS_DIR)/four_state_bad_rst 2>&1 | tee $(CHECKS_DIR)/four_state_bad_rst.log
+	python3 scripts/bsdl_sim.py --bsdl $(BSDL_FILE) --netlist $(RESULTS_DIR)/6_final.v \
+	  --work $(CHECKS_DIR)/bsdl 2>&1 | tee $(CHECKS_DIR)/bsdl.log
+	python3 scripts/bsdl_sim.py --bsdl $(BSDL_FILE) --netlist $(RESULTS_DIR)/6_final.v --bad \
+	  --work $(CHECKS_DIR)/bsdl_bad_cells 2>&1 | tee $(CHECKS_DIR)/bsdl_bad_cells.log
 	openroad -python -exit -threads 4 scripts/check_scan.py --odb $(RESULTS_DIR)/6_final.odb \
 	  --report $(BUILD_DIR)/reports/3_scan_chains.json 2>&1 | tee $(CHECKS_DIR)/check_scan.log
 	python3 scripts/workload_sim.py --netlist $(RESULTS_DIR)/6_final.v --work $(CHECKS_DIR)/workload \

@@ -8,7 +8,7 @@
 VIEWS_DIR = $(BUILD_DIR)/views
 VIEWS_LOG_DIR = $(VIEWS_DIR)/logs
 VIEW_CORNERS = slow typ fast
-VIEW_MODES = func shift mbist
+VIEW_MODES = func shift mbist bscan
 VIEWS_THREADS = 2
 VIEWS_SIGNOFF_TIMING ?= $(CURDIR)/build/signoff/efp_chip
 VIEWS_OPENROAD = EFP_ODB=$(RESULTS_DIR)/6_final.odb EFP_VIEWS_DIR=$(VIEWS_DIR) \
@@ -18,9 +18,10 @@ VIEW_FILES = $(VIEWS_DIR)/efp_chip.gds $(VIEWS_DIR)/efp_chip.lef $(VIEWS_DIR)/ef
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/efp_chip_$(corner).lib $(VIEWS_DIR)/efp_chip_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/efp_chip_$(mode).sdc)
 TEST_DATA_FILES = $(VIEWS_DIR)/scan_chains.json $(VIEWS_DIR)/iddq_regions.csv
+BSDL_FILE = $(VIEWS_DIR)/efp_chip.bsdl
 
 .PHONY: views
-views: $(VIEW_FILES) $(TEST_DATA_FILES)
+views: $(VIEW_FILES) $(TEST_DATA_FILES) $(BSDL_FILE)
 	$(PYTHON_EXE) scripts/views_check.py --views $(VIEWS_DIR) --odb $(RESULTS_DIR)/6_final.odb \
 	  --signoff-timing $(VIEWS_SIGNOFF_TIMING) --threads $(VIEWS_THREADS) 2>&1 | tee $(VIEWS_LOG_DIR)/check.log
 
@@ -54,3 +55,13 @@ $(TEST_DATA_FILES) &: $(STAMP_DIR)/final.done scripts/views_test_data.py scripts
 	  --odb $(RESULTS_DIR)/6_final.odb --definition $(RESULTS_DIR)/3_scan_definition.json \
 	  --report $(BUILD_DIR)/reports/3_scan_chains.json --out $(VIEWS_DIR) \
 	  2>&1 | tee $(VIEWS_LOG_DIR)/test_data.log
+
+# BOUNDARY-SCAN DESCRIPTION
+# The register's order, cell types and control cell are traced in the final
+# netlist from jtag_tdi to jtag_tdo. The instruction codes and the IDCODE are
+# read from the TAP's RTL, and the netlist run in make checks holds them to
+# the chip.
+$(BSDL_FILE): $(STAMP_DIR)/final.done scripts/bsdl_write.py rtl/efp_tap.sv $(PADMAP)
+	@mkdir -p $(VIEWS_LOG_DIR)
+	python3 scripts/bsdl_write.py --netlist $(RESULTS_DIR)/6_final.v --tap rtl/efp_tap.sv --padmap $(PADMAP) \
+	  --out $@ 2>&1 | tee $(VIEWS_LOG_DIR)/bsdl.log

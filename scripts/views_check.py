@@ -11,7 +11,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 SESSION = ROOT / "scripts" / "views_check.tcl"
 CORNERS = ["slow", "typ", "fast"]
-MODES = ["func", "shift", "mbist"]
+MODES = ["func", "shift", "mbist", "bscan"]
 SIGNOFF_CORNER = "slow_1p08V_125C"
 TIMEOUT = 900
 
@@ -94,7 +94,7 @@ def main():
     signoff = Path(args.signoff_timing)
     (views / "logs").mkdir(parents=True, exist_ok=True)
 
-    expected = [views / name for name in ["efp_chip.gds", "efp_chip.lef", "efp_chip.v", "scan_chains.json", "iddq_regions.csv"]]
+    expected = [views / name for name in ["efp_chip.gds", "efp_chip.lef", "efp_chip.v", "scan_chains.json", "iddq_regions.csv", "efp_chip.bsdl"]]
     expected += [views / f"efp_chip_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
     expected += [views / f"efp_chip_{mode}.sdc" for mode in MODES]
     missing = [path.name for path in expected if not path.exists() or path.stat().st_size == 0]

@@ -173,6 +173,29 @@ def main():
             leakage.update(check_scan.leakage_table(path))
         figures[corner] = region_leakage(block, regions, leakage)
 
+    # FLOPS ON NO CHAIN
+    # No chain loads the TAP or the boundary-scan register, so a delta-IDDQ load never changes
+    # them and they lie outside every region. Their leakage still counts in the rectangle that
+    # holds each of them, as for every other cell.
+    on_chain = {flop for chain in chains for flop in chain["flops"]}
+    off_chain = {"tap": "u_core.u_tap.", "boundary": "u_core.u_boundary."}
+    off_chain_flops = {group: [] for group in off_chain}
+    for inst in block.getInsts():
+        name = plain(inst.getName())
+        group = next((group for group, prefix in off_chain.items() if name.startswith(prefix)), None)
+        if group is None or not check_scan.FLOP.match(check_scan.master_name(inst)):
+            continue
+        if name in on_chain:
+            fail(f"{name} is on a chain")
+        off_chain_flops[group].append(check_scan.center(inst, dbu))
+    for group, points in off_chain_flops.items():
+        if not points:
+            fail(f"no flops under {off_chain[group]}")
+
+    def holder(point):
+        return next((index for index, (x0, y0, x1, y1) in regions.items()
+                     if x0 <= point[0] <= x1 and y0 <= point[1] <= y1), None)
+
     rows = []
     for index in range(check_scan.CHAINS):
         typical = figures["typ"][index]
@@ -190,6 +213,23 @@ def main():
             "macros": typical["macros"],
             "leakage_typ_na": f"{typical['watts'] / CORNERS['typ']['volts'] * 1e9:.1f}",
             "leakage_125c_na": f"{hot['watts'] / CORNERS['hot']['volts'] * 1e9:.1f}",
+            "tap_flops_in_rectangle": sum(1 for point in off_chain_flops["tap"] if holder(point) == index),
+            "boundary_flops_in_rectangle": sum(1 for point in off_chain_flops["boundary"] if holder(point) == index),
+        })
+    for group, points in off_chain_flops.items():
+        xs, ys = [x for x, _ in points], [y for _, y in points]
+        rows.append({
+            "chain": group,
+            "flops": len(points),
+            "flop_box_um": f"{min(xs):.2f} {min(ys):.2f} {max(xs):.2f} {max(ys):.2f}",
+            "region_um": "none",
+            "region_core_percent": "",
+            "cells": "",
+            "macros": "",
+            "leakage_typ_na": "",
+            "leakage_125c_na": "",
+            "tap_flops_in_rectangle": "",
+            "boundary_flops_in_rectangle": "",
         })
     with open(output / "iddq_regions.csv", "w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=list(rows[0]))
@@ -198,14 +238,19 @@ def main():
 
     print()
     print(f"Estimated leakage by chain region, {CORNERS['typ']['label']} and {CORNERS['hot']['label']}")
-    print(f"{'chain':>5} {'flops':>6} {'cells':>7} {'macros':>6} {'typ nA':>9} {'125 C nA':>10}")
-    for row in rows:
+    print(f"{'chain':>5} {'flops':>6} {'cells':>7} {'macros':>6} {'typ nA':>9} {'125 C nA':>10} {'TAP':>4} {'boundary':>8}")
+    region_rows = rows[:check_scan.CHAINS]
+    for row in region_rows:
         print(f"{row['chain']:>5} {row['flops']:>6} {row['cells']:>7} {row['macros']:>6} "
-              f"{row['leakage_typ_na']:>9} {row['leakage_125c_na']:>10}")
-    total_typ = sum(float(row["leakage_typ_na"]) for row in rows)
-    total_hot = sum(float(row["leakage_125c_na"]) for row in rows)
-    print(f"{'all':>5} {sum(row['flops'] for row in rows):>6} {sum(row['cells'] for row in rows):>7} "
-          f"{sum(row['macros'] for row in rows):>6} {total_typ:>9.1f} {total_hot:>10.1f}")
+              f"{row['leakage_typ_na']:>9} {row['leakage_125c_na']:>10} {row['tap_flops_in_rectangle']:>4} "
+              f"{row['boundary_flops_in_rectangle']:>8}")
+    total_typ = sum(float(row["leakage_typ_na"]) for row in region_rows)
+    total_hot = sum(float(row["leakage_125c_na"]) for row in region_rows)
+    print(f"{'all':>5} {sum(row['flops'] for row in region_rows):>6} {sum(row['cells'] for row in region_rows):>7} "
+          f"{sum(row['macros'] for row in region_rows):>6} {total_typ:>9.1f} {total_hot:>10.1f}")
+    for row in rows[check_scan.CHAINS:]:
+        print(f"{row['chain']}: {row['flops']} flops on no chain and outside every region, box {row['flop_box_um']} um; "
+              "their leakage is counted in the rectangles that hold them (columns TAP and boundary)")
     print("TEST DATA PASS")
     return 0
 

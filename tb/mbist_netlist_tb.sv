@@ -8,7 +8,7 @@ module mbist_netlist_tb;
   localparam logic [3:0]  IR_IDCODE       = 4'b0001;
   localparam logic [3:0]  IR_MBIST_CTRL   = 4'b0100;
   localparam logic [3:0]  IR_MBIST_STATUS = 4'b0101;
-  localparam logic [31:0] IDCODE          = 32'h1EF0_4001;
+  localparam logic [31:0] IDCODE          = 32'h2EF0_4001;
   localparam real         CORE_PERIOD     = 9.708;
   localparam real         TCK_PERIOD      = 50.0;
   localparam real         SPI_HALF        = 50.0;
