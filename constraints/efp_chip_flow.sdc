@@ -88,6 +88,17 @@ set_input_delay -clock clk_tck -clock_fall -min 0.0 $jtag_inputs
 set_output_delay -clock clk_tck -max 10.0 [get_ports jtag_tdo]
 set_output_delay -clock clk_tck -min 0.0 [get_ports jtag_tdo]
 
+# BOUNDARY SCAN
+set boundary_inputs [get_ports {adc_clk adc_data[*] clk rst_n scan_en spi_cs_n spi_sclk spi_mosi}]
+set boundary_capture [get_pins {u_core.u_boundary.*.scan_out$*/D}]
+
+# SAMPLE/PRELOAD captures the input pins while the chip runs, asynchronously to jtag_tck, and the
+# value is a snapshot read only through jtag_tdo. clk and adc_clk reach their cells as data, each
+# through its own tap buffer. These paths are bounded to half a TCK period, input delay included,
+# with no hold check, as in the sign-off modes other than bscan.
+set_max_delay 25.0 -ignore_clock_latency -from $boundary_inputs -to $boundary_capture
+set_false_path -hold -from $boundary_inputs -to $boundary_capture
+
 # SCAN
 # scan_en and test mode are left free here, so that the shift paths between scan flops get hold
 # repair. The sign-off modes hold both by case analysis.
@@ -135,3 +146,9 @@ set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_adc]
 set_false_path -hold -from [get_clocks clk_tck] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tck]
+
+# The output cells capture the spectrum bus and valid from clk_spec registers, and spec_clk's cell
+# takes clk_spec itself as data through u_core.u_boundary.u_spec_clk_tap. Each capture is a
+# snapshot read only through jtag_tdo, so these paths get the same bound with no hold check.
+set_max_delay 9.708 -ignore_clock_latency -from [get_clocks clk_spec] -to [get_clocks clk_tck]
+set_false_path -hold -from [get_clocks clk_spec] -to [get_clocks clk_tck]

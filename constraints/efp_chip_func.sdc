@@ -31,6 +31,10 @@ set_case_analysis 0 [get_pins u_core.u_tap.test_mode*/Q]
 # The tester keeps scan_en low outside shift, and test mode already blocks it.
 set_case_analysis 0 [get_ports scan_en]
 
+# EXTEST is held off at its select flop, so every output pin takes the core's value through its
+# boundary multiplexer. The bscan mode times the pins under EXTEST.
+set_case_analysis 0 [get_pins u_core.u_tap.extest*/Q]
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [get_ports {push_trig spec_data[*] spec_valid spec_clk}]  ;# pF, 16 mA pads
@@ -97,6 +101,17 @@ set_input_delay -clock clk_tck -clock_fall -min 0.0 $jtag_inputs
 set_output_delay -clock clk_tck -max 10.0 [get_ports jtag_tdo]
 set_output_delay -clock clk_tck -min 0.0 [get_ports jtag_tdo]
 
+# BOUNDARY SCAN
+set boundary_inputs [get_ports {adc_clk adc_data[*] clk rst_n scan_en spi_cs_n spi_sclk spi_mosi}]
+set boundary_capture [get_pins {u_core.u_boundary.*.scan_out$*/D}]
+
+# SAMPLE/PRELOAD captures the input pins while the chip runs, asynchronously to jtag_tck, and the
+# value is a snapshot read only through jtag_tdo. clk and adc_clk reach their cells as data, each
+# through its own tap buffer. These paths are bounded to half a TCK period, input delay included,
+# with no hold check. The bscan mode holds them to the pin budget against jtag_tck.
+set_max_delay 25.0 -ignore_clock_latency -from $boundary_inputs -to $boundary_capture
+set_false_path -hold -from $boundary_inputs -to $boundary_capture
+
 # CHIP RESET
 # rst_n asserts asynchronously and is released through a synchronizer in each clock domain, so its
 # paths are bounded with no hold check.
@@ -116,3 +131,9 @@ set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_adc]
 set_false_path -hold -from [get_clocks clk_tck] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tck]
+
+# The output cells capture the spectrum bus and valid from clk_spec registers, and spec_clk's cell
+# takes clk_spec itself as data through u_core.u_boundary.u_spec_clk_tap. Each capture is a
+# snapshot read only through jtag_tdo, so these paths get the same bound with no hold check.
+set_max_delay 9.708 -ignore_clock_latency -from [get_clocks clk_spec] -to [get_clocks clk_tck]
+set_false_path -hold -from [get_clocks clk_spec] -to [get_clocks clk_tck]

@@ -21,6 +21,10 @@ set_case_analysis 1 [get_ports scan_en]
 # The tester holds rst_n high while shifting, so no chain flop is cleared through the reset bypass.
 set_case_analysis 1 [get_ports rst_n]
 
+# EXTEST is held off at its select flop, so every output pin takes the core's value, the scan
+# outputs among them.
+set_case_analysis 0 [get_pins u_core.u_tap.extest*/Q]
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [get_ports {push_trig spec_data[*] spec_valid spec_clk}]  ;# pF, 16 mA pads
@@ -38,8 +42,9 @@ set_max_fanout 8 [current_design]
 
 # TESTER PORTS
 # The tester drives its inputs 5 to 15 ns after rising clk and strobes the outputs 10 ns before the
-# next rising edge. Scan data enters on adc_data[7:0] and leaves on spec_data[7:0].
-set tester_inputs [get_ports {adc_data[*]}]
+# next rising edge. Scan data enters on adc_data[7:0] and leaves on spec_data[7:0]. adc_clk is
+# stopped in test mode and reaches only its boundary cell.
+set tester_inputs [get_ports {adc_clk adc_data[*]}]
 set_input_delay -clock clk_core -max 15.0 $tester_inputs
 set_input_delay -clock clk_core -min 5.0 $tester_inputs
 
@@ -68,6 +73,17 @@ set_input_delay -clock clk_tck -clock_fall -max 10.0 $jtag_inputs
 set_input_delay -clock clk_tck -clock_fall -min 0.0 $jtag_inputs
 set_output_delay -clock clk_tck -max 10.0 [get_ports jtag_tdo]
 set_output_delay -clock clk_tck -min 0.0 [get_ports jtag_tdo]
+
+# BOUNDARY SCAN
+set boundary_inputs [get_ports {adc_clk adc_data[*] clk rst_n scan_en spi_cs_n spi_sclk spi_mosi}]
+set boundary_capture [get_pins {u_core.u_boundary.*.scan_out$*/D}]
+
+# A boundary cell captures its pin asynchronously to jtag_tck, and the value is a snapshot read only
+# through jtag_tdo. clk reaches its cell as data through its own tap buffer. These paths are bounded
+# to half a TCK period with no hold check. The bound includes the tester's 15 ns input delay, which
+# the one-period bound from clk_core to clk_tck would fail.
+set_max_delay 25.0 -ignore_clock_latency -from $boundary_inputs -to $boundary_capture
+set_false_path -hold -from $boundary_inputs -to $boundary_capture
 
 # CLOCK DOMAIN CROSSINGS
 # The TAP stays on clk_tck, which is asynchronous to clk_core. Its paths to and from the BIST

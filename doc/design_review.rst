@@ -6,7 +6,8 @@ Before design work the plan was reviewed against the requirements by working
 concrete cases through it: operation, limits and mode changes, and budgets.
 R1 to R14 are the findings of that review. A second review of the corrected
 plan found four more cases, S1 to S4. S3 replaced the fix of R6. T1 to T5
-come from a review of two later changes, at the end. Every case
+come from a review of two later changes, and B1 to B5 from the review of the
+boundary scan added after release 1.4, at the end. Every case
 below held for the plan as written, and every fix is part of
 *Ocanaridge-EFP specification*.
 
@@ -285,3 +286,90 @@ power arithmetic. Its findings are T1 to T5.
      - Corrected in the specification's core size, floorplan and placement
        sections.
      - none needed (text)
+
+
+Review of the boundary scan
+===========================
+
+The boundary-scan register and the TAP's move to the update timing of IEEE
+1149.1, added after release 1.4, were reviewed in the same way, from the
+requirements, the whole plan and release 1.4's documents, constraints and
+RTL. The review covered operation, limits and mode changes, and budgets, and
+found B1 to B5. The runs that cover them have not ended, so each is marked
+planned until its result is in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - B1
+     - The plan of the change still let ``rst_n`` reset the TAP, which S3
+       had removed. Under EXTEST a 0 on ``rst_n`` would send the TAP to
+       Test-Logic-Reset, so the 0 is never captured, and after the release
+       IDCODE (32 bits) is selected in place of the 48-cell register, which
+       misaligns every later device on a board chain.
+     - high
+     - Only ``jtag_trst_n`` and Test-Logic-Reset reset the TAP, the EXTEST
+       select and the update flops. ``rst_n`` has an input cell like any
+       other pin.
+     - bench run bscan (``rst_n`` captured at 0 and at 1 under EXTEST and
+       SAMPLE/PRELOAD, ``rst_n`` pulsed in mid-EXTEST leaves the instruction
+       and the pins unchanged), and the BSDL netlist run in ``make checks``
+       (``rst_n`` captured at 0 and at 1 on the final netlist) (planned)
+   * - B2
+     - The north macro row reaches the core's north edge, so no row lies
+       within 100 um of the north pads above it (``rst_n``, ``clk``,
+       ``scan_en`` and the SPI pins). The nearest channel row is about
+       438 um away, and a ``clk`` tap at the pad would add that wire to the
+       ``clk_core`` root.
+     - medium
+     - The cells of the south pads and of pads beyond the row ends stay
+       within about 100 um of their pads. The cells of the north pads above
+       the row go to the nearest channel rows or row ends, each with its
+       distance and delay stated, and the ``clk`` tap joins the pad net ahead
+       of the clock tree's root buffer.
+     - placement check (``scripts/check_floorplan.py``) of each boundary
+       cell's distance to its pad against the table in *Ocanaridge-EFP pad
+       map*, Boundary-scan cells, and ``clk_core`` insertion and skew from
+       ``scripts/clock_report.tcl`` before and after the change (planned)
+   * - B3
+     - Capturing ``spec_data[7:0]`` after the scan-out multiplexer gives
+       those eight capture flops a next state of 0 in the synthesized
+       netlist, where the scan outputs are tied off, and the last flop of a
+       chain in the final one. The equivalence check holds only ``scan_en``,
+       so ``equiv`` and ``rtl`` fail.
+     - medium
+     - Output cells capture the functional value ahead of the scan-out and
+       boundary multiplexers (``spec_data_func`` for ``spec_data``).
+     - signoff equiv and rtl on the release (planned)
+   * - B4
+     - In shift the ADC pins carry 15 ns of input delay against
+       ``clk_core``, so the 9.708 ns bound from ``clk_core`` to ``clk_tck``
+       fails the 20 paths from pin to capture flop by about 5.3 ns. In
+       ``bscan`` the pins, budgeted against TCK, make paths from ``clk_tck``
+       to ``clk_adc`` that nothing bounds (a 5 ns synchronous window). The
+       reset crossings list only ``func`` and ``mbist``.
+     - medium
+     - Each mode bounds the pin paths that it does not time as its subject,
+       with a maximum delay, no hold check and a written reason. The crossing
+       entries gain ``bscan``.
+     - signoff timing, constrained and crossings in ``func``, ``mbist``,
+       ``shift`` and ``bscan`` at every corner (planned)
+   * - B5
+     - The kit's input pads have no pull-up, so an undriven ``jtag_tms``,
+       ``jtag_tdi`` or ``jtag_trst_n`` does not read 1 as IEEE 1149.1
+       requires. With no power-on reset, the EXTEST select can power up set
+       and hand the 19 outputs, ``push_trig`` among them, to update flops
+       that were never cleared.
+     - low
+     - The departure is stated in the BSDL, the specification and the
+       integration notes. Boards drive ``jtag_trst_n`` low from power-up and
+       pull ``jtag_tms`` and ``jtag_tdi`` high.
+     - ``scripts/four_state.py`` from power-up with ``jtag_trst_n`` low (no
+       output unknown), and its bad input with ``jtag_trst_n`` released
+       (``--bad trst``), which must fail (planned)

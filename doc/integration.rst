@@ -30,8 +30,11 @@ pad map*.
    * - ``efp_chip_{slow,typ,fast}.spef``
      - parasitics, extracted with the platform's OpenRCX rules, capacitance
        scaled by 1.12 at slow and 0.88 at fast
-   * - ``efp_chip_{func,shift,mbist}.sdc``
+   * - ``efp_chip_{func,shift,mbist,bscan}.sdc``
      - constraints of each mode as read on the final database
+   * - ``efp_chip.bsdl``
+     - BSDL of the boundary-scan register for board test (see JTAG and
+       boundary scan)
    * - ``scan_chains.json``, ``iddq_regions.csv``
      - test program data (*Ocanaridge-EFP production test*)
 
@@ -208,6 +211,19 @@ Clocks
 
 In scan shift ``clk`` runs at 25 MHz, and ``spec_clk`` carries ``clk``.
 
+Timing is closed in four modes, each with its own constraint file:
+
+- ``func`` (``constraints/efp_chip_func.sdc``), normal operation,
+- ``mbist`` (``constraints/efp_chip_mbist.sdc``), memory BIST at the
+  functional clock,
+- ``shift`` (``constraints/efp_chip_shift.sdc``), scan shift on ``clk`` at
+  25 MHz,
+- ``bscan`` (``constraints/efp_chip_bscan.sdc``), EXTEST and SAMPLE/PRELOAD,
+  with the pins timed against ``jtag_tck`` and every clock defined as in
+  ``func``.
+
+Only ``bscan`` has the EXTEST select at 1. The other three hold it at 0.
+
 
 Resets
 ======
@@ -221,30 +237,66 @@ Resets
      - Rule
    * - ``rst_n``
      - 80 ns low
-     - all clocks running; does not reset the TAP
+     - all clocks running; resets neither the TAP nor the boundary-scan
+       register
    * - ACQ_RESET (register)
      - 8 core cycles
      - resets the acquisition path only
    * - ``jtag_trst_n``
      - 50 ns low
-     - ``jtag_tms`` high at the first rising ``jtag_tck`` edge after release
+     - driven low from power-up; ``jtag_tms`` high at the first rising
+       ``jtag_tck`` edge after release
 
 After ``rst_n`` rises the chip clears its memories for about 513 core cycles
 (5.0 us), and a START in that time is refused. An SPI frame that starts within
 100 ns after ``rst_n`` rises may be performed or ignored.
 
 
-JTAG
-====
+JTAG and boundary scan
+======================
 
-Boards must hold ``jtag_trst_n`` low in normal use. The pad has no pull-down,
-so the pin must be driven. Held low, it keeps the TAP in Test-Logic-Reset, so
-test mode cannot be entered. ``jtag_tms`` and ``jtag_tdi`` are sampled on the
-rising edge of ``jtag_tck``, and ``jtag_tdo`` changes on the falling edge. The
-constraints allow the probe 10 ns after falling TCK to drive TMS, TDI and TRST,
-and 10 ns before rising TCK for its TDO setup. IDCODE is 0x1EF04001. Its
-manufacturer field is 0, so board test software must be given it explicitly.
-The chip has no boundary-scan register.
+Every JTAG input is a plain ``sg13g2_IOPadIn`` with no pull-up or pull-down,
+so an undriven ``jtag_tms``, ``jtag_tdi`` or ``jtag_trst_n`` does not read 1
+as IEEE 1149.1 requires. The TAP has no power-on reset, and with
+``jtag_trst_n`` floating it can power up with EXTEST selected, which hands
+every output pin, ``push_trig`` among them, to boundary cells that were never
+cleared. Boards must therefore:
+
+- drive ``jtag_trst_n`` low from power-up and keep it low in normal use,
+- pull ``jtag_tms`` and ``jtag_tdi`` high.
+
+Held low, ``jtag_trst_n`` keeps the TAP in Test-Logic-Reset, so neither test
+mode nor EXTEST can be entered. ``jtag_tms`` and ``jtag_tdi`` are sampled on
+the rising edge of ``jtag_tck``, and ``jtag_tdo`` changes on the falling edge.
+The constraints allow the probe 10 ns after falling TCK to drive TMS, TDI and
+TRST, and 10 ns before rising TCK for its TDO setup. IDCODE is 0x2EF04001.
+Its manufacturer field is 0, so board test software must be given it
+explicitly.
+
+The TAP provides EXTEST, SAMPLE/PRELOAD, IDCODE and BYPASS for board test. A
+48-cell boundary-scan register covers the 47 signal pins other than the five
+JTAG pins, with observe-only cells on the inputs and a control cell on the
+enable of ``spi_miso``. A board test can drive every output at 0 and at 1,
+disable ``spi_miso``, and capture every input at 0 and at 1, which finds opens
+and shorts between the chip and the board. The cells, their order and the
+rules for leaving EXTEST are in *Ocanaridge-EFP interface*, TAP. Under EXTEST
+the core keeps running and its outputs return at once when EXTEST ends.
+``push_trig`` is driven by the boundary register like any other output, so
+the pusher must be disarmed while a board test runs.
+
+``make views`` writes ``build/efp_chip/views/efp_chip.bsdl``. It gives the
+entity, the pins, the instruction codes, the IDCODE, the register's order
+from ``jtag_tdi`` to ``jtag_tdo``, the cell types and the control cell's
+disable value of 0, and notes the missing pull-ups as a departure from
+IEEE 1149.1. A netlist simulation in ``make checks`` reads
+this file alone to run SAMPLE/PRELOAD and EXTEST on the final netlist, so the
+file and the chip are checked against each other.
+
+The ``bscan`` mode times the pins at up to 20 MHz on ``jtag_tck``. Output pins
+are launched from the update flops on the falling edge and must settle before
+the next rising edge, where another device captures them. Input pins are
+driven by other devices on the falling edge and captured on the rising edge.
+The budgets are given in *Ocanaridge-EFP specification*.
 
 
 Port timing at the pins
@@ -327,7 +379,8 @@ Operating limits
 
 Timing is closed for setup and hold in every mode at the slow corner (1.08 V,
 125 C) and the fast corner (1.32 V, -40 C), with 5% on-chip variation, and at
-the typical corner (1.20 V, 25 C). Outside these corners, above the clock
+the typical corner (1.20 V, 25 C). The ``bscan`` mode is new in this release,
+and its sign-off timing has not run yet. Outside these corners, above the clock
 limits above, or with board loads above 10 pF and 5 pF, nothing has been
 analysed.
 
@@ -335,9 +388,10 @@ analysed.
 Open items
 ==========
 
-The chip is not signed off. Sign-off timing on releases 1.3 and 1.4 gives a setup
-slack of +0.461 ns and a hold slack of +0.047 ns over every mode and corner,
-and its sign-off counted no DRC marker with the kit's extra rules. These items are open:
+The chip is not signed off. Sign-off timing on releases 1.3 and 1.4 gives a
+setup slack of +0.461 ns and a hold slack of +0.047 ns over their three modes
+(``func``, ``mbist``, ``shift``) and every corner, and its sign-off counted no
+DRC marker with the kit's extra rules. These items are open:
 
 - **Bond-pad slew.** Under the board loads the kit's bond-pad instances on the
   output nets see up to 5.595 ns on the 4 mA pads and 2.812 ns on the 16 mA

@@ -4,10 +4,10 @@ Ocanaridge-EFP interface
 
 The chip has 52 signal pads. The host sets up and starts an acquisition over
 SPI, the pusher takes ``push_trig``, the ADC feeds ``adc_data`` and the
-spectrum leaves on ``spec_data``. The JTAG TAP controls memory BIST and test
-mode. D is the overlap depth, 5 in this design. Pad positions are in
-*Ocanaridge-EFP pad map*. Why the chip behaves as it does is in
-*Ocanaridge-EFP specification*.
+spectrum leaves on ``spec_data``. The JTAG TAP controls memory BIST, test mode
+and the boundary-scan register. D is the overlap depth, 5 in this design. Pad
+positions are in *Ocanaridge-EFP pad map*. Why the chip behaves as it does is
+in *Ocanaridge-EFP specification*.
 
 
 Ports
@@ -31,7 +31,8 @@ Ports
      - in
      - ``sg13g2_IOPadIn``
      - asynchronous
-     - chip reset, active low, does not reset the TAP
+     - chip reset, active low, resets neither the TAP nor the boundary-scan
+       register
    * - ``push_trig``
      - out
      - ``sg13g2_IOPadOut16mA``
@@ -66,7 +67,7 @@ Ports
      - in
      - ``sg13g2_IOPadIn``
      - asynchronous
-     - TAP reset, active low, held low by boards in normal use
+     - TAP reset, active low, driven low by boards from power-up
    * - ``jtag_tck``
      - in
      - ``sg13g2_IOPadIn``
@@ -115,6 +116,9 @@ Ports
      - forwarded ``clk_spec``, 25.75 MHz
 
 The other 18 pads are supplies: five VDD, five VSS, four IOVDD and four IOVSS.
+
+Under EXTEST every output pin and the enable of ``spi_miso`` are driven by the
+boundary-scan register on ``clk_tck`` in place of the core (see TAP).
 
 In test mode ``spec_data[15:8]``, ``spec_valid`` and ``push_trig`` follow
 scanned registers and toggle during shift, and ``spec_clk`` carries
@@ -192,7 +196,9 @@ JTAG
 ``jtag_tck`` runs at up to 20 MHz. ``jtag_tms`` and ``jtag_tdi`` are sampled
 on the rising edge, and ``jtag_tdo`` and its output enable change on the
 falling edge. After ``jtag_trst_n`` rises, ``jtag_tms`` must be high at the
-first rising edge of ``jtag_tck``.
+first rising edge of ``jtag_tck``. Under EXTEST the output pins change after a
+falling edge of ``jtag_tck``, and every boundary cell captures its input on a
+rising edge.
 
 Trigger
 -------
@@ -498,6 +504,14 @@ Other meetings
   fails and is not valid. With ``clk`` or ``adc_clk`` running, setting
   SCAN_MODE can glitch the ADC and spectrum clocks, so the tester stops them
   first.
+- **EXTEST loaded during any activity.** The core goes on as before and only
+  its outputs are cut off from the pins, so a push fired meanwhile never
+  reaches ``push_trig`` and spectrum beats are lost to the receiver. An MBIST
+  run and SPI writes complete as usual, while an SPI read returns what the
+  update flops of ``spi_miso`` drive. When EXTEST ends the pins take the core's
+  values at once, which can be in the middle of a trigger pulse or a beat.
+- **EXTEST loaded in test mode.** SCAN_MODE is cleared on the same edge, so
+  the chip leaves test mode and the core is reset (see TAP).
 - **ADC pairs stop during an acquisition.** The sequencer waits with BUSY set
   and fires no push until pairs arrive again. ABORT or a reset ends the wait.
 - **Reset of the spectrum domain during readout.** The spectrum stops short.
@@ -515,28 +529,37 @@ TAP
 ===
 
 The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction
-register. Capture-IR loads 0001. Test-Logic-Reset selects IDCODE and clears
-RUN and SCAN_MODE. The chip has no boundary-scan register, so EXTEST and
-SAMPLE/PRELOAD are not provided. Data registers shift LSB first from
-``jtag_tdi`` to ``jtag_tdo``. The instruction, RUN and SCAN_MODE are updated
-on the rising edge of ``jtag_tck`` that leaves Update-IR or Update-DR, half a
-TCK period later than IEEE 1149.1 places the update. Only ``jtag_trst_n`` and
-the Test-Logic-Reset state reset the TAP.
+register. Capture-IR loads 0001. The instruction and every data register shift
+LSB first from ``jtag_tdi`` to ``jtag_tdo``. Capture and shift act on the
+rising edge of ``jtag_tck``. The instruction, the EXTEST select (``extest_q``),
+RUN, SCAN_MODE and every update flop of the boundary-scan register are updated
+on the falling edge of ``jtag_tck`` in Update-IR or Update-DR, where IEEE
+1149.1 places the update.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 18 10 32 30
+   :widths: 14 16 8 32 30
 
    * - Code
      - Instruction
      - Length
      - Capture-DR
      - Update-DR
+   * - 0000
+     - EXTEST
+     - 48
+     - every boundary cell (see Boundary-scan register)
+     - loads the update flops, which drive the output pins
    * - 0001
      - IDCODE
      - 32
-     - 0x1EF04001
+     - 0x2EF04001
      - none
+   * - 0010
+     - SAMPLE/PRELOAD
+     - 48
+     - every boundary cell
+     - loads the update flops, while the pins stay with the core
    * - 0100
      - MBIST_CTRL
      - 1
@@ -552,16 +575,201 @@ the Test-Logic-Reset state reset the TAP.
      - 1
      - SCAN_MODE
      - sets SCAN_MODE
-   * - 1111 and every other code
+   * - 0011, 0111, 1000 to 1111
      - BYPASS
      - 1
      - 0
      - none
 
-IDCODE is version 1 in bits 31:28, part number 0xEF04 in bits 27:12,
-manufacturer field 0 in bits 11:1 and 1 in bit 0. A manufacturer field of 0 is
-not an assigned JEDEC identity, so board test software must be given this
-IDCODE explicitly.
+IDCODE is version 2 in bits 31:28, part number 0xEF04 in bits 27:12,
+manufacturer field 0 in bits 11:1 and 1 in bit 0. Version 2 marks the TAP with
+the boundary-scan register. A manufacturer field of 0 is not an assigned JEDEC
+identity, so board test software must be given this IDCODE explicitly.
+
+Loading EXTEST clears SCAN_MODE on the same falling edge, and SCAN_MODE can
+only be set while another instruction is loaded, so test mode and EXTEST are
+never on together. If test mode was on, loading EXTEST ends it, which resets
+the core (see *Ocanaridge-EFP specification*, Resets).
+
+Resets of the TAP
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 24 18 20
+
+   * - Event
+     - Controller state
+     - Instruction, EXTEST select, RUN, SCAN_MODE
+     - Boundary update flops
+     - Capture flops, shift registers, TDO
+   * - ``jtag_trst_n`` low
+     - Test-Logic-Reset at once
+     - IDCODE, 0, 0, 0 at once
+     - 0 at once
+     - 0 at once, TDO not driven
+   * - Test-Logic-Reset state
+     - reached with ``jtag_tms`` high for five rising edges
+     - IDCODE, 0, 0, 0 on the falling edge in the state
+     - 0 on the falling edge in the state
+     - unchanged, TDO not driven
+   * - ``rst_n`` low
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+
+``jtag_trst_n`` acts asynchronously and has no release synchronizer. The TAP
+ignores ``jtag_tck`` while it is low. ``rst_n`` resets neither the TAP nor the
+boundary-scan register, because IEEE 1149.1 lets no system input initialize
+them. It has a boundary cell of its own like any other input, so it can be
+captured at 0 and at 1, and a pulse on it under EXTEST leaves the instruction
+and every pin unchanged while the core is reset.
+
+Boundary-scan register
+----------------------
+
+The register has one cell for each of the 47 signal pins other than the five
+JTAG pins, and a control cell for the enable of the tri-state ``spi_miso``, 48
+cells in all:
+
+- An input cell is observe-only. Its capture and shift flop reads the pad's
+  core-side net through a buffer of its own, and the pin reaches the core as
+  usual.
+- An output cell has a capture and shift flop, an update flop and a
+  multiplexer at the pad. The multiplexer passes the core's value, or the
+  update flop's while EXTEST is loaded.
+- The control cell is an output cell on the enable of the ``spi_miso`` pad.
+  A 1 drives the pin and a 0 leaves it high-impedance, so its disable value
+  is 0.
+
+The capture and shift flops run on the rising edge of ``jtag_tck`` and the
+update flops on the falling edge. Cell 0 is next to ``jtag_tdo``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 10 50
+
+   * - Cell
+     - Pin
+     - Kind
+     - Captures
+   * - 0
+     - ``spec_clk``
+     - output
+     - ``clk_spec`` as the core forwards it, through a buffer of its own
+   * - 1
+     - ``spec_valid``
+     - output
+     - the core's value
+   * - 2 to 17
+     - ``spec_data[15]`` to ``spec_data[0]`` (``spec_data[i]`` is cell
+       17 - i)
+     - output
+     - the functional value, taken ahead of the scan-out multiplexer
+   * - 18 to 37
+     - ``adc_data[19]`` to ``adc_data[0]`` (``adc_data[i]`` is cell 37 - i)
+     - input
+     - the pin
+   * - 38
+     - ``adc_clk``
+     - input
+     - the pin
+   * - 39
+     - ``push_trig``
+     - output
+     - the core's value
+   * - 40
+     - ``rst_n``
+     - input
+     - the pin
+   * - 41
+     - ``clk``
+     - input
+     - the pin
+   * - 42
+     - ``scan_en``
+     - input
+     - the pin
+   * - 43
+     - ``spi_cs_n``
+     - input
+     - the pin
+   * - 44
+     - ``spi_sclk``
+     - input
+     - the pin
+   * - 45
+     - ``spi_mosi``
+     - input
+     - the pin
+   * - 46
+     - ``spi_miso``
+     - output
+     - the core's value
+   * - 47
+     - ``spi_miso`` enable
+     - control
+     - the core's enable (1 while the core drives ``spi_miso``), disable
+       value 0
+
+``jtag_tdi`` enters cell 47 and cell 0 drives ``jtag_tdo``, so the register
+follows the pad ring from ``jtag_tdi`` west along the north edge to
+``push_trig``, then east along the south edge from ``adc_clk`` to
+``spec_clk``, and back to ``jtag_tdo``. Each shift moves every cell's value
+one cell toward ``jtag_tdo``. After Capture-DR the first bit on ``jtag_tdo``
+is cell 0 (``spec_clk``), then cell 1, and the 48th is cell 47. A pattern
+for PRELOAD or EXTEST is shifted in with cell 0's bit first.
+
+An output cell captures what the core sends toward the pin, not the pin itself.
+Under EXTEST it therefore reads back the core's value, not the value that its
+update flop drives. Outside test mode and EXTEST the captured value equals the
+pin. In test mode ``spec_data[7:0]`` carry the scan outputs, while their cells
+still capture the functional value.
+
+Every capture is taken on a rising ``jtag_tck`` edge. A pin that changes near
+that edge, such as ``clk`` or ``adc_clk`` under SAMPLE/PRELOAD while the chip
+runs, is captured at either level. Such a value is a snapshot and is only read
+out through ``jtag_tdo``.
+
+Pins under EXTEST
+-----------------
+
+EXTEST takes effect on the falling edge in Update-IR that loads it. From that
+edge on, every output pin and the enable of ``spi_miso`` follow their update
+flops, and each later Update-DR changes them on its falling edge. The update
+flops hold what the last Update-DR of EXTEST or SAMPLE/PRELOAD loaded into
+them, or 0 after ``jtag_trst_n`` or Test-Logic-Reset, so a pattern is normally
+preloaded before EXTEST is loaded. The input pins still reach the core, which
+is not reset by EXTEST and keeps running, and only its outputs are cut off
+from the pins.
+
+Under EXTEST an output pin changes only on a falling ``jtag_tck`` edge, or
+when ``jtag_trst_n`` falls. The pins return to the core:
+
+- on the falling edge in Update-IR that loads any other instruction, with the
+  update flops unchanged,
+- on the falling edge in Test-Logic-Reset, with the update flops cleared,
+- at once when ``jtag_trst_n`` falls, with the update flops cleared.
+
+``rst_n`` does not return them. Under SAMPLE/PRELOAD the pins stay with the
+core, and Update-DR only loads the update flops. The pin timing under EXTEST
+and SAMPLE/PRELOAD is given against ``jtag_tck`` in *Ocanaridge-EFP
+specification*.
+
+Undriven JTAG pins
+------------------
+
+The kit's input pads have no pull-up or pull-down. An undriven ``jtag_tms``,
+``jtag_tdi`` or ``jtag_trst_n`` therefore does not read 1 as IEEE 1149.1
+requires. The TAP has no power-on reset, so with ``jtag_trst_n`` undriven at
+power-up the EXTEST select can start at 1 and hand every output pin,
+``push_trig`` among them, to update flops that were never cleared. Boards must
+drive ``jtag_trst_n`` low from power-up and pull ``jtag_tms`` and ``jtag_tdi``
+high (see *Ocanaridge-EFP integration notes*, JTAG and boundary scan).
+
+Memory BIST through the TAP
+---------------------------
 
 MBIST_STATUS has ACTIVE in bit 0 and DONE in bit 1. Bit 2 + 2m is the port A
 fail flag of macro m and bit 3 + 2m its port B flag. DONE is set when a run

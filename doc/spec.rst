@@ -580,7 +580,9 @@ Setup uncertainty is 3% of each clock's period and hold uncertainty 50 ps, with
 5% on-chip variation. Timing is closed at the slow corner (1.08 V, 125 C) for
 setup and hold, and at the fast corner for hold. Each mode has its own
 constraint file arranged by clock and interface. The ``mbist`` mode times the
-collars and the macros' BIST pins at the functional clock.
+collars and the macros' BIST pins at the functional clock. The ``bscan`` mode
+defines every clock as ``func`` does, holds EXTEST on and times the pins
+against ``jtag_tck`` (see Boundary-scan pin timing).
 
 The falling-edge ADC capture registers are rising-edge registers on an inverted
 ``adc_clk``. In test mode three clock multiplexers (``u_clk_adc_mux``,
@@ -931,3 +933,63 @@ equals the time between the two updates of RUN to within one core cycle.
 
 On the final netlist the run must pass, and must flag a fault injected into
 one macro's model on the right macro and port.
+
+Boundary-scan pin timing
+------------------------
+
+The boundary-scan register runs on ``jtag_tck``, at up to 20 MHz (50 ns), with
+the other devices of the board's chain. Every cell captures on the rising edge.
+Every update flop, and with it every output pin under EXTEST, changes on the
+falling edge. The devices at the other end of each board net follow the same
+rule, so every pin has half a TCK period from the edge that drives it to the
+edge that captures it. Of that half period, 10 ns go to the other device's
+clock-to-output, its setup and the board, as for the probe on ``jtag_tdi`` and
+``jtag_tdo``, and 1.5 ns to the uncertainty of ``jtag_tck``. The remaining
+13.5 ns belong to the chip. On an output they cover the TCK branch, the update
+flop, the boundary multiplexer and the pad, and on an input the pad, the tap
+buffer and the capture flop's setup.
+
+The budgets count at the pins, against ``jtag_tck`` at its own pin. The
+``bscan`` mode closes them with test mode off and EXTEST on. The input cells
+capture the same way under SAMPLE/PRELOAD, so the mode times that instruction
+as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Instruction
+     - Pins
+     - Budget at the pins
+   * - EXTEST
+     - ``spec_data[15:0]``, ``spec_valid``, ``spec_clk``, ``push_trig``,
+       ``spi_miso`` and its enable
+     - change after falling ``jtag_tck`` and are valid 10 ns before the next
+       rising edge (output delay 10 ns max, 0 ns min, rising edge)
+   * - EXTEST and SAMPLE/PRELOAD
+     - ``adc_data[19:0]``, ``rst_n``, ``scan_en``, ``spi_cs_n``, ``spi_sclk``,
+       ``spi_mosi``
+     - may change from falling ``jtag_tck`` on, and are stable from 10 ns after
+       it until the next rising edge (input delay 10 ns max, 0 ns min, falling
+       edge)
+   * - EXTEST and SAMPLE/PRELOAD
+     - ``clk``, ``adc_clk``
+     - the same, held as at most 13.5 ns from the pin to the capture flop,
+       because these pins carry their clocks in the ``bscan`` mode
+   * - SAMPLE/PRELOAD while the chip runs
+     - every input pin, and the core's value ahead of each output cell
+     - none, because the value is a snapshot (see *Ocanaridge-EFP
+       interface*, Boundary-scan register). Each path is bounded to 25 ns from
+       the pin, input delay included, or to 9.708 ns from the core register.
+
+An output's hold margin is half a TCK period, since it changes only on the
+falling edge. The same holds for the inputs, which the other devices drive on
+the falling edge.
+
+Under EXTEST the input pins still reach the core, which runs on its own clocks
+and takes them with no fixed phase. Those paths are bounded to 25 ns from the
+pin, including the 10 ns drive, with no hold check. In the other modes the
+pins reach their cells with their functional or tester input delays, the
+largest being the tester's 15 ns in ``shift``, so the same 25 ns bound from
+the pin applies there. These bounds replace no pin budget and only keep the
+paths from the pins short.

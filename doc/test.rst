@@ -3,10 +3,11 @@ Ocanaridge-EFP production test
 ===============================
 
 The chip is tested through its own pins: eight scan chains for the logic and
-for the delta-IDDQ program, and a memory BIST for the ten SRAM macros. Both are
-reached through the IEEE 1149.1 TAP, and neither needs a pin beyond
-``scan_en``. Scan runs on ``clk`` alone. MBIST runs at the functional clock
-with test mode off. The TAP instructions and registers are specified in
+for the delta-IDDQ program, a memory BIST for the ten SRAM macros, and the
+boundary-scan register for the pad ring. All three are reached through the
+IEEE 1149.1 TAP, and none needs a pin beyond ``scan_en``. Scan runs on ``clk``
+alone. MBIST runs at the functional clock with test mode off. The TAP
+instructions and registers are specified in
 *Ocanaridge-EFP interface*, TAP, and the test structures in
 *Ocanaridge-EFP specification*, Test.
 
@@ -38,8 +39,8 @@ and spectrum clocks. It holds ``rst_n`` high and ``scan_en`` low. Then:
    Run-Test/Idle.
 3. Shift the instruction 0110 (SCAN_MODE) into the instruction register, LSB
    first.
-4. Shift a single 1 through Shift-DR. SCAN_MODE is set on the rising TCK edge
-   that leaves Update-DR.
+4. Shift a single 1 through Shift-DR. SCAN_MODE is set on the falling TCK
+   edge in Update-DR.
 
 The scan shift bench does this in 22 TCK cycles at 20 MHz. In test mode
 ``spec_clk`` follows ``clk``, which the bench uses to confirm the entry before
@@ -119,11 +120,11 @@ functional outputs.
 Leaving test mode
 -----------------
 
-Test mode ends when SCAN_MODE is cleared by shifting a 0 through the same
-data register, by Test-Logic-Reset or by ``jtag_trst_n`` low. Leaving test mode
-resets the whole core except the TAP, and a clear pass of the macros follows,
-so no scan state survives into functional mode. START is refused until that
-clear pass has ended.
+Test mode ends when SCAN_MODE is cleared by shifting a 0 through the same data
+register, by loading EXTEST, by Test-Logic-Reset or by ``jtag_trst_n`` low.
+Leaving test mode resets the whole core except the TAP, and a clear pass of the
+macros follows, so no scan state survives into functional mode. START is
+refused until that clear pass has ended.
 
 
 Delta-IDDQ
@@ -211,10 +212,25 @@ estimates. The pads have no leakage in their Liberty and are left out.
      - 2
      - 1,950
      - 11,406
+   * - none
+     - TAP, boundary-scan register (69)
+     - outside every region
+     - 0
+     - counted in the rectangle that holds each cell
+     - counted in the rectangle that holds each cell
 
 The regions of chains 0 and 7 also hold the west and east blocks, so their
 rectangles are large, although their flops' own boxes stay under a quarter of
 the core. ``iddq_regions.csv`` also gives each chain's flop box and cell count.
+
+The TAP's flops and the 69 flops of the boundary-scan register (48 capture and
+shift flops, 21 update flops) are on no chain, so they lie outside every region
+of the program. No load changes them, and ``jtag_tck`` stays stopped while IDDQ
+is measured, so they hold the same state in every reading and their current
+drops out of each difference. Their cells still sit inside the rectangles, and
+the region table counts their leakage in the rectangle that holds each cell, as
+for every other cell. Release 1.3, whose figures are given above, had no
+boundary-scan register.
 
 
 Memory BIST
@@ -225,7 +241,7 @@ a run with SCAN_MODE set reports every port as failing. ``clk`` runs at
 103 MHz and ``rst_n`` is high.
 
 1. Shift instruction 0100 (MBIST_CTRL) and a data bit of 1. RUN is set on the
-   TCK edge that leaves Update-DR, and the march starts when the core sees it
+   falling TCK edge in Update-DR, and the march starts when the core sees it
    rise.
 2. Shift instruction 0101 (MBIST_STATUS) and poll it. Only the two low bits,
    ACTIVE (bit 0) and DONE (bit 1), need to be shifted for a poll.
@@ -254,6 +270,52 @@ The march is March C- on port A of all macros in parallel and then on port B,
      - port B fail flag of macro m
 
 
+Boundary scan
+=============
+
+The boundary-scan register tests the pad ring and the bonds for opens and
+shorts, with the core out of the path. Its 48 cells, their order from
+``jtag_tdi`` to ``jtag_tdo`` and the instruction codes are given in
+*Ocanaridge-EFP interface*, TAP, and the tester can take them from the BSDL
+that ``make views`` writes (``efp_chip.bsdl``). The five JTAG pins have no
+cell. They are covered by reading IDCODE and shifting through BYPASS.
+
+We expect the program to run as follows:
+
+1. Release ``jtag_trst_n`` with ``jtag_tms`` high for the first rising
+   ``jtag_tck`` edge, go to Run-Test/Idle and read IDCODE (0x2EF04001).
+2. Load SAMPLE/PRELOAD (0010) and shift in the first pattern, cell 0's bit
+   first. Update-DR loads it into the update flops while the pins stay with
+   the core.
+3. Load EXTEST (0000). On the falling TCK edge in Update-IR every output pin
+   takes its update flop and ``spi_miso`` is driven or released by cell 47.
+4. Strobe the output pins and drive the input pins. Capture-DR takes the
+   inputs, and the following Shift-DR reads them out while it shifts in the
+   next pattern, which Update-DR applies on its falling edge.
+5. Repeat until every output has been driven at 0 and at 1, ``spi_miso`` has
+   been seen high-impedance with cell 47 at 0, and every input has been
+   captured at 0 and at 1. Neighbouring pins at opposite levels show shorts
+   between them.
+6. End with Test-Logic-Reset, which returns the pins to the core and clears
+   the update flops.
+
+Loading EXTEST clears SCAN_MODE, so a boundary test that follows a scan test
+ends test mode and resets the core. Under EXTEST the core still receives the
+input pins, ``rst_n`` among them, but neither ``rst_n`` nor ``clk`` changes
+the instruction or the pins. An output cell captures the core's value, not
+the pin, so each output is judged at the tester's own pin. The tester drives
+the inputs after a falling ``jtag_tck`` edge and strobes the outputs before
+the next rising edge, within the ``bscan`` mode's budgets (*Ocanaridge-EFP
+specification*).
+
+Two runs check this sequence before silicon. The bench run ``bscan`` does it
+on RTL, and adds the return to the core after Test-Logic-Reset and after
+``jtag_trst_n`` in mid-EXTEST, ``rst_n`` pulsed in mid-EXTEST, BYPASS and
+IDCODE from reset, and an assertion that a pin under EXTEST changes only on a
+falling TCK edge. A netlist simulation in ``make checks`` reads the BSDL alone
+and runs SAMPLE/PRELOAD and EXTEST on the final netlist.
+
+
 Expected results
 ================
 
@@ -265,8 +327,11 @@ Expected results
      - Expected
      - Seen
    * - IDCODE
-     - 0x1EF04001
-     - final netlist
+     - 0x2EF04001
+     - not yet run (release 1.3 read its 0x1EF04001 on the final netlist)
+   * - BYPASS
+     - a one-bit register that captures 0
+     - not yet run
    * - scan, every chain
      - the unload equals the load, shifted by the chain's length
      - final netlist, 8 of 8
@@ -279,6 +344,20 @@ Expected results
    * - delta-IDDQ
      - steps small against each region's figure above
      - not measured
+   * - EXTEST, outputs
+     - every output pin at 0 and at 1 as preloaded, ``spi_miso``
+       high-impedance with cell 47 at 0
+     - not yet run
+   * - SAMPLE/PRELOAD and EXTEST, inputs
+     - every input cell reads its pin at 0 and at 1
+     - not yet run
+   * - leaving EXTEST
+     - outputs follow the core after Test-Logic-Reset and after
+       ``jtag_trst_n``, and a ``rst_n`` pulse changes neither the instruction
+       nor the pins
+     - not yet run
 
-The scan, MBIST and IDCODE results are from zero-delay simulation of the final
-netlist (``make checks``), not from silicon. No IDDQ figure has been measured.
+The scan and MBIST results are from zero-delay simulation of release 1.3's
+final netlist (``make checks``), not from silicon. The boundary-scan rows and
+the new IDCODE wait for the bench run ``bscan`` and the BSDL netlist run in
+``make checks``, which have not run yet. No IDDQ figure has been measured.

@@ -51,6 +51,10 @@ sdc = ["constraints/efp_chip_mbist.sdc"]
 name = "shift"
 sdc = ["constraints/efp_chip_shift.sdc"]
 
+[[mode]]
+name = "bscan"
+sdc = ["constraints/efp_chip_bscan.sdc"]
+
 # OUTPUT PAD BOND PINS
 [[timing.macro_pin]]
 name = ["g_pad_spec_data[0].u_pad/pad", "g_pad_spec_data[1].u_pad/pad", "g_pad_spec_data[2].u_pad/pad", "g_pad_spec_data[3].u_pad/pad", "g_pad_spec_data[4].u_pad/pad", "g_pad_spec_data[5].u_pad/pad", "g_pad_spec_data[6].u_pad/pad", "g_pad_spec_data[7].u_pad/pad", "g_pad_spec_data[8].u_pad/pad", "g_pad_spec_data[9].u_pad/pad", "g_pad_spec_data[10].u_pad/pad", "g_pad_spec_data[11].u_pad/pad", "g_pad_spec_data[12].u_pad/pad", "g_pad_spec_data[13].u_pad/pad", "g_pad_spec_data[14].u_pad/pad", "g_pad_spec_data[15].u_pad/pad", "u_pad_spec_valid/pad", "u_pad_spec_clk/pad", "u_pad_push_trig/pad", "u_pad_spi_miso/pad", "u_pad_jtag_tdo/pad"]

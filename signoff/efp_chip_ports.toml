@@ -45,6 +45,17 @@ name = ["spec_data*", "spec_valid", "spec_clk", "push_trig"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
+# BOUNDARY-SCAN PINS AGAINST jtag_tck, DRIVEN ON FALLING AND CAPTURED ON RISING TCK
+[[timing.port]]
+name = ["adc_data*", "rst_n", "scan_en", "spi_cs_n", "spi_sclk", "spi_mosi"]
+modes = ["bscan"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["push_trig", "spec_data*", "spec_valid", "spec_clk", "spi_miso"]
+modes = ["bscan"]
+output_ns = [0.0, 10.0]
+
 [[timing.port]]
 name = ["*"]
 driver = "sg13g2_buf_4"
