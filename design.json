@@ -46,7 +46,8 @@
     "plusargs": [
       "+test=workload", "+test=rate", "+test=reset_core", "+test=reset_acq",
       "+test=reset_tap", "+test=reset_all", "+test=refuse", "+test=saturate",
-      "+test=regs_tap", "+test=mbist", "+test=overflow"
+      "+test=regs_tap", "+test=mbist", "+test=overflow",
+      "+test=bscan"
     ]
   },
   "spec": "doc/spec.rst",

@@ -34,12 +34,14 @@ module efp_tb;
   localparam logic [31:0] FL_ALL            = 32'h3F;
 
   // TAP INSTRUCTIONS
+  localparam logic [3:0] IR_EXTEST       = 4'b0000;
   localparam logic [3:0] IR_IDCODE       = 4'b0001;
+  localparam logic [3:0] IR_SAMPLE       = 4'b0010;
   localparam logic [3:0] IR_MBIST_CTRL   = 4'b0100;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b0101;
   localparam logic [3:0] IR_SCAN_MODE    = 4'b0110;
   localparam logic [3:0] IR_BYPASS       = 4'b1111;
-  localparam logic [31:0] IDCODE         = 32'h1EF0_4001;
+  localparam logic [31:0] IDCODE         = 32'h2EF0_4001;
 
   // LIMITS
   localparam real RST_MIN_NS = 80.0;         // four adc_clk periods
@@ -129,16 +131,18 @@ module efp_tb;
   endtask
 
   // CORE CLOCK
-  // clk stops low while clk_run is cleared and resumes on the same grid.
+  // clk stops low while clk_run is cleared and resumes on the same grid. While clk_held is set
+  // the bench drives clk as a plain input.
   real    core_period = 9.708;
   longint core_cycles = 0;
   bit     clk_run = 1'b1;
+  bit     clk_held = 1'b0;
 
   initial begin
     #1.0;
     forever begin
       #(core_period / 2.0);
-      if (clk_run || clk)
+      if ((clk_run || clk) && !clk_held)
         clk = ~clk;
     end
   end
@@ -448,31 +452,32 @@ module efp_tb;
     return 4 * depth + 2;
   endfunction
 
-  // Shifts one bit into the selected register and stops in Update-DR, so that the update edge
-  // can be placed later.
+  // Shifts one bit into the selected register and enters Update-DR with TCK left high, so that
+  // the falling edge that updates can be placed later.
   task automatic tap_enter_update(input logic value);
     logic tdo;
     tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
     tap_step(1'b1, value, tdo);
-    tap_step(1'b1, 1'b0, tdo);
+    jtag_tms = 1'b1;
+    #(tck_period / 2.0);
+    jtag_tck = 1'b1;
+    #(tck_period / 2.0);
   endtask
 
   // The update edge comes half a core cycle after the clk edge counted as cycle, or after the next
   // one when cycle has passed. Updates placed this way cross to the core in the same number of clk
-  // edges.
+  // edges. One more TCK cycle then returns to Run-Test/Idle.
   task automatic tap_update_at(input longint cycle, output longint taken);
-    jtag_tms = 1'b0;
-    jtag_tdi = 1'b0;
+    logic tdo;
     do
       @(posedge clk);
     while (core_cycles < cycle);
     taken = core_cycles;
     #(core_period / 2.0);
-    jtag_tck = 1'b1;
-    #(tck_period / 2.0);
     jtag_tck = 1'b0;
+    tap_step(1'b0, 1'b0, tdo);
   endtask
 
   task automatic mbist_status(output logic active, output logic done, output logic [19:0] fail);
@@ -2118,9 +2123,10 @@ module efp_tb;
     check_offsets();
   endtask
 
-  // RUN rises on Update-DR. jtag_trst_n falls step core cycles after the
-  // rising TCK edge that enters Update-DR, and TMS stays high until the TAP
-  // is back in Test-Logic-Reset.
+  // RUN rises on the falling TCK edge in Update-DR. jtag_trst_n falls step
+  // core cycles after the rising edge that enters Update-DR, so steps 0 to 2
+  // come before RUN rises and the later ones meet its crossing. TMS stays high
+  // until the TAP is back in Test-Logic-Reset.
   task automatic trst_after_run(input int step);
     logic tdo;
     tap_instruction(IR_MBIST_CTRL);
@@ -2272,6 +2278,483 @@ module efp_tb;
     check_offsets();
   endtask
 
+  // BOUNDARY SCAN
+  // Cell 0 is next to jtag_tdo. The order follows the pad ring from jtag_tdi west along the north
+  // edge and east along the south edge, which puts spec_clk at cell 0 and the enable of spi_miso
+  // at cell 47.
+  localparam int BSR_LENGTH       = 48;
+  localparam int CELL_SPEC_CLK    = 0;
+  localparam int CELL_SPEC_VALID  = 1;
+  localparam int CELL_SPEC_DATA0  = 17;   // spec_data[i] is cell 17 - i
+  localparam int CELL_ADC_DATA0   = 37;   // adc_data[i] is cell 37 - i
+  localparam int CELL_ADC_CLK     = 38;
+  localparam int CELL_PUSH_TRIG   = 39;
+  localparam int CELL_RST_N       = 40;
+  localparam int CELL_CLK         = 41;
+  localparam int CELL_SCAN_EN     = 42;
+  localparam int CELL_SPI_CS_N    = 43;
+  localparam int CELL_SPI_SCLK    = 44;
+  localparam int CELL_SPI_MOSI    = 45;
+  localparam int CELL_SPI_MISO    = 46;
+  localparam int CELL_SPI_MISO_OE = 47;
+
+  localparam logic [47:0] OUTPUT_CELLS = 48'h0080_0003_FFFF;   // the 19 two-state outputs
+  localparam logic [47:0] INPUT_CELLS  = 48'h3F7F_FFFC_0000;   // the 27 inputs
+  localparam logic [47:0] MISO_CELLS   = 48'hC000_0000_0000;
+  localparam logic [15:0] LENGTH_MARKER = 16'hC3A5;
+
+  function automatic string cell_name(input int cell_index);
+    if (cell_index == CELL_SPEC_CLK)    return "spec_clk";
+    if (cell_index == CELL_SPEC_VALID)  return "spec_valid";
+    if (cell_index <= CELL_SPEC_DATA0)  return $sformatf("spec_data[%0d]", CELL_SPEC_DATA0 - cell_index);
+    if (cell_index <= CELL_ADC_DATA0)   return $sformatf("adc_data[%0d]", CELL_ADC_DATA0 - cell_index);
+    if (cell_index == CELL_ADC_CLK)     return "adc_clk";
+    if (cell_index == CELL_PUSH_TRIG)   return "push_trig";
+    if (cell_index == CELL_RST_N)       return "rst_n";
+    if (cell_index == CELL_CLK)         return "clk";
+    if (cell_index == CELL_SCAN_EN)     return "scan_en";
+    if (cell_index == CELL_SPI_CS_N)    return "spi_cs_n";
+    if (cell_index == CELL_SPI_SCLK)    return "spi_sclk";
+    if (cell_index == CELL_SPI_MOSI)    return "spi_mosi";
+    if (cell_index == CELL_SPI_MISO)    return "spi_miso";
+    return "spi_miso enable";
+  endfunction
+
+  // Every cell gets its own code from 8 to 55, so that six patterns set each pin to 0 and to 1
+  // and tell any two cells apart.
+  function automatic logic [47:0] code_pattern(input int bit_index);
+    logic [47:0] pattern;
+    for (int cell_index = 0; cell_index < BSR_LENGTH; cell_index++)
+      pattern[cell_index] = 1'(((cell_index + 8) >> bit_index) & 1);
+    return pattern;
+  endfunction
+
+  function automatic logic [47:0] pin_cells();
+    logic [47:0] cells;
+    cells = '0;
+    cells[CELL_SPEC_CLK] = spec_clk;
+    cells[CELL_SPEC_VALID] = spec_valid;
+    for (int index = 0; index < 16; index++)
+      cells[CELL_SPEC_DATA0 - index] = spec_data[index];
+    for (int index = 0; index < 20; index++)
+      cells[CELL_ADC_DATA0 - index] = adc_data[index];
+    cells[CELL_ADC_CLK] = adc_clk;
+    cells[CELL_PUSH_TRIG] = push_trig;
+    cells[CELL_RST_N] = rst_n;
+    cells[CELL_CLK] = clk;
+    cells[CELL_SCAN_EN] = scan_en;
+    cells[CELL_SPI_CS_N] = spi_cs_n;
+    cells[CELL_SPI_SCLK] = spi_sclk;
+    cells[CELL_SPI_MOSI] = spi_mosi;
+    cells[CELL_SPI_MISO] = spi_miso;
+    return cells;
+  endfunction
+
+  task automatic drive_inputs(input logic [47:0] cells);
+    for (int index = 0; index < 20; index++)
+      adc_data[index] = cells[CELL_ADC_DATA0 - index];
+    adc_clk = cells[CELL_ADC_CLK];
+    rst_n = cells[CELL_RST_N];
+    clk = cells[CELL_CLK];
+    scan_en = cells[CELL_SCAN_EN];
+    spi_cs_n = cells[CELL_SPI_CS_N];
+    spi_sclk = cells[CELL_SPI_SCLK];
+    spi_mosi = cells[CELL_SPI_MOSI];
+  endtask
+
+  // Both clocks stop low and the bench then drives every input pin itself.
+  task automatic hold_inputs();
+    stop_clocks();
+    clk_held = 1'b1;
+  endtask
+
+  task automatic release_inputs();
+    drive_inputs(48'h0);
+    rst_n = 1'b1;
+    spi_cs_n = 1'b1;
+    clk_held = 1'b0;
+    clk_run = 1'b1;
+    adc_run = 1'b1;
+  endtask
+
+  // Captured cells against the values expected under mask, with every cell that differs named.
+  task automatic check_cells(input logic [47:0] captured, input logic [47:0] expected, input logic [47:0] mask,
+                             input string what);
+    for (int cell_index = 0; cell_index < BSR_LENGTH; cell_index++)
+      if (mask[cell_index] && captured[cell_index] !== expected[cell_index])
+        error($sformatf("%s: cell %0d (%s) captured %b, %b expected", what, cell_index, cell_name(cell_index),
+                        captured[cell_index], expected[cell_index]));
+  endtask
+
+  // Under EXTEST an output pin may change only on a falling TCK edge.
+  bit  extest_held = 1'b0;
+  real tck_fall_ns = -1.0;
+
+  always @(negedge jtag_tck)
+    tck_fall_ns = $realtime;
+
+  always @(push_trig or spec_valid or spec_clk or spec_data or spi_miso)
+    if (extest_held && $realtime != tck_fall_ns)
+      error($sformatf("pin changed under EXTEST off a falling TCK edge: push_trig %b, spec_valid %b, spec_clk %b, %s",
+                      push_trig, spec_valid, spec_clk, $sformatf("spec_data 0x%04h, spi_miso %b", spec_data, spi_miso)));
+
+  // CAPTURE COVERAGE
+  logic [47:0] seen_low = '0;
+  logic [47:0] seen_high = '0;
+
+  task automatic count_capture(input logic [47:0] captured, input logic [47:0] mask);
+    seen_low |= ~captured & mask;
+    seen_high |= captured & mask;
+  endtask
+
+  // BOUNDARY SCANS
+  task automatic bsr_scan(input logic [47:0] data_in, output logic [47:0] captured);
+    logic [63:0] scan;
+    tap_dr(BSR_LENGTH, {16'h0, data_in}, scan);
+    captured = scan[47:0];
+  endtask
+
+  // Shifts a marker through behind the register and checks that it comes out after exactly 48 cells.
+  task automatic bsr_length(input logic [47:0] data_in, input string what);
+    logic [63:0] scan;
+    tap_dr(64, {data_in, LENGTH_MARKER}, scan);
+    if (scan[63:48] !== LENGTH_MARKER)
+      error($sformatf("%s: marker 0x%04h comes out as 0x%04h after 48 cells, register length is not 48", what,
+                      LENGTH_MARKER, scan[63:48]));
+  endtask
+
+  // The TAP waits in Capture-DR with TCK low, and the capture edge then comes a quarter core cycle
+  // after a rising clk edge, away from every edge that moves an output.
+  task automatic bsr_park();
+    logic tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  // Pins that the bench moves itself (SCLK, ADC data) may change near the edge, so only cells whose
+  // pin holds from 0.5 ns before to 0.5 ns after it are marked stable.
+  task automatic bsr_capture_quiet(output logic [47:0] pins, output logic [47:0] stable);
+    do begin
+      @(posedge clk);
+      #(core_period / 4.0 - 0.5);
+    end while ($realtime - tck_fall_ns < tck_period / 2.0);
+    pins = pin_cells();
+    jtag_tms = 1'b0;
+    jtag_tdi = 1'b0;
+    #(0.5);
+    jtag_tck = 1'b1;
+    #(0.5);
+    stable = ~(pins ^ pin_cells());
+    #(tck_period / 2.0 - 0.5);
+    jtag_tck = 1'b0;
+  endtask
+
+  task automatic bsr_shift(input logic [47:0] data_in, output logic [47:0] captured);
+    logic tdo;
+    for (int position = 0; position < BSR_LENGTH; position++) begin
+      tap_step(position == BSR_LENGTH - 1, data_in[position], tdo);
+      captured[position] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  // Capture-DR and Capture-IR left for Update without a shift, so that the captured values are
+  // updated as they stand.
+  task automatic tap_dr_unshifted();
+    logic tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_ir_unshifted();
+    logic tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  // OUTPUT PINS UNDER EXTEST
+  // A disabled spi_miso reads 1 through the host's pull-up, so a data cell of 0 with the control
+  // cell at 0 shows that the pin is not driven.
+  task automatic expect_driven(input logic [47:0] cells, input string what);
+    logic [47:0] pins;
+    logic        miso;
+    pins = pin_cells();
+    check_cells(pins, cells, OUTPUT_CELLS, {what, ", pin"});
+    miso = cells[CELL_SPI_MISO_OE] ? cells[CELL_SPI_MISO] : 1'b1;
+    if (spi_miso !== miso)
+      error($sformatf("%s: spi_miso is %b with data cell %b and control cell %b", what, spi_miso,
+                      cells[CELL_SPI_MISO], cells[CELL_SPI_MISO_OE]));
+  endtask
+
+  // An idle core drives push_trig and spec_valid low, holds the last beat on spec_data (0 after
+  // rst_n), keeps spec_clk running and leaves spi_miso undriven.
+  task automatic expect_core_pins(input logic [15:0] last_beat, input string what);
+    int rises;
+    rises = 0;
+    if (push_trig !== 1'b0 || spec_valid !== 1'b0 || spec_data !== last_beat)
+      error($sformatf("%s: push_trig %b, spec_valid %b, spec_data 0x%04h, the idle core drives 0, 0 and 0x%04h", what,
+                      push_trig, spec_valid, spec_data, last_beat));
+    if (spi_miso !== 1'b1)
+      error($sformatf("%s: spi_miso driven while no frame runs", what));
+    repeat (16) begin
+      @(posedge clk);
+      #(core_period / 4.0);
+      if (spec_clk === 1'b1)
+        rises++;
+    end
+    if (rises == 0 || rises == 16)
+      error($sformatf("%s: spec_clk does not toggle", what));
+    expect_reg(REG_ID, {24'h0EF040, 8'(depth)}, what);
+  endtask
+
+  // SPI read whose data phase is captured through SAMPLE at bit 20 of the frame.
+  task automatic sample_miso(input logic [31:0] value, input string what);
+    logic [31:0] read;
+    logic [47:0] pins;
+    logic [47:0] stable;
+    logic [47:0] captured;
+    reg_write(REG_FRAMES, value);
+    bsr_park();
+    fork
+      reg_read(REG_FRAMES, read);
+      begin
+        #(40.0 * spi_half);
+        bsr_capture_quiet(pins, stable);
+        bsr_shift(48'h0, captured);
+      end
+    join
+    if (read !== value)
+      error($sformatf("%s: FRAMES reads 0x%08h under SAMPLE", what, read));
+    if (pins[CELL_SPI_MISO] !== value[0])
+      error($sformatf("%s: spi_miso is %b in the data of a read", what, pins[CELL_SPI_MISO]));
+    pins[CELL_SPI_MISO_OE] = 1'b1;
+    check_cells(captured, pins, (OUTPUT_CELLS | INPUT_CELLS | MISO_CELLS) & stable, what);
+    count_capture(captured, (OUTPUT_CELLS | INPUT_CELLS | MISO_CELLS) & stable);
+  endtask
+
+  task automatic run_bscan();
+    logic [63:0] scan;
+    logic [47:0] captured;
+    logic [47:0] pins;
+    logic [47:0] stable;
+    logic [47:0] pattern;
+    logic [47:0] ones;
+    real         deadline;
+    power_up(1'b1);
+
+    phase = "IDCODE after jtag_trst_n";
+    tap_dr(32, 64'h0, scan);
+    if (scan[31:0] !== IDCODE)
+      error($sformatf("IDCODE after jtag_trst_n is 0x%08h", scan[31:0]));
+
+    phase = "BYPASS length";
+    tap_instruction(IR_BYPASS);
+    tap_dr(17, 64'h0001_6A5B, scan);
+    if (scan[16:0] !== {16'h6A5B, 1'b0})
+      error($sformatf("BYPASS shifts out 0x%05h, one cell of 0 expected", scan[16:0]));
+
+    phase = "SAMPLE register length";
+    tap_instruction(IR_SAMPLE);
+    bsr_length(48'h0, phase);
+
+    // SAMPLE OF EVERY INPUT
+    // The core's outputs stay still while the clocks are held, so each output cell must match its pin.
+    hold_inputs();
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      phase = $sformatf("SAMPLE of input pattern %0d", bit_index);
+      pattern = code_pattern(bit_index);
+      drive_inputs(pattern);
+      #(20.0);
+      pins = pin_cells();
+      bsr_scan(48'h0, captured);
+      check_cells(captured, pattern, INPUT_CELLS, phase);
+      check_cells(captured, pins, OUTPUT_CELLS, phase);
+      count_capture(captured, INPUT_CELLS | OUTPUT_CELLS);
+      if (spi_miso === 1'b0)
+        check_cells(captured, 48'h8000_0000_0000, MISO_CELLS, phase);
+    end
+    release_inputs();
+    pulse_rst_n();
+    wait_idle("clear pass after the input patterns");
+
+    // SAMPLE OF THE OUTPUTS IN USE
+    phase = "SAMPLE of spi_miso";
+    sample_miso(32'hFFFF_FFFF, "SAMPLE of spi_miso at 1");
+    sample_miso(32'h0000_0000, "SAMPLE of spi_miso at 0");
+
+    // Bin 1023 of every histogram starts at 0xFFFF0000, so its high beat sets every spec_data bit.
+    phase = "SAMPLE during an acquisition";
+    load_case("mixed");
+    program_case();
+    for (int histogram = 0; histogram < histograms; histogram++) begin
+      reg_write(REG_MEM_ADDR, 32'(2 * (histogram % depth) + 1) << 16 | 32'(512 * (histogram / depth) + 511));
+      reg_write(REG_MEM_DATA, 32'hFFFF_0000);
+    end
+    case_spectrum[BINS - 1] += 32'hFFFF_0000;
+    acquire_begin();
+    bsr_park();
+    @(posedge push_trig);
+    bsr_capture_quiet(pins, stable);
+    bsr_shift(48'h0, captured);
+    if (pins[CELL_PUSH_TRIG] !== 1'b1)
+      error("push_trig low at the capture edge of a push");
+    pins[CELL_SPI_MISO_OE] = 1'b0;
+    stable[CELL_SPI_MISO_OE] = 1'b1;
+    check_cells(captured, pins, (OUTPUT_CELLS | INPUT_CELLS | 48'h8000_0000_0000) & stable, "SAMPLE during a push");
+    count_capture(captured, (OUTPUT_CELLS | INPUT_CELLS | 48'h8000_0000_0000) & stable);
+
+    bsr_park();
+    deadline = $realtime + acquisition_ns();
+    while (!(spec_valid === 1'b1 && spec_data === 16'hFFFF) && $realtime < deadline)
+      @(negedge clk);
+    bsr_capture_quiet(pins, stable);
+    bsr_shift(48'h0, captured);
+    if (pins[CELL_SPEC_VALID] !== 1'b1 || pins[CELL_SPEC_DATA0 -: 16] !== 16'hFFFF)
+      error("the high beat of bin 1023 was not on the pins at the capture edge");
+    check_cells(captured, pins, (OUTPUT_CELLS | INPUT_CELLS) & stable, "SAMPLE during a beat");
+    count_capture(captured, (OUTPUT_CELLS | INPUT_CELLS) & stable);
+    acquire_end(1'b1, case_flags());
+
+    phase = "SAMPLE coverage";
+    for (int cell_index = 0; cell_index < BSR_LENGTH; cell_index++)
+      if (!seen_low[cell_index] || !seen_high[cell_index])
+        error($sformatf("cell %0d (%s) captured under SAMPLE at 0: %b, at 1: %b", cell_index, cell_name(cell_index),
+                        seen_low[cell_index], seen_high[cell_index]));
+
+    // EXTEST
+    // PRELOAD sets the first pattern, which must not reach the pins before EXTEST is loaded.
+    phase = "PRELOAD";
+    bsr_scan(code_pattern(0), captured);
+    expect_core_pins(16'hFFFF, phase);
+
+    phase = "EXTEST";
+    tap_instruction(IR_EXTEST);
+    extest_held = 1'b1;
+    expect_driven(code_pattern(0), "EXTEST of the preloaded pattern");
+    bsr_length(code_pattern(0), phase);
+    expect_driven(code_pattern(0), "EXTEST after the length check");
+
+    // Each scan drives the next pattern and captures the inputs of this one, rst_n among them.
+    hold_inputs();
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      phase = $sformatf("EXTEST of output pattern %0d", (bit_index + 1) % 6);
+      pattern = code_pattern(bit_index);
+      drive_inputs(pattern);
+      #(20.0);
+      bsr_scan(code_pattern((bit_index + 1) % 6), captured);
+      check_cells(captured, pattern, INPUT_CELLS, $sformatf("EXTEST capture of input pattern %0d", bit_index));
+      if (rst_n === 1'b0)
+        check_cells(captured, 48'h0, OUTPUT_CELLS, "EXTEST capture of the core's outputs in reset");
+      expect_driven(code_pattern((bit_index + 1) % 6), phase);
+    end
+    release_inputs();
+
+    // rst_n resets the core under EXTEST while the pins and the instruction stay.
+    phase = "rst_n under EXTEST";
+    ones = 48'hBFFF_FFFF_FFFF;   // spi_miso enabled and driven low
+    bsr_scan(ones, captured);
+    expect_driven(ones, phase);
+    reg_write(REG_CONTROL, START);
+    #(2000.0);
+    pulse_rst_n();
+    #(500.0);
+    expect_driven(ones, phase);
+    bsr_length(ones, "EXTEST after rst_n");
+    expect_driven(ones, "EXTEST after rst_n");
+
+    // The output cells capture the core in its clear pass (spec_clk aside, whose phase is free), and
+    // an update without a shift drives that onto the pins.
+    phase = "EXTEST capture and update without a shift";
+    tap_dr_unshifted();
+    if (push_trig !== 1'b0 || spec_valid !== 1'b0 || spec_data !== 16'h0 || spi_miso !== 1'b1)
+      error($sformatf("%s: push_trig %b, spec_valid %b, spec_data 0x%04h, spi_miso %b", phase, push_trig, spec_valid,
+                      spec_data, spi_miso));
+
+    // Test-Logic-Reset gives the pins back to the core and clears the update flops, which a
+    // second EXTEST shows.
+    phase = "Test-Logic-Reset under EXTEST";
+    extest_held = 1'b0;
+    tap_reset();
+    wait_idle("clear pass after rst_n under EXTEST");
+    expect_core_pins(16'h0, phase);
+    tap_dr(32, 64'h0, scan);
+    if (scan[31:0] !== IDCODE)
+      error($sformatf("IDCODE after Test-Logic-Reset is 0x%08h", scan[31:0]));
+    tap_instruction(IR_EXTEST);
+    extest_held = 1'b1;
+    expect_driven(48'h0, "EXTEST after Test-Logic-Reset");
+
+    phase = "jtag_trst_n under EXTEST";
+    bsr_scan(ones, captured);
+    expect_driven(ones, phase);
+    extest_held = 1'b0;
+    jtag_trst_n = 1'b0;
+    #(1.0);
+    if (push_trig !== 1'b0 || spec_valid !== 1'b0 || spec_data !== 16'h0 || spi_miso !== 1'b1)
+      error("pins not given back to the core at once when jtag_trst_n falls");
+    #(TRST_MIN_NS - 1.0);
+    jtag_trst_n = 1'b1;
+    tap_leave_reset();
+    expect_core_pins(16'h0, phase);
+    tap_dr(32, 64'h0, scan);
+    if (scan[31:0] !== IDCODE)
+      error($sformatf("IDCODE after jtag_trst_n under EXTEST is 0x%08h", scan[31:0]));
+    tap_instruction(IR_EXTEST);
+    extest_held = 1'b1;
+    expect_driven(48'h0, "EXTEST after jtag_trst_n");
+
+    // Capture-IR loads IDCODE, so an instruction scan without a shift ends EXTEST.
+    phase = "instruction update without a shift";
+    bsr_scan(ones, captured);
+    expect_driven(ones, phase);
+    extest_held = 1'b0;
+    tap_ir_unshifted();
+    expect_core_pins(16'h0, phase);
+    tap_dr(32, 64'h0, scan);
+    if (scan[31:0] !== IDCODE)
+      error($sformatf("IDCODE after an instruction scan without a shift is 0x%08h", scan[31:0]));
+
+    // SCAN_MODE and EXTEST
+    // Loading EXTEST ends test mode, so SCAN_MODE reads back 0 afterwards.
+    phase = "EXTEST loaded in test mode";
+    stop_clocks();
+    tap_write(IR_SCAN_MODE, 1'b1);
+    clk_run = 1'b1;
+    tap_instruction(IR_SAMPLE);
+    bsr_scan(ones, captured);
+    #(40.0);
+    if (spec_clk !== clk)
+      error("spec_clk does not follow clk in test mode");
+    tap_instruction(IR_EXTEST);
+    extest_held = 1'b1;
+    expect_driven(ones, phase);
+    #(200.0);
+    extest_held = 1'b0;
+    tap_instruction(IR_SCAN_MODE);
+    tap_dr(1, 64'h0, scan);
+    if (scan[0] !== 1'b0)
+      error("SCAN_MODE still set after EXTEST was loaded");
+    adc_run = 1'b1;
+    wait_idle("clear pass after test mode ended by EXTEST");
+    expect_core_pins(16'h0, "after test mode ended by EXTEST");
+
+    phase = "MBIST_CTRL and SCAN_MODE after boundary scan";
+    tap_write(IR_MBIST_CTRL, 1'b1);
+    tap_dr(1, 64'h0, scan);
+    if (scan[0] !== 1'b1)
+      error("MBIST_CTRL does not read back 1");
+    wait_idle("clear pass after a stopped MBIST");
+    expect_idcode("IDCODE after boundary scan");
+  endtask
+
   //==========================================================================
   // MAIN
   //==========================================================================
@@ -2304,6 +2787,7 @@ module efp_tb;
       "reset_acq":   watchdog_ns = 8.0e6;
       "reset_tap":   watchdog_ns = 6.0e6;
       "reset_all":   watchdog_ns = 8.0e6;
+      "bscan":       watchdog_ns = 2.0e6;
       default:       watchdog_ns = 1.0e5;
     endcase
     note($sformatf("test %s, seed %0d, core clock %0.3f ns", test, seed, core_period));
@@ -2319,6 +2803,7 @@ module efp_tb;
       "reset_acq":   run_reset_acq();
       "reset_tap":   run_reset_tap();
       "reset_all":   run_reset_all();
+      "bscan":       run_bscan();
       default:       error($sformatf("unknown test %s", test));
     endcase
     finish_run();

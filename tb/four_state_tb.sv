@@ -41,41 +41,52 @@ module four_state_tb;
   always #25.0 jtag_tck = ~jtag_tck;
 
   // OUTPUT CHECK
-  // Tri-state pins may float (z) but must never be unknown.
+  // Tri-state pins may float (z) but must never be unknown, and neither may their enables.
   task automatic check_outputs(input string when_text);
     if ($isunknown(push_trig) || $isunknown(spec_valid) || $isunknown(spec_clk) || $isunknown(spec_data)) begin
-      $display("FAIL %s: push_trig=%b spec_valid=%b spec_clk=%b spec_data=%h", when_text, push_trig, spec_valid, spec_clk, spec_data);
+      $display("FAIL %s: push_trig=%b spec_valid=%b spec_clk=%b spec_data=%b", when_text, push_trig, spec_valid,
+               spec_clk, spec_data);
       errors = errors + 1;
     end
-    if (spi_miso === 1'bx || jtag_tdo === 1'bx) begin
-      $display("FAIL %s: spi_miso=%b jtag_tdo=%b", when_text, spi_miso, jtag_tdo);
+    if ($isunknown(dut.core_spi_miso_oe) || $isunknown(dut.core_jtag_tdo_oe) || spi_miso === 1'bx ||
+        jtag_tdo === 1'bx) begin
+      $display("FAIL %s: spi_miso=%b enable=%b jtag_tdo=%b enable=%b", when_text, spi_miso, dut.core_spi_miso_oe,
+               jtag_tdo, dut.core_jtag_tdo_oe);
       errors = errors + 1;
     end
   endtask
 
   // SEQUENCE
-  // Two bad inputs must each show up as unknown outputs. +skip_trst leaves
-  // jtag_trst_n high and jtag_tms low, so that neither the TAP reset nor five
-  // TCK cycles with TMS high set the TAP controller's state. +skip_rst holds
-  // rst_n high from the start, so that the core's reset never acts. Both
-  // resets start unknown rather than low in their declarations: a declared
-  // low start would act as a reset of no width on the netlist's flops, whose
-  // models clear at the level of RESET_B.
+  // Boards hold jtag_trst_n low from power-up and pull jtag_tms high, so the
+  // outputs are checked with the TAP in reset, and again after jtag_trst_n
+  // rises with TCK running. Two bad inputs must each show up as unknown
+  // outputs. +skip_trst leaves jtag_trst_n high from power-up and jtag_tms
+  // low, so the TAP, the EXTEST select and the boundary update flops are never
+  // reset and the output multiplexers pass unknowns. +skip_rst holds rst_n
+  // high from the start, so that the core's reset never acts. Both resets
+  // start unknown rather than low in their declarations: a declared low start
+  // would act as a reset of no width on the netlist's flops, whose models
+  // clear at the level of RESET_B.
   initial begin
     skip_trst = $test$plusargs("skip_trst");
     skip_rst = $test$plusargs("skip_rst");
     rst_n = skip_rst ? 1'b1 : 1'b0;
     jtag_trst_n = skip_trst ? 1'b1 : 1'b0;
     if (skip_trst) jtag_tms = 1'b0;
-    #200;
+    #100;
+    check_outputs($sformatf("at power-up, rst_n %b, jtag_trst_n %b", rst_n, jtag_trst_n));
+    #100;
     rst_n = 1'b1;
+    repeat (500) begin
+      @(negedge clk);
+      cycles = cycles + 1;
+      if (errors < 5) check_outputs($sformatf("cycle %0d, jtag_trst_n %b", cycles, jtag_trst_n));
+    end
     if (!skip_trst) jtag_trst_n = 1'b1;
-    repeat (20) @(posedge clk);
-    check_outputs("after reset");
     repeat (2000) begin
       @(negedge clk);
       cycles = cycles + 1;
-      if (errors < 5) check_outputs($sformatf("cycle %0d", cycles));
+      if (errors < 5) check_outputs($sformatf("cycle %0d, jtag_trst_n %b", cycles, jtag_trst_n));
     end
     if (errors == 0) $display("FOUR-STATE PASS");
     else $display("FOUR-STATE FAIL: %0d unknown samples", errors);
