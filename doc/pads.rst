@@ -356,3 +356,395 @@ West edge
      - ``IOVDD_3``
      - ``sg13g2_IOPadIOVdd``
      - pad ring supply
+
+
+Boundary-scan cells
+===================
+
+Every signal pad other than the five TAP pads has a boundary-scan cell, and
+``spi_miso`` has two (data and control), 48 in all. We place each cell next to
+the core-side pin of its pad: ``p2c`` of an input pad, ``c2p`` of an output pad
+and ``c2p_en`` for the control cell of ``spi_miso``. The flow finds the cells
+from the pad map. An input cell is the one whose tap buffer ``u_tap`` reads the
+pad's core-side net, and an output cell is the one whose multiplexer ``u_mux``
+drives the pad. Before global placement the cell's flops, its capture and
+update gates and, for ``spec_clk``, the observe buffer ``u_spec_clk_tap`` are
+lined up on the row sites nearest the pin, with the tap buffer or multiplexer
+at the end nearest the pin, and fixed there. The placer then draws the logic
+that drives each output pad toward its cell, and no later legalization moves
+the cells.
+
+- The multiplexer is the last cell before each output pad and before the
+  enable of ``spi_miso``. Repair does not buffer the net between them.
+- The cells of the south pads sit in the routing strip under the south macro
+  row, within 100 um of their pins. The ``push_trig`` cell sits at the west end
+  of the north macro row, about 105 um from its pin.
+- The north macro row reaches the core's north edge, so no row lies within
+  100 um of the pads above it. The ``rst_n`` cell goes to the row end west of
+  that row, about 320 um from its pin. The cells of ``clk``, ``scan_en`` and the
+  SPI pads go to the channel rows under the row, 455 to 470 um from their pins.
+- The tap buffers of ``clk`` and ``adc_clk`` read their pads' core-side nets,
+  which are the inputs of the clock trees' root buffers, so their wires hang
+  on no branch of the clk_core or clk_adc tree. The tree builder takes the
+  taps for sinks, so they are put back on the pad nets once the tree is built.
+- The tap buffers are kept dont_touch from the floorplan on, since the
+  floorplan step removes every other buffer of the synthesized netlist.
+
+The distance of a cell is that of its farthest instance from the pad pin,
+measured along x plus y. The distance in the table is a limit, and the
+placement check (``scripts/check_floorplan.py``) fails when a cell lies
+farther from its pad. The delay is what the distance costs at the slow corner
+on placement estimates: the delay from the pad to the tap buffer, or from the
+multiplexer's input ``A0`` to the pad pin, less the same delay with the tap
+buffer or multiplexer moved onto the pad pin. For ``clk`` it is taken on the
+built clock tree. The far cells cost 0.04 to 0.12 ns, most on the two
+``spi_miso`` multiplexers, whose path is timed against a SPI clock of at most
+10 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 10 30 12 12 10
+
+   * - Cell
+     - Pin
+     - Pad pin
+     - Placed
+     - Distance (um)
+     - As placed (um)
+     - Delay (ns)
+   * - 0
+     - ``spec_clk``
+     - ``c2p``
+     - beside the pad
+     - 100
+     - 69
+     - 0.037
+   * - 1
+     - ``spec_valid``
+     - ``c2p``
+     - beside the pad
+     - 100
+     - 68
+     - 0.016
+   * - 2
+     - ``spec_data[15]``
+     - ``c2p``
+     - beside the pad
+     - 100
+     - 68
+     - 0.020
+   * - 3
+     - ``spec_data[14]``
+     - ``c2p``
+     - beside the pad
+     - 100
+     - 68
+     - 0.025
+   * - 4
+     - ``spec_data[13]``
+     - ``c2p``
+     - beside the pad
+     - 100
+     - 68
+     - 0.022
+   * - 5
+     - ``spec_data[12]``
+     - ``c2p``
+     - beside the pad
+     - 100
+     - 68
+     - 0.023
+   * - 6
+     - ``spec_data[11]``
+     - ``c2p``
+     - beside the pad
+     - 100
+     - 68
+     - 0.027
+   * - 7
+     - ``spec_data[10]``
+     - ``c2p``
+     - beside the pad
+     - 100
+     - 68
+     - 0.023
+   * - 8
+     - ``spec_data[9]``
+     - ``c2p``
+     - beside the pad
+     - 100
+     - 68
+     - 0.023
+   * - 9
+     - ``spec_data[8]``
+     - ``c2p``
+     - beside the pad
+     - 100
+     - 68
+     - 0.024
+   * - 10
+     - ``spec_data[7]``
+     - ``c2p``
+     - beside the pad
+     - 100
+     - 68
+     - 0.027
+   * - 11
+     - ``spec_data[6]``
+     - ``c2p``
+     - beside the pad
+     - 100
+     - 68
+     - 0.023
+   * - 12
+     - ``spec_data[5]``
+     - ``c2p``
+     - beside the pad
+     - 100
+     - 68
+     - 0.028
+   * - 13
+     - ``spec_data[4]``
+     - ``c2p``
+     - beside the pad
+     - 100
+     - 68
+     - 0.023
+   * - 14
+     - ``spec_data[3]``
+     - ``c2p``
+     - beside the pad
+     - 100
+     - 68
+     - 0.026
+   * - 15
+     - ``spec_data[2]``
+     - ``c2p``
+     - beside the pad
+     - 100
+     - 68
+     - 0.014
+   * - 16
+     - ``spec_data[1]``
+     - ``c2p``
+     - beside the pad
+     - 100
+     - 68
+     - 0.017
+   * - 17
+     - ``spec_data[0]``
+     - ``c2p``
+     - beside the pad
+     - 100
+     - 68
+     - 0.021
+   * - 18
+     - ``adc_data[19]``
+     - ``p2c``
+     - beside the pad
+     - 100
+     - 61
+     - 0.015
+   * - 19
+     - ``adc_data[18]``
+     - ``p2c``
+     - beside the pad
+     - 100
+     - 61
+     - 0.013
+   * - 20
+     - ``adc_data[17]``
+     - ``p2c``
+     - beside the pad
+     - 100
+     - 61
+     - 0.011
+   * - 21
+     - ``adc_data[16]``
+     - ``p2c``
+     - beside the pad
+     - 100
+     - 61
+     - 0.011
+   * - 22
+     - ``adc_data[15]``
+     - ``p2c``
+     - beside the pad
+     - 100
+     - 61
+     - 0.012
+   * - 23
+     - ``adc_data[14]``
+     - ``p2c``
+     - beside the pad
+     - 100
+     - 61
+     - 0.012
+   * - 24
+     - ``adc_data[13]``
+     - ``p2c``
+     - beside the pad
+     - 100
+     - 61
+     - 0.016
+   * - 25
+     - ``adc_data[12]``
+     - ``p2c``
+     - beside the pad
+     - 100
+     - 61
+     - 0.014
+   * - 26
+     - ``adc_data[11]``
+     - ``p2c``
+     - beside the pad
+     - 100
+     - 61
+     - 0.015
+   * - 27
+     - ``adc_data[10]``
+     - ``p2c``
+     - beside the pad
+     - 100
+     - 61
+     - 0.017
+   * - 28
+     - ``adc_data[9]``
+     - ``p2c``
+     - beside the pad
+     - 100
+     - 61
+     - 0.016
+   * - 29
+     - ``adc_data[8]``
+     - ``p2c``
+     - beside the pad
+     - 100
+     - 61
+     - 0.016
+   * - 30
+     - ``adc_data[7]``
+     - ``p2c``
+     - beside the pad
+     - 100
+     - 61
+     - 0.007
+   * - 31
+     - ``adc_data[6]``
+     - ``p2c``
+     - beside the pad
+     - 100
+     - 61
+     - 0.016
+   * - 32
+     - ``adc_data[5]``
+     - ``p2c``
+     - beside the pad
+     - 100
+     - 61
+     - 0.009
+   * - 33
+     - ``adc_data[4]``
+     - ``p2c``
+     - beside the pad
+     - 100
+     - 61
+     - 0.007
+   * - 34
+     - ``adc_data[3]``
+     - ``p2c``
+     - beside the pad
+     - 100
+     - 61
+     - 0.010
+   * - 35
+     - ``adc_data[2]``
+     - ``p2c``
+     - beside the pad
+     - 100
+     - 61
+     - 0.009
+   * - 36
+     - ``adc_data[1]``
+     - ``p2c``
+     - beside the pad
+     - 100
+     - 61
+     - 0.011
+   * - 37
+     - ``adc_data[0]``
+     - ``p2c``
+     - beside the pad
+     - 100
+     - 61
+     - 0.008
+   * - 38
+     - ``adc_clk``
+     - ``p2c``
+     - beside the pad
+     - 100
+     - 61
+     - 0.027
+   * - 39
+     - ``push_trig``
+     - ``c2p``
+     - west end of the north row
+     - 120
+     - 106
+     - 0.027
+   * - 40
+     - ``rst_n``
+     - ``p2c``
+     - west end of the north row
+     - 340
+     - 322
+     - 0.081
+   * - 41
+     - ``clk``
+     - ``p2c``
+     - channel under the north row
+     - 470
+     - 457
+     - 0.076
+   * - 42
+     - ``scan_en``
+     - ``p2c``
+     - channel under the north row
+     - 470
+     - 457
+     - 0.042
+   * - 43
+     - ``spi_cs_n``
+     - ``p2c``
+     - channel under the north row
+     - 470
+     - 457
+     - 0.054
+   * - 44
+     - ``spi_sclk``
+     - ``p2c``
+     - channel under the north row
+     - 470
+     - 457
+     - 0.047
+   * - 45
+     - ``spi_mosi``
+     - ``p2c``
+     - channel under the north row
+     - 470
+     - 458
+     - 0.048
+   * - 46
+     - ``spi_miso``
+     - ``c2p``
+     - channel under the north row
+     - 480
+     - 462
+     - 0.119
+   * - 47
+     - ``spi_miso``
+     - ``c2p_en``
+     - channel under the north row
+     - 480
+     - 467
+     - 0.121

@@ -78,6 +78,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_place.tcl
 
+# BOUNDARY-SCAN CELLS
+# The cells are fixed beside their pads before global placement, so that the
+# placer pulls the logic that drives the output pads toward them.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/boundary_place.tcl
+
 # A buffer that repair puts beside a north pad lands above a macro column,
 # about 160 rows from the nearest free site, which is beyond the stock
 # window of 100 rows.

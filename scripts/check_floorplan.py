@@ -16,6 +16,10 @@ MACRO_MASTER = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 MACRO_GAP_UM = (50.0, 80.0)
 MIN_ROUTING_LAYER = "Metal1"
 MAX_ROUTING_LAYER = "TopMetal2"
+BOUNDARY_PREFIX = "u_core.u_boundary."
+BOUNDARY_CELLS = 48
+PADS_DOC = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "doc", "pads.rst")
+BOUNDARY_SECTION = "Boundary-scan cells"
 
 results = []
 
@@ -237,6 +241,134 @@ def check_pads(block, scale, padmap):
                "; ".join(problems) if problems else f"{len(rows)} pads in map order, {direction}")
 
 
+# BOUNDARY-SCAN CELLS
+# Each cell is found from its pad as the flow finds it: the tap buffer on an
+# input pad's core-side net, or the multiplexer that drives an output pad or
+# its enable. Its distance is that of its farthest instance from the pad pin,
+# along x plus y, and must not exceed the distance given in the pad map's
+# table of boundary-scan cells.
+def read_boundary_table(path):
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    start = next((i for i, line in enumerate(lines) if line.strip() == BOUNDARY_SECTION), None)
+    if start is None:
+        raise RuntimeError(f"{path} has no section {BOUNDARY_SECTION}")
+    table_start = next((i for i in range(start, len(lines)) if lines[i].startswith(".. list-table::")), None)
+    if table_start is None:
+        raise RuntimeError(f"{path} has no table under {BOUNDARY_SECTION}")
+    rows = []
+    for line in lines[table_start + 1:]:
+        if re.match(r"^\S", line):
+            break
+        item = re.match(r"^\s+(\*)?\s+- ?(.*)$", line)
+        if item:
+            if item.group(1):
+                rows.append([])
+            rows[-1].append(item.group(2).strip().strip("`"))
+    header = rows[0]
+    table = {}
+    for row in rows[1:]:
+        entry = dict(zip(header, row))
+        table[(entry["Pin"], entry["Pad pin"])] = float(entry["Distance (um)"])
+    return table
+
+
+def boundary_cells(block, padmap):
+    cells = []
+    with open(padmap) as handle:
+        for row in csv.DictReader(handle):
+            cell = row["cell"]
+            if not re.match(r"sg13g2_IOPad(In|Out|TriOut)", cell) or row["signal"].startswith("jtag_"):
+                continue
+            pad = pad_instance(block, row["signal"])
+            if pad is None:
+                cells.append((row["signal"], "", None, None, "no pad"))
+                continue
+            pins = ["p2c"] if cell == "sg13g2_IOPadIn" else ["c2p", "c2p_en"] if "TriOut" in cell else ["c2p"]
+            for pin_name in pins:
+                iterm = pad.findITerm(pin_name)
+                net = iterm.getNet()
+                anchor = None
+                if net is not None and pin_name == "p2c":
+                    for load in net.getITerms():
+                        if load.isInputSignal() and load.getInst().getName().startswith(BOUNDARY_PREFIX):
+                            anchor = load.getInst()
+                elif net is not None:
+                    driver = net.getFirstOutput()
+                    if driver is not None and driver.getInst().getName().startswith(BOUNDARY_PREFIX):
+                        anchor = driver.getInst()
+                problem = None
+                if anchor is None:
+                    problem = f"{pad.getName()}/{pin_name} has no boundary-scan cell as its nearest cell"
+                cells.append((row["signal"], pin_name, iterm, anchor, problem))
+    return cells
+
+
+def check_boundary(block, scale, padmap, doc, move):
+    try:
+        table = read_boundary_table(doc)
+    except (OSError, RuntimeError, KeyError, ValueError, IndexError) as error:
+        report("boundary cells", False, f"the distance table cannot be read: {error}")
+        return
+    cells = boundary_cells(block, padmap)
+    prefixes = {}
+    for signal, pin_name, iterm, anchor, problem in cells:
+        if anchor is not None:
+            prefixes[anchor.getName().rsplit(".", 1)[0]] = []
+    for inst in block.getInsts():
+        name = inst.getName()
+        if name.startswith(BOUNDARY_PREFIX):
+            prefix = name.rsplit(".", 1)[0]
+            if prefix in prefixes:
+                prefixes[prefix].append(inst)
+
+    # Bad input: one cell's instances moved by DX and DY um before they are measured
+    if move:
+        prefix = next((p for p in prefixes if p.replace("\\", "") == move[0]), None)
+        if prefix is None:
+            report("boundary cells", False, f"--move-boundary-cell: no cell {move[0]}")
+            return
+        for inst in prefixes[prefix]:
+            x, y = inst.getLocation()
+            inst.setPlacementStatus("PLACED")
+            inst.setLocation(x + round(float(move[1]) * scale), y + round(float(move[2]) * scale))
+        print(f"{'INFO':<12} {'bad input':<24} {move[0]} moved by {move[1]}, {move[2]} um")
+
+    problems = []
+    worst = float("-inf")
+    for signal, pin_name, iterm, anchor, problem in cells:
+        if problem:
+            problems.append(problem)
+            continue
+        insts = list(prefixes[anchor.getName().rsplit(".", 1)[0]])
+        if anchor.getMaster().getName().startswith("sg13g2_mux2"):
+            for load in anchor.findITerm("A0").getNet().getITerms():
+                other = load.getInst()
+                if other != anchor and other.getName().startswith(BOUNDARY_PREFIX) \
+                        and other.getName().rsplit(".", 1)[0] not in prefixes:
+                    insts.append(other)
+        found, pin_x, pin_y = iterm.getAvgXY()
+        distance = 0.0
+        for inst in insts:
+            box = inst.getBBox()
+            centre_x = (box.xMin() + box.xMax()) / 2
+            centre_y = (box.yMin() + box.yMax()) / 2
+            distance = max(distance, (abs(centre_x - pin_x) + abs(centre_y - pin_y)) / scale)
+        limit = table.get((signal, pin_name))
+        if limit is None:
+            problems.append(f"{signal} ({pin_name}) is not in the table")
+        elif distance > limit:
+            problems.append(f"{signal} ({pin_name}) at {distance:.1f} um, table {limit:.0f} um")
+        if limit is not None:
+            worst = max(worst, distance - limit)
+    if len(cells) != BOUNDARY_CELLS:
+        problems.append(f"{len(cells)} cells found on the pads, expected {BOUNDARY_CELLS}")
+    report("boundary cells", not problems,
+           "; ".join(problems) if problems else
+           f"{len(cells)} cells within their table distance of the pad pin, tightest "
+           f"{-worst:.1f} um inside")
+
+
 def check_layers(block, settings):
     low = settings.get("MIN_ROUTING_LAYER")
     high = settings.get("MAX_ROUTING_LAYER")
@@ -257,9 +389,13 @@ def main():
     parser.add_argument("--floorplan-odb", required=True, help="database at the end of the floorplan")
     parser.add_argument("--config", required=True)
     parser.add_argument("--padmap", required=True)
+    parser.add_argument("--pads-doc", default=PADS_DOC, help="pad map with the boundary-scan cell table")
+    parser.add_argument("--move-boundary-cell", nargs=3, metavar=("CELL", "DX", "DY"),
+                        help="bad input: move the cell with this instance prefix by DX and DY um before "
+                             "the check, which must then fail")
     args = parser.parse_args()
 
-    for path in (args.odb, args.floorplan_odb, args.config, args.padmap):
+    for path in (args.odb, args.floorplan_odb, args.config, args.padmap, args.pads_doc):
         if not os.path.isfile(path):
             print(f"FAIL         input                    {path} is missing")
             return 1
@@ -287,6 +423,7 @@ def main():
     if macros:
         check_keepouts(block, scale, macros)
     check_pads(block, scale, args.padmap)
+    check_boundary(block, scale, args.padmap, args.pads_doc, args.move_boundary_cell)
     check_layers(block, settings)
     not_checked("scan chains", "held to the scan targets by check_scan.py on the same database")
 

@@ -119,6 +119,59 @@ report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_c
 report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} \
   -digits 3 >> $timing_report
 
+# BOUNDARY-SCAN CELLS
+# Each cell's farthest instance from its pad pin, along x plus y. The tap
+# buffer of an input must still read the pad's core-side net, and the
+# multiplexer of an output must still drive its pad directly.
+set place_list $::env(REPORTS_DIR)/3_boundary_place.rpt
+set boundary_report $::env(REPORTS_DIR)/3_boundary_cells.rpt
+if { ![file readable $place_list] } {
+  lappend failures "no list of boundary-scan cells ($place_list)"
+} else {
+  set handle [open $place_list]
+  set placed_cells [lrange [split [string trim [read $handle]] "\n"] 1 end]
+  close $handle
+  set dbu [$block getDbUnitsPerMicron]
+  set boundary_insts [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [string first u_core.u_boundary. $name] == 0 } {
+      dict lappend boundary_insts [regsub {\.[^.]+$} $name ""] $inst
+    }
+  }
+  set handle [open $boundary_report w]
+  puts $handle [format "%-48s %-36s %12s" cell pad_pin distance_um]
+  foreach line $placed_cells {
+    regexp {^(\S+)\s+(\S+)\s+(\S+)} $line match prefix edge pad_pin
+    lassign [split $pad_pin /] pad_name pin_name
+    set pad_iterm [[$block findInst $pad_name] findITerm $pin_name]
+    lassign [$pad_iterm getAvgXY] found pin_x pin_y
+    set insts [dict get $boundary_insts $prefix]
+    if { $prefix == "u_core.u_boundary.u_cell_spec_clk" } {
+      lappend insts [$block findInst u_core.u_boundary.u_spec_clk_tap]
+    }
+    set distance 0
+    foreach inst $insts {
+      set box [$inst getBBox]
+      set distance [expr { max($distance, abs(([$box xMin] + [$box xMax]) / 2 - $pin_x)
+                                          + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)) }]
+    }
+    if { $pin_name == "p2c" } {
+      set anchor [$block findInst $prefix.u_tap]
+      if { [[$anchor findITerm A] getNet] != [$pad_iterm getNet] } {
+        lappend failures "[$anchor getName] is not on the core-side net of $pad_name"
+      }
+    } else {
+      set anchor [$block findInst $prefix.u_mux]
+      if { [[$anchor findITerm X] getNet] != [$pad_iterm getNet] } {
+        lappend failures "[$anchor getName] is not the last cell before $pad_name/$pin_name"
+      }
+    }
+    puts $handle [format "%-48s %-36s %12.1f" $prefix $pad_pin [expr { $distance / double($dbu) }]]
+  }
+  close $handle
+}
+
 # VERDICT
 # On a failure the placed database is kept for diagnosis, under the name
 # that the flow gives a failed step.

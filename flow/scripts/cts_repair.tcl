@@ -1,72 +1,96 @@
 # FORWARDED SPECTRUM CLOCK
-# The tree builder clones the spectrum clock mux next to the spec_clk pad. The
-# clone carries no generated clock, so spec_clk would lose clk_spec_out and
-# the spectrum bus its reference. The pad is put back on the mux's own output
-# through a trunk buffer beside the mux and a driver beside the pad, and the
-# clone's input buffers go too.
+# The spec_clk pad takes clk_spec through its boundary-scan multiplexer, whose
+# functional input and the cell's observe buffer load the clock net. The tree
+# builder hangs them on a clone of the spectrum clock mux, which carries no
+# generated clock, so spec_clk would lose clk_spec_out and the spectrum bus its
+# reference. Both loads go back on the mux's own output through a trunk buffer
+# beside the mux and a driver beside the boundary multiplexer, and what drove
+# them before is removed.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set spec_mux [$block findInst u_core.u_clk_spec_mux.u_mux]
-set spec_pad_pin [[$block findInst u_pad_spec_clk] findITerm c2p]
 set spec_net [[$spec_mux findITerm X] getNet]
-set pad_net [$spec_pad_pin getNet]
-if { $pad_net != $spec_net } {
-  set clone_pin [$pad_net getFirstOutput]
-  set clone [$clone_pin getInst]
-  if { ![string match clone* [$clone getName]] } {
-    utl::error FLW 970 "spec_clk is driven by [$clone getName], neither the spectrum clock mux nor its clone."
+set spec_pad [$block findInst u_pad_spec_clk]
+set boundary_mux [[[[$spec_pad findITerm c2p] getNet] getFirstOutput] getInst]
+if { ![string match *u_boundary.* [$boundary_mux getName]] } {
+  utl::error FLW 970 "spec_clk is driven by [$boundary_mux getName], not its boundary-scan multiplexer."
+}
+set spec_loads [list [$boundary_mux findITerm A0] [[$block findInst u_core.u_boundary.u_spec_clk_tap] findITerm A]]
+set old_nets {}
+foreach iterm $spec_loads {
+  if { [$iterm getNet] != $spec_net } {
+    lappend old_nets [[$iterm getNet] getName]
   }
-  set clone_inputs {}
-  foreach iterm [$clone getITerms] {
-    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
-      lappend clone_inputs [$iterm getNet]
-    }
+}
+if { [llength $old_nets] > 0 } {
+  foreach iterm $spec_loads {
+    $iterm disconnect
   }
-  $spec_pad_pin disconnect
-  odb::dbInst_destroy $clone
-  odb::dbNet_destroy $pad_net
-  $spec_pad_pin connect $spec_net
-
-  # Buffers left driving nothing
-  while { [llength $clone_inputs] > 0 } {
-    set net [lindex $clone_inputs 0]
-    set clone_inputs [lrange $clone_inputs 1 end]
-    if { [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0 } {
-      continue
-    }
-    set driver [[lindex [$net getITerms] 0] getInst]
-    if { ![string match sg13g2_buf* [[$driver getMaster] getName]] } {
-      continue
-    }
-    set input_net [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    lappend clone_inputs $input_net
-  }
-
-  # Trunk buffer by the mux, pad driver at the core edge by the pad
   set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
   set trunk_buffer [odb::dbInst_create $block $buffer_master spec_clk_trunk_buf]
   set trunk_net [odb::dbNet_create $block spec_clk_trunk]
   set pad_buffer [odb::dbInst_create $block $buffer_master spec_clk_pad_buf]
   set pad_net [odb::dbNet_create $block spec_clk_pad]
-  $spec_pad_pin disconnect
   [$trunk_buffer findITerm A] connect $spec_net
   [$trunk_buffer findITerm X] connect $trunk_net
   [$pad_buffer findITerm A] connect $trunk_net
   [$pad_buffer findITerm X] connect $pad_net
-  $spec_pad_pin connect $pad_net
+  foreach iterm $spec_loads {
+    $iterm connect $pad_net
+  }
   $trunk_net setSigType CLOCK
   $pad_net setSigType CLOCK
   $trunk_buffer setLocation {*}[$spec_mux getLocation]
-  set core [$block getCoreArea]
-  set pad_box [[$block findInst u_pad_spec_clk] getBBox]
-  $pad_buffer setLocation [expr { ([$pad_box xMin] + [$pad_box xMax]) / 2 }] [expr { [$core yMin] + 2 * $dbu }]
+  $pad_buffer setLocation {*}[$boundary_mux getLocation]
   foreach buffer [list $trunk_buffer $pad_buffer] {
     $buffer setPlacementStatus PLACED
   }
+  while { [llength $old_nets] > 0 } {
+    set net [$block findNet [lindex $old_nets 0]]
+    set old_nets [lrange $old_nets 1 end]
+    if { $net == "NULL" } { continue }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } { incr loads }
+    }
+    set driver [$net getFirstOutput]
+    if { $loads > 0 || [llength [$net getBTerms]] > 0 || $driver == "NULL" } { continue }
+    set inst [$driver getInst]
+    if { ![regexp {^(sg13g2_buf|sg13g2_mux2)} [[$inst getMaster] getName]] || ($inst == $spec_mux) } { continue }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } { lappend old_nets [[$iterm getNet] getName] }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
   global_connect
-  puts "Spectrum clock pad moved from the clone of the mux to the mux output"
+  puts "Spectrum clock: boundary multiplexer and observe buffer moved onto the mux output"
+}
+
+# CLOCK PAD TAPS
+# The tree builder takes the boundary-scan tap buffers of clk and adc_clk for
+# sinks and hangs them on leaves. They go back onto the pads' core-side nets,
+# ahead of the trees' root buffers.
+foreach port {clk adc_clk} {
+  set pad_net [[[$block findInst u_pad_$port] findITerm p2c] getNet]
+  set tap_pin [[$block findInst u_core.u_boundary.u_cell_$port.u_tap] findITerm A]
+  set old_net [$tap_pin getNet]
+  if { $old_net == $pad_net } {
+    continue
+  }
+  $tap_pin disconnect
+  $tap_pin connect $pad_net
+  while { $old_net != "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0 } {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    if { ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]] } {
+      break
+    }
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net $input_net
+  }
+  puts "Clock pad tap: u_cell_$port.u_tap moved back onto [$pad_net getName]"
 }
 
 # CONSTRAINTS ON THE BUILT TREE
@@ -445,7 +469,8 @@ foreach port $spec_ports {
   set location [list [expr { ([$pad_box xMin] + [$pad_box xMax]) / 2.0 / $dbu }] \
                      [expr { [$core yMin] / double($dbu) + 2.0 }]]
   for { set stage 0 } { $stage < $::env(EFP_SPEC_DELAY_STAGES) } { incr stage } {
-    set pad_pin [get_pins "[$pad getName]/c2p"]
+    set boundary_mux [[[[$pad findITerm c2p] getNet] getFirstOutput] getInst]
+    set pad_pin [get_pins "[$boundary_mux getName]/A0"]
     insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pad_pin] -load_pins $pad_pin \
       -location $location -buffer_name spec_hold_dly -net_name spec_hold
   }

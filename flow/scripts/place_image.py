@@ -35,8 +35,12 @@ UNITS = [
     ("MBIST", "#ff00ff", r"u_core\.u_mbist\."),
     ("clock tree buffers", "#000000",
      r"(clkbuf_|clkload|sram_lead_buf_|clock_slew_buf|clock_fanout_buf|gate_branch_dly|adc_skew_dly)"),
+    ("boundary scan", "#00e000", r"u_core\.u_boundary\."),
     ("other", "#b0b0b0", r"u_core\."),
 ]
+# Boundary-scan cells are a few um wide at about 4 um a pixel, so each is drawn this much larger on
+# every side. The figures use the cells' own boxes.
+MARKED_UNITS = {"boundary scan": 8.0}
 UNIT_PATTERNS = [(name, re.compile(pattern)) for name, _, pattern in UNITS]
 BANK_PATTERN = re.compile(r"u_core\.g_bank\[(\d+)\]\.(u_accum|u_sram|u_collar)\.")
 STANDARD_CELLS = re.compile(r"sg13g2_(?!IOPad|Corner|Filler|fill_|decap_|antenna)")
@@ -181,6 +185,9 @@ if args.units:
         if name in labels:
             box = inst.dbbox()
             top.shapes(unit_layers[unit_of_label(labels[name])]).insert(box)
+            margin = MARKED_UNITS.get(unit_of_label(labels[name]))
+            if margin:
+                top.shapes(unit_layers[unit_of_label(labels[name])]).insert(box.enlarged(margin, margin))
             boxes[labels[name]].append(box)
         if re.match(r"sg13g2_(?!IOPad|Corner|Filler)", master):
             removed.append(inst)

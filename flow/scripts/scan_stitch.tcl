@@ -453,6 +453,11 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set out_pad [scan_pad_of_port $block "spec_data\[$chain\]"]
   set mux_driver [scan_driver [[$out_pad findITerm c2p] getNet]]
   set mux [$mux_driver getInst]
+
+  # The boundary-scan cell's pin mux stands between the scan output mux and the pad.
+  if { [string match *u_boundary*u_mux [$mux getName]] } {
+    set mux [[scan_driver [[$mux findITerm A0] getNet]] getInst]
+  }
   if { ![string match *g_scan_out*u_scan_out* [$mux getName]] } {
     utl::error FLW 968 "spec_data\[$chain\] is driven by [$mux getName], not a scan output mux."
   }
