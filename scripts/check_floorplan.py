@@ -290,9 +290,17 @@ def boundary_cells(block, padmap):
                 net = iterm.getNet()
                 anchor = None
                 if net is not None and pin_name == "p2c":
+                    # After the clock tree, the clk tap hangs on the output of the first repair
+                    # buffer on the pad's wire, still ahead of the tree's root buffers.
+                    feeds = [net]
                     for load in net.getITerms():
-                        if load.isInputSignal() and load.getInst().getName().startswith(BOUNDARY_PREFIX):
-                            anchor = load.getInst()
+                        inst = load.getInst()
+                        if load.isInputSignal() and inst.getName().startswith("wire") and inst.findITerm("X"):
+                            feeds.append(inst.findITerm("X").getNet())
+                    for feed in feeds:
+                        for load in feed.getITerms():
+                            if load.isInputSignal() and load.getInst().getName().startswith(BOUNDARY_PREFIX):
+                                anchor = load.getInst()
                 elif net is not None:
                     driver = net.getFirstOutput()
                     if driver is not None and driver.getInst().getName().startswith(BOUNDARY_PREFIX):

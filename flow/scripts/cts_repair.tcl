@@ -69,17 +69,27 @@ if { [llength $old_nets] > 0 } {
 
 # CLOCK PAD TAPS
 # The tree builder takes the boundary-scan tap buffers of clk and adc_clk for
-# sinks and hangs them on leaves. They go back onto the pads' core-side nets,
-# ahead of the trees' root buffers.
+# sinks and hangs them on leaves. They go back ahead of the trees' root
+# buffers. Where repair has buffered the pad's long wire, as on clk, a tap
+# takes the first buffer's output, so that the pad itself drives no more than
+# before.
 foreach port {clk adc_clk} {
   set pad_net [[[$block findInst u_pad_$port] findITerm p2c] getNet]
+  set feed_net $pad_net
+  foreach iterm [$pad_net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [string match wire* [$inst getName]]
+         && [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      set feed_net [[$inst findITerm X] getNet]
+    }
+  }
   set tap_pin [[$block findInst u_core.u_boundary.u_cell_$port.u_tap] findITerm A]
   set old_net [$tap_pin getNet]
-  if { $old_net == $pad_net } {
+  if { $old_net == $feed_net } {
     continue
   }
   $tap_pin disconnect
-  $tap_pin connect $pad_net
+  $tap_pin connect $feed_net
   while { $old_net != "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0 } {
     set driver [[lindex [$old_net getITerms] 0] getInst]
     if { ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]] } {
@@ -90,7 +100,7 @@ foreach port {clk adc_clk} {
     odb::dbNet_destroy $old_net
     set old_net $input_net
   }
-  puts "Clock pad tap: u_cell_$port.u_tap moved back onto [$pad_net getName]"
+  puts "Clock pad tap: u_cell_$port.u_tap moved onto [$feed_net getName]"
 }
 
 # CONSTRAINTS ON THE BUILT TREE
