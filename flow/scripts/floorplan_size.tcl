@@ -1,3 +1,18 @@
+# BOUNDARY-SCAN TAPS
+# Each boundary cell reads its pin through a buffer of its own, which keeps the
+# cell's wire off the pad's data net and off the clock trees. Buffer removal
+# below would merge those buffers into the pad nets, so they are kept.
+set tap_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [regexp {^u_core\.u_boundary\..*_tap$} [$inst getName]] } {
+    $inst setDoNotTouch true
+    incr tap_count
+  }
+}
+if { $tap_count != 28 } {
+  utl::error FLW 985 "Found $tap_count boundary-scan tap buffers, expected 28."
+}
+
 # ABC BUFFERS
 # Remove them before counting, so the core is sized on the cells that the
 # floorplan keeps. The flow's own call later finds nothing left to remove.

@@ -79,13 +79,3 @@ foreach inst [$block getInsts] {
 place_bondpad -bond $::env(IO_BONDPAD_NAME) $pad_insts -offset "5.0 -$::env(IO_BONDPAD_SIZE)"
 
 remove_io_rows
-
-# BOUNDARY-SCAN TAPS
-# Each boundary cell reads its pin through a buffer of its own, which keeps the cell's wire off the
-# pad's data net and off the clock trees. The flow's buffer removal, which runs next, would merge
-# those buffers into the pad nets, so they are kept here.
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [regexp {^u_core\.u_boundary\..*(u_tap|_tap)$} [$inst getName]] } {
-    $inst setDoNotTouch true
-  }
-}
