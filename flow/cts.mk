@@ -4,6 +4,18 @@
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 
+# BOUNDARY-SCAN CLOCK RING
+# A group holds up to 7 boundary flops, so that its ring buffer stays within
+# the fanout limit with the next ring buffer. The span keeps a group's far
+# pins under the pin slew limit, and the spacing bounds the stretches
+# without cells.
+export EFP_TCK_RING_BUFFER = sg13g2_buf_16
+export EFP_TCK_RING_INVERTER = sg13g2_inv_8
+export EFP_TCK_RING_GROUP = 7
+export EFP_TCK_RING_SPAN = 400      # um, along x plus y from a group's first flop
+export EFP_TCK_RING_SPACING = 600   # um, between ring buffers
+export EFP_TCK_RING_UPDATE_REACH = 800  # um, from an update flop group to an earlier ring buffer
+
 # TIMING REPAIR AFTER THE TREE
 # The stock repair runs on the placement constraints. It is skipped, and the
 # hook reads the flow SDC again on the built tree before it repairs.

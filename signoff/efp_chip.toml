@@ -60,6 +60,11 @@ sdc = ["constraints/efp_chip_bscan.sdc"]
 name = ["g_pad_spec_data[0].u_pad/pad", "g_pad_spec_data[1].u_pad/pad", "g_pad_spec_data[2].u_pad/pad", "g_pad_spec_data[3].u_pad/pad", "g_pad_spec_data[4].u_pad/pad", "g_pad_spec_data[5].u_pad/pad", "g_pad_spec_data[6].u_pad/pad", "g_pad_spec_data[7].u_pad/pad", "g_pad_spec_data[8].u_pad/pad", "g_pad_spec_data[9].u_pad/pad", "g_pad_spec_data[10].u_pad/pad", "g_pad_spec_data[11].u_pad/pad", "g_pad_spec_data[12].u_pad/pad", "g_pad_spec_data[13].u_pad/pad", "g_pad_spec_data[14].u_pad/pad", "g_pad_spec_data[15].u_pad/pad", "u_pad_spec_valid/pad", "u_pad_spec_clk/pad", "u_pad_push_trig/pad", "u_pad_spi_miso/pad", "u_pad_jtag_tdo/pad"]
 reason = "the board loads of the specification (10 pF on the 16 mA pads, 5 pF on the 4 mA tri-state pads) lie above the output pads' Liberty capacitance limits (2.1 pF and 0.66 pF at the slow corner), while their delay tables reach 15 pF and 10 pF; the pads' outside pins are held to the tables' range"
 
+# BOUNDARY-SCAN CLOCK RING
+[[timing.offset]]
+name = ["u_core.u_boundary.*"]
+reason = "the boundary-scan flops hang on a clock chain around the pad ring that runs against the shift direction, so that each cell is clocked no later than the cell that shifts into it; the chain spreads their clock by about 4.6 ns at the slow corner, which the bscan pin budgets against jtag_tck (13.5 ns for the chip in each half period) absorb"
+
 # SCAN INSERTION
 [[inserted]]
 hold = { scan_en = 0 }

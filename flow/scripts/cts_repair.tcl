@@ -103,6 +103,255 @@ foreach port {clk adc_clk} {
   puts "Clock pad tap: u_cell_$port.u_tap moved onto [$feed_net getName]"
 }
 
+# Buffers and inverters left driving nothing, removed up the tree
+proc remove_dead_buffers { net } {
+  while { $net != "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if { ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]] } {
+      return
+    }
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
+proc iterm_position { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+proc net_sinks { net } {
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr sinks
+    }
+  }
+  return $sinks
+}
+
+# BOUNDARY-SCAN CLOCK RING
+# The tree builder spreads an H-tree over the whole core for clk_tck, although
+# its boundary-scan flops lie along the pad ring. Their clock pins are moved
+# onto a chain of buffers that starts beside the TAP and runs down the east
+# row end, west along the south cells, up the west row end and east along the
+# north cells. This is against the shift direction, so each cell is clocked no
+# later than the cell that shifts into it and the shift paths hold at any
+# chain delay. Each chain buffer drives a group of nearby flops and the next
+# chain buffer, and repeaters bridge the stretches without cells.
+set ring_master [[ord::get_db] findMaster $::env(EFP_TCK_RING_BUFFER)]
+set ring_group_size $::env(EFP_TCK_RING_GROUP)
+set ring_span [expr { $::env(EFP_TCK_RING_SPAN) * $dbu }]
+set ring_spacing [expr { $::env(EFP_TCK_RING_SPACING) * $dbu }]
+
+set macro_boxes {}
+set south_row_bottom 1e12
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macro_boxes [$inst getBBox]
+    set south_row_bottom [expr { min($south_row_bottom, [[$inst getBBox] yMin]) }]
+  }
+}
+
+# Inversions between a clock pin and the first cell up the tree that is no buffer or inverter
+proc clock_inversions { iterm } {
+  set inversions 0
+  set net [$iterm getNet]
+  while { $net != "NULL" && [$net getFirstOutput] != "NULL" } {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if { [regexp {^sg13g2_inv_} $master] } {
+      incr inversions
+    } elseif { ![regexp {^sg13g2_buf_} $master] } {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $inversions
+}
+
+# Sinks in ring order: south ones from east to west, then north ones from west to east
+set south_sinks {}
+set north_sinks {}
+foreach inst [$block getInsts] {
+  if { ![string match u_core.u_boundary.* [$inst getName]] ||
+       ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  lassign [iterm_position $clock_pin] x y
+  set sink [list $x $y $clock_pin [expr { [clock_inversions $clock_pin] % 2 }]]
+  if { $y < $south_row_bottom } {
+    lappend south_sinks $sink
+  } else {
+    lappend north_sinks $sink
+  }
+}
+if { [llength $south_sinks] == 0 || [llength $north_sinks] == 0 } {
+  utl::error FLW 975 "Found [llength $south_sinks] south and [llength $north_sinks] north boundary-scan flops."
+}
+set ring_sinks [concat [lsort -integer -decreasing -index 0 $south_sinks] [lsort -integer -index 0 $north_sinks]]
+
+set groups {}
+set group {}
+foreach sink $ring_sinks {
+  lassign $sink x y
+  if { [llength $group] > 0 } {
+    lassign [lindex $group 0] first_x first_y
+    if { [llength $group] == $ring_group_size || abs($x - $first_x) + abs($y - $first_y) > $ring_span } {
+      lappend groups $group
+      set group {}
+    }
+  }
+  lappend group $sink
+}
+lappend groups $group
+
+# Head at the median position of the TAP's flops
+set tap_x {}
+set tap_y {}
+foreach inst [$block getInsts] {
+  if { [string match u_core.u_tap.* [$inst getName]] && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]] } {
+    lassign [$inst getLocation] x y
+    lappend tap_x $x
+    lappend tap_y $y
+  }
+}
+set head_x [lindex [lsort -integer $tap_x] [expr { [llength $tap_x] / 2 }]]
+set head_y [lindex [lsort -integer $tap_y] [expr { [llength $tap_y] / 2 }]]
+
+# A stretch between two chain buffers turns once, on the side where neither
+# leg crosses a macro.
+proc crosses_macro { boxes x1 y1 x2 y2 } {
+  foreach box $boxes {
+    if { max($x1, $x2) > [$box xMin] && min($x1, $x2) < [$box xMax] &&
+         max($y1, $y2) > [$box yMin] && min($y1, $y2) < [$box yMax] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc along_stretch { x1 y1 x2 y2 boxes distance } {
+  set corner_x $x2
+  set corner_y $y1
+  if { [crosses_macro $boxes $x1 $y1 $x2 $y1] || [crosses_macro $boxes $x2 $y1 $x2 $y2] } {
+    set corner_x $x1
+    set corner_y $y2
+  }
+  set first_leg [expr { abs($corner_x - $x1) + abs($corner_y - $y1) }]
+  if { $distance <= $first_leg } {
+    set fraction [expr { $distance / double($first_leg) }]
+    return [list [expr { round($x1 + ($corner_x - $x1) * $fraction) }] [expr { round($y1 + ($corner_y - $y1) * $fraction) }]]
+  }
+  set fraction [expr { ($distance - $first_leg) / double(abs($x2 - $corner_x) + abs($y2 - $corner_y)) }]
+  return [list [expr { round($corner_x + ($x2 - $corner_x) * $fraction) }] [expr { round($corner_y + ($y2 - $corner_y) * $fraction) }]]
+}
+
+# Chain stops: the head, repeaters, and each group's buffer at its centre
+set stops [list [list $head_x $head_y {}]]
+foreach group $groups {
+  set x 0
+  set y 0
+  foreach sink $group {
+    set x [expr { $x + [lindex $sink 0] }]
+    set y [expr { $y + [lindex $sink 1] }]
+  }
+  set x [expr { $x / [llength $group] }]
+  set y [expr { $y / [llength $group] }]
+  lassign [lindex $stops end] last_x last_y
+  set length [expr { abs($x - $last_x) + abs($y - $last_y) }]
+  set repeaters [expr { int(ceil($length / double($ring_spacing))) - 1 }]
+  for { set index 1 } { $index <= $repeaters } { incr index } {
+    set distance [expr { $length * $index / double($repeaters + 1) }]
+    lappend stops [concat [along_stretch $last_x $last_y $x $y $macro_boxes $distance] [list {}]]
+  }
+  lappend stops [list $x $y $group]
+}
+
+# Chain from the jtag_tck pad net, capture flops moved onto it
+set input_net [[[$block findInst u_pad_jtag_tck] findITerm p2c] getNet]
+set old_nets [dict create]
+set ring_nets {}
+set index 0
+foreach stop $stops {
+  lassign $stop x y group
+  set buffer [odb::dbInst_create $block $ring_master tck_ring_buf_$index]
+  set net [odb::dbNet_create $block tck_ring_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach sink $group {
+    lassign $sink sink_x sink_y clock_pin inverted
+    if { !$inverted } {
+      dict set old_nets [[$clock_pin getNet] getName] 1
+      $clock_pin disconnect
+      $clock_pin connect $net
+    }
+  }
+  lappend ring_nets $net
+  set input_net $net
+  incr index
+}
+
+# Update flops
+# The falling-edge update flops, which the tree clocked through clones of the
+# netlist's clock inverter, drive the pins under EXTEST and load their own
+# capture flop half a period later, so they need not follow the shift order.
+# Each group's update flops hang on an inverter fed from the earliest ring net
+# that passes within reach and has room under the fanout limit. On the last
+# ring buffer, about 3 ns after the TAP at the slow corner, spi_miso missed
+# its EXTEST output budget.
+set ring_inverter [[ord::get_db] findMaster $::env(EFP_TCK_RING_INVERTER)]
+set update_reach [expr { $::env(EFP_TCK_RING_UPDATE_REACH) * $dbu }]
+set index 0
+foreach stop $stops {
+  lassign $stop x y group
+  set update_pins {}
+  foreach sink $group {
+    if { [lindex $sink 3] } {
+      lappend update_pins [lindex $sink 2]
+    }
+  }
+  if { [llength $update_pins] > 0 } {
+    set source [lindex $ring_nets $index]
+    for { set earlier 0 } { $earlier < $index } { incr earlier } {
+      lassign [lindex $stops $earlier] earlier_x earlier_y
+      set candidate [lindex $ring_nets $earlier]
+      if { abs($earlier_x - $x) + abs($earlier_y - $y) <= $update_reach && [net_sinks $candidate] < 8 } {
+        set source $candidate
+        break
+      }
+    }
+    set inverter [odb::dbInst_create $block $ring_inverter tck_ring_inv_$index]
+    set inverted_net [odb::dbNet_create $block tck_ring_inverted_$index]
+    $inverted_net setSigType CLOCK
+    [$inverter findITerm A] connect $source
+    [$inverter findITerm Y] connect $inverted_net
+    $inverter setLocation $x $y
+    $inverter setPlacementStatus PLACED
+    foreach clock_pin $update_pins {
+      dict set old_nets [[$clock_pin getNet] getName] 1
+      $clock_pin disconnect
+      $clock_pin connect $inverted_net
+    }
+  }
+  incr index
+}
+
+foreach name [dict keys $old_nets] {
+  remove_dead_buffers [$block findNet $name]
+}
+global_connect
+puts "Boundary-scan clock ring: [llength $ring_sinks] flops in [llength $groups] groups on $index buffers"
+
 # CONSTRAINTS ON THE BUILT TREE
 # The flow SDC is read again with the tree in place, so that clocks are
 # propagated and the port delays follow the real latencies. SDC_FILE is no
@@ -222,27 +471,6 @@ repair_clock_fanout 8
 # that drives another clock pin of the same macro from within that reach and
 # has room under the fanout limit. Repeaters and leaves left driving nothing
 # are removed.
-proc remove_dead_buffers { net } {
-  while { $net != "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
-    set driver [[lindex [$net getITerms] 0] getInst]
-    if { ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]] } {
-      return
-    }
-    set input_net [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $input_net
-  }
-}
-
-proc iterm_position { iterm } {
-  lassign [$iterm getAvgXY] found x y
-  if { !$found } {
-    lassign [[$iterm getInst] getLocation] x y
-  }
-  return [list $x $y]
-}
-
 proc driver_distance { net x y } {
   set driver [$net getFirstOutput]
   if { $driver == "NULL" } {
@@ -250,16 +478,6 @@ proc driver_distance { net x y } {
   }
   lassign [iterm_position $driver] driver_x driver_y
   return [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
-}
-
-proc net_sinks { net } {
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      incr sinks
-    }
-  }
-  return $sinks
 }
 
 set macro_reach [expr { $::env(EFP_MACRO_CLOCK_REACH) * $dbu }]
