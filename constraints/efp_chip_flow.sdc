@@ -114,9 +114,12 @@ set_max_delay 38.8 -from [get_ports scan_en]
 # timed here. The sign-off modes hold it by case analysis.
 set_false_path -through [get_pins u_core.u_tap.test_mode*/Q]
 
-# EXTEST is loaded through the TAP and its pin paths are timed in the boundary-scan mode alone, so
-# the flow holds it off as the functional mode does.
-set_case_analysis 0 [get_pins u_core.u_tap.extest*/Q]
+# EXTEST is loaded through the TAP, and its pin paths are timed in the boundary-scan mode alone.
+# The select is left free rather than held at 0, so that repair still buffers its net around the
+# ring: held by case analysis it was left unbuffered, with 6.1 ns slews at the pin muxes in a trial
+# build. Neither the select nor the update flops' values through the pin muxes are timed here.
+set_false_path -through [get_pins u_core.u_tap.extest*/Q]
+set_false_path -through [get_pins {u_core.u_boundary.*.u_mux/A1}]
 
 # The scan outputs reach spec_data[7:0] only in test mode, where the shift mode times them against
 # clk_core. Against clk_spec_out they would be held to a capture edge that never applies.

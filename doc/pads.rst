@@ -383,10 +383,26 @@ the cells.
   100 um of the pads above it. The ``rst_n`` cell goes to the row end west of
   that row, about 320 um from its pin. The cells of ``clk``, ``scan_en`` and the
   SPI pads go to the channel rows under the row, 455 to 470 um from their pins.
-- The tap buffers of ``clk`` and ``adc_clk`` read their pads' core-side nets,
-  which are the inputs of the clock trees' root buffers, so their wires hang
-  on no branch of the clk_core or clk_adc tree. The tree builder takes the
-  taps for sinks, so they are put back on the pad nets once the tree is built.
+- The tap buffers of ``clk`` and ``adc_clk`` read the wires from their pads
+  to the clock trees' root buffers, so they hang on no branch of the clk_core
+  or clk_adc tree. The tree builder takes the taps for sinks, so they are put
+  back once the tree is built. Where repair has buffered a pad's wire, as on
+  both clock pads, the tap reads the first buffer's output rather than the pad
+  net, so that the pad drives no more load than before. On the pad net the
+  ``clk`` tap raised the pad's output slew from 0.31 to 0.41 ns in a trial
+  build and delayed the clk_core root by about 0.16 ns.
+- The boundary flops take ``jtag_tck`` from a chain of buffers around the
+  ring, not from the tree builder's tree. The chain starts beside the TAP and
+  runs down the east row end, west along the south cells, up the west row end
+  and east along the north cells. This is against the shift direction, so
+  every cell is clocked no later than the cell that shifts into it, and the
+  shift paths hold whatever the chain's delay. Each chain buffer drives up to
+  7 flops and the next buffer. The falling-edge update flops hang on inverters
+  fed from the earliest chain buffer within 800 um, which keeps the output
+  pins under EXTEST inside their budget. The chain spreads the boundary flops'
+  clock over about 4.6 ns at the slow corner, well inside the 13.5 ns that
+  each pin budget leaves the chip (*Ocanaridge-EFP specification*,
+  Boundary-scan pin timing).
 - The tap buffers are kept dont_touch from the floorplan on, since the
   floorplan step removes every other buffer of the synthesized netlist.
 

@@ -164,6 +164,9 @@ def trace_chain(block, index):
     if out_pad is None:
         return None, f"no pad on spec_data[{index}]"
     mux_pin, _ = source(out_pad.findITerm("c2p").getNet())
+    # The boundary-scan cell's pin mux stands between the scan output mux and the pad.
+    if mux_pin is not None and "u_boundary" in mux_pin.getInst().getName():
+        mux_pin, _ = source(mux_pin.getInst().findITerm("A0").getNet())
     if mux_pin is None or "g_scan_out" not in mux_pin.getInst().getName():
         return None, f"spec_data[{index}] is not driven by a scan output mux"
     mux = mux_pin.getInst()

@@ -4,8 +4,10 @@
 # builder hangs them on a clone of the spectrum clock mux, which carries no
 # generated clock, so spec_clk would lose clk_spec_out and the spectrum bus its
 # reference. Both loads go back on the mux's own output through a trunk buffer
-# beside the mux and a driver beside the boundary multiplexer, and what drove
-# them before is removed.
+# beside the mux, and what drove them before is removed. The boundary
+# multiplexer drives the pad, so no second driver stands beside it: one cost
+# shift mode's spec_clk 0.30 ns and left it 0.064 ns short of the tester's
+# strobe in a trial build.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set spec_mux [$block findInst u_core.u_clk_spec_mux.u_mux]
@@ -29,22 +31,14 @@ if { [llength $old_nets] > 0 } {
   set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
   set trunk_buffer [odb::dbInst_create $block $buffer_master spec_clk_trunk_buf]
   set trunk_net [odb::dbNet_create $block spec_clk_trunk]
-  set pad_buffer [odb::dbInst_create $block $buffer_master spec_clk_pad_buf]
-  set pad_net [odb::dbNet_create $block spec_clk_pad]
   [$trunk_buffer findITerm A] connect $spec_net
   [$trunk_buffer findITerm X] connect $trunk_net
-  [$pad_buffer findITerm A] connect $trunk_net
-  [$pad_buffer findITerm X] connect $pad_net
   foreach iterm $spec_loads {
-    $iterm connect $pad_net
+    $iterm connect $trunk_net
   }
   $trunk_net setSigType CLOCK
-  $pad_net setSigType CLOCK
   $trunk_buffer setLocation {*}[$spec_mux getLocation]
-  $pad_buffer setLocation {*}[$boundary_mux getLocation]
-  foreach buffer [list $trunk_buffer $pad_buffer] {
-    $buffer setPlacementStatus PLACED
-  }
+  $trunk_buffer setPlacementStatus PLACED
   while { [llength $old_nets] > 0 } {
     set net [$block findNet [lindex $old_nets 0]]
     set old_nets [lrange $old_nets 1 end]
