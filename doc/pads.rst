@@ -415,7 +415,9 @@ multiplexer's input ``A0`` to the pad pin, less the same delay with the tap
 buffer or multiplexer moved onto the pad pin. For ``clk`` it is taken on the
 built clock tree. The far cells cost 0.04 to 0.12 ns, most on the two
 ``spi_miso`` multiplexers, whose path is timed against a SPI clock of at most
-10 MHz.
+10 MHz. The placed distances are those of the release 2.0 build's placement
+report (``reports/3_boundary_cells.rpt``), within 1 um of a trial build of
+the same placement, on which the delays were taken.
 
 .. list-table::
    :header-rows: 1

@@ -164,12 +164,14 @@ with the readout's gated branch 0.7 ns late.
   2,988 ns. A probe by hand on release 1.0's database (not part of `make`; OpenROAD at the
   slow corner with the sign-off's parasitics and each mode's SDC) found no path from clk_adc
   to clk_spec, and no endpoint in func, mbist or shift whose required time exceeds 100 ns.
-- Mutants 3, 8, 20 and 21 survive, and the 'all' draw meets its bar of 26 of 30 exactly. By
-  reading the RTL, none of them changes an output of the RTL; mutant 20's change is caught by
-  the scan shift simulation on the final netlist, which `make checks` now runs as a bad input,
-  and the FIFO reset sweeps added for mutant 21 catch a synchronizer that keeps its contents
-  through reset but not the mutant (`runs/mutants.rst`). A bench check on internal signals is
-  refused by the sign-off's design check. None was proved equivalent.
+- Mutants 3, 9, 22 and 23 survive, and the 'all' draw meets its bar of 26 of 30 exactly; the
+  boundary scan moved the draw, and these are release 1.4's survivors 3, 8, 20 and 21 under new
+  numbers. All six mutants drawn in the TAP and the boundary register are caught. By reading
+  the RTL, none of the survivors changes an output of the RTL; mutant 22's change (the scan
+  enable's test mode inverted) is caught by the scan shift simulation on the final netlist,
+  which `make checks` runs as a bad input, and the FIFO reset sweeps catch a synchronizer that
+  keeps its contents through reset but not mutant 23 (`runs/mutants.rst`). A bench check on
+  internal signals is refused by the sign-off's design check. None was proved equivalent.
 - The functional power figures come from zero-delay runs. A timed run of the workload on the
   final netlist of a clean build of 04e1901, which has release 1.4's hashes, with SDF delays
   at the slow corner, adds 0.15 mW (0.14%) over the full-rate window, most of it in logic
@@ -195,11 +197,19 @@ with the readout's gated branch 0.7 ns late.
   makes them.
 - The Liberty views carry no arc for the spectrum bus, whose clock is made inside the chip;
   its pin timing is given in the integration notes.
-- The TAP has IEEE 1149.1's state machine, BYPASS and IDCODE, but no boundary-scan register, so
-  EXTEST and SAMPLE/PRELOAD are not provided and a board test sees the chip as a bypass and
-  an IDCODE only. Its updates come half a TCK period later than the standard places them, the
-  IDCODE's manufacturer field is 0, and `jtag_trst_n` has no pull-down, so boards must hold it
-  low (*Ocanaridge-EFP interface*, TAP).
+- Boundary scan departs from IEEE 1149.1 where the kit's pads give no choice: the input pads
+  have no pull-up or pull-down, so an undriven `jtag_tms`, `jtag_tdi` or `jtag_trst_n` does not
+  read 1, and with no power-on reset the EXTEST select can power up set. Boards drive
+  `jtag_trst_n` low from power-up and pull TMS and TDI high (*Ocanaridge-EFP integration notes*,
+  JTAG and boundary scan). The IDCODE's manufacturer field is 0.
+- That SCAN_MODE and EXTEST are never on together is shown at the pins only (bench run
+  `bscan`: loading EXTEST with test mode on stops `spec_clk` from following `clk`, and SCAN_MODE
+  reads back 0). The sign-off's design check refuses a bench check on the TAP's internal
+  signals, and no proof was run; the RTL clears the scan mode bit on the same edge that loads
+  EXTEST.
+- The `bscan` pin budgets give the other devices on the board 10 ns each way, as for the probe
+  on TDI and TDO; a board with slower parts needs a slower TCK. An acquisition that overlaps
+  EXTEST is not valid, since the ADC receiver then takes the board's test values.
 - The sign-off's equivalence check compares only with `scan_en` = 0 and leaves out
   `spec_data[7:0]`, which carry the scan outputs; the scan shift simulation covers those
   pins in test mode.
