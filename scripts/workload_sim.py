@@ -218,9 +218,35 @@ def main():
             print(problem)
         vcd.unlink(missing_ok=True)
         fail(f"see {log}, the VCD was removed")
-    print(f"VCD {vcd}")
+    dropped = drop_real_variables(vcd)
+    print(f"VCD {vcd} ({dropped} real variables of the bench dropped)")
     print("WORKLOAD SIM PASS")
     return 0
+
+
+def drop_real_variables(vcd):
+    """Remove the bench's real variables from the VCD, with their value changes.
+
+    OpenSTA's VCD reader takes an identifier that begins with '#' after a real value for a time
+    step, and stops (stoll). The reals are the bench's own timing variables and carry no activity
+    of the design.
+    """
+    kept = vcd.with_suffix(".tmp")
+    dropped = 0
+    in_definitions = True
+    with open(vcd) as source, open(kept, "w") as target:
+        for line in source:
+            if in_definitions:
+                if line.lstrip().startswith("$var real"):
+                    dropped += 1
+                    continue
+                if "$enddefinitions" in line:
+                    in_definitions = False
+            elif line.startswith("r"):
+                continue
+            target.write(line)
+    kept.replace(vcd)
+    return dropped
 
 
 if __name__ == "__main__":
