@@ -295,8 +295,11 @@ The boundary-scan register and the TAP's move to the update timing of IEEE
 1149.1, added after release 1.4, were reviewed in the same way, from the
 requirements, the whole plan and release 1.4's documents, constraints and
 RTL. The review covered operation, limits and mode changes, and budgets, and
-found B1 to B5. The runs that cover them have not ended, so each is marked
-planned until its result is in.
+found B1 to B5. The layout runs that cover them ran on release 2.0, a clean
+checkout of commit d32b100 built by ``make final`` and judged by ``make
+signoff`` with ``make checks`` on the same build (run record *Release 2.0*).
+The bench runs are the sign-off's, on RTL and on both netlists of that
+build.
 
 .. list-table::
    :header-rows: 1
@@ -319,8 +322,9 @@ planned until its result is in.
        other pin.
      - bench run bscan (``rst_n`` captured at 0 and at 1 under EXTEST and
        SAMPLE/PRELOAD, ``rst_n`` pulsed in mid-EXTEST leaves the instruction
-       and the pins unchanged), and the BSDL netlist run in ``make checks``
-       (``rst_n`` captured at 0 and at 1 on the final netlist) (planned)
+       and the pins unchanged), on RTL and both netlists, and the BSDL
+       netlist run in ``make checks`` (``rst_n`` captured at 0 and at 1 and
+       pulsed in mid-EXTEST on the final netlist). Both pass.
    * - B2
      - The north macro row reaches the core's north edge, so no row lies
        within 100 um of the north pads above it (``rst_n``, ``clk``,
@@ -335,8 +339,9 @@ planned until its result is in.
        of the clock tree's root buffer.
      - placement check (``scripts/check_floorplan.py``) of each boundary
        cell's distance to its pad against the table in *Ocanaridge-EFP pad
-       map*, Boundary-scan cells, and ``clk_core`` insertion and skew from
-       ``scripts/clock_report.tcl`` before and after the change (planned)
+       map*, Boundary-scan cells (all 48 within their limits; it fails with
+       one spectrum cell moved 150 um), and ``clk_core`` insertion and skew
+       from ``scripts/clock_report.tcl`` on releases 1.4 and 2.0 (README).
    * - B3
      - Capturing ``spec_data[7:0]`` after the scan-out multiplexer gives
        those eight capture flops a next state of 0 in the synthesized
@@ -346,7 +351,8 @@ planned until its result is in.
      - medium
      - Output cells capture the functional value ahead of the scan-out and
        boundary multiplexers (``spec_data_func`` for ``spec_data``).
-     - signoff equiv and rtl on the release (planned)
+     - signoff equiv and rtl on release 2.0 pass (with ``scan_en`` held at
+       0, as before)
    * - B4
      - In shift the ADC pins carry 15 ns of input delay against
        ``clk_core``, so the 9.708 ns bound from ``clk_core`` to ``clk_tck``
@@ -359,7 +365,8 @@ planned until its result is in.
        with a maximum delay, no hold check and a written reason. The crossing
        entries gain ``bscan``.
      - signoff timing, constrained and crossings in ``func``, ``mbist``,
-       ``shift`` and ``bscan`` at every corner (planned)
+       ``shift`` and ``bscan`` at every corner pass on release 2.0 (84 of 84
+       slack items, 33 of 33 constrained, 16 of 16 crossings)
    * - B5
      - The kit's input pads have no pull-up, so an undriven ``jtag_tms``,
        ``jtag_tdi`` or ``jtag_trst_n`` does not read 1 as IEEE 1149.1
@@ -372,4 +379,5 @@ planned until its result is in.
        pull ``jtag_tms`` and ``jtag_tdi`` high.
      - ``scripts/four_state.py`` from power-up with ``jtag_trst_n`` low (no
        output unknown), and its bad input with ``jtag_trst_n`` released
-       (``--bad trst``), which must fail (planned)
+       (``--bad trst``), which must fail. Both hold on RTL and on the final
+       netlist.

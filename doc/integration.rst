@@ -353,23 +353,24 @@ ADC and spectrum buses
    * - ``adc_data`` in
      - changes 0.5 to 4.5 ns after each edge of ``adc_clk``; captured on the
        next edge
-     - 2.646 ns
-     - 0.118 ns
+     - 2.315 ns
+     - 0.366 ns
    * - ``spec_data``, ``spec_valid`` out
      - stable from 15.5 ns before a rising ``spec_clk`` edge up to it, changes
        after it
-     - 17.559 ns
-     - 0.711 ns
+     - 17.199 ns
+     - 0.906 ns
 
 The figures are the worst over the three corners in the functional mode, from
-the sign-off's timing run on release 1.3. Setup and the ADC hold are worst at
-the slow corner, the spectrum hold at the fast one. The ADC figures are the
+the sign-off's timing run on release 2.0. Setup is worst at the slow corner,
+the ADC hold at the typical one and the spectrum hold at the fast one. The ADC figures are the
 worst into the receiver's rising and falling capture registers, both on a
-falling-edge register (``adc_data[3]`` for setup, ``adc_data[4]`` for hold).
+falling-edge register for setup (``adc_data[2]``) and a rising-edge one for
+hold (``adc_data[16]``).
 The timing run also lists the paths from ``adc_data[0]`` to ``adc_data[7]``,
 which are the scan inputs, to the first flop of each chain. They are timed in
-functional mode, though unused there, and the worst has 2.055 ns of setup
-slack (``adc_data[6]``).
+functional mode, though unused there, and the worst has 2.181 ns of setup
+slack (``adc_data[7]``).
 ``push_trig`` reaches its pin within one core period of the ``clk`` edge that
 sets it and stays high for 8 core cycles (77.7 ns).
 
@@ -379,8 +380,8 @@ Operating limits
 
 Timing is closed for setup and hold in every mode at the slow corner (1.08 V,
 125 C) and the fast corner (1.32 V, -40 C), with 5% on-chip variation, and at
-the typical corner (1.20 V, 25 C). The ``bscan`` mode is new in this release,
-and its sign-off timing has not run yet. Outside these corners, above the clock
+the typical corner (1.20 V, 25 C), in the four modes ``func``, ``mbist``,
+``shift`` and ``bscan``. Outside these corners, above the clock
 limits above, or with board loads above 10 pF and 5 pF, nothing has been
 analysed.
 
@@ -388,10 +389,10 @@ analysed.
 Open items
 ==========
 
-The chip is not signed off. Sign-off timing on releases 1.3 and 1.4 gives a
-setup slack of +0.461 ns and a hold slack of +0.047 ns over their three modes
-(``func``, ``mbist``, ``shift``) and every corner, and its sign-off counted no
-DRC marker with the kit's extra rules. These items are open:
+The chip is not signed off. Sign-off timing on release 2.0 gives a setup slack
+of +0.073 ns (``shift``, the ``spec_clk`` pin against the tester's strobe;
++0.816 ns in ``func``) and a hold slack of +0.046 ns over its four modes and
+every corner. These items are open:
 
 - **Bond-pad slew.** Under the board loads the kit's bond-pad instances on the
   output nets see up to 5.595 ns on the 4 mA pads and 2.812 ns on the 16 mA

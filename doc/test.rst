@@ -19,8 +19,9 @@ instructions and registers are specified in
 - ``iddq_regions.csv``, the region table of the delta-IDDQ program.
 
 The chain and region figures below are those of release 1.3 (a clean
-checkout of commit 97f79df, ``make views``), and the simulation results are
-from its ``make checks``.
+checkout of commit 97f79df, ``make views``), and were not redone for release
+2.0, whose chains have 553 flops each with 7 lockup latches in all (``make
+checks``). The simulation results are from release 2.0's ``make checks``.
 
 
 Scan
@@ -328,10 +329,10 @@ Expected results
      - Seen
    * - IDCODE
      - 0x2EF04001
-     - not yet run (release 1.3 read its 0x1EF04001 on the final netlist)
+     - final netlist (BSDL run), RTL and both netlists (bench)
    * - BYPASS
      - a one-bit register that captures 0
-     - not yet run
+     - final netlist, every BYPASS code
    * - scan, every chain
      - the unload equals the load, shifted by the chain's length
      - final netlist, 8 of 8
@@ -347,17 +348,17 @@ Expected results
    * - EXTEST, outputs
      - every output pin at 0 and at 1 as preloaded, ``spi_miso``
        high-impedance with cell 47 at 0
-     - not yet run
+     - final netlist, 20 of 20 outputs
    * - SAMPLE/PRELOAD and EXTEST, inputs
      - every input cell reads its pin at 0 and at 1
-     - not yet run
+     - final netlist, 27 of 27 inputs
    * - leaving EXTEST
      - outputs follow the core after Test-Logic-Reset and after
        ``jtag_trst_n``, and a ``rst_n`` pulse changes neither the instruction
        nor the pins
-     - not yet run
+     - RTL and both netlists (bench run ``bscan``); ``rst_n`` also on the
+       final netlist (BSDL run)
 
-The scan and MBIST results are from zero-delay simulation of release 1.3's
-final netlist (``make checks``), not from silicon. The boundary-scan rows and
-the new IDCODE wait for the bench run ``bscan`` and the BSDL netlist run in
-``make checks``, which have not run yet. No IDDQ figure has been measured.
+The results are from zero-delay simulation of release 2.0's final netlist
+(``make checks``) and from the sign-off's bench runs, not from silicon. No
+IDDQ figure has been measured.
