@@ -249,3 +249,43 @@ is standard cells plus macros.
      - 0 router markers; 0 antenna nets (strict deck: pass); DRC 0 markers; LVS 25 of 25
      - 3,203,231
      - release_1_4.rst
+   * - boundary scan, clean build 1
+     - 61af353, clean checkout, make final
+     - stopped at global placement (FLW-0983): the floorplan's buffer removal took the 28 tap buffers
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not reached
+     - boundary_scan.rst
+   * - boundary scan, clean build 2
+     - c850d44, clean checkout, make final, signoff --only logic,timing, make checks
+     - final database; shift spec_clk -0.064 ns, 23 pin-mux select pins over the slew limit, chain check failed on the pin muxes
+     - -0.064 (signoff, shift, slow); +0.911 func
+     - -0.064
+     - +0.048 (signoff)
+     - 0
+     - not run
+     - not measured
+     - boundary_scan.rst
+   * - boundary scan, clean build 3
+     - c7ac65c, clean checkout, make final
+     - clk_tck chain built; stopped during detailed routing once build 2 had shown the fixes of d32b100
+     - -0.34 (global route, flow timing)
+     - -1.03 (global route)
+     - not reached
+     - 0
+     - not run
+     - not measured
+     - boundary_scan.rst
+   * - release 2.0
+     - d32b100 (record 6cbfc30), clean checkout, make signoff, make checks and make antenna-strict again after 02cafde, make views, signoff --release
+     - routed, ECO, filled, sealed GDS; SIGNOFF OPEN (27 pass, electrical open on the tool: row); make checks pass; strict antenna deck FAIL (2 gate shapes in bank 8); make views pass
+     - +0.073 (signoff, shift, slow); +0.816 func
+     - 0
+     - +0.046 (signoff)
+     - 0
+     - DRC 0 markers; LVS 25 of 25; 0 antenna nets (sign-off); strict deck 2 shapes
+     - 3,214,933
+     - release_2_0.rst

@@ -10,90 +10,103 @@ a ring of 70 pads on a die of 5538.7 x 1931.6 um.
 
 ![Routed layout without fill, cells coloured by unit](runs/final_units.png)
 
-The picture shows release 1.3's routed database, which release 1.4 rebuilt with the same
-hashes, without fill cells or wires: the ten macros in two facing rows, the logic in the
-channel between them, coloured by unit, the pad ring and the seal ring outline.
-`runs/place_units.png` shows the same placement before the clock tree.
+The picture shows release 2.0's routed database without fill cells or wires: the ten macros
+in two facing rows, the logic in the channel between them, coloured by unit, the 48
+boundary-scan cells (green) along the south strip and in the channel under the north pads,
+the pad ring and the seal ring outline. `runs/place_units.png` shows the same placement before
+the clock tree.
 
-**Status: release 1.4 is commit 106907c, and it is not signed off.** A clean checkout of
-106907c ran `make final`, `make signoff` (the sign-off with its record, `make checks` and
-`make antenna-strict`), `signoff run signoff/efp_chip.toml --release` and `make views`
-(`runs/release_1_4.rst`). `make signoff` ended SIGNOFF OPEN with 27 checks passing and
-electrical open, and the release run ended SIGNOFF FAIL on electrical alone, with the record
-check passing. The one row in `signoff/pending` is a `tool:` row: the sign-off command refuses
-the kit's bond-pad instances as pad pins, so 21 bond-pad pins stay held to the SDC's 1 ns slew
-under the board load, and `scripts/check_bond_pads.tcl` stands in. The own checks, the strict
-antenna deck and `make views` (VIEWS CHECK PASS) passed on the same build. The sign-off counts
-no DRC marker, with the kit's extra rules, no core pin is over a limit, and setup has +0.461 ns
-at the slow corner. Release 1.4 has the RTL, constraints and flow of release 1.3 (commit
-97f79df, `runs/release_1_3.rst`), and its databases, GDS and netlist have the same hashes. It
-adds the reset sweeps of the bench, the IR check's feed at the bond pads and the combined
-`make signoff`. The figures below come from the release 1.4 build unless a row says
-otherwise. `.ci/run` passed on fresh clones of 1454904 (654 s, beside the release's sign-off) and of
-4919c3b (515 s), each with an empty HOME.
+**Status: release 2.0 is commit 6cbfc30, and it is not signed off.** Release 2.0 adds
+IEEE 1149.1 boundary scan: a 48-cell boundary-scan register with SAMPLE/PRELOAD and EXTEST,
+the TAP's updates on the falling TCK edge, a clk_tck chain around the pad ring and a fourth
+timing mode, `bscan` (`runs/release_2_0.rst`, with the trial and failed builds in
+`runs/boundary_scan.rst`). A clean checkout of d32b100, whose flow inputs are those of
+6cbfc30, ran `make final` and `make signoff`. The sign-off ended SIGNOFF OPEN with 27 checks
+passing and electrical open on the one row of `signoff/pending`, a `tool:` row: the sign-off
+command refuses the kit's bond-pad instances as pad pins, so 21 bond-pad pins stay held to the
+SDC's 1 ns slew under the board load, and `scripts/check_bond_pads.tcl` stands in. Its `make
+checks` stopped on a VCD that OpenSTA could not read; after the fix in `scripts/workload_sim.py`,
+which no flow stage reads, `make checks` passed on the same build, but `make antenna-strict` failed on two gate shapes
+inside bank 8's macro (cumulative ratio 243.6 on Metal3, against 200; release 1.2's three such
+gates were cleared by ECO diodes, and this one was left for the next build). `make
+views` wrote and read back every view and the BSDL (VIEWS CHECK PASS). The release run, `signoff run signoff/efp_chip.toml --release`, was started on the same build after `make signoff` and had not ended when this was written; its checks up to then passed, with the kit's DRC still running (`runs/release_2_0.rst`). Release 2.0 thus misses its done criteria on the strict antenna deck, and its release run is not recorded as ended. The
+sign-off counts no DRC marker with the kit's extra rules, no core pin is over a limit, setup
+has +0.073 ns at the slow corner (shift mode's `spec_clk` pin, now driven by its boundary
+multiplexer; +0.816 ns in func) and hold +0.046 ns. The figures below come from the release
+2.0 build unless a row says otherwise. `.ci/run` passed on a fresh clone of 5698299 with an
+empty HOME in 578 s, beside the release's sign-off.
 
-**RTL freeze** was declared at commit 5447ab1. One RTL change followed, with its reason from
-a slack report (commit 5d38f72, the sequencer's frame count); the outline of RTL freeze is
-fixed in the flow's settings.
+**RTL freeze** was declared at commit 5447ab1. Two RTL changes followed, each with its
+reason: the sequencer's frame count, from a slack report (commit 5d38f72), and the IEEE 1149.1
+boundary-scan register with the TAP's update on the falling TCK edge (commit 9a649f7), since
+release 1.4's TAP had no SAMPLE/PRELOAD or EXTEST. The outline of RTL freeze is fixed in the
+flow's settings and stayed.
 
 ## Targets and results
 
 Each row names its run. "Release run" is `signoff run signoff/efp_chip.toml --release` on the
-clean checkout of release 1.4, in full, and "signoff" is `make signoff` on the clean checkout
-of the release that the row names. Slack is the worst over func, mbist and shift at the slow,
-typical and fast corners, with extracted parasitics and 5% OCV.
+clean checkout of release 2.0, in full, and "signoff" is `make signoff` on the clean checkout
+of the release that the row names. Slack is the worst over func, mbist, shift and bscan at the
+slow, typical and fast corners, with extracted parasitics and 5% OCV.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns), setup and hold in every mode at slow and fast | setup +0.461 ns (func, slow), hold +0.047 ns (fast) | release 1.4, release run |
-| port timing | ADC and spectrum budgets, port registers near their clock's mean (the specification's limit for each clock, 0.5 ns on clk_core, 0.6 ns on clk_adc) | all port budgets met; ADC capture setup +2.646 ns (+2.055 ns on the scan-in paths of adc_data[7:0]), spectrum bus +17.559 ns; clocks 36 of 36 | release 1.4, release run and `make views` |
-| push trigger | fixed latency, at most 3 core cycles from sequencer match to pad | `trig_q` 1 cycle after the match, then clock pad to `push_trig` pad within one period: output slack +0.835 ns (slow) | release 1.4, release run |
+| core clock | 103 MHz (9.708 ns), setup and hold in every mode at slow and fast | setup +0.073 ns (shift, `spec_clk` pin against the tester's strobe, slow), +0.816 ns in func; hold +0.046 ns (fast) | release 2.0, signoff |
+| port timing | ADC and spectrum budgets, port registers near their clock's mean (the specification's limit for each clock, 0.5 ns on clk_core, 0.6 ns on clk_adc) | all port budgets met; ADC capture setup +2.315 ns (+2.181 ns on the scan-in paths of adc_data[7:0]), spectrum bus +17.199 ns; clocks 41 of 41, the 69 boundary flops listed as clocked apart | release 2.0, signoff |
+| push trigger | fixed latency, at most 3 core cycles from sequencer match to pad | `trig_q` 1 cycle after the match, then clock pad to `push_trig` pad within one period, through the boundary multiplexer: output slack +0.824 ns (slow) | release 2.0, signoff |
 | SPI | up to 10 MHz, oversampled | every bench run drives SPI mode 0 at 10 MHz | signoff bench |
-| core and layers | 4:1 rectangle, long side south, Metal1 to TopMetal2 | core 4812.96 x 1205.82 um (3.99:1), routed on Metal1 to TopMetal2 | release 1.4, release run routing, `scripts/check_floorplan.py` |
-| electrical | slew, capacitance and fanout limits | met on every core pin; 21 bond-pad pins over the SDC's 1 ns under the board load (pending, `tool:`) | release 1.4, release run |
+| boundary scan | IEEE 1149.1 TAP: BYPASS, IDCODE, SAMPLE/PRELOAD and EXTEST over every signal pin but the TAP's; pins under EXTEST within the `bscan` budgets against `jtag_tck` | bench run `bscan` passes on RTL and both netlists; the BSDL run on the final netlist drives 20 of 20 outputs to 0 and 1, floats `spi_miso` and captures 27 of 27 inputs at 0 and 1; EXTEST outputs +3.530 ns (`push_trig`), clock-pin captures +11.415 ns; 48 cells within their distance limits (*Ocanaridge-EFP pad map*) | release 2.0, signoff and `make checks` |
+| core and layers | 4:1 rectangle, long side south, Metal1 to TopMetal2 | core 4812.96 x 1205.82 um (3.99:1), routed on Metal1 to TopMetal2 | release 2.0, signoff routing, `scripts/check_floorplan.py` |
+| electrical | slew, capacitance and fanout limits | met on every core pin; 21 bond-pad pins over the SDC's 1 ns under the board load (pending, `tool:`) | release 2.0, signoff |
 | rate | 2 samples and 8 read-modify-writes per cycle (goals 1.99 and 7.96) | 2.000 samples and 9.94 read-modify-writes per cycle at D = 5 | bench run `rate`, signoff |
-| bench | every run passes, on RTL and on both netlists | 11 of 11 runs (16 of 16 items); gatesim 22 of 22 | release 1.4, release run |
-| coverage | 90% of lines and branches | 3 of 3 coverage items pass (98.9% of lines, 98.0% of branches) | release 1.4, release run |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 | release 1.4, release run |
-| cells | 17,300 planned, set at 34,600 in the specification's limits | 17,204 mapped cells (19,047 with the flow's buffers) | release 1.4, release run size |
-| outline | die at most 10,700,000 um2, fixed at RTL freeze | 5538.72 x 1931.58 um (10,698,481 um2), core 4812.96 x 1205.82 um | release 1.4, release run goals, `scripts/check_floorplan.py` |
-| utilization | 53% at the floorplan | 52.88% at the floorplan, 55.19% routed | release 1.4 |
-| power | workload power over the full-rate window | 114.2 mW, 79.1 mW of it in the macros | release 1.4, release run power |
-| static IR drop | under 1.6% per rail at the workload's power | 0.61% on VSS (6.64 mV) and 0.50% on VDD (5.44 mV) | release 1.4, release run ir |
-| scan-shift IR (review S4) | each rail under 2% at 1.25 times the worse of shift and workload | workload 111.0 mW (traced on the final netlist), shift 16.1 mW; worst 8.25 mV on VSS at 1.25 times (0.76% of 1.08 V). At the workload the script gives 5.38 mV on VDD and 6.60 mV on VSS, against the sign-off's 5.44 and 6.64 mV | `make checks` on release 1.4, `scripts/shift_power.tcl` (`runs/ir_compare.rst`) |
-| memory BIST | March C- on both ports of every macro, under 40,000 cycles | 20,480 cycles of march at the macro pins, DONE 20,519 core cycles after the TCK edge that sets RUN on the final netlist (the RTL bench polls every 2 us and first reads DONE at 20,663); an injected stuck bit in bank 3 is flagged on bank 3 alone | `make checks`, signoff bench |
-| scan | 8 chains within 2%, lockup latch at each domain change, each chain's box under a quarter of the core | 8 chains of 553 flops, 6 lockup latches, largest box 4.6% of the core (chain 7); all 8 shift on the final netlist, and the shift fails with two chain links exchanged or with the scan enable's test mode inverted | `make checks` on release 1.4 |
-| chain leakage | per-region estimate for the delta-IDDQ program | 12.2 uA in all at the typical corner, 69.3 uA at 125 C (releases 1.3 and 1.4), estimates from the Liberty leakage tables | `make views`, *Ocanaridge-EFP production test* |
-| four-state | no control output unknown after reset | pass on RTL (CI on a fresh clone of 1454904) and on the final netlist; with the TAP reset or the core reset left out, both fail | `scripts/four_state.py` |
+| bench | every run passes, on RTL and on both netlists | 12 of 12 runs (17 of 17 items); gatesim 24 of 24 | release 2.0, signoff |
+| coverage | 90% of lines and branches | 3 of 3 coverage items pass (on RTL before the release: 98.96% of lines, 98.64% of branches) | release 2.0, signoff |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 (all six drawn in the TAP and boundary register caught) | release 2.0, signoff |
+| cells | 17,300 planned, set at 34,600 in the specification's limits | 19,342 cells with the flow's buffers (release 1.4: 19,047) | release 2.0, signoff size |
+| outline | die at most 10,700,000 um2, fixed at RTL freeze | 5538.72 x 1931.58 um (10,698,481 um2), core 4812.96 x 1205.82 um, unchanged | release 2.0, signoff goals, `scripts/check_floorplan.py` |
+| utilization | 53% at the floorplan | 55.40% routed (release 1.4: 52.88% at the floorplan, 55.19% routed) | release 2.0, `make checks` |
+| power | workload power over the full-rate window | 114.4 mW (release 1.4: 114.2 mW) | release 2.0, signoff power |
+| static IR drop | under 1.6% per rail at the workload's power | 0.62% on VSS (6.67 mV) and 0.49% on VDD (5.32 mV) | release 2.0, signoff ir |
+| scan-shift IR (review S4) | each rail under 2% at 1.25 times the worse of shift and workload | workload 111.5 mW (traced on the final netlist), shift 16.3 mW; worst 8.31 mV on VSS at 1.25 times (0.77% of 1.08 V). At the workload the script gives 5.30 mV on VDD and 6.65 mV on VSS, against the sign-off's 5.32 and 6.67 mV | `make checks` on release 2.0, `scripts/shift_power.tcl` (`runs/ir_compare.rst`) |
+| memory BIST | March C- on both ports of every macro, under 40,000 cycles | 20,480 cycles of march at the macro pins, DONE 20,519 core cycles after the TCK edge that sets RUN on the final netlist (the RTL bench polls every 2 us and first reads DONE at 20,663); an injected stuck bit in bank 3 is flagged on bank 3 alone | `make checks` on release 2.0, signoff bench |
+| scan | 8 chains within 2%, lockup latch at each domain change, each chain's box under a quarter of the core | 8 chains of 553 flops, 7 lockup latches, largest box 11.5% of the core; the TAP and boundary flops on no chain; all 8 shift on the final netlist, and the shift fails with two chain links exchanged or with the scan enable's test mode inverted | `make checks` on release 2.0 |
+| chain leakage | per-region estimate for the delta-IDDQ program | 12.4 uA in all at the typical corner, 70.4 uA at 125 C, estimates from the Liberty leakage tables; the 61 TAP and 69 boundary flops lie in no region | `make views` on release 2.0, *Ocanaridge-EFP production test* |
+| four-state | no output unknown from power-up with `jtag_trst_n` low (review B5) | pass on RTL (CI on a fresh clone of 5698299) and on release 2.0's final netlist; with TRST high from power-up or the core reset left out, both fail | `scripts/four_state.py` |
 | clock tree | IHP fanout of 8, SRAM clock lead of 0.3 ns (R13) | see the clock table below | `make checks`, `scripts/clock_report.tcl` |
-| layout | placement, routing, grid, antennas, LVS | all pass; 0 router markers, 0 antenna nets, LVS 25 of 25 (the SRAM, pad, bond-pad and I/O filler cells as the kit's black boxes); the strict antenna deck passes (`make antenna-strict`) | release 1.4, release run |
-| DRC | no marker | 0 markers with the kit's extra rules; density passes; 842 Pad.fR markers inside the kit's bond pads and I/O cells are not counted by the sign-off | release 1.4, signoff drc |
+| layout | placement, routing, grid, antennas, LVS | all pass; 0 antenna nets, LVS 25 of 25 (the SRAM, pad, bond-pad and I/O filler cells as the kit's black boxes); the strict antenna deck fails on 2 gate shapes inside bank 8 (ratio 243.6 on Metal3) | release 2.0, signoff |
+| DRC | no marker | 0 markers with the kit's extra rules (5,016 s); density passes; 842 Pad.fR markers inside the kit's bond pads and I/O cells are not counted by the sign-off | release 2.0, signoff drc |
 
 Clock insertion at the pins of each clock's registers, from `scripts/clock_report.tcl` on
-release 1.4 (`make checks`, the same as on releases 1.1 to 1.3):
+release 2.0 (`make checks`):
 
 | clock | corner | pins | min (ns) | mean (ns) | max (ns) | skew (ns) |
 |---|---|---|---|---|---|---|
-| clk_core | slow | 4,041 | 1.998 | 2.910 | 3.319 | 1.321 |
-| clk_core macro pins | slow | 40 | 1.998 | 2.094 | 2.250 | 0.252 |
-| clk_adc | slow | 380 | 2.021 | 2.897 | 3.110 | 1.090 |
-| clk_tck | slow | 64 | 1.981 | 2.080 | 2.799 | 0.818 |
-| clk_spec | slow | 37 | 4.275 | 4.279 | 4.290 | 0.015 |
-| clk_core | fast | 4,041 | 0.927 | 1.352 | 1.589 | 0.662 |
-| clk_core macro pins | fast | 40 | 0.927 | 0.987 | 1.068 | 0.141 |
-| clk_adc | fast | 380 | 0.926 | 1.294 | 1.387 | 0.461 |
-| clk_tck | fast | 64 | 0.894 | 0.947 | 1.241 | 0.347 |
-| clk_spec | fast | 37 | 1.931 | 1.936 | 1.942 | 0.012 |
+| clk_core | slow | 4,040 | 2.073 | 3.001 | 3.225 | 1.152 |
+| clk_core macro pins | slow | 40 | 2.073 | 2.155 | 2.224 | 0.151 |
+| clk_adc | slow | 382 | 2.217 | 3.073 | 3.301 | 1.083 |
+| clk_tck | slow | 134 | 1.602 | 3.045 | 4.944 | 3.342 |
+| clk_spec | slow | 37 | 5.252 | 5.314 | 5.517 | 0.265 |
+| clk_core | fast | 4,040 | 0.948 | 1.405 | 1.537 | 0.589 |
+| clk_core macro pins | fast | 40 | 0.948 | 1.031 | 1.093 | 0.145 |
+| clk_adc | fast | 382 | 1.004 | 1.358 | 1.451 | 0.446 |
+| clk_tck | fast | 134 | 0.736 | 1.430 | 2.430 | 1.693 |
+| clk_spec | fast | 37 | 2.347 | 2.384 | 2.506 | 0.158 |
 
 The macro clock pins lead the registers, as R13 asks: at the slow corner they reach at most
-2.250 ns and the registers start at 2.673 ns. Without them, clk_core's registers run from
-2.673 to 3.319 ns; the latest are the readout's gated branch (up to 3.319 ns), and the
-accumulator branches lie within 2.782 to 2.989 ns. On release 1.0 bank 5's accumulators came
-at 3.377 ns behind 202 SRAM lead buffers, and on route 5 clk_core ran from 1.988 to 3.921 ns
-with the readout's gated branch 0.7 ns late.
+2.224 ns and the registers start at 2.787 ns. Without them, clk_core's registers run from
+2.787 to 3.225 ns; the latest are the readout's gated branch (3.040 to 3.225 ns), and the
+accumulator branches lie within 2.952 to 3.138 ns. Release 1.4's clk_core ran from 1.998 to
+3.319 ns (skew 1.321 ns) with its registers from 2.673 ns; the boundary cells' `clk` tap,
+which joins the clock wire ahead of the root buffers, left the tree's skew lower, not higher
+(review B2). clk_tck's spread of 3.3 ns at the slow corner is the chain around the pad ring,
+which clocks each boundary cell no later than the cell that shifts into it (release 1.4: 64
+pins on the TAP alone, skew 0.818 ns).
 
 ## Closed since route 5
 
+- IEEE 1149.1 boundary scan (release 2.0): SAMPLE/PRELOAD and EXTEST over 48 cells beside
+  their pads, updates on the falling TCK edge, a BSDL written from the final netlist and read
+  back by a netlist run, and the `bscan` mode closed at every corner (`runs/release_2_0.rst`).
 - Setup margin: +0.029 to +0.660 ns, from an RTL change in the sequencer, gated clock branches
   balanced after the tree (225 to 39 hold buffers) and scan inputs taken off the ADC pads'
   delay cells (`runs/route_7_8.rst`, with the ten worst paths before and after).
@@ -138,6 +151,11 @@ with the readout's gated branch 0.7 ns late.
 
 ## Open items
 
+- Strict antenna deck on release 2.0: two gate shapes inside bank 8's macro, behind the
+  address pin `A_ADDR[5]` or `A_BIST_ADDR[5]` (not traced), reach a cumulative ratio of 243.6
+  on Metal3 against 200 (`runs/release_2_0.rst`). The sign-off's antenna check and OpenROAD's
+  pass. The fix is a diode on that pin in the ECO stage (`flow/eco.mk`) and a new build, which
+  was not run.
 - Bond-pad slew (`tool:` row, tried again with signoff 1.6d). The output pads' outside pins
   are listed under `timing.macro_pin`, and the sign-off command then holds their board load to
   the pads' delay tables. The kit's bond-pad instances on the same nets (`IO_BOND_*/pad`) are
@@ -145,16 +163,18 @@ with the readout's gated branch 0.7 ns late.
   COVER and has no Liberty), so they stay held to the SDC's 1 ns (worst 5.6 ns on the 4 mA
   pads into 5 pF). `scripts/check_bond_pads.tcl` stands in: every bond pad is driven by one
   listed pad and sees no worse slew than its outside pin.
-- Setup margin fell from +0.660 ns on release 1.0 to +0.461 ns. The worst path lies inside the
-  readout's gated branch (`u_readout.bin_q[0]` to `u_readout.running_q[1][22]`). Synthesis
-  merged `bin_q[0]` with `ro_parity_q`, which selects the five 32-bit column multiplexers, and
-  its fan-out passes an `sg13g2_buf_4` into 338 fF and five levels of `sg13g2_buf_1` (3.1 ns,
-  slews up to 0.79 ns) before column 1's comparator. The flow's repair leaves the tree as it
-  is, and the ECO's repair, at a margin of 0.05 ns, acts only on paths below it. A trial of
-  the ECO on a copy of release 1.3's build, repairing below a margin of 0.8 ns, added 5
-  buffers and took the readout path past 0.491 ns in the ECO's own timing, where an ADC
-  receiver path then limited it. It was stopped during the ECO's routing and not signed off,
-  and the margin was left as it is (`runs/eco_margin_trial.rst`).
+- Setup margin fell from +0.461 ns on release 1.4 to +0.073 ns on release 2.0. The worst
+  item is shift mode's `spec_clk` pin against the tester's strobe, 10 ns before the rising
+  edge of a 40 ns shift clock: the path now ends in the boundary multiplexer, an
+  `sg13g2_mux2_2` that drives the 16 mA pad with a 0.28 ns slew, where release 1.4 drove it
+  from an `sg13g2_buf_16` (0.04 ns), and the pad's delay rose with it. The plan keeps the
+  multiplexer as the last cell before each pad, and the kit has no stronger two-input
+  multiplexer. A second driver beside the multiplexer cost another 0.30 ns and missed by
+  0.064 ns on a trial build (`runs/boundary_scan.rst`). In func the worst path is release 1.4's
+  readout path (`u_readout.bin_q[0]`, merged with `ro_parity_q`, to `running_q[1][19]`),
+  now at +0.816 ns after a different placement and repair; its fan-out of five levels of
+  `sg13g2_buf_1` is unchanged in the RTL (`runs/eco_margin_trial.rst` tried a deeper ECO on
+  release 1.3).
 - The lock check is not applicable in a clean clone, which lies outside the workspace that
   holds the locked limits. In the workspace `signoff lock` passes on the same limits file.
 - The timing logs of every mode carry STA-1010 warnings ("no common period") for clk_core with
@@ -176,11 +196,11 @@ with the readout's gated branch 0.7 ns late.
   final netlist of a clean build of 04e1901, which has release 1.4's hashes, with SDF delays
   at the slow corner, adds 0.15 mW (0.14%) over the full-rate window, most of it in logic
   ahead of the FIFO and accumulators (`runs/glitch_power.rst`). Only one corner and one seed
-  were run, without OCV, and a glitch is counted at full swing.
+  were run, without OCV, and a glitch is counted at full swing; it was not run on release 2.0.
 - ACQ_RESET, made by two SPI writes, is never shorter than about 4.2 us against its minimum of
   8 core cycles. The readout-handshake reset sweeps meet all 44 combinations of bin-period
   cycle and formatter lag (`runs/reset_sweeps.rst`), run after release 1.4 on netlists with
-  its hashes.
+  its hashes and not run again on release 2.0's netlists.
 - In zero-delay RTL simulation the formatter takes a request made on a core edge that is also a
   `clk_spec` edge on that same edge, one `clk_spec` period earlier than the chip, where the
   constraints time that edge as a hold check. The RTL bench thus sees formatter lags of 0 to 3
@@ -227,8 +247,8 @@ read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with pytes
 | `make synth`, `make floorplan`, `make place` | the flow stages into `build/efp_chip/` |
 | `make cts`, `make route`, `make eco`, `make final` | clock tree, routing, the ECO on the routed database, and the finished GDS with seal ring and fill |
 | `make signoff` | every stage to the GDS, then the whole sign-off with its record (`signoff run signoff/efp_chip.toml --record`) and, beside it on the same build, `make checks` followed by `make antenna-strict`; it fails if any of them fails |
-| `make checks` | the own checks on the final layout: scan shift, MBIST with and without a fault, chains and leakage, the traced workload and shift power with IR, clock insertion by branch, bond pads |
-| `make views` | the hand-off views and the test program data, read back against the sign-off's timing |
+| `make checks` | the own checks on the final layout: scan shift, MBIST with and without a fault, four-state, SAMPLE/PRELOAD and EXTEST from the BSDL, chains and leakage, the traced workload and shift power with IR, clock insertion by branch, bond pads |
+| `make views` | the hand-off views (with the BSDL and the `bscan` constraints) and the test program data, read back against the sign-off's timing |
 | `make antenna-strict` | the kit's antenna deck with a diode counted only on the layers where it is joined, on the final GDS (about an hour) |
 | `make place-image`, `make final-image` | the pictures, cells coloured by unit |
 | `make ci-place` | placement, then the floorplan and scan checks |
@@ -244,7 +264,7 @@ the results.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the top-level bench, the four-state bench, the scan shift bench and the netlist MBIST bench |
+| `tb/` | the top-level bench, the four-state bench, the scan shift bench, the netlist MBIST bench and the BSDL netlist bench |
 | `model/` | the Python reference model and the generator of the bench's expected data |
 | `tests/cases/` | generated expected data (each file names its generator command) |
 | `constraints/` | one SDC per mode and the flow's SDC |
