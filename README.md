@@ -5,7 +5,7 @@ spectrometer's pusher on an irregular sequence of intervals, accumulates the ADC
 follows each push into the SRAM histogram of that push's place in the sequence, and streams
 out the minimum of each bin over all histograms, which removes the records of overlapping
 pushes. At the chosen overlap depth D = 5 the chip holds ten two-port 1024x32 SRAMs, ten
-accumulate pipelines and about 17,200 cells, runs its core at 103 MHz from a pad, and sits in
+accumulate pipelines and about 19,300 cells, runs its core at 103 MHz from a pad, and sits in
 a ring of 70 pads on a die of 5538.7 x 1931.6 um.
 
 ![Routed layout without fill, cells coloured by unit](runs/final_units.png)
@@ -16,25 +16,29 @@ boundary-scan cells (green) along the south strip and in the channel under the n
 the pad ring and the seal ring outline. `runs/place_units.png` shows the same placement before
 the clock tree.
 
-**Status: release 2.0 is commit 6cbfc30, and it is not signed off.** Release 2.0 adds
-IEEE 1149.1 boundary scan: a 48-cell boundary-scan register with SAMPLE/PRELOAD and EXTEST,
-the TAP's updates on the falling TCK edge, a clk_tck chain around the pad ring and a fourth
-timing mode, `bscan` (`runs/release_2_0.rst`, with the trial and failed builds in
-`runs/boundary_scan.rst`). A clean checkout of d32b100, whose flow inputs are those of
-6cbfc30, ran `make final` and `make signoff`. The sign-off ended SIGNOFF OPEN with 27 checks
-passing and electrical open on the one row of `signoff/pending`, a `tool:` row: the sign-off
-command refuses the kit's bond-pad instances as pad pins, so 21 bond-pad pins stay held to the
-SDC's 1 ns slew under the board load, and `scripts/check_bond_pads.tcl` stands in. Its `make
-checks` stopped on a VCD that OpenSTA could not read; after the fix in `scripts/workload_sim.py`,
-which no flow stage reads, `make checks` passed on the same build, but `make antenna-strict` failed on two gate shapes
-inside bank 8's macro (cumulative ratio 243.6 on Metal3, against 200; release 1.2's three such
-gates were cleared by ECO diodes, and this one was left for the next build). `make
-views` wrote and read back every view and the BSDL (VIEWS CHECK PASS). The release run, `signoff run signoff/efp_chip.toml --release`, was started on the same build after `make signoff` and had not ended when this was written; its checks up to then passed, with the kit's DRC still running (`runs/release_2_0.rst`). Release 2.0 thus misses its done criteria on the strict antenna deck, and its release run is not recorded as ended. The
-sign-off counts no DRC marker with the kit's extra rules, no core pin is over a limit, setup
-has +0.073 ns at the slow corner (shift mode's `spec_clk` pin, now driven by its boundary
-multiplexer; +0.816 ns in func) and hold +0.046 ns. The figures below come from the release
-2.0 build unless a row says otherwise. `.ci/run` passed on a fresh clone of 5698299 with an
-empty HOME in 578 s, beside the release's sign-off.
+**Status: release 2.0 is commit 6cbfc30, and it is not signed off.** Release 2.0 adds IEEE
+1149.1 boundary scan: a 48-cell boundary-scan register with SAMPLE/PRELOAD and EXTEST, the
+TAP's updates on the falling TCK edge, a clk_tck chain around the pad ring and a fourth timing
+mode, `bscan` (`runs/release_2_0.rst`, with the trial and failed builds in
+`runs/boundary_scan.rst`). A clean checkout of d32b100, whose flow inputs are those of 6cbfc30,
+ran `make final` and `make signoff`. The sign-off ended SIGNOFF OPEN with 27 checks passing and
+electrical open on the one row of `signoff/pending`, a `tool:` row: the sign-off command
+refuses the kit's bond-pad instances as pad pins, so 21 bond-pad pins stay held to the SDC's 1
+ns slew under the board load, and `scripts/check_bond_pads.tcl` stands in. Its `make checks`
+stopped on a VCD that OpenSTA could not read; after the fix in `scripts/workload_sim.py`, which
+no flow stage reads, `make checks` passed on the same build, but `make antenna-strict` failed
+on two gate shapes inside bank 8's macro (cumulative ratio 243.6 on Metal3, against 200;
+release 1.2's three such gates were cleared by ECO diodes, and this one was left for the next
+build). `make views` wrote and read back every view and the BSDL (VIEWS CHECK PASS). The
+release run, `signoff run signoff/efp_chip.toml --release`, was started on the same build after
+`make signoff` and had not ended when this was written; its checks up to then passed, with the
+kit's DRC still running (`runs/release_2_0.rst`). Release 2.0 therefore fails the strict
+antenna deck, and its release run is not recorded as ended. The sign-off counts no DRC marker
+with the kit's extra rules, no core pin is over a limit, setup has +0.073 ns at the slow corner
+(shift mode's `spec_clk` pin, now driven by its boundary multiplexer; +0.816 ns in func) and
+hold +0.046 ns. The figures below come from the release 2.0 build unless a row says otherwise.
+`.ci/run` passed on a fresh clone of 5698299 with an empty HOME in 578 s, beside the release's
+sign-off.
 
 **RTL freeze** was declared at commit 5447ab1. Two RTL changes followed, each with its
 reason: the sequencer's frame count, from a slack report (commit 5d38f72), and the IEEE 1149.1
