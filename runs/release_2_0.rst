@@ -202,12 +202,19 @@ Release run
 
 ``signoff run signoff/efp_chip.toml --release -j 4 --out build/signoff/release``
 was started at 17:47 UTC on the same build, with the record of 6cbfc30 in the
-clone's working tree, beside ``make views``. By 18:01 UTC it had passed
-design, size, structure, equiv, placement, antenna, grid, crossings, macros
-and bench (lock, frozen and rebuilt not applicable) and was running the kit's DRC, which took 5,016 s in ``make
-signoff``. It had not ended when this record was written, so its verdict is
-not recorded. It cannot pass, since the ``tool:`` row keeps electrical open and
-``--release`` allows nothing open.
+clone's working tree, beside ``make views``, and ended in 2,161 s::
+
+    FAIL  electrical   25 of 37 items passed, 900 s
+    PASS  drc          3 of 3 items passed, 2156 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL efp_chip (not signed off): 28 passed; failed: electrical;
+      not applicable: lock, frozen, rebuilt, levels, faults
+
+Electrical fails on the 21 bond-pad pins of the ``tool:`` row alone, which a
+release run does not let stand open. Its DRC left out the kit's extra rules,
+which ``make signoff``'s DRC ran (0 markers). The figures equal those of
+``make signoff``.
 
 Views
 -----
@@ -225,8 +232,7 @@ Not run or not met
 ------------------
 
 - The strict antenna deck fails (above).
-- The release run had not ended.
 - The reset sweeps and the timed glitch-power run were not repeated on this
   release's netlists.
-- CI passed on a fresh clone of 5698299 (578 s, empty HOME), which has this
-  release's RTL, constraints and flow.
+- CI passed on fresh clones of 5698299 (578 s) and 6f0660d (532 s), each with
+  an empty HOME; both have this release's RTL, constraints and flow.

@@ -281,7 +281,7 @@ is standard cells plus macros.
      - boundary_scan.rst
    * - release 2.0
      - d32b100 (record 6cbfc30), clean checkout, make signoff, make checks and make antenna-strict again after 02cafde, make views, signoff --release
-     - routed, ECO, filled, sealed GDS; SIGNOFF OPEN (27 pass, electrical open on the tool: row); make checks pass; strict antenna deck FAIL (2 gate shapes in bank 8); make views pass
+     - routed, ECO, filled, sealed GDS; SIGNOFF OPEN (27 pass, electrical open on the tool: row); make checks pass; strict antenna deck FAIL (2 gate shapes in bank 8); make views pass; release run SIGNOFF FAIL on electrical alone, record passes
      - +0.073 (signoff, shift, slow); +0.816 func
      - 0
      - +0.046 (signoff)

@@ -30,15 +30,14 @@ no flow stage reads, `make checks` passed on the same build, but `make antenna-s
 on two gate shapes inside bank 8's macro (cumulative ratio 243.6 on Metal3, against 200;
 release 1.2's three such gates were cleared by ECO diodes, and this one was left for the next
 build). `make views` wrote and read back every view and the BSDL (VIEWS CHECK PASS). The
-release run, `signoff run signoff/efp_chip.toml --release`, was started on the same build after
-`make signoff` and had not ended when this was written; its checks up to then passed, with the
-kit's DRC still running (`runs/release_2_0.rst`). Release 2.0 therefore fails the strict
-antenna deck, and its release run is not recorded as ended. The sign-off counts no DRC marker
-with the kit's extra rules, no core pin is over a limit, setup has +0.073 ns at the slow corner
-(shift mode's `spec_clk` pin, now driven by its boundary multiplexer; +0.816 ns in func) and
-hold +0.046 ns. The figures below come from the release 2.0 build unless a row says otherwise.
-`.ci/run` passed on a fresh clone of 5698299 with an empty HOME in 578 s, beside the release's
-sign-off.
+release run, `signoff run signoff/efp_chip.toml --release`, on the same build ended SIGNOFF
+FAIL on electrical alone (the `tool:` row, which a release does not let stand), with 28 checks
+and the record passing. Release 2.0 therefore fails the strict antenna deck, and is not signed
+off. The sign-off counts no DRC marker with the kit's extra rules, no core pin is over a limit,
+setup has +0.073 ns at the slow corner (shift mode's `spec_clk` pin, now driven by its boundary
+multiplexer; +0.816 ns in func) and hold +0.046 ns. The figures below come from the release 2.0
+build unless a row says otherwise. `.ci/run` passed on fresh clones of 5698299 (578 s, beside
+the release's sign-off) and 6f0660d (532 s), each with an empty HOME.
 
 **RTL freeze** was declared at commit 5447ab1. Two RTL changes followed, each with its
 reason: the sequencer's frame count, from a slack report (commit 5d38f72), and the IEEE 1149.1
