@@ -28,7 +28,13 @@ export EFP_ECO_DISPLACEMENT = 1000 500   # um, x and y
 # 200), since the deck counts the macros' own Metal2 from pin to gate, and one
 # is the reset input of a bank 8 flop (203). OpenROAD's check passes all four.
 # Each pin gets a diode beside it.
+# On release 2.0 the same deck flagged two more gate shapes inside bank 8
+# (cumulative ratio 243.6 on Metal3), 2.5 um and 3.0 um from the pins
+# A_ADDR[5] and A_BIST_ADDR[5]. Which of the two nets reaches those gates
+# through the macro's own wiring was not traced, so both pins get a diode.
 export EFP_ECO_DIODE_PINS = u_core.g_bank[8].u_sram.u_macro/A_ADDR[9] \
+  u_core.g_bank[8].u_sram.u_macro/A_ADDR[5] \
+  u_core.g_bank[8].u_sram.u_macro/A_BIST_ADDR[5] \
   u_core.g_bank[9].u_sram.u_macro/A_ADDR[9] \
   u_core.g_bank[9].u_sram.u_macro/A_ADDR[7] \
   u_core.g_bank[8].u_accum.fetch_1_q*/RESET_B
