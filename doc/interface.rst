@@ -588,8 +588,10 @@ identity, so board test software must be given this IDCODE explicitly.
 
 Loading EXTEST clears SCAN_MODE on the same falling edge, and SCAN_MODE can
 only be set while another instruction is loaded, so test mode and EXTEST are
-never on together. If test mode was on, loading EXTEST ends it, which resets
-the core (see *Ocanaridge-EFP specification*, Resets).
+never on together once ``jtag_trst_n`` has been low (``scripts/prove_tap.py``
+proves it on the TAP's RTL by k-induction). If test mode was on, loading
+EXTEST ends it, which resets the core (see *Ocanaridge-EFP specification*,
+Resets).
 
 Resets of the TAP
 -----------------

@@ -26,6 +26,8 @@ run_step model python3 -m pytest -q model
 run_step four_state python3 scripts/four_state.py --out "$CI_DIR/four_state"
 run_step four_state_bad_trst python3 scripts/four_state.py --bad trst --out "$CI_DIR/four_state_bad"
 run_step four_state_bad_rst python3 scripts/four_state.py --bad rst --out "$CI_DIR/four_state_bad_rst"
+run_step tap_proof python3 scripts/prove_tap.py --out "$CI_DIR/tap_proof"
+run_step tap_proof_bad python3 scripts/prove_tap.py --bad --out "$CI_DIR/tap_proof_bad"
 wait
 
 # SUMMARY

@@ -225,11 +225,12 @@ pins on the TAP alone, skew 0.818 ns).
   read 1, and with no power-on reset the EXTEST select can power up set. Boards drive
   `jtag_trst_n` low from power-up and pull TMS and TDI high (*Ocanaridge-EFP integration notes*,
   JTAG and boundary scan). The IDCODE's manufacturer field is 0.
-- That SCAN_MODE and EXTEST are never on together is shown at the pins only (bench run
-  `bscan`: loading EXTEST with test mode on stops `spec_clk` from following `clk`, and SCAN_MODE
-  reads back 0). The sign-off's design check refuses a bench check on the TAP's internal
-  signals, and no proof was run; the RTL clears the scan mode bit on the same edge that loads
-  EXTEST.
+- That SCAN_MODE and EXTEST are never on together rests on TRST* having been low once (review
+  B5). `scripts/prove_tap.py` proves it by k-induction (SymbiYosys, depth 64, both TCK edges
+  and the asynchronous TRST* modelled) on a copy of the TAP with the property added, and the
+  bench run `bscan` shows it at the pins; with the clear of the scan mode bit on EXTEST left
+  out of the copy, the proof fails at step 41. Both runs are in `make ci`. Before TRST* has
+  been low, nothing is claimed.
 - The `bscan` pin budgets give the other devices on the board 10 ns each way, as for the probe
   on TDI and TDO; a board with slower parts needs a slower TCK. An acquisition that overlaps
   EXTEST is not valid, since the ADC receiver then takes the board's test values.
@@ -255,7 +256,7 @@ read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with pytes
 | `make antenna-strict` | the kit's antenna deck with a diode counted only on the layers where it is joined, on the final GDS (about an hour) |
 | `make place-image`, `make final-image` | the pictures, cells coloured by unit |
 | `make ci-place` | placement, then the floorplan and scan checks |
-| `make ci` | the CI test command: the function checks of `signoff` (lock, design, bench, mutants, coverage), the flow through placement with `signoff --early`, the model tests and the four-state simulation |
+| `make ci` | the CI test command: the function checks of `signoff` (lock, design, bench, mutants, coverage), the flow through placement with `signoff --early`, the model tests, the four-state simulation and the TAP proof, each with its bad input |
 
 `.ci/run` installs what the tests need and calls `make ci`. A stage reruns when the content of
 its inputs changes. Run one `make` at a time in a build folder: two at once can both start a stage
