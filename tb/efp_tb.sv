@@ -1720,7 +1720,9 @@ module efp_tb;
     real   last_edge;
     real   fall;
     logic [31:0] value;
-    bit    met [int];   // by cycle and lag
+    bit    met [0:1023];  // by cycle and lag; a fixed array, which Icarus also takes
+    int    met_index;
+    int    met_count;
     name = core_reset ? "rst_n" : "ACQ_RESET";
     write_lag = 4;
     phase = {name, " over the readout handshake"};
@@ -1817,7 +1819,11 @@ module efp_tb;
       end
 
       if (step >= 0) begin
-        met[4 * (offset - HANDSHAKE_FIRST) + spec_lag(bin) - 1] = 1'b1;
+        met_index = 4 * (offset - HANDSHAKE_FIRST) + spec_lag(bin) - 1;
+        if (met_index < 0 || met_index > 1023)
+          error($sformatf("%s: combination %0d lies outside the bench's table", phase, met_index));
+        else
+          met[met_index] = 1'b1;
         note(phase);
       end
 
@@ -1839,11 +1845,14 @@ module efp_tb;
       expect_flags(core_reset ? 32'h0 : FL_START_REFUSED, phase);
     end
 
-    if (met.num() != handshake_steps())
-      error($sformatf("%s met %0d of the %0d combinations of handshake cycle and formatter lag", name, met.num(),
+    met_count = 0;
+    for (int i = 0; i < 1024; i++)
+      met_count += int'(met[i]);
+    if (met_count != handshake_steps())
+      error($sformatf("%s met %0d of the %0d combinations of handshake cycle and formatter lag", name, met_count,
                       handshake_steps()));
     else
-      note($sformatf("%s met all %0d combinations of handshake cycle and formatter lag", name, met.num()));
+      note($sformatf("%s met all %0d combinations of handshake cycle and formatter lag", name, met_count));
 
     phase = {name, " over the readout handshake, checked acquisition"};
     spec_quiet = 1'b0;
