@@ -296,10 +296,11 @@ The boundary-scan register and the TAP's move to the update timing of IEEE
 requirements, the whole plan and release 1.4's documents, constraints and
 RTL. The review covered operation, limits and mode changes, and budgets, and
 found B1 to B5. The layout runs that cover them ran on release 2.0, a clean
-checkout of commit d32b100 built by ``make final`` and judged by ``make
-signoff`` with ``make checks`` on the same build (run record *Release 2.0*).
-The bench runs are the sign-off's, on RTL and on both netlists of that
-build.
+checkout of commit 791a863 built by ``make final`` and judged by ``make
+signoff`` with ``make checks`` on the same build (run record *Release 2.0*);
+the first build recorded as release 2.0 (d32b100) gave the same timing and
+check results. The bench runs are the sign-off's, on RTL and on both
+netlists of that build.
 
 .. list-table::
    :header-rows: 1

@@ -405,6 +405,9 @@ every corner. These items are open:
 The kit's antenna deck, with a diode counted only on the layers where it is
 joined, flagged 12 gate shapes on four nets of release 1.2's GDS, which is
 also release 1.1's, at cumulative ratios of 203 to 255 against 200 (three nets
-inside banks 8 and 9 behind address pins, one at a flop's reset input). Release 1.3 has a diode beside each of them and passes
-that deck. The diodes are placed by pin name, so a layout that moves the
-routing must be run through the deck again.
+inside banks 8 and 9 behind address pins, one at a flop's reset input). Release 1.3 has a
+diode beside each of them and passes that deck. The first build of release 2.0
+failed it on two more gate shapes inside bank 8 (ratio 243.6 on Metal3); release
+2.0 has diodes beside the two nearest pins as well and passes. The diodes are
+placed by pin name, so a layout that moves the routing must be run through the
+deck again.

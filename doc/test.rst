@@ -18,10 +18,9 @@ instructions and registers are specified in
   scan-out pad, its flops in shift order and the place of its lockup latch,
 - ``iddq_regions.csv``, the region table of the delta-IDDQ program.
 
-The chain and region figures below are those of release 1.3 (a clean
-checkout of commit 97f79df, ``make views``), and were not redone for release
-2.0, whose chains have 553 flops each with 7 lockup latches in all (``make
-checks``). The simulation results are from release 2.0's ``make checks``.
+The chain and region figures below are those of release 2.0 (``make views``
+on its clean build, *Release 2.0* run record), and the simulation results are
+from release 2.0's ``make checks``.
 
 
 Scan
@@ -71,22 +70,22 @@ in the first cycle sits in the last flop after a full load.
      - ``adc_data[0]``
      - ``spec_data[0]``
      - 553
-     - after flop 532 (``clk_core`` to ``clk_adc``)
+     - after flop 18 (``clk_adc`` to ``clk_core``)
    * - 1
      - ``adc_data[1]``
      - ``spec_data[1]``
      - 553
-     - after flop 394
+     - after flop 154 (``clk_adc`` to ``clk_core``)
    * - 2
      - ``adc_data[2]``
      - ``spec_data[2]``
      - 553
-     - after flop 430
+     - after flop 460 (``clk_core`` to ``clk_adc``)
    * - 3
      - ``adc_data[3]``
      - ``spec_data[3]``
      - 553
-     - after flop 74 (``clk_adc`` to ``clk_core``)
+     - after flop 112 (``clk_adc`` to ``clk_core``)
    * - 4
      - ``adc_data[4]``
      - ``spec_data[4]``
@@ -96,7 +95,7 @@ in the first cycle sits in the last flop after a full load.
      - ``adc_data[5]``
      - ``spec_data[5]``
      - 553
-     - none
+     - after flop 552 (``clk_core`` to ``clk_spec``)
    * - 6
      - ``adc_data[6]``
      - ``spec_data[6]``
@@ -106,10 +105,10 @@ in the first cycle sits in the last flop after a full load.
      - ``adc_data[7]``
      - ``spec_data[7]``
      - 553
-     - after flop 534
+     - after flop 535 (``clk_core`` to ``clk_spec``)
 
 A lockup latch adds no shift cycle, so a full load takes 553 cycles, the
-length of every chain. Flop 240 of chain 3 is the ACQ_RESET register, whose
+length of every chain. Flop 321 of chain 3 is the ACQ_RESET register, whose
 output reaches asynchronous clears. ACQ_RESET is blocked in test mode, and the
 scan shift simulation on the final netlist showed that this flop carries both
 values during a shift without disturbing the chains.
@@ -167,52 +166,52 @@ estimates. The pads have no leakage in their Liberty and are left out.
      - Slow, 1.08 V, 125 C (nA)
    * - 0
      - 553
-     - 362.88 362.88 1665.21 1568.70
+     - 362.88 362.88 1656.25 1568.70
      - 2
-     - 1,830
-     - 10,791
+     - 1,865
+     - 10,976
    * - 1
      - 553
-     - 1665.21 362.88 2010.55 1568.70
+     - 1656.25 362.88 1995.74 1568.70
      - 0
-     - 854
-     - 4,214
+     - 852
+     - 4,212
    * - 2
      - 553
-     - 2010.55 362.88 2322.64 1568.70
+     - 1995.74 362.88 2305.99 1568.70
      - 2
-     - 1,926
-     - 11,352
+     - 1,933
+     - 11,386
    * - 3
      - 553
-     - 2322.64 362.88 2657.12 1568.70
+     - 2305.99 362.88 2648.29 1568.70
      - 0
-     - 892
-     - 4,453
+     - 932
+     - 4,674
    * - 4
      - 553
-     - 2657.12 362.88 2965.33 1568.70
+     - 2648.29 362.88 2959.15 1568.70
      - 2
-     - 1,864
-     - 11,042
+     - 1,848
+     - 10,978
    * - 5
      - 553
-     - 2965.33 362.88 3432.23 1568.70
+     - 2959.15 362.88 3432.70 1568.70
      - 0
-     - 918
-     - 4,554
+     - 986
+     - 4,896
    * - 6
      - 553
-     - 3432.23 362.88 3817.84 1568.70
+     - 3432.70 362.88 3798.90 1568.70
      - 2
-     - 1,960
-     - 11,525
+     - 1,972
+     - 11,575
    * - 7
      - 553
-     - 3817.84 362.88 5175.84 1568.70
+     - 3798.90 362.88 5175.84 1568.70
      - 2
-     - 1,950
-     - 11,406
+     - 2,003
+     - 11,698
    * - none
      - TAP, boundary-scan register (69)
      - outside every region
@@ -230,8 +229,9 @@ of the program. No load changes them, and ``jtag_tck`` stays stopped while IDDQ
 is measured, so they hold the same state in every reading and their current
 drops out of each difference. Their cells still sit inside the rectangles, and
 the region table counts their leakage in the rectangle that holds each cell, as
-for every other cell. Release 1.3, whose figures are given above, had no
-boundary-scan register.
+for every other cell. ``iddq_regions.csv`` gives, for each region, how many
+TAP and boundary flops its rectangle holds (61 TAP flops, 69 boundary flops in
+all).
 
 
 Memory BIST

@@ -265,6 +265,38 @@ drives every clock pin, failed its bench in the timed run ("ID reads
 0xffffffff"), so the timed bench does fail when the delays break the
 design.
 
+Release 2.0
+-----------
+
+The script first failed on release 2.0's bench: Icarus refused the
+associative array in which the readout-handshake reset sweeps count their
+combinations (``efp_tb.sv``, "has no method num"), added after release 1.4.
+Commit cb515e4 counts them in a fixed array; the sign-off's bench passed 17
+of 17 items with it (``signoff run --only bench`` on the working tree). The
+script then ran unchanged, with OpenROAD on two threads, on the incremental
+build of commit cb515e4 whose ``6_final.odb``, ``6_final.gds`` and
+``6_final.v`` have the release build's hashes (6d9445ca, dbc2633e, 03593045;
+its ``6_final.spef`` differs from the release build's only in the date
+line)::
+
+    zero: BENCH PASS, 108 s
+    timed: BENCH PASS, 540 s
+    group            zero mW  timed mW  added mW  added %
+    Sequential        14.299    14.374     0.075      0.5
+    Combinational      1.217     1.314     0.096      7.9
+    Clock             17.145    17.145     0.000      0.0
+    Macro             79.102    79.057    -0.045     -0.1
+    Pad                0.042     0.042    -0.000     -0.0
+    Total            111.805   111.932     0.127      0.1
+    wall time 629 s
+    GLITCH POWER DONE
+
+Glitches add 0.127 mW (0.11%) on release 2.0, against 0.151 mW on release
+1.4's hashes. The clock group rose from 16.663 to 17.145 mW in both runs
+alike; the cells behind that rise were not traced (the ``clk`` and
+``adc_clk`` taps of the boundary cells are one candidate). Both runs passed
+their bench. The same limits as below apply: one corner, one seed, no OCV.
+
 Not checked
 -----------
 

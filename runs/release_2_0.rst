@@ -1,4 +1,4 @@
-Release 2.0: clean checkout of commit d32b100
+Release 2.0: clean checkout of commit 791a863
 =============================================
 
 Release 2.0 adds IEEE 1149.1 boundary scan, a functional change after
@@ -10,17 +10,28 @@ over a chain of buffers around the ring, and a fourth timing mode, ``bscan``,
 closes the pins under EXTEST against ``jtag_tck``. The trial and failed
 builds that led here are in ``runs/boundary_scan.rst``.
 
-A fresh clone of d32b100, with an empty build folder, ran::
+This is the second build recorded as release 2.0. The first, a clean checkout
+of d32b100 recorded as 6cbfc30, failed the strict antenna deck on two gate
+shapes inside bank 8's macro and was withdrawn
+(``runs/release_2_0_first_build.rst``). Commit 791a863 adds a diode beside
+each of the two pins nearest those shapes, ``A_ADDR[5]`` and
+``A_BIST_ADDR[5]`` of bank 8, in the ECO stage (``flow/eco.mk``); nothing
+else in the flow's inputs changed. The release commit is 15a856e, the record
+of this build's figures.
 
-    make final          # 55 min
+A fresh clone of 791a863, with an empty build folder, ran::
+
+    make final          # 48 min, 18:40 to 19:28 UTC
+
+The clone was then brought to cb515e4 by a fast-forward pull, which adds the
+TAP proof (``scripts/prove_tap.py``, run by CI) and a bench change that lets
+Icarus compile the bench (``runs/glitch_power.rst``); neither is an input of
+a flow stage, and no stage was out of date. On that build it ran::
+
     make signoff        # sign-off with --record -j 8, make checks, make antenna-strict
 
-``make checks`` stopped in the IR check's VCD read (``stoll``, see
-``runs/boundary_scan.rst``), so the strict antenna deck did not start. The
-fix (commit 02cafde) changes only ``scripts/workload_sim.py``, which no stage
-of the flow reads. The clone was brought to 02cafde by a fast-forward pull,
-no stage was out of date, and ``make checks`` and ``make antenna-strict`` ran
-again on the same build while the sign-off's DRC was still running.
+and, after the record was committed as 15a856e and pulled, the release run
+and ``make views`` side by side.
 
 Hashes
 ------
@@ -35,30 +46,58 @@ Hashes
    * - 5_1_grt.odb
      - 0cc885c2
    * - 5_route.odb
-     - 0c66554e
+     - 6d9445ca
    * - 6_final.gds
-     - 420de976
+     - dbc2633e
    * - 6_final.v
      - 03593045
+
+The clock-tree, global-route and final netlist hashes equal the first
+build's: the diodes enter at the ECO stage, and ``6_final.v`` leaves antenna
+diodes out. An incremental build of the same commit from the first build's
+folder, which redid only the ECO and final stages, gave the same five hashes.
+
+ECO stage
+---------
+
+From ``reports/5_eco.rpt``::
+
+    setup_slow                  -0.2492     0.0873
+    hold_fast                    0.0439     0.0458
+    Cells inserted 19, resized 12, moved 0, removed 0
+    Antenna diodes 6 at u_core.g_bank[8].u_sram.u_macro/A_ADDR[9],
+      u_core.g_bank[8].u_sram.u_macro/A_ADDR[5],
+      u_core.g_bank[8].u_sram.u_macro/A_BIST_ADDR[5],
+      u_core.g_bank[9].u_sram.u_macro/A_ADDR[9],
+      u_core.g_bank[9].u_sram.u_macro/A_ADDR[7],
+      u_core.g_bank[8].u_accum.fetch_1_q*/RESET_B
+    Nets rerouted 61, antenna rounds 0, antenna nets 0
+    Routing violations 0 before, 0 after
 
 Sign-off
 --------
 
 ``make signoff`` (``signoff run signoff/efp_chip.toml --record -j 8``) ended::
 
-    PASS  drc          3 of 3 items passed, 5016 s
+    OPEN  electrical   25 of 37 items passed, 390 s
+    PASS  drc          3 of 3 items passed, 5604 s
     N/A   record       18 figures were written to runs/signoff.csv, not compared
     figures: ... synth_cells=19342 ... power_mw=114.41 period_ns=9.708
-      setup_slack_ns=0.072504 hold_slack_ns=0.045819 timed_endpoints=45136
-      exceptions=51 excepted_endpoints=1088 max_delays_ns=63.708
+      setup_slack_ns=0.0725 hold_slack_ns=0.04581 timed_endpoints=45136
+      exceptions=51 ...
     SIGNOFF OPEN efp_chip (not signed off): 27 passed; open: electrical;
       not applicable: lock, frozen, rebuilt, levels, faults, record
-    own checks and strict antenna deck exit 2 (make_checks.log, make_antenna_strict.log)
+    sign-off command exit 0
+    own checks and strict antenna deck exit 0 (make_checks.log, make_antenna_strict.log)
 
 The lock check is not applicable in the clone, which lies outside the
-workspace; ``signoff lock`` passes in the workspace on the same limits file,
-the locked copy with ``bscan`` in the clock entries of ``func`` and
-``mbist``. The record was committed as 6cbfc30, the release commit.
+workspace; ``signoff lock`` passes in the workspace on the same limits file.
+Electrical is open on the 21 bond-pad pins of the ``tool:`` row alone (worst
+5.595 ns on ``spi_miso`` and ``jtag_tdo`` at the slow corner). The row was
+tried again on this build: a copy of the configuration that lists the
+``IO_BOND_*/pad`` pins under ``[[timing.macro_pin]]`` beside the pads'
+outside pins, run with ``--only electrical``, was refused as before
+("IO_BOND_g_pad_spec_data[0].u_pad/pad matches no macro or pad pin").
 
 Timing, worst item of each mode over the three corners (slow for setup, fast
 for hold), with extracted parasitics and 5% OCV:
@@ -84,55 +123,54 @@ for hold), with extracted parasitics and 5% OCV:
      - +0.055
    * - bscan
      - +0.816
-     - the same as func; EXTEST outputs +3.530 (``push_trig``)
-     - +0.046; boundary flops +0.150
+     - the same as func; EXTEST outputs +3.530 (``push_trig``), ``jtag_tdo``
+       +2.833
+     - +0.046
 
-``push_trig`` keeps +0.824 ns in func with the boundary multiplexer in its
-path (release 1.4: +0.835 ns). Shift mode's ``spec_clk`` fell from +0.905 to
-+0.073 ns: the boundary multiplexer (``sg13g2_mux2_2``) now drives the 16 mA
-pad, with a 0.28 ns slew where a ``sg13g2_buf_16`` gave 0.04 ns, and its own
-delay of 0.34 ns. The func margin rose from +0.461 to +0.816 ns on the same
-readout path, which this build placed and repaired differently.
+``push_trig`` has +0.824 ns in func with the boundary multiplexer in its
+path (release 1.4: +0.835 ns). These figures equal the first build's to the
+picosecond; the ECO diodes load only the five address and reset nets.
 
-The electrical check fails only on the 21 bond-pad pins of the ``tool:`` row
-(worst 5.595 ns on ``spi_miso`` and ``jtag_tdo`` at the slow corner), as on
-release 1.4. The clocks check lists the 69 boundary flops as registers
-clocked apart ([[timing.offset]]), since the chain spreads them by design.
+Other figures: power 114.41 mW over the workload window (79.13 mW in the
+macros), static drop 6.67 mV on VSS (0.62%) and 5.32 mV on VDD, DRC 0 markers
+with the kit's extra rules (842 Pad.fR markers inside the kit's bond pads and
+I/O cells not counted), LVS 25 of 25, bench 17 of 17, gatesim 24 of 24 (every
+bench run, the reset sweeps among them, on the synthesized and final
+netlists), mutants 26 of 30 and 20 of 20 with survivors 3, 9, 22 and 23,
+coverage 98.95% of lines and 98.64% of branches, 19,342 cells.
 
 Own checks
 ----------
 
-``make checks`` on the final netlist and database, after the fix:
+``make checks`` on the final netlist and database:
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
-   * - scan shift, 8 chains; bad inputs (links exchanged, test mode inverted)
-     - pass; both caught
+   * - scan shift, 8 chains of 553; bad inputs (links exchanged, test mode
+       inverted)
+     - pass (1,122 shift cycles at 25 MHz); both caught
    * - MBIST with and without the injected fault
-     - pass
+     - pass; DONE 20,519 core cycles after the TCK edge that sets RUN
    * - four-state from power-up with ``jtag_trst_n`` low; bad inputs (TRST
        high from power-up, core reset left out)
      - pass; both caught
    * - BSDL run (SAMPLE/PRELOAD and EXTEST from the BSDL alone); BSDL with
        two cells exchanged
-     - pass (20 of 20 outputs at 0 and 1, ``spi_miso`` floated, 27 of 27
-       inputs at 0 and 1); caught
+     - pass; caught
    * - chains and leakage (``check_scan.py``)
-     - pass
+     - pass, largest chain box 11.5% of the core
    * - workload trace and IR at 1.25 times the worse of workload and shift
-     - workload 111.48 mW, shift 16.32 mW; worst 8.31 mV on VSS (0.77% of
-       1.08 V) against 2%
+     - workload 111.48 mW, shift 16.32 mW; worst 0.77% of 1.08 V against 2%
    * - bond pads
      - pass, 21 bond pads
-   * - strict antenna deck
-     - fail: 2 gate shapes inside ``u_core.g_bank[8].u_sram.u_macro``, at
-       (4262.45, 1230.43) and (4262.45, 1232.03) um, cumulative ratio 243.6
-       on Metal3 against 200
+   * - strict antenna deck (``make antenna-strict``)
+     - pass: "STRICT ANTENNA PASS: no gate shape flagged"
 
-Clock insertion at the slow corner (``scripts/clock_report.tcl``):
+Clock insertion at the slow corner (``scripts/clock_report.tcl``), equal to
+the first build's:
 
 .. list-table::
    :header-rows: 1
@@ -174,65 +212,50 @@ Clock insertion at the slow corner (``scripts/clock_report.tcl``):
      - 5.517
      - 0.265
 
-On release 1.4, clk_core ran from 1.998 to 3.319 ns (skew 1.321 ns) and
-clk_tck from 1.981 to 2.799 ns over 64 pins. clk_core's registers now start
-at 2.787 ns, 0.56 ns after the latest macro clock pin.
-
-Strict antenna deck
--------------------
-
-``make antenna-strict`` ran on the same GDS after the checks and failed::
-
-    GATE (4262.45, 1230.43) Ant.b_Metal3 ratio 243.6 limit 200.0
-    GATE (4262.45, 1232.03) Ant.b_Metal3 ratio 243.6 limit 200.0
-    STRICT ANTENNA FAIL: 2 gate shapes flagged, worst cumulative ratio 243.6
-
-Both shapes lie inside bank 8's macro, behind one of its input pins, as the
-three of release 1.2 did (``runs/antenna_diodes.rst``): the deck counts the
-macro's own Metal2 from the pin to the gate, and the driver joins the net
-only on a higher metal. The ECO stage puts diodes only beside the pins named
-in ``flow/eco.mk``, and the routing of this build reaches another pin. The
-nearest pins to the shapes are ``A_ADDR[5]`` (2.5 um) and ``A_BIST_ADDR[5]``
-(3.0 um) on the macro's south edge, 47 um below them; which of the two it is
-was not traced. No diode was added, so this release fails the strict deck. The fix is one more pin in ``EFP_ECO_DIODE_PINS`` and a new ECO, routing,
-final GDS and sign-off.
-
 Release run
 -----------
 
 ``signoff run signoff/efp_chip.toml --release -j 4 --out build/signoff/release``
-was started at 17:47 UTC on the same build, with the record of 6cbfc30 in the
-clone's working tree, beside ``make views``, and ended in 2,161 s::
+was started at 21:03 UTC on the same build, with the clone at 15a856e, beside
+``make views``, and ended in 2,045 s::
 
-    FAIL  electrical   25 of 37 items passed, 900 s
-    PASS  drc          3 of 3 items passed, 2156 s
+    FAIL  electrical   25 of 37 items passed, 1560 s
+    PASS  drc          3 of 3 items passed, 1924 s
             note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 2038 s
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF FAIL efp_chip (not signed off): 28 passed; failed: electrical;
       not applicable: lock, frozen, rebuilt, levels, faults
 
 Electrical fails on the 21 bond-pad pins of the ``tool:`` row alone, which a
 release run does not let stand open. Its DRC left out the kit's extra rules,
-which ``make signoff``'s DRC ran (0 markers). The figures equal those of
-``make signoff``.
+which ``make signoff``'s DRC ran (0 markers). The record check compares this
+run's figures with ``runs/signoff.csv`` of 15a856e and passes.
 
 Views
 -----
 
-``make views`` (after ``make signoff``) wrote the GDS, LEF, netlist, three
-Liberty and SPEF corners, the SDC of all four modes, the test program data and
-the BSDL, and read them back: VIEWS CHECK PASS. The port slack of the views
-agrees with the sign-off within 0.001 ns (worst setup ADC 2.181 ns, spectrum
-17.199 ns). The region table puts the 61 TAP and 69 boundary flops on no chain
-and in no region; the chain regions' leakage estimate is 12.4 uA at the typical
-corner and 70.4 uA at 125 C. The BSDL's read-back is the netlist run of ``make
-checks`` above.
+``make views`` (79 s, beside the release run) wrote the GDS, LEF, netlist,
+three Liberty and SPEF corners, each Liberty in a session of its own, the SDC
+of all four modes and the test program data, and read them back::
+
+    PASS  port slack of the views against the sign-off: 37 ports, setup and hold
+      within 0.001 ns; worst setup adc 2.1812, spectrum 17.1992 ns
+    VIEWS CHECK PASS
+
+The BSDL, written from the same final netlist ahead of ``make checks``, and the chain
+definition equal the first build's; the region table differs only in the cell
+count of chain 7's rectangle (70,359 against 70,360), and its leakage estimate
+is 12.4 uA at the typical corner and 70.4 uA at 125 C. The BSDL's read-back is
+the netlist run of ``make checks`` above.
 
 Not run or not met
 ------------------
 
-- The strict antenna deck fails (above).
-- The reset sweeps and the timed glitch-power run were not repeated on this
-  release's netlists.
-- CI passed on fresh clones of 5698299 (578 s) and 6f0660d (532 s), each with
-  an empty HOME; both have this release's RTL, constraints and flow.
+- Electrical stays open on the ``tool:`` row; ``scripts/check_bond_pads.tcl``
+  stands in.
+- The glitch-power run (``runs/glitch_power.rst``) ran on the incremental
+  build of the same commit, whose final database, GDS and netlist have this
+  build's hashes, not on this clone.
+- The reset sweeps ran as part of the sign-off's bench and gatesim; the
+  bad-input copies of ``runs/reset_sweeps.rst`` were not run again.

@@ -279,7 +279,7 @@ is standard cells plus macros.
      - not run
      - not measured
      - boundary_scan.rst
-   * - release 2.0
+   * - release 2.0, first build (withdrawn)
      - d32b100 (record 6cbfc30), clean checkout, make signoff, make checks and make antenna-strict again after 02cafde, make views, signoff --release
      - routed, ECO, filled, sealed GDS; SIGNOFF OPEN (27 pass, electrical open on the tool: row); make checks pass; strict antenna deck FAIL (2 gate shapes in bank 8); make views pass; release run SIGNOFF FAIL on electrical alone, record passes
      - +0.073 (signoff, shift, slow); +0.816 func
@@ -288,4 +288,24 @@ is standard cells plus macros.
      - 0
      - DRC 0 markers; LVS 25 of 25; 0 antenna nets (sign-off); strict deck 2 shapes
      - 3,214,933
+     - release_2_0_first_build.rst
+   * - release 2.0, diodes on the first build's folder
+     - 791a863, incremental (ECO and final stages redone), make antenna-strict; glitch power after cb515e4
+     - final database with the first build's clock-tree, global-route and netlist hashes; strict antenna deck PASS; glitch power +0.127 mW
+     - +0.087 (ECO's own estimate, slow)
+     - 0
+     - +0.046 (ECO, fast)
+     - 0
+     - strict deck 0 shapes
+     - not measured
+     - release_2_0.rst, glitch_power.rst
+   * - release 2.0
+     - 791a863 (record 15a856e), clean checkout, make final, make signoff after cb515e4, make views and signoff --release after 15a856e
+     - routed, ECO, filled, sealed GDS; SIGNOFF OPEN (27 pass, electrical open on the tool: row); make checks pass; strict antenna deck PASS; make views pass; release run SIGNOFF FAIL on electrical alone (tool: row), record 20 of 20
+     - +0.073 (signoff, shift, slow); +0.816 func
+     - 0
+     - +0.046 (signoff)
+     - 0
+     - DRC 0 markers; LVS 25 of 25; 0 antenna nets (sign-off); strict deck 0 shapes
+     - 3,214,943
      - release_2_0.rst

@@ -16,28 +16,27 @@ boundary-scan cells (green) along the south strip and in the channel under the n
 the pad ring and the seal ring outline. `runs/place_units.png` shows the same placement before
 the clock tree.
 
-**Status: release 2.0 is commit 6cbfc30, and it is not signed off.** Release 2.0 adds IEEE
-1149.1 boundary scan: a 48-cell boundary-scan register with SAMPLE/PRELOAD and EXTEST, the
-TAP's updates on the falling TCK edge, a clk_tck chain around the pad ring and a fourth timing
-mode, `bscan` (`runs/release_2_0.rst`, with the trial and failed builds in
-`runs/boundary_scan.rst`). A clean checkout of d32b100, whose flow inputs are those of 6cbfc30,
-ran `make final` and `make signoff`. The sign-off ended SIGNOFF OPEN with 27 checks passing and
-electrical open on the one row of `signoff/pending`, a `tool:` row: the sign-off command
-refuses the kit's bond-pad instances as pad pins, so 21 bond-pad pins stay held to the SDC's 1
-ns slew under the board load, and `scripts/check_bond_pads.tcl` stands in. Its `make checks`
-stopped on a VCD that OpenSTA could not read; after the fix in `scripts/workload_sim.py`, which
-no flow stage reads, `make checks` passed on the same build, but `make antenna-strict` failed
-on two gate shapes inside bank 8's macro (cumulative ratio 243.6 on Metal3, against 200;
-release 1.2's three such gates were cleared by ECO diodes, and this one was left for the next
-build). `make views` wrote and read back every view and the BSDL (VIEWS CHECK PASS). The
-release run, `signoff run signoff/efp_chip.toml --release`, on the same build ended SIGNOFF
-FAIL on electrical alone (the `tool:` row, which a release does not let stand), with 28 checks
-and the record passing. Release 2.0 therefore fails the strict antenna deck, and is not signed
-off. The sign-off counts no DRC marker with the kit's extra rules, no core pin is over a limit,
-setup has +0.073 ns at the slow corner (shift mode's `spec_clk` pin, now driven by its boundary
-multiplexer; +0.816 ns in func) and hold +0.046 ns. The figures below come from the release 2.0
-build unless a row says otherwise. `.ci/run` passed on fresh clones of 5698299 (578 s, beside
-the release's sign-off) and 6f0660d (532 s), each with an empty HOME.
+**Status: release 2.0 is commit 15a856e, and it is not signed off: the sign-off ends SIGNOFF
+OPEN on one `tool:` row.** Release 2.0 adds IEEE 1149.1 boundary scan: a 48-cell
+boundary-scan register with SAMPLE/PRELOAD and EXTEST, the TAP's updates on the falling TCK
+edge, a clk_tck chain around the pad ring and a fourth timing mode, `bscan`
+(`runs/release_2_0.rst`, with the trial and failed builds in `runs/boundary_scan.rst`). A
+clean checkout of 791a863, whose flow inputs are those of 15a856e, ran `make final`, and
+`make signoff` on the same build ended SIGNOFF OPEN with 27 checks passing and electrical open
+on the one row of `signoff/pending`, a `tool:` row: the sign-off command refuses the kit's
+bond-pad instances as pad pins (tried again on this build), so 21 bond-pad pins stay held to
+the SDC's 1 ns slew under the board load, and `scripts/check_bond_pads.tcl` stands in. On the
+same build `make checks` and `make antenna-strict` passed, `make views` wrote and read back
+every view and the BSDL (VIEWS CHECK PASS), and the release run, `signoff run
+signoff/efp_chip.toml --release`, ended SIGNOFF FAIL on electrical alone (the `tool:` row,
+which a release does not let stand), with 28 checks and the record (20 of 20) passing. The sign-off
+counts no DRC marker with the kit's extra rules, no core pin is over a limit, setup has +0.073
+ns at the slow corner (shift mode's `spec_clk` pin, now driven by its boundary multiplexer;
++0.816 ns in func) and hold +0.046 ns. The first build recorded as release 2.0 (6cbfc30)
+failed the strict antenna deck on two gate shapes in bank 8 and was withdrawn
+(`runs/release_2_0_first_build.rst`); this build adds an ECO diode beside each of the two
+nearest pins. The figures below come from the release 2.0 build unless a row says otherwise.
+`.ci/run` passed on a fresh clone of cb515e4 (557 s, 8 steps) with an empty HOME.
 
 **RTL freeze** was declared at commit 5447ab1. Two RTL changes followed, each with its
 reason: the sequencer's frame count, from a slack report (commit 5d38f72), and the IEEE 1149.1
@@ -58,7 +57,7 @@ slow, typical and fast corners, with extracted parasitics and 5% OCV.
 | port timing | ADC and spectrum budgets, port registers near their clock's mean (the specification's limit for each clock, 0.5 ns on clk_core, 0.6 ns on clk_adc) | all port budgets met; ADC capture setup +2.315 ns (+2.181 ns on the scan-in paths of adc_data[7:0]), spectrum bus +17.199 ns; clocks 41 of 41, the 69 boundary flops listed as clocked apart | release 2.0, signoff |
 | push trigger | fixed latency, at most 3 core cycles from sequencer match to pad | `trig_q` 1 cycle after the match, then clock pad to `push_trig` pad within one period, through the boundary multiplexer: output slack +0.824 ns (slow) | release 2.0, signoff |
 | SPI | up to 10 MHz, oversampled | every bench run drives SPI mode 0 at 10 MHz | signoff bench |
-| boundary scan | IEEE 1149.1 TAP: BYPASS, IDCODE, SAMPLE/PRELOAD and EXTEST over every signal pin but the TAP's; pins under EXTEST within the `bscan` budgets against `jtag_tck` | bench run `bscan` passes on RTL and both netlists; the BSDL run on the final netlist drives 20 of 20 outputs to 0 and 1, floats `spi_miso` and captures 27 of 27 inputs at 0 and 1; EXTEST outputs +3.530 ns (`push_trig`), clock-pin captures +11.415 ns; 48 cells within their distance limits (*Ocanaridge-EFP pad map*) | release 2.0, signoff and `make checks` |
+| boundary scan | IEEE 1149.1 TAP: BYPASS, IDCODE, SAMPLE/PRELOAD and EXTEST over every signal pin but the TAP's; pins under EXTEST within the `bscan` budgets against `jtag_tck` | bench run `bscan` passes on RTL and both netlists; test mode and EXTEST never on together, proved by `scripts/prove_tap.py` (CI); the BSDL run on the final netlist drives 20 of 20 outputs to 0 and 1, floats `spi_miso` and captures 27 of 27 inputs at 0 and 1; EXTEST outputs +3.530 ns (`push_trig`); 48 cells within their distance limits (*Ocanaridge-EFP pad map*) | release 2.0, signoff and `make checks` |
 | core and layers | 4:1 rectangle, long side south, Metal1 to TopMetal2 | core 4812.96 x 1205.82 um (3.99:1), routed on Metal1 to TopMetal2 | release 2.0, signoff routing, `scripts/check_floorplan.py` |
 | electrical | slew, capacitance and fanout limits | met on every core pin; 21 bond-pad pins over the SDC's 1 ns under the board load (pending, `tool:`) | release 2.0, signoff |
 | rate | 2 samples and 8 read-modify-writes per cycle (goals 1.99 and 7.96) | 2.000 samples and 9.94 read-modify-writes per cycle at D = 5 | bench run `rate`, signoff |
@@ -74,10 +73,10 @@ slow, typical and fast corners, with extracted parasitics and 5% OCV.
 | memory BIST | March C- on both ports of every macro, under 40,000 cycles | 20,480 cycles of march at the macro pins, DONE 20,519 core cycles after the TCK edge that sets RUN on the final netlist (the RTL bench polls every 2 us and first reads DONE at 20,663); an injected stuck bit in bank 3 is flagged on bank 3 alone | `make checks` on release 2.0, signoff bench |
 | scan | 8 chains within 2%, lockup latch at each domain change, each chain's box under a quarter of the core | 8 chains of 553 flops, 7 lockup latches, largest box 11.5% of the core; the TAP and boundary flops on no chain; all 8 shift on the final netlist, and the shift fails with two chain links exchanged or with the scan enable's test mode inverted | `make checks` on release 2.0 |
 | chain leakage | per-region estimate for the delta-IDDQ program | 12.4 uA in all at the typical corner, 70.4 uA at 125 C, estimates from the Liberty leakage tables; the 61 TAP and 69 boundary flops lie in no region | `make views` on release 2.0, *Ocanaridge-EFP production test* |
-| four-state | no output unknown from power-up with `jtag_trst_n` low (review B5) | pass on RTL (CI on a fresh clone of 5698299) and on release 2.0's final netlist; with TRST high from power-up or the core reset left out, both fail | `scripts/four_state.py` |
+| four-state | no output unknown from power-up with `jtag_trst_n` low (review B5) | pass on RTL (CI on a fresh clone of cb515e4) and on release 2.0's final netlist; with TRST high from power-up or the core reset left out, both fail | `scripts/four_state.py` |
 | clock tree | IHP fanout of 8, SRAM clock lead of 0.3 ns (R13) | see the clock table below | `make checks`, `scripts/clock_report.tcl` |
-| layout | placement, routing, grid, antennas, LVS | all pass; 0 antenna nets, LVS 25 of 25 (the SRAM, pad, bond-pad and I/O filler cells as the kit's black boxes); the strict antenna deck fails on 2 gate shapes inside bank 8 (ratio 243.6 on Metal3) | release 2.0, signoff |
-| DRC | no marker | 0 markers with the kit's extra rules (5,016 s); density passes; 842 Pad.fR markers inside the kit's bond pads and I/O cells are not counted by the sign-off | release 2.0, signoff drc |
+| layout | placement, routing, grid, antennas, LVS | all pass; 0 antenna nets, LVS 25 of 25 (the SRAM, pad, bond-pad and I/O filler cells as the kit's black boxes); the strict antenna deck flags no gate shape | release 2.0, signoff and `make antenna-strict` |
+| DRC | no marker | 0 markers with the kit's extra rules (5,604 s); density passes; 842 Pad.fR markers inside the kit's bond pads and I/O cells are not counted by the sign-off | release 2.0, signoff drc |
 
 Clock insertion at the pins of each clock's registers, from `scripts/clock_report.tcl` on
 release 2.0 (`make checks`):
@@ -107,6 +106,14 @@ pins on the TAP alone, skew 0.818 ns).
 
 ## Closed since route 5
 
+- Strict antenna deck on release 2.0: the first build failed it on two gate shapes inside
+  bank 8's macro (ratio 243.6 on Metal3); with ECO diodes beside `A_ADDR[5]` and
+  `A_BIST_ADDR[5]` of bank 8 the release build passes it (`runs/release_2_0.rst`).
+- Test mode and EXTEST are never on together once TRST* has been low (review B5):
+  `scripts/prove_tap.py` proves it by k-induction (SymbiYosys, depth 64, both TCK edges and
+  the asynchronous TRST* modelled) on a copy of the TAP with the property added, and with the
+  clear of the scan mode bit on EXTEST left out of the copy the proof fails at step 41. Both
+  runs are in `make ci`; the bench run `bscan` shows the same at the pins.
 - IEEE 1149.1 boundary scan (release 2.0): SAMPLE/PRELOAD and EXTEST over 48 cells beside
   their pads, updates on the falling TCK edge, a BSDL written from the final netlist and read
   back by a netlist run, and the `bscan` mode closed at every corner (`runs/release_2_0.rst`).
@@ -154,15 +161,10 @@ pins on the TAP alone, skew 0.818 ns).
 
 ## Open items
 
-- Strict antenna deck on release 2.0: two gate shapes inside bank 8's macro, behind the
-  address pin `A_ADDR[5]` or `A_BIST_ADDR[5]` (not traced), reach a cumulative ratio of 243.6
-  on Metal3 against 200 (`runs/release_2_0.rst`). The sign-off's antenna check and OpenROAD's
-  pass. The fix is a diode on that pin in the ECO stage (`flow/eco.mk`) and a new build, which
-  was not run.
-- Bond-pad slew (`tool:` row, tried again with signoff 1.6d). The output pads' outside pins
-  are listed under `timing.macro_pin`, and the sign-off command then holds their board load to
-  the pads' delay tables. The kit's bond-pad instances on the same nets (`IO_BOND_*/pad`) are
-  refused there ("matches no macro or pad pin"; the platform's `bondpad_70x70` LEF is CLASS
+- Bond-pad slew (`tool:` row, tried again with signoff 1.6d on release 2.0's build). The
+  output pads' outside pins are listed under `timing.macro_pin`, and the sign-off command then
+  holds their board load to the pads' delay tables. The kit's bond-pad instances on the same
+  nets (`IO_BOND_*/pad`) are refused there ("matches no macro or pad pin"; the platform's `bondpad_70x70` LEF is CLASS
   COVER and has no Liberty), so they stay held to the SDC's 1 ns (worst 5.6 ns on the 4 mA
   pads into 5 pF). `scripts/check_bond_pads.tcl` stands in: every bond pad is driven by one
   listed pad and sees no worse slew than its outside pin.
@@ -199,11 +201,13 @@ pins on the TAP alone, skew 0.818 ns).
   final netlist of a clean build of 04e1901, which has release 1.4's hashes, with SDF delays
   at the slow corner, adds 0.15 mW (0.14%) over the full-rate window, most of it in logic
   ahead of the FIFO and accumulators (`runs/glitch_power.rst`). Only one corner and one seed
-  were run, without OCV, and a glitch is counted at full swing; it was not run on release 2.0.
+  were run, without OCV, and a glitch is counted at full swing. On release 2.0's hashes it
+  adds 0.127 mW (0.11%), from an incremental build of the release commit's flow inputs.
 - ACQ_RESET, made by two SPI writes, is never shorter than about 4.2 us against its minimum of
   8 core cycles. The readout-handshake reset sweeps meet all 44 combinations of bin-period
-  cycle and formatter lag (`runs/reset_sweeps.rst`), run after release 1.4 on netlists with
-  its hashes and not run again on release 2.0's netlists.
+  cycle and formatter lag (`runs/reset_sweeps.rst`). The sign-off's bench and gatesim run
+  both sweeps on the RTL and on release 2.0's two netlists (pass); the bad-input copies of
+  that record were run after release 1.4 only.
 - In zero-delay RTL simulation the formatter takes a request made on a core edge that is also a
   `clk_spec` edge on that same edge, one `clk_spec` period earlier than the chip, where the
   constraints time that edge as a hold check. The RTL bench thus sees formatter lags of 0 to 3
@@ -225,12 +229,6 @@ pins on the TAP alone, skew 0.818 ns).
   read 1, and with no power-on reset the EXTEST select can power up set. Boards drive
   `jtag_trst_n` low from power-up and pull TMS and TDI high (*Ocanaridge-EFP integration notes*,
   JTAG and boundary scan). The IDCODE's manufacturer field is 0.
-- That SCAN_MODE and EXTEST are never on together rests on TRST* having been low once (review
-  B5). `scripts/prove_tap.py` proves it by k-induction (SymbiYosys, depth 64, both TCK edges
-  and the asynchronous TRST* modelled) on a copy of the TAP with the property added, and the
-  bench run `bscan` shows it at the pins; with the clear of the scan mode bit on EXTEST left
-  out of the copy, the proof fails at step 41. Both runs are in `make ci`. Before TRST* has
-  been low, nothing is claimed.
 - The `bscan` pin budgets give the other devices on the board 10 ns each way, as for the probe
   on TDI and TDO; a board with slower parts needs a slower TCK. An acquisition that overlaps
   EXTEST is not valid, since the ADC receiver then takes the board's test values.
