@@ -36,7 +36,8 @@ ns at the slow corner (shift mode's `spec_clk` pin, now driven by its boundary m
 failed the strict antenna deck on two gate shapes in bank 8 and was withdrawn
 (`runs/release_2_0_first_build.rst`); this build adds an ECO diode beside each of the two
 nearest pins. The figures below come from the release 2.0 build unless a row says otherwise.
-`.ci/run` passed on a fresh clone of cb515e4 (557 s, 8 steps) with an empty HOME.
+`.ci/run` passed on fresh clones of cb515e4 (557 s) and 51ea107 (594 s), 8 steps each, with an
+empty HOME.
 
 **RTL freeze** was declared at commit 5447ab1. Two RTL changes followed, each with its
 reason: the sequencer's frame count, from a slack report (commit 5d38f72), and the IEEE 1149.1
@@ -141,11 +142,11 @@ pins on the TAP alone, skew 0.818 ns).
   no width on the netlist's flops.
 - The corner blocks stay in the channel, with the figures of two region trials in the
   specification's floorplan section.
-- Hand-off views and test program data, read back by `make views` on releases 1.0 to 1.4 (VIEWS
-  CHECK PASS), with the production test and integration notes in `doc/`, which give release
-  1.3's figures. Since release 1.2 the Liberty views leave out the constraints' board driver,
-  which `write_timing_model` had counted into every arc (0.36 ns on `adc_clk`).
-- The release run's record check passes (releases 1.2 to 1.4).
+- Hand-off views and test program data, read back by `make views` on releases 1.0 to 1.4 and
+  2.0 (VIEWS CHECK PASS), with the production test and integration notes in `doc/`, which name
+  the release of each figure. Since release 1.2 the Liberty views leave out the constraints'
+  board driver, which `write_timing_model` had counted into every arc (0.36 ns on `adc_clk`).
+- The release run's record check passes (releases 1.2 to 1.4 and 2.0).
 - The own IR check read lower than the sign-off (4.98 against 5.44 mV on VDD, 4.86 against
   6.64 mV on VSS on release 1.3) because it fed each rail over the pad straps, and the solver
   joins a source only to TopMetal2, so the VSS pads' TopMetal1 straps carried no current. It
