@@ -33,12 +33,13 @@ FLOORPLAN_INPUTS = $(STAMP_DIR)/synth.done $(SDC_FILE) $(DESIGN_CONFIG) $(PADMAP
   make_tracks.tcl fastroute.tcl macro_place.tcl cut_rows.tcl power_grid.tcl pad_straps.tcl \
   check_grid.tcl)
 PLACE_INPUTS = $(STAMP_DIR)/floorplan.done $(DESIGN_CONFIG) $(SDC_FILE) \
-  $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl boundary_place.tcl check_place.tcl)
+  $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl boundary_place.tcl check_place.tcl fixed_cells.tcl \
+  spare_place.tcl id_place.tcl global_place_post.tcl)
 CTS_INPUTS = $(STAMP_DIR)/place.done $(DESIGN_CONFIG) $(CURDIR)/flow/cts.mk $(SDC_FILE) \
   $(addprefix $(FLOW_SCRIPTS)/,cts_repair.tcl scan_input_taps.tcl)
 GRT_INPUTS = $(STAMP_DIR)/cts.done $(DESIGN_CONFIG) $(CURDIR)/flow/route.mk \
   $(addprefix $(FLOW_SCRIPTS)/,fastroute.tcl grt_repair.tcl scan_input_taps.tcl)
-ROUTE_INPUTS = $(STAMP_DIR)/grt.done $(DESIGN_CONFIG) $(CURDIR)/flow/route.mk
+ROUTE_INPUTS = $(STAMP_DIR)/grt.done $(DESIGN_CONFIG) $(CURDIR)/flow/route.mk $(FLOW_SCRIPTS)/decap_insert.tcl
 ECO_INPUTS = $(STAMP_DIR)/route.done $(DESIGN_CONFIG) $(CURDIR)/flow/eco.mk \
   $(addprefix $(FLOW_SCRIPTS)/,eco.tcl eco_corner.tcl)
 FINAL_INPUTS = $(STAMP_DIR)/eco.done $(DESIGN_CONFIG) $(CURDIR)/flow/finish.mk \

@@ -19,6 +19,7 @@
     "rtl/efp_formatter.sv",
     "rtl/efp_spi.sv",
     "rtl/efp_regs.sv",
+    "rtl/efp_revision.sv",
     "rtl/efp_tap.sv",
     "rtl/efp_bscan_input.sv",
     "rtl/efp_bscan_output.sv",

@@ -269,7 +269,7 @@ Held low, ``jtag_trst_n`` keeps the TAP in Test-Logic-Reset, so neither test
 mode nor EXTEST can be entered. ``jtag_tms`` and ``jtag_tdi`` are sampled on
 the rising edge of ``jtag_tck``, and ``jtag_tdo`` changes on the falling edge.
 The constraints allow the probe 10 ns after falling TCK to drive TMS, TDI and
-TRST, and 10 ns before rising TCK for its TDO setup. IDCODE is 0x2EF04001.
+TRST, and 10 ns before rising TCK for its TDO setup. IDCODE is 0x3EF04001 at release 2.1 (its version field follows the revision).
 Its manufacturer field is 0, so board test software must be given it
 explicitly.
 

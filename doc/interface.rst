@@ -313,6 +313,11 @@ ignored and set no flag.
      - RW
      - [31:0] memory word
      - 0
+   * - 0x0B
+     - REVISION
+     - RO
+     - [3:0] revision (3 at release 2.1)
+     - constant
    * - 0x10 + i
      - INTERVAL_i
      - RW
@@ -553,7 +558,7 @@ on the falling edge of ``jtag_tck`` in Update-IR or Update-DR, where IEEE
    * - 0001
      - IDCODE
      - 32
-     - 0x2EF04001
+     - 0x3EF04001
      - none
    * - 0010
      - SAMPLE/PRELOAD
@@ -581,10 +586,18 @@ on the falling edge of ``jtag_tck`` in Update-IR or Update-DR, where IEEE
      - 0
      - none
 
-IDCODE is version 2 in bits 31:28, part number 0xEF04 in bits 27:12,
-manufacturer field 0 in bits 11:1 and 1 in bit 0. Version 2 marks the TAP with
-the boundary-scan register. A manufacturer field of 0 is not an assigned JEDEC
-identity, so board test software must be given this IDCODE explicitly.
+IDCODE carries the revision in its version field (bits 31:28), part number
+0xEF04 in bits 27:12, manufacturer field 0 in bits 11:1 and 1 in bit 0. The
+revision is 3 at release 2.1, so IDCODE reads 0x3EF04001. Release 2.0, the
+first with the boundary-scan register, read version 2 from fixed logic.
+A manufacturer field of 0 is not an assigned JEDEC identity, so board test
+software must be given this IDCODE explicitly.
+
+The revision is set by four ID cells in the layout rather than by logic, and
+the REVISION register reads the same four bits. A later metal-only change
+sets a new value by moving the join of each bit between the tie-high and
+tie-low output of its pair on Metal1 or Metal2, so IDCODE and REVISION follow
+the metal layers (see *Ocanaridge-EFP specification*, Floorplan).
 
 Loading EXTEST clears SCAN_MODE on the same falling edge, and SCAN_MODE can
 only be set while another instruction is loaded, so test mode and EXTEST are

@@ -284,7 +284,7 @@ cell. They are covered by reading IDCODE and shifting through BYPASS.
 We expect the program to run as follows:
 
 1. Release ``jtag_trst_n`` with ``jtag_tms`` high for the first rising
-   ``jtag_tck`` edge, go to Run-Test/Idle and read IDCODE (0x2EF04001).
+   ``jtag_tck`` edge, go to Run-Test/Idle and read IDCODE (0x3EF04001).
 2. Load SAMPLE/PRELOAD (0010) and shift in the first pattern, cell 0's bit
    first. Update-DR loads it into the update flops while the pins stay with
    the core.
@@ -328,7 +328,7 @@ Expected results
      - Expected
      - Seen
    * - IDCODE
-     - 0x2EF04001
+     - 0x3EF04001
      - final netlist (BSDL run), RTL and both netlists (bench)
    * - BYPASS
      - a one-bit register that captures 0

@@ -75,13 +75,18 @@ export MAX_ROUTING_LAYER = TopMetal2
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_place.tcl
 
 # BOUNDARY-SCAN CELLS
 # The cells are fixed beside their pads before global placement, so that the
 # placer pulls the logic that drives the output pads toward them.
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/boundary_place.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/fixed_cells.tcl
+
+# SPARE CELLS
+# Groups of spare gates and flops are fixed with the boundary cells, on a grid
+# that keeps every cell of the design within this Manhattan distance of one.
+export EFP_SPARE_REACH = 150   # um
 
 # A buffer that repair puts beside a north pad lands above a macro column,
 # about 160 rows from the nearest free site, which is beyond the stock

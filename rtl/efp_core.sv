@@ -214,6 +214,14 @@ module efp_core #(
     .rst_n      (spec_rst_n)
   );
 
+  // REVISION
+  // Read through IDCODE and the REVISION register; set by the metal layers of the ID cells.
+  logic [3:0] revision;
+
+  efp_revision #(.VALUE(4'd3)) u_revision (
+    .revision (revision)
+  );
+
   // TEST ACCESS
   efp_tap #(.OVERLAP_DEPTH(OVERLAP_DEPTH)) u_tap (
     .tck          (jtag_tck),
@@ -232,7 +240,8 @@ module efp_core #(
     .mbist_run    (mbist_run),
     .mbist_active (mbist_active_tck),
     .mbist_done   (mbist_done_tck),
-    .mbist_fail   (mbist_fail)
+    .mbist_fail   (mbist_fail),
+    .revision     (revision)
   );
 
   efp_scan_enable u_scan_enable (
@@ -330,7 +339,8 @@ module efp_core #(
     .mem_addr          (mem_addr),
     .mem_wdata         (mem_wdata),
     .mem_rvalid        (mem_rvalid_q),
-    .mem_rdata         (mem_rdata_q)
+    .mem_rdata         (mem_rdata_q),
+    .revision          (revision)
   );
 
   // DEBUG READ RETURN

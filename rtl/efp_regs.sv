@@ -34,7 +34,8 @@ module efp_regs #(
   output logic [9:0]                    mem_addr,
   output logic [31:0]                   mem_wdata,
   input  logic                          mem_rvalid,
-  input  logic [31:0]                   mem_rdata
+  input  logic [31:0]                   mem_rdata,
+  input  logic [3:0]                    revision
 );
 
   localparam int INTERVALS = 2 * OVERLAP_DEPTH;
@@ -50,6 +51,7 @@ module efp_regs #(
   localparam logic [6:0] ADDRESS_PUSH_COUNT = 7'h08;
   localparam logic [6:0] ADDRESS_MEM_ADDR   = 7'h09;
   localparam logic [6:0] ADDRESS_MEM_DATA   = 7'h0A;
+  localparam logic [6:0] ADDRESS_REVISION   = 7'h0B;
   localparam logic [6:0] ADDRESS_INTERVAL   = 7'h10;
 
   localparam logic [23:0] CHIP_ID = 24'h0EF040;
@@ -207,6 +209,7 @@ module efp_regs #(
       ADDRESS_PUSH_COUNT: read_value = st_push_count;
       ADDRESS_MEM_ADDR:   read_value = {12'd0, mem_macro, 6'd0, mem_addr};
       ADDRESS_MEM_DATA:   read_value = mem_read_q;
+      ADDRESS_REVISION:   read_value = {28'd0, revision};
       default:            ;
     endcase
   end

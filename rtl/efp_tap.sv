@@ -18,12 +18,14 @@ module efp_tap #(
   output logic                       mbist_run,
   input  logic                       mbist_active,
   input  logic                       mbist_done,
-  input  logic [4*OVERLAP_DEPTH-1:0] mbist_fail
+  input  logic [4*OVERLAP_DEPTH-1:0] mbist_fail,
+  input  logic [3:0]                 revision
 );
 
   localparam int STATUS_BITS = 4 * OVERLAP_DEPTH + 2;
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h2EF0_4001;  // version 2, part 0xEF04, manufacturer 0
+  // The version field comes from the metal-programmable revision; part 0xEF04, manufacturer 0.
+  localparam logic [27:0] IDCODE_PART = 28'hEF0_4001;
 
   localparam logic [3:0] INSTRUCTION_EXTEST       = 4'b0000;
   localparam logic [3:0] INSTRUCTION_IDCODE       = 4'b0001;
@@ -135,7 +137,7 @@ module efp_tap #(
       dr_shift_q <= '0;
     end else if (state_q == CAPTURE_DR) begin
       case (ir_q)
-        INSTRUCTION_IDCODE:       dr_shift_q <= IDCODE_VALUE;
+        INSTRUCTION_IDCODE:       dr_shift_q <= {revision, IDCODE_PART};
         INSTRUCTION_MBIST_CTRL:   dr_shift_q <= {31'd0, mbist_run_q};
         INSTRUCTION_MBIST_STATUS: dr_shift_q <= 32'({mbist_fail, mbist_done, mbist_active});
         INSTRUCTION_SCAN_MODE:    dr_shift_q <= {31'd0, test_mode_q};

@@ -11,6 +11,9 @@ from netlist_sim import IO_LIBERTY, MACRO, ROOT, STD_LIBERTY  # noqa: E402
 ENTITY = "efp_chip"
 BOUNDARY_PREFIX = "u_core.u_boundary."
 TAP_PREFIX = "u_core.u_tap."
+REVISION_PREFIX = "u_core.u_revision.g_bit"
+REVISION_BITS = 4
+ID_CELLS = {"u_high": ("sg13g2_tiehi", "L_HI"), "u_low": ("sg13g2_tielo", "L_LO")}
 TAP_PINS = {"tdi": "jtag_tdi", "tdo": "jtag_tdo", "tms": "jtag_tms", "tck": "jtag_tck", "trst": "jtag_trst_n"}
 TCK_FREQUENCY = 20.0e6
 PRIVATE = ["SCAN_MODE"]
@@ -280,19 +283,48 @@ def read_tap(path):
     for width, name, value in re.findall(r"localparam\s+logic\s*\[(\d+):0\]\s*INSTRUCTION_(\w+)\s*=\s*\d+'b([01]+)\s*;", text):
         instructions[name] = value
         length = int(width) + 1
-    idcode = re.search(r"IDCODE_VALUE\s*=\s*32'h([0-9A-Fa-f_]+)\s*;", text)
+    part = re.search(r"IDCODE_PART\s*=\s*28'h([0-9A-Fa-f_]+)\s*;", text)
     capture = re.search(r"state_q\s*==\s*CAPTURE_IR\s*\)\s*begin\s*ir_shift_q\s*<=\s*\d+'b([01]+)\s*;", text)
-    if not instructions or idcode is None or capture is None:
-        fail(f"{path} does not give the instruction codes, IDCODE_VALUE and the Capture-IR value")
+    if not instructions or part is None or capture is None:
+        fail(f"{path} does not give the instruction codes, IDCODE_PART and the Capture-IR value")
     if any(len(value) != length for value in instructions.values()) or len(capture.group(1)) != length:
         fail(f"the instruction codes in {path} are not all {length} bits long")
-    return length, instructions, int(idcode.group(1).replace("_", ""), 16), capture.group(1)
+    part = int(part.group(1).replace("_", ""), 16)
+    if part >> 28 or not part & 1:
+        fail(f"IDCODE_PART 0x{part:x} in {path} is not 28 bits ending in 1")
+    return length, instructions, part, capture.group(1)
+
+
+# REVISION FROM THE ID CELLS
+# Each bit's net is joined to exactly one output of its tie pair, so the pair member whose
+# output has loads gives the bit. A metal-only change moves that join, and the netlist of
+# the changed layout then gives the new version.
+def read_revision(design):
+    revision = 0
+    for bit in range(REVISION_BITS):
+        loaded = []
+        for suffix, (master, pin) in ID_CELLS.items():
+            name = f"{REVISION_PREFIX}[{bit}].{suffix}"
+            if name not in design.instances:
+                fail(f"ID cell {name} is missing from the netlist")
+            if design.master(name) != master:
+                fail(f"ID cell {name} is {design.master(name)}, not {master}")
+            net = design.pin_net(name, pin)
+            loads = design.loads.get(net, []) if net is not None else []
+            if loads:
+                loaded.append(suffix)
+        if len(loaded) != 1:
+            fail(f"revision bit {bit}: {len(loaded)} of its ID cells {REVISION_PREFIX}[{bit}].u_high and .u_low "
+                 f"drive loads, exactly one must")
+        revision |= (loaded[0] == "u_high") << bit
+        print(f"revision bit {bit}: {REVISION_PREFIX}[{bit}].{loaded[0]}")
+    return revision
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the BSDL of efp_chip from a gate-level netlist.")
     parser.add_argument("--netlist", required=True, help="gate-level efp_chip (the final netlist for the hand-off)")
-    parser.add_argument("--tap", default=str(ROOT / "rtl" / "efp_tap.sv"), help="TAP RTL with the codes and IDCODE")
+    parser.add_argument("--tap", default=str(ROOT / "rtl" / "efp_tap.sv"), help="TAP RTL with the codes and IDCODE_PART")
     parser.add_argument("--padmap", default=str(ROOT / "flow" / "padmap.csv"), help="pad map with pad positions")
     parser.add_argument("--out", required=True, help="BSDL file to write")
     args = parser.parse_args()
@@ -453,7 +485,10 @@ def main():
     print(f"boundary register: {len(cells)} cells, {len(drives)} update flops, TDO flop {tdo_flop[0]}")
 
     # TAP
-    length, instructions, idcode, capture = read_tap(args.tap)
+    length, instructions, part, capture = read_tap(args.tap)
+    revision = read_revision(design)
+    idcode = revision << 28 | part
+    print(f"IDCODE 0x{idcode:08X}: version {revision} from the ID cells, part and manufacturer from {args.tap}")
     opcodes = {"EXTEST": [instructions["EXTEST"]], "SAMPLE": [instructions["SAMPLE"]],
                "PRELOAD": [instructions["SAMPLE"]]}
     opcodes |= {name: [code] for name, code in instructions.items() if name not in ("EXTEST", "SAMPLE")}
@@ -513,8 +548,9 @@ def write_bsdl(netlist_name, ports, position, supplies, length, opcodes, capture
 
     lines = [
         f"-- BSDL of {ENTITY}, written by scripts/bsdl_write.py from {netlist_name}.",
-        "-- The register's order, cell types and control cell are traced in that netlist, and the",
-        "-- instruction codes and IDCODE are read from the TAP's RTL.",
+        "-- The register's order, cell types and control cell are traced in that netlist, as is the",
+        "-- IDCODE version from the revision's ID cells. The instruction codes and the rest of IDCODE",
+        "-- are read from the TAP's RTL.",
         "--",
         "-- Departure from IEEE 1149.1: the kit's input pads have no pull-up, so an undriven jtag_tms,",
         "-- jtag_tdi or jtag_trst_n does not read 1. The TAP has no power-on reset, and with jtag_trst_n",

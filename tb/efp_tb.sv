@@ -14,6 +14,7 @@ module efp_tb;
   localparam logic [6:0] REG_PUSH_COUNT = 7'h08;
   localparam logic [6:0] REG_MEM_ADDR   = 7'h09;
   localparam logic [6:0] REG_MEM_DATA   = 7'h0A;
+  localparam logic [6:0] REG_REVISION   = 7'h0B;
   localparam logic [6:0] REG_INTERVAL   = 7'h10;
 
   localparam logic [31:0] START = 32'h1;
@@ -41,7 +42,8 @@ module efp_tb;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b0101;
   localparam logic [3:0] IR_SCAN_MODE    = 4'b0110;
   localparam logic [3:0] IR_BYPASS       = 4'b1111;
-  localparam logic [31:0] IDCODE         = 32'h2EF0_4001;
+  localparam logic [31:0] IDCODE         = 32'h3EF0_4001;
+  localparam logic [31:0] REVISION       = 32'h0000_0003;
 
   // LIMITS
   localparam real RST_MIN_NS = 80.0;         // four adc_clk periods
@@ -1190,6 +1192,7 @@ module efp_tb;
     expect_reg(REG_THRESHOLD, 32'h0, "THRESHOLD");
     expect_reg(REG_PUSH_COUNT, 32'h0, "PUSH_COUNT");
     expect_reg(REG_MEM_ADDR, 32'h0, "MEM_ADDR");
+    expect_reg(REG_REVISION, REVISION, "REVISION");
     for (int index = 0; index < histograms; index++)
       expect_reg(REG_INTERVAL + 7'(index), 32'd256, "INTERVAL");
 
@@ -1218,10 +1221,15 @@ module efp_tb;
     expect_reg(REG_ID, {24'h0EF040, 8'(depth)}, "ID after a write");
     expect_reg(REG_STATUS, 32'h0, "STATUS after a write");
     expect_reg(REG_PUSH_COUNT, 32'h0, "PUSH_COUNT after a write");
+    reg_write(REG_REVISION, 32'hFFFF_FFFF);
+    expect_reg(REG_REVISION, REVISION, "REVISION after writing ones");
+    reg_write(REG_REVISION, 32'h0);
+    expect_reg(REG_REVISION, REVISION, "REVISION after writing zeros");
+    expect_flags(32'h0, "writes to read-only registers");
     reg_write(REG_CONTROL, 32'hFFFF_FFFC);
     expect_reg(REG_CONTROL, 32'h0, "CONTROL after a write");
     expect_reg(REG_STATUS, 32'h0, "STATUS after a write to CONTROL without START");
-    for (int address = 7'h0B; address < 7'h10; address++) begin
+    for (int address = 7'h0C; address < 7'h10; address++) begin
       reg_write(7'(address), 32'hFFFF_FFFF);
       expect_reg(7'(address), 32'h0, "unused address");
     end

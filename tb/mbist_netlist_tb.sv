@@ -5,10 +5,12 @@ module mbist_netlist_tb;
 
   localparam logic [6:0]  REG_ID          = 7'h00;
   localparam logic [6:0]  REG_STATUS      = 7'h03;
+  localparam logic [6:0]  REG_REVISION    = 7'h0B;
   localparam logic [3:0]  IR_IDCODE       = 4'b0001;
   localparam logic [3:0]  IR_MBIST_CTRL   = 4'b0100;
   localparam logic [3:0]  IR_MBIST_STATUS = 4'b0101;
-  localparam logic [31:0] IDCODE          = 32'h2EF0_4001;
+  localparam logic [31:0] IDCODE          = 32'h3EF0_4001;
+  localparam logic [31:0] REVISION        = 32'h0000_0003;
   localparam real         CORE_PERIOD     = 9.708;
   localparam real         TCK_PERIOD      = 50.0;
   localparam real         SPI_HALF        = 50.0;
@@ -202,6 +204,7 @@ module mbist_netlist_tb;
   task automatic power_up();
     logic        tdo;
     logic [31:0] id;
+    logic [31:0] revision;
     logic [63:0] idcode;
     #(0.5);
     rst_n = 1'b0;
@@ -226,8 +229,13 @@ module mbist_netlist_tb;
       error($sformatf("ID reads 0x%08h", id));
       finish_run();
     end
+    reg_read(REG_REVISION, revision);
+    $display("RESULT revision 0x%08h", revision);
+    if (revision !== REVISION)
+      error($sformatf("REVISION reads 0x%08h", revision));
     tap_ir(IR_IDCODE);
     tap_dr(32, 64'h0, idcode);
+    $display("RESULT idcode 0x%08h", idcode[31:0]);
     if (idcode[31:0] !== IDCODE)
       error($sformatf("IDCODE 0x%08h", idcode[31:0]));
     wait_idle(50.0e3, "clear pass after power-up");

@@ -247,6 +247,44 @@ foreach pin_name $diode_pins {
   puts "Antenna diode [$diode getName] on [$net getName] at $pin_name"
 }
 
+# ROOM IN THE DECAP
+# Decap cells are LOCKED, so the legalizer cannot move them. Those under a new
+# or resized cell, where repair or the diode list put it, are removed by name
+# and counted, and the legalizer uses their sites.
+set decap_rows [dict create]
+set decap_before 0
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_decap* [[$inst getMaster] getName]] } {
+    dict lappend decap_rows [[$inst getBBox] yMin] $inst
+    incr decap_before
+  }
+}
+set decap_removed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if { [string match sg13g2_decap* $master] || ([dict exists $cells_before $name]
+       && [lindex [dict get $cells_before $name] 0] eq $master) } {
+    continue
+  }
+  set box [$inst getBBox]
+  if { ![dict exists $decap_rows [$box yMin]] } {
+    continue
+  }
+  set kept {}
+  foreach decap [dict get $decap_rows [$box yMin]] {
+    set decap_box [$decap getBBox]
+    if { [$decap_box xMin] < [$box xMax] && [$box xMin] < [$decap_box xMax] } {
+      lappend decap_removed [$decap getName]
+      odb::dbInst_destroy $decap
+    } else {
+      lappend kept $decap
+    }
+  }
+  dict set decap_rows [$box yMin] $kept
+}
+puts "Removed [llength $decap_removed] decap cells under new or resized cells"
+
 # LEGALIZATION
 # Cells that repair left alone are locked, so that only new and resized
 # cells move.
@@ -383,6 +421,12 @@ foreach inst [$block getInsts] {
     incr moved
   }
 }
+set decap_after 0
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_decap* [[$inst getMaster] getName]] } {
+    incr decap_after
+  }
+}
 set removed 0
 dict for {name state} $cells_before {
   if { [$block findInst $name] eq "NULL" } {
@@ -416,6 +460,7 @@ write_report $after [list \
   "Antenna diodes [llength $diodes] at [expr { [llength $diode_pins] > 0 ? [join $diode_pins {, }] : {no pin} }]" \
   "Nets rerouted [llength $changed_nets], antenna rounds $antenna_rounds, antenna nets $antenna_nets" \
   "Routing violations $route_violations_before before, $route_violations after" \
+  "Decap cells $decap_before before, $decap_after after, removed by name: [expr { [llength $decap_removed] > 0 ? [join $decap_removed {, }] : {none} }]" \
   "Worse after the ECO: [expr { [llength $worse] > 0 ? [join $worse {, }] : {none} }]" \
   "" "Cells inserted or resized:" {*}[lsort $changed_cells]]
 

@@ -13,6 +13,22 @@ if { $tap_count != 28 } {
   utl::error FLW 985 "Found $tap_count boundary-scan tap buffers, expected 28."
 }
 
+# ID CELLS
+# The revision's tie pairs stay as synthesis gave them: the flow's tie fanout
+# repair would otherwise give each load a tie cell of its own, and a later
+# metal-only change of the revision must find the pairs in place.
+set id_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [string map {"\\" ""} [$inst getName]]
+  if { [regexp {^u_core\.u_revision\.g_bit\[[0-3]\]\.u_(high|low)$} $name] } {
+    $inst setDoNotTouch true
+    incr id_count
+  }
+}
+if { $id_count != 8 } {
+  utl::error FLW 986 "Found $id_count revision ID cells, expected 8."
+}
+
 # ABC BUFFERS
 # Remove them before counting, so the core is sized on the cells that the
 # floorplan keeps. The flow's own call later finds nothing left to remove.

@@ -36,11 +36,14 @@ UNITS = [
     ("clock tree buffers", "#000000",
      r"(clkbuf_|clkload|sram_lead_buf_|clock_slew_buf|clock_fanout_buf|gate_branch_dly|adc_skew_dly)"),
     ("boundary scan", "#00e000", r"u_core\.u_boundary\."),
+    ("spare cells", "#8b0000", r"spare_\d+_"),
+    ("ID cells", "#0000ff", r"u_core\.u_revision\."),
     ("other", "#b0b0b0", r"u_core\."),
+    ("decoupling capacitance", "#cde4f7", r"^$"),
 ]
 # Boundary-scan cells are a few um wide at about 4 um a pixel, so each is drawn this much larger on
 # every side. The figures use the cells' own boxes.
-MARKED_UNITS = {"boundary scan": 8.0}
+MARKED_UNITS = {"boundary scan": 8.0, "spare cells": 6.0, "ID cells": 12.0}
 UNIT_PATTERNS = [(name, re.compile(pattern)) for name, _, pattern in UNITS]
 BANK_PATTERN = re.compile(r"u_core\.g_bank\[(\d+)\]\.(u_accum|u_sram|u_collar)\.")
 STANDARD_CELLS = re.compile(r"sg13g2_(?!IOPad|Corner|Filler|fill_|decap_|antenna)")
@@ -182,6 +185,8 @@ if args.units:
             continue
         name = plain(name)
         master = masters.get(name, "")
+        if master.startswith("sg13g2_decap_"):
+            top.shapes(unit_layers["decoupling capacitance"]).insert(inst.dbbox())
         if name in labels:
             box = inst.dbbox()
             top.shapes(unit_layers[unit_of_label(labels[name])]).insert(box)

@@ -10,6 +10,23 @@ add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
 
+# DONT_TOUCH CELLS
+# global_connect passes over the revision's ID cells, which are dont_touch
+# from the floorplan on, and odb refuses to join a pin of such a cell, so the
+# mark is lifted while their supply pins are joined.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch false
+    foreach iterm [$inst getITerms] {
+      switch [$iterm getSigType] {
+        POWER { $iterm connect [[ord::get_db_block] findNet VDD] }
+        GROUND { $iterm connect [[ord::get_db_block] findNet VSS] }
+      }
+    }
+    $inst setDoNotTouch true
+  }
+}
+
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID

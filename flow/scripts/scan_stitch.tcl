@@ -361,7 +361,8 @@ for { set depth 0 } { $depth < 8 && $frontier != {} } { incr depth } {
 # SCAN FLOPS
 # Reset synchronizers and everything on clk_tck stay off the chains. A scan
 # flop among them gets its scan pins tied low, so that scan_en cannot freeze
-# the TAP while test mode is set.
+# the TAP while test mode is set. The spare flops stay off too, and their scan
+# pins are already held low.
 set flops {}
 set flop_clock [dict create]
 set excluded {}
@@ -372,6 +373,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+  if { [string match spare_* $name] } {
+    continue
+  }
   set clock_net [[$inst findITerm CLK] getNet]
   lassign [scan_clock_domain $clock_net] domain inverted
   set reason ""

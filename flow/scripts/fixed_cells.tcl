@@ -1,0 +1,2 @@
+source $::env(FLOW_SCRIPTS)/boundary_place.tcl
+source $::env(FLOW_SCRIPTS)/spare_place.tcl
