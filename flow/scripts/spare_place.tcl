@@ -76,8 +76,6 @@ set middle [expr { ([$core yMin] + [$core yMax]) / 2 }]
 set channel_low [$core yMin]
 set channel_high [$core yMax]
 set strip_high [$core yMax]
-set macro_left [$core xMax]
-set macro_right [$core xMin]
 foreach box $macros {
   if { [$box yMax] < $middle } {
     set channel_low [expr { max($channel_low, [$box yMax] + $halo) }]
@@ -85,8 +83,6 @@ foreach box $macros {
   } else {
     set channel_high [expr { min($channel_high, [$box yMin] - $halo) }]
   }
-  set macro_left [expr { min($macro_left, [$box xMin] - $halo) }]
-  set macro_right [expr { max($macro_right, [$box xMax] + $halo) }]
 }
 
 # GRID
@@ -94,7 +90,7 @@ foreach box $macros {
 # the reach. The channel takes two lines of groups at a quarter and three
 # quarters of its height, the strip one line, each spaced along x so that the
 # point halfway between two groups at the region's edge is still in reach.
-# The channel's lines run one reach past the macro columns into its mouths.
+# The channel's lines run over the core's full width, through its mouths.
 set group_height [expr { 2 * [[[lindex [$block getRows] 0] getSite] getHeight] }]
 set margin [expr { round(5 * $dbu) }]
 set targets {}
@@ -102,8 +98,8 @@ set targets {}
 set channel_height [expr { $channel_high - $channel_low }]
 set spare_y [expr { $channel_height / 4 + $group_height / 2 }]
 set pitch [expr { 2 * ($reach - $spare_y - $margin) + $group_width }]
-set channel_left [expr { max([$core xMin], $macro_left - $reach) }]
-set channel_right [expr { min([$core xMax], $macro_right + $reach) }]
+set channel_left [$core xMin]
+set channel_right [$core xMax]
 set columns [expr { int(ceil(double($channel_right - $channel_left) / $pitch)) }]
 set step [expr { double($channel_right - $channel_left) / $columns }]
 foreach fraction {0.25 0.75} {
@@ -124,59 +120,77 @@ for { set column 0 } { $column < $columns } { incr column } {
 }
 
 # ROW ENDS
-# Only parts of the row ends hold cells: the fixed boundary-scan cells, the
-# cells pulled toward the pads beside them, and the buffers on wires along
-# the macro columns' outer edges. A group is added at the first such point
-# that no group reaches yet, until all are reached. The points are the
-# boundary cells already placed, the core edge facing each pad where it is
-# not a macro, and the rows beside the outer macro columns, every half reach
-# along y.
+# The row ends beside the macro columns hold few cells, but repair puts
+# buffers there on long wires, wherever the route runs. Every row site is
+# therefore a demand point, taken on a lattice of a fifth of the reach, and the
+# points that the channel and strip lines leave out are covered greedily: the
+# next group goes on the lattice point that reaches the most of them.
 proc spare_distance { x y target width height } {
   lassign $target region target_x target_y
   set dx [expr { max(0, abs($x - $target_x) - $width / 2) }]
   set dy [expr { max(0, abs($y - $target_y) - $height / 2) }]
   return [expr { $dx + $dy }]
 }
-set demand {}
+proc spare_reached { x y targets width height limit } {
+  foreach target $targets {
+    if { [spare_distance $x $y $target $width $height] <= $limit } {
+      return 1
+    }
+  }
+  return 0
+}
+set lattice [expr { $reach / 5 }]
+set limit [expr { $reach - $margin }]
+set open_points {}
+for { set y [expr { [$core yMin] + $lattice / 2 }] } { $y < [$core yMax] } { incr y $lattice } {
+  for { set x [expr { [$core xMin] + $lattice / 2 }] } { $x < [$core xMax] } { incr x $lattice } {
+    set on_macro 0
+    foreach box $macros {
+      if { [$box xMin] - $halo <= $x && $x <= [$box xMax] + $halo
+           && [$box yMin] - $halo <= $y && $y <= [$box yMax] + $halo } {
+        set on_macro 1
+        break
+      }
+    }
+    if { !$on_macro && ![spare_reached $x $y $targets $group_width $group_height $limit] } {
+      lappend open_points [list $x $y]
+    }
+  }
+}
 foreach inst [$block getInsts] {
   if { [string match u_core.u_boundary.* [$inst getName]] && [$inst getPlacementStatus] == "FIRM" } {
     set box [$inst getBBox]
-    lappend demand [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-  }
-  if { [string match sg13g2_IOPad* [[$inst getMaster] getName]] && [$inst isPlaced] } {
-    set box [$inst getBBox]
-    set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) }]
-    set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) }]
-    lappend demand [list $x $y]
-  }
-}
-for { set y [$core yMin] } { $y <= [$core yMax] } { incr y [expr { $reach / 2 }] } {
-  lappend demand [list $macro_left $y] [list $macro_right $y]
-}
-foreach point $demand {
-  lassign $point x y
-  set on_macro 0
-  foreach box $macros {
-    if { [$box xMin] - $halo <= $x && $x <= [$box xMax] + $halo
-         && [$box yMin] - $halo <= $y && $y <= [$box yMax] + $halo } {
-      set on_macro 1
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    if { ![spare_reached $x $y $targets $group_width $group_height $limit] } {
+      lappend open_points [list $x $y]
     }
   }
-  if { $on_macro } {
-    continue
-  }
-  set reached 0
-  foreach target $targets {
-    if { [spare_distance $x $y $target $group_width $group_height] <= $reach - $margin } {
-      set reached 1
-      break
+}
+while { [llength $open_points] > 0 } {
+  set best {}
+  set best_count 0
+  foreach candidate $open_points {
+    set target [list row_end {*}$candidate]
+    set count 0
+    foreach point $open_points {
+      if { [spare_distance {*}$point $target $group_width $group_height] <= $limit } {
+        incr count
+      }
+    }
+    if { $count > $best_count } {
+      set best $target
+      set best_count $count
     }
   }
-  if { !$reached } {
-    set x [expr { min(max($x, [$core xMin] + $group_width / 2), [$core xMax] - $group_width / 2) }]
-    set y [expr { min(max($y, [$core yMin] + $group_height / 2), [$core yMax] - $group_height / 2) }]
-    lappend targets [list row_end $x $y]
+  lappend targets $best
+  set still_open {}
+  foreach point $open_points {
+    if { [spare_distance {*}$point $best $group_width $group_height] > $limit } {
+      lappend still_open $point
+    }
   }
+  set open_points $still_open
 }
 
 # FREE SITES
