@@ -191,13 +191,17 @@ $(BUILD_DIR)/final_units.png: $(STAMP_DIR)/final.done $(FLOW_SCRIPTS)/place_imag
 # CI
 # Placement stops by itself on unconstrained endpoints, constraints that
 # match nothing, illegal macros and unconnected supplies. The floorplan
-# check then holds the placed design to the floorplan and scan targets.
+# check then holds the placed design to the floorplan and scan targets, and
+# the spare check the spare groups, their reach and the ID cells.
 ci-place: place
 	openroad -python -exit -threads $(NUM_CORES) scripts/check_floorplan.py \
 	  --odb $(RESULTS_DIR)/3_place.odb --floorplan-odb $(RESULTS_DIR)/2_1_floorplan.odb \
 	  --config $(DESIGN_CONFIG) --padmap $(PADMAP)
 	openroad -python -exit -threads 4 scripts/check_scan.py \
 	  --odb $(RESULTS_DIR)/3_place.odb --report $(BUILD_DIR)/reports/3_scan_chains.json
+	openroad -python -exit -threads 4 scripts/check_spares.py --odb $(RESULTS_DIR)/3_place.odb
+	mkdir -p $(BUILD_DIR)/checks
+	$(call bad_spares,$(RESULTS_DIR)/3_place.odb,$(BUILD_DIR)/checks)
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -36,6 +36,26 @@ signoff: $(STAMP_DIR)/final.done
 # workload and scan shift; the clock insertion by branch at the slow and fast
 # corners. All on the final netlist and database.
 CHECKS_DIR = $(BUILD_DIR)/checks
+
+# SPARES, ID CELLS AND DECAP
+# The specification's decap figures: every 100 um window of the channel holds
+# at least this much decap, and plain fill is at most this share of the
+# band's and strip's cell-free sites.
+DECAP_WINDOW_MIN = 5        # pF
+DECAP_FILL_SHARE_MAX = 8    # percent
+
+# Each bad input must fail the item that it breaks: a group moved 400 um
+# fails coverage, a missing group the group count, and an ID bit joined to
+# its other tie the revision value.
+define bad_spares
+	for bad in moved:coverage missing:group_count id:revision_value; do \
+	  openroad -python -exit -threads 4 scripts/check_spares.py --odb $(1) --only groups --only coverage \
+	    --only id --bad $${bad%%:*} > $(2)/spares_bad_$${bad%%:*}.log 2>&1; \
+	  grep -q "^FAIL  $$(echo $${bad#*:} | tr _ ' '):" $(2)/spares_bad_$${bad%%:*}.log \
+	    || { echo "spare check passed the bad input $${bad%%:*}"; exit 1; }; \
+	  echo "spare check failed on the bad input $${bad%%:*}, as it must"; \
+	done
+endef
 .PHONY: checks
 checks: $(STAMP_DIR)/final.done $(BSDL_FILE)
 	mkdir -p $(CHECKS_DIR)
@@ -72,6 +92,10 @@ checks: $(STAMP_DIR)/final.done $(BSDL_FILE)
 	EFP_ODB=$(RESULTS_DIR)/6_final.odb EFP_CORNER=slow openroad -exit -threads 4 scripts/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock_slow.log
 	EFP_ODB=$(RESULTS_DIR)/6_final.odb EFP_CORNER=fast openroad -exit -threads 4 scripts/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock_fast.log
 	EFP_ODB=$(RESULTS_DIR)/6_final.odb openroad -exit -threads 4 scripts/check_bond_pads.tcl 2>&1 | tee $(CHECKS_DIR)/bond_pads.log
+	openroad -python -exit -threads 4 scripts/check_spares.py --odb $(RESULTS_DIR)/6_final.odb --final \
+	  --window-min $(DECAP_WINDOW_MIN) --fill-share-max $(DECAP_FILL_SHARE_MAX) \
+	  --report $(CHECKS_DIR)/spares.json 2>&1 | tee $(CHECKS_DIR)/spares.log
+	$(call bad_spares,$(RESULTS_DIR)/6_final.odb,$(CHECKS_DIR))
 
 # STRICT ANTENNA DECK
 # The kit's antenna deck with a diode counted only on the layers where it is

@@ -328,7 +328,7 @@ def main():
             continue
         name = inst.getName()
         domain, _ = clock_domain(inst.findITerm("CLK").getNet())
-        exempt = "u_rst_sync" in name or domain == "clk_tck"
+        exempt = "u_rst_sync" in name or domain == "clk_tck" or name.startswith("spare_")
         if exempt:
             if SCAN_FLOP.match(master):
                 enable, _ = source(inst.findITerm("SCE").getNet())
@@ -343,7 +343,7 @@ def main():
          f"{len(on_chain)} on chains" + (f", {len(missing)} scan flops left off such as {missing[0]}" if missing else "")
          + (f", {len(plain)} plain flops such as {plain[0]}" if plain else ""))
     item(not tied, "excluded scan flops tied off",
-         "reset synchronizer and clk_tck scan flops have SCE tied low" if not tied else f"{len(tied)} not, such as {tied[0]}")
+         "reset synchronizer, clk_tck and spare scan flops have SCE tied low" if not tied else f"{len(tied)} not, such as {tied[0]}")
 
     # REPORT AGAINST DATABASE
     reported = {chain["index"]: chain for chain in report.get("chains", [])}
@@ -369,6 +369,8 @@ def main():
         stop("the report has no region rectangle for every chain")
     cell_power = {index: 0.0 for index, _ in regions}
     cell_count = {index: 0 for index, _ in regions}
+    spare_power = {index: 0.0 for index, _ in regions}
+    decap_power = {index: 0.0 for index, _ in regions}
     macro_power = {index: 0.0 for index, _ in regions}
     macro_names = {index: [] for index, _ in regions}
     pad_power = 0.0
@@ -400,21 +402,28 @@ def main():
         else:
             cell_power[region] += leakage[master]
             cell_count[region] += 1
+            if inst.getName().startswith("spare_"):
+                spare_power[region] += leakage[master]
+            if master.startswith("sg13g2_decap"):
+                decap_power[region] += leakage[master]
     item(not unknown and outside == 0, "leakage inputs",
          "every core cell has a Liberty leakage and lies in a region" if not unknown and outside == 0
          else f"{len(unknown)} masters without leakage {sorted(unknown)[:3]}, {outside} cells outside the regions")
 
     print()
     print("Estimated leakage at the typical corner (1.20 V, 25 C), by chain region")
-    print(f"{'chain':>5} {'cells':>7} {'cells nW':>10} {'cells nA':>10} {'macros':>6} {'macros nW':>10} {'total nA':>10}")
+    print(f"{'chain':>5} {'cells':>7} {'cells nW':>10} {'cells nA':>10} {'spares nW':>10} {'decap nW':>10} "
+          f"{'macros':>6} {'macros nW':>10} {'total nA':>10}")
     for index, _ in regions:
         total = cell_power[index] + macro_power[index]
         print(f"{index:>5} {cell_count[index]:>7} {cell_power[index] * 1e9:>10.1f} "
-              f"{cell_power[index] / SUPPLY_VOLTS * 1e9:>10.1f} {len(macro_names[index]):>6} "
+              f"{cell_power[index] / SUPPLY_VOLTS * 1e9:>10.1f} {spare_power[index] * 1e9:>10.1f} "
+              f"{decap_power[index] * 1e9:>10.1f} {len(macro_names[index]):>6} "
               f"{macro_power[index] * 1e9:>10.1f} {total / SUPPLY_VOLTS * 1e9:>10.1f}")
     all_cells = sum(cell_power.values())
     all_macros = sum(macro_power.values())
     print(f"{'all':>5} {sum(cell_count.values()):>7} {all_cells * 1e9:>10.1f} {all_cells / SUPPLY_VOLTS * 1e9:>10.1f} "
+          f"{sum(spare_power.values()) * 1e9:>10.1f} {sum(decap_power.values()) * 1e9:>10.1f} "
           f"{sum(len(names) for names in macro_names.values()):>6} {all_macros * 1e9:>10.1f} "
           f"{(all_cells + all_macros) / SUPPLY_VOLTS * 1e9:>10.1f}")
     if pads_priced:

@@ -43,7 +43,8 @@ def plain(name):
 # check_scan.py, so the typical figures match its table.
 def region_leakage(block, regions, leakage):
     dbu = block.getDbUnitsPerMicron()
-    totals = {index: {"cells": 0, "macros": 0, "watts": 0.0} for index in regions}
+    totals = {index: {"cells": 0, "macros": 0, "watts": 0.0, "spare_watts": 0.0, "decap_watts": 0.0}
+              for index in regions}
     unknown = set()
     outside = []
     for inst in block.getInsts():
@@ -62,6 +63,10 @@ def region_leakage(block, regions, leakage):
             continue
         totals[region]["macros" if kind.startswith("BLOCK") else "cells"] += 1
         totals[region]["watts"] += leakage[master]
+        if plain(inst.getName()).startswith("spare_"):
+            totals[region]["spare_watts"] += leakage[master]
+        if master.startswith("sg13g2_decap"):
+            totals[region]["decap_watts"] += leakage[master]
     if unknown:
         fail(f"no Liberty leakage for {sorted(unknown)[:3]}")
     if outside:
@@ -178,7 +183,7 @@ def main():
     # them and they lie outside every region. Their leakage still counts in the rectangle that
     # holds each of them, as for every other cell.
     on_chain = {flop for chain in chains for flop in chain["flops"]}
-    off_chain = {"tap": "u_core.u_tap.", "boundary": "u_core.u_boundary."}
+    off_chain = {"tap": "u_core.u_tap.", "boundary": "u_core.u_boundary.", "spare": "spare_"}
     off_chain_flops = {group: [] for group in off_chain}
     for inst in block.getInsts():
         name = plain(inst.getName())
@@ -213,8 +218,11 @@ def main():
             "macros": typical["macros"],
             "leakage_typ_na": f"{typical['watts'] / CORNERS['typ']['volts'] * 1e9:.1f}",
             "leakage_125c_na": f"{hot['watts'] / CORNERS['hot']['volts'] * 1e9:.1f}",
+            "spare_leakage_typ_na": f"{typical['spare_watts'] / CORNERS['typ']['volts'] * 1e9:.1f}",
+            "decap_leakage_typ_na": f"{typical['decap_watts'] / CORNERS['typ']['volts'] * 1e9:.1f}",
             "tap_flops_in_rectangle": sum(1 for point in off_chain_flops["tap"] if holder(point) == index),
             "boundary_flops_in_rectangle": sum(1 for point in off_chain_flops["boundary"] if holder(point) == index),
+            "spare_flops_in_rectangle": sum(1 for point in off_chain_flops["spare"] if holder(point) == index),
         })
     for group, points in off_chain_flops.items():
         xs, ys = [x for x, _ in points], [y for _, y in points]
@@ -228,8 +236,11 @@ def main():
             "macros": "",
             "leakage_typ_na": "",
             "leakage_125c_na": "",
+            "spare_leakage_typ_na": "",
+            "decap_leakage_typ_na": "",
             "tap_flops_in_rectangle": "",
             "boundary_flops_in_rectangle": "",
+            "spare_flops_in_rectangle": "",
         })
     with open(output / "iddq_regions.csv", "w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=list(rows[0]))
