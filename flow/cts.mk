@@ -16,6 +16,11 @@ export EFP_TCK_RING_SPAN = 400      # um, along x plus y from a group's first fl
 export EFP_TCK_RING_SPACING = 600   # um, between ring buffers
 export EFP_TCK_RING_UPDATE_REACH = 800  # um, from an update flop group to an earlier ring buffer
 
+# SPARE FLOPS
+# The tree builder cannot rewire a dont_touch cell's clock pin, so the spare
+# flops lose the mark for the tree alone.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/spare_clock.tcl
+
 # TIMING REPAIR AFTER THE TREE
 # The stock repair runs on the placement constraints. It is skipped, and the
 # hook reads the flow SDC again on the built tree before it repairs.

@@ -1,3 +1,11 @@
+# SPARE FLOPS
+# Marked dont_touch again now that the tree has reached them.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match spare_*_flop_* [$inst getName]] } {
+    $inst setDoNotTouch true
+  }
+}
+
 # FORWARDED SPECTRUM CLOCK
 # The spec_clk pad takes clk_spec through its boundary-scan multiplexer, whose
 # functional input and the cell's observe buffer load the clock net. The tree
