@@ -18,7 +18,7 @@ export EFP_TCK_RING_UPDATE_REACH = 800  # um, from an update flop group to an ea
 
 # SPARE FLOPS
 # The tree builder cannot rewire a dont_touch cell's clock pin, so the spare
-# flops lose the mark for the tree alone.
+# flops lose the mark for the tree and the repair after it.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/spare_clock.tcl
 
 # TIMING REPAIR AFTER THE TREE

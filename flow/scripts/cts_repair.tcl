@@ -1,11 +1,3 @@
-# SPARE FLOPS
-# Marked dont_touch again now that the tree has reached them.
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [string match spare_*_flop_* [$inst getName]] } {
-    $inst setDoNotTouch true
-  }
-}
-
 # FORWARDED SPECTRUM CLOCK
 # The spec_clk pad takes clk_spec through its boundary-scan multiplexer, whose
 # functional input and the cell's observe buffer load the clock net. The tree
@@ -929,6 +921,14 @@ set_placement_padding -global \
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# SPARE FLOPS
+# Marked dont_touch again once the clock pin repairs above have reached them.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match spare_*_flop_* [$inst getName]] } {
+    $inst setDoNotTouch true
+  }
+}
 
 # REPORTS
 set clock_report $::env(REPORTS_DIR)/4_clock_tree.rpt
