@@ -32,7 +32,13 @@ export EFP_ECO_DISPLACEMENT = 1000 500   # um, x and y
 # (cumulative ratio 243.6 on Metal3), 2.5 um and 3.0 um from the pins
 # A_ADDR[5] and A_BIST_ADDR[5]. Which of the two nets reaches those gates
 # through the macro's own wiring was not traced, so both pins get a diode.
+# On the first build of release 2.1 one gate kept its violation through the
+# router's three rounds of diodes and the ECO's: fanout6553/A, whose net runs
+# on Metal2 at a ratio of 362 against 200. The router put each of its diodes
+# beside the net's other pins, since the decap leaves no site next to the
+# buffer, so that pin gets a diode here, where the ECO clears decap under it.
 export EFP_ECO_DIODE_PINS = u_core.g_bank[8].u_sram.u_macro/A_ADDR[9] \
+  fanout6553/A \
   u_core.g_bank[8].u_sram.u_macro/A_ADDR[5] \
   u_core.g_bank[8].u_sram.u_macro/A_BIST_ADDR[5] \
   u_core.g_bank[9].u_sram.u_macro/A_ADDR[9] \
