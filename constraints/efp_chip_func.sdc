@@ -137,3 +137,9 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tck]
 # snapshot read only through jtag_tdo, so these paths get the same bound with no hold check.
 set_max_delay 9.708 -ignore_clock_latency -from [get_clocks clk_spec] -to [get_clocks clk_tck]
 set_false_path -hold -from [get_clocks clk_spec] -to [get_clocks clk_tck]
+
+# The ADC pins reach a clk_spec register only where a scan chain begins in the formatter, as that
+# flop's scan data input. The link carries data in shift alone, where clk_spec is not defined, so
+# it gets the same bound with no hold check.
+set_max_delay 9.708 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_spec]
+set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_spec]
