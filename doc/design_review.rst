@@ -6,8 +6,9 @@ Before design work the plan was reviewed against the requirements by working
 concrete cases through it: operation, limits and mode changes, and budgets.
 R1 to R14 are the findings of that review. A second review of the corrected
 plan found four more cases, S1 to S4. S3 replaced the fix of R6. T1 to T5
-come from a review of two later changes, and B1 to B5 from the review of the
-boundary scan added after release 1.4, at the end. Every case
+come from a review of two later changes, B1 to B5 from the review of the
+boundary scan added after release 1.4, and E1 to E5 from the review of the
+spare cells, decap and revision of release 2.1, at the end. Every case
 below held for the plan as written, and every fix is part of
 *Ocanaridge-EFP specification*.
 
@@ -382,3 +383,103 @@ netlists of that build.
        output unknown), and its bad input with ``jtag_trst_n`` released
        (``--bad trst``), which must fail. Both hold on RTL and on the final
        netlist.
+
+
+Review of the late-fix base
+===========================
+
+Release 2.1 adds spare cells, decoupling capacitance and a metal-programmable
+revision to the base layers of release 2.0. The plan of that change was
+reviewed in the same way, against the requirements and release 2.0's flow,
+and the review found E1 to E5. The layout runs that cover them ran on
+release 2.1, a clean checkout built by ``make final`` and judged by ``make
+signoff`` with ``make checks`` on the same build (run record *Release 2.1*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The kit's decap cells are CORE SPACER, and ``insert_decap`` leaves
+       them PLACED. The ECO stage runs ``remove_fillers``, which deletes every
+       unlocked spacer, and refills with plain fill, and it always runs (the
+       diode pins), so the final database would hold no decap and no report
+       would count the loss.
+     - high
+     - Decap cells are LOCKED when inserted, the ECO stage removes and
+       replaces only the plain fill, and removes by name and counts the decap
+       cells under a cell that it inserts or resizes. The decap figures are
+       measured on the final database.
+     - ECO report on release 2.1: 100,164 decap cells before the stage and
+       100,158 after, six removed by name under its own cells; the spare
+       check (``scripts/check_spares.py --final``) counts 94,001
+       ``decap_8`` and 6,157 ``decap_4`` on the final database, every one
+       LOCKED. Pass.
+   * - E2
+     - A spare ``sdfrbp_1`` with its clock tied low stops the scan stitcher
+       (FLW 964, a clock that reaches no root) at global placement, leaves
+       about 80 unclocked register pins and fails the constrained check in
+       every mode. A later fix would find no clock leaf with room under the
+       fanout limit of 8. The kit's scan enable pin is SCE, not SE.
+     - medium
+     - The spare flops are sinks of the ``clk_core`` tree with ``D``,
+       ``SCE``, ``SCD`` and ``RESET_B`` held low, and the stitcher leaves
+       ``spare_*`` out by name. The tree builder cannot rewire the clock pin
+       of a ``dont_touch`` cell, so the flops lose the mark during the tree
+       and its repair.
+     - CI places the design through global placement with the spare flops
+       (``make ci-place``: the stitcher's chains, the spare check's flop
+       trace to ``clk``, and ``signoff --early`` constrained 33 of 33); on
+       release 2.1 the sign-off's constrained check passes 33 of 33 in all
+       four modes, ``check_scan.py`` finds 8 chains of 553 with the 260
+       spare flops off them and their SCE tied low, and the spare check
+       traces every spare flop to ``clk``. All pass.
+   * - E3
+     - About 40 groups cannot keep every cell within 150 um. The channel
+       (3,689 by 354 um) needs at least 30 groups at perfect tiling and the
+       strip at least 13, and a group has 32 data inputs, so one or two tie
+       cells a group exceed the eight inputs a tie.
+     - medium
+     - The grid is sized from the channel, the strip and the row ends, with
+       five tie cells a group (6 or 7 inputs each). Every row site that the
+       channel and strip lines leave beyond reach is covered as well, since
+       repair puts buffers in the row ends.
+     - spare check on release 2.1's final database: 130 groups, every one of
+       30,672 cells within 144.3 um of a group. A group moved 400 um fails
+       it (120 cells beyond 150 um), and so does a removed group (the group
+       count and 120 cells beyond), on the placed and on the final database.
+   * - E4
+     - A ``decap_8`` holds at most about 48 fF, so 3 nF needs about 62,600
+       cells (0.8 to 1.0 mm2), while the channel has about 0.76 mm2 free. The
+       plan's own target fails.
+     - medium
+     - The target is every free site of the channel, of the row-end rows at
+       its mouths and of the south strip, with a minimum for every
+       100 um window of the channel, and the droop is stated at the total
+       reached. The kit's models give 33.8 fF a ``decap_8`` at the slow
+       corner, not 48.
+     - spare check on release 2.1's final database: 3.28 nF of decap at the
+       slow corner (89 mV of droop for one cycle's charge, in the
+       specification), and a mean of 15.95 pF per 100 um window of the
+       channel. The smallest window holds 4.62 pF against the stated
+       minimum of 5 pF, so this item FAILS (``make checks``); the
+       capacitance per cell comes from ``scripts/decap_capacitance.py``.
+   * - E5
+     - Plain fill kept beside the spares for a later fix cannot serve a
+       metal-only fix, which the frozen base-layers check holds to the same
+       cells in the same places, fill included. Such a fix also has no delay
+       cell for a hold repair on a rerouted macro input (about 1 ns at the
+       slow corner).
+     - low
+     - Plain fill is left only where the release's own router and ECO stage
+       insert cells (one gap of four sites for every 50 um of decap) and in
+       runs too short for a ``decap_4``. A ``dlygate4sd3_1`` joins each
+       group's mix.
+     - spare check on release 2.1's final database: plain fill is 5.81% of
+       the cell-free sites of the band and strip (limit 8%), and every group
+       holds the 20 cells of the mix, the delay cell among them. Pass.

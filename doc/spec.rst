@@ -534,6 +534,116 @@ the sequencer and from the FIFO to the lanes, repair adds about 4,900
 buffers, and setup fails on about 600 endpoints. We therefore set no regions.
 The row ends are left free for repair and clock-tree buffers.
 
+Spare cells
+-----------
+
+From release 2.1 the base layers hold groups of spare cells, so that a small
+logic fix after masks exist can be made in the metal layers alone. Each group
+holds one fixed mix of 20 cells in two abutting rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_inv_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 2 each
+     - general logic
+   * - ``sg13g2_and2_2``, ``sg13g2_or2_2``, ``sg13g2_xor2_1``,
+       ``sg13g2_mux2_2``, ``sg13g2_a21oi_1``
+     - 1 each
+     - general logic
+   * - ``sg13g2_buf_4``
+     - 1
+     - a buffer on a rerouted net
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - a hold repair on a rerouted macro input (about 1 ns at the slow corner)
+   * - ``sg13g2_sdfrbp_1``
+     - 2
+     - a register, already on the ``clk_core`` tree
+   * - ``sg13g2_tielo``
+     - 5
+     - hold the 32 data inputs of the group low, 6 or 7 each
+
+The data inputs of every spare, and the flops' ``D``, ``SCE``, ``SCD`` and
+``RESET_B``, are held low by the group's own tie cells, and every output is
+left open. The flops are sinks of the ``clk_core`` tree like any register, so
+they sit at 0 in reset and a fix that needs a clocked flop finds one in place.
+The scan stitcher leaves every ``spare_*`` instance out by name, so the chains
+stay at eight of 553. The instances are named ``spare_<group>_<cell>``.
+
+The groups are fixed (FIRM and ``dont_touch``) after the macros and boundary
+cells and before global placement, so that no repair or buffer removal
+touches them. A fix must find a group within 150 um (Manhattan) of any cell of
+the design. The channel gets two lines of groups, at a quarter and three
+quarters of its 354 um height, over the core's full width, and the south
+strip one line, each spaced along x so that the point halfway between two
+groups at the region's edge is still within reach. The row ends hold few
+cells, but repair puts buffers on long wires there wherever the route runs
+(on the trial placement three such buffers lay 160 to 186 um from a grid
+that covered only the row ends next to the boundary cells). Every row site
+of the row ends outside the lines' reach is therefore covered as well. This
+takes 130 groups (64 in the channel, 18 in the
+strip and 48 in the row ends), 2,600 cells and about
+42,700 um2. The place of each group is listed below, as the lower-left
+corner of its outline.
+
+.. include:: spare_groups.rst
+
+Revision ID cells
+-----------------
+
+The 4-bit revision comes from four ID cells. Each is a ``sg13g2_tiehi`` and a
+``sg13g2_tielo`` placed abutting, with the bit's net joined to one of the two
+outputs. A new revision is therefore a change to Metal1, Metal2 and Via1 inside
+the pairs, with every base layer kept. The revision is 3 at release 2.1
+(bits 0 and 1 on the tie-high, bits 2 and 3 on the tie-low). The pairs sit in
+one row next to the TAP's data register (``u_core.u_revision.g_bit[i]``),
+are ``dont_touch`` from the floorplan on and fixed after global placement.
+IDCODE's version field and the REVISION register read them (see
+*Ocanaridge-EFP interface*, Registers).
+
+Decoupling capacitance
+----------------------
+
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill the free sites
+of the channel, of the row-end rows at its mouths and of the south strip. They
+are inserted before detailed routing, since as fill after routing they broke
+M1.b, and they are LOCKED when inserted, since the kit's LEF makes them CORE
+SPACER and the ECO stage removes every unlocked spacer. One gap of four sites
+is kept free for every 50 um of decap along a row, for the diodes of the
+router's antenna repair and the cells of the ECO stage, and takes plain fill
+after routing, together with the runs too short for a ``decap_4``. The ECO
+stage removes, by name, the decap cells under a cell that it inserts or
+resizes, and its report counts them. The row ends above and below the
+channel band hold plain fill, since they carry almost no logic.
+
+The capacitance of each cell comes from the kit's device models:
+
+.. include:: decap_capacitance.rst
+
+On the final database of release 2.1 the decap is 94,001 ``decap_8``
+and 6,157 ``decap_4`` cells, 3.28 nF at the slow corner (33.77 and 17.07 fF a cell). The
+logic outside the macros switches about 294 pF a cycle (release 2.0's 114.41
+less 79.13 mW of the macros, at 1.08 V and 103 MHz). If the decap alone
+supplied one cycle's charge, the supply would droop by
+294 pF x 1.08 V / (294 pF + 3,280 pF) = 89 mV (8.2% of 1.08 V).
+The figure is pessimistic, since the pads and the grid deliver part of the
+charge within the cycle and the logic that does not switch adds capacitance
+of its own. No 100 um by 100 um window of the channel may hold less than
+5 pF of decap. On the release 2.1 database the mean window holds
+15.95 pF, but the smallest holds 4.62 pF (the 100 um above the south macro
+row at x = 1925 to 2025 um, where the accumulators and collars are densest),
+so this minimum is not met there, and plain fill may be at most 8% of the cell-free
+sites of the band and strip (5.81%). The decap's leakage
+(about 0.67 nA a ``decap_8`` at the typical corner) is in the power figure and
+in the delta-IDDQ region table. The own placement check
+(``scripts/check_spares.py``, part of ``make checks``) measures these figures
+on the final database.
+
 
 Clocks
 ======

@@ -18,9 +18,9 @@ instructions and registers are specified in
   scan-out pad, its flops in shift order and the place of its lockup latch,
 - ``iddq_regions.csv``, the region table of the delta-IDDQ program.
 
-The chain and region figures below are those of release 2.0 (``make views``
-on its clean build, *Release 2.0* run record), and the simulation results are
-from release 2.0's ``make checks``.
+The chain and region figures below are those of release 2.1 (``make views``
+on its clean build, *Release 2.1* run record), and the simulation results are
+from release 2.1's ``make checks``.
 
 
 Scan
@@ -70,22 +70,22 @@ in the first cycle sits in the last flop after a full load.
      - ``adc_data[0]``
      - ``spec_data[0]``
      - 553
-     - after flop 18 (``clk_adc`` to ``clk_core``)
+     - after flop 548 (``clk_core`` to ``clk_adc``)
    * - 1
      - ``adc_data[1]``
      - ``spec_data[1]``
      - 553
-     - after flop 154 (``clk_adc`` to ``clk_core``)
+     - after flop 397 (``clk_core`` to ``clk_adc``)
    * - 2
      - ``adc_data[2]``
      - ``spec_data[2]``
      - 553
-     - after flop 460 (``clk_core`` to ``clk_adc``)
+     - after flop 433 (``clk_core`` to ``clk_adc``)
    * - 3
      - ``adc_data[3]``
      - ``spec_data[3]``
      - 553
-     - after flop 112 (``clk_adc`` to ``clk_core``)
+     - after flop 457 (``clk_core`` to ``clk_adc``)
    * - 4
      - ``adc_data[4]``
      - ``spec_data[4]``
@@ -95,7 +95,7 @@ in the first cycle sits in the last flop after a full load.
      - ``adc_data[5]``
      - ``spec_data[5]``
      - 553
-     - after flop 552 (``clk_core`` to ``clk_spec``)
+     - none
    * - 6
      - ``adc_data[6]``
      - ``spec_data[6]``
@@ -105,10 +105,10 @@ in the first cycle sits in the last flop after a full load.
      - ``adc_data[7]``
      - ``spec_data[7]``
      - 553
-     - after flop 535 (``clk_core`` to ``clk_spec``)
+     - after flop 19 (``clk_spec`` to ``clk_core``)
 
 A lockup latch adds no shift cycle, so a full load takes 553 cycles, the
-length of every chain. Flop 321 of chain 3 is the ACQ_RESET register, whose
+length of every chain. Flop 268 of chain 3 is the ACQ_RESET register, whose
 output reaches asynchronous clears. ACQ_RESET is blocked in test mode, and the
 scan shift simulation on the final netlist showed that this flop carries both
 values during a shift without disturbing the chains.
@@ -166,58 +166,67 @@ estimates. The pads have no leakage in their Liberty and are left out.
      - Slow, 1.08 V, 125 C (nA)
    * - 0
      - 553
-     - 362.88 362.88 1656.25 1568.70
+     - 362.88 362.88 1713.08 1568.70
      - 2
-     - 1,865
-     - 10,976
+     - 25,121
+     - 18,729
    * - 1
      - 553
-     - 1656.25 362.88 1995.74 1568.70
+     - 1713.08 362.88 2022.04 1568.70
      - 0
-     - 852
-     - 4,212
+     - 3,361
+     - 5,119
    * - 2
      - 553
-     - 1995.74 362.88 2305.99 1568.70
+     - 2022.04 362.88 2344.11 1568.70
      - 2
-     - 1,933
-     - 11,386
+     - 4,497
+     - 12,373
    * - 3
      - 553
-     - 2305.99 362.88 2648.29 1568.70
+     - 2344.11 362.88 2696.57 1568.70
      - 0
-     - 932
-     - 4,674
+     - 3,838
+     - 5,704
    * - 4
      - 553
-     - 2648.29 362.88 2959.15 1568.70
+     - 2696.57 362.88 3011.95 1568.70
      - 2
-     - 1,848
-     - 10,978
+     - 4,499
+     - 12,048
    * - 5
      - 553
-     - 2959.15 362.88 3432.70 1568.70
+     - 3011.95 362.88 3427.98 1568.70
      - 0
-     - 986
-     - 4,896
+     - 5,006
+     - 6,170
    * - 6
      - 553
-     - 3432.70 362.88 3798.90 1568.70
+     - 3427.98 362.88 3766.29 1568.70
      - 2
-     - 1,972
-     - 11,575
+     - 4,812
+     - 12,517
    * - 7
      - 553
-     - 3798.90 362.88 5175.84 1568.70
+     - 3766.29 362.88 5175.84 1568.70
      - 2
-     - 2,003
-     - 11,698
+     - 26,063
+     - 19,458
    * - none
-     - TAP, boundary-scan register (69)
+     - TAP (61), boundary-scan register (69), spares (260)
      - outside every region
      - 0
      - counted in the rectangle that holds each cell
      - counted in the rectangle that holds each cell
+
+From release 2.1 each rectangle also holds decap cells and spare groups,
+whose leakage is part of its figure. The decap dominates: at the typical
+corner it is 22,980 nA of region 0's 25,121 nA and 23,824 nA of region 7's
+26,063 nA, and about 2,500 to 4,000 nA in the others, while the spares add 19
+to 175 nA (``iddq_regions.csv`` gives both for each region). The decap draws
+gate-tunnelling current that does not depend on the pattern, so it drops out
+of each difference, but it adds its noise to every reading and raises the
+floor under which a defect can be seen.
 
 The regions of chains 0 and 7 also hold the west and east blocks, so their
 rectangles are large, although their flops' own boxes stay under a quarter of
@@ -230,8 +239,9 @@ is measured, so they hold the same state in every reading and their current
 drops out of each difference. Their cells still sit inside the rectangles, and
 the region table counts their leakage in the rectangle that holds each cell, as
 for every other cell. ``iddq_regions.csv`` gives, for each region, how many
-TAP and boundary flops its rectangle holds (61 TAP flops, 69 boundary flops in
-all).
+TAP, boundary and spare flops its rectangle holds (61 TAP flops, 69 boundary
+flops and 260 spare flops in all). The spare flops are held in reset through
+their tie cells, so they too keep one state in every reading.
 
 
 Memory BIST
