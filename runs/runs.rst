@@ -309,3 +309,33 @@ is standard cells plus macros.
      - DRC 0 markers; LVS 25 of 25; 0 antenna nets (sign-off); strict deck 0 shapes
      - 3,214,943
      - release_2_0.rst
+   * - release 2.1, trial placement
+     - cfc8307, workspace build
+     - detailed placement; 105 spare groups, three repair buffers 160 to 186 um from a group
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - release_2_1.rst
+   * - release 2.1, first build
+     - c22075d to 08899d1, clean checkout, stages redone after each fix
+     - clock tree stopped twice (ODB-0370, RSZ-3017 on spare flops), then routed; ECO stopped with one antenna net (fanout6553/A)
+     - -0.300 before the ECO, +0.018 after it (ECO's own estimate, slow); sign-off of the ECO database failed func and mbist on adc_data[7] to fmt_ack/SCD until 18a5247
+     - 0 after the ECO
+     - +0.0007 slow (sign-off of the ECO database)
+     - 0
+     - not run
+     - not measured
+     - release_2_1.rst
+   * - release 2.1
+     - d9f43c0 (record a11aad3), clean checkout, make final, make signoff after 18a5247, make checks, make antenna-strict, signoff --release and make views after a11aad3; a second clean checkout of d9f43c0 for the hashes
+     - routed, ECO, filled, sealed GDS; SIGNOFF OPEN (27 pass, electrical open on the tool: row); make checks FAIL on the decap window minimum alone; release run and make views not yet recorded
+     - +0.452 (signoff, func, push_trig pin, slow)
+     - 0
+     - +0.014 (signoff, slow)
+     - 0
+     - DRC 0 markers; LVS 25 of 25; 0 antenna nets (sign-off); strict deck 2 shapes at 200.3 (FAIL)
+     - 3,270,422
+     - release_2_1.rst

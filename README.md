@@ -5,108 +5,129 @@ spectrometer's pusher on an irregular sequence of intervals, accumulates the ADC
 follows each push into the SRAM histogram of that push's place in the sequence, and streams
 out the minimum of each bin over all histograms, which removes the records of overlapping
 pushes. At the chosen overlap depth D = 5 the chip holds ten two-port 1024x32 SRAMs, ten
-accumulate pipelines and about 19,300 cells, runs its core at 103 MHz from a pad, and sits in
+accumulate pipelines and about 19,500 cells, runs its core at 103 MHz from a pad, and sits in
 a ring of 70 pads on a die of 5538.7 x 1931.6 um.
 
 ![Routed layout without fill, cells coloured by unit](runs/final_units.png)
 
-The picture shows release 2.0's routed database without fill cells or wires: the ten macros
+The picture shows release 2.1's routed database without fill cells or wires: the ten macros
 in two facing rows, the logic in the channel between them, coloured by unit, the 48
-boundary-scan cells (green) along the south strip and in the channel under the north pads,
-the pad ring and the seal ring outline. `runs/place_units.png` shows the same placement before
-the clock tree.
+boundary-scan cells (green), the 130 spare groups (dark red), the ID cells (blue, beside the
+TAP's data register) and the decap (light blue) in the channel band and the south strip, the
+pad ring and the seal ring outline. `runs/place_units.png` shows the same placement before the
+clock tree.
 
-**Status: release 2.0 is commit 15a856e, and it is not signed off: the sign-off ends SIGNOFF
-OPEN on one `tool:` row.** Release 2.0 adds IEEE 1149.1 boundary scan: a 48-cell
-boundary-scan register with SAMPLE/PRELOAD and EXTEST, the TAP's updates on the falling TCK
-edge, a clk_tck chain around the pad ring and a fourth timing mode, `bscan`
-(`runs/release_2_0.rst`, with the trial and failed builds in `runs/boundary_scan.rst`). A
-clean checkout of 791a863, whose flow inputs are those of 15a856e, ran `make final`, and
-`make signoff` on the same build ended SIGNOFF OPEN with 27 checks passing and electrical open
-on the one row of `signoff/pending`, a `tool:` row: the sign-off command refuses the kit's
-bond-pad instances as pad pins (tried again on this build), so 21 bond-pad pins stay held to
-the SDC's 1 ns slew under the board load, and `scripts/check_bond_pads.tcl` stands in. On the
-same build `make checks` and `make antenna-strict` passed, `make views` wrote and read back
-every view and the BSDL (VIEWS CHECK PASS), and the release run, `signoff run
-signoff/efp_chip.toml --release`, ended SIGNOFF FAIL on electrical alone (the `tool:` row,
-which a release does not let stand), with 28 checks and the record (20 of 20) passing. The sign-off
-counts no DRC marker with the kit's extra rules, no core pin is over a limit, setup has +0.073
-ns at the slow corner (shift mode's `spec_clk` pin, now driven by its boundary multiplexer;
-+0.816 ns in func) and hold +0.046 ns. The first build recorded as release 2.0 (6cbfc30)
-failed the strict antenna deck on two gate shapes in bank 8 and was withdrawn
-(`runs/release_2_0_first_build.rst`); this build adds an ECO diode beside each of the two
-nearest pins. The figures below come from the release 2.0 build unless a row says otherwise.
-`.ci/run` passed on fresh clones of cb515e4 (557 s) and 51ea107 (594 s), 8 steps each, with an
-empty HOME.
+**Status: release 2.1 is commit a11aad3, and it is not signed off: the sign-off ends SIGNOFF
+OPEN on one `tool:` row, and the own checks fail on the decap's window minimum.**
+Release 2.1 adds to release 2.0's base layers what a later metal-only fix needs
+(`runs/release_2_1.rst`): 130 groups of 20 spare cells, two of them flops on the clk_core tree,
+fixed before global placement so that every cell lies within 150 um of a group (worst
+144.3 um); 100,158 decap cells (3.28 nF at the slow corner) inserted before detailed routing
+and LOCKED, so that the ECO stage keeps them; and a 4-bit revision from four ID cells (tie-high
+and tie-low pairs), which drives IDCODE's version field (0x3EF04001) and a new read-only
+REVISION register at SPI address 0x0B, value 3. A clean checkout of cfc8307 was brought to
+d9f43c0 by the fixes that its build needed (each redid only the stages whose inputs changed),
+then pulled to 18a5247, a fix of the func and mbist constraints that is no flow input, with no
+stage out of date. `make signoff` on that build ended SIGNOFF OPEN with 27 checks passing and
+electrical open on the one row of `signoff/pending`, a `tool:` row: the sign-off command
+refuses the kit's bond-pad instances as pad pins (tried again on this build), so 21 bond-pad
+pins stay held to the SDC's 1 ns slew under the board load, and `scripts/check_bond_pads.tcl`
+stands in. A second clean checkout of d9f43c0, built from an empty folder, gave the same
+clock-tree, global-route and routed databases, final GDS and netlist (`runs/release_2_1.rst`).
+On the same build `make checks` failed on one item, the decap's window minimum (4.62 pF against
+the specification's 5 pF), and passed every other own check; the spare check's three bad inputs
+failed as they must. `make antenna-strict` (run by hand, since `make signoff` starts it only after `make checks` passes) failed on two gate shapes at (1483.7, 1127.0) and (1483.7, 1128.6) um, cumulative ratio 200.3 on Metal4 against the deck's 200. The release run (`signoff run signoff/efp_chip.toml --release`) and `make views` were started on this build after the record commit; their results are not yet in this README. The sign-off counts no DRC
+marker with the kit's extra rules, LVS passes 25 of 25, setup has +0.452 ns and hold +0.014 ns.
+The figures below come from the release 2.1 build unless a row says otherwise. `.ci/run` passed on fresh clones of 18a5247 (719 s) and a11aad3 (658 s), 8 steps each, with an empty HOME.
 
-**RTL freeze** was declared at commit 5447ab1. Two RTL changes followed, each with its
-reason: the sequencer's frame count, from a slack report (commit 5d38f72), and the IEEE 1149.1
+**RTL freeze** was declared at commit 5447ab1. Three RTL changes followed, each with its
+reason: the sequencer's frame count, from a slack report (commit 5d38f72), the IEEE 1149.1
 boundary-scan register with the TAP's update on the falling TCK edge (commit 9a649f7), since
-release 1.4's TAP had no SAMPLE/PRELOAD or EXTEST. The outline of RTL freeze is fixed in the
+release 1.4's TAP had no SAMPLE/PRELOAD or EXTEST, and the metal-programmable revision
+(commit cfc8307), since release 2.0's revision was synthesised logic that a metal change could
+not move and the host could not read. The outline of RTL freeze is fixed in the
 flow's settings and stayed.
 
 ## Targets and results
 
 Each row names its run. "Release run" is `signoff run signoff/efp_chip.toml --release` on the
-clean checkout of release 2.0, in full, and "signoff" is `make signoff` on the clean checkout
+clean checkout of release 2.1, in full, and "signoff" is `make signoff` on the clean checkout
 of the release that the row names. Slack is the worst over func, mbist, shift and bscan at the
 slow, typical and fast corners, with extracted parasitics and 5% OCV.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns), setup and hold in every mode at slow and fast | setup +0.073 ns (shift, `spec_clk` pin against the tester's strobe, slow), +0.816 ns in func; hold +0.046 ns (fast) | release 2.0, signoff |
-| port timing | ADC and spectrum budgets, port registers near their clock's mean (the specification's limit for each clock, 0.5 ns on clk_core, 0.6 ns on clk_adc) | all port budgets met; ADC capture setup +2.315 ns (+2.181 ns on the scan-in paths of adc_data[7:0]), spectrum bus +17.199 ns; clocks 41 of 41, the 69 boundary flops listed as clocked apart | release 2.0, signoff |
-| push trigger | fixed latency, at most 3 core cycles from sequencer match to pad | `trig_q` 1 cycle after the match, then clock pad to `push_trig` pad within one period, through the boundary multiplexer: output slack +0.824 ns (slow) | release 2.0, signoff |
+| core clock | 103 MHz (9.708 ns), setup and hold in every mode at slow and fast | setup +0.452 ns (func and mbist, `push_trig` pin, slow), +0.481 ns in shift (`spec_clk` pin), +1.456 ns in bscan (readout, register to register); hold +0.014 ns (func and mbist, `adc_data[3]` into the ADC's falling-edge capture, slow) and +0.030 ns in every mode at the fast corner | release 2.1, signoff |
+| port timing | ADC and spectrum budgets, port registers near their clock's mean (the specification's limit for each clock, 0.5 ns on clk_core, 0.6 ns on clk_adc) | all port budgets met; ADC capture setup +2.331 ns, spectrum bus +17.854 ns; clocks 41 of 41, the 69 boundary flops listed as clocked apart | release 2.1, signoff |
+| push trigger | fixed latency, at most 3 core cycles from sequencer match to pad | `trig_q` 1 cycle after the match, then clock pad to `push_trig` pad within one period, through the boundary multiplexer: output slack +0.452 ns (slow) | release 2.1, signoff |
 | SPI | up to 10 MHz, oversampled | every bench run drives SPI mode 0 at 10 MHz | signoff bench |
-| boundary scan | IEEE 1149.1 TAP: BYPASS, IDCODE, SAMPLE/PRELOAD and EXTEST over every signal pin but the TAP's; pins under EXTEST within the `bscan` budgets against `jtag_tck` | bench run `bscan` passes on RTL and both netlists; test mode and EXTEST never on together, proved by `scripts/prove_tap.py` (CI); the BSDL run on the final netlist drives 20 of 20 outputs to 0 and 1, floats `spi_miso` and captures 27 of 27 inputs at 0 and 1; EXTEST outputs +3.530 ns (`push_trig`); 48 cells within their distance limits (*Ocanaridge-EFP pad map*) | release 2.0, signoff and `make checks` |
-| core and layers | 4:1 rectangle, long side south, Metal1 to TopMetal2 | core 4812.96 x 1205.82 um (3.99:1), routed on Metal1 to TopMetal2 | release 2.0, signoff routing, `scripts/check_floorplan.py` |
-| electrical | slew, capacitance and fanout limits | met on every core pin; 21 bond-pad pins over the SDC's 1 ns under the board load (pending, `tool:`) | release 2.0, signoff |
+| boundary scan | IEEE 1149.1 TAP: BYPASS, IDCODE, SAMPLE/PRELOAD and EXTEST over every signal pin but the TAP's; pins under EXTEST within the `bscan` budgets against `jtag_tck` | bench run `bscan` passes on RTL and both netlists; test mode and EXTEST never on together, proved by `scripts/prove_tap.py` (CI); the BSDL run on the final netlist drives 20 of 20 outputs to 0 and 1, floats `spi_miso` and captures 27 of 27 inputs at 0 and 1; EXTEST outputs +3.546 ns (`push_trig`), `jtag_tdo` +3.083 ns | release 2.1, signoff and `make checks` |
+| revision | metal-programmable, read through IDCODE and SPI | IDCODE 0x3EF04001 and REVISION 3 on RTL and both netlists (bench), on the final netlist (MBIST run) and in the BSDL; the layout reads 3 from the ID cells (`scripts/check_spares.py`) | release 2.1, signoff and `make checks` |
+| spare cells | every cell within 150 um of a spare group | 130 groups of 20 (2,600 cells), 30,672 cells within 144.3 um; 8 chains of 553 with the 260 spare flops off them | release 2.1, `make checks` |
+| decap | every free site of the channel band and strip, at least 5 pF in each 100 um window of the channel, plain fill at most 8% | 94,001 `decap_8` and 6,157 `decap_4`, 3.28 nF at the slow corner (89 mV of droop for one cycle's charge); windows from 4.62 pF (FAIL) to a mean of 15.95 pF; plain fill 5.81% | release 2.1, `make checks` |
+| core and layers | 4:1 rectangle, long side south, Metal1 to TopMetal2 | core 4812.96 x 1205.82 um (3.99:1), routed on Metal1 to TopMetal2 | release 2.1, signoff routing, `scripts/check_floorplan.py` |
+| electrical | slew, capacitance and fanout limits | met on every core pin; 21 bond-pad pins over the SDC's 1 ns under the board load (pending, `tool:`) | release 2.1, signoff |
 | rate | 2 samples and 8 read-modify-writes per cycle (goals 1.99 and 7.96) | 2.000 samples and 9.94 read-modify-writes per cycle at D = 5 | bench run `rate`, signoff |
-| bench | every run passes, on RTL and on both netlists | 12 of 12 runs (17 of 17 items); gatesim 24 of 24 | release 2.0, signoff |
-| coverage | 90% of lines and branches | 3 of 3 coverage items pass (on RTL before the release: 98.96% of lines, 98.64% of branches) | release 2.0, signoff |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 (all six drawn in the TAP and boundary register caught) | release 2.0, signoff |
-| cells | 17,300 planned, set at 34,600 in the specification's limits | 19,342 cells with the flow's buffers (release 1.4: 19,047) | release 2.0, signoff size |
-| outline | die at most 10,700,000 um2, fixed at RTL freeze | 5538.72 x 1931.58 um (10,698,481 um2), core 4812.96 x 1205.82 um, unchanged | release 2.0, signoff goals, `scripts/check_floorplan.py` |
-| utilization | 53% at the floorplan | 55.40% routed (release 1.4: 52.88% at the floorplan, 55.19% routed) | release 2.0, `make checks` |
-| power | workload power over the full-rate window | 114.4 mW (release 1.4: 114.2 mW) | release 2.0, signoff power |
-| static IR drop | under 1.6% per rail at the workload's power | 0.62% on VSS (6.67 mV) and 0.49% on VDD (5.32 mV) | release 2.0, signoff ir |
-| scan-shift IR (review S4) | each rail under 2% at 1.25 times the worse of shift and workload | workload 111.5 mW (traced on the final netlist), shift 16.3 mW; worst 8.31 mV on VSS at 1.25 times (0.77% of 1.08 V). At the workload the script gives 5.30 mV on VDD and 6.65 mV on VSS, against the sign-off's 5.32 and 6.67 mV | `make checks` on release 2.0, `scripts/shift_power.tcl` (`runs/ir_compare.rst`) |
-| memory BIST | March C- on both ports of every macro, under 40,000 cycles | 20,480 cycles of march at the macro pins, DONE 20,519 core cycles after the TCK edge that sets RUN on the final netlist (the RTL bench polls every 2 us and first reads DONE at 20,663); an injected stuck bit in bank 3 is flagged on bank 3 alone | `make checks` on release 2.0, signoff bench |
-| scan | 8 chains within 2%, lockup latch at each domain change, each chain's box under a quarter of the core | 8 chains of 553 flops, 7 lockup latches, largest box 11.5% of the core; the TAP and boundary flops on no chain; all 8 shift on the final netlist, and the shift fails with two chain links exchanged or with the scan enable's test mode inverted | `make checks` on release 2.0 |
-| chain leakage | per-region estimate for the delta-IDDQ program | 12.4 uA in all at the typical corner, 70.4 uA at 125 C, estimates from the Liberty leakage tables; the 61 TAP and 69 boundary flops lie in no region | `make views` on release 2.0, *Ocanaridge-EFP production test* |
-| four-state | no output unknown from power-up with `jtag_trst_n` low (review B5) | pass on RTL (CI on a fresh clone of cb515e4) and on release 2.0's final netlist; with TRST high from power-up or the core reset left out, both fail | `scripts/four_state.py` |
+| bench | every run passes, on RTL and on both netlists | 12 of 12 runs (17 of 17 items); gatesim 24 of 24 | release 2.1, signoff |
+| coverage | 90% of lines and branches | 3 of 3 coverage items pass | release 2.1, signoff |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 (survivors 3, 9, 22 and 23, as on release 2.0) | release 2.1, signoff |
+| cells | 17,300 planned, set at 34,600 in the specification's limits | 19,472 cells with the flow's buffers in the synthesised netlist (release 2.0: 19,342); the spare groups (2,600), decap and fill come after synthesis | release 2.1, signoff size |
+| outline | die at most 10,700,000 um2, fixed at RTL freeze | 5538.72 x 1931.58 um (10,698,481 um2), core 4812.96 x 1205.82 um, unchanged | release 2.1, signoff goals, `scripts/check_floorplan.py` |
+| utilization | 53% at the floorplan | 56.35% routed, decap and fill left out (release 2.0: 55.40%) | release 2.1, `make checks` |
+| power | workload power over the full-rate window | 118.9 mW, 79.1 mW of it in the macros (release 2.0: 114.4 mW); the spare groups draw 0.50 mW, mostly their flops' clock pins, and the decap 0.02 mW of leakage | release 2.1, signoff power |
+| static IR drop | under 1.6% per rail at the workload's power | 0.62% on VSS (6.75 mV) and 0.55% on VDD (5.96 mV) | release 2.1, signoff ir |
+| scan-shift IR (review S4) | each rail under 2% at 1.25 times the worse of shift and workload | workload 115.9 mW (traced on the final netlist), shift 17.6 mW; worst 8.41 mV on VSS at 1.25 times (0.78% of 1.08 V) | `make checks` on release 2.1, `scripts/shift_power.tcl` |
+| memory BIST | March C- on both ports of every macro, under 40,000 cycles | 20,480 cycles of march at the macro pins, DONE 20,519 core cycles after the TCK edge that sets RUN on the final netlist; an injected stuck bit in bank 3 is flagged on bank 3 alone | `make checks` on release 2.1, signoff bench |
+| scan | 8 chains within 2%, lockup latch at each domain change, each chain's box under a quarter of the core | 8 chains of 553 flops, 6 lockup latches, largest box 4.8% of the core; the TAP, boundary and spare flops on no chain; all 8 shift on the final netlist, and the shift fails with two chain links exchanged or with the scan enable's test mode inverted | `make checks` on release 2.1 |
+| chain leakage | per-region estimate for the delta-IDDQ program | 77.2 uA in all at the typical corner, 64.0 uA of it in the decap; estimates from the Liberty leakage tables | `make checks` on release 2.1, *Ocanaridge-EFP production test* |
+| four-state | no output unknown from power-up with `jtag_trst_n` low (review B5) | pass on RTL (CI) and on release 2.1's final netlist; with TRST high from power-up or the core reset left out, both fail | `scripts/four_state.py` |
 | clock tree | IHP fanout of 8, SRAM clock lead of 0.3 ns (R13) | see the clock table below | `make checks`, `scripts/clock_report.tcl` |
-| layout | placement, routing, grid, antennas, LVS | all pass; 0 antenna nets, LVS 25 of 25 (the SRAM, pad, bond-pad and I/O filler cells as the kit's black boxes); the strict antenna deck flags no gate shape | release 2.0, signoff and `make antenna-strict` |
-| DRC | no marker | 0 markers with the kit's extra rules (5,604 s); density passes; 842 Pad.fR markers inside the kit's bond pads and I/O cells are not counted by the sign-off | release 2.0, signoff drc |
+| layout | placement, routing, grid, antennas, LVS | all pass; 0 antenna nets, LVS 25 of 25 (the SRAM, pad, bond-pad and I/O filler cells as the kit's black boxes); the strict antenna deck flags two gate shapes at a ratio of 200.3 (FAIL) | release 2.1, signoff and `make antenna-strict` |
+| DRC | no marker | 0 markers with the kit's extra rules (4,771 s); density passes; 842 Pad.fR markers inside the kit's bond pads and I/O cells are not counted by the sign-off | release 2.1, signoff drc |
 
 Clock insertion at the pins of each clock's registers, from `scripts/clock_report.tcl` on
-release 2.0 (`make checks`):
+release 2.1 (`make checks`):
 
 | clock | corner | pins | min (ns) | mean (ns) | max (ns) | skew (ns) |
 |---|---|---|---|---|---|---|
-| clk_core | slow | 4,040 | 2.073 | 3.001 | 3.225 | 1.152 |
-| clk_core macro pins | slow | 40 | 2.073 | 2.155 | 2.224 | 0.151 |
-| clk_adc | slow | 382 | 2.217 | 3.073 | 3.301 | 1.083 |
-| clk_tck | slow | 134 | 1.602 | 3.045 | 4.944 | 3.342 |
-| clk_spec | slow | 37 | 5.252 | 5.314 | 5.517 | 0.265 |
-| clk_core | fast | 4,040 | 0.948 | 1.405 | 1.537 | 0.589 |
-| clk_core macro pins | fast | 40 | 0.948 | 1.031 | 1.093 | 0.145 |
-| clk_adc | fast | 382 | 1.004 | 1.358 | 1.451 | 0.446 |
-| clk_tck | fast | 134 | 0.736 | 1.430 | 2.430 | 1.693 |
-| clk_spec | fast | 37 | 2.347 | 2.384 | 2.506 | 0.158 |
+| clk_core | slow | 4,301 | 2.078 | 3.584 | 3.906 | 1.828 |
+| clk_core macro pins | slow | 40 | 2.078 | 2.163 | 2.360 | 0.283 |
+| clk_adc | slow | 379 | 2.261 | 3.116 | 3.417 | 1.156 |
+| clk_tck | slow | 134 | 1.568 | 3.038 | 4.941 | 3.373 |
+| clk_spec | slow | 38 | 4.889 | 4.895 | 4.908 | 0.019 |
+| clk_core | fast | 4,301 | 0.964 | 1.669 | 1.903 | 0.939 |
+| clk_core macro pins | fast | 40 | 0.964 | 1.041 | 1.132 | 0.168 |
+| clk_adc | fast | 379 | 1.032 | 1.392 | 1.517 | 0.485 |
+| clk_tck | fast | 134 | 0.710 | 1.419 | 2.408 | 1.698 |
+| clk_spec | fast | 38 | 2.233 | 2.237 | 2.244 | 0.011 |
+
+The clk_core tree now reaches the 260 spare flops, which lie over the whole core, the row ends
+and the south strip among it, so the tree builder drew a deeper trunk: its registers sit
+0.58 ns later on average than on release 2.0 (3.584 against 3.001 ns at the slow corner), and
+the paths that the clock's insertion lengthens lost margin. The worst setup item of func and
+mbist is the `push_trig` pin, whose flop is clocked at 3.555 ns (+0.452 ns, release 2.0:
++0.824 ns). The worst hold items also fell below release 2.0's +0.046 ns: at the slow corner
+`adc_data[3]` into `u_adc_rx.fall_q[3]` (+0.014 ns), since the ECO's setup repair, working on
+the flow's tighter bound of the ADC capture registers, turned four hold delay cells on the ADC
+paths into buffers, and at the fast corner the scan link from bank 7's `b_dout_q[18]` into
+`b_din[19]` (+0.030 ns), which the ECO holds to its hold margin of 0.03 ns. Shift mode's
+`spec_clk` pin has +0.481 ns (release 2.0: +0.073 ns).
 
 The macro clock pins lead the registers, as R13 asks: at the slow corner they reach at most
-2.224 ns and the registers start at 2.787 ns. Without them, clk_core's registers run from
-2.787 to 3.225 ns; the latest are the readout's gated branch (3.040 to 3.225 ns), and the
-accumulator branches lie within 2.952 to 3.138 ns. Release 1.4's clk_core ran from 1.998 to
-3.319 ns (skew 1.321 ns) with its registers from 2.673 ns; the boundary cells' `clk` tap,
-which joins the clock wire ahead of the root buffers, left the tree's skew lower, not higher
-(review B2). clk_tck's spread of 3.3 ns at the slow corner is the chain around the pad ring,
-which clocks each boundary cell no later than the cell that shifts into it (release 1.4: 64
-pins on the TAP alone, skew 0.818 ns).
+2.360 ns and the registers start at 3.351 ns.
 
 ## Closed since route 5
 
+- Release 2.1's late-fix base: spare groups, decap and the metal-programmable revision, with an
+  own placement check (`scripts/check_spares.py`) in `make ci-place` and `make checks` that
+  counts the groups and their mix, measures the 150 um reach, reads the revision from the ID
+  cells and measures the decap; it fails on a moved or removed group and on an ID bit joined to
+  its other tie (`runs/release_2_1.rst`, review rows E1 to E5 in `doc/design_review.rst`).
+- Repeatability of release 2.1: a second clean checkout of d9f43c0 rebuilt the clock-tree,
+  global-route and routed databases, final GDS and netlist with the first build's hashes.
+- Release 2.0's departure from a readable revision: IDCODE's version field and the REVISION
+  register come from the ID cells; the bench reads 3 from both on RTL and on both netlists, and
+  fails with a revision of 2.
 - Strict antenna deck on release 2.0: the first build failed it on two gate shapes inside
   bank 8's macro (ratio 243.6 on Metal3); with ECO diodes beside `A_ADDR[5]` and
   `A_BIST_ADDR[5]` of bank 8 the release build passes it (`runs/release_2_0.rst`).
@@ -162,34 +183,59 @@ pins on the TAP alone, skew 0.818 ns).
 
 ## Open items
 
-- Bond-pad slew (`tool:` row, tried again with signoff 1.6d on release 2.0's build). The
+- The strict antenna deck fails on release 2.1: two gate shapes at (1483.7, 1127.0) and
+  (1483.7, 1128.6) um reach a cumulative ratio of 200.3 on Metal4 against 200
+  (`make antenna-strict`). Which net reaches them was not traced. OpenROAD's check and the
+  sign-off's antenna check pass. The fix is a diode beside the gate in the ECO stage's list
+  and a new build.
+- The decap's window minimum is missed, so `make checks` fails on release 2.1. The
+  specification asks for at least 5 pF of decap in every 100 um by 100 um window of the
+  channel, a figure set before the release build. The smallest window holds 4.62 pF
+  (x = 1925 to 2025 um, the first 100 um above the south macro row, where accumulators and
+  collars are densest); the mean is 15.95 pF. The check stays at 5 pF. Meeting it needs room
+  for decap in the densest logic, which means a new placement.
+- The decap fills every free site of the channel band and south strip, with a fixed gap of four
+  sites every 50 um for the release's own diodes and ECO cells, rather than in proportion to
+  the local current from a grid analysis; the grid analysis before insertion was not run. The
+  row ends above and below the channel band keep plain fill.
+- Timing margins fell with the late-fix base. Hold is +0.014 ns at the slow corner (func and
+  mbist, `adc_data[3]` into the ADC's falling-edge capture) and +0.030 ns at the fast corner,
+  against +0.046 ns on release 2.0, and the worst setup item is +0.452 ns (`push_trig`,
+  release 2.0: +0.824 ns). The causes are in the timing notes above: the deeper clk_core trunk
+  that reaches the spare flops, and the ECO's setup repair against the flow's own ADC capture
+  bound, which is tighter than the sign-off's modes and cost the ADC inputs their hold delay
+  cells. The flow's SDC was not changed for this release. Shift mode's `spec_clk` pin, the
+  worst item on release 2.0 (+0.073 ns), has +0.481 ns.
+- Routing takes about three times as long as on release 2.0 (54 min for the detailed route
+  with its three antenna rounds, each about 10 min where release 2.0's took about 3), and the
+  router could place no diode beside `fanout6553/A`, since the decap left no site there; the
+  ECO stage's diode list carries that pin by name (`flow/eco.mk`). A change that moves the
+  routing needs the list checked again.
+- Spare groups: 130 where the plan expected about 60, since the row ends are covered site by
+  site. The sign-off's structure check flags none of the spares, so none is listed under
+  `[[allow]]`: an entry naming `spare_*` failed as matching no finding on a trial.
+- A metal-only change of the revision (the join moved inside the pairs on Metal1, Metal2 and
+  Via1) has not been tried, and the sign-off's `[frozen]` check has not been run against
+  release 2.1's database.
+- The decap's gate-tunnelling leakage (76.8 uW at the typical corner) dominates each delta-IDDQ
+  region's quiescent current, which raises the floor under which a defect can be seen
+  (*Ocanaridge-EFP production test*, Delta-IDDQ).
+- Bond-pad slew (`tool:` row, tried again with signoff 1.6d on release 2.1's build). The
   output pads' outside pins are listed under `timing.macro_pin`, and the sign-off command then
   holds their board load to the pads' delay tables. The kit's bond-pad instances on the same
   nets (`IO_BOND_*/pad`) are refused there ("matches no macro or pad pin"; the platform's `bondpad_70x70` LEF is CLASS
   COVER and has no Liberty), so they stay held to the SDC's 1 ns (worst 5.6 ns on the 4 mA
   pads into 5 pF). `scripts/check_bond_pads.tcl` stands in: every bond pad is driven by one
   listed pad and sees no worse slew than its outside pin.
-- Setup margin fell from +0.461 ns on release 1.4 to +0.073 ns on release 2.0. The worst
-  item is shift mode's `spec_clk` pin against the tester's strobe, 10 ns before the rising
-  edge of a 40 ns shift clock: the path now ends in the boundary multiplexer, an
-  `sg13g2_mux2_2` that drives the 16 mA pad with a 0.28 ns slew, where release 1.4 drove it
-  from an `sg13g2_buf_16` (0.04 ns), and the pad's delay rose with it. The plan keeps the
-  multiplexer as the last cell before each pad, and the kit has no stronger two-input
-  multiplexer. A second driver beside the multiplexer cost another 0.30 ns and missed by
-  0.064 ns on a trial build (`runs/boundary_scan.rst`). In func the worst path is release 1.4's
-  readout path (`u_readout.bin_q[0]`, merged with `ro_parity_q`, to `running_q[1][19]`),
-  now at +0.816 ns after a different placement and repair; its fan-out of five levels of
-  `sg13g2_buf_1` is unchanged in the RTL (`runs/eco_margin_trial.rst` tried a deeper ECO on
-  release 1.3).
 - The lock check is not applicable in a clean clone, which lies outside the workspace that
   holds the locked limits. In the workspace `signoff lock` passes on the same limits file.
 - The timing logs of every mode carry STA-1010 warnings ("no common period") for clk_core with
   clk_adc and with clk_tck. The SDCs bound every path between clk_core and either of them by a
-  `set_max_delay` of one core period. An earlier version of this list said that paths from
-  `adc_data` to a scan chain's first flop in the clk_spec domain were held to a bound of about
-  2,988 ns. A probe by hand on release 1.0's database (not part of `make`; OpenROAD at the
-  slow corner with the sign-off's parasitics and each mode's SDC) found no path from clk_adc
-  to clk_spec, and no endpoint in func, mbist or shift whose required time exceeds 100 ns.
+  `set_max_delay` of one core period. On release 2.1 chain 7 begins at the formatter's
+  `fmt_ack` on clk_spec, so `adc_data[7]` reaches its scan input; func and mbist first timed
+  that link as a synchronous path and failed it by up to 4.7 ns, and now bound clk_adc to
+  clk_spec the same way (commit 18a5247). The flow's SDC cuts the two clocks apart, so the
+  flow never saw the path. The stitcher does not keep a chain from starting on clk_spec.
 - Mutants 3, 9, 22 and 23 survive, and the 'all' draw meets its bar of 26 of 30 exactly; the
   boundary scan moved the draw, and these are release 1.4's survivors 3, 8, 20 and 21 under new
   numbers. All six mutants drawn in the TAP and the boundary register are caught. By reading
@@ -221,8 +267,9 @@ pins on the TAP alone, skew 0.818 ns).
   own report gives a worst fast-corner lead of 0.094 ns (bank 9).
 - The readout's gated branch spans 2.871 to 3.319 ns at the slow corner (0.448 ns), the widest
   of the gated branches; it is not balanced inside.
-- 4,736 tie cells (4,402 tie-high and 334 tie-low, one per tied pin) are left as the flow
-  makes them.
+- 4,736 tie cells on release 2.0 (4,402 tie-high and 334 tie-low, one per tied pin) are left
+  as the flow makes them; release 2.1 adds the spare groups' 650 tie-low cells and the eight
+  ID cells.
 - The Liberty views carry no arc for the spectrum bus, whose clock is made inside the chip;
   its pin timing is given in the integration notes.
 - Boundary scan departs from IEEE 1149.1 where the kit's pads give no choice: the input pads
@@ -242,6 +289,8 @@ pins on the TAP alone, skew 0.818 ns).
 The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-scripts at
 `$FLOW_HOME` with the ihp-sg13g2 platform, the IHP SG13G2 kit at `$PDK_ROOT`, Yosys with
 read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
+`scripts/decap_capacitance.py`, which writes the decap table of the specification, also needs
+ngspice with the kit's compiled device models; it is not part of `make`.
 
 ## Build and test
 
@@ -250,11 +299,11 @@ read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with pytes
 | `make synth`, `make floorplan`, `make place` | the flow stages into `build/efp_chip/` |
 | `make cts`, `make route`, `make eco`, `make final` | clock tree, routing, the ECO on the routed database, and the finished GDS with seal ring and fill |
 | `make signoff` | every stage to the GDS, then the whole sign-off with its record (`signoff run signoff/efp_chip.toml --record`) and, beside it on the same build, `make checks` followed by `make antenna-strict`; it fails if any of them fails |
-| `make checks` | the own checks on the final layout: scan shift, MBIST with and without a fault, four-state, SAMPLE/PRELOAD and EXTEST from the BSDL, chains and leakage, the traced workload and shift power with IR, clock insertion by branch, bond pads |
+| `make checks` | the own checks on the final layout: scan shift, MBIST with and without a fault, four-state, SAMPLE/PRELOAD and EXTEST from the BSDL, chains and leakage, the traced workload and shift power with IR, clock insertion by branch, bond pads, and the spare groups, ID cells and decap figures with three bad inputs |
 | `make views` | the hand-off views (with the BSDL and the `bscan` constraints) and the test program data, read back against the sign-off's timing |
 | `make antenna-strict` | the kit's antenna deck with a diode counted only on the layers where it is joined, on the final GDS (about an hour) |
 | `make place-image`, `make final-image` | the pictures, cells coloured by unit |
-| `make ci-place` | placement, then the floorplan and scan checks |
+| `make ci-place` | placement, then the floorplan, scan and spare checks, the last with its bad inputs |
 | `make ci` | the CI test command: the function checks of `signoff` (lock, design, bench, mutants, coverage), the flow through placement with `signoff --early`, the model tests, the four-state simulation and the TAP proof, each with its bad input |
 
 `.ci/run` installs what the tests need and calls `make ci`. A stage reruns when the content of
