@@ -233,3 +233,26 @@ failed as they must:
      - FAIL: "STRICT ANTENNA FAIL: 2 gate shapes flagged, worst cumulative
        ratio 200.3" (Ant.b_Metal4 at (1483.7, 1126.99) and (1483.7,
        1128.6) um, limit 200.0)
+
+Release run and views
+---------------------
+
+With the record committed as a11aad3 and pulled, the release run
+(``signoff run signoff/efp_chip.toml --release -j 4``, about 2,530 s)
+ended::
+
+    FAIL  electrical   25 of 37 items passed, 2000 s
+    PASS  drc          3 of 3 items passed, 2523 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL efp_chip (not signed off): 28 passed; failed: electrical;
+      not applicable: lock, frozen, rebuilt, levels, faults
+
+Electrical fails on the bond-pad ``tool:`` row alone, which a release does
+not let stand. Its DRC leaves out the kit's extra rules at this size.
+
+``make views`` then wrote every view and the BSDL, whose IDCODE register
+reads version 0011 (0x3EF04001), and its read-back ended VIEWS CHECK FAIL on
+the slow, typical and fast parasitics items: "4 nets without parasitics, such
+as u_core.u_revision.g_bit[0].u_low/L_LO". These are the open outputs of the
+unused tie in each ID pair, nets with a driver and no load and so no wire.
+The other 32 items passed.

@@ -331,7 +331,7 @@ is standard cells plus macros.
      - release_2_1.rst
    * - release 2.1
      - d9f43c0 (record a11aad3), clean checkout, make final, make signoff after 18a5247, make checks, make antenna-strict, signoff --release and make views after a11aad3; a second clean checkout of d9f43c0 for the hashes
-     - routed, ECO, filled, sealed GDS; SIGNOFF OPEN (27 pass, electrical open on the tool: row); make checks FAIL on the decap window minimum alone; release run and make views not yet recorded
+     - routed, ECO, filled, sealed GDS; SIGNOFF OPEN (27 pass, electrical open on the tool: row); make checks FAIL on the decap window minimum alone; release run SIGNOFF FAIL on electrical alone (tool: row), record 20 of 20; make views FAIL on 4 loadless ID-cell nets without parasitics
      - +0.452 (signoff, func, push_trig pin, slow)
      - 0
      - +0.014 (signoff, slow)

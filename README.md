@@ -36,7 +36,13 @@ stands in. A second clean checkout of d9f43c0, built from an empty folder, gave 
 clock-tree, global-route and routed databases, final GDS and netlist (`runs/release_2_1.rst`).
 On the same build `make checks` failed on one item, the decap's window minimum (4.62 pF against
 the specification's 5 pF), and passed every other own check; the spare check's three bad inputs
-failed as they must. `make antenna-strict` (run by hand, since `make signoff` starts it only after `make checks` passes) failed on two gate shapes at (1483.7, 1127.0) and (1483.7, 1128.6) um, cumulative ratio 200.3 on Metal4 against the deck's 200. The release run (`signoff run signoff/efp_chip.toml --release`) and `make views` were started on this build after the record commit; their results are not yet in this README. The sign-off counts no DRC
+failed as they must. `make antenna-strict` (run by hand, since `make signoff` starts it only after `make checks` passes) failed on two gate shapes at (1483.7, 1127.0) and (1483.7, 1128.6) um, cumulative ratio 200.3 on Metal4 against the deck's 200. After the record commit the release run, `signoff run signoff/efp_chip.toml --release`
+(about 2,530 s), ended SIGNOFF FAIL on electrical alone (the `tool:` row, which a release does
+not let stand), with 28 checks and the record (20 of 20) passing. `make views` then wrote every
+view and the BSDL (IDCODE 0x3EF04001), and its read-back failed on one kind of item at each
+corner: the four open outputs of the ID cells' unused ties (`u_core.u_revision.g_bit[i]`) are
+nets with a driver and no load, so no wire and no parasitics, and the check does not exempt
+such a net (VIEWS CHECK FAIL, 32 items passing). The sign-off counts no DRC
 marker with the kit's extra rules, LVS passes 25 of 25, setup has +0.452 ns and hold +0.014 ns.
 The figures below come from the release 2.1 build unless a row says otherwise. `.ci/run` passed on fresh clones of 18a5247 (719 s) and a11aad3 (658 s), 8 steps each, with an empty HOME.
 
@@ -183,9 +189,13 @@ The macro clock pins lead the registers, as R13 asks: at the slow corner they re
 
 ## Open items
 
+- `make views` fails its read-back on release 2.1: the four open outputs of the ID cells'
+  unused tie cells carry no wire, so the parasitics items report 4 nets without parasitics at
+  each corner. The check needs to exempt a net with no load; the views themselves were written.
 - The strict antenna deck fails on release 2.1: two gate shapes at (1483.7, 1127.0) and
   (1483.7, 1128.6) um reach a cumulative ratio of 200.3 on Metal4 against 200
-  (`make antenna-strict`). Which net reaches them was not traced. OpenROAD's check and the
+  (`make antenna-strict`). They lie inside the `sg13g2_o21ai_1` `_22208_`; which of its three
+  inputs (nets `_05731_`, `net6314`, `net7588`) they belong to was not traced. OpenROAD's check and the
   sign-off's antenna check pass. The fix is a diode beside the gate in the ECO stage's list
   and a new build.
 - The decap's window minimum is missed, so `make checks` fails on release 2.1. The
