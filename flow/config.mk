@@ -72,7 +72,11 @@ export MAX_ROUTING_LAYER = TopMetal2
 # Global placement is not timing driven. Until the chains are stitched every
 # scan input loops back to its own flop, and the timing-driven passes would
 # weight those placeholder nets like real ones.
-export PLACE_DENSITY = 0.55
+# The target density sets how much room the densest logic leaves for decap.
+# At 0.55 the accumulators and collars above the south macro row filled 72%
+# of a 100 um window after repair, which left 4.62 pF of decap there against
+# the specification's 5 pF.
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl

@@ -37,8 +37,9 @@ export EFP_ECO_DISPLACEMENT = 1000 500   # um, x and y
 # on Metal2 at a ratio of 362 against 200. The router put each of its diodes
 # beside the net's other pins, since the decap leaves no site next to the
 # buffer, so that pin gets a diode here, where the ECO clears decap under it.
+# The lower placement density of the next build renamed the repair buffers,
+# so that pin left the list.
 export EFP_ECO_DIODE_PINS = u_core.g_bank[8].u_sram.u_macro/A_ADDR[9] \
-  fanout6553/A \
   u_core.g_bank[8].u_sram.u_macro/A_ADDR[5] \
   u_core.g_bank[8].u_sram.u_macro/A_BIST_ADDR[5] \
   u_core.g_bank[9].u_sram.u_macro/A_ADDR[9] \

@@ -18,6 +18,17 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/decap_insert.tcl
 export EFP_DECAP_RESERVE_PITCH = 50   # um
 export EFP_DECAP_RESERVE_SITES = 4
+# A gap is kept only after 50 um of unbroken decap, so a window of dense
+# logic has few. A window that would hold less than the target with its gaps
+# keeps none; the target is the specification's minimum of 5 pF plus 10% for
+# decap that the ECO stage removes. The capacitances are the slow corner's,
+# as in the specification. On the routed database of the first build of
+# release 2.1 the two windows below the target held no gap, so the rule
+# changed nothing there (4.62 pF in the lowest).
+export EFP_DECAP_WINDOW = 100          # um, as the placement check tiles the channel
+export EFP_DECAP_WINDOW_TARGET = 5.5   # pF
+export EFP_DECAP_CAP_8 = 33.77         # fF
+export EFP_DECAP_CAP_4 = 17.07         # fF
 
 # FILLER CELLS
 # Plain fill takes the sites that decap leaves.
