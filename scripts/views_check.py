@@ -177,8 +177,8 @@ def main():
         stray = [name for name in listed if name not in wireless and name.replace("\\", "") not in wireless]
         partial = next((int(match.group(1)) for match in found if match.group(2)), None)
         item(len(found) == 2 and not stray and partial == 0, f"{corner} parasitics",
-             f"{len(listed)} drivers without parasitics, all of them ports, pad pins by their bond pads or "
-             f"dummy loads without a net; {partial} partly annotated" if len(found) == 2 and not stray and partial == 0
+             f"{len(listed)} drivers without parasitics, all of them ports, pad pins by their bond pads, "
+             f"dummy loads without a net or drivers of a net without load; {partial} partly annotated" if len(found) == 2 and not stray and partial == 0
              else (f"{len(stray)} nets without parasitics, such as {stray[0]}" if stray else "no annotation report"))
         for line in lines:
             match = re.match(r"^PORT (\S+) (max|min) ([-0-9.]+) (\S+)$", line)

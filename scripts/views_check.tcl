@@ -84,8 +84,9 @@ if { $part == "parasitics" } {
   read_spef $views_dir/efp_chip_$corner.spef
   report_parasitic_annotation -report_unannotated
 
-  # A pad meets its bond pad and port by abutment, so those nets have no wire, and the clock
-  # tree's dummy loads drive no net. Only these may go without parasitics.
+  # A pad meets its bond pad and port by abutment, so those nets have no wire, the clock
+  # tree's dummy loads drive no net, and the unused tie of each revision ID pair drives a net
+  # with no load and no port, which has no wire either. Only these may go without parasitics.
   foreach port [get_ports *] {
     puts "WIRELESS [get_full_name $port]"
   }
@@ -93,7 +94,11 @@ if { $part == "parasitics" } {
     puts "WIRELESS [get_full_name $pin]"
   }
   foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
-    if { [lsearch -exact {"" NULL} [get_nets -quiet -of_objects $pin]] >= 0 } {
+    set net [get_nets -quiet -of_objects $pin]
+    if { [lsearch -exact {"" NULL} $net] >= 0 } {
+      puts "WIRELESS [get_full_name $pin]"
+    } elseif { [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+               && [llength [get_ports -quiet -of_objects $net]] == 0 } {
       puts "WIRELESS [get_full_name $pin]"
     }
   }
