@@ -34,7 +34,7 @@ FLOORPLAN_INPUTS = $(STAMP_DIR)/synth.done $(SDC_FILE) $(DESIGN_CONFIG) $(PADMAP
   check_grid.tcl)
 PLACE_INPUTS = $(STAMP_DIR)/floorplan.done $(DESIGN_CONFIG) $(SDC_FILE) \
   $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl boundary_place.tcl check_place.tcl fixed_cells.tcl \
-  spare_place.tcl id_place.tcl global_place_post.tcl)
+  spare_place.tcl decap_floor.tcl id_place.tcl global_place_post.tcl boundary_taps.tcl)
 CTS_INPUTS = $(STAMP_DIR)/place.done $(DESIGN_CONFIG) $(CURDIR)/flow/cts.mk $(SDC_FILE) \
   $(addprefix $(FLOW_SCRIPTS)/,cts_repair.tcl scan_input_taps.tcl spare_clock.tcl)
 GRT_INPUTS = $(STAMP_DIR)/cts.done $(DESIGN_CONFIG) $(CURDIR)/flow/route.mk \

@@ -72,11 +72,11 @@ export MAX_ROUTING_LAYER = TopMetal2
 # Global placement is not timing driven. Until the chains are stitched every
 # scan input loops back to its own flop, and the timing-driven passes would
 # weight those placeholder nets like real ones.
-# The target density sets how much room the densest logic leaves for decap.
-# At 0.55 the accumulators and collars above the south macro row filled 72%
-# of a 100 um window after repair, which left 4.62 pF of decap there against
-# the specification's 5 pF.
-export PLACE_DENSITY = 0.50
+# The placer counts the decap floor below as taken, so that the logic fills
+# at most this share of the other sites of a bin. With the floor's quarter of
+# the channel, 0.60 gives the logic about the room per area that 0.55 gave
+# without it.
+export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
@@ -86,6 +86,18 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_place.tcl
 # The cells are fixed beside their pads before global placement, so that the
 # placer pulls the logic that drives the output pads toward them.
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/fixed_cells.tcl
+
+# DECAP FLOOR
+# At a density of 0.55 and with decap only in the sites that routing left
+# free, the accumulators and collars above the south macro row filled 72% of
+# a 100 um window after repair, which left 4.62 pF of decap there against the
+# specification's 5 pF; a density of 0.50 freed only 2% of that window at
+# placement. A block of two decap_8 every 64 sites (30.72 um) of each channel
+# row takes a quarter of its sites before global placement: 3 or 4 blocks in
+# each of a window's 26 rows, at least 5.27 pF at the slow corner. The gap of
+# 23 um between blocks holds the widest flop (19.2 um).
+export EFP_DECAP_FLOOR_CELLS = 2
+export EFP_DECAP_FLOOR_PITCH = 64   # sites
 
 # SPARE CELLS
 # Groups of spare gates and flops are fixed with the boundary cells, on a grid

@@ -39,6 +39,9 @@ export EFP_ECO_DISPLACEMENT = 1000 500   # um, x and y
 # buffer, so that pin gets a diode here, where the ECO clears decap under it.
 # The lower placement density of the next build renamed the repair buffers,
 # so that pin left the list.
+# Beside the listed pins, every net that OpenROAD's check puts within this
+# share of the limit gets a diode (eco.tcl, NEAR THE LIMIT).
+export EFP_ECO_ANTENNA_MARGIN = 5   # percent
 export EFP_ECO_DIODE_PINS = u_core.g_bank[8].u_sram.u_macro/A_ADDR[9] \
   u_core.g_bank[8].u_sram.u_macro/A_ADDR[5] \
   u_core.g_bank[8].u_sram.u_macro/A_BIST_ADDR[5] \

@@ -1,3 +1,5 @@
+source $::env(FLOW_SCRIPTS)/boundary_taps.tcl
+
 # SUPPLY PINS
 # Buffers from repair_design join the supplies here by the stored rules. A pin
 # that no rule covers is then an error.

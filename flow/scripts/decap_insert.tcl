@@ -14,7 +14,7 @@
 # sets its decap.
 # ORFS sources this hook inside a procedure: the procedures below share these.
 global block large small taken reserve_pitch reserve_sites channel_low channel_high strip_high decap_cap \
-  count_large count_small reserved channel_left channel_right window_side window_columns window_rows
+  count_large count_small reserved channel_left channel_right window_side window_columns window_rows existing
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -76,13 +76,28 @@ foreach inst [$block getInsts] {
   }
 }
 
+# DECAP ALREADY PLACED
+# The floor placed before global placement counts in each window's sum.
+set existing [dict create]
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if { [dict exists $decap_cap $name] } {
+    set box [$inst getBBox]
+    set window [decap_window [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    if { $window ne {} } {
+      set sum [expr { [dict exists $existing $window] ? [dict get $existing $window] : 0.0 }]
+      dict set existing $window [expr { $sum + [dict get $decap_cap $name] }]
+    }
+  }
+}
+
 # INSERTION
 # One pass packs each row; with place 0 it only sums each window's decap.
 # A gap is kept only where its window is not in the list of tight windows.
 proc decap_pass { place tight } {
   global block large small taken reserve_pitch reserve_sites channel_low channel_high strip_high decap_cap \
-    count_large count_small reserved
-  set sums [dict create]
+    count_large count_small reserved existing
+  set sums $existing
   set count_large 0
   set count_small 0
   set reserved 0

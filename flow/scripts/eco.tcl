@@ -213,6 +213,7 @@ set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set diodes {}
 # A listed instance may end in a wildcard, and must match exactly one cell.
+set diode_iterms {}
 foreach pin_name $diode_pins {
   set pattern [string map {"[" "\\[" "]" "\\]"} [file dirname $pin_name]]
   set matches {}
@@ -229,6 +230,58 @@ foreach pin_name $diode_pins {
   if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
     utl::error FLW 986 "Antenna diode pin $pin_name matches [llength $matches] cells, or is on no net."
   }
+  lappend diode_iterms [list $iterm $pin_name]
+}
+
+# NEAR THE LIMIT
+# The kit's deck with a diode counted only on the layers that join it (make
+# antenna-strict) read 200.3 on a Metal4 gate of release 2.1's first build,
+# where OpenROAD's check read 199.67 and passed. Every input pin that
+# OpenROAD's check puts within the margin of a limit on the routed database
+# gets a diode too.
+set near_limit {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" } {
+    continue
+  }
+  utl::redirectStringBegin
+  check_antennas -verbose -net [$net getName]
+  set lines [split [utl::redirectStringEnd] "\n"]
+  set pin {}
+  set ratio {}
+  foreach line $lines {
+    if { [regexp {^\s*Pin:\s+(\S+)} $line -> pin] || [regexp {^\s*Layer:\s+(\S+)} $line -> layer] } {
+      continue
+    }
+    if { [regexp {Required ratio:\s+([0-9.]+)} $line -> required] } {
+      if { $ratio eq {} || $pin eq {} } {
+        utl::error FLW 978 "Antenna report of [$net getName] has a limit without a ratio or pin: $line"
+      }
+      if { $required > 0 && $ratio >= (1 - $::env(EFP_ECO_ANTENNA_MARGIN) / 100.0) * $required
+           && ![dict exists $near_limit $pin] } {
+        dict set near_limit $pin [format "%s %s %.2f of %.2f" [$net getName] $layer $ratio $required]
+      }
+      continue
+    }
+    regexp {ratio:\s+([0-9.]+)\s*$} $line -> ratio
+  }
+}
+dict for {pin reading} $near_limit {
+  set iterm [$block findITerm $pin]
+  if { $iterm eq "NULL" } {
+    utl::error FLW 977 "Antenna report names pin $pin, which is not in the database."
+  }
+  if { [lsearch -exact [lmap entry $diode_iterms { lindex $entry 0 }] $iterm] < 0 } {
+    lappend diode_iterms [list $iterm $pin]
+    lappend diode_pins $pin
+    puts "Near the antenna limit: $pin on $reading"
+  }
+}
+puts "Input pins within $::env(EFP_ECO_ANTENNA_MARGIN)% of an antenna limit: [dict size $near_limit]"
+
+foreach entry $diode_iterms {
+  lassign $entry iterm pin_name
+  set inst [$iterm getInst]
   set net [$iterm getNet]
   set pin_box [$iterm getBBox]
   set cell_box [$inst getBBox]
@@ -459,6 +512,7 @@ write_report $after [list \
   "Cells inserted $inserted, resized $resized, moved $moved, removed $removed" \
   "Antenna diodes [llength $diodes] at [expr { [llength $diode_pins] > 0 ? [join $diode_pins {, }] : {no pin} }]" \
   "Nets rerouted [llength $changed_nets], antenna rounds $antenna_rounds, antenna nets $antenna_nets" \
+  "Input pins within $::env(EFP_ECO_ANTENNA_MARGIN)% of an antenna limit before the ECO [dict size $near_limit]" \
   "Routing violations $route_violations_before before, $route_violations after" \
   "Decap cells $decap_before before, $decap_after after, removed by name: [expr { [llength $decap_removed] > 0 ? [join $decap_removed {, }] : {none} }]" \
   "Worse after the ECO: [expr { [llength $worse] > 0 ? [join $worse {, }] : {none} }]" \
