@@ -39,9 +39,15 @@ export EFP_ECO_DISPLACEMENT = 1000 500   # um, x and y
 # buffer, so that pin gets a diode here, where the ECO clears decap under it.
 # The lower placement density of the next build renamed the repair buffers,
 # so that pin left the list.
-# Beside the listed pins, every net that OpenROAD's check puts within this
-# share of the limit gets a diode (eco.tcl, NEAR THE LIMIT).
-export EFP_ECO_ANTENNA_MARGIN = 5   # percent
+# Beside the listed pins, every input pin that OpenROAD's check puts within
+# this share of the limit gets a diode (eco.tcl, NEAR THE LIMIT). The strict
+# deck read 200.3 where OpenROAD read 199.67, about 0.3% apart. At 5% the
+# second build of release 2.1 put diodes on 16 pins, and one of their nets
+# (net8733, 196.36 on Metal3 before the ECO) came out of its new route at
+# 219 on Metal2 and kept that through three rounds of the router's diodes,
+# which stopped the ECO. At 1% only the pins that the strict deck could read
+# over the limit get a diode, and their nets alone are routed again.
+export EFP_ECO_ANTENNA_MARGIN = 1   # percent
 export EFP_ECO_DIODE_PINS = u_core.g_bank[8].u_sram.u_macro/A_ADDR[9] \
   u_core.g_bank[8].u_sram.u_macro/A_ADDR[5] \
   u_core.g_bank[8].u_sram.u_macro/A_BIST_ADDR[5] \
