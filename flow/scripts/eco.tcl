@@ -419,9 +419,63 @@ proc route_design { } {
 }
 
 route_design
+# The router's diodes need a free site beside the gate, and the decap leaves
+# none there: on the second build of release 2.1 the legalizer moved the one
+# diode of net8733 280 um away, and the gate kept its violation through three
+# rounds. Before each round, the decap cells within a few um of each
+# violating gate, in its row and the rows above and below, are removed by
+# name and counted with the others.
+proc clear_decap_at_violations { report } {
+  set handle [open $report]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set pins {}
+  set pin {}
+  foreach line $lines {
+    if { [regexp {^\s*Pin:\s+(\S+)} $line -> pin] } {
+      continue
+    }
+    if { [string match *VIOLATED* $line] } {
+      if { $pin eq {} } {
+        utl::error FLW 973 "Antenna report $report has a violation before any pin: $line"
+      }
+      if { $pin ni $pins } {
+        lappend pins $pin
+      }
+    }
+  }
+  set reach [expr { round($::env(EFP_ECO_DIODE_ROOM) * [$::block getDbUnitsPerMicron]) }]
+  foreach pin $pins {
+    set iterm [$::block findITerm $pin]
+    if { $iterm eq "NULL" } {
+      utl::error FLW 972 "Antenna report $report names pin $pin, which is not in the database."
+    }
+    set cell [[$iterm getInst] getBBox]
+    set pin_box [$iterm getBBox]
+    set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+    set height [expr { [$cell yMax] - [$cell yMin] }]
+    set cleared 0
+    foreach inst [$::block getInsts] {
+      if { ![string match sg13g2_decap* [[$inst getMaster] getName]] } {
+        continue
+      }
+      set box [$inst getBBox]
+      if { [$box yMin] >= [$cell yMin] - $height && [$box yMax] <= [$cell yMax] + $height
+           && [$box xMax] > $x - $reach && [$box xMin] < $x + $reach } {
+        lappend ::decap_removed [$inst getName]
+        odb::dbInst_destroy $inst
+        incr cleared
+      }
+    }
+    puts "Antenna round: $cleared decap cells cleared beside $pin"
+  }
+}
+
 set antenna_rounds 0
 if { !$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] } {
-  while { [check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+  while { [check_antennas -report_file $reports/5_eco_antennas_round.log] &&
+          $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+    clear_decap_at_violations $reports/5_eco_antennas_round.log
     repair_antennas
     route_design
     incr antenna_rounds
