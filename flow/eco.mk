@@ -48,9 +48,10 @@ export EFP_ECO_DISPLACEMENT = 1000 500   # um, x and y
 # which stopped the ECO. At 1% only the pins that the strict deck could read
 # over the limit get a diode, and their nets alone are routed again.
 export EFP_ECO_ANTENNA_MARGIN = 1   # percent
-# Before each round of the router's diodes, the decap within this distance
-# of a violating gate, in its row and the rows beside it, makes room for the
-# diode (eco.tcl, clear_decap_at_violations).
+# The decap within this distance of each new or resized cell, and before
+# each round of the router's diodes of each violating gate, in its row and
+# the rows beside it, makes room for the legalizer (eco.tcl, ROOM IN THE
+# DECAP and clear_decap_at_violations).
 export EFP_ECO_DIODE_ROOM = 4   # um
 export EFP_ECO_DIODE_PINS = u_core.g_bank[8].u_sram.u_macro/A_ADDR[9] \
   u_core.g_bank[8].u_sram.u_macro/A_ADDR[5] \

@@ -302,8 +302,11 @@ foreach entry $diode_iterms {
 
 # ROOM IN THE DECAP
 # Decap cells are LOCKED, so the legalizer cannot move them. Those under a new
-# or resized cell, where repair or the diode list put it, are removed by name
-# and counted, and the legalizer uses their sites.
+# or resized cell, where repair or the diode list put it, or within a few um
+# of it in its row and the rows beside it, are removed by name and counted,
+# and the legalizer uses their sites. With the decap floor, the channel keeps
+# few free gaps, and a buffer of the third build's ECO dropped on a logic cell
+# found no free site within the legalizer's window.
 set decap_rows [dict create]
 set decap_before 0
 foreach inst [$block getInsts] {
@@ -313,6 +316,7 @@ foreach inst [$block getInsts] {
   }
 }
 set decap_removed {}
+set decap_room [expr { round($::env(EFP_ECO_DIODE_ROOM) * [$block getDbUnitsPerMicron]) }]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -321,22 +325,26 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  if { ![dict exists $decap_rows [$box yMin]] } {
-    continue
-  }
-  set kept {}
-  foreach decap [dict get $decap_rows [$box yMin]] {
-    set decap_box [$decap getBBox]
-    if { [$decap_box xMin] < [$box xMax] && [$box xMin] < [$decap_box xMax] } {
-      lappend decap_removed [$decap getName]
-      odb::dbInst_destroy $decap
-    } else {
-      lappend kept $decap
+  set low [expr { [$box xMin] - $decap_room }]
+  set high [expr { [$box xMax] + $decap_room }]
+  foreach row_y [list [expr { [$box yMin] - $row_height }] [$box yMin] [expr { [$box yMin] + $row_height }]] {
+    if { ![dict exists $decap_rows $row_y] } {
+      continue
     }
+    set kept {}
+    foreach decap [dict get $decap_rows $row_y] {
+      set decap_box [$decap getBBox]
+      if { [$decap_box xMin] < $high && $low < [$decap_box xMax] } {
+        lappend decap_removed [$decap getName]
+        odb::dbInst_destroy $decap
+      } else {
+        lappend kept $decap
+      }
+    }
+    dict set decap_rows $row_y $kept
   }
-  dict set decap_rows [$box yMin] $kept
 }
-puts "Removed [llength $decap_removed] decap cells under new or resized cells"
+puts "Removed [llength $decap_removed] decap cells under or beside new or resized cells"
 
 # LEGALIZATION
 # Cells that repair left alone are locked, so that only new and resized
