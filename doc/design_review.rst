@@ -415,11 +415,11 @@ signoff`` with ``make checks`` on the same build (run record *Release 2.1*).
        replaces only the plain fill, and removes by name and counts the decap
        cells under a cell that it inserts or resizes. The decap figures are
        measured on the final database.
-     - ECO report on release 2.1: 100,164 decap cells before the stage and
-       100,158 after, six removed by name under its own cells; the spare
-       check (``scripts/check_spares.py --final``) counts 94,001
-       ``decap_8`` and 6,157 ``decap_4`` on the final database, every one
-       LOCKED. Pass.
+     - ECO report on release 2.1: 99,962 decap cells before the stage and
+       99,845 after, 117 removed by name under or beside its own cells and
+       beside the gates of its one antenna round; the spare check
+       (``scripts/check_spares.py --final``) counts 94,228 ``decap_8`` and
+       5,617 ``decap_4`` on the final database, every one LOCKED. Pass.
    * - E2
      - A spare ``sdfrbp_1`` with its clock tied low stops the scan stitcher
        (FLW 964, a clock that reaches no root) at global placement, leaves
@@ -450,7 +450,7 @@ signoff`` with ``make checks`` on the same build (run record *Release 2.1*).
        channel and strip lines leave beyond reach is covered as well, since
        repair puts buffers in the row ends.
      - spare check on release 2.1's final database: 130 groups, every one of
-       30,672 cells within 144.3 um of a group. A group moved 400 um fails
+       30,768 cells within 142.4 um of a group. A group moved 400 um fails
        it (120 cells beyond 150 um), and so does a removed group (the group
        count and 120 cells beyond), on the placed and on the final database.
    * - E4
@@ -459,16 +459,18 @@ signoff`` with ``make checks`` on the same build (run record *Release 2.1*).
        plan's own target fails.
      - medium
      - The target is every free site of the channel, of the row-end rows at
-       its mouths and of the south strip, with a minimum for every
+       its mouths and of the south strip, with a minimum of 5 pF for every
        100 um window of the channel, and the droop is stated at the total
        reached. The kit's models give 33.8 fF a ``decap_8`` at the slow
-       corner, not 48.
+       corner, not 48. A floor of decap, a quarter of the channel's sites,
+       is placed before global placement, so that the densest logic cannot
+       take a window's last sites.
      - spare check on release 2.1's final database: 3.28 nF of decap at the
        slow corner (89 mV of droop for one cycle's charge, in the
-       specification), and a mean of 15.95 pF per 100 um window of the
-       channel. The smallest window holds 4.62 pF against the stated
-       minimum of 5 pF, so this item FAILS (``make checks``); the
-       capacitance per cell comes from ``scripts/decap_capacitance.py``.
+       specification), a mean of 15.94 pF per 100 um window of the channel
+       and 7.36 pF in the smallest, against the minimum of 5 pF (the first
+       build, without the floor, held 4.62 pF there). Pass. The capacitance
+       per cell comes from ``scripts/decap_capacitance.py``.
    * - E5
      - Plain fill kept beside the spares for a later fix cannot serve a
        metal-only fix, which the frozen base-layers check holds to the same
@@ -480,6 +482,6 @@ signoff`` with ``make checks`` on the same build (run record *Release 2.1*).
        insert cells (one gap of four sites for every 50 um of decap) and in
        runs too short for a ``decap_4``. A ``dlygate4sd3_1`` joins each
        group's mix.
-     - spare check on release 2.1's final database: plain fill is 5.81% of
+     - spare check on release 2.1's final database: plain fill is 5.68% of
        the cell-free sites of the band and strip (limit 8%), and every group
        holds the 20 cells of the mix, the delay cell among them. Pass.

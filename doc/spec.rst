@@ -609,36 +609,55 @@ IDCODE's version field and the REVISION register read them (see
 Decoupling capacitance
 ----------------------
 
-Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill the free sites
-of the channel, of the row-end rows at its mouths and of the south strip. They
-are inserted before detailed routing, since as fill after routing they broke
-M1.b, and they are LOCKED when inserted, since the kit's LEF makes them CORE
-SPACER and the ECO stage removes every unlocked spacer. One gap of four sites
-is kept free for every 50 um of decap along a row, for the diodes of the
-router's antenna repair and the cells of the ECO stage, and takes plain fill
-after routing, together with the runs too short for a ``decap_4``. The ECO
-stage removes, by name, the decap cells under a cell that it inserts or
-resizes, and its report counts them. The row ends above and below the
-channel band hold plain fill, since they carry almost no logic.
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) go in twice, and are
+LOCKED when placed, since the kit's LEF makes them CORE SPACER and the ECO
+stage removes every unlocked spacer.
+
+* Before global placement, a floor: two abutting ``decap_8`` every 64 sites
+  (30.72 um) along each row of the channel between the macros' outer halos,
+  staggered by half that pitch from row to row (``decap_floor_<n>``). A
+  block that would overlap a spare or boundary cell moves along its row within
+  its pitch, or is left out. The floor takes a quarter of the channel's sites,
+  3 or 4 blocks in each of a window's 26 rows, so that every 100 um window
+  holds at least about 5.1 pF whatever the logic's density there. The placer
+  counts the floor as taken (target density 0.60 over the rest). Without the
+  floor, release 2.1's first build left only 4.62 pF in the window above the
+  south macro row at x = 1925 to 2025 um, where the accumulators and collars
+  are densest; a lower target density alone (0.50) freed 2% of that window
+  at placement, where 5% was needed.
+* Before detailed routing, every free site of the channel band over the
+  core's full width and of the south strip, since as fill after routing they
+  broke M1.b. One gap of four sites is kept free after every 50 um of
+  unbroken decap along a row, for the diodes of the router's antenna repair
+  and the cells of the ECO stage, except in a channel window that would then
+  hold less than 5.5 pF (the minimum below and 10% for the ECO stage). The
+  gaps take plain fill after routing, together with the runs too short for
+  a ``decap_4``. The row ends above and below the channel band hold plain
+  fill, since they carry almost no logic.
+
+The ECO stage removes, by name, the decap cells under or within 4 um of a
+cell that it inserts or resizes, in its row and the rows beside it, and
+before each round of the router's antenna diodes those within 4 um of each
+gate over the ratio, so that the legalizer finds a site near; its report
+counts them (117 on release 2.1, 58 of them from the floor).
 
 The capacitance of each cell comes from the kit's device models:
 
 .. include:: decap_capacitance.rst
 
-On the final database of release 2.1 the decap is 94,001 ``decap_8``
-and 6,157 ``decap_4`` cells, 3.28 nF at the slow corner (33.77 and 17.07 fF a cell). The
+On the final database of release 2.1 the decap is 94,228 ``decap_8``
+(22,056 of them in the floor) and 5,617 ``decap_4`` cells, 3.28 nF at the
+slow corner (33.77 and 17.07 fF a cell). The
 logic outside the macros switches about 294 pF a cycle (release 2.0's 114.41
 less 79.13 mW of the macros, at 1.08 V and 103 MHz). If the decap alone
 supplied one cycle's charge, the supply would droop by
-294 pF x 1.08 V / (294 pF + 3,280 pF) = 89 mV (8.2% of 1.08 V).
+294 pF x 1.08 V / (294 pF + 3,278 pF) = 89 mV (8.2% of 1.08 V).
 The figure is pessimistic, since the pads and the grid deliver part of the
 charge within the cycle and the logic that does not switch adds capacitance
 of its own. No 100 um by 100 um window of the channel may hold less than
-5 pF of decap. On the release 2.1 database the mean window holds
-15.95 pF, but the smallest holds 4.62 pF (the 100 um above the south macro
-row at x = 1925 to 2025 um, where the accumulators and collars are densest),
-so this minimum is not met there, and plain fill may be at most 8% of the cell-free
-sites of the band and strip (5.81%). The decap's leakage
+5 pF of decap; on the release 2.1 database the smallest holds 7.36 pF
+(the 100 um above the south macro row at x = 1925 to 2025 um, where the accumulators and collars are densest, which held 4.62 pF on the first build) and the mean 15.94 pF. Plain fill may be at most 8% of the
+cell-free sites of the band and strip (5.68%). The decap's leakage
 (about 0.67 nA a ``decap_8`` at the typical corner) is in the power figure and
 in the delta-IDDQ region table. The own placement check
 (``scripts/check_spares.py``, part of ``make checks``) measures these figures

@@ -18,9 +18,10 @@ instructions and registers are specified in
   scan-out pad, its flops in shift order and the place of its lockup latch,
 - ``iddq_regions.csv``, the region table of the delta-IDDQ program.
 
-The chain and region figures below are those of release 2.1 (``make views``
-on its clean build, *Release 2.1* run record), and the simulation results are
-from release 2.1's ``make checks``.
+The chain and region figures below are those of the second build of release
+2.1 (``make views`` on its clean build at commit a78b5b1, *Release 2.1, second
+build: decap floor and near-limit antenna diodes* run record), and the
+simulation results are from release 2.1's ``make checks``.
 
 
 Scan
@@ -70,22 +71,22 @@ in the first cycle sits in the last flop after a full load.
      - ``adc_data[0]``
      - ``spec_data[0]``
      - 553
-     - after flop 548 (``clk_core`` to ``clk_adc``)
+     - after flop 509 (``clk_core`` to ``clk_adc``)
    * - 1
      - ``adc_data[1]``
      - ``spec_data[1]``
      - 553
-     - after flop 397 (``clk_core`` to ``clk_adc``)
+     - after flop 180 (``clk_adc`` to ``clk_core``)
    * - 2
      - ``adc_data[2]``
      - ``spec_data[2]``
      - 553
-     - after flop 433 (``clk_core`` to ``clk_adc``)
+     - after flop 479 (``clk_core`` to ``clk_adc``)
    * - 3
      - ``adc_data[3]``
      - ``spec_data[3]``
      - 553
-     - after flop 457 (``clk_core`` to ``clk_adc``)
+     - after flop 474 (``clk_core`` to ``clk_adc``)
    * - 4
      - ``adc_data[4]``
      - ``spec_data[4]``
@@ -100,15 +101,15 @@ in the first cycle sits in the last flop after a full load.
      - ``adc_data[6]``
      - ``spec_data[6]``
      - 553
-     - after flop 537 (``clk_core`` to ``clk_spec``)
+     - after flop 16 (``clk_spec`` to ``clk_core``)
    * - 7
      - ``adc_data[7]``
      - ``spec_data[7]``
      - 553
-     - after flop 19 (``clk_spec`` to ``clk_core``)
+     - after flop 534 (``clk_core`` to ``clk_spec``)
 
 A lockup latch adds no shift cycle, so a full load takes 553 cycles, the
-length of every chain. Flop 268 of chain 3 is the ACQ_RESET register, whose
+length of every chain. Flop 249 of chain 3 is the ACQ_RESET register, whose
 output reaches asynchronous clears. ACQ_RESET is blocked in test mode, and the
 scan shift simulation on the final netlist showed that this flop carries both
 values during a shift without disturbing the chains.
@@ -166,52 +167,52 @@ estimates. The pads have no leakage in their Liberty and are left out.
      - Slow, 1.08 V, 125 C (nA)
    * - 0
      - 553
-     - 362.88 362.88 1713.08 1568.70
+     - 362.88 362.88 1586.87 1568.70
      - 2
-     - 25,121
-     - 18,729
+     - 22,776
+     - 17,849
    * - 1
      - 553
-     - 1713.08 362.88 2022.04 1568.70
+     - 1586.87 362.88 1946.84 1568.70
      - 0
-     - 3,361
-     - 5,119
+     - 4,263
+     - 5,526
    * - 2
      - 553
-     - 2022.04 362.88 2344.11 1568.70
+     - 1946.84 362.88 2292.05 1568.70
      - 2
-     - 4,497
-     - 12,373
+     - 4,962
+     - 12,540
    * - 3
      - 553
-     - 2344.11 362.88 2696.57 1568.70
+     - 2292.05 362.88 2684.59 1568.70
      - 0
-     - 3,838
-     - 5,704
+     - 4,594
+     - 6,061
    * - 4
      - 553
-     - 2696.57 362.88 3011.95 1568.70
+     - 2684.59 362.88 3042.78 1568.70
      - 2
-     - 4,499
-     - 12,048
+     - 5,263
+     - 12,416
    * - 5
      - 553
-     - 3011.95 362.88 3427.98 1568.70
+     - 3042.78 362.88 3462.18 1568.70
      - 0
-     - 5,006
-     - 6,170
+     - 5,077
+     - 6,130
    * - 6
      - 553
-     - 3427.98 362.88 3766.29 1568.70
+     - 3462.18 362.88 3822.27 1568.70
      - 2
-     - 4,812
-     - 12,517
+     - 5,237
+     - 12,758
    * - 7
      - 553
-     - 3766.29 362.88 5175.84 1568.70
+     - 3822.27 362.88 5175.84 1568.70
      - 2
-     - 26,063
-     - 19,458
+     - 25,058
+     - 19,135
    * - none
      - TAP (61), boundary-scan register (69), spares (260)
      - outside every region
@@ -221,9 +222,9 @@ estimates. The pads have no leakage in their Liberty and are left out.
 
 From release 2.1 each rectangle also holds decap cells and spare groups,
 whose leakage is part of its figure. The decap dominates: at the typical
-corner it is 22,980 nA of region 0's 25,121 nA and 23,824 nA of region 7's
-26,063 nA, and about 2,500 to 4,000 nA in the others, while the spares add 19
-to 175 nA (``iddq_regions.csv`` gives both for each region). The decap draws
+corner it is 20,682 nA of region 0's 22,776 nA and 22,828 nA of region 7's
+25,058 nA, and about 3,000 to 4,100 nA in the others, while the spares add 19
+to 160 nA (``iddq_regions.csv`` gives both for each region). The decap draws
 gate-tunnelling current that does not depend on the pattern, so it drops out
 of each difference, but it adds its noise to every reading and raises the
 floor under which a defect can be seen.

@@ -189,25 +189,13 @@ The macro clock pins lead the registers, as R13 asks: at the slow corner they re
 
 ## Open items
 
-- `make views` fails its read-back on release 2.1: the four open outputs of the ID cells'
-  unused tie cells carry no wire, so the parasitics items report 4 nets without parasitics at
-  each corner. The check needs to exempt a net with no load; the views themselves were written.
-- The strict antenna deck fails on release 2.1: two gate shapes at (1483.7, 1127.0) and
-  (1483.7, 1128.6) um reach a cumulative ratio of 200.3 on Metal4 against 200
-  (`make antenna-strict`). They lie inside the `sg13g2_o21ai_1` `_22208_`; which of its three
-  inputs (nets `_05731_`, `net6314`, `net7588`) they belong to was not traced. OpenROAD's check and the
-  sign-off's antenna check pass. The fix is a diode beside the gate in the ECO stage's list
-  and a new build.
-- The decap's window minimum is missed, so `make checks` fails on release 2.1. The
-  specification asks for at least 5 pF of decap in every 100 um by 100 um window of the
-  channel, a figure set before the release build. The smallest window holds 4.62 pF
-  (x = 1925 to 2025 um, the first 100 um above the south macro row, where accumulators and
-  collars are densest); the mean is 15.95 pF. The check stays at 5 pF. Meeting it needs room
-  for decap in the densest logic, which means a new placement.
-- The decap fills every free site of the channel band and south strip, with a fixed gap of four
-  sites every 50 um for the release's own diodes and ECO cells, rather than in proportion to
-  the local current from a grid analysis; the grid analysis before insertion was not run. The
-  row ends above and below the channel band keep plain fill.
+- The decap fills every free site of the channel band and south strip on top of a uniform
+  floor, rather than in proportion to the local current from a grid analysis; the grid analysis
+  before insertion was not run. The row ends above and below the channel band keep plain fill.
+- The ECO stage reads the antenna ratios for its near-limit diodes after its own timing repair,
+  so a net that the repair changed is read on its old wires: on release 2.1 one such pin
+  (`u_readout.running_q[2][22]`, 353.81 on stale Metal5) got a diode that its new route may not
+  need. The stage's log prints the margin with the padding of its make variable ("1   %").
 - Timing margins fell with the late-fix base. Hold is +0.014 ns at the slow corner (func and
   mbist, `adc_data[3]` into the ADC's falling-edge capture) and +0.030 ns at the fast corner,
   against +0.046 ns on release 2.0, and the worst setup item is +0.452 ns (`push_trig`,
@@ -216,11 +204,13 @@ The macro clock pins lead the registers, as R13 asks: at the slow corner they re
   bound, which is tighter than the sign-off's modes and cost the ADC inputs their hold delay
   cells. The flow's SDC was not changed for this release. Shift mode's `spec_clk` pin, the
   worst item on release 2.0 (+0.073 ns), has +0.481 ns.
-- Routing takes about three times as long as on release 2.0 (54 min for the detailed route
-  with its three antenna rounds, each about 10 min where release 2.0's took about 3), and the
-  router could place no diode beside `fanout6553/A`, since the decap left no site there; the
-  ECO stage's diode list carries that pin by name (`flow/eco.mk`). A change that moves the
-  routing needs the list checked again.
+- The flow is slower than on release 2.0: on release 2.1 global route takes 17 min, detailed
+  route 46 min and the ECO stage 25 min, where release 2.0's whole `make final` took 48 min.
+  The decap floor leaves the channel few
+  free gaps, so the ECO stage clears decap beside each cell that it inserts or resizes and
+  beside each gate that still breaks the antenna ratio before a round of the router's diodes
+  (117 decap cells on release 2.1); without that, the legalizer put a diode 270 to 320 um
+  from its gate, and a repair buffer found no site at all (`runs/release_2_1_second_build.rst`).
 - Spare groups: 130 where the plan expected about 60, since the row ends are covered site by
   site. The sign-off's structure check flags none of the spares, so none is listed under
   `[[allow]]`: an entry naming `spare_*` failed as matching no finding on a trial.
