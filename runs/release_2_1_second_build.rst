@@ -133,3 +133,75 @@ The five pins within 1% of the limit by OpenROAD's reading were
 before the reading (353.81 on its old wires). The slew and board figures are
 the flow's own SDC, whose output loads are harsher than the sign-off's pad
 tables; the sign-off's electrical check is below.
+
+Sign-off
+--------
+
+``make signoff`` (``signoff run signoff/efp_chip.toml --record -j 8``) on the
+clean checkout of a78b5b1 ended::
+
+    OPEN  electrical   25 of 37 items passed, 480 s
+    PASS  slack        84 of 84 items passed, 480 s
+    PASS  lvs          25 of 25 items passed, 1253 s
+    PASS  drc          3 of 3 items passed, 4914 s
+    SIGNOFF OPEN efp_chip (not signed off): 27 passed; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Setup +0.492 ns (func and mbist, slow), +0.594 ns in shift and +0.603 ns in
+bscan; hold +0.038 ns (fast, every mode) and +0.094 ns at the slow corner.
+Against the first build: setup +0.452 and hold +0.014 ns. Power 119.31 mW,
+79.13 mW in the macros; static drop 6.66 mV (0.62%). The record holds the
+figures of this run (commit e8a66cb).
+
+The electrical check is open on the 21 bond-pad pins of the ``tool:`` row
+alone. A copy of the configuration that lists the ``IO_BOND_*/pad`` pins
+under ``[[timing.macro_pin]]``, run with ``--only electrical`` on this build,
+was refused as before::
+
+    error run: [[timing.macro_pin]] IO_BOND_g_pad_spec_data[0].u_pad/pad matches no macro or pad pin (INSTANCE/PIN)
+
+Own checks
+----------
+
+``make checks`` passed on the same build, its bad inputs failing as they must.
+From the spare check::
+
+    PASS  coverage: 30768 cells, worst 142.4 um (wire9159 from group 90), 0 beyond 150 um
+    PASS  decap count: 94228 sg13g2_decap_8, 5617 sg13g2_decap_4, 3278.0 pF at 33.77 and 17.07 fF
+    PASS  decap windows: 36 x 3 windows of 100 um over the channel 3689.2 x 354.4 um (edge remainders merged), min 7.36 pF at column 10 row 0, mean 15.94 pF, limit 5.0 pF
+    PASS  plain fill share: 5.68% of the band and strip spacer area is plain fill (74,565 of 1,312,102 um2), limit 8.0%
+
+``make antenna-strict`` failed::
+
+    GATE (4235.42, 1230.43) Ant.b_Metal3 ratio 225.3 limit 200.0
+    GATE (4276.22, 1192.665) Ant.b_Metal3 ratio 211.3 limit 200.0
+    GATE (4576.27, 1194.69) Ant.b_Metal3 ratio 206.0 limit 200.0
+    GATE (2786.93, 1196.83) Ant.b_Metal3 ratio 205.8 limit 200.0
+    STRICT ANTENNA FAIL: 8 gate shapes flagged, worst cumulative ratio 225.3
+
+(one line of each gate's pair shown). All four gates lie inside macros, 9 to
+47 um above their pin edge, where the deck counts the macro's own wiring from
+pin to gate, as on releases 1.2 and 2.0. The input pins nearest in x are, in
+bank 8, ``B_ADDR[2]`` (0.17 um away, ``B_BIST_ADDR[2]`` 0.35 um), ``A_MEN``
+(0.04 um) and ``B_DIN[30]`` (0.32 um), and in bank 4 ``A_WEN`` (0.04 um,
+``A_REN`` 0.48 um). OpenROAD's check read ``A_MEN`` at 195.01 and
+``B_DIN[30]`` at 190.16 on Metal3 before the stopped ECO at 5%, which gave
+them diodes; at 1% they had none. The gates the strict deck flagged on the
+first build (``_22208_/A2``) and every standard-cell gate pass. A diode beside
+each of these pins in ``flow/eco.mk`` and a new build from the ECO stage were
+not run in this session.
+
+Views
+-----
+
+``make views`` on the same build, before the release run: every view and the
+BSDL (IDCODE 0x3EF04001) written, and the read-back passed::
+
+    PASS  slow parasitics: 2570 drivers without parasitics, all of them ports, pad pins by their bond pads, dummy loads without a net or drivers of a net without load; 0 partly annotated
+    PASS  port slack of the views against the sign-off: 37 ports, setup and hold within 0.001 ns; worst setup adc 1.7975, spectrum 17.2836 ns
+    VIEWS CHECK PASS
+
+CI
+--
+
+``.ci/run`` on a fresh clone of a78b5b1 with an empty HOME, pinned to four
+cores: 8 passed, 0 failed, 806 s.

@@ -339,3 +339,43 @@ is standard cells plus macros.
      - DRC 0 markers; LVS 25 of 25; 0 antenna nets (sign-off); strict deck 2 shapes at 200.3 (FAIL)
      - 3,270,422
      - release_2_1.rst
+   * - release 2.1, density trial
+     - 595ba8e, clean checkout
+     - placement at a target density of 0.50 without a floor: the densest window's logic at placement only 2% below the first build's (5.8 against 5.9 thousand um2, 5% needed); stopped in detailed routing
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not measured
+     - release_2_1_second_build.rst
+   * - release 2.1, floor trial placement
+     - workspace build of the decap floor, before 7233194
+     - detailed placement stopped by the placement check: the tap buffer of adc_data[6] behind a repair buffer; with the tap moved back, placement passed (floor 5.1 to 6.4 pF a window, setup +0.749 ns at placement)
+     - +0.749 (placement estimate)
+     - 0
+     - not repaired
+     - not run
+     - not run
+     - not measured
+     - release_2_1_second_build.rst
+   * - release 2.1, second build
+     - 7233194 and b325a9d, two clean checkouts side by side
+     - placement, tree, global and detailed routing with the same hashes in both; route 0 violations, no antenna round; the ECO stopped twice: at a 5% antenna margin with net8733 over the ratio after three rounds (FLW-0984), at 1% in legalization (DPL-0036)
+     - -0.021 at global route (push_trig); -0.026 before the ECO, +0.068 after it (ECO's own estimate, slow)
+     - 0 at global route
+     - +0.041 before the ECO (fast)
+     - 0
+     - not run
+     - not measured
+     - release_2_1_second_build.rst
+   * - release 2.1, second build (release)
+     - a78b5b1 (record e8a66cb), two clean checkouts, make final, make signoff, make checks, make antenna-strict, make views, signoff --release after e8a66cb
+     - routed, ECO, filled, sealed GDS, the same hashes in both checkouts; SIGNOFF OPEN (27 pass, electrical open on the tool: row); make checks pass; strict antenna deck FAIL (8 gate shapes inside banks 8 and 4); make views pass; release run RELEASE_RESULT
+     - +0.492 (signoff, func, slow)
+     - 0
+     - +0.038 (signoff, fast)
+     - 0
+     - DRC 0 markers; LVS 25 of 25; 0 antenna nets (sign-off); strict deck 8 shapes at 205.8 to 225.3 (FAIL)
+     - 3,272,915
+     - release_2_1_second_build.rst
