@@ -200,6 +200,19 @@ BSDL (IDCODE 0x3EF04001) written, and the read-back passed::
     PASS  port slack of the views against the sign-off: 37 ports, setup and hold within 0.001 ns; worst setup adc 1.7975, spectrum 17.2836 ns
     VIEWS CHECK PASS
 
+Release run
+-----------
+
+With the record committed as e8a66cb and pulled, the release run
+(``signoff run signoff/efp_chip.toml --release -j 4``, about 2,600 s) ended::
+
+    PASS  drc          3 of 3 items passed, 2588 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL efp_chip (not signed off): 28 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+Electrical fails on the bond-pad ``tool:`` row alone, which a release does not
+let stand.
+
 CI
 --
 

@@ -371,7 +371,7 @@ is standard cells plus macros.
      - release_2_1_second_build.rst
    * - release 2.1, second build (release)
      - a78b5b1 (record e8a66cb), two clean checkouts, make final, make signoff, make checks, make antenna-strict, make views, signoff --release after e8a66cb
-     - routed, ECO, filled, sealed GDS, the same hashes in both checkouts; SIGNOFF OPEN (27 pass, electrical open on the tool: row); make checks pass; strict antenna deck FAIL (8 gate shapes inside banks 8 and 4); make views pass; release run RELEASE_RESULT
+     - routed, ECO, filled, sealed GDS, the same hashes in both checkouts; SIGNOFF OPEN (27 pass, electrical open on the tool: row); make checks pass; strict antenna deck FAIL (8 gate shapes inside banks 8 and 4); make views pass; release run SIGNOFF FAIL on electrical alone (tool: row), record 20 of 20
      - +0.492 (signoff, func, slow)
      - 0
      - +0.038 (signoff, fast)

@@ -13,38 +13,38 @@ a ring of 70 pads on a die of 5538.7 x 1931.6 um.
 The picture shows release 2.1's routed database without fill cells or wires: the ten macros
 in two facing rows, the logic in the channel between them, coloured by unit, the 48
 boundary-scan cells (green), the 130 spare groups (dark red), the ID cells (blue, beside the
-TAP's data register) and the decap (light blue) in the channel band and the south strip, the
-pad ring and the seal ring outline. `runs/place_units.png` shows the same placement before the
-clock tree.
+TAP's data register) and the decap (light blue), whose floor shows as a regular grid among the
+logic of the channel, the pad ring and the seal ring outline. `runs/place_units.png` shows the
+same placement before the clock tree.
 
-**Status: release 2.1 is commit a11aad3, and it is not signed off: the sign-off ends SIGNOFF
-OPEN on one `tool:` row, and the own checks fail on the decap's window minimum.**
-Release 2.1 adds to release 2.0's base layers what a later metal-only fix needs
-(`runs/release_2_1.rst`): 130 groups of 20 spare cells, two of them flops on the clk_core tree,
-fixed before global placement so that every cell lies within 150 um of a group (worst
-144.3 um); 100,158 decap cells (3.28 nF at the slow corner) inserted before detailed routing
-and LOCKED, so that the ECO stage keeps them; and a 4-bit revision from four ID cells (tie-high
-and tie-low pairs), which drives IDCODE's version field (0x3EF04001) and a new read-only
-REVISION register at SPI address 0x0B, value 3. A clean checkout of cfc8307 was brought to
-d9f43c0 by the fixes that its build needed (each redid only the stages whose inputs changed),
-then pulled to 18a5247, a fix of the func and mbist constraints that is no flow input, with no
-stage out of date. `make signoff` on that build ended SIGNOFF OPEN with 27 checks passing and
-electrical open on the one row of `signoff/pending`, a `tool:` row: the sign-off command
-refuses the kit's bond-pad instances as pad pins (tried again on this build), so 21 bond-pad
-pins stay held to the SDC's 1 ns slew under the board load, and `scripts/check_bond_pads.tcl`
-stands in. A second clean checkout of d9f43c0, built from an empty folder, gave the same
-clock-tree, global-route and routed databases, final GDS and netlist (`runs/release_2_1.rst`).
-On the same build `make checks` failed on one item, the decap's window minimum (4.62 pF against
-the specification's 5 pF), and passed every other own check; the spare check's three bad inputs
-failed as they must. `make antenna-strict` (run by hand, since `make signoff` starts it only after `make checks` passes) failed on two gate shapes at (1483.7, 1127.0) and (1483.7, 1128.6) um, cumulative ratio 200.3 on Metal4 against the deck's 200. After the record commit the release run, `signoff run signoff/efp_chip.toml --release`
-(about 2,530 s), ended SIGNOFF FAIL on electrical alone (the `tool:` row, which a release does
-not let stand), with 28 checks and the record (20 of 20) passing. `make views` then wrote every
-view and the BSDL (IDCODE 0x3EF04001), and its read-back failed on one kind of item at each
-corner: the four open outputs of the ID cells' unused ties (`u_core.u_revision.g_bit[i]`) are
-nets with a driver and no load, so no wire and no parasitics, and the check does not exempt
-such a net (VIEWS CHECK FAIL, 32 items passing). The sign-off counts no DRC
-marker with the kit's extra rules, LVS passes 25 of 25, setup has +0.452 ns and hold +0.014 ns.
-The figures below come from the release 2.1 build unless a row says otherwise. `.ci/run` passed on fresh clones of 18a5247 (719 s) and a11aad3 (658 s), 8 steps each, with an empty HOME.
+**Status: release 2.1 is commit e8a66cb (flow inputs of a78b5b1), and it is not signed off.
+The sign-off ends SIGNOFF OPEN on one `tool:` row, `make checks` and `make views` pass, and the
+strict antenna deck fails on four gates inside two macros.**
+Release 2.1 adds to release 2.0's base layers what a later metal-only fix needs: 130 groups of
+20 spare cells, two of them flops on the clk_core tree, fixed before global placement so that
+every cell lies within 150 um of a group (worst 142.4 um); 99,845 decap cells (3.28 nF at the
+slow corner), a floor of them placed before global placement and the rest inserted before
+detailed routing, all LOCKED, with 7.36 pF in the smallest 100 um window of the channel; and a 4-bit revision from four ID cells (tie-high and tie-low pairs), which drives
+IDCODE's version field (0x3EF04001) and a new read-only REVISION register at SPI address 0x0B,
+value 3. This is the release's second build (`runs/release_2_1_second_build.rst`); the first,
+at d9f43c0 (`runs/release_2_1.rst`), missed the decap window minimum and the strict antenna
+deck. Two clean checkouts of 7233194 were brought to a78b5b1 by the fixes of the ECO stage that
+the build needed, and both rebuilt every stage from synthesis with the same placement,
+clock-tree, global-route and routed databases, final GDS and netlist. `make signoff` on one of
+them ended SIGNOFF OPEN with 27 checks passing and electrical open on the one row of
+`signoff/pending`, a `tool:` row: the sign-off command refuses the kit's bond-pad instances as
+pad pins (tried again on this build, refused as before), so 21 bond-pad pins stay held to the
+SDC's 1 ns slew under the board load, and `scripts/check_bond_pads.tcl` stands in. On the same
+build `make checks` passed, with every bad input failing as it must, and `make views` wrote
+every view and the BSDL (IDCODE 0x3EF04001) and read them back (VIEWS CHECK PASS, 35 items).
+`make antenna-strict` failed on 8 gate shapes, the two of each of four gates inside bank 8's
+and bank 4's macros, at cumulative ratios of 205.8 to 225.3 on Metal3 (see Open items).
+After the record commit the release run, `signoff run signoff/efp_chip.toml --release`
+(about 2,600 s), ended SIGNOFF FAIL on electrical alone (the `tool:` row, which a release does
+not let stand), with 28 checks and the record (20 of 20) passing. The sign-off counts no DRC marker with the kit's extra rules, LVS passes
+25 of 25, setup has +0.492 ns and hold +0.038 ns. The figures below come from this build unless
+a row says otherwise. `.ci/run` passed on a fresh clone of a78b5b1 (806 s on four cores, 8
+steps) with an empty HOME.
 
 **RTL freeze** was declared at commit 5447ab1. Three RTL changes followed, each with its
 reason: the sequencer's frame count, from a slack report (commit 5d38f72), the IEEE 1149.1
@@ -63,74 +63,85 @@ slow, typical and fast corners, with extracted parasitics and 5% OCV.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns), setup and hold in every mode at slow and fast | setup +0.452 ns (func and mbist, `push_trig` pin, slow), +0.481 ns in shift (`spec_clk` pin), +1.456 ns in bscan (readout, register to register); hold +0.014 ns (func and mbist, `adc_data[3]` into the ADC's falling-edge capture, slow) and +0.030 ns in every mode at the fast corner | release 2.1, signoff |
-| port timing | ADC and spectrum budgets, port registers near their clock's mean (the specification's limit for each clock, 0.5 ns on clk_core, 0.6 ns on clk_adc) | all port budgets met; ADC capture setup +2.331 ns, spectrum bus +17.854 ns; clocks 41 of 41, the 69 boundary flops listed as clocked apart | release 2.1, signoff |
-| push trigger | fixed latency, at most 3 core cycles from sequencer match to pad | `trig_q` 1 cycle after the match, then clock pad to `push_trig` pad within one period, through the boundary multiplexer: output slack +0.452 ns (slow) | release 2.1, signoff |
+| core clock | 103 MHz (9.708 ns), setup and hold in every mode at slow and fast | setup +0.492 ns (func and mbist, `push_trig` pin, slow), +0.594 ns in shift (`spi_miso` pin), +0.603 ns in bscan (readout to a bank's address register); hold +0.038 ns in every mode at the fast corner and +0.094 ns at the slow corner (bank 3's scan links from `b_dout_q` into `b_din`) | release 2.1, signoff |
+| port timing | ADC and spectrum budgets, port registers near their clock's mean (the specification's limit for each clock, 0.5 ns on clk_core, 0.6 ns on clk_adc) | all port budgets met; ADC capture setup +2.329 ns, spectrum bus +17.284 ns; clocks 41 of 41, the 69 boundary flops listed as clocked apart | release 2.1, signoff |
+| push trigger | fixed latency, at most 3 core cycles from sequencer match to pad | `trig_q` 1 cycle after the match, then clock pad to `push_trig` pad within one period, through the boundary multiplexer: output slack +0.492 ns (slow) | release 2.1, signoff |
 | SPI | up to 10 MHz, oversampled | every bench run drives SPI mode 0 at 10 MHz | signoff bench |
-| boundary scan | IEEE 1149.1 TAP: BYPASS, IDCODE, SAMPLE/PRELOAD and EXTEST over every signal pin but the TAP's; pins under EXTEST within the `bscan` budgets against `jtag_tck` | bench run `bscan` passes on RTL and both netlists; test mode and EXTEST never on together, proved by `scripts/prove_tap.py` (CI); the BSDL run on the final netlist drives 20 of 20 outputs to 0 and 1, floats `spi_miso` and captures 27 of 27 inputs at 0 and 1; EXTEST outputs +3.546 ns (`push_trig`), `jtag_tdo` +3.083 ns | release 2.1, signoff and `make checks` |
+| boundary scan | IEEE 1149.1 TAP: BYPASS, IDCODE, SAMPLE/PRELOAD and EXTEST over every signal pin but the TAP's; pins under EXTEST within the `bscan` budgets against `jtag_tck` | bench run `bscan` passes on RTL and both netlists; test mode and EXTEST never on together, proved by `scripts/prove_tap.py` (CI); the BSDL run on the final netlist drives 20 of 20 outputs to 0 and 1, floats `spi_miso` and captures 27 of 27 inputs at 0 and 1; the `bscan` mode meets setup and hold at every corner (+0.603 ns at the slow corner) | release 2.1, signoff and `make checks` |
 | revision | metal-programmable, read through IDCODE and SPI | IDCODE 0x3EF04001 and REVISION 3 on RTL and both netlists (bench), on the final netlist (MBIST run) and in the BSDL; the layout reads 3 from the ID cells (`scripts/check_spares.py`) | release 2.1, signoff and `make checks` |
-| spare cells | every cell within 150 um of a spare group | 130 groups of 20 (2,600 cells), 30,672 cells within 144.3 um; 8 chains of 553 with the 260 spare flops off them | release 2.1, `make checks` |
-| decap | every free site of the channel band and strip, at least 5 pF in each 100 um window of the channel, plain fill at most 8% | 94,001 `decap_8` and 6,157 `decap_4`, 3.28 nF at the slow corner (89 mV of droop for one cycle's charge); windows from 4.62 pF (FAIL) to a mean of 15.95 pF; plain fill 5.81% | release 2.1, `make checks` |
+| spare cells | every cell within 150 um of a spare group | 130 groups of 20 (2,600 cells), 30,768 cells within 142.4 um; 8 chains of 553 with the 260 spare flops off them | release 2.1, `make checks` |
+| decap | every free site of the channel band and strip, at least 5 pF in each 100 um window of the channel, plain fill at most 8% | 94,228 `decap_8` (22,056 of them in the floor) and 5,617 `decap_4`, 3.28 nF at the slow corner (89 mV of droop for one cycle's charge); windows from 7.36 pF to a mean of 15.94 pF; plain fill 5.68% | release 2.1, `make checks` |
 | core and layers | 4:1 rectangle, long side south, Metal1 to TopMetal2 | core 4812.96 x 1205.82 um (3.99:1), routed on Metal1 to TopMetal2 | release 2.1, signoff routing, `scripts/check_floorplan.py` |
 | electrical | slew, capacitance and fanout limits | met on every core pin; 21 bond-pad pins over the SDC's 1 ns under the board load (pending, `tool:`) | release 2.1, signoff |
 | rate | 2 samples and 8 read-modify-writes per cycle (goals 1.99 and 7.96) | 2.000 samples and 9.94 read-modify-writes per cycle at D = 5 | bench run `rate`, signoff |
 | bench | every run passes, on RTL and on both netlists | 12 of 12 runs (17 of 17 items); gatesim 24 of 24 | release 2.1, signoff |
 | coverage | 90% of lines and branches | 3 of 3 coverage items pass | release 2.1, signoff |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 (survivors 3, 9, 22 and 23, as on release 2.0) | release 2.1, signoff |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 (survivors 3, 9, 22 and 23, as on the first build) | release 2.1, signoff |
 | cells | 17,300 planned, set at 34,600 in the specification's limits | 19,472 cells with the flow's buffers in the synthesised netlist (release 2.0: 19,342); the spare groups (2,600), decap and fill come after synthesis | release 2.1, signoff size |
 | outline | die at most 10,700,000 um2, fixed at RTL freeze | 5538.72 x 1931.58 um (10,698,481 um2), core 4812.96 x 1205.82 um, unchanged | release 2.1, signoff goals, `scripts/check_floorplan.py` |
-| utilization | 53% at the floorplan | 56.35% routed, decap and fill left out (release 2.0: 55.40%) | release 2.1, `make checks` |
-| power | workload power over the full-rate window | 118.9 mW, 79.1 mW of it in the macros (release 2.0: 114.4 mW); the spare groups draw 0.50 mW, mostly their flops' clock pins, and the decap 0.02 mW of leakage | release 2.1, signoff power |
-| static IR drop | under 1.6% per rail at the workload's power | 0.62% on VSS (6.75 mV) and 0.55% on VDD (5.96 mV) | release 2.1, signoff ir |
-| scan-shift IR (review S4) | each rail under 2% at 1.25 times the worse of shift and workload | workload 115.9 mW (traced on the final netlist), shift 17.6 mW; worst 8.41 mV on VSS at 1.25 times (0.78% of 1.08 V) | `make checks` on release 2.1, `scripts/shift_power.tcl` |
+| utilization | 53% at the floorplan | 56.39% routed, decap and fill left out (release 2.0: 55.40%) | release 2.1, `make checks` |
+| power | workload power over the full-rate window | 119.3 mW, 79.1 mW of it in the macros (release 2.0: 114.4 mW), with the spare groups' and the decap's own power in it; on the first build the spare groups drew 0.50 mW and the decap 0.02 mW, and they were not split out on this build | release 2.1, signoff power |
+| static IR drop | under 1.6% per rail at the workload's power | 0.62% (6.66 mV) on the worse rail; the own check reads 6.66 mV on VSS and 5.68 mV on VDD | release 2.1, signoff ir and `make checks` |
+| scan-shift IR (review S4) | each rail under 2% at 1.25 times the worse of shift and workload | workload 116.3 mW (traced on the final netlist), shift 17.9 mW; worst 8.32 mV on VSS at 1.25 times (0.77% of 1.08 V) | `make checks` on release 2.1, `scripts/shift_power.tcl` |
 | memory BIST | March C- on both ports of every macro, under 40,000 cycles | 20,480 cycles of march at the macro pins, DONE 20,519 core cycles after the TCK edge that sets RUN on the final netlist; an injected stuck bit in bank 3 is flagged on bank 3 alone | `make checks` on release 2.1, signoff bench |
-| scan | 8 chains within 2%, lockup latch at each domain change, each chain's box under a quarter of the core | 8 chains of 553 flops, 6 lockup latches, largest box 4.8% of the core; the TAP, boundary and spare flops on no chain; all 8 shift on the final netlist, and the shift fails with two chain links exchanged or with the scan enable's test mode inverted | `make checks` on release 2.1 |
+| scan | 8 chains within 2%, lockup latch at each domain change, each chain's box under a quarter of the core | 8 chains of 553 flops, 6 lockup latches, largest box 4.5% of the core; the TAP, boundary and spare flops on no chain; all 8 shift on the final netlist, and the shift fails with two chain links exchanged or with the scan enable's test mode inverted | `make checks` on release 2.1 |
 | chain leakage | per-region estimate for the delta-IDDQ program | 77.2 uA in all at the typical corner, 64.0 uA of it in the decap; estimates from the Liberty leakage tables | `make checks` on release 2.1, *Ocanaridge-EFP production test* |
 | four-state | no output unknown from power-up with `jtag_trst_n` low (review B5) | pass on RTL (CI) and on release 2.1's final netlist; with TRST high from power-up or the core reset left out, both fail | `scripts/four_state.py` |
 | clock tree | IHP fanout of 8, SRAM clock lead of 0.3 ns (R13) | see the clock table below | `make checks`, `scripts/clock_report.tcl` |
-| layout | placement, routing, grid, antennas, LVS | all pass; 0 antenna nets, LVS 25 of 25 (the SRAM, pad, bond-pad and I/O filler cells as the kit's black boxes); the strict antenna deck flags two gate shapes at a ratio of 200.3 (FAIL) | release 2.1, signoff and `make antenna-strict` |
-| DRC | no marker | 0 markers with the kit's extra rules (4,771 s); density passes; 842 Pad.fR markers inside the kit's bond pads and I/O cells are not counted by the sign-off | release 2.1, signoff drc |
+| layout | placement, routing, grid, antennas, LVS | all pass; 0 antenna nets, LVS 25 of 25 (the SRAM, pad, bond-pad and I/O filler cells as the kit's black boxes); the strict antenna deck flags 8 gate shapes inside banks 8 and 4 at ratios of 205.8 to 225.3 (FAIL) | release 2.1, signoff and `make antenna-strict` |
+| DRC | no marker | 0 markers with the kit's extra rules (4,914 s); density passes | release 2.1, signoff drc |
 
 Clock insertion at the pins of each clock's registers, from `scripts/clock_report.tcl` on
 release 2.1 (`make checks`):
 
 | clock | corner | pins | min (ns) | mean (ns) | max (ns) | skew (ns) |
 |---|---|---|---|---|---|---|
-| clk_core | slow | 4,301 | 2.078 | 3.584 | 3.906 | 1.828 |
-| clk_core macro pins | slow | 40 | 2.078 | 2.163 | 2.360 | 0.283 |
-| clk_adc | slow | 379 | 2.261 | 3.116 | 3.417 | 1.156 |
-| clk_tck | slow | 134 | 1.568 | 3.038 | 4.941 | 3.373 |
-| clk_spec | slow | 38 | 4.889 | 4.895 | 4.908 | 0.019 |
-| clk_core | fast | 4,301 | 0.964 | 1.669 | 1.903 | 0.939 |
-| clk_core macro pins | fast | 40 | 0.964 | 1.041 | 1.132 | 0.168 |
-| clk_adc | fast | 379 | 1.032 | 1.392 | 1.517 | 0.485 |
-| clk_tck | fast | 134 | 0.710 | 1.419 | 2.408 | 1.698 |
-| clk_spec | fast | 38 | 2.233 | 2.237 | 2.244 | 0.011 |
+| clk_core | slow | 4,300 | 2.047 | 3.588 | 3.872 | 1.825 |
+| clk_core macro pins | slow | 40 | 2.047 | 2.169 | 2.410 | 0.363 |
+| clk_adc | slow | 380 | 2.214 | 3.078 | 3.313 | 1.099 |
+| clk_tck | slow | 134 | 1.596 | 3.018 | 5.454 | 3.857 |
+| clk_spec | slow | 38 | 5.021 | 5.037 | 5.068 | 0.047 |
+| clk_core | fast | 4,300 | 0.967 | 1.663 | 1.879 | 0.912 |
+| clk_core macro pins | fast | 40 | 0.967 | 1.029 | 1.139 | 0.173 |
+| clk_adc | fast | 380 | 1.004 | 1.372 | 1.463 | 0.459 |
+| clk_tck | fast | 134 | 0.725 | 1.402 | 2.611 | 1.886 |
+| clk_spec | fast | 38 | 2.291 | 2.302 | 2.317 | 0.026 |
 
-The clk_core tree now reaches the 260 spare flops, which lie over the whole core, the row ends
-and the south strip among it, so the tree builder drew a deeper trunk: its registers sit
-0.58 ns later on average than on release 2.0 (3.584 against 3.001 ns at the slow corner), and
-the paths that the clock's insertion lengthens lost margin. The worst setup item of func and
-mbist is the `push_trig` pin, whose flop is clocked at 3.555 ns (+0.452 ns, release 2.0:
-+0.824 ns). The worst hold items also fell below release 2.0's +0.046 ns: at the slow corner
-`adc_data[3]` into `u_adc_rx.fall_q[3]` (+0.014 ns), since the ECO's setup repair, working on
-the flow's tighter bound of the ADC capture registers, turned four hold delay cells on the ADC
-paths into buffers, and at the fast corner the scan link from bank 7's `b_dout_q[18]` into
-`b_din[19]` (+0.030 ns), which the ECO holds to its hold margin of 0.03 ns. Shift mode's
-`spec_clk` pin has +0.481 ns (release 2.0: +0.073 ns).
+The clk_core tree reaches the 260 spare flops, which lie over the whole core, the row ends
+and the south strip among it, so the tree builder draws a deeper trunk than on release 2.0:
+its registers sit 0.59 ns later on average at the slow corner (3.588 against 3.001 ns), which
+takes margin from the paths that the clock's insertion lengthens. The worst setup item of
+func and mbist is the `push_trig` pin (+0.492 ns; release 2.0: +0.824 ns, the first build of
+release 2.1: +0.452 ns). The worst hold item of every mode is the scan link from bank 3's
+`b_dout_q[5]` into `b_din[5]` (SCD) at the fast corner (+0.038 ns, release 2.0: +0.046 ns),
+which the ECO holds to its hold margin of 0.03 ns on its own extraction; at the slow corner
+the worst is the same link of bit 13 (+0.094 ns). Shift mode's worst setup item is the `spi_miso` pin, +0.594 ns at
+the slow corner (release 2.0: +0.073 ns, at the `spec_clk` pin) and bscan's +0.603 ns (readout to a bank's address register).
 
 The macro clock pins lead the registers, as R13 asks: at the slow corner they reach at most
-2.360 ns and the registers start at 3.351 ns.
+2.410 ns and the registers start at 3.324 ns.
 
 ## Closed since route 5
 
+- The decap window minimum of release 2.1 (review E4): a floor of decap, two `decap_8` every
+  64 sites of each channel row, is placed before global placement, and the smallest 100 um
+  window of the channel now holds 7.36 pF against the specification's 5 pF (4.62 pF on the
+  first build), with 3.28 nF in all. A lower target density alone freed too little room
+  (`runs/release_2_1_second_build.rst`).
+- The views read-back exempts a driver whose net has no load and no port (the unused tie of
+  each ID pair); a slow SPEF with one loaded net removed still fails its parasitics item.
+- An input pad's tap buffer that placement repair leaves behind its own buffer is moved back
+  onto the pad's net before the placement check (`flow/scripts/boundary_taps.tcl`), since the
+  boundary cell must capture the pad.
 - Release 2.1's late-fix base: spare groups, decap and the metal-programmable revision, with an
   own placement check (`scripts/check_spares.py`) in `make ci-place` and `make checks` that
   counts the groups and their mix, measures the 150 um reach, reads the revision from the ID
   cells and measures the decap; it fails on a moved or removed group and on an ID bit joined to
   its other tie (`runs/release_2_1.rst`, review rows E1 to E5 in `doc/design_review.rst`).
-- Repeatability of release 2.1: a second clean checkout of d9f43c0 rebuilt the clock-tree,
-  global-route and routed databases, final GDS and netlist with the first build's hashes.
+- Repeatability of release 2.1: two clean checkouts of a78b5b1 rebuilt every stage from
+  synthesis with the same placement, clock-tree, global-route and routed databases, final GDS
+  and netlist (hashes in `runs/release_2_1_second_build.rst`); on the first build, a second
+  checkout of d9f43c0 did the same.
 - Release 2.0's departure from a readable revision: IDCODE's version field and the REVISION
   register come from the ID cells; the bench reads 3 from both on RTL and on both netlists, and
   fails with a revision of 2.
@@ -189,6 +200,16 @@ The macro clock pins lead the registers, as R13 asks: at the slow corner they re
 
 ## Open items
 
+- The strict antenna deck fails on release 2.1 (`make antenna-strict`, so `make signoff`
+  exits non-zero): 8 gate shapes, the pair of each of four gates inside the macros, 9 to 47 um
+  above their pin edge, reach cumulative ratios of 205.8 to 225.3 on Metal3 against 200. The
+  deck counts the macro's own wiring from pin to gate, which OpenROAD's check and the
+  sign-off's antenna check do not see. The input pins nearest in x are `B_ADDR[2]` (or
+  `B_BIST_ADDR[2]`), `A_MEN` and `B_DIN[30]` of bank 8 and `A_WEN` (or `A_REN`) of bank 4.
+  The ECO's near-limit rule at 1% left them out; at 5%, in the stopped ECO, it had given
+  `A_MEN` (195.01) and `B_DIN[30]` (190.16) diodes. The fix is a diode beside each of these
+  pins in `flow/eco.mk` and a new build from the ECO stage, which was not run for lack of
+  time (`runs/release_2_1_second_build.rst`).
 - The decap fills every free site of the channel band and south strip on top of a uniform
   floor, rather than in proportion to the local current from a grid analysis; the grid analysis
   before insertion was not run. The row ends above and below the channel band keep plain fill.
@@ -196,14 +217,11 @@ The macro clock pins lead the registers, as R13 asks: at the slow corner they re
   so a net that the repair changed is read on its old wires: on release 2.1 one such pin
   (`u_readout.running_q[2][22]`, 353.81 on stale Metal5) got a diode that its new route may not
   need. The stage's log prints the margin with the padding of its make variable ("1   %").
-- Timing margins fell with the late-fix base. Hold is +0.014 ns at the slow corner (func and
-  mbist, `adc_data[3]` into the ADC's falling-edge capture) and +0.030 ns at the fast corner,
-  against +0.046 ns on release 2.0, and the worst setup item is +0.452 ns (`push_trig`,
-  release 2.0: +0.824 ns). The causes are in the timing notes above: the deeper clk_core trunk
-  that reaches the spare flops, and the ECO's setup repair against the flow's own ADC capture
-  bound, which is tighter than the sign-off's modes and cost the ADC inputs their hold delay
-  cells. The flow's SDC was not changed for this release. Shift mode's `spec_clk` pin, the
-  worst item on release 2.0 (+0.073 ns), has +0.481 ns.
+- Timing margins stay below release 2.0's: setup +0.492 ns at the `push_trig` pin (release
+  2.0: +0.824 ns), from the deeper clk_core trunk that reaches the spare flops, and hold
+  +0.038 ns on a scan link into bank 3's accumulator at the fast corner (release 2.0:
+  +0.046 ns), which the ECO repairs only to its margin of 0.03 ns on its own extraction. Both
+  are better than on the first build (+0.452 and +0.014 ns). The flow's SDC was not changed.
 - The flow is slower than on release 2.0: on release 2.1 global route takes 17 min, detailed
   route 46 min and the ECO stage 25 min, where release 2.0's whole `make final` took 48 min.
   The decap floor leaves the channel few
