@@ -277,7 +277,7 @@ dict for {pin reading} $near_limit {
     puts "Near the antenna limit: $pin on $reading"
   }
 }
-puts "Input pins within $::env(EFP_ECO_ANTENNA_MARGIN)% of an antenna limit: [dict size $near_limit]"
+puts "Input pins within [string trim $::env(EFP_ECO_ANTENNA_MARGIN)]% of an antenna limit: [dict size $near_limit]"
 
 foreach entry $diode_iterms {
   lassign $entry iterm pin_name
@@ -574,7 +574,7 @@ write_report $after [list \
   "Cells inserted $inserted, resized $resized, moved $moved, removed $removed" \
   "Antenna diodes [llength $diodes] at [expr { [llength $diode_pins] > 0 ? [join $diode_pins {, }] : {no pin} }]" \
   "Nets rerouted [llength $changed_nets], antenna rounds $antenna_rounds, antenna nets $antenna_nets" \
-  "Input pins within $::env(EFP_ECO_ANTENNA_MARGIN)% of an antenna limit before the ECO [dict size $near_limit]" \
+  "Input pins within [string trim $::env(EFP_ECO_ANTENNA_MARGIN)]% of an antenna limit before the ECO [dict size $near_limit]" \
   "Routing violations $route_violations_before before, $route_violations after" \
   "Decap cells $decap_before before, $decap_after after, removed by name: [expr { [llength $decap_removed] > 0 ? [join $decap_removed {, }] : {none} }]" \
   "Worse after the ECO: [expr { [llength $worse] > 0 ? [join $worse {, }] : {none} }]" \
