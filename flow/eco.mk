@@ -55,18 +55,17 @@ export EFP_ECO_ANTENNA_MARGIN = 1   # percent
 export EFP_ECO_DIODE_ROOM = 4   # um
 # On the second build of release 2.1 the strict deck flagged four more gates
 # inside the macros, on Metal3 at 205.8 to 225.3, which OpenROAD cannot see.
-# The input pins nearest to them are B_ADDR[2] and B_BIST_ADDR[2], A_MEN and
-# B_DIN[30] on bank 8, and A_WEN and A_REN on bank 4. Where two pins sit
-# equally close, both get a diode.
+# scripts/macro_pin_of_gate.py traces each gate through the macro's own
+# layout to its pin: B_ADDR[6], A_MEN and B_DIN[30] on bank 8, A_REN on
+# bank 4. The pin nearest to a gate need not be its own: the bank 8 address
+# gate lies 47 um inside the macro, on the wiring of B_ADDR[6].
 export EFP_ECO_DIODE_PINS = u_core.g_bank[8].u_sram.u_macro/A_ADDR[9] \
   u_core.g_bank[8].u_sram.u_macro/A_ADDR[5] \
   u_core.g_bank[8].u_sram.u_macro/A_BIST_ADDR[5] \
   u_core.g_bank[9].u_sram.u_macro/A_ADDR[9] \
   u_core.g_bank[9].u_sram.u_macro/A_ADDR[7] \
   u_core.g_bank[8].u_accum.fetch_1_q*/RESET_B \
-  u_core.g_bank[8].u_sram.u_macro/B_ADDR[2] \
-  u_core.g_bank[8].u_sram.u_macro/B_BIST_ADDR[2] \
+  u_core.g_bank[8].u_sram.u_macro/B_ADDR[6] \
   u_core.g_bank[8].u_sram.u_macro/A_MEN \
   u_core.g_bank[8].u_sram.u_macro/B_DIN[30] \
-  u_core.g_bank[4].u_sram.u_macro/A_WEN \
   u_core.g_bank[4].u_sram.u_macro/A_REN
