@@ -379,3 +379,23 @@ is standard cells plus macros.
      - DRC 0 markers; LVS 25 of 25; 0 antenna nets (sign-off); strict deck 8 shapes at 205.8 to 225.3 (FAIL)
      - 3,272,915
      - release_2_1_second_build.rst
+   * - release 2.1, third build
+     - bdb0146, two clean checkouts, make final from the ECO stage, make signoff
+     - ECO with diodes on the macro pins nearest the strict deck's four gates, filled, sealed GDS, the same hashes in both checkouts; SIGNOFF OPEN (27 pass, electrical open on the tool: row); make checks pass; strict antenna deck FAIL (2 gate shapes of one bank 8 gate, traced to B_ADDR[6])
+     - +0.492 (signoff, func, slow)
+     - 0
+     - +0.038 (signoff, fast)
+     - 0
+     - DRC 0 markers; LVS 25 of 25; 0 antenna nets (sign-off); strict deck 2 shapes at 225.3 (FAIL)
+     - not measured
+     - release_2_1_third_build.rst
+   * - release 2.1, fourth build (release)
+     - e5eb542 (record f0acfe3), two clean checkouts, make final from the ECO stage, make signoff, make checks, make antenna-strict, make views, signoff --release after f0acfe3
+     - routed, ECO, filled, sealed GDS, the same hashes in both checkouts; SIGNOFF OPEN (27 pass, electrical open on the tool: row); make checks pass; strict antenna deck PASS; make views pass; release run SIGNOFF FAIL on electrical alone (the tool: row and two core pins over the slew limit at slow and typical, _25189_/Y and wire11480/A), record 20 of 20
+     - +0.492 (signoff, func, slow)
+     - 0
+     - +0.038 (signoff, fast)
+     - 0
+     - DRC 0 markers; LVS 25 of 25; 0 antenna nets (sign-off); strict deck 0 shapes
+     - 3,272,937
+     - release_2_1_third_build.rst
