@@ -392,8 +392,9 @@ Release 2.1 adds spare cells, decoupling capacitance and a metal-programmable
 revision to the base layers of release 2.0. The plan of that change was
 reviewed in the same way, against the requirements and release 2.0's flow,
 and the review found E1 to E5. The layout runs that cover them ran on
-release 2.1, a clean checkout built by ``make final`` and judged by ``make
-signoff`` with ``make checks`` on the same build (run record *Release 2.1*).
+release 2.1, a clean checkout of commit e5eb542 built by ``make final`` and
+judged by ``make signoff`` with ``make checks`` on the same build (run record
+*Release 2.1, third and fourth builds: diodes on the traced macro pins*).
 
 .. list-table::
    :header-rows: 1
@@ -450,9 +451,10 @@ signoff`` with ``make checks`` on the same build (run record *Release 2.1*).
        channel and strip lines leave beyond reach is covered as well, since
        repair puts buffers in the row ends.
      - spare check on release 2.1's final database: 130 groups, every one of
-       30,768 cells within 142.4 um of a group. A group moved 400 um fails
-       it (120 cells beyond 150 um), and so does a removed group (the group
-       count and 120 cells beyond), on the placed and on the final database.
+       30,772 cells within 142.4 um of a group. A group moved 400 um fails
+       it, and so does a removed group (with the group count as well): on
+       the final database each leaves 38 cells beyond 150 um (worst
+       161.5 um), on CI's placed database 54 (worst 170.1 um).
    * - E4
      - A ``decap_8`` holds at most about 48 fF, so 3 nF needs about 62,600
        cells (0.8 to 1.0 mm2), while the channel has about 0.76 mm2 free. The

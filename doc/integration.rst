@@ -401,6 +401,10 @@ every corner. These items are open:
   its pad's outside pin.
 - **Timing model.** The spectrum bus has no arc in the Liberty views, for the
   reason given at the top.
+- **Core slew.** On release 2.1 one net inside the core (``_08135_``, from
+  ``_25189_/Y`` to the repair buffer ``wire11480``) reaches 2.08 ns at the slow
+  corner against the constraints' 1 ns, and misses at the typical corner too.
+  Its setup and hold are met at every corner.
 
 The kit's antenna deck, with a diode counted only on the layers where it is
 joined, flagged 12 gate shapes on four nets of release 1.2's GDS, which is
@@ -408,6 +412,9 @@ also release 1.1's, at cumulative ratios of 203 to 255 against 200 (three nets
 inside banks 8 and 9 behind address pins, one at a flop's reset input). Release 1.3 has a
 diode beside each of them and passes that deck. The first build of release 2.0
 failed it on two more gate shapes inside bank 8 (ratio 243.6 on Metal3); release
-2.0 has diodes beside the two nearest pins as well and passes. The diodes are
-placed by pin name, so a layout that moves the routing must be run through the
-deck again.
+2.0 has diodes beside the two nearest pins as well and passes. The second build
+of release 2.1 failed it on four gates inside the macros of banks 8 and 4
+(205.8 to 225.3 on Metal3). Release 2.1 has a diode on the pin that each gate's
+net reaches inside the macro (``B_ADDR[6]``, ``A_MEN`` and ``B_DIN[30]`` of
+bank 8, ``A_REN`` of bank 4) and passes. The diodes are placed by pin name, so
+a layout that moves the routing must be run through the deck again.

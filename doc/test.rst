@@ -18,10 +18,10 @@ instructions and registers are specified in
   scan-out pad, its flops in shift order and the place of its lockup latch,
 - ``iddq_regions.csv``, the region table of the delta-IDDQ program.
 
-The chain and region figures below are those of the second build of release
-2.1 (``make views`` on its clean build at commit a78b5b1, *Release 2.1, second
-build: decap floor and near-limit antenna diodes* run record), and the
-simulation results are from release 2.1's ``make checks``.
+The chain and region figures below are those of release 2.1 (``make views``
+on its clean build at commit f0acfe3, *Release 2.1, third and fourth builds:
+diodes on the traced macro pins* run record), the same as the second build's,
+and the simulation results are from release 2.1's ``make checks``.
 
 
 Scan

@@ -17,34 +17,40 @@ TAP's data register) and the decap (light blue), whose floor shows as a regular 
 logic of the channel, the pad ring and the seal ring outline. `runs/place_units.png` shows the
 same placement before the clock tree.
 
-**Status: release 2.1 is commit e8a66cb (flow inputs of a78b5b1), and it is not signed off.
-The sign-off ends SIGNOFF OPEN on one `tool:` row, `make checks` and `make views` pass, and the
-strict antenna deck fails on four gates inside two macros.**
+**Status: release 2.1 is commit f0acfe3 (flow inputs of e5eb542), and it is not signed off.
+The sign-off ends SIGNOFF OPEN on the electrical item of its one `tool:` row, and `make
+checks`, `make antenna-strict` and `make views` pass on the same build. That item also holds
+two core pins over the slew limit at the slow and typical corners (see Open items), so the
+OPEN verdict does not rest on the `tool:` row alone.**
 Release 2.1 adds to release 2.0's base layers what a later metal-only fix needs: 130 groups of
 20 spare cells, two of them flops on the clk_core tree, fixed before global placement so that
 every cell lies within 150 um of a group (worst 142.4 um); 99,845 decap cells (3.28 nF at the
 slow corner), a floor of them placed before global placement and the rest inserted before
-detailed routing, all LOCKED, with 7.36 pF in the smallest 100 um window of the channel; and a 4-bit revision from four ID cells (tie-high and tie-low pairs), which drives
-IDCODE's version field (0x3EF04001) and a new read-only REVISION register at SPI address 0x0B,
-value 3. This is the release's second build (`runs/release_2_1_second_build.rst`); the first,
-at d9f43c0 (`runs/release_2_1.rst`), missed the decap window minimum and the strict antenna
-deck. Two clean checkouts of 7233194 were brought to a78b5b1 by the fixes of the ECO stage that
-the build needed, and both rebuilt every stage from synthesis with the same placement,
-clock-tree, global-route and routed databases, final GDS and netlist. `make signoff` on one of
-them ended SIGNOFF OPEN with 27 checks passing and electrical open on the one row of
-`signoff/pending`, a `tool:` row: the sign-off command refuses the kit's bond-pad instances as
-pad pins (tried again on this build, refused as before), so 21 bond-pad pins stay held to the
-SDC's 1 ns slew under the board load, and `scripts/check_bond_pads.tcl` stands in. On the same
-build `make checks` passed, with every bad input failing as it must, and `make views` wrote
-every view and the BSDL (IDCODE 0x3EF04001) and read them back (VIEWS CHECK PASS, 35 items).
-`make antenna-strict` failed on 8 gate shapes, the two of each of four gates inside bank 8's
-and bank 4's macros, at cumulative ratios of 205.8 to 225.3 on Metal3 (see Open items).
-After the record commit the release run, `signoff run signoff/efp_chip.toml --release`
-(about 2,600 s), ended SIGNOFF FAIL on electrical alone (the `tool:` row, which a release does
-not let stand), with 28 checks and the record (20 of 20) passing. The sign-off counts no DRC marker with the kit's extra rules, LVS passes
-25 of 25, setup has +0.492 ns and hold +0.038 ns. The figures below come from this build unless
-a row says otherwise. `.ci/run` passed on a fresh clone of a78b5b1 (806 s on four cores, 8
-steps) with an empty HOME.
+detailed routing, all LOCKED, with 7.36 pF in the smallest 100 um window of the channel; and a
+4-bit revision from four ID cells (tie-high and tie-low pairs), which drives IDCODE's version
+field (0x3EF04001) and a new read-only REVISION register at SPI address 0x0B, value 3.
+This is the release's fourth build (`runs/release_2_1_third_build.rst`). The first, at d9f43c0
+(`runs/release_2_1.rst`), missed the decap window minimum and the strict antenna deck; the
+second, at a78b5b1 (`runs/release_2_1_second_build.rst`), met the window minimum and failed the
+strict deck on four gates inside the macros of banks 8 and 4; the third gave diodes to the
+macro pins nearest those gates and cleared three of them. The fourth gives the diodes to the
+pins that each gate's net reaches inside the macro, traced through the macro's own layout by
+`scripts/macro_pin_of_gate.py`. The third and fourth builds redo the ECO stage and the final
+GDS on the second build's placement, clock tree and routing. The two clean checkouts of the
+second build, brought to e5eb542, gave the same routed database, final GDS and netlist
+(hashes in the run record). `make signoff` on one of them ended SIGNOFF OPEN with 27 checks
+passing and electrical open on the one row of `signoff/pending`, a `tool:` row: the sign-off
+command refuses the kit's bond-pad instances as pad pins (tried again on this build, refused as
+before), so 21 bond-pad pins stay held to the SDC's 1 ns slew under the board load, and
+`scripts/check_bond_pads.tcl` stands in. On the same build `make checks` passed, with every bad
+input failing as it must, `make antenna-strict` passed with no gate shape flagged, and `make
+views` wrote every view and the BSDL (IDCODE 0x3EF04001) and read them back (VIEWS CHECK PASS,
+35 items). After the record commit the release run, `signoff run signoff/efp_chip.toml
+--release -j 8` (2,091 s), ended SIGNOFF FAIL on electrical alone, with 28 checks and the
+record (20 of 20) passing. The sign-off counts no DRC marker with the kit's extra
+rules, LVS passes 25 of 25, setup has +0.492 ns and hold +0.038 ns. The figures below come from
+this build unless a row says otherwise. `.ci/run` passed on a fresh clone of e5eb542 (781 s on
+four cores, 8 steps) with an empty HOME.
 
 **RTL freeze** was declared at commit 5447ab1. Three RTL changes followed, each with its
 reason: the sequencer's frame count, from a slack report (commit 5d38f72), the IEEE 1149.1
@@ -63,16 +69,16 @@ slow, typical and fast corners, with extracted parasitics and 5% OCV.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns), setup and hold in every mode at slow and fast | setup +0.492 ns (func and mbist, `push_trig` pin, slow), +0.594 ns in shift (`spi_miso` pin), +0.603 ns in bscan (readout to a bank's address register); hold +0.038 ns in every mode at the fast corner and +0.094 ns at the slow corner (bank 3's scan links from `b_dout_q` into `b_din`) | release 2.1, signoff |
+| core clock | 103 MHz (9.708 ns), setup and hold in every mode at slow and fast | setup +0.492 ns (func and mbist, `push_trig` pin, slow), +0.554 ns in shift (`spi_miso` pin), +0.596 ns in bscan (readout to a bank's address register); hold +0.038 ns in every mode at the fast corner and +0.094 ns at the slow corner (bank 3's scan links from `b_dout_q` into `b_din`) | release 2.1, signoff |
 | port timing | ADC and spectrum budgets, port registers near their clock's mean (the specification's limit for each clock, 0.5 ns on clk_core, 0.6 ns on clk_adc) | all port budgets met; ADC capture setup +2.329 ns, spectrum bus +17.284 ns; clocks 41 of 41, the 69 boundary flops listed as clocked apart | release 2.1, signoff |
 | push trigger | fixed latency, at most 3 core cycles from sequencer match to pad | `trig_q` 1 cycle after the match, then clock pad to `push_trig` pad within one period, through the boundary multiplexer: output slack +0.492 ns (slow) | release 2.1, signoff |
 | SPI | up to 10 MHz, oversampled | every bench run drives SPI mode 0 at 10 MHz | signoff bench |
-| boundary scan | IEEE 1149.1 TAP: BYPASS, IDCODE, SAMPLE/PRELOAD and EXTEST over every signal pin but the TAP's; pins under EXTEST within the `bscan` budgets against `jtag_tck` | bench run `bscan` passes on RTL and both netlists; test mode and EXTEST never on together, proved by `scripts/prove_tap.py` (CI); the BSDL run on the final netlist drives 20 of 20 outputs to 0 and 1, floats `spi_miso` and captures 27 of 27 inputs at 0 and 1; the `bscan` mode meets setup and hold at every corner (+0.603 ns at the slow corner) | release 2.1, signoff and `make checks` |
+| boundary scan | IEEE 1149.1 TAP: BYPASS, IDCODE, SAMPLE/PRELOAD and EXTEST over every signal pin but the TAP's; pins under EXTEST within the `bscan` budgets against `jtag_tck` | bench run `bscan` passes on RTL and both netlists; test mode and EXTEST never on together, proved by `scripts/prove_tap.py` (CI); the BSDL run on the final netlist drives 20 of 20 outputs to 0 and 1, floats `spi_miso` and captures 27 of 27 inputs at 0 and 1; the `bscan` mode meets setup and hold at every corner (+0.596 ns at the slow corner) | release 2.1, signoff and `make checks` |
 | revision | metal-programmable, read through IDCODE and SPI | IDCODE 0x3EF04001 and REVISION 3 on RTL and both netlists (bench), on the final netlist (MBIST run) and in the BSDL; the layout reads 3 from the ID cells (`scripts/check_spares.py`) | release 2.1, signoff and `make checks` |
-| spare cells | every cell within 150 um of a spare group | 130 groups of 20 (2,600 cells), 30,768 cells within 142.4 um; 8 chains of 553 with the 260 spare flops off them | release 2.1, `make checks` |
+| spare cells | every cell within 150 um of a spare group | 130 groups of 20 (2,600 cells), 30,772 cells within 142.4 um; 8 chains of 553 with the 260 spare flops off them | release 2.1, `make checks` |
 | decap | every free site of the channel band and strip, at least 5 pF in each 100 um window of the channel, plain fill at most 8% | 94,228 `decap_8` (22,056 of them in the floor) and 5,617 `decap_4`, 3.28 nF at the slow corner (89 mV of droop for one cycle's charge); windows from 7.36 pF to a mean of 15.94 pF; plain fill 5.68% | release 2.1, `make checks` |
 | core and layers | 4:1 rectangle, long side south, Metal1 to TopMetal2 | core 4812.96 x 1205.82 um (3.99:1), routed on Metal1 to TopMetal2 | release 2.1, signoff routing, `scripts/check_floorplan.py` |
-| electrical | slew, capacitance and fanout limits | met on every core pin; 21 bond-pad pins over the SDC's 1 ns under the board load (pending, `tool:`) | release 2.1, signoff |
+| electrical | slew, capacitance and fanout limits | 21 bond-pad pins over the SDC's 1 ns under the board load (pending, `tool:`); two core pins over at the slow and typical corners in every mode (`_25189_/Y` and `wire11480/A`, 2.08 ns), counted in the same open item (23 pins) | release 2.1, signoff |
 | rate | 2 samples and 8 read-modify-writes per cycle (goals 1.99 and 7.96) | 2.000 samples and 9.94 read-modify-writes per cycle at D = 5 | bench run `rate`, signoff |
 | bench | every run passes, on RTL and on both netlists | 12 of 12 runs (17 of 17 items); gatesim 24 of 24 | release 2.1, signoff |
 | coverage | 90% of lines and branches | 3 of 3 coverage items pass | release 2.1, signoff |
@@ -88,8 +94,8 @@ slow, typical and fast corners, with extracted parasitics and 5% OCV.
 | chain leakage | per-region estimate for the delta-IDDQ program | 77.2 uA in all at the typical corner, 64.0 uA of it in the decap; estimates from the Liberty leakage tables | `make checks` on release 2.1, *Ocanaridge-EFP production test* |
 | four-state | no output unknown from power-up with `jtag_trst_n` low (review B5) | pass on RTL (CI) and on release 2.1's final netlist; with TRST high from power-up or the core reset left out, both fail | `scripts/four_state.py` |
 | clock tree | IHP fanout of 8, SRAM clock lead of 0.3 ns (R13) | see the clock table below | `make checks`, `scripts/clock_report.tcl` |
-| layout | placement, routing, grid, antennas, LVS | all pass; 0 antenna nets, LVS 25 of 25 (the SRAM, pad, bond-pad and I/O filler cells as the kit's black boxes); the strict antenna deck flags 8 gate shapes inside banks 8 and 4 at ratios of 205.8 to 225.3 (FAIL) | release 2.1, signoff and `make antenna-strict` |
-| DRC | no marker | 0 markers with the kit's extra rules (4,914 s); density passes | release 2.1, signoff drc |
+| layout | placement, routing, grid, antennas, LVS | all pass; 0 antenna nets, LVS 25 of 25 (the SRAM, pad, bond-pad and I/O filler cells as the kit's black boxes); the strict antenna deck flags no gate shape | release 2.1, signoff and `make antenna-strict` |
+| DRC | no marker | 0 markers with the kit's extra rules (5,306 s); density passes | release 2.1, signoff drc |
 
 Clock insertion at the pins of each clock's registers, from `scripts/clock_report.tcl` on
 release 2.1 (`make checks`):
@@ -115,8 +121,8 @@ func and mbist is the `push_trig` pin (+0.492 ns; release 2.0: +0.824 ns, the fi
 release 2.1: +0.452 ns). The worst hold item of every mode is the scan link from bank 3's
 `b_dout_q[5]` into `b_din[5]` (SCD) at the fast corner (+0.038 ns, release 2.0: +0.046 ns),
 which the ECO holds to its hold margin of 0.03 ns on its own extraction; at the slow corner
-the worst is the same link of bit 13 (+0.094 ns). Shift mode's worst setup item is the `spi_miso` pin, +0.594 ns at
-the slow corner (release 2.0: +0.073 ns, at the `spec_clk` pin) and bscan's +0.603 ns (readout to a bank's address register).
+the worst is the same link of bit 13 (+0.094 ns). Shift mode's worst setup item is the `spi_miso` pin, +0.554 ns at
+the slow corner (release 2.0: +0.073 ns, at the `spec_clk` pin) and bscan's +0.596 ns (readout to a bank's address register).
 
 The macro clock pins lead the registers, as R13 asks: at the slow corner they reach at most
 2.410 ns and the registers start at 3.324 ns.
@@ -138,10 +144,17 @@ The macro clock pins lead the registers, as R13 asks: at the slow corner they re
   counts the groups and their mix, measures the 150 um reach, reads the revision from the ID
   cells and measures the decap; it fails on a moved or removed group and on an ID bit joined to
   its other tie (`runs/release_2_1.rst`, review rows E1 to E5 in `doc/design_review.rst`).
-- Repeatability of release 2.1: two clean checkouts of a78b5b1 rebuilt every stage from
-  synthesis with the same placement, clock-tree, global-route and routed databases, final GDS
-  and netlist (hashes in `runs/release_2_1_second_build.rst`); on the first build, a second
-  checkout of d9f43c0 did the same.
+- Repeatability of release 2.1: two clean checkouts of e5eb542 rebuilt the ECO stage and the
+  final GDS with the same routed database, final GDS and netlist (hashes in
+  `runs/release_2_1_third_build.rst`), on placement, clock-tree and global-route databases
+  that two clean checkouts of a78b5b1 had rebuilt from synthesis with the same hashes
+  (`runs/release_2_1_second_build.rst`).
+- Strict antenna deck on release 2.1: the second build failed it on four gates inside the
+  macros of banks 8 and 4 (205.8 to 225.3 on Metal3). Diodes beside the nearest pins cleared
+  three; the fourth lies 47 um inside bank 8 on the wiring of `B_ADDR[6]`, which
+  `scripts/macro_pin_of_gate.py` found by tracing the gate through the macro's own layout to
+  its pin. With the diodes on the traced pins the release build passes the deck
+  (`runs/release_2_1_third_build.rst`).
 - Release 2.0's departure from a readable revision: IDCODE's version field and the REVISION
   register come from the ID cells; the bench reads 3 from both on RTL and on both netlists, and
   fails with a revision of 2.
@@ -200,30 +213,39 @@ The macro clock pins lead the registers, as R13 asks: at the slow corner they re
 
 ## Open items
 
-- The strict antenna deck fails on release 2.1 (`make antenna-strict`, so `make signoff`
-  exits non-zero): 8 gate shapes, the pair of each of four gates inside the macros, 9 to 47 um
-  above their pin edge, reach cumulative ratios of 205.8 to 225.3 on Metal3 against 200. The
-  deck counts the macro's own wiring from pin to gate, which OpenROAD's check and the
-  sign-off's antenna check do not see. The input pins nearest in x are `B_ADDR[2]` (or
-  `B_BIST_ADDR[2]`), `A_MEN` and `B_DIN[30]` of bank 8 and `A_WEN` (or `A_REN`) of bank 4.
-  The ECO's near-limit rule at 1% left them out; at 5%, in the stopped ECO, it had given
-  `A_MEN` (195.01) and `B_DIN[30]` (190.16) diodes. The fix is a diode beside each of these
-  pins in `flow/eco.mk` and a new build from the ECO stage, which was not run for lack of
-  time (`runs/release_2_1_second_build.rst`).
+- Two core pins miss the slew limit on release 2.1: the net `_08135_` from `_25189_/Y` (a
+  `nand4_1` at x = 2579.5 um) to the ECO's repair buffer `wire11480` (at x = 3098.9 um) carries
+  2.08 ns at the slow corner against the SDC's 1 ns, and also misses at the typical corner, in
+  all four modes. The ECO inserted the buffer to split that net, and the legalizer put it
+  520 um from its driver, since the decap leaves few free sites; the ECO's own report counts
+  the two pins after its repair (`slew_slow 12 2`) and does not stop on them. The sign-off's
+  electrical items at the slow and typical corners count 23 pins, these two and the 21 bond
+  pads of the `tool:` row, so the pending row leaves them open unseen in the verdict. The
+  second build's release run counts 23 pins too; which pins was not read. The two were found
+  by reading the release run's slew reports of this build, after the record. The fix,
+  a site for the buffer near the middle of the net or a stronger driver, and a rebuild from
+  the ECO stage, was not run in this session.
+- The strict antenna deck sees gates inside the SRAM macros that OpenROAD's check and the
+  sign-off's antenna check do not, so the ECO's diodes on macro pins are listed by name in
+  `flow/eco.mk` from the deck's findings, and a change that moves the routing needs the deck
+  again. `scripts/macro_pin_of_gate.py` extracts the macro's nets from GatPoly to Metal4 in a
+  window of 400 um around the gate; its extraction was not compared with the deck's own. The
+  two bank 8 pins given diodes on release 2.0 (`A_ADDR[5]` and `A_BIST_ADDR[5]`) were not
+  traced, so both keep theirs.
 - The decap fills every free site of the channel band and south strip on top of a uniform
   floor, rather than in proportion to the local current from a grid analysis; the grid analysis
   before insertion was not run. The row ends above and below the channel band keep plain fill.
 - The ECO stage reads the antenna ratios for its near-limit diodes after its own timing repair,
   so a net that the repair changed is read on its old wires: on release 2.1 one such pin
   (`u_readout.running_q[2][22]`, 353.81 on stale Metal5) got a diode that its new route may not
-  need. The stage's log prints the margin with the padding of its make variable ("1   %").
+  need.
 - Timing margins stay below release 2.0's: setup +0.492 ns at the `push_trig` pin (release
   2.0: +0.824 ns), from the deeper clk_core trunk that reaches the spare flops, and hold
   +0.038 ns on a scan link into bank 3's accumulator at the fast corner (release 2.0:
   +0.046 ns), which the ECO repairs only to its margin of 0.03 ns on its own extraction. Both
   are better than on the first build (+0.452 and +0.014 ns). The flow's SDC was not changed.
 - The flow is slower than on release 2.0: on release 2.1 global route takes 17 min, detailed
-  route 46 min and the ECO stage 25 min, where release 2.0's whole `make final` took 48 min.
+  route 46 min and the ECO stage 27 min, where release 2.0's whole `make final` took 48 min.
   The decap floor leaves the channel few
   free gaps, so the ECO stage clears decap beside each cell that it inserts or resizes and
   beside each gate that still breaks the antenna ratio before a round of the router's diodes
@@ -309,6 +331,9 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-
 read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 `scripts/decap_capacitance.py`, which writes the decap table of the specification, also needs
 ngspice with the kit's compiled device models; it is not part of `make`.
+`scripts/macro_pin_of_gate.py`, which traces a gate inside an SRAM macro to the macro's pin
+for the ECO's diode list, needs a Python with the klayout module; it is not part of `make`
+either.
 
 ## Build and test
 
