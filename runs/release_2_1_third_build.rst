@@ -200,8 +200,11 @@ others::
 
 ``_25189_`` is a ``sg13g2_nand4_1`` at (2579.52, 994.14) um, and ``wire11480``
 is the buffer that the ECO inserted on its output net ``_08135_``, legalized
-at (3098.88, 963.90) um, 520 um away. The ECO's report counts these two after
-its repair (``slew_slow 12 2``). Since the sign-off's electrical item is
+at (3098.88, 963.90) um, 520 um away. The ECO's legalization of its 29 new
+and resized cells reports a largest move of 564.1 um (``logs/5_4_eco.log``);
+the log does not name the cell, and the buffer's place before legalization
+was not read. The ECO's
+report counts these two pins after its repair (``slew_slow 12 2``). Since the sign-off's electrical item is
 pending as a whole, the verdict of ``make signoff`` (SIGNOFF OPEN) does not
 show them; they were read from the release run's reports after the record.
 The second build's release run also counted 23 pins at the slow corner; its
