@@ -208,7 +208,7 @@ report counts these two pins after its repair (``slew_slow 12 2``). Since the si
 pending as a whole, the verdict of ``make signoff`` (SIGNOFF OPEN) does not
 show them; they were read from the release run's reports after the record.
 The second build's release run also counted 23 pins at the slow corner; its
-pins were not read. No fix was run in this session.
+pins were not read. No fix has been run.
 
 CI
 --

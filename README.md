@@ -216,15 +216,16 @@ The macro clock pins lead the registers, as R13 asks: at the slow corner they re
 - Two core pins miss the slew limit on release 2.1: the net `_08135_` from `_25189_/Y` (a
   `nand4_1` at x = 2579.5 um) to the ECO's repair buffer `wire11480` (at x = 3098.9 um) carries
   2.08 ns at the slow corner against the SDC's 1 ns, and also misses at the typical corner, in
-  all four modes. The ECO inserted the buffer to split that net, and the legalizer put it
-  520 um from its driver, since the decap leaves few free sites; the ECO's own report counts
+  all four modes. The ECO inserted the buffer on that net, and after legalization it lies
+  520 um from its driver (the ECO's largest move is 564.1 um; its place before legalization
+  was not read). The ECO's own report counts
   the two pins after its repair (`slew_slow 12 2`) and does not stop on them. The sign-off's
   electrical items at the slow and typical corners count 23 pins, these two and the 21 bond
   pads of the `tool:` row, so the pending row leaves them open unseen in the verdict. The
   second build's release run counts 23 pins too; which pins was not read. The two were found
   by reading the release run's slew reports of this build, after the record. The fix,
   a site for the buffer near the middle of the net or a stronger driver, and a rebuild from
-  the ECO stage, was not run in this session.
+  the ECO stage, has not been run.
 - The strict antenna deck sees gates inside the SRAM macros that OpenROAD's check and the
   sign-off's antenna check do not, so the ECO's diodes on macro pins are listed by name in
   `flow/eco.mk` from the deck's findings, and a change that moves the routing needs the deck
