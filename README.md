@@ -49,8 +49,8 @@ views` wrote every view and the BSDL (IDCODE 0x3EF04001) and read them back (VIE
 --release -j 8` (2,091 s), ended SIGNOFF FAIL on electrical alone, with 28 checks and the
 record (20 of 20) passing. The sign-off counts no DRC marker with the kit's extra
 rules, LVS passes 25 of 25, setup has +0.492 ns and hold +0.038 ns. The figures below come from
-this build unless a row says otherwise. `.ci/run` passed on a fresh clone of e5eb542 (781 s on
-four cores, 8 steps) with an empty HOME.
+this build unless a row says otherwise. `.ci/run` passed on fresh clones of e5eb542 (781 s on
+four cores, 8 steps) and of 7aa2813 (881 s on eight cores), each with an empty HOME.
 
 **RTL freeze** was declared at commit 5447ab1. Three RTL changes followed, each with its
 reason: the sequencer's frame count, from a slack report (commit 5d38f72), the IEEE 1149.1
