@@ -20,6 +20,14 @@ export EFP_ECO_CAP_MARGIN   = 10     # percent
 # to leave it.
 export EFP_ECO_DISPLACEMENT = 1000 500   # um, x and y
 
+# A new or resized cell that the legalizer moves further than this goes back
+# to where repair put it, the decap within EFP_ECO_WIDE_ROOM of it in its row
+# and two rows each side is removed, and the legalizer runs again (eco.tcl,
+# LEGALIZATION). On the fourth build of release 2.1 a slew buffer moved 520 um
+# from its net, which kept its slew miss.
+export EFP_ECO_LEGAL_MOVE = 40   # um
+export EFP_ECO_WIDE_ROOM  = 20   # um
+
 # ANTENNA DIODES
 # The kit's antenna deck, with a diode counted only on the layers where it is
 # joined (make antenna-strict), flags four gates on release 1.2 whose drivers

@@ -307,6 +307,11 @@ foreach entry $diode_iterms {
 # and the legalizer uses their sites. With the decap floor, the channel keeps
 # few free gaps, and a buffer of the third build's ECO dropped on a logic cell
 # found no free site within the legalizer's window.
+# Repair drops a new buffer on its net's wire, off the rows, so the cell's row
+# is the row under its centre. Before this was read so, no decap was cleared
+# beside the fourth build's wire11480 (net _08135_, 150 um long), which the
+# legalizer moved 520 um away, and the net kept a slew of 2.08 ns against 1 ns
+# at sign-off.
 set decap_rows [dict create]
 set decap_before 0
 foreach inst [$block getInsts] {
@@ -315,8 +320,48 @@ foreach inst [$block getInsts] {
     incr decap_before
   }
 }
+set row_bottoms [lsort -integer -unique [lmap row [$block getRows] { [$row getBBox] yMin }]]
+proc row_under { box } {
+  set centre [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set best [lindex $::row_bottoms 0]
+  foreach bottom $::row_bottoms {
+    if { abs($bottom + $::row_height / 2 - $centre) < abs($best + $::row_height / 2 - $centre) } {
+      set best $bottom
+    }
+  }
+  return $best
+}
 set decap_removed {}
-set decap_room [expr { round($::env(EFP_ECO_DIODE_ROOM) * [$block getDbUnitsPerMicron]) }]
+# Removes the decap within reach (um) of a cell in the row under it and in
+# the given number of rows above and below, and returns the count.
+proc clear_decap_beside { inst reach rows } {
+  set reach [expr { round($reach * [$::block getDbUnitsPerMicron]) }]
+  set box [$inst getBBox]
+  set low [expr { [$box xMin] - $reach }]
+  set high [expr { [$box xMax] + $reach }]
+  set row [row_under $box]
+  set cleared 0
+  for { set step -$rows } { $step <= $rows } { incr step } {
+    set row_y [expr { $row + $step * $::row_height }]
+    if { ![dict exists $::decap_rows $row_y] } {
+      continue
+    }
+    set kept {}
+    foreach decap [dict get $::decap_rows $row_y] {
+      set decap_box [$decap getBBox]
+      if { [$decap_box xMin] < $high && $low < [$decap_box xMax] } {
+        lappend ::decap_removed [$decap getName]
+        odb::dbInst_destroy $decap
+        incr cleared
+      } else {
+        lappend kept $decap
+      }
+    }
+    dict set ::decap_rows $row_y $kept
+  }
+  return $cleared
+}
+set placed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -324,46 +369,71 @@ foreach inst [$block getInsts] {
        && [lindex [dict get $cells_before $name] 0] eq $master) } {
     continue
   }
-  set box [$inst getBBox]
-  set low [expr { [$box xMin] - $decap_room }]
-  set high [expr { [$box xMax] + $decap_room }]
-  foreach row_y [list [expr { [$box yMin] - $row_height }] [$box yMin] [expr { [$box yMin] + $row_height }]] {
-    if { ![dict exists $decap_rows $row_y] } {
-      continue
-    }
-    set kept {}
-    foreach decap [dict get $decap_rows $row_y] {
-      set decap_box [$decap getBBox]
-      if { [$decap_box xMin] < $high && $low < [$decap_box xMax] } {
-        lappend decap_removed [$decap getName]
-        odb::dbInst_destroy $decap
-      } else {
-        lappend kept $decap
-      }
-    }
-    dict set decap_rows $row_y $kept
-  }
+  lappend placed_cells [list $inst {*}[$inst getLocation]]
+  clear_decap_beside $inst $::env(EFP_ECO_DIODE_ROOM) 1
 }
 puts "Removed [llength $decap_removed] decap cells under or beside new or resized cells"
 
 # LEGALIZATION
 # Cells that repair left alone are locked, so that only new and resized
-# cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-       && [dict get $cells_before $name] eq [cell_state $inst] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# cells move. A new or resized cell that the legalizer moves further than
+# EFP_ECO_LEGAL_MOVE goes back to where repair put it, the decap in a wider
+# window around it is removed, and the legalizer runs once more. A cell that
+# still moves further stops the ECO.
+proc legalize { } {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $::cells_before $name]
+         && [dict get $::cells_before $name] eq [cell_state $inst] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement -max_displacement $::env(EFP_ECO_DISPLACEMENT)
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+proc far_moves { } {
+  set limit [expr { $::env(EFP_ECO_LEGAL_MOVE) * [$::block getDbUnitsPerMicron] }]
+  set far {}
+  set largest 0
+  foreach entry $::placed_cells {
+    lassign $entry inst x y
+    lassign [$inst getLocation] x_now y_now
+    set move [expr { abs($x_now - $x) + abs($y_now - $y) }]
+    set largest [expr { max($largest, $move) }]
+    if { $move > $limit } {
+      lappend far $entry
+      puts [format "Legalizer moved %s %.1f um" [$inst getName] \
+        [expr { double($move) / [$::block getDbUnitsPerMicron] }]]
+    }
+  }
+  set ::largest_move [format %.1f [expr { double($largest) / [$::block getDbUnitsPerMicron] }]]
+  puts "Largest move of a new or resized cell: $::largest_move um"
+  return $far
 }
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement -max_displacement $::env(EFP_ECO_DISPLACEMENT)
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+legalize
+set far [far_moves]
+set legal_rounds 1
+if { [llength $far] > 0 } {
+  foreach entry $far {
+    lassign $entry inst x y
+    $inst setLocation $x $y
+    set cleared [clear_decap_beside $inst $::env(EFP_ECO_WIDE_ROOM) 2]
+    puts "Second legalization: $cleared decap cells cleared beside [$inst getName]"
+  }
+  legalize
+  incr legal_rounds
+  set far [far_moves]
+  if { [llength $far] > 0 } {
+    utl::error FLW 976 "The legalizer moved [llength $far] new or resized cells further than\
+      $::env(EFP_ECO_LEGAL_MOVE) um twice: [join [lmap entry $far { [lindex $entry 0] getName }] {, }]."
+  }
 }
 check_placement -verbose
 
@@ -576,6 +646,7 @@ write_report $after [list \
   "Nets rerouted [llength $changed_nets], antenna rounds $antenna_rounds, antenna nets $antenna_nets" \
   "Input pins within [string trim $::env(EFP_ECO_ANTENNA_MARGIN)]% of an antenna limit before the ECO [dict size $near_limit]" \
   "Routing violations $route_violations_before before, $route_violations after" \
+  "Legalization rounds $legal_rounds, largest move of a new or resized cell $largest_move um" \
   "Decap cells $decap_before before, $decap_after after, removed by name: [expr { [llength $decap_removed] > 0 ? [join $decap_removed {, }] : {none} }]" \
   "Worse after the ECO: [expr { [llength $worse] > 0 ? [join $worse {, }] : {none} }]" \
   "" "Cells inserted or resized:" {*}[lsort $changed_cells]]
@@ -588,6 +659,20 @@ if { $route_violations > 0 } {
 }
 if { $antenna_nets > 0 } {
   utl::error FLW 984 "The ECO left $antenna_nets nets over the antenna ratio, see $reports/5_eco_antennas.log."
+}
+# Repair runs on the slew, capacitance and fanout misses of the core, so any
+# left after the ECO stop it. The fourth build of release 2.1 passed two slew
+# misses (12 before, 2 after) on to sign-off this way.
+set electrical_left {}
+foreach corner $::env(CORNERS) {
+  foreach key {slew capacitance fanout} {
+    if { [dict get $after $corner $key] > 0 } {
+      lappend electrical_left "${key}_$corner [dict get $after $corner $key]"
+    }
+  }
+}
+if { [llength $electrical_left] > 0 } {
+  utl::error FLW 975 "The ECO left electrical misses: [join $electrical_left {, }]."
 }
 if { [llength $worse] > 0 } {
   utl::error FLW 983 "Timing is worse after the ECO: [join $worse {, }]."
