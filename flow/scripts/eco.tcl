@@ -378,13 +378,14 @@ puts "Removed [llength $decap_removed] decap cells under or beside new or resize
 # Cells that repair left alone are locked, so that only new and resized
 # cells move. A new or resized cell that the legalizer moves further than
 # EFP_ECO_LEGAL_MOVE goes back to where repair put it, the decap in a wider
-# window around it is removed, and the legalizer runs once more. A cell that
-# still moves further stops the ECO.
+# window around it is removed, the cells beside it may move, and the
+# legalizer runs once more. A cell that still moves further stops the ECO.
 proc legalize { } {
   set locked {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $::cells_before $name]
+         && ![dict exists $::movable $name]
          && [dict get $::cells_before $name] eq [cell_state $inst] } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -411,9 +412,55 @@ proc far_moves { } {
     }
   }
   set ::largest_move [format %.1f [expr { double($largest) / [$::block getDbUnitsPerMicron] }]]
-  puts "Largest move of a new or resized cell: $::largest_move um"
+  puts "Largest move of a new, resized or freed cell: $::largest_move um"
   return $far
 }
+# A cell on a net of the clock tree, a dont_touch cell, one of the flow's own
+# delay cells kept from repair and a cell that is not PLACED stay locked in
+# the second round. The others within EFP_ECO_WIDE_ROOM
+# of a far cell, in its row and two rows each side, may move: on the fifth
+# build of release 2.1 hold9915, resized from a 4.32 um delay cell to a 12 um
+# sg13g2_buf_16, sat between the tie cells of bank 1's pins, and clearing the
+# decap alone left it 442 um from its net.
+proc free_neighbours { inst reach rows } {
+  set reach [expr { round($reach * [$::block getDbUnitsPerMicron]) }]
+  set box [$inst getBBox]
+  set low [expr { [$box xMin] - $reach }]
+  set high [expr { [$box xMax] + $reach }]
+  set row [row_under $box]
+  set bottom [expr { $row - $rows * $::row_height }]
+  set top [expr { $row + ($rows + 1) * $::row_height }]
+  set freed 0
+  foreach other [$::block getInsts] {
+    set other_box [$other getBBox]
+    if { [$other_box xMax] <= $low || [$other_box xMin] >= $high || [$other_box yMin] < $bottom
+         || [$other_box yMax] > $top || $other eq $inst || [$other getPlacementStatus] ne "PLACED"
+         || [$other isDoNotTouch] || [[$other getMaster] getType] ne "CORE"
+         || [dict exists $::movable [$other getName]] } {
+      continue
+    }
+    set kept 0
+    foreach pattern {spec_hold_dly* adc_skew_dly* gate_branch_dly* sram_lead_buf* scan_input_buf*} {
+      if { [string match $pattern [$other getName]] } {
+        set kept 1
+      }
+    }
+    set on_clock $kept
+    foreach iterm [$other getITerms] {
+      if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+        set on_clock 1
+      }
+    }
+    if { $on_clock } {
+      continue
+    }
+    dict set ::movable [$other getName] 1
+    lappend ::placed_cells [list $other {*}[$other getLocation]]
+    incr freed
+  }
+  return $freed
+}
+set movable [dict create]
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -425,7 +472,8 @@ if { [llength $far] > 0 } {
     lassign $entry inst x y
     $inst setLocation $x $y
     set cleared [clear_decap_beside $inst $::env(EFP_ECO_WIDE_ROOM) 2]
-    puts "Second legalization: $cleared decap cells cleared beside [$inst getName]"
+    set freed [free_neighbours $inst $::env(EFP_ECO_WIDE_ROOM) 2]
+    puts "Second legalization: $cleared decap cells cleared and $freed cells free to move beside [$inst getName]"
   }
   legalize
   incr legal_rounds
@@ -646,7 +694,7 @@ write_report $after [list \
   "Nets rerouted [llength $changed_nets], antenna rounds $antenna_rounds, antenna nets $antenna_nets" \
   "Input pins within [string trim $::env(EFP_ECO_ANTENNA_MARGIN)]% of an antenna limit before the ECO [dict size $near_limit]" \
   "Routing violations $route_violations_before before, $route_violations after" \
-  "Legalization rounds $legal_rounds, largest move of a new or resized cell $largest_move um" \
+  "Legalization rounds $legal_rounds, cells free to move beside them [dict size $movable], largest move $largest_move um" \
   "Decap cells $decap_before before, $decap_after after, removed by name: [expr { [llength $decap_removed] > 0 ? [join $decap_removed {, }] : {none} }]" \
   "Worse after the ECO: [expr { [llength $worse] > 0 ? [join $worse {, }] : {none} }]" \
   "" "Cells inserted or resized:" {*}[lsort $changed_cells]]
