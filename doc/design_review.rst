@@ -392,9 +392,9 @@ Release 2.1 adds spare cells, decoupling capacitance and a metal-programmable
 revision to the base layers of release 2.0. The plan of that change was
 reviewed in the same way, against the requirements and release 2.0's flow,
 and the review found E1 to E5. The layout runs that cover them ran on
-release 2.1, a clean checkout of commit e5eb542 built by ``make final`` and
-judged by ``make signoff`` with ``make checks`` on the same build (run record
-*Release 2.1, third and fourth builds: diodes on the traced macro pins*).
+release 2.1, a clean checkout of commit 58dc9b7 built from synthesis by
+``make signoff``, which ran ``make checks`` on the same build (run record
+*Release 2.1, fifth build: the ECO's legalization kept near its nets*).
 
 .. list-table::
    :header-rows: 1
@@ -417,10 +417,12 @@ judged by ``make signoff`` with ``make checks`` on the same build (run record
        cells under a cell that it inserts or resizes. The decap figures are
        measured on the final database.
      - ECO report on release 2.1: 99,962 decap cells before the stage and
-       99,845 after, 117 removed by name under or beside its own cells and
-       beside the gates of its one antenna round; the spare check
-       (``scripts/check_spares.py --final``) counts 94,228 ``decap_8`` and
-       5,617 ``decap_4`` on the final database, every one LOCKED. Pass.
+       99,750 after, 212 removed by name under or beside its own cells,
+       beside the gates of its antenna rounds and, in its second
+       legalization, within 20 um of a cell moved over 40 um; the spare
+       check (``scripts/check_spares.py --final``) counts 94,150 ``decap_8``
+       and 5,600 ``decap_4`` on the final database, every one LOCKED.
+       Pass.
    * - E2
      - A spare ``sdfrbp_1`` with its clock tied low stops the scan stitcher
        (FLW 964, a clock that reaches no root) at global placement, leaves

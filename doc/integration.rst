@@ -389,10 +389,10 @@ analysed.
 Open items
 ==========
 
-The chip is not signed off. Sign-off timing on release 2.0 gives a setup slack
-of +0.073 ns (``shift``, the ``spec_clk`` pin against the tester's strobe;
-+0.816 ns in ``func``) and a hold slack of +0.046 ns over its four modes and
-every corner. These items are open:
+The chip is not signed off. Sign-off timing on release 2.1 gives a setup slack
+of +0.492 ns (``func`` and ``mbist``, the ``push_trig`` pin; +0.554 ns in
+``shift``, the ``spi_miso`` pin) and a hold slack of +0.038 ns over its four
+modes and every corner. These items are open:
 
 - **Bond-pad slew.** Under the board loads the kit's bond-pad instances on the
   output nets see up to 5.595 ns on the 4 mA pads and 2.812 ns on the 16 mA
@@ -401,10 +401,6 @@ every corner. These items are open:
   its pad's outside pin.
 - **Timing model.** The spectrum bus has no arc in the Liberty views, for the
   reason given at the top.
-- **Core slew.** On release 2.1 one net inside the core (``_08135_``, from
-  ``_25189_/Y`` to the repair buffer ``wire11480``) reaches 2.08 ns at the slow
-  corner against the constraints' 1 ns, and misses at the typical corner too.
-  Its setup and hold are met at every corner.
 
 The kit's antenna deck, with a diode counted only on the layers where it is
 joined, flagged 12 gate shapes on four nets of release 1.2's GDS, which is

@@ -639,25 +639,28 @@ The ECO stage removes, by name, the decap cells under or within 4 um of a
 cell that it inserts or resizes, in its row and the rows beside it, and
 before each round of the router's antenna diodes those within 4 um of each
 gate over the ratio, so that the legalizer finds a site near; its report
-counts them (117 on release 2.1, 58 of them from the floor).
+counts them. Where the legalizer still moves such a cell more than 40 um
+from the place that repair gave it, the stage removes the decap within
+20 um of that place, in its row and two rows each side, and legalizes
+again (212 cells removed on release 2.1, 102 of them from the floor).
 
 The capacitance of each cell comes from the kit's device models:
 
 .. include:: decap_capacitance.rst
 
-On the final database of release 2.1 the decap is 94,228 ``decap_8``
-(22,056 of them in the floor) and 5,617 ``decap_4`` cells, 3.28 nF at the
+On the final database of release 2.1 the decap is 94,150 ``decap_8``
+(22,012 of them in the floor) and 5,600 ``decap_4`` cells, 3.28 nF at the
 slow corner (33.77 and 17.07 fF a cell). The
 logic outside the macros switches about 294 pF a cycle (release 2.0's 114.41
 less 79.13 mW of the macros, at 1.08 V and 103 MHz). If the decap alone
 supplied one cycle's charge, the supply would droop by
-294 pF x 1.08 V / (294 pF + 3,278 pF) = 89 mV (8.2% of 1.08 V).
+294 pF x 1.08 V / (294 pF + 3,275 pF) = 89 mV (8.2% of 1.08 V).
 The figure is pessimistic, since the pads and the grid deliver part of the
 charge within the cycle and the logic that does not switch adds capacitance
 of its own. No 100 um by 100 um window of the channel may hold less than
 5 pF of decap; on the release 2.1 database the smallest holds 7.36 pF
-(the 100 um above the south macro row at x = 1925 to 2025 um, where the accumulators and collars are densest, which held 4.62 pF on the first build) and the mean 15.94 pF. Plain fill may be at most 8% of the
-cell-free sites of the band and strip (5.68%). The decap's leakage
+(the 100 um above the south macro row at x = 1925 to 2025 um, where the accumulators and collars are densest, which held 4.62 pF on the first build) and the mean 15.91 pF. Plain fill may be at most 8% of the
+cell-free sites of the band and strip (5.76%). The decap's leakage
 (about 0.67 nA a ``decap_8`` at the typical corner) is in the power figure and
 in the delta-IDDQ region table. The own placement check
 (``scripts/check_spares.py``, part of ``make checks``) measures these figures

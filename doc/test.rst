@@ -19,9 +19,11 @@ instructions and registers are specified in
 - ``iddq_regions.csv``, the region table of the delta-IDDQ program.
 
 The chain and region figures below are those of release 2.1 (``make views``
-on its clean build at commit f0acfe3, *Release 2.1, third and fourth builds:
-diodes on the traced macro pins* run record), the same as the second build's,
-and the simulation results are from release 2.1's ``make checks``.
+on its clean build at commit a2514d6, *Release 2.1, fifth build: the ECO's
+legalization kept near its nets* run record). The chains are the second
+build's; the region leakage is up to 19 nA lower at the typical corner, since
+the ECO stage removed more decap. The simulation results are from release 2.1's
+``make checks``.
 
 
 Scan
@@ -169,8 +171,8 @@ estimates. The pads have no leakage in their Liberty and are left out.
      - 553
      - 362.88 362.88 1586.87 1568.70
      - 2
-     - 22,776
-     - 17,849
+     - 22,766
+     - 17,846
    * - 1
      - 553
      - 1586.87 362.88 1946.84 1568.70
@@ -187,32 +189,32 @@ estimates. The pads have no leakage in their Liberty and are left out.
      - 553
      - 2292.05 362.88 2684.59 1568.70
      - 0
-     - 4,594
+     - 4,592
      - 6,061
    * - 4
      - 553
      - 2684.59 362.88 3042.78 1568.70
      - 2
-     - 5,263
-     - 12,416
+     - 5,259
+     - 12,415
    * - 5
      - 553
      - 3042.78 362.88 3462.18 1568.70
      - 0
-     - 5,077
-     - 6,130
+     - 5,070
+     - 6,127
    * - 6
      - 553
      - 3462.18 362.88 3822.27 1568.70
      - 2
-     - 5,237
-     - 12,758
+     - 5,218
+     - 12,753
    * - 7
      - 553
      - 3822.27 362.88 5175.84 1568.70
      - 2
-     - 25,058
-     - 19,135
+     - 25,041
+     - 19,131
    * - none
      - TAP (61), boundary-scan register (69), spares (260)
      - outside every region
@@ -222,8 +224,8 @@ estimates. The pads have no leakage in their Liberty and are left out.
 
 From release 2.1 each rectangle also holds decap cells and spare groups,
 whose leakage is part of its figure. The decap dominates: at the typical
-corner it is 20,682 nA of region 0's 22,776 nA and 22,828 nA of region 7's
-25,058 nA, and about 3,000 to 4,100 nA in the others, while the spares add 19
+corner it is 20,671 nA of region 0's 22,766 nA and 22,811 nA of region 7's
+25,041 nA, and about 3,000 to 4,100 nA in the others, while the spares add 19
 to 160 nA (``iddq_regions.csv`` gives both for each region). The decap draws
 gate-tunnelling current that does not depend on the pattern, so it drops out
 of each difference, but it adds its noise to every reading and raises the

@@ -399,3 +399,33 @@ is standard cells plus macros.
      - DRC 0 markers; LVS 25 of 25; 0 antenna nets (sign-off); strict deck 0 shapes
      - 3,272,937
      - release_2_1_third_build.rst
+   * - release 2.1, fifth build, first rebuild
+     - f711a9b, two clean checkouts, make final from the ECO stage
+     - stopped in the ECO stage at FLW 976 in both: the legalizer moved ``hold9915`` (resized to ``buf_16``) 442 um twice
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - not run
+     - not measured
+     - release_2_1_fifth_build.rst
+   * - release 2.1, fifth build (earlier machine)
+     - 58dc9b7, two clean checkouts, make final from the ECO stage, make signoff on one
+     - routed, ECO (largest move 32.2 um, slew_slow 12 to 0), filled, sealed GDS, the same hashes in both checkouts; SIGNOFF OPEN (27 pass, electrical open on the tool: row alone); make checks pass; strict antenna deck PASS; the machine was replaced before the record was committed, and no result of this build was kept
+     - +0.492 (signoff, func, slow)
+     - 0
+     - +0.038 (signoff, fast)
+     - 0
+     - DRC 0 markers; LVS 25 of 25; 0 antenna nets
+     - not kept
+     - release_2_1_fifth_build.rst
+   * - release 2.1, fifth build (release)
+     - 58dc9b7 (record a2514d6), two clean checkouts from synthesis, make signoff on one and make final on the other, make views, signoff --release after a2514d6
+     - routed, ECO, filled, sealed GDS, the same hashes in both checkouts and as on the earlier machine; SIGNOFF OPEN (27 pass, electrical open on the tool: row alone, 21 bond-pad pins, no core pin); make checks pass; strict antenna deck PASS; make views pass (35 items); release run started, not ended when this row was written
+     - +0.492 (signoff, func, slow)
+     - 0
+     - +0.038 (signoff, fast)
+     - 0
+     - DRC 0 markers (7,790 s); LVS 25 of 25; 0 antenna nets (sign-off); strict deck 0 shapes
+     - 3,272,948
+     - release_2_1_fifth_build.rst

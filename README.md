@@ -17,40 +17,44 @@ TAP's data register) and the decap (light blue), whose floor shows as a regular 
 logic of the channel, the pad ring and the seal ring outline. `runs/place_units.png` shows the
 same placement before the clock tree.
 
-**Status: release 2.1 is commit f0acfe3 (flow inputs of e5eb542), and it is not signed off.
-The sign-off ends SIGNOFF OPEN on the electrical item of its one `tool:` row, and `make
-checks`, `make antenna-strict` and `make views` pass on the same build. That item also holds
-two core pins over the slew limit at the slow and typical corners (see Open items), so the
-OPEN verdict does not rest on the `tool:` row alone.**
+**Status: release 2.1 is commit a2514d6 (flow inputs of 58dc9b7), and it is not signed off.
+The sign-off ends SIGNOFF OPEN on the electrical item alone, whose only misses are the 21
+bond-pad pins of its one `tool:` row, and `make checks`, `make antenna-strict` and `make views`
+pass on the same build.**
 Release 2.1 adds to release 2.0's base layers what a later metal-only fix needs: 130 groups of
 20 spare cells, two of them flops on the clk_core tree, fixed before global placement so that
-every cell lies within 150 um of a group (worst 142.4 um); 99,845 decap cells (3.28 nF at the
+every cell lies within 150 um of a group (worst 142.4 um); 99,750 decap cells (3.28 nF at the
 slow corner), a floor of them placed before global placement and the rest inserted before
 detailed routing, all LOCKED, with 7.36 pF in the smallest 100 um window of the channel; and a
 4-bit revision from four ID cells (tie-high and tie-low pairs), which drives IDCODE's version
 field (0x3EF04001) and a new read-only REVISION register at SPI address 0x0B, value 3.
-This is the release's fourth build (`runs/release_2_1_third_build.rst`). The first, at d9f43c0
+This is the release's fifth build (`runs/release_2_1_fifth_build.rst`). The first, at d9f43c0
 (`runs/release_2_1.rst`), missed the decap window minimum and the strict antenna deck; the
 second, at a78b5b1 (`runs/release_2_1_second_build.rst`), met the window minimum and failed the
-strict deck on four gates inside the macros of banks 8 and 4; the third gave diodes to the
-macro pins nearest those gates and cleared three of them. The fourth gives the diodes to the
-pins that each gate's net reaches inside the macro, traced through the macro's own layout by
-`scripts/macro_pin_of_gate.py`. The third and fourth builds redo the ECO stage and the final
-GDS on the second build's placement, clock tree and routing. The two clean checkouts of the
-second build, brought to e5eb542, gave the same routed database, final GDS and netlist
-(hashes in the run record). `make signoff` on one of them ended SIGNOFF OPEN with 27 checks
-passing and electrical open on the one row of `signoff/pending`, a `tool:` row: the sign-off
-command refuses the kit's bond-pad instances as pad pins (tried again on this build, refused as
+strict deck on four gates inside the macros of banks 8 and 4; the third and fourth
+(`runs/release_2_1_third_build.rst`) gave diodes to the pins that each gate's net reaches inside
+the macro, traced through the macro's own layout by `scripts/macro_pin_of_gate.py`, and the
+fourth, at e5eb542, passed the strict deck but left two core pins over the slew limit, where the
+ECO's legalizer had put a repair buffer 520 um from its net. The fifth keeps each cell that the
+ECO inserts or resizes within 40 um of the place that repair gave it, and the ECO stops on any
+slew, capacitance or fanout miss that it leaves. Two clean checkouts of 58dc9b7 were built from
+synthesis on this machine with the same databases, final GDS and netlist, which are also those
+of two checkouts of 58dc9b7 rebuilt from the ECO stage on an earlier machine (hashes in the run
+record). `make signoff` on one of them ended SIGNOFF OPEN with 27 checks passing and
+electrical open on the one row of `signoff/pending`, a `tool:` row: the sign-off command
+refuses the kit's bond-pad instances as pad pins (tried again on this build, refused as
 before), so 21 bond-pad pins stay held to the SDC's 1 ns slew under the board load, and
-`scripts/check_bond_pads.tcl` stands in. On the same build `make checks` passed, with every bad
-input failing as it must, `make antenna-strict` passed with no gate shape flagged, and `make
-views` wrote every view and the BSDL (IDCODE 0x3EF04001) and read them back (VIEWS CHECK PASS,
-35 items). After the record commit the release run, `signoff run signoff/efp_chip.toml
---release -j 8` (2,091 s), ended SIGNOFF FAIL on electrical alone, with 28 checks and the
-record (20 of 20) passing. The sign-off counts no DRC marker with the kit's extra
-rules, LVS passes 25 of 25, setup has +0.492 ns and hold +0.038 ns. The figures below come from
-this build unless a row says otherwise. `.ci/run` passed on fresh clones of e5eb542 (781 s on
-four cores, 8 steps) and of 7aa2813 (881 s on eight cores), each with an empty HOME.
+`scripts/check_bond_pads.tcl` stands in. No core pin misses a slew, capacitance or fanout
+limit in any mode or corner. On the same build `make checks` passed, with every bad input
+failing as it must, `make antenna-strict` passed with no gate shape flagged, and `make views`
+wrote every view and the BSDL (IDCODE 0x3EF04001) and read them back (VIEWS CHECK PASS, 35 items). After the
+record commit the release run, `signoff run signoff/efp_chip.toml --release -j 8`, was
+started on the second checkout; it had not ended at this commit, and its electrical item had
+failed on the same 21 bond-pad pins, as the release bars allow no open row. The sign-off counts no DRC marker with the kit's extra rules, LVS passes 25 of
+25, setup has +0.492 ns and hold +0.038 ns. The figures below come from this build unless a row
+says otherwise. `.ci/run` passed on a fresh clone of 58dc9b7 on this machine (961 s on seven
+cores, 8 steps, empty HOME) and, on the earlier machine, of 58dc9b7 (866 s on four cores) and
+e5eb542 (781 s on four cores).
 
 **RTL freeze** was declared at commit 5447ab1. Three RTL changes followed, each with its
 reason: the sequencer's frame count, from a slack report (commit 5d38f72), the IEEE 1149.1
@@ -69,23 +73,23 @@ slow, typical and fast corners, with extracted parasitics and 5% OCV.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns), setup and hold in every mode at slow and fast | setup +0.492 ns (func and mbist, `push_trig` pin, slow), +0.554 ns in shift (`spi_miso` pin), +0.596 ns in bscan (readout to a bank's address register); hold +0.038 ns in every mode at the fast corner and +0.094 ns at the slow corner (bank 3's scan links from `b_dout_q` into `b_din`) | release 2.1, signoff |
+| core clock | 103 MHz (9.708 ns), setup and hold in every mode at slow and fast | setup +0.492 ns (func and mbist, `push_trig` pin, slow), +0.554 ns in shift (`spi_miso` pin), +0.592 ns in bscan (readout to a bank's address register); hold +0.038 ns in every mode at the fast corner and +0.094 ns at the slow corner (bank 3's scan links from `b_dout_q` into `b_din`) | release 2.1, signoff |
 | port timing | ADC and spectrum budgets, port registers near their clock's mean (the specification's limit for each clock, 0.5 ns on clk_core, 0.6 ns on clk_adc) | all port budgets met; ADC capture setup +2.329 ns, spectrum bus +17.284 ns; clocks 41 of 41, the 69 boundary flops listed as clocked apart | release 2.1, signoff |
 | push trigger | fixed latency, at most 3 core cycles from sequencer match to pad | `trig_q` 1 cycle after the match, then clock pad to `push_trig` pad within one period, through the boundary multiplexer: output slack +0.492 ns (slow) | release 2.1, signoff |
 | SPI | up to 10 MHz, oversampled | every bench run drives SPI mode 0 at 10 MHz | signoff bench |
-| boundary scan | IEEE 1149.1 TAP: BYPASS, IDCODE, SAMPLE/PRELOAD and EXTEST over every signal pin but the TAP's; pins under EXTEST within the `bscan` budgets against `jtag_tck` | bench run `bscan` passes on RTL and both netlists; test mode and EXTEST never on together, proved by `scripts/prove_tap.py` (CI); the BSDL run on the final netlist drives 20 of 20 outputs to 0 and 1, floats `spi_miso` and captures 27 of 27 inputs at 0 and 1; the `bscan` mode meets setup and hold at every corner (+0.596 ns at the slow corner) | release 2.1, signoff and `make checks` |
+| boundary scan | IEEE 1149.1 TAP: BYPASS, IDCODE, SAMPLE/PRELOAD and EXTEST over every signal pin but the TAP's; pins under EXTEST within the `bscan` budgets against `jtag_tck` | bench run `bscan` passes on RTL and both netlists; test mode and EXTEST never on together, proved by `scripts/prove_tap.py` (CI); the BSDL run on the final netlist drives 20 of 20 outputs to 0 and 1, floats `spi_miso` and captures 27 of 27 inputs at 0 and 1; the `bscan` mode meets setup and hold at every corner (+0.592 ns at the slow corner) | release 2.1, signoff and `make checks` |
 | revision | metal-programmable, read through IDCODE and SPI | IDCODE 0x3EF04001 and REVISION 3 on RTL and both netlists (bench), on the final netlist (MBIST run) and in the BSDL; the layout reads 3 from the ID cells (`scripts/check_spares.py`) | release 2.1, signoff and `make checks` |
-| spare cells | every cell within 150 um of a spare group | 130 groups of 20 (2,600 cells), 30,772 cells within 142.4 um; 8 chains of 553 with the 260 spare flops off them | release 2.1, `make checks` |
-| decap | every free site of the channel band and strip, at least 5 pF in each 100 um window of the channel, plain fill at most 8% | 94,228 `decap_8` (22,056 of them in the floor) and 5,617 `decap_4`, 3.28 nF at the slow corner (89 mV of droop for one cycle's charge); windows from 7.36 pF to a mean of 15.94 pF; plain fill 5.68% | release 2.1, `make checks` |
+| spare cells | every cell within 150 um of a spare group | 130 groups of 20 (2,600 cells), 30,774 cells within 142.4 um; 8 chains of 553 with the 260 spare flops off them | release 2.1, `make checks` |
+| decap | every free site of the channel band and strip, at least 5 pF in each 100 um window of the channel, plain fill at most 8% | 94,150 `decap_8` (22,012 of them in the floor) and 5,600 `decap_4`, 3.28 nF at the slow corner (89 mV of droop for one cycle's charge); windows from 7.36 pF to a mean of 15.91 pF; plain fill 5.76% | release 2.1, `make checks` |
 | core and layers | 4:1 rectangle, long side south, Metal1 to TopMetal2 | core 4812.96 x 1205.82 um (3.99:1), routed on Metal1 to TopMetal2 | release 2.1, signoff routing, `scripts/check_floorplan.py` |
-| electrical | slew, capacitance and fanout limits | 21 bond-pad pins over the SDC's 1 ns under the board load (pending, `tool:`); two core pins over at the slow and typical corners in every mode (`_25189_/Y` and `wire11480/A`, 2.08 ns), counted in the same open item (23 pins) | release 2.1, signoff |
+| electrical | slew, capacitance and fanout limits | 21 bond-pad pins over the SDC's 1 ns under the board load (pending, `tool:`); no core pin over any limit in any mode or corner (the slew reports hold only bond-pad and port pins) | release 2.1, signoff and release run |
 | rate | 2 samples and 8 read-modify-writes per cycle (goals 1.99 and 7.96) | 2.000 samples and 9.94 read-modify-writes per cycle at D = 5 | bench run `rate`, signoff |
 | bench | every run passes, on RTL and on both netlists | 12 of 12 runs (17 of 17 items); gatesim 24 of 24 | release 2.1, signoff |
 | coverage | 90% of lines and branches | 3 of 3 coverage items pass | release 2.1, signoff |
 | mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 (survivors 3, 9, 22 and 23, as on the first build) | release 2.1, signoff |
 | cells | 17,300 planned, set at 34,600 in the specification's limits | 19,472 cells with the flow's buffers in the synthesised netlist (release 2.0: 19,342); the spare groups (2,600), decap and fill come after synthesis | release 2.1, signoff size |
 | outline | die at most 10,700,000 um2, fixed at RTL freeze | 5538.72 x 1931.58 um (10,698,481 um2), core 4812.96 x 1205.82 um, unchanged | release 2.1, signoff goals, `scripts/check_floorplan.py` |
-| utilization | 53% at the floorplan | 56.39% routed, decap and fill left out (release 2.0: 55.40%) | release 2.1, `make checks` |
+| utilization | 53% at the floorplan | 56.40% routed, decap and fill left out (release 2.0: 55.40%) | release 2.1, `make checks` |
 | power | workload power over the full-rate window | 119.3 mW, 79.1 mW of it in the macros (release 2.0: 114.4 mW), with the spare groups' and the decap's own power in it; on the first build the spare groups drew 0.50 mW and the decap 0.02 mW, and they were not split out on this build | release 2.1, signoff power |
 | static IR drop | under 1.6% per rail at the workload's power | 0.62% (6.66 mV) on the worse rail; the own check reads 6.66 mV on VSS and 5.68 mV on VDD | release 2.1, signoff ir and `make checks` |
 | scan-shift IR (review S4) | each rail under 2% at 1.25 times the worse of shift and workload | workload 116.3 mW (traced on the final netlist), shift 17.9 mW; worst 8.32 mV on VSS at 1.25 times (0.77% of 1.08 V) | `make checks` on release 2.1, `scripts/shift_power.tcl` |
@@ -95,23 +99,23 @@ slow, typical and fast corners, with extracted parasitics and 5% OCV.
 | four-state | no output unknown from power-up with `jtag_trst_n` low (review B5) | pass on RTL (CI) and on release 2.1's final netlist; with TRST high from power-up or the core reset left out, both fail | `scripts/four_state.py` |
 | clock tree | IHP fanout of 8, SRAM clock lead of 0.3 ns (R13) | see the clock table below | `make checks`, `scripts/clock_report.tcl` |
 | layout | placement, routing, grid, antennas, LVS | all pass; 0 antenna nets, LVS 25 of 25 (the SRAM, pad, bond-pad and I/O filler cells as the kit's black boxes); the strict antenna deck flags no gate shape | release 2.1, signoff and `make antenna-strict` |
-| DRC | no marker | 0 markers with the kit's extra rules (5,306 s); density passes | release 2.1, signoff drc |
+| DRC | no marker | 0 markers with the kit's extra rules (7,790 s); density passes | release 2.1, signoff drc |
 
 Clock insertion at the pins of each clock's registers, from `scripts/clock_report.tcl` on
 release 2.1 (`make checks`):
 
 | clock | corner | pins | min (ns) | mean (ns) | max (ns) | skew (ns) |
 |---|---|---|---|---|---|---|
-| clk_core | slow | 4,300 | 2.047 | 3.588 | 3.872 | 1.825 |
+| clk_core | slow | 4,300 | 2.047 | 3.588 | 3.862 | 1.814 |
 | clk_core macro pins | slow | 40 | 2.047 | 2.169 | 2.410 | 0.363 |
-| clk_adc | slow | 380 | 2.214 | 3.078 | 3.313 | 1.099 |
-| clk_tck | slow | 134 | 1.596 | 3.018 | 5.454 | 3.857 |
-| clk_spec | slow | 38 | 5.021 | 5.037 | 5.068 | 0.047 |
-| clk_core | fast | 4,300 | 0.967 | 1.663 | 1.879 | 0.912 |
+| clk_adc | slow | 380 | 2.204 | 3.068 | 3.303 | 1.099 |
+| clk_tck | slow | 134 | 1.598 | 3.019 | 5.459 | 3.861 |
+| clk_spec | slow | 38 | 5.024 | 5.040 | 5.071 | 0.047 |
+| clk_core | fast | 4,300 | 0.967 | 1.663 | 1.873 | 0.906 |
 | clk_core macro pins | fast | 40 | 0.967 | 1.029 | 1.139 | 0.173 |
-| clk_adc | fast | 380 | 1.004 | 1.372 | 1.463 | 0.459 |
-| clk_tck | fast | 134 | 0.725 | 1.402 | 2.611 | 1.886 |
-| clk_spec | fast | 38 | 2.291 | 2.302 | 2.317 | 0.026 |
+| clk_adc | fast | 380 | 0.993 | 1.361 | 1.452 | 0.459 |
+| clk_tck | fast | 134 | 0.725 | 1.402 | 2.616 | 1.890 |
+| clk_spec | fast | 38 | 2.292 | 2.303 | 2.318 | 0.026 |
 
 The clk_core tree reaches the 260 spare flops, which lie over the whole core, the row ends
 and the south strip among it, so the tree builder draws a deeper trunk than on release 2.0:
@@ -122,12 +126,21 @@ release 2.1: +0.452 ns). The worst hold item of every mode is the scan link from
 `b_dout_q[5]` into `b_din[5]` (SCD) at the fast corner (+0.038 ns, release 2.0: +0.046 ns),
 which the ECO holds to its hold margin of 0.03 ns on its own extraction; at the slow corner
 the worst is the same link of bit 13 (+0.094 ns). Shift mode's worst setup item is the `spi_miso` pin, +0.554 ns at
-the slow corner (release 2.0: +0.073 ns, at the `spec_clk` pin) and bscan's +0.596 ns (readout to a bank's address register).
+the slow corner (release 2.0: +0.073 ns, at the `spec_clk` pin) and bscan's +0.592 ns (readout's `bin_q[0]` to bank 0's `a_addr[3]`).
 
 The macro clock pins lead the registers, as R13 asks: at the slow corner they reach at most
 2.410 ns and the registers start at 3.324 ns.
 
 ## Closed since route 5
+
+- Core slew on release 2.1: the fourth build left `_25189_/Y` and `wire11480/A` 2.08 ns
+  against the SDC's 1 ns at the slow and typical corners, since the ECO cleared decap for a
+  new buffer in the row under the buffer's lower edge, which repair leaves off the rows, and
+  the legalizer then put the buffer 520 um from its net. The ECO now clears the row under the
+  cell's centre, moves back and legalizes again any new or resized cell that moved over 40 um
+  (with decap cleared and its neighbours free within 20 um), and stops on a cell still moved
+  that far (FLW 976) and on any slew, capacitance or fanout miss that it leaves at either
+  corner (FLW 975); each stop was seen to fail once (`runs/release_2_1_fifth_build.rst`).
 
 - The decap window minimum of release 2.1 (review E4): a floor of decap, two `decap_8` every
   64 sites of each channel row, is placed before global placement, and the smallest 100 um
@@ -144,11 +157,12 @@ The macro clock pins lead the registers, as R13 asks: at the slow corner they re
   counts the groups and their mix, measures the 150 um reach, reads the revision from the ID
   cells and measures the decap; it fails on a moved or removed group and on an ID bit joined to
   its other tie (`runs/release_2_1.rst`, review rows E1 to E5 in `doc/design_review.rst`).
-- Repeatability of release 2.1: two clean checkouts of e5eb542 rebuilt the ECO stage and the
-  final GDS with the same routed database, final GDS and netlist (hashes in
-  `runs/release_2_1_third_build.rst`), on placement, clock-tree and global-route databases
-  that two clean checkouts of a78b5b1 had rebuilt from synthesis with the same hashes
-  (`runs/release_2_1_second_build.rst`).
+- Repeatability of release 2.1: two clean checkouts of 58dc9b7 rebuilt every stage from
+  synthesis on this machine with the same synthesis, floorplan, placement, clock-tree,
+  global-route, routed and final databases, final GDS and netlist, and these are the hashes
+  that two clean checkouts of 58dc9b7 gave on an earlier machine when rebuilt from the ECO
+  stage on the second build's placement, clock tree and global route
+  (`runs/release_2_1_fifth_build.rst`).
 - Strict antenna deck on release 2.1: the second build failed it on four gates inside the
   macros of banks 8 and 4 (205.8 to 225.3 on Metal3). Diodes beside the nearest pins cleared
   three; the fourth lies 47 um inside bank 8 on the wiring of `B_ADDR[6]`, which
@@ -213,19 +227,6 @@ The macro clock pins lead the registers, as R13 asks: at the slow corner they re
 
 ## Open items
 
-- Two core pins miss the slew limit on release 2.1: the net `_08135_` from `_25189_/Y` (a
-  `nand4_1` at x = 2579.5 um) to the ECO's repair buffer `wire11480` (at x = 3098.9 um) carries
-  2.08 ns at the slow corner against the SDC's 1 ns, and also misses at the typical corner, in
-  all four modes. The ECO inserted the buffer on that net, and after legalization it lies
-  520 um from its driver (the ECO's largest move is 564.1 um; its place before legalization
-  was not read). The ECO's own report counts
-  the two pins after its repair (`slew_slow 12 2`) and does not stop on them. The sign-off's
-  electrical items at the slow and typical corners count 23 pins, these two and the 21 bond
-  pads of the `tool:` row, so the pending row leaves them open unseen in the verdict. The
-  second build's release run counts 23 pins too; which pins was not read. The two were found
-  by reading the release run's slew reports of this build, after the record. The fix,
-  a site for the buffer near the middle of the net or a stronger driver, and a rebuild from
-  the ECO stage, has not been run.
 - The strict antenna deck sees gates inside the SRAM macros that OpenROAD's check and the
   sign-off's antenna check do not, so the ECO's diodes on macro pins are listed by name in
   `flow/eco.mk` from the deck's findings, and a change that moves the routing needs the deck
@@ -245,13 +246,17 @@ The macro clock pins lead the registers, as R13 asks: at the slow corner they re
   +0.038 ns on a scan link into bank 3's accumulator at the fast corner (release 2.0:
   +0.046 ns), which the ECO repairs only to its margin of 0.03 ns on its own extraction. Both
   are better than on the first build (+0.452 and +0.014 ns). The flow's SDC was not changed.
-- The flow is slower than on release 2.0: on release 2.1 global route takes 17 min, detailed
-  route 46 min and the ECO stage 27 min, where release 2.0's whole `make final` took 48 min.
-  The decap floor leaves the channel few
-  free gaps, so the ECO stage clears decap beside each cell that it inserts or resizes and
-  beside each gate that still breaks the antenna ratio before a round of the router's diodes
-  (117 decap cells on release 2.1); without that, the legalizer put a diode 270 to 320 um
-  from its gate, and a repair buffer found no site at all (`runs/release_2_1_second_build.rst`).
+- The flow is slower than on release 2.0: on release 2.1 global route takes 17 to 18 min,
+  detailed route 46 to 53 min and the ECO stage 36 to 54 min (the higher figures from the
+  rebuild on this machine, with a second build beside it), where release 2.0's whole `make final` took 48 min.
+  The decap floor leaves the channel few free gaps, so the ECO stage clears decap beside each
+  cell that it inserts or resizes and beside each gate that still breaks the antenna ratio
+  before a round of the router's diodes, and where the legalizer still moves a new or resized
+  cell more than 40 um it clears decap within 20 um and two rows of it and legalizes again
+  (212 decap cells removed on release 2.1); without that, the legalizer put a diode 270 to
+  320 um from its gate, a repair buffer found no site at all
+  (`runs/release_2_1_second_build.rst`), and a repair buffer landed 520 um from its net
+  (`runs/release_2_1_fifth_build.rst`).
 - Spare groups: 130 where the plan expected about 60, since the row ends are covered site by
   site. The sign-off's structure check flags none of the spares, so none is listed under
   `[[allow]]`: an entry naming `spare_*` failed as matching no finding on a trial.
