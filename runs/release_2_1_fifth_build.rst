@@ -219,9 +219,16 @@ Release run
 
 ``signoff run signoff/efp_chip.toml --release -j 8`` was started after the
 record commit a2514d6, on the second new checkout, brought to that commit
-with its build kept. Its electrical item fails on the same 21 bond-pad pins,
-since the release bars take no pending row; the run had not ended when this
-record was written.
+with its build kept (3,337 s)::
+
+    FAIL  electrical   25 of 37 items passed, 1128 s
+    PASS  drc          3 of 3 items passed, 3337 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL efp_chip (not signed off): 28 passed; failed: electrical;
+      not applicable: lock, frozen, rebuilt, levels, faults
+
+Each of the 12 failing electrical items reads "21 pins over", the bond pads
+of the ``tool:`` row, since the release bars take no pending row.
 
 CI
 --

@@ -421,7 +421,7 @@ is standard cells plus macros.
      - release_2_1_fifth_build.rst
    * - release 2.1, fifth build (release)
      - 58dc9b7 (record a2514d6), two clean checkouts from synthesis, make signoff on one and make final on the other, make views, signoff --release after a2514d6
-     - routed, ECO, filled, sealed GDS, the same hashes in both checkouts and as on the earlier machine; SIGNOFF OPEN (27 pass, electrical open on the tool: row alone, 21 bond-pad pins, no core pin); make checks pass; strict antenna deck PASS; make views pass (35 items); release run started, not ended when this row was written
+     - routed, ECO, filled, sealed GDS, the same hashes in both checkouts and as on the earlier machine; SIGNOFF OPEN (27 pass, electrical open on the tool: row alone, 21 bond-pad pins, no core pin); make checks pass; strict antenna deck PASS; make views pass (35 items); release run SIGNOFF FAIL on electrical alone (the 21 bond-pad pins of the tool: row, no core pin), record 20 of 20
      - +0.492 (signoff, func, slow)
      - 0
      - +0.038 (signoff, fast)

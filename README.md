@@ -48,9 +48,10 @@ before), so 21 bond-pad pins stay held to the SDC's 1 ns slew under the board lo
 limit in any mode or corner. On the same build `make checks` passed, with every bad input
 failing as it must, `make antenna-strict` passed with no gate shape flagged, and `make views`
 wrote every view and the BSDL (IDCODE 0x3EF04001) and read them back (VIEWS CHECK PASS, 35 items). After the
-record commit the release run, `signoff run signoff/efp_chip.toml --release -j 8`, was
-started on the second checkout; it had not ended at this commit, and its electrical item had
-failed on the same 21 bond-pad pins, as the release bars allow no open row. The sign-off counts no DRC marker with the kit's extra rules, LVS passes 25 of
+record commit the release run, `signoff run signoff/efp_chip.toml --release -j 8` on the
+second checkout (3,337 s), ended SIGNOFF FAIL on electrical alone, with 28 checks and the
+record (20 of 20) passing; each of its 12 failing items counts the same 21 bond-pad pins, as
+the release bars take no pending row. The sign-off counts no DRC marker with the kit's extra rules, LVS passes 25 of
 25, setup has +0.492 ns and hold +0.038 ns. The figures below come from this build unless a row
 says otherwise. `.ci/run` passed on a fresh clone of 58dc9b7 on this machine (961 s on seven
 cores, 8 steps, empty HOME) and, on the earlier machine, of 58dc9b7 (866 s on four cores) and
