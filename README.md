@@ -53,8 +53,8 @@ second checkout (3,337 s), ended SIGNOFF FAIL on electrical alone, with 28 check
 record (20 of 20) passing; each of its 12 failing items counts the same 21 bond-pad pins, as
 the release bars take no pending row. The sign-off counts no DRC marker with the kit's extra rules, LVS passes 25 of
 25, setup has +0.492 ns and hold +0.038 ns. The figures below come from this build unless a row
-says otherwise. `.ci/run` passed on a fresh clone of 58dc9b7 on this machine (961 s on seven
-cores, 8 steps, empty HOME) and, on the earlier machine, of 58dc9b7 (866 s on four cores) and
+says otherwise. `.ci/run` passed on fresh clones of 58dc9b7 (961 s on seven cores) and of 181ecec (1,069 s on
+eight cores) on this machine, 8 steps each with an empty HOME, and, on the earlier machine, of 58dc9b7 (866 s on four cores) and
 e5eb542 (781 s on four cores).
 
 **RTL freeze** was declared at commit 5447ab1. Three RTL changes followed, each with its
