@@ -100,7 +100,8 @@ module efp_core #(
   logic                          seq_busy;
   logic                          seq_aborting;
   logic                          seq_start_refused;
-  logic                          seq_interval_short;
+  logic                          cfg_interval_short;
+  logic                          cfg_frames_zero;
   logic                          seq_aborted;
   logic [31:0]                   push_count;
   logic [OVERLAP_DEPTH-1:0]      column_valid;
@@ -319,6 +320,8 @@ module efp_core #(
     .cfg_baseline_even (cfg_baseline_even),
     .cfg_baseline_odd  (cfg_baseline_odd),
     .cfg_threshold     (cfg_threshold),
+    .cfg_interval_short (cfg_interval_short),
+    .cfg_frames_zero   (cfg_frames_zero),
     .cmd_start         (cmd_start),
     .cmd_abort         (cmd_abort),
     .acq_reset         (acq_reset),
@@ -328,7 +331,6 @@ module efp_core #(
     .st_mbist_active   (mbist_active),
     .st_acq_in_reset   (~acq_rst_n),
     .ev_start_refused  (ev_start_refused),
-    .ev_interval_short (seq_interval_short),
     .ev_fifo_overflow  (fifo_overflow),
     .ev_saturated      (saturated_q),
     .ev_aborted        (seq_aborted),
@@ -422,6 +424,8 @@ module efp_core #(
     .pair_valid        (lane_even_valid),
     .cfg_interval      (cfg_interval),
     .cfg_frames        (cfg_frames),
+    .cfg_interval_short (cfg_interval_short),
+    .cfg_frames_zero   (cfg_frames_zero),
     .cmd_start         (cmd_start),
     .cmd_abort         (cmd_abort),
     .clear_busy        (clearing),
@@ -436,7 +440,6 @@ module efp_core #(
     .busy              (seq_busy),
     .aborting          (seq_aborting),
     .ev_start_refused  (seq_start_refused),
-    .ev_interval_short (seq_interval_short),
     .ev_aborted        (seq_aborted),
     .push_count        (push_count)
   );

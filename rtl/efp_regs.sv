@@ -14,6 +14,8 @@ module efp_regs #(
   output logic [9:0]                    cfg_baseline_even,
   output logic [9:0]                    cfg_baseline_odd,
   output logic [9:0]                    cfg_threshold,
+  output logic                          cfg_interval_short,
+  output logic                          cfg_frames_zero,
   output logic                          cmd_start,
   output logic                          cmd_abort,
   output logic                          acq_reset,
@@ -23,7 +25,6 @@ module efp_regs #(
   input  logic                          st_mbist_active,
   input  logic                          st_acq_in_reset,
   input  logic                          ev_start_refused,
-  input  logic                          ev_interval_short,
   input  logic                          ev_fifo_overflow,
   input  logic                          ev_saturated,
   input  logic                          ev_aborted,
@@ -39,6 +40,7 @@ module efp_regs #(
 );
 
   localparam int INTERVALS = 2 * OVERLAP_DEPTH;
+  localparam int MIN_INTERVAL = (512 + OVERLAP_DEPTH - 1) / OVERLAP_DEPTH;
 
   localparam logic [6:0] ADDRESS_ID         = 7'h00;
   localparam logic [6:0] ADDRESS_CONTROL    = 7'h01;
@@ -69,6 +71,8 @@ module efp_regs #(
   logic [9:0]                 baseline_odd_q;
   logic [9:0]                 threshold_q;
   logic                       acq_reset_q;
+  logic                       interval_short_q;
+  logic                       frames_zero_q;
   logic [5:0]                 flags_q;
   logic [31:0]                mem_read_q;
 
@@ -133,6 +137,27 @@ module efp_regs #(
   assign cfg_threshold = threshold_q;
   assign acq_reset = acq_reset_q;
 
+  // START JUDGMENT
+  // The table and the frame count are judged here, under the core reset, so that every START finds
+  // them judged, whatever refuses it. The sequencer refuses a START on either.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      interval_short_q <= 1'b0;
+      frames_zero_q    <= 1'b0;
+    end else begin
+      interval_short_q <= 1'b0;
+      for (int index = 0; index < INTERVALS; index++) begin
+        if (interval_q[index] < 16'(MIN_INTERVAL)) begin
+          interval_short_q <= 1'b1;
+        end
+      end
+      frames_zero_q <= (frames_q == '0);
+    end
+  end
+
+  assign cfg_interval_short = interval_short_q;
+  assign cfg_frames_zero = frames_zero_q;
+
   // COMMANDS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -149,7 +174,7 @@ module efp_regs #(
   always_comb begin
     flags_set = '0;
     flags_set[FLAG_START_REFUSED]  = ev_start_refused;
-    flags_set[FLAG_INTERVAL_SHORT] = ev_interval_short;
+    flags_set[FLAG_INTERVAL_SHORT] = cmd_start && interval_short_q;
     flags_set[FLAG_WRITE_IGNORED]  = (config_write && st_busy) || (memory_write && !idle);
     flags_set[FLAG_FIFO_OVERFLOW]  = ev_fifo_overflow;
     flags_set[FLAG_SATURATED]      = ev_saturated;

@@ -7,6 +7,8 @@ module efp_sequencer #(
   input  logic                          pair_valid,
   input  logic [2*OVERLAP_DEPTH*16-1:0] cfg_interval,
   input  logic [31:0]                   cfg_frames,
+  input  logic                          cfg_interval_short,
+  input  logic                          cfg_frames_zero,
   input  logic                          cmd_start,
   input  logic                          cmd_abort,
   input  logic                          clear_busy,
@@ -21,13 +23,11 @@ module efp_sequencer #(
   output logic                          busy,
   output logic                          aborting,
   output logic                          ev_start_refused,
-  output logic                          ev_interval_short,
   output logic                          ev_aborted,
   output logic [31:0]                   push_count
 );
 
   localparam int HISTOGRAMS = 2 * OVERLAP_DEPTH;
-  localparam int MIN_INTERVAL = (512 + OVERLAP_DEPTH - 1) / OVERLAP_DEPTH;
 
   // The drain count ends on the last pair of the final window, 511 pairs after its push.
   localparam logic [15:0] WINDOW_LAST = 16'd510;
@@ -51,8 +51,6 @@ module efp_sequencer #(
   logic [31:0]           frames_left_q;
   logic                  frames_step_q;    // last place of a sequence fired last cycle
   logic [31:0]           push_count_q;
-  logic                  interval_short_q;
-  logic                  frames_zero_q;
 
   logic                  trig_q;
   logic [2:0]            trig_count_q;
@@ -62,11 +60,9 @@ module efp_sequencer #(
   logic                  flush_q;
   logic                  readout_start_q;
   logic                  ev_start_refused_q;
-  logic                  ev_interval_short_q;
   logic                  ev_aborted_q;
 
   logic [15:0]           interval_selected;
-  logic                  interval_short;
   logic                  acquiring;
   logic                  count_zero;
   logic                  abort_request;
@@ -77,28 +73,22 @@ module efp_sequencer #(
   logic                  start_load;
 
   // INTERVAL TABLE
+  // The register file judges the table and the frame count under the core reset, so that a START
+  // finds them judged in every state, the acquisition reset included.
   always_comb begin
     interval_selected = '0;
-    interval_short = 1'b0;
     for (int place = 0; place < HISTOGRAMS; place++) begin
       if (place_q[place]) begin
         interval_selected = interval_selected | cfg_interval[16*place +: 16];
-      end
-      if (cfg_interval[16*place +: 16] < 16'(MIN_INTERVAL)) begin
-        interval_short = 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_count_q     <= '0;
-      interval_short_q <= 1'b0;
-      frames_zero_q    <= 1'b0;
+      next_count_q <= '0;
     end else begin
-      next_count_q     <= interval_selected - 16'd1;
-      interval_short_q <= interval_short;
-      frames_zero_q    <= (cfg_frames == '0);
+      next_count_q <= interval_selected - 16'd1;
     end
   end
 
@@ -108,8 +98,8 @@ module efp_sequencer #(
   assign abort_request = acquiring && (cmd_abort || mbist_active);
   assign match = (state_q == FIRE) && pair_valid && count_zero && !abort_request;
   assign last_push = place_q[HISTOGRAMS-1] && (frames_left_q == 32'd1);
-  assign start_refuse = cmd_start && ((state_q != IDLE) || clear_busy || mbist_active || interval_short_q
-                                      || frames_zero_q);
+  assign start_refuse = cmd_start && ((state_q != IDLE) || clear_busy || mbist_active || cfg_interval_short
+                                      || cfg_frames_zero);
   assign start_accept = cmd_start && !start_refuse;
   assign start_load = (state_q == IDLE) && start_accept;
 
@@ -240,7 +230,6 @@ module efp_sequencer #(
       flush_q             <= 1'b0;
       readout_start_q     <= 1'b0;
       ev_start_refused_q  <= 1'b0;
-      ev_interval_short_q <= 1'b0;
       ev_aborted_q        <= 1'b0;
     end else begin
       start_valid_q       <= match;
@@ -249,7 +238,6 @@ module efp_sequencer #(
       flush_q             <= abort_request;
       readout_start_q     <= (state_q == FLUSH) && count_zero && !abort_request;
       ev_start_refused_q  <= start_refuse;
-      ev_interval_short_q <= start_refuse && interval_short_q;
       ev_aborted_q        <= abort_request;
     end
   end
@@ -263,7 +251,6 @@ module efp_sequencer #(
   assign busy = (state_q != IDLE);
   assign aborting = (state_q == ABORT);
   assign ev_start_refused = ev_start_refused_q;
-  assign ev_interval_short = ev_interval_short_q;
   assign ev_aborted = ev_aborted_q;
   assign push_count = push_count_q;
 

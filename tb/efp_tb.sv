@@ -2071,6 +2071,19 @@ module efp_tb;
     reg_write(REG_ACQ_RESET, 32'h0);
     wait_idle("clear pass");
 
+    // The acquisition reset refuses a START on its own, and INTERVAL_SHORT is still set when the
+    // interval table holds an interval below ceil(512 / D) pairs.
+    phase = "short interval in acquisition reset";
+    reg_write(REG_ACQ_RESET, 32'h1);
+    expect_reg(REG_STATUS, ST_ACQ_RESET | ST_CLEARING, "STATUS in acquisition reset");
+    reg_write(REG_INTERVAL + 7'd1, 32'(shortest - 1));
+    expect_reg(REG_INTERVAL + 7'd1, 32'(shortest - 1), "INTERVAL_1 written in acquisition reset");
+    reg_write(REG_CONTROL, START);
+    expect_flags(FL_START_REFUSED | FL_INTERVAL_SHORT, "start with a short interval in acquisition reset");
+    reg_write(REG_INTERVAL + 7'd1, case_cfg[16 + 1]);
+    reg_write(REG_ACQ_RESET, 32'h0);
+    wait_idle("clear pass");
+
     phase = "ACQ_RESET during readout";
     acquire_begin();
     wait_beats(1500, acquisition_ns());
