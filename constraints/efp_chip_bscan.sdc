@@ -1,6 +1,6 @@
 # CLOCKS
 create_clock -name clk_core -period 9.708 [get_ports clk]
-create_clock -name clk_adc -period 20.0 [get_ports adc_clk]
+create_clock -name clk_adc -period 19.416 [get_ports adc_clk]
 create_clock -name clk_tck -period 50.0 [get_ports jtag_tck]
 
 # The divided clock is created on the test clock mux after the divider, since one on the divider's
@@ -16,7 +16,7 @@ create_generated_clock -name clk_spec_out -master_clock clk_spec \
   [get_pins u_core.u_boundary.u_cell_spec_clk.u_mux/A0]
 
 set_clock_uncertainty -setup 0.292 [get_clocks clk_core]
-set_clock_uncertainty -setup 0.6 [get_clocks clk_adc]
+set_clock_uncertainty -setup 0.583 [get_clocks clk_adc]
 set_clock_uncertainty -setup 1.5 [get_clocks clk_tck]
 set_clock_uncertainty -setup 1.165 [get_clocks {clk_spec clk_spec_out}]
 set_clock_uncertainty -hold 0.05 [all_clocks]

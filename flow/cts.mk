@@ -38,8 +38,8 @@ export EFP_CLOCK_FANOUT_BUFFER = sg13g2_buf_16
 
 # ADC PORT REGISTER SKEW
 # Spread allowed between the latest ADC capture register and the earliest
-# register of the clk_adc domain, against the specification's 0.6 ns about
-# the domain's mean (3% of 20 ns with macros), and the delay cell put in
+# register of the clk_adc domain, against the specification's 0.583 ns about
+# the domain's mean (3% of 19.416 ns with macros), and the delay cell put in
 # front of the early ones, about 0.2 ns each at the slow corner.
 export EFP_ADC_PORT_SPREAD = 0.25        # ns
 export EFP_ADC_PORT_DELAY_CELL = sg13g2_dlygate4sd1_1

@@ -17,11 +17,12 @@ TIMEOUT = 900
 
 # ADC BUS, FUNCTIONAL MODE
 # From the functional constraints: data changes 0.5 to 4.5 ns after each adc_clk edge, the
-# opposite edge 10 ns later captures it, setup uncertainty 0.6 ns and hold uncertainty 0.05 ns.
-HALF_PERIOD = 10.0
+# opposite edge half a period (9.708 ns) later captures it, setup uncertainty 0.583 ns and hold
+# uncertainty 0.05 ns.
+HALF_PERIOD = 9.708
 INPUT_MAX = 4.5
 INPUT_MIN = 0.5
-SETUP_UNCERTAINTY = 0.6
+SETUP_UNCERTAINTY = 0.583
 HOLD_UNCERTAINTY = 0.05
 # The model gives each margin as the worse of rise and fall, as the slack below is, and 2 ps
 # covers the printed digits.

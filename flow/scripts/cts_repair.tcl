@@ -699,7 +699,7 @@ foreach port $spec_ports {
 }
 
 # ADC PORT REGISTER SKEW
-# Every register on a port path must lie within 0.6 ns (3% of 20 ns) of the
+# Every register on a port path must lie within 0.583 ns (3% of 19.416 ns) of the
 # mean clock arrival over all registers of its clock. The falling-edge
 # capture registers (fall_q) sit behind their own clock mux and subtree, and
 # came about 0.9 ns after the rest of the clk_adc domain on the routed
