@@ -315,8 +315,11 @@ SPI master
    * - ``spi_sclk`` frequency
      -
      - 10 MHz
-   * - ``spi_sclk`` high time and low time
+   * - ``spi_sclk`` high time
      - 45 ns
+     -
+   * - ``spi_sclk`` low time
+     - 50 ns
      -
    * - ``spi_cs_n`` falling to first rising ``spi_sclk``
      - 50 ns
@@ -336,8 +339,8 @@ SPI master
 
 The last row adds the 29.1 ns of synchronization, 4 ns from the SPI pins into
 the core and 11.5 ns from ``clk`` to the ``spi_miso`` pin, which the
-constraints bound. A 10 MHz master that samples on the rising edge 50 ns after
-the falling edge keeps 5.4 ns for its board delay and setup.
+constraints bound. A master that samples on the rising edge 50 ns or more after
+the falling edge keeps at least 5.4 ns for its board delay and setup.
 
 ADC and spectrum buses
 ----------------------

@@ -166,8 +166,11 @@ limits:
    * - ``spi_sclk`` frequency
      -
      - 10 MHz
-   * - ``spi_sclk`` high time and low time
+   * - ``spi_sclk`` high time
      - 45 ns
+     -
+   * - ``spi_sclk`` low time
+     - 50 ns
      -
    * - ``spi_cs_n`` falling to first rising ``spi_sclk``
      - 50 ns
@@ -182,13 +185,13 @@ limits:
      - 100 ns
      -
 
-``spi_miso`` changes 2 to 3 core cycles (at most 29.1 ns) after each falling
-edge of ``spi_sclk``, plus the pad delay. It is driven from 2 to 3 core cycles
-after ``spi_cs_n`` falls until 2 to 3 core cycles after it rises, and is
-high-impedance otherwise. A frame that was already running when ``rst_n`` was
-released never drives it. At 10 MHz the host samples 50 ns after the falling
-edge, which leaves about 21 ns for the pad delay, the board and the host's
-setup time.
+``spi_miso`` changes at most 44.6 ns after each falling edge of ``spi_sclk``,
+at the pins: the oversampling takes 2 to 3 core cycles, and the constraints
+bound the rest. It is driven from 2 to 3 core cycles after ``spi_cs_n`` falls
+until 2 to 3 core cycles after it rises, and is high-impedance otherwise. A
+frame that was already running when ``rst_n`` was released never drives it. A
+host that samples 50 ns after the falling edge keeps 5.4 ns for its board
+delay and setup time.
 
 JTAG
 ----
@@ -331,11 +334,14 @@ STATUS
   or until the acquisition is aborted or reset.
 - CLEARING is set from the event that calls for a clear pass until the pass
   has written its last word, including the time the pass waits for MBIST or
-  for the acquisition reset to end. It reads 1 while the acquisition path is in
-  reset.
-- READOUT is set while readout runs. BUSY is then also set.
+  for the acquisition reset to end. An MBIST request is such an event. It reads
+  1 while the acquisition path is in reset.
+- READOUT is set while readout runs. BUSY is then also set. Both fall when
+  readout writes its last zero, up to 8 core cycles before the last beat of
+  bin 1023 leaves the formatter. That beat is still sent.
 - MBIST_ACTIVE is set from the moment a BIST request reaches the controller
-  (including any wait for readout to finish) until the run has ended.
+  (including any wait for readout to finish) until ACTIVE falls, 16 core cycles
+  after DONE rises.
 - ACQ_IN_RESET is set while the acquisition path is in reset.
 
 The chip is idle, and accepts a START with legal settings, when bits 0 to 4
@@ -477,7 +483,7 @@ A run starts when the core sees RUN rise (see TAP).
      - the run starts at once, and the acquisition is dropped with ABORTED set
    * - Readout
      - the run waits until readout has written its last zero, so the spectrum
-       is complete
+       is complete, or until ACQ_RESET cuts the readout, and then starts at once
    * - Acquisition reset
      - the run starts, and the clear pass waits for both to end
 

@@ -52,10 +52,10 @@ Push sequence
 -------------
 
 The host programs 2D intervals (``INTERVAL_i``, i from 0 to 2D-1), a frame
-count (``FRAMES``), the baselines and the threshold, and writes START. The
-first pair that leaves the lanes after the start is accepted is pair P(0), the
-first pair of push 0. Push k+1 starts at pair P(k+1) = P(k) + INTERVAL_(k mod
-2D).
+count (``FRAMES``), the baselines and the threshold, and writes START. P(0) is
+the first pair at the lane outputs in a cycle after the one in which the START
+is accepted, and the first pair of push 0. Push k+1 starts at pair P(k+1) =
+P(k) + INTERVAL_(k mod 2D).
 
 For push k:
 
@@ -1006,10 +1006,11 @@ Scan
   the core.
 - Shift runs at 25 MHz on ``clk_core``.
 - A lockup latch (``sg13g2_dllrq_1``) sits wherever a chain passes from the
-  clock tree of one functional domain to another (``clk_core``, the rising and
-  falling ADC trees, ``clk_spec``). In test mode every one of these trees
-  carries the rising edge of ``clk_core``, so each latch holds for the usual
-  half cycle and none sits between opposite edges.
+  clock tree of one functional domain to another (``clk_core``, ``clk_adc``,
+  ``clk_spec``). The rising and falling ADC trees are one domain, joined
+  without a latch, and shift mode times their links for hold. In test mode
+  every tree carries the rising edge of ``clk_core``, so each latch holds for
+  the usual half cycle and none sits between opposite edges.
 - The TAP and the reset synchronizer flops (``u_*rst_sync*``) are not scanned.
   No chain ends on the first stage of a synchronizer.
 - A scan shift simulation through every chain on the final netlist, with
