@@ -34,11 +34,11 @@ FLOORPLAN_INPUTS = $(STAMP_DIR)/synth.done $(SDC_FILE) $(DESIGN_CONFIG) $(PADMAP
   check_grid.tcl)
 PLACE_INPUTS = $(STAMP_DIR)/floorplan.done $(DESIGN_CONFIG) $(SDC_FILE) \
   $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl boundary_place.tcl check_place.tcl fixed_cells.tcl \
-  spare_place.tcl decap_floor.tcl id_place.tcl global_place_post.tcl boundary_taps.tcl)
+  spare_place.tcl decap_floor.tcl id_place.tcl global_place_post.tcl boundary_taps.tcl boundary_repack.tcl)
 CTS_INPUTS = $(STAMP_DIR)/place.done $(DESIGN_CONFIG) $(CURDIR)/flow/cts.mk $(SDC_FILE) \
-  $(addprefix $(FLOW_SCRIPTS)/,cts_repair.tcl scan_input_taps.tcl spare_clock.tcl)
+  $(addprefix $(FLOW_SCRIPTS)/,cts_repair.tcl scan_input_taps.tcl spare_clock.tcl boundary_repack.tcl)
 GRT_INPUTS = $(STAMP_DIR)/cts.done $(DESIGN_CONFIG) $(CURDIR)/flow/route.mk \
-  $(addprefix $(FLOW_SCRIPTS)/,fastroute.tcl grt_repair.tcl scan_input_taps.tcl)
+  $(addprefix $(FLOW_SCRIPTS)/,fastroute.tcl grt_repair.tcl scan_input_taps.tcl boundary_repack.tcl)
 ROUTE_INPUTS = $(STAMP_DIR)/grt.done $(DESIGN_CONFIG) $(CURDIR)/flow/route.mk $(FLOW_SCRIPTS)/decap_insert.tcl
 ECO_INPUTS = $(STAMP_DIR)/route.done $(DESIGN_CONFIG) $(CURDIR)/flow/eco.mk \
   $(addprefix $(FLOW_SCRIPTS)/,eco.tcl eco_corner.tcl)

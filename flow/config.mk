@@ -86,6 +86,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_place.tcl
 # The cells are fixed beside their pads before global placement, so that the
 # placer pulls the logic that drives the output pads toward them.
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/fixed_cells.tcl
+# Repair may give a fixed cell's instance a wider master; the instances after
+# it in its row then move right before detailed placement.
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/boundary_repack.tcl
 
 # DECAP FLOOR
 # At a density of 0.55 and with decap only in the sites that routing left

@@ -918,6 +918,7 @@ estimate_parasitics -placement
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+source $::env(FLOW_SCRIPTS)/boundary_repack.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

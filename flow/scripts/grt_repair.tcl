@@ -11,6 +11,7 @@ estimate_parasitics -global_routing
 set ::env(SLEW_MARGIN) 45
 repair_design_helper
 global_route -start_incremental
+source $::env(FLOW_SCRIPTS)/boundary_repack.tcl
 detailed_placement -max_displacement $displacement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
@@ -18,6 +19,7 @@ estimate_parasitics -global_routing
 repair_timing_helper
 source $::env(FLOW_SCRIPTS)/scan_input_taps.tcl
 global_route -start_incremental
+source $::env(FLOW_SCRIPTS)/boundary_repack.tcl
 detailed_placement -max_displacement $displacement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
