@@ -7,8 +7,9 @@ ci:
 # The machine's sign-off command judges the finished layout and the views of
 # every mode and corner, and its report lands in build/signoff/efp_chip/. The
 # own checks and then the strict antenna deck run beside it on the same
-# build, each with its log under checks/. The target fails when any of them
-# fails, after all have ended. The own checks are started by a plain make
+# build, each with its log under checks/, and the slew items under the
+# bond-pad row are read after it. The target fails when any of them fails,
+# after all have ended. The own checks are started by a plain make
 # rather than $$(MAKE), so that make -n does not start them.
 .PHONY: signoff
 signoff: $(STAMP_DIR)/final.done
@@ -20,9 +21,28 @@ signoff: $(STAMP_DIR)/final.done
 	signoff run signoff/efp_chip.toml --record -j $(NUM_CORES); signoff_rc=$$?; \
 	wait; \
 	own_rc=$$(cat $(CHECKS_DIR)/own_checks.rc 2>/dev/null || echo missing); \
+	make --no-print-directory slew-items > $(CHECKS_DIR)/make_slew_items.log 2>&1; slew_rc=$$?; \
 	echo "sign-off command exit $$signoff_rc"; \
 	echo "own checks and strict antenna deck exit $$own_rc (make_checks.log, make_antenna_strict.log)"; \
-	test "$$signoff_rc" = 0 && test "$$own_rc" = 0
+	echo "slew items under the bond-pad row exit $$slew_rc (make_slew_items.log)"; \
+	test "$$signoff_rc" = 0 && test "$$own_rc" = 0 && test "$$slew_rc" = 0
+
+# SLEW ITEMS UNDER THE BOND-PAD ROW
+# The pending list takes every slew item, since the sign-off cannot judge the
+# kit's bond pads. This reads the sign-off's own items and slew reports, and
+# fails on any other pin over the limit in any mode and corner; a core pin
+# added to a report must fail it. SIGNOFF_OUT names another sign-off output,
+# such as a release run's.
+SIGNOFF_OUT ?= $(CURDIR)/build/signoff/efp_chip
+.PHONY: slew-items
+slew-items:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_slew_items.py $(SIGNOFF_OUT) 2>&1 | tee $(CHECKS_DIR)/slew_items.log
+	python3 scripts/check_slew_items.py $(SIGNOFF_OUT) --bad core-pin > $(CHECKS_DIR)/slew_items_bad.log 2>&1 \
+	  && { echo "slew item check passed a core pin over the limit"; exit 1; } \
+	  || grep -q "other pin over the limit: _25189_/Y" $(CHECKS_DIR)/slew_items_bad.log \
+	  || { echo "slew item check did not name the added core pin"; exit 1; }
+	@echo "slew item check failed on the added core pin, as it must"
 
 # OWN CHECKS ON THE FINAL LAYOUT
 # Scan shift through every chain, with two bad inputs (two chain links
