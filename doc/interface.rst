@@ -92,7 +92,7 @@ Ports
      - in
      - ``sg13g2_IOPadIn``
      - defines ``clk_adc``
-     - ADC clock, 50 MHz, data on both edges
+     - ADC clock, 50 MHz nominal, at most 51.5 MHz, data on both edges
    * - ``adc_data[19:0]``
      - in
      - ``sg13g2_IOPadIn``

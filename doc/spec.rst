@@ -686,8 +686,8 @@ Clocks
      - 40 ns, the only scan clock
    * - ``clk_adc``
      - pad ``adc_clk``
-     - 20 ns, data on both edges
-     - 20 ns
+     - 19.416 ns (51.5 MHz, the highest ``adc_clk`` allowed), data on both edges
+     - 19.416 ns
      - not defined, the ADC registers run on ``clk_core``
    * - ``clk_tck``
      - pad ``jtag_tck``

@@ -429,3 +429,23 @@ is standard cells plus macros.
      - DRC 0 markers (7,790 s); LVS 25 of 25; 0 antenna nets (sign-off); strict deck 0 shapes
      - 3,272,948
      - release_2_1_fifth_build.rst
+   * - release 2.2, first attempt
+     - f8c8a7f, make final from synthesis
+     - stopped at detailed placement (DPL-0033): repair widened the ``spec_clk`` boundary cell's ``scan_out`` flop between fixed neighbours
+     - +0.808 at placement (ideal clocks)
+     - 0
+     - not measured
+     - not reached
+     - not run
+     - not measured
+     - release_2_2.rst
+   * - release 2.2
+     - 2f7b36f, one clean build from synthesis, make signoff on it
+     - routed (detailed route 1 h 51 min, three rounds of the router's diodes), ECO (slew 4 to 0, antenna 1 to 0), filled, sealed GDS; sign-off running when this row was written
+     - +0.145 (ECO's own extraction, slow)
+     - 0
+     - +0.065 (ECO's own extraction, fast)
+     - 0
+     - not yet run
+     - 3,274,069 (6_report)
+     - release_2_2.rst

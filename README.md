@@ -10,12 +10,29 @@ a ring of 70 pads on a die of 5538.7 x 1931.6 um.
 
 ![Routed layout without fill, cells coloured by unit](runs/final_units.png)
 
-The picture shows release 2.1's routed database without fill cells or wires: the ten macros
+The picture shows release 2.2's routed database without fill cells or wires: the ten macros
 in two facing rows, the logic in the channel between them, coloured by unit, the 48
 boundary-scan cells (green), the 130 spare groups (dark red), the ID cells (blue, beside the
 TAP's data register) and the decap (light blue), whose floor shows as a regular grid among the
 logic of the channel, the pad ring and the seal ring outline. `runs/place_units.png` shows the
 same placement before the clock tree.
+
+**Release 2.2 in progress (sign-off running).** Commits 32b1d25 to 2f7b36f mend three faults
+of release 2.1: a START refused in the acquisition reset did not set INTERVAL_SHORT (the
+interval table and FRAMES are now judged under the core reset, and bench run `reset_acq`
+checks FLAGS 0x03 there); `clk_adc` was timed at 20 ns, where `adc_clk` may run at 51.5 MHz
+(func, mbist, bscan and the flow's SDC now time it at 19.416 ns with 0.583 ns of setup
+uncertainty); and the bond-pad `tool:` row's stand-in looked only at the bond pads (`make
+slew-items` now reads the sign-off's slew items and reports in every mode and corner and fails
+on any other pin over the limit). Release 2.2 is a new layout from synthesis at 2f7b36f's flow
+inputs, with one flow step added (`flow/scripts/boundary_repack.tcl`, for a fixed
+boundary-scan instance that repair widens), and the picture above is its routed database.
+Its ECO stage ended with setup +0.145 ns at the slow corner, hold +0.065 ns at the fast
+corner, and no slew, capacitance, fanout or antenna miss on its own extraction under the
+flow's SDC (`runs/release_2_2.rst`). `make signoff` was started on this build and its result
+is not in this README yet. The status, table and open items below are release 2.1's, which
+has all three faults. `.ci/run` passed on a fresh clone of 2f7b36f (8 passed, 1,724 s on seven
+cores beside the flow, empty HOME).
 
 **Status: release 2.1 is commit a2514d6 (flow inputs of 58dc9b7), and it is not signed off.
 The sign-off ends SIGNOFF OPEN on the electrical item alone, whose only misses are the 21
