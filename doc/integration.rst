@@ -356,24 +356,24 @@ ADC and spectrum buses
    * - ``adc_data`` in
      - changes 0.5 to 4.5 ns after each edge of ``adc_clk``; captured on the
        next edge
-     - 2.315 ns
-     - 0.366 ns
+     - 2.111 ns
+     - 0.093 ns
    * - ``spec_data``, ``spec_valid`` out
      - stable from 15.5 ns before a rising ``spec_clk`` edge up to it, changes
        after it
-     - 17.199 ns
-     - 0.906 ns
+     - 14.789 ns
+     - 0.967 ns
 
-The figures are the worst over the three corners in the functional mode, from
-the sign-off's timing run on release 2.0. Setup is worst at the slow corner,
-the ADC hold at the typical one and the spectrum hold at the fast one. The ADC figures are the
-worst into the receiver's rising and falling capture registers, both on a
-falling-edge register for setup (``adc_data[2]``) and a rising-edge one for
-hold (``adc_data[16]``).
+The figures are the worst over the three corners in the functional mode, with
+``adc_clk`` at 51.5 MHz (19.416 ns), from the sign-off's timing run on release
+2.2. Setup and the ADC hold are worst at the slow corner and the spectrum hold
+at the fast one. The ADC figures are the worst into the receiver's rising and
+falling capture registers: a falling-edge register for setup
+(``adc_data[8]``) and a rising-edge one for hold (``adc_data[3]``).
 The timing run also lists the paths from ``adc_data[0]`` to ``adc_data[7]``,
 which are the scan inputs, to the first flop of each chain. They are timed in
-functional mode, though unused there, and the worst has 2.181 ns of setup
-slack (``adc_data[7]``).
+functional mode, though unused there, and the worst has 2.810 ns of setup
+slack (``adc_data[1]``).
 ``push_trig`` reaches its pin within one core period of the ``clk`` edge that
 sets it and stays high for 8 core cycles (77.7 ns).
 
@@ -392,10 +392,10 @@ analysed.
 Open items
 ==========
 
-The chip is not signed off. Sign-off timing on release 2.1 gives a setup slack
-of +0.492 ns (``func`` and ``mbist``, the ``push_trig`` pin; +0.554 ns in
-``shift``, the ``spi_miso`` pin) and a hold slack of +0.038 ns over its four
-modes and every corner. These items are open:
+The chip is not signed off. Sign-off timing on release 2.2 gives a setup slack
+of +0.207 ns (``shift``, the ``spec_clk`` pin; +0.466 ns in ``func`` and
+``mbist``, the ``push_trig`` pin) and a hold slack of +0.065 ns over its four
+modes and every corner, with ``adc_clk`` at 51.5 MHz. These items are open:
 
 - **Bond-pad slew.** Under the board loads the kit's bond-pad instances on the
   output nets see up to 5.595 ns on the 4 mA pads and 2.812 ns on the 16 mA

@@ -97,7 +97,34 @@ Sign-off
 Own checks
 ----------
 
-@CHECKS@
+``make checks`` ran beside the sign-off inside ``make signoff`` and stopped
+at the traced workload's netlist simulation, whose build (Verilator, two
+threads, with tracing) did not end within the script's limit of 1,500 s::
+
+    WORKLOAD SIM FAIL: time-out after 1499 s in verilator
+
+Run again alone, beside the sign-off's DRC and mutants, it stopped at the
+same step on the same time-out. Every command before it passed both times:
+scan shift on 8 of 8 chains (1,122 shift cycles) with the exchanged chain
+links and the inverted test mode both failing as they must, MBIST with DONE
+20,519 core cycles after RUN and the injected bank 3 fault flagged on bank 3
+alone, four-state with both bad inputs failing, the BSDL runs, and the chain
+check (lengths 552 to 553, 0.18% apart, 7 lockup latches, largest box 13.9%
+of the core on chain 7, 77.1 uA of leakage at the typical corner, 63.9 uA of
+it in the decap).
+
+The commands after the workload that need no trace were run one by one with
+the same arguments: clock insertion at the slow and fast corners (the
+README's clock table; utilization 56.41%), bond pads (``BOND PADS PASS: 21
+bond pads``), and the spare, ID and decap check (``CHECK SPARES PASS``: 130
+groups, 30,887 cells within 144.0 um, revision 3, 94,097 ``decap_8`` and
+5,562 ``decap_4``, 3,272.6 pF, smallest window 7.50 pF, plain fill 5.75%),
+with its three bad inputs (a moved group, a missing group, an ID bit on its
+other tie) each failing as it must. The workload build was started again
+with a limit of 4,800 s, and the shift-power IR check, which reads its trace,
+after it.
+
+@CHECKS2@
 
 CI
 --

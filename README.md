@@ -17,69 +17,31 @@ TAP's data register) and the decap (light blue), whose floor shows as a regular 
 logic of the channel, the pad ring and the seal ring outline. `runs/place_units.png` shows the
 same placement before the clock tree.
 
-**Release 2.2 in progress (sign-off running).** Commits 32b1d25 to 2f7b36f mend three faults
-of release 2.1: a START refused in the acquisition reset did not set INTERVAL_SHORT (the
-interval table and FRAMES are now judged under the core reset, and bench run `reset_acq`
-checks FLAGS 0x03 there); `clk_adc` was timed at 20 ns, where `adc_clk` may run at 51.5 MHz
-(func, mbist, bscan and the flow's SDC now time it at 19.416 ns with 0.583 ns of setup
-uncertainty); and the bond-pad `tool:` row's stand-in looked only at the bond pads (`make
-slew-items` now reads the sign-off's slew items and reports in every mode and corner and fails
-on any other pin over the limit). Release 2.2 is a new layout from synthesis at 2f7b36f's flow
-inputs, with one flow step added (`flow/scripts/boundary_repack.tcl`, for a fixed
-boundary-scan instance that repair widens), and the picture above is its routed database.
-Its ECO stage ended with setup +0.145 ns at the slow corner, hold +0.065 ns at the fast
-corner, and no slew, capacitance, fanout or antenna miss on its own extraction under the
-flow's SDC (`runs/release_2_2.rst`). `make signoff` was started on this build and its result
-is not in this README yet. The status, table and open items below are release 2.1's, which
-has all three faults. `.ci/run` passed on a fresh clone of 2f7b36f (8 passed, 1,724 s on seven
-cores beside the flow, empty HOME).
+**Status: release 2.2 (flow inputs of 2f7b36f) has no release commit yet, and it is not signed off.
+`make signoff` was running on a clean build from synthesis when this was written, with every finished check passing but electrical, which is open on the 12 slew items of the `tool:` row.**
+Release 2.2 mends three faults of release 2.1. A START refused in the acquisition reset now
+sets INTERVAL_SHORT when an interval is short, since the interval table and FRAMES are judged
+under the core reset (commit 32b1d25; bench run `reset_acq` expects FLAGS 0x03 there and
+fails on release 2.1's RTL). `clk_adc` is timed at its documented maximum, 19.416 ns
+(51.5 MHz) with 0.583 ns of setup uncertainty, in func, mbist, bscan and the flow's SDC
+(commit f8c8a7f). The stand-in of the bond-pad `tool:` row, `make slew-items`, reads the
+sign-off's slew items and reports in every mode and corner and fails on any pin over the
+limit other than the 21 bond pads (commit 2f7b36f); `make signoff` runs it after the sign-off,
+and it fails on a core pin added to a report. Release 2.2 is a new layout from synthesis,
+with one flow step added for a fixed boundary-scan instance that repair widens
+(`flow/scripts/boundary_repack.tcl`, commit 722cfcc); its build and runs are in
+`runs/release_2_2.rst`. In the same run `make checks` stopped on a time-out (1,500 s) while building the traced workload's netlist simulation under the sign-off's load, and again when run alone beside the sign-off. Its later commands that need no workload trace, run one by one, passed (clock insertion, bond pads, spare groups, ID cells and decap, with the three bad inputs failing as they must); the workload build was started again with a limit of 4,800 s, and the shift-power IR check waits on it. The figures below come from this build unless a row names
+release 2.1, whose figures were not measured again. `.ci/run` passed on a fresh clone of
+2f7b36f (8 passed, 1,724 s on seven cores beside the flow, empty HOME). The revision still
+reads 3, as on release 2.1, although release 2.2 changes every layer.
 
-**Status: release 2.1 is commit a2514d6 (flow inputs of 58dc9b7), and it is not signed off.
-The sign-off ends SIGNOFF OPEN on the electrical item alone, whose only misses are the 21
-bond-pad pins of its one `tool:` row, and `make checks`, `make antenna-strict` and `make views`
-pass on the same build.**
-Release 2.1 adds to release 2.0's base layers what a later metal-only fix needs: 130 groups of
-20 spare cells, two of them flops on the clk_core tree, fixed before global placement so that
-every cell lies within 150 um of a group (worst 142.4 um); 99,750 decap cells (3.28 nF at the
-slow corner), a floor of them placed before global placement and the rest inserted before
-detailed routing, all LOCKED, with 7.36 pF in the smallest 100 um window of the channel; and a
-4-bit revision from four ID cells (tie-high and tie-low pairs), which drives IDCODE's version
-field (0x3EF04001) and a new read-only REVISION register at SPI address 0x0B, value 3.
-This is the release's fifth build (`runs/release_2_1_fifth_build.rst`). The first, at d9f43c0
-(`runs/release_2_1.rst`), missed the decap window minimum and the strict antenna deck; the
-second, at a78b5b1 (`runs/release_2_1_second_build.rst`), met the window minimum and failed the
-strict deck on four gates inside the macros of banks 8 and 4; the third and fourth
-(`runs/release_2_1_third_build.rst`) gave diodes to the pins that each gate's net reaches inside
-the macro, traced through the macro's own layout by `scripts/macro_pin_of_gate.py`, and the
-fourth, at e5eb542, passed the strict deck but left two core pins over the slew limit, where the
-ECO's legalizer had put a repair buffer 520 um from its net. The fifth keeps each cell that the
-ECO inserts or resizes within 40 um of the place that repair gave it, and the ECO stops on any
-slew, capacitance or fanout miss that it leaves. Two clean checkouts of 58dc9b7 were built from
-synthesis on this machine with the same databases, final GDS and netlist, which are also those
-of two checkouts of 58dc9b7 rebuilt from the ECO stage on an earlier machine (hashes in the run
-record). `make signoff` on one of them ended SIGNOFF OPEN with 27 checks passing and
-electrical open on the one row of `signoff/pending`, a `tool:` row: the sign-off command
-refuses the kit's bond-pad instances as pad pins (tried again on this build, refused as
-before), so 21 bond-pad pins stay held to the SDC's 1 ns slew under the board load, and
-`scripts/check_bond_pads.tcl` stands in. No core pin misses a slew, capacitance or fanout
-limit in any mode or corner. On the same build `make checks` passed, with every bad input
-failing as it must, `make antenna-strict` passed with no gate shape flagged, and `make views`
-wrote every view and the BSDL (IDCODE 0x3EF04001) and read them back (VIEWS CHECK PASS, 35 items). After the
-record commit the release run, `signoff run signoff/efp_chip.toml --release -j 8` on the
-second checkout (3,337 s), ended SIGNOFF FAIL on electrical alone, with 28 checks and the
-record (20 of 20) passing; each of its 12 failing items counts the same 21 bond-pad pins, as
-the release bars take no pending row. The sign-off counts no DRC marker with the kit's extra rules, LVS passes 25 of
-25, setup has +0.492 ns and hold +0.038 ns. The figures below come from this build unless a row
-says otherwise. `.ci/run` passed on fresh clones of 58dc9b7 (961 s on seven cores) and of 181ecec (1,069 s on
-eight cores) on this machine, 8 steps each with an empty HOME, and, on the earlier machine, of 58dc9b7 (866 s on four cores) and
-e5eb542 (781 s on four cores).
-
-**RTL freeze** was declared at commit 5447ab1. Three RTL changes followed, each with its
+**RTL freeze** was declared at commit 5447ab1. Four RTL changes followed, each with its
 reason: the sequencer's frame count, from a slack report (commit 5d38f72), the IEEE 1149.1
 boundary-scan register with the TAP's update on the falling TCK edge (commit 9a649f7), since
-release 1.4's TAP had no SAMPLE/PRELOAD or EXTEST, and the metal-programmable revision
+release 1.4's TAP had no SAMPLE/PRELOAD or EXTEST, the metal-programmable revision
 (commit cfc8307), since release 2.0's revision was synthesised logic that a metal change could
-not move and the host could not read. The outline of RTL freeze is fixed in the
+not move and the host could not read, and the START judgment under the core reset (commit
+32b1d25), since a START refused in the acquisition reset did not set INTERVAL_SHORT. The outline of RTL freeze is fixed in the
 flow's settings and stayed.
 
 ## Targets and results
@@ -91,63 +53,62 @@ slow, typical and fast corners, with extracted parasitics and 5% OCV.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns), setup and hold in every mode at slow and fast | setup +0.492 ns (func and mbist, `push_trig` pin, slow), +0.554 ns in shift (`spi_miso` pin), +0.592 ns in bscan (readout to a bank's address register); hold +0.038 ns in every mode at the fast corner and +0.094 ns at the slow corner (bank 3's scan links from `b_dout_q` into `b_din`) | release 2.1, signoff |
-| port timing | ADC and spectrum budgets, port registers near their clock's mean (the specification's limit for each clock, 0.5 ns on clk_core, 0.6 ns on clk_adc) | all port budgets met; ADC capture setup +2.329 ns, spectrum bus +17.284 ns; clocks 41 of 41, the 69 boundary flops listed as clocked apart | release 2.1, signoff |
-| push trigger | fixed latency, at most 3 core cycles from sequencer match to pad | `trig_q` 1 cycle after the match, then clock pad to `push_trig` pad within one period, through the boundary multiplexer: output slack +0.492 ns (slow) | release 2.1, signoff |
+| core clock | 103 MHz (9.708 ns), setup and hold in every mode at slow and fast | setup +0.466 ns (func and mbist, `push_trig` pin, slow), +0.207 ns in shift (`spec_clk` pin), +0.806 ns in bscan (readout's `bin_q[0]` to `running_q[4][12]`); hold +0.065 ns in every mode at the fast corner (bank 7's scan link from `b_dout_q[14]` into `b_din[14]`), and at the slow corner +0.093 ns in func and mbist (`adc_data[3]` into `rise_q[3]`) and +0.198 ns in shift and bscan | release 2.2, signoff |
+| port timing | ADC and spectrum budgets with `adc_clk` at 51.5 MHz (19.416 ns), port registers near their clock's mean (the specification's limit for each clock, 0.5 ns on clk_core, 0.583 ns on clk_adc) | all port budgets met; ADC capture setup +2.111 ns and hold +0.093 ns, spectrum bus setup +14.789 ns and hold +0.967 ns; clocks 41 of 41 | release 2.2, signoff |
+| push trigger | fixed latency, at most 3 core cycles from sequencer match to pad | `trig_q` 1 cycle after the match, then clock pad to `push_trig` pad within one period, through the boundary multiplexer: output slack +0.466 ns (slow) | release 2.2, signoff |
 | SPI | up to 10 MHz, oversampled | every bench run drives SPI mode 0 at 10 MHz | signoff bench |
 | boundary scan | IEEE 1149.1 TAP: BYPASS, IDCODE, SAMPLE/PRELOAD and EXTEST over every signal pin but the TAP's; pins under EXTEST within the `bscan` budgets against `jtag_tck` | bench run `bscan` passes on RTL and both netlists; test mode and EXTEST never on together, proved by `scripts/prove_tap.py` (CI); the BSDL run on the final netlist drives 20 of 20 outputs to 0 and 1, floats `spi_miso` and captures 27 of 27 inputs at 0 and 1; the `bscan` mode meets setup and hold at every corner (+0.592 ns at the slow corner) | release 2.1, signoff and `make checks` |
-| revision | metal-programmable, read through IDCODE and SPI | IDCODE 0x3EF04001 and REVISION 3 on RTL and both netlists (bench), on the final netlist (MBIST run) and in the BSDL; the layout reads 3 from the ID cells (`scripts/check_spares.py`) | release 2.1, signoff and `make checks` |
-| spare cells | every cell within 150 um of a spare group | 130 groups of 20 (2,600 cells), 30,774 cells within 142.4 um; 8 chains of 553 with the 260 spare flops off them | release 2.1, `make checks` |
-| decap | every free site of the channel band and strip, at least 5 pF in each 100 um window of the channel, plain fill at most 8% | 94,150 `decap_8` (22,012 of them in the floor) and 5,600 `decap_4`, 3.28 nF at the slow corner (89 mV of droop for one cycle's charge); windows from 7.36 pF to a mean of 15.91 pF; plain fill 5.76% | release 2.1, `make checks` |
+| revision | metal-programmable, read through IDCODE and SPI | IDCODE 0x3EF04001 and REVISION 3 on RTL and both netlists (bench), on the final netlist (MBIST run); the layout reads 3 from the ID cells (`scripts/check_spares.py`) | release 2.2, signoff and the commands of `make checks` |
+| spare cells | every cell within 150 um of a spare group | 130 groups of 20 (2,600 cells), 30,887 cells within 144.0 um; 8 chains of 552 to 553 with the 260 spare flops off them | release 2.2, the commands of `make checks` |
+| decap | every free site of the channel band and strip, at least 5 pF in each 100 um window of the channel, plain fill at most 8% | 94,097 `decap_8` and 5,562 `decap_4`, 3.27 nF at the slow corner; windows from 7.50 pF to a mean of 15.91 pF; plain fill 5.75% | release 2.2, the commands of `make checks` |
 | core and layers | 4:1 rectangle, long side south, Metal1 to TopMetal2 | core 4812.96 x 1205.82 um (3.99:1), routed on Metal1 to TopMetal2 | release 2.1, signoff routing, `scripts/check_floorplan.py` |
-| electrical | slew, capacitance and fanout limits | 21 bond-pad pins over the SDC's 1 ns under the board load (pending, `tool:`); no core pin over any limit in any mode or corner (the slew reports hold only bond-pad and port pins) | release 2.1, signoff and release run |
+| electrical | slew, capacitance and fanout limits | 12 slew items open, pending on the `tool:` row (21 bond-pad pins over the SDC's 1 ns under the board load); capacitance and fanout items pass; `make slew-items` runs when the sign-off ends | release 2.2, signoff and `make slew-items` |
 | rate | 2 samples and 8 read-modify-writes per cycle (goals 1.99 and 7.96) | 2.000 samples and 9.94 read-modify-writes per cycle at D = 5 | bench run `rate`, signoff |
-| bench | every run passes, on RTL and on both netlists | 12 of 12 runs (17 of 17 items); gatesim 24 of 24 | release 2.1, signoff |
-| coverage | 90% of lines and branches | 3 of 3 coverage items pass | release 2.1, signoff |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 (survivors 3, 9, 22 and 23, as on the first build) | release 2.1, signoff |
+| bench | every run passes, on RTL and on both netlists | 12 of 12 runs (17 of 17 items), `reset_acq` with the START refused in the acquisition reset; gatesim 24 of 24 | release 2.2, signoff |
+| coverage | 90% of lines and branches | 3 of 3 coverage items pass | release 2.2, signoff |
+| mutants | 26 of 30, 14 of 20 in control logic | 2 of 2 items pass (survivors 3, 9, 22 and 23, as on release 2.1) | release 2.2, signoff |
 | cells | 17,300 planned, set at 34,600 in the specification's limits | 19,472 cells with the flow's buffers in the synthesised netlist (release 2.0: 19,342); the spare groups (2,600), decap and fill come after synthesis | release 2.1, signoff size |
 | outline | die at most 10,700,000 um2, fixed at RTL freeze | 5538.72 x 1931.58 um (10,698,481 um2), core 4812.96 x 1205.82 um, unchanged | release 2.1, signoff goals, `scripts/check_floorplan.py` |
-| utilization | 53% at the floorplan | 56.40% routed, decap and fill left out (release 2.0: 55.40%) | release 2.1, `make checks` |
+| utilization | 53% at the floorplan | 56.41% routed, decap and fill left out | release 2.2, `scripts/clock_report.tcl` |
 | power | workload power over the full-rate window | 119.3 mW, 79.1 mW of it in the macros (release 2.0: 114.4 mW), with the spare groups' and the decap's own power in it; on the first build the spare groups drew 0.50 mW and the decap 0.02 mW, and they were not split out on this build | release 2.1, signoff power |
 | static IR drop | under 1.6% per rail at the workload's power | 0.62% (6.66 mV) on the worse rail; the own check reads 6.66 mV on VSS and 5.68 mV on VDD | release 2.1, signoff ir and `make checks` |
 | scan-shift IR (review S4) | each rail under 2% at 1.25 times the worse of shift and workload | workload 116.3 mW (traced on the final netlist), shift 17.9 mW; worst 8.32 mV on VSS at 1.25 times (0.77% of 1.08 V) | `make checks` on release 2.1, `scripts/shift_power.tcl` |
-| memory BIST | March C- on both ports of every macro, under 40,000 cycles | 20,480 cycles of march at the macro pins, DONE 20,519 core cycles after the TCK edge that sets RUN on the final netlist; an injected stuck bit in bank 3 is flagged on bank 3 alone | `make checks` on release 2.1, signoff bench |
-| scan | 8 chains within 2%, lockup latch at each domain change, each chain's box under a quarter of the core | 8 chains of 553 flops, 6 lockup latches, largest box 4.5% of the core; the TAP, boundary and spare flops on no chain; all 8 shift on the final netlist, and the shift fails with two chain links exchanged or with the scan enable's test mode inverted | `make checks` on release 2.1 |
-| chain leakage | per-region estimate for the delta-IDDQ program | 77.2 uA in all at the typical corner, 64.0 uA of it in the decap; estimates from the Liberty leakage tables | `make checks` on release 2.1, *Ocanaridge-EFP production test* |
-| four-state | no output unknown from power-up with `jtag_trst_n` low (review B5) | pass on RTL (CI) and on release 2.1's final netlist; with TRST high from power-up or the core reset left out, both fail | `scripts/four_state.py` |
+| memory BIST | March C- on both ports of every macro, under 40,000 cycles | 20,480 cycles of march at the macro pins, DONE 20,519 core cycles after the TCK edge that sets RUN on the final netlist; an injected stuck bit in bank 3 is flagged on bank 3 alone | release 2.2, `make checks`, signoff bench |
+| scan | 8 chains within 2%, lockup latch at each domain change, each chain's box under a quarter of the core | 8 chains of 552 to 553 flops, 7 lockup latches, largest box 13.9% of the core (chain 7); the TAP, boundary and spare flops on no chain; all 8 shift on the final netlist, and the shift fails with two chain links exchanged or with the scan enable's test mode inverted | release 2.2, `make checks` |
+| chain leakage | per-region estimate for the delta-IDDQ program | 77.1 uA in all at the typical corner, 63.9 uA of it in the decap; estimates from the Liberty leakage tables | release 2.2, `make checks`, *Ocanaridge-EFP production test* |
+| four-state | no output unknown from power-up with `jtag_trst_n` low (review B5) | pass on RTL (CI) and on release 2.2's final netlist; with TRST high from power-up or the core reset left out, both fail | `scripts/four_state.py` in `make checks` |
 | clock tree | IHP fanout of 8, SRAM clock lead of 0.3 ns (R13) | see the clock table below | `make checks`, `scripts/clock_report.tcl` |
 | layout | placement, routing, grid, antennas, LVS | all pass; 0 antenna nets, LVS 25 of 25 (the SRAM, pad, bond-pad and I/O filler cells as the kit's black boxes); the strict antenna deck flags no gate shape | release 2.1, signoff and `make antenna-strict` |
 | DRC | no marker | 0 markers with the kit's extra rules (7,790 s); density passes | release 2.1, signoff drc |
 
 Clock insertion at the pins of each clock's registers, from `scripts/clock_report.tcl` on
-release 2.1 (`make checks`):
+release 2.2 (the commands of `make checks`, run one by one after it stopped):
 
 | clock | corner | pins | min (ns) | mean (ns) | max (ns) | skew (ns) |
 |---|---|---|---|---|---|---|
-| clk_core | slow | 4,300 | 2.047 | 3.588 | 3.862 | 1.814 |
-| clk_core macro pins | slow | 40 | 2.047 | 2.169 | 2.410 | 0.363 |
-| clk_adc | slow | 380 | 2.204 | 3.068 | 3.303 | 1.099 |
-| clk_tck | slow | 134 | 1.598 | 3.019 | 5.459 | 3.861 |
-| clk_spec | slow | 38 | 5.024 | 5.040 | 5.071 | 0.047 |
-| clk_core | fast | 4,300 | 0.967 | 1.663 | 1.873 | 0.906 |
-| clk_core macro pins | fast | 40 | 0.967 | 1.029 | 1.139 | 0.173 |
-| clk_adc | fast | 380 | 0.993 | 1.361 | 1.452 | 0.459 |
-| clk_tck | fast | 134 | 0.725 | 1.402 | 2.616 | 1.890 |
-| clk_spec | fast | 38 | 2.292 | 2.303 | 2.318 | 0.026 |
+| clk_core | slow | 4,300 | 2.039 | 3.623 | 3.916 | 1.876 |
+| clk_core macro pins | slow | 40 | 2.039 | 2.120 | 2.210 | 0.170 |
+| clk_adc | slow | 380 | 2.309 | 3.177 | 3.367 | 1.058 |
+| clk_tck | slow | 134 | 1.616 | 3.030 | 5.471 | 3.855 |
+| clk_spec | slow | 38 | 6.274 | 6.330 | 6.501 | 0.227 |
+| clk_core | fast | 4,300 | 0.950 | 1.682 | 1.902 | 0.952 |
+| clk_core macro pins | fast | 40 | 0.950 | 1.013 | 1.085 | 0.135 |
+| clk_adc | fast | 380 | 1.036 | 1.406 | 1.482 | 0.446 |
+| clk_tck | fast | 134 | 0.738 | 1.409 | 2.619 | 1.882 |
+| clk_spec | fast | 38 | 2.789 | 2.819 | 2.920 | 0.132 |
 
 The clk_core tree reaches the 260 spare flops, which lie over the whole core, the row ends
-and the south strip among it, so the tree builder draws a deeper trunk than on release 2.0:
-its registers sit 0.59 ns later on average at the slow corner (3.588 against 3.001 ns), which
-takes margin from the paths that the clock's insertion lengthens. The worst setup item of
-func and mbist is the `push_trig` pin (+0.492 ns; release 2.0: +0.824 ns, the first build of
-release 2.1: +0.452 ns). The worst hold item of every mode is the scan link from bank 3's
-`b_dout_q[5]` into `b_din[5]` (SCD) at the fast corner (+0.038 ns, release 2.0: +0.046 ns),
-which the ECO holds to its hold margin of 0.03 ns on its own extraction; at the slow corner
-the worst is the same link of bit 13 (+0.094 ns). Shift mode's worst setup item is the `spi_miso` pin, +0.554 ns at
-the slow corner (release 2.0: +0.073 ns, at the `spec_clk` pin) and bscan's +0.592 ns (readout's `bin_q[0]` to bank 0's `a_addr[3]`).
+and the south strip among it, so its registers sit at 3.623 ns on average at the slow corner.
+The worst setup item of func and mbist is the `push_trig` pin (+0.466 ns), of shift the
+`spec_clk` pin (+0.207 ns) and of bscan readout's `bin_q[0]` into `running_q[4][12]`
+(+0.806 ns). The worst hold item of every mode at the fast corner is the scan link from bank
+7's `b_dout_q[14]` into `b_din[14]` (SCD, +0.065 ns), and at the slow corner `adc_data[3]`
+into `rise_q[3]` (+0.093 ns) in func and mbist. With `clk_adc` at 19.416 ns the ADC capture
+registers keep +2.111 ns of setup (`adc_data[8]` into a falling-edge register) and the FIFO's
+read side +3.085 ns.
 
 The macro clock pins lead the registers, as R13 asks: at the slow corner they reach at most
-2.410 ns and the registers start at 3.324 ns.
+2.210 ns and the registers start at 3.339 ns.
 
 ## Closed since route 5
 
@@ -259,11 +220,17 @@ The macro clock pins lead the registers, as R13 asks: at the slow corner they re
   so a net that the repair changed is read on its old wires: on release 2.1 one such pin
   (`u_readout.running_q[2][22]`, 353.81 on stale Metal5) got a diode that its new route may not
   need.
-- Timing margins stay below release 2.0's: setup +0.492 ns at the `push_trig` pin (release
-  2.0: +0.824 ns), from the deeper clk_core trunk that reaches the spare flops, and hold
-  +0.038 ns on a scan link into bank 3's accumulator at the fast corner (release 2.0:
-  +0.046 ns), which the ECO repairs only to its margin of 0.03 ns on its own extraction. Both
-  are better than on the first build (+0.452 and +0.014 ns). The flow's SDC was not changed.
+- Timing margins are small: setup +0.207 ns at the `spec_clk` pin in shift and +0.466 ns at
+  the `push_trig` pin in func and mbist, and hold +0.065 ns on a scan link into bank 7's
+  accumulator at the fast corner, which the ECO repairs only to its margins (0.05 and
+  0.03 ns) on its own extraction.
+- The traced workload's netlist simulation did not build within its 1,500 s limit in `make
+  checks` on release 2.2, twice, beside the sign-off's runs, so `make checks` fails on that
+  build; the shift-power IR check depends on its trace.
+- The revision reads 3 on release 2.2 as on release 2.1, although the new layout changes
+  every layer; it was left as it was, since no change beyond the three faults was made.
+- Detailed routing of release 2.2 took 1 h 51 min, with three rounds of the router's diodes
+  after 47 antenna violations in its first pass.
 - The flow is slower than on release 2.0: on release 2.1 global route takes 17 to 18 min,
   detailed route 46 to 53 min and the ECO stage 36 to 54 min (the higher figures from the
   rebuild on this machine, with a second build beside it), where release 2.0's whole `make final` took 48 min.
@@ -279,18 +246,20 @@ The macro clock pins lead the registers, as R13 asks: at the slow corner they re
   site. The sign-off's structure check flags none of the spares, so none is listed under
   `[[allow]]`: an entry naming `spare_*` failed as matching no finding on a trial.
 - A metal-only change of the revision (the join moved inside the pairs on Metal1, Metal2 and
-  Via1) has not been tried, and the sign-off's `[frozen]` check has not been run against
-  release 2.1's database.
+  Via1) has not been tried, and the sign-off's `[frozen]` check has not been run against a
+  release database.
 - The decap's gate-tunnelling leakage (76.8 uW at the typical corner) dominates each delta-IDDQ
   region's quiescent current, which raises the floor under which a defect can be seen
   (*Ocanaridge-EFP production test*, Delta-IDDQ).
-- Bond-pad slew (`tool:` row, tried again with signoff 1.6d on release 2.1's build). The
-  output pads' outside pins are listed under `timing.macro_pin`, and the sign-off command then
-  holds their board load to the pads' delay tables. The kit's bond-pad instances on the same
-  nets (`IO_BOND_*/pad`) are refused there ("matches no macro or pad pin"; the platform's `bondpad_70x70` LEF is CLASS
-  COVER and has no Liberty), so they stay held to the SDC's 1 ns (worst 5.6 ns on the 4 mA
-  pads into 5 pF). `scripts/check_bond_pads.tcl` stands in: every bond pad is driven by one
-  listed pad and sees no worse slew than its outside pin.
+- Bond-pad slew (`tool:` row, signoff 1.6d). The output pads' outside pins are listed under
+  `timing.macro_pin`, and the sign-off command then holds their board load to the pads' delay
+  tables. The kit's bond-pad instances on the same nets (`IO_BOND_*/pad`) are refused there
+  ("matches no macro or pad pin"; the platform's `bondpad_70x70` LEF is CLASS COVER and has no
+  Liberty), so they stay held to the SDC's 1 ns (worst 5.6 ns on the 4 mA pads into 5 pF). The
+  pending row takes every slew item, so two own checks stand in: `make slew-items` fails on
+  any other pin over the limit in any mode and corner, from the sign-off's own items and slew
+  reports, and `scripts/check_bond_pads.tcl` shows every bond pad driven by one listed pad and
+  no slower than its outside pin (slow corner, func).
 - The lock check is not applicable in a clean clone, which lies outside the workspace that
   holds the locked limits. In the workspace `signoff lock` passes on the same limits file.
 - The timing logs of every mode carry STA-1010 warnings ("no common period") for clk_core with
@@ -365,7 +334,8 @@ either.
 |---|---|
 | `make synth`, `make floorplan`, `make place` | the flow stages into `build/efp_chip/` |
 | `make cts`, `make route`, `make eco`, `make final` | clock tree, routing, the ECO on the routed database, and the finished GDS with seal ring and fill |
-| `make signoff` | every stage to the GDS, then the whole sign-off with its record (`signoff run signoff/efp_chip.toml --record`) and, beside it on the same build, `make checks` followed by `make antenna-strict`; it fails if any of them fails |
+| `make signoff` | every stage to the GDS, then the whole sign-off with its record (`signoff run signoff/efp_chip.toml --record`) and, beside it on the same build, `make checks` followed by `make antenna-strict`, and after it `make slew-items`; it fails if any of them fails |
+| `make slew-items` | the stand-in of the bond-pad `tool:` row: every slew item and slew report of the sign-off's output (`SIGNOFF_OUT`, default `build/signoff/efp_chip`) in every mode and corner, failing on any pin over the limit but the 21 bond pads, with a core pin added to a report as the bad input |
 | `make checks` | the own checks on the final layout: scan shift, MBIST with and without a fault, four-state, SAMPLE/PRELOAD and EXTEST from the BSDL, chains and leakage, the traced workload and shift power with IR, clock insertion by branch, bond pads, and the spare groups, ID cells and decap figures with three bad inputs |
 | `make views` | the hand-off views (with the BSDL and the `bscan` constraints) and the test program data, read back against the sign-off's timing |
 | `make antenna-strict` | the kit's antenna deck with a diode counted only on the layers where it is joined, on the final GDS (about an hour) |
