@@ -57,7 +57,7 @@ slow, typical and fast corners, with extracted parasitics and 5% OCV.
 | port timing | ADC and spectrum budgets with `adc_clk` at 51.5 MHz (19.416 ns), port registers near their clock's mean (the specification's limit for each clock, 0.5 ns on clk_core, 0.583 ns on clk_adc) | all port budgets met; ADC capture setup +2.111 ns and hold +0.093 ns, spectrum bus setup +14.789 ns and hold +0.967 ns; clocks 41 of 41 | release 2.2, signoff |
 | push trigger | fixed latency, at most 3 core cycles from sequencer match to pad | `trig_q` 1 cycle after the match, then clock pad to `push_trig` pad within one period, through the boundary multiplexer: output slack +0.466 ns (slow) | release 2.2, signoff |
 | SPI | up to 10 MHz, oversampled | every bench run drives SPI mode 0 at 10 MHz | signoff bench |
-| boundary scan | IEEE 1149.1 TAP: BYPASS, IDCODE, SAMPLE/PRELOAD and EXTEST over every signal pin but the TAP's; pins under EXTEST within the `bscan` budgets against `jtag_tck` | bench run `bscan` passes on RTL and both netlists; test mode and EXTEST never on together, proved by `scripts/prove_tap.py` (CI); the BSDL run on the final netlist drives 20 of 20 outputs to 0 and 1, floats `spi_miso` and captures 27 of 27 inputs at 0 and 1; the `bscan` mode meets setup and hold at every corner (+0.592 ns at the slow corner) | release 2.1, signoff and `make checks` |
+| boundary scan | IEEE 1149.1 TAP: BYPASS, IDCODE, SAMPLE/PRELOAD and EXTEST over every signal pin but the TAP's; pins under EXTEST within the `bscan` budgets against `jtag_tck` | bench run `bscan` passes on RTL and both netlists; test mode and EXTEST never on together, proved by `scripts/prove_tap.py` (CI); the BSDL run on the final netlist drives 20 of 20 outputs to 0 and 1, floats `spi_miso` and captures 27 of 27 inputs at 0 and 1; the `bscan` mode meets setup and hold at every corner (+0.806 ns at the slow corner) | release 2.2, signoff and `make checks` |
 | revision | metal-programmable, read through IDCODE and SPI | IDCODE 0x3EF04001 and REVISION 3 on RTL and both netlists (bench), on the final netlist (MBIST run); the layout reads 3 from the ID cells (`scripts/check_spares.py`) | release 2.2, signoff and the commands of `make checks` |
 | spare cells | every cell within 150 um of a spare group | 130 groups of 20 (2,600 cells), 30,887 cells within 144.0 um; 8 chains of 552 to 553 with the 260 spare flops off them | release 2.2, the commands of `make checks` |
 | decap | every free site of the channel band and strip, at least 5 pF in each 100 um window of the channel, plain fill at most 8% | 94,097 `decap_8` and 5,562 `decap_4`, 3.27 nF at the slow corner; windows from 7.50 pF to a mean of 15.91 pF; plain fill 5.75% | release 2.2, the commands of `make checks` |
@@ -70,16 +70,16 @@ slow, typical and fast corners, with extracted parasitics and 5% OCV.
 | cells | 17,300 planned, set at 34,600 in the specification's limits | 19,472 cells with the flow's buffers in the synthesised netlist (release 2.0: 19,342); the spare groups (2,600), decap and fill come after synthesis | release 2.1, signoff size |
 | outline | die at most 10,700,000 um2, fixed at RTL freeze | 5538.72 x 1931.58 um (10,698,481 um2), core 4812.96 x 1205.82 um, unchanged | release 2.1, signoff goals, `scripts/check_floorplan.py` |
 | utilization | 53% at the floorplan | 56.41% routed, decap and fill left out | release 2.2, `scripts/clock_report.tcl` |
-| power | workload power over the full-rate window | 119.3 mW, 79.1 mW of it in the macros (release 2.0: 114.4 mW), with the spare groups' and the decap's own power in it; on the first build the spare groups drew 0.50 mW and the decap 0.02 mW, and they were not split out on this build | release 2.1, signoff power |
-| static IR drop | under 1.6% per rail at the workload's power | 0.62% (6.66 mV) on the worse rail; the own check reads 6.66 mV on VSS and 5.68 mV on VDD | release 2.1, signoff ir and `make checks` |
-| scan-shift IR (review S4) | each rail under 2% at 1.25 times the worse of shift and workload | workload 116.3 mW (traced on the final netlist), shift 17.9 mW; worst 8.32 mV on VSS at 1.25 times (0.77% of 1.08 V) | `make checks` on release 2.1, `scripts/shift_power.tcl` |
+| power | workload power over the full-rate window | 119.5 mW, 79.1 mW of it in the macros, summed from the sign-off's instance power table (the power check passes 5 of 5) | release 2.2, signoff power |
+| static IR drop | under 1.6% per rail at the workload's power | 0.63% (6.78 mV) on VSS, 0.51% (5.53 mV) on VDD, from the sign-off's solver logs (the ir check passes 2 of 2) | release 2.2, signoff ir |
+| scan-shift IR (review S4) | each rail under 2% at 1.25 times the worse of shift and workload | not measured on release 2.2 when this was written (its workload trace was still building); release 2.1: workload 116.3 mW, shift 17.9 mW, worst 8.32 mV on VSS at 1.25 times (0.77% of 1.08 V) | `make checks` on release 2.1, `scripts/shift_power.tcl` |
 | memory BIST | March C- on both ports of every macro, under 40,000 cycles | 20,480 cycles of march at the macro pins, DONE 20,519 core cycles after the TCK edge that sets RUN on the final netlist; an injected stuck bit in bank 3 is flagged on bank 3 alone | release 2.2, `make checks`, signoff bench |
 | scan | 8 chains within 2%, lockup latch at each domain change, each chain's box under a quarter of the core | 8 chains of 552 to 553 flops, 7 lockup latches, largest box 13.9% of the core (chain 7); the TAP, boundary and spare flops on no chain; all 8 shift on the final netlist, and the shift fails with two chain links exchanged or with the scan enable's test mode inverted | release 2.2, `make checks` |
 | chain leakage | per-region estimate for the delta-IDDQ program | 77.1 uA in all at the typical corner, 63.9 uA of it in the decap; estimates from the Liberty leakage tables | release 2.2, `make checks`, *Ocanaridge-EFP production test* |
 | four-state | no output unknown from power-up with `jtag_trst_n` low (review B5) | pass on RTL (CI) and on release 2.2's final netlist; with TRST high from power-up or the core reset left out, both fail | `scripts/four_state.py` in `make checks` |
 | clock tree | IHP fanout of 8, SRAM clock lead of 0.3 ns (R13) | see the clock table below | `make checks`, `scripts/clock_report.tcl` |
-| layout | placement, routing, grid, antennas, LVS | all pass; 0 antenna nets, LVS 25 of 25 (the SRAM, pad, bond-pad and I/O filler cells as the kit's black boxes); the strict antenna deck flags no gate shape | release 2.1, signoff and `make antenna-strict` |
-| DRC | no marker | 0 markers with the kit's extra rules (7,790 s); density passes | release 2.1, signoff drc |
+| layout | placement, routing, grid, antennas, LVS | placement 3 of 3, routing 5 of 5, grid 11 of 11, antenna 1 of 1, LVS 25 of 25 (the SRAM, pad, bond-pad and I/O filler cells as the kit's black boxes); the strict antenna deck was started on release 2.2's GDS | release 2.2, signoff; strict deck release 2.1 |
+| DRC | no marker | running when this was written (release 2.1: 0 markers with the kit's extra rules, 7,790 s) | release 2.2, signoff drc |
 
 Clock insertion at the pins of each clock's registers, from `scripts/clock_report.tcl` on
 release 2.2 (the commands of `make checks`, run one by one after it stopped):
