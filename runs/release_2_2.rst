@@ -92,7 +92,57 @@ groups and 48 boundary-scan cells, as on release 2.1.
 Sign-off
 --------
 
-@SIGNOFF@
+``make signoff`` was started at 12:27 UTC on the build above. By 14:25 UTC
+these checks had ended (its log, in order)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 8 s
+    PASS  structure    7 of 7 items passed, 26 s
+    PASS  equiv        6 of 6 items passed, 59 s
+    PASS  antenna      1 of 1 items passed, 233 s
+    PASS  placement    3 of 3 items passed, 259 s
+    PASS  crossings    16 of 16 items passed, 303 s
+    PASS  grid         11 of 11 items passed, 723 s
+    PASS  bench        17 of 17 items passed, 748 s
+    PASS  parasitics   3 of 3 items passed, 1116 s
+    OPEN  electrical   25 of 37 items passed, 1125 s
+    PASS  slack        84 of 84 items passed, 1126 s
+    PASS  corners      18 of 18 items passed, 1151 s
+    PASS  coverage     3 of 3 items passed, 1164 s
+    PASS  constrained  33 of 33 items passed, 1770 s
+    PASS  clocks       41 of 41 items passed, 1770 s
+    PASS  exceptions   3 of 3 items passed, 1771 s
+    PASS  sdc          40 of 40 items passed, 1771 s
+    PASS  power        5 of 5 items passed, 1812 s
+    PASS  lvs          25 of 25 items passed, 2303 s
+    PASS  routing      5 of 5 items passed, 2687 s
+    PASS  macros       7 of 7 items passed, 3352 s
+    PASS  gatesim      24 of 24 items passed, 3820 s
+    PASS  ir           2 of 2 items passed, 3858 s
+    PASS  rtl          6 of 6 items passed, 4458 s
+    PASS  mutants      2 of 2 items passed, 4509 s
+
+The 12 open electrical items are the slew items of every mode and corner,
+which the ``tool:`` row of ``signoff/pending`` takes. Slack passed 84 of 84
+items: setup +0.466 ns in func and mbist (the ``push_trig`` pin, slow),
++0.207 ns in shift (the ``spec_clk`` pin), +0.806 ns in bscan; hold
++0.065 ns at the fast corner in every mode (bank 7's scan link from
+``b_dout_q[14]`` into ``b_din[14]``). In func with ``clk_adc`` at 19.416 ns,
+the ADC capture registers have +2.111 ns of setup (``adc_data[8]`` into a
+falling-edge register) and +0.093 ns of hold (``adc_data[3]``, slow corner),
+the spectrum bus +14.789 ns of setup and +0.967 ns of hold, from the
+sign-off's ``sta.tsv``. The power table sums to 119.5 mW (79.1 mW in the
+macros), and the IR solver's logs give 6.78 mV (0.63%) on VSS and 5.53 mV
+(0.51%) on VDD.
+
+DRC (started about 12:47 UTC, the kit's extra rules in parallel decks) and
+the goals check had not ended at 14:25 UTC, when the session's time left
+no room to wait for them, so this run has no verdict and wrote no record,
+and ``make slew-items``, which reads the sign-off's ``report.json``, did not
+run on it.
 
 Own checks
 ----------
@@ -124,7 +174,9 @@ other tie) each failing as it must. The workload build was started again
 with a limit of 4,800 s, and the shift-power IR check, which reads its trace,
 after it.
 
-@CHECKS2@
+The workload build with the 4,800 s limit and the strict antenna deck on
+release 2.2's GDS (``make antenna-strict``) were still running at 14:25 UTC
+and had given no result.
 
 CI
 --

@@ -18,7 +18,7 @@ logic of the channel, the pad ring and the seal ring outline. `runs/place_units.
 same placement before the clock tree.
 
 **Status: release 2.2 (flow inputs of 2f7b36f) has no release commit yet, and it is not signed off.
-`make signoff` was running on a clean build from synthesis when this was written, with every finished check passing but electrical, which is open on the 12 slew items of the `tool:` row.**
+`make signoff` on a clean build from synthesis had not ended when this session's time ran out: of the 27 checks that had ended, 26 passed and electrical is open on the 12 slew items of the `tool:` row, and DRC and the goals check were still running, so the run has no verdict and no record.**
 Release 2.2 mends three faults of release 2.1. A START refused in the acquisition reset now
 sets INTERVAL_SHORT when an interval is short, since the interval table and FRAMES are judged
 under the core reset (commit 32b1d25; bench run `reset_acq` expects FLAGS 0x03 there and
@@ -30,7 +30,7 @@ limit other than the 21 bond pads (commit 2f7b36f); `make signoff` runs it after
 and it fails on a core pin added to a report. Release 2.2 is a new layout from synthesis,
 with one flow step added for a fixed boundary-scan instance that repair widens
 (`flow/scripts/boundary_repack.tcl`, commit 722cfcc); its build and runs are in
-`runs/release_2_2.rst`. In the same run `make checks` stopped on a time-out (1,500 s) while building the traced workload's netlist simulation under the sign-off's load, and again when run alone beside the sign-off. Its later commands that need no workload trace, run one by one, passed (clock insertion, bond pads, spare groups, ID cells and decap, with the three bad inputs failing as they must); the workload build was started again with a limit of 4,800 s, and the shift-power IR check waits on it. The figures below come from this build unless a row names
+`runs/release_2_2.rst`. In the same run `make checks` stopped on a time-out (1,500 s) while building the traced workload's netlist simulation under the sign-off's load, and again when run alone beside the sign-off. Its later commands that need no workload trace, run one by one, passed (clock insertion, bond pads, spare groups, ID cells and decap, with the three bad inputs failing as they must); the workload build, started again with a limit of 4,800 s, and the strict antenna deck had not ended either. `make slew-items` needs the sign-off's report and did not run on this build. The figures below come from this build unless a row names
 release 2.1, whose figures were not measured again. `.ci/run` passed on a fresh clone of
 2f7b36f (8 passed, 1,724 s on seven cores beside the flow, empty HOME). The revision still
 reads 3, as on release 2.1, although release 2.2 changes every layer.
@@ -79,7 +79,7 @@ slow, typical and fast corners, with extracted parasitics and 5% OCV.
 | four-state | no output unknown from power-up with `jtag_trst_n` low (review B5) | pass on RTL (CI) and on release 2.2's final netlist; with TRST high from power-up or the core reset left out, both fail | `scripts/four_state.py` in `make checks` |
 | clock tree | IHP fanout of 8, SRAM clock lead of 0.3 ns (R13) | see the clock table below | `make checks`, `scripts/clock_report.tcl` |
 | layout | placement, routing, grid, antennas, LVS | placement 3 of 3, routing 5 of 5, grid 11 of 11, antenna 1 of 1, LVS 25 of 25 (the SRAM, pad, bond-pad and I/O filler cells as the kit's black boxes); the strict antenna deck was started on release 2.2's GDS | release 2.2, signoff; strict deck release 2.1 |
-| DRC | no marker | running when this was written (release 2.1: 0 markers with the kit's extra rules, 7,790 s) | release 2.2, signoff drc |
+| DRC | no marker | not ended on release 2.2 in this session (release 2.1: 0 markers with the kit's extra rules, 7,790 s) | release 2.2, signoff drc |
 
 Clock insertion at the pins of each clock's registers, from `scripts/clock_report.tcl` on
 release 2.2 (the commands of `make checks`, run one by one after it stopped):
