@@ -174,9 +174,11 @@ other tie) each failing as it must. The workload build was started again
 with a limit of 4,800 s, and the shift-power IR check, which reads its trace,
 after it.
 
-The workload build with the 4,800 s limit and the strict antenna deck on
-release 2.2's GDS (``make antenna-strict``) were still running at 14:25 UTC
-and had given no result.
+The workload run with the 4,800 s limit passed (``WORKLOAD SIM PASS``;
+build 2,774 s, run 6 s, window 83,999.5 to 120,057.1 ns). The shift-power IR
+check that reads its trace and the strict antenna deck on release 2.2's GDS
+(``make antenna-strict``) were still running at 14:42 UTC and had given no
+result.
 
 CI
 --

@@ -30,7 +30,7 @@ limit other than the 21 bond pads (commit 2f7b36f); `make signoff` runs it after
 and it fails on a core pin added to a report. Release 2.2 is a new layout from synthesis,
 with one flow step added for a fixed boundary-scan instance that repair widens
 (`flow/scripts/boundary_repack.tcl`, commit 722cfcc); its build and runs are in
-`runs/release_2_2.rst`. In the same run `make checks` stopped on a time-out (1,500 s) while building the traced workload's netlist simulation under the sign-off's load, and again when run alone beside the sign-off. Its later commands that need no workload trace, run one by one, passed (clock insertion, bond pads, spare groups, ID cells and decap, with the three bad inputs failing as they must); the workload build, started again with a limit of 4,800 s, and the strict antenna deck had not ended either. `make slew-items` needs the sign-off's report and did not run on this build. The figures below come from this build unless a row names
+`runs/release_2_2.rst`. In the same run `make checks` stopped on a time-out (1,500 s) while building the traced workload's netlist simulation under the sign-off's load, and again when run alone beside the sign-off. Its later commands that need no workload trace, run one by one, passed (clock insertion, bond pads, spare groups, ID cells and decap, with the three bad inputs failing as they must); the workload run, started again with a limit of 4,800 s, passed (its build took 2,774 s), while the shift-power IR check on its trace and the strict antenna deck had not ended. `make slew-items` needs the sign-off's report and did not run on this build. The figures below come from this build unless a row names
 release 2.1, whose figures were not measured again. `.ci/run` passed on a fresh clone of
 2f7b36f (8 passed, 1,724 s on seven cores beside the flow, empty HOME). The revision still
 reads 3, as on release 2.1, although release 2.2 changes every layer.
@@ -72,7 +72,7 @@ slow, typical and fast corners, with extracted parasitics and 5% OCV.
 | utilization | 53% at the floorplan | 56.41% routed, decap and fill left out | release 2.2, `scripts/clock_report.tcl` |
 | power | workload power over the full-rate window | 119.5 mW, 79.1 mW of it in the macros, summed from the sign-off's instance power table (the power check passes 5 of 5) | release 2.2, signoff power |
 | static IR drop | under 1.6% per rail at the workload's power | 0.63% (6.78 mV) on VSS, 0.51% (5.53 mV) on VDD, from the sign-off's solver logs (the ir check passes 2 of 2) | release 2.2, signoff ir |
-| scan-shift IR (review S4) | each rail under 2% at 1.25 times the worse of shift and workload | not measured on release 2.2 when this was written (its workload trace was still building); release 2.1: workload 116.3 mW, shift 17.9 mW, worst 8.32 mV on VSS at 1.25 times (0.77% of 1.08 V) | `make checks` on release 2.1, `scripts/shift_power.tcl` |
+| scan-shift IR (review S4) | each rail under 2% at 1.25 times the worse of shift and workload | not measured on release 2.2 (the check had not ended in the session); release 2.1: workload 116.3 mW, shift 17.9 mW, worst 8.32 mV on VSS at 1.25 times (0.77% of 1.08 V) | `make checks` on release 2.1, `scripts/shift_power.tcl` |
 | memory BIST | March C- on both ports of every macro, under 40,000 cycles | 20,480 cycles of march at the macro pins, DONE 20,519 core cycles after the TCK edge that sets RUN on the final netlist; an injected stuck bit in bank 3 is flagged on bank 3 alone | release 2.2, `make checks`, signoff bench |
 | scan | 8 chains within 2%, lockup latch at each domain change, each chain's box under a quarter of the core | 8 chains of 552 to 553 flops, 7 lockup latches, largest box 13.9% of the core (chain 7); the TAP, boundary and spare flops on no chain; all 8 shift on the final netlist, and the shift fails with two chain links exchanged or with the scan enable's test mode inverted | release 2.2, `make checks` |
 | chain leakage | per-region estimate for the delta-IDDQ program | 77.1 uA in all at the typical corner, 63.9 uA of it in the decap; estimates from the Liberty leakage tables | release 2.2, `make checks`, *Ocanaridge-EFP production test* |
@@ -226,7 +226,8 @@ The macro clock pins lead the registers, as R13 asks: at the slow corner they re
   0.03 ns) on its own extraction.
 - The traced workload's netlist simulation did not build within its 1,500 s limit in `make
   checks` on release 2.2, twice, beside the sign-off's runs, so `make checks` fails on that
-  build; the shift-power IR check depends on its trace.
+  build; with a limit of 4,800 s it built in 2,774 s and passed. The limit in
+  `scripts/workload_sim.py` was not changed.
 - The revision reads 3 on release 2.2 as on release 2.1, although the new layout changes
   every layer; it was left as it was, since no change beyond the three faults was made.
 - Detailed routing of release 2.2 took 1 h 51 min, with three rounds of the router's diodes
