@@ -136,7 +136,9 @@ def main():
     parser.add_argument("--from-ns", type=float, help="window start, with --to-ns in place of the configuration's")
     parser.add_argument("--to-ns", type=float, help="window end")
     parser.add_argument("--seed", type=int, default=1, help="bench seed and start state")
-    parser.add_argument("--timeout", type=int, default=1500, help="limit for build and run together, in seconds")
+    # The build of the traced final netlist took 2,774 s beside a sign-off
+    # run on release 2.2, so the limit leaves room for that load.
+    parser.add_argument("--timeout", type=int, default=4800, help="limit for build and run together, in seconds")
     args = parser.parse_args()
     started = time.monotonic()
 

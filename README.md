@@ -224,10 +224,9 @@ The macro clock pins lead the registers, as R13 asks: at the slow corner they re
   the `push_trig` pin in func and mbist, and hold +0.065 ns on a scan link into bank 7's
   accumulator at the fast corner, which the ECO repairs only to its margins (0.05 and
   0.03 ns) on its own extraction.
-- The traced workload's netlist simulation did not build within its 1,500 s limit in `make
-  checks` on release 2.2, twice, beside the sign-off's runs, so `make checks` fails on that
-  build; with a limit of 4,800 s it built in 2,774 s and passed. The limit in
-  `scripts/workload_sim.py` was not changed.
+- The traced workload's netlist simulation did not build within its former 1,500 s limit in
+  `make checks` on release 2.2, twice, beside the sign-off's runs; with a limit of 4,800 s it
+  built in 2,774 s and passed. The limit in `scripts/workload_sim.py` is now 4,800 s.
 - The revision reads 3 on release 2.2 as on release 2.1, although the new layout changes
   every layer; it was left as it was, since no change beyond the three faults was made.
 - Detailed routing of release 2.2 took 1 h 51 min, with three rounds of the router's diodes
