@@ -440,12 +440,12 @@ is standard cells plus macros.
      - not measured
      - release_2_2.rst
    * - release 2.2
-     - 2f7b36f, one clean build from synthesis, make signoff on it
-     - routed (detailed route 1 h 51 min, three rounds of the router's diodes), ECO (slew 4 to 0, antenna 1 to 0), filled, sealed GDS; make signoff: of 27 checks that ended, 26 passed and electrical is open on the tool: row's 12 slew items, DRC and goals not ended in the session, no verdict or record; make checks stopped twice on the workload build's 1,500 s time-out
+     - 2f7b36f, one clean build from synthesis, make signoff on it twice (the first stopped with the session)
+     - routed (detailed route 1 h 51 min, three rounds of the router's diodes), ECO (slew 4 to 0, antenna 1 to 0), filled, sealed GDS; SIGNOFF OPEN (28 pass, electrical open on the tool: row alone), record written; make checks pass; make slew-items pass; strict antenna deck FAIL (6 gate shapes inside banks 8, 0 and 5, worst 234.9), so make signoff fails
      - +0.207 (signoff, shift, slow); +0.466 func
      - 0
      - +0.065 (signoff, fast)
      - 0
-     - DRC not ended; LVS 25 of 25; antenna 1 of 1
+     - DRC 0 markers (7,801 s); LVS 25 of 25; antenna 1 of 1; strict deck 6 shapes
      - 3,274,069 (6_report)
      - release_2_2.rst
