@@ -67,6 +67,10 @@ export EFP_ECO_DIODE_ROOM = 4   # um
 # layout to its pin: B_ADDR[6], A_MEN and B_DIN[30] on bank 8, A_REN on
 # bank 4. The pin nearest to a gate need not be its own: the bank 8 address
 # gate lies 47 um inside the macro, on the wiring of B_ADDR[6].
+# On release 2.2 the deck flagged three more gates inside the macros (234.9
+# on Metal3 in bank 8, 213.1 on Metal4 in bank 0, 206.7 on Metal3 in bank 5),
+# which the same script traces to B_ADDR[1] on bank 8, A_ADDR[4] on bank 0
+# and B_DIN[1] on bank 5.
 export EFP_ECO_DIODE_PINS = u_core.g_bank[8].u_sram.u_macro/A_ADDR[9] \
   u_core.g_bank[8].u_sram.u_macro/A_ADDR[5] \
   u_core.g_bank[8].u_sram.u_macro/A_BIST_ADDR[5] \
@@ -76,4 +80,7 @@ export EFP_ECO_DIODE_PINS = u_core.g_bank[8].u_sram.u_macro/A_ADDR[9] \
   u_core.g_bank[8].u_sram.u_macro/B_ADDR[6] \
   u_core.g_bank[8].u_sram.u_macro/A_MEN \
   u_core.g_bank[8].u_sram.u_macro/B_DIN[30] \
-  u_core.g_bank[4].u_sram.u_macro/A_REN
+  u_core.g_bank[4].u_sram.u_macro/A_REN \
+  u_core.g_bank[8].u_sram.u_macro/B_ADDR[1] \
+  u_core.g_bank[0].u_sram.u_macro/A_ADDR[4] \
+  u_core.g_bank[5].u_sram.u_macro/B_DIN[1]
