@@ -17,23 +17,32 @@ TAP's data register) and the decap (light blue), whose floor shows as a regular 
 logic of the channel, the pad ring and the seal ring outline. `runs/place_units.png` shows the
 same placement before the clock tree.
 
-**Status: release 2.2 (flow inputs of 2f7b36f) has no release commit yet, and it is not signed off.
-`make signoff` on a clean build from synthesis had not ended when this session's time ran out: of the 27 checks that had ended, 26 passed and electrical is open on the 12 slew items of the `tool:` row, and DRC and the goals check were still running, so the run has no verdict and no record.**
+**Status: release 2.2 (release commit b5f16ce, flow inputs of 2f7b36f) is SIGNOFF OPEN and
+not signed off, and its `make signoff` fails on the strict antenna deck.** On one clean build
+from synthesis the sign-off passed 28 checks, with DRC at 0 markers under the kit's extra
+rules, and left electrical open on the bond-pad `tool:` row alone (12 slew items, the 21 bond
+pads over the SDC's 1 ns under the board load). `make checks` and `make slew-items` passed on
+the same build. The strict antenna deck (`make antenna-strict`) flagged six gate shapes inside
+the macros of banks 8, 0 and 5 (cumulative ratios 206.7 to 234.9 against 200), which neither
+the sign-off's antenna check nor OpenROAD's sees. The ECO's diode list gained the three macro
+pins that `scripts/macro_pin_of_gate.py` traces from those gates (commit 8ae4368). That ECO
+has been started on release 2.2's routed database, and it has no sign-off yet.
 Release 2.2 mends three faults of release 2.1. A START refused in the acquisition reset now
 sets INTERVAL_SHORT when an interval is short, since the interval table and FRAMES are judged
 under the core reset (commit 32b1d25; bench run `reset_acq` expects FLAGS 0x03 there and
 fails on release 2.1's RTL). `clk_adc` is timed at its documented maximum, 19.416 ns
 (51.5 MHz) with 0.583 ns of setup uncertainty, in func, mbist, bscan and the flow's SDC
-(commit f8c8a7f). The stand-in of the bond-pad `tool:` row, `make slew-items`, reads the
-sign-off's slew items and reports in every mode and corner and fails on any pin over the
-limit other than the 21 bond pads (commit 2f7b36f); `make signoff` runs it after the sign-off,
-and it fails on a core pin added to a report. Release 2.2 is a new layout from synthesis,
-with one flow step added for a fixed boundary-scan instance that repair widens
-(`flow/scripts/boundary_repack.tcl`, commit 722cfcc); its build and runs are in
-`runs/release_2_2.rst`. In the same run `make checks` stopped on a time-out (1,500 s) while building the traced workload's netlist simulation under the sign-off's load, and again when run alone beside the sign-off. Its later commands that need no workload trace, run one by one, passed (clock insertion, bond pads, spare groups, ID cells and decap, with the three bad inputs failing as they must); the workload run, started again with a limit of 4,800 s, passed (its build took 2,774 s), while the shift-power IR check on its trace and the strict antenna deck had not ended. `make slew-items` needs the sign-off's report and did not run on this build. The figures below come from this build unless a row names
-release 2.1, whose figures were not measured again. `.ci/run` passed on a fresh clone of
-2f7b36f (8 passed, 1,724 s on seven cores beside the flow, empty HOME). The revision still
-reads 3, as on release 2.1, although release 2.2 changes every layer.
+(commit f8c8a7f), and setup and hold are met at every corner. The stand-in of the bond-pad
+`tool:` row, `make slew-items`, reads the sign-off's slew items and reports in every mode and
+corner and fails on any pin over the limit other than the 21 bond pads (commit 2f7b36f);
+`make signoff` runs it after the sign-off, and it fails on a core pin added to a report.
+Release 2.2 is a new layout from synthesis, with one flow step added for a fixed
+boundary-scan instance that repair widens (`flow/scripts/boundary_repack.tcl`, commit
+722cfcc); its build and runs are in `runs/release_2_2.rst`. The figures below come from this
+build unless a row names release 2.1, whose figures were not measured again. `.ci/run` passed
+on a fresh clone of c07c3c7 (8 passed, 18 min 22 s on eight cores beside the sign-off's DRC,
+empty HOME). The revision still reads 3, as on release 2.1, although release 2.2 changes
+every layer.
 
 **RTL freeze** was declared at commit 5447ab1. Four RTL changes followed, each with its
 reason: the sequencer's frame count, from a slack report (commit 5d38f72), the IEEE 1149.1
@@ -58,31 +67,31 @@ slow, typical and fast corners, with extracted parasitics and 5% OCV.
 | push trigger | fixed latency, at most 3 core cycles from sequencer match to pad | `trig_q` 1 cycle after the match, then clock pad to `push_trig` pad within one period, through the boundary multiplexer: output slack +0.466 ns (slow) | release 2.2, signoff |
 | SPI | up to 10 MHz, oversampled | every bench run drives SPI mode 0 at 10 MHz | signoff bench |
 | boundary scan | IEEE 1149.1 TAP: BYPASS, IDCODE, SAMPLE/PRELOAD and EXTEST over every signal pin but the TAP's; pins under EXTEST within the `bscan` budgets against `jtag_tck` | bench run `bscan` passes on RTL and both netlists; test mode and EXTEST never on together, proved by `scripts/prove_tap.py` (CI); the BSDL run on the final netlist drives 20 of 20 outputs to 0 and 1, floats `spi_miso` and captures 27 of 27 inputs at 0 and 1; the `bscan` mode meets setup and hold at every corner (+0.806 ns at the slow corner) | release 2.2, signoff and `make checks` |
-| revision | metal-programmable, read through IDCODE and SPI | IDCODE 0x3EF04001 and REVISION 3 on RTL and both netlists (bench), on the final netlist (MBIST run); the layout reads 3 from the ID cells (`scripts/check_spares.py`) | release 2.2, signoff and the commands of `make checks` |
-| spare cells | every cell within 150 um of a spare group | 130 groups of 20 (2,600 cells), 30,887 cells within 144.0 um; 8 chains of 552 to 553 with the 260 spare flops off them | release 2.2, the commands of `make checks` |
-| decap | every free site of the channel band and strip, at least 5 pF in each 100 um window of the channel, plain fill at most 8% | 94,097 `decap_8` and 5,562 `decap_4`, 3.27 nF at the slow corner; windows from 7.50 pF to a mean of 15.91 pF; plain fill 5.75% | release 2.2, the commands of `make checks` |
-| core and layers | 4:1 rectangle, long side south, Metal1 to TopMetal2 | core 4812.96 x 1205.82 um (3.99:1), routed on Metal1 to TopMetal2 | release 2.1, signoff routing, `scripts/check_floorplan.py` |
-| electrical | slew, capacitance and fanout limits | 12 slew items open, pending on the `tool:` row (21 bond-pad pins over the SDC's 1 ns under the board load); capacitance and fanout items pass; `make slew-items` runs when the sign-off ends | release 2.2, signoff and `make slew-items` |
-| rate | 2 samples and 8 read-modify-writes per cycle (goals 1.99 and 7.96) | 2.000 samples and 9.94 read-modify-writes per cycle at D = 5 | bench run `rate`, signoff |
+| revision | metal-programmable, read through IDCODE and SPI | IDCODE 0x3EF04001 and REVISION 3 on RTL and both netlists (bench), on the final netlist (MBIST run); the layout reads 3 from the ID cells (`scripts/check_spares.py`) | release 2.2, signoff and `make checks` |
+| spare cells | every cell within 150 um of a spare group | 130 groups of 20 (2,600 cells), 30,887 cells within 144.0 um; 8 chains of 552 to 553 with the 260 spare flops off them | release 2.2, `make checks` |
+| decap | every free site of the channel band and strip, at least 5 pF in each 100 um window of the channel, plain fill at most 8% | 94,097 `decap_8` and 5,562 `decap_4`, 3.27 nF at the slow corner; windows from 7.50 pF to a mean of 15.91 pF; plain fill 5.75% | release 2.2, `make checks` |
+| core and layers | 4:1 rectangle, long side south, Metal1 to TopMetal2 | core 4812.96 x 1205.82 um (3.99:1), routed on Metal1 to TopMetal2 | release 2.2, signoff figures and routing; `scripts/check_floorplan.py` on release 2.1 |
+| electrical | slew, capacitance and fanout limits | 12 slew items open, pending on the `tool:` row: in each mode and corner the 21 bond-pad pins and no other pin are over the SDC's 1 ns under the board load (worst 5.595 ns slow, 3.626 ns typical, 2.537 ns fast); capacitance, fanout and port buffers pass; `make slew-items` passes | release 2.2, signoff and `make slew-items` |
+| rate | 2 samples and 8 read-modify-writes per cycle (goals 1.99 and 7.96) | 2.000 samples and 9.94 read-modify-writes per cycle at D = 5, with `adc_clk` at half the core clock | release 2.2, signoff goals (bench run `rate`) |
 | bench | every run passes, on RTL and on both netlists | 12 of 12 runs (17 of 17 items), `reset_acq` with the START refused in the acquisition reset; gatesim 24 of 24 | release 2.2, signoff |
 | coverage | 90% of lines and branches | 3 of 3 coverage items pass | release 2.2, signoff |
 | mutants | 26 of 30, 14 of 20 in control logic | 2 of 2 items pass (survivors 3, 9, 22 and 23, as on release 2.1) | release 2.2, signoff |
-| cells | 17,300 planned, set at 34,600 in the specification's limits | 19,472 cells with the flow's buffers in the synthesised netlist (release 2.0: 19,342); the spare groups (2,600), decap and fill come after synthesis | release 2.1, signoff size |
-| outline | die at most 10,700,000 um2, fixed at RTL freeze | 5538.72 x 1931.58 um (10,698,481 um2), core 4812.96 x 1205.82 um, unchanged | release 2.1, signoff goals, `scripts/check_floorplan.py` |
+| cells | 17,300 planned, set at 34,600 in the specification's limits | 19,576 cells with the flow's buffers in the synthesised netlist, 17,659 without buffers and ties (release 2.1: 19,472); the spare groups (2,600), decap and fill come after synthesis | release 2.2, signoff size |
+| outline | die at most 10,700,000 um2, fixed at RTL freeze | 5538.72 x 1931.58 um (10,698,481 um2), core 4812.96 x 1205.82 um, unchanged | release 2.2, signoff goals; `scripts/check_floorplan.py` on release 2.1 |
 | utilization | 53% at the floorplan | 56.41% routed, decap and fill left out | release 2.2, `scripts/clock_report.tcl` |
-| power | workload power over the full-rate window | 119.5 mW, 79.1 mW of it in the macros, summed from the sign-off's instance power table (the power check passes 5 of 5) | release 2.2, signoff power |
+| power | workload power over the full-rate window | 119.5 mW, 79.1 mW of it in the macros (the power check passes 5 of 5) | release 2.2, signoff power and record |
 | static IR drop | under 1.6% per rail at the workload's power | 0.63% (6.78 mV) on VSS, 0.51% (5.53 mV) on VDD, from the sign-off's solver logs (the ir check passes 2 of 2) | release 2.2, signoff ir |
-| scan-shift IR (review S4) | each rail under 2% at 1.25 times the worse of shift and workload | not measured on release 2.2 (the check had not ended in the session); release 2.1: workload 116.3 mW, shift 17.9 mW, worst 8.32 mV on VSS at 1.25 times (0.77% of 1.08 V) | `make checks` on release 2.1, `scripts/shift_power.tcl` |
+| scan-shift IR (review S4) | each rail under 2% at 1.25 times the worse of shift and workload | workload 116.50 mW, shift 17.87 mW; worst 6.76 mV on VSS in func, 8.45 mV at 1.25 times (0.78% of 1.08 V) | release 2.2, `make checks`, `scripts/shift_power.tcl` |
 | memory BIST | March C- on both ports of every macro, under 40,000 cycles | 20,480 cycles of march at the macro pins, DONE 20,519 core cycles after the TCK edge that sets RUN on the final netlist; an injected stuck bit in bank 3 is flagged on bank 3 alone | release 2.2, `make checks`, signoff bench |
 | scan | 8 chains within 2%, lockup latch at each domain change, each chain's box under a quarter of the core | 8 chains of 552 to 553 flops, 7 lockup latches, largest box 13.9% of the core (chain 7); the TAP, boundary and spare flops on no chain; all 8 shift on the final netlist, and the shift fails with two chain links exchanged or with the scan enable's test mode inverted | release 2.2, `make checks` |
 | chain leakage | per-region estimate for the delta-IDDQ program | 77.1 uA in all at the typical corner, 63.9 uA of it in the decap; estimates from the Liberty leakage tables | release 2.2, `make checks`, *Ocanaridge-EFP production test* |
 | four-state | no output unknown from power-up with `jtag_trst_n` low (review B5) | pass on RTL (CI) and on release 2.2's final netlist; with TRST high from power-up or the core reset left out, both fail | `scripts/four_state.py` in `make checks` |
 | clock tree | IHP fanout of 8, SRAM clock lead of 0.3 ns (R13) | see the clock table below | `make checks`, `scripts/clock_report.tcl` |
-| layout | placement, routing, grid, antennas, LVS | placement 3 of 3, routing 5 of 5, grid 11 of 11, antenna 1 of 1, LVS 25 of 25 (the SRAM, pad, bond-pad and I/O filler cells as the kit's black boxes); the strict antenna deck was started on release 2.2's GDS | release 2.2, signoff; strict deck release 2.1 |
-| DRC | no marker | not ended on release 2.2 in this session (release 2.1: 0 markers with the kit's extra rules, 7,790 s) | release 2.2, signoff drc |
+| layout | placement, routing, grid, antennas, LVS | placement 3 of 3, routing 5 of 5, grid 11 of 11, antenna 1 of 1, LVS 25 of 25 (the SRAM, pad, bond-pad and I/O filler cells as the kit's black boxes); the strict antenna deck fails: 6 gate shapes inside banks 8, 0 and 5 at 206.7 to 234.9 against 200 | release 2.2, signoff and `make antenna-strict` |
+| DRC | no marker | 0 markers with the kit's extra rules (7,801 s); 842 markers inside the black boxes, where a bond pad meets its I/O cell, are not counted | release 2.2, signoff drc |
 
 Clock insertion at the pins of each clock's registers, from `scripts/clock_report.tcl` on
-release 2.2 (the commands of `make checks`, run one by one after it stopped):
+release 2.2 (`make checks` inside `make signoff`):
 
 | clock | corner | pins | min (ns) | mean (ns) | max (ns) | skew (ns) |
 |---|---|---|---|---|---|---|
@@ -206,6 +215,11 @@ The macro clock pins lead the registers, as R13 asks: at the slow corner they re
 
 ## Open items
 
+- Strict antenna deck on release 2.2: it fails on six gate shapes inside the macros of banks
+  8, 0 and 5 (234.9 on Metal3, 213.1 on Metal4 and 206.7 on Metal3, against 200), so `make
+  signoff` fails on release 2.2. The ECO's diodes beside the three traced pins (bank 8
+  `B_ADDR[1]`, bank 0 `A_ADDR[4]`, bank 5 `B_DIN[1]`, commit 8ae4368) have not yet been
+  through the deck or the sign-off.
 - The strict antenna deck sees gates inside the SRAM macros that OpenROAD's check and the
   sign-off's antenna check do not, so the ECO's diodes on macro pins are listed by name in
   `flow/eco.mk` from the deck's findings, and a change that moves the routing needs the deck
@@ -255,7 +269,9 @@ The macro clock pins lead the registers, as R13 asks: at the slow corner they re
   `timing.macro_pin`, and the sign-off command then holds their board load to the pads' delay
   tables. The kit's bond-pad instances on the same nets (`IO_BOND_*/pad`) are refused there
   ("matches no macro or pad pin"; the platform's `bondpad_70x70` LEF is CLASS COVER and has no
-  Liberty), so they stay held to the SDC's 1 ns (worst 5.6 ns on the 4 mA pads into 5 pF). The
+  Liberty), so they stay held to the SDC's 1 ns (worst 5.6 ns on the 4 mA pads into 5 pF); a
+  run with those pins listed was tried again on release 2.2's build and refused in the same
+  words (`runs/release_2_2.rst`). The
   pending row takes every slew item, so two own checks stand in: `make slew-items` fails on
   any other pin over the limit in any mode and corner, from the sign-off's own items and slew
   reports, and `scripts/check_bond_pads.tcl` shows every bond pad driven by one listed pad and
