@@ -415,5 +415,9 @@ failed it on two more gate shapes inside bank 8 (ratio 243.6 on Metal3); release
 of release 2.1 failed it on four gates inside the macros of banks 8 and 4
 (205.8 to 225.3 on Metal3). Release 2.1 has a diode on the pin that each gate's
 net reaches inside the macro (``B_ADDR[6]``, ``A_MEN`` and ``B_DIN[30]`` of
-bank 8, ``A_REN`` of bank 4) and passes. The diodes are placed by pin name, so
-a layout that moves the routing must be run through the deck again.
+bank 8, ``A_REN`` of bank 4) and passes. Release 2.2, a new layout, fails it
+on six gate shapes inside banks 8, 0 and 5 (206.7 to 234.9); the pins that
+their nets reach inside the macros (``B_ADDR[1]`` of bank 8, ``A_ADDR[4]`` of
+bank 0, ``B_DIN[1]`` of bank 5) are given diodes in the flow, and that layout
+has not yet been through the deck. The diodes are placed by pin name, so a
+layout that moves the routing must be run through the deck again.
