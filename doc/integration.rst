@@ -418,6 +418,6 @@ net reaches inside the macro (``B_ADDR[6]``, ``A_MEN`` and ``B_DIN[30]`` of
 bank 8, ``A_REN`` of bank 4) and passes. Release 2.2, a new layout, fails it
 on six gate shapes inside banks 8, 0 and 5 (206.7 to 234.9); the pins that
 their nets reach inside the macros (``B_ADDR[1]`` of bank 8, ``A_ADDR[4]`` of
-bank 0, ``B_DIN[1]`` of bank 5) are given diodes in the flow, and that layout
-has not yet been through the deck. The diodes are placed by pin name, so a
+bank 0, ``B_DIN[1]`` of bank 5) are given diodes in release 2.3, whose GDS
+passes the deck. The diodes are placed by pin name, so a
 layout that moves the routing must be run through the deck again.

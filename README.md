@@ -25,8 +25,10 @@ pads over the SDC's 1 ns under the board load). `make checks` and `make slew-ite
 the same build. The strict antenna deck (`make antenna-strict`) flagged six gate shapes inside
 the macros of banks 8, 0 and 5 (cumulative ratios 206.7 to 234.9 against 200), which neither
 the sign-off's antenna check nor OpenROAD's sees. The ECO's diode list gained the three macro
-pins that `scripts/macro_pin_of_gate.py` traces from those gates (commit 8ae4368). That ECO
-has been started on release 2.2's routed database, and it has no sign-off yet.
+pins that `scripts/macro_pin_of_gate.py` traces from those gates (commit 8ae4368). With them,
+the ECO stage run again on release 2.2's routed database gives release 2.3, whose GDS passes
+the strict deck and whose `make checks` passes; its sign-off was still running when this was
+written (`runs/release_2_3.rst`).
 Release 2.2 mends three faults of release 2.1. A START refused in the acquisition reset now
 sets INTERVAL_SHORT when an interval is short, since the interval table and FRAMES are judged
 under the core reset (commit 32b1d25; bench run `reset_acq` expects FLAGS 0x03 there and
@@ -217,9 +219,9 @@ The macro clock pins lead the registers, as R13 asks: at the slow corner they re
 
 - Strict antenna deck on release 2.2: it fails on six gate shapes inside the macros of banks
   8, 0 and 5 (234.9 on Metal3, 213.1 on Metal4 and 206.7 on Metal3, against 200), so `make
-  signoff` fails on release 2.2. The ECO's diodes beside the three traced pins (bank 8
-  `B_ADDR[1]`, bank 0 `A_ADDR[4]`, bank 5 `B_DIN[1]`, commit 8ae4368) have not yet been
-  through the deck or the sign-off.
+  signoff` fails on release 2.2. Release 2.3 has the ECO's diodes beside the three traced
+  pins (bank 8 `B_ADDR[1]`, bank 0 `A_ADDR[4]`, bank 5 `B_DIN[1]`, commit 8ae4368) and passes
+  the deck; its sign-off had not ended when this was written.
 - The strict antenna deck sees gates inside the SRAM macros that OpenROAD's check and the
   sign-off's antenna check do not, so the ECO's diodes on macro pins are listed by name in
   `flow/eco.mk` from the deck's findings, and a change that moves the routing needs the deck
