@@ -80,3 +80,62 @@ The strict antenna deck passed on release 2.3's GDS, from 18:49 to 20:11 UTC
 (one thread busy for most of it, beside the sign-off's DRC)::
 
     STRICT ANTENNA PASS: no gate shape flagged
+
+The sign-off command ended at 20:37 UTC (exit 0)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 5 s
+    PASS  structure    7 of 7 items passed, 23 s
+    PASS  equiv        6 of 6 items passed, 48 s
+    PASS  placement    3 of 3 items passed, 314 s
+    PASS  crossings    16 of 16 items passed, 330 s
+    PASS  antenna      1 of 1 items passed, 439 s
+    PASS  grid         11 of 11 items passed, 781 s
+    PASS  power        5 of 5 items passed, 928 s
+    PASS  macros       7 of 7 items passed, 1098 s
+    PASS  parasitics   3 of 3 items passed, 1112 s
+    OPEN  electrical   25 of 37 items passed, 1115 s
+    PASS  slack        84 of 84 items passed, 1116 s
+    PASS  corners      18 of 18 items passed, 1118 s
+    PASS  constrained  33 of 33 items passed, 1508 s
+    PASS  exceptions   3 of 3 items passed, 1508 s
+    PASS  clocks       41 of 41 items passed, 1508 s
+    PASS  sdc          40 of 40 items passed, 1509 s
+    PASS  bench        17 of 17 items passed, 1626 s
+    PASS  lvs          25 of 25 items passed, 1798 s
+    PASS  coverage     3 of 3 items passed, 1877 s
+    PASS  routing      5 of 5 items passed, 2790 s
+    PASS  ir           2 of 2 items passed, 2940 s
+    PASS  gatesim      24 of 24 items passed, 2989 s
+    PASS  rtl          6 of 6 items passed, 3136 s
+    PASS  mutants      2 of 2 items passed, 3248 s
+    PASS  drc          3 of 3 items passed, 6498 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+
+The open electrical items are the 12 slew items of the ``tool:`` row, each
+with the 21 bond pads alone over the SDC's 1 ns (worst 5.595 ns slow,
+3.626 ns typical, 2.537 ns fast). DRC found 0 markers with the kit's extra
+rules (6,498 s; 842 markers inside the black boxes where a bond pad meets its
+I/O cell are not counted). Setup +0.466 ns in func and mbist, +0.207 ns in
+shift, +0.801 ns in bscan at the slow corner; hold +0.065 ns at the fast
+corner and +0.093 ns in func at the slow corner; power 119.5 mW (79.1 mW in
+the macros); static drop 6.78 mV (0.63%) on VSS and 5.53 mV (0.51%) on VDD.
+The record (``runs/signoff.csv``) differs from release 2.2's in cell area
+(632,407 um2), wire length and the fifth digit of the slacks.
+
+``make slew-items`` then passed, and failed on its bad input as it must::
+
+    SLEW ITEMS PASS: 12 slew items, every mode and corner timed; no pin over
+    the limit but the 21 bond pads on the listed pads' board nets
+    slew item check failed on the added core pin, as it must
+
+``make views`` wrote the hand-off views of release 2.3 and read them back
+against this sign-off run (``VIEWS CHECK PASS``; port slack of the views
+within 0.001 ns of the sign-off, worst setup 2.1112 ns on the ADC ports and
+14.7891 ns on the spectrum bus).

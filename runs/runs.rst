@@ -449,3 +449,13 @@ is standard cells plus macros.
      - DRC 0 markers (7,801 s); LVS 25 of 25; antenna 1 of 1; strict deck 6 shapes
      - 3,274,069 (6_report)
      - release_2_2.rst
+   * - release 2.3
+     - 8ae4368, make final on release 2.2's build folder (ECO and final stages), the parts of make signoff side by side
+     - ECO with three more diodes on macro pins (17 listed diodes, 89 nets rerouted, largest move 39.8 um), filled, sealed GDS; SIGNOFF OPEN (28 pass, electrical open on the tool: row alone), record written; make checks pass; make slew-items pass; strict antenna deck PASS; make views pass
+     - +0.207 (signoff, shift, slow); +0.466 func
+     - 0
+     - +0.065 (signoff, fast)
+     - 0
+     - DRC 0 markers (6,498 s); LVS 25 of 25; antenna 1 of 1; strict deck 0 shapes
+     - 3,274,080 (6_report)
+     - release_2_3.rst
