@@ -10,25 +10,26 @@ a ring of 70 pads on a die of 5538.7 x 1931.6 um.
 
 ![Routed layout without fill, cells coloured by unit](runs/final_units.png)
 
-The picture shows release 2.2's routed database without fill cells or wires: the ten macros
+The picture shows release 2.2's routed database without fill cells or wires (release 2.3 adds
+three diode cells to it): the ten macros
 in two facing rows, the logic in the channel between them, coloured by unit, the 48
 boundary-scan cells (green), the 130 spare groups (dark red), the ID cells (blue, beside the
 TAP's data register) and the decap (light blue), whose floor shows as a regular grid among the
 logic of the channel, the pad ring and the seal ring outline. `runs/place_units.png` shows the
 same placement before the clock tree.
 
-**Status: release 2.2 (release commit b5f16ce, flow inputs of 2f7b36f) is SIGNOFF OPEN and
-not signed off, and its `make signoff` fails on the strict antenna deck.** On one clean build
-from synthesis the sign-off passed 28 checks, with DRC at 0 markers under the kit's extra
-rules, and left electrical open on the bond-pad `tool:` row alone (12 slew items, the 21 bond
-pads over the SDC's 1 ns under the board load). `make checks` and `make slew-items` passed on
-the same build. The strict antenna deck (`make antenna-strict`) flagged six gate shapes inside
-the macros of banks 8, 0 and 5 (cumulative ratios 206.7 to 234.9 against 200), which neither
-the sign-off's antenna check nor OpenROAD's sees. The ECO's diode list gained the three macro
-pins that `scripts/macro_pin_of_gate.py` traces from those gates (commit 8ae4368). With them,
-the ECO stage run again on release 2.2's routed database gives release 2.3, whose GDS passes
-the strict deck and whose `make checks` passes; its sign-off was still running when this was
-written (`runs/release_2_3.rst`).
+**Status: release 2.3 (release commit f305b18, flow inputs of 8ae4368) is SIGNOFF OPEN and
+not signed off: its only open item is the bond-pad `tool:` row.** The sign-off passed 28
+checks, with DRC at 0 markers under the kit's extra rules, and left electrical open on the
+row's 12 slew items, where the 21 bond pads alone are over the SDC's 1 ns under the board
+load. `make checks`, `make slew-items`, the strict antenna deck and `make views` passed on
+the same build. Release 2.3 is release 2.2's routed database with the ECO stage run again on
+three more diode pins (commit 8ae4368): on release 2.2 (release commit b5f16ce, the same
+sign-off verdict) the strict antenna deck had flagged six gate shapes inside the macros of
+banks 8, 0 and 5 (206.7 to 234.9 against 200), and `scripts/macro_pin_of_gate.py` traced
+them to bank 8's `B_ADDR[1]`, bank 0's `A_ADDR[4]` and bank 5's `B_DIN[1]`. The four parts
+of `make signoff` ran side by side by hand on release 2.3, so that the deck ran beside `make
+checks` (`runs/release_2_3.rst`).
 Release 2.2 mends three faults of release 2.1. A START refused in the acquisition reset now
 sets INTERVAL_SHORT when an interval is short, since the interval table and FRAMES are judged
 under the core reset (commit 32b1d25; bench run `reset_acq` expects FLAGS 0x03 there and
@@ -40,10 +41,10 @@ corner and fails on any pin over the limit other than the 21 bond pads (commit 2
 `make signoff` runs it after the sign-off, and it fails on a core pin added to a report.
 Release 2.2 is a new layout from synthesis, with one flow step added for a fixed
 boundary-scan instance that repair widens (`flow/scripts/boundary_repack.tcl`, commit
-722cfcc); its build and runs are in `runs/release_2_2.rst`. The figures below come from this
-build unless a row names release 2.1, whose figures were not measured again. `.ci/run` passed
-on a fresh clone of c07c3c7 (8 passed, 18 min 22 s on eight cores beside the sign-off's DRC,
-empty HOME). The revision still reads 3, as on release 2.1, although release 2.2 changes
+722cfcc); its build and runs are in `runs/release_2_2.rst`. The figures below come from
+release 2.3 unless a row names release 2.1, whose figures were not measured again. `.ci/run`
+passed on a fresh clone of bd9d3f3, whose flow inputs are release 2.3's (8 passed, 16 min
+30 s on seven cores beside the ECO, empty HOME). The revision still reads 3, as on release 2.1, although releases 2.2 and 2.3 change
 every layer.
 
 **RTL freeze** was declared at commit 5447ab1. Four RTL changes followed, each with its
@@ -59,60 +60,61 @@ flow's settings and stayed.
 
 Each row names its run. "Release run" is `signoff run signoff/efp_chip.toml --release` on the
 clean checkout of release 2.1, in full, and "signoff" is `make signoff` on the clean checkout
-of the release that the row names. Slack is the worst over func, mbist, shift and bscan at the
+of the release that the row names (on release 2.3, its four parts side by side on the
+release's build). Slack is the worst over func, mbist, shift and bscan at the
 slow, typical and fast corners, with extracted parasitics and 5% OCV.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns), setup and hold in every mode at slow and fast | setup +0.466 ns (func and mbist, `push_trig` pin, slow), +0.207 ns in shift (`spec_clk` pin), +0.806 ns in bscan (readout's `bin_q[0]` to `running_q[4][12]`); hold +0.065 ns in every mode at the fast corner (bank 7's scan link from `b_dout_q[14]` into `b_din[14]`), and at the slow corner +0.093 ns in func and mbist (`adc_data[3]` into `rise_q[3]`) and +0.198 ns in shift and bscan | release 2.2, signoff |
-| port timing | ADC and spectrum budgets with `adc_clk` at 51.5 MHz (19.416 ns), port registers near their clock's mean (the specification's limit for each clock, 0.5 ns on clk_core, 0.583 ns on clk_adc) | all port budgets met; ADC capture setup +2.111 ns and hold +0.093 ns, spectrum bus setup +14.789 ns and hold +0.967 ns; clocks 41 of 41 | release 2.2, signoff |
-| push trigger | fixed latency, at most 3 core cycles from sequencer match to pad | `trig_q` 1 cycle after the match, then clock pad to `push_trig` pad within one period, through the boundary multiplexer: output slack +0.466 ns (slow) | release 2.2, signoff |
+| core clock | 103 MHz (9.708 ns), setup and hold in every mode at slow and fast | setup +0.466 ns (func and mbist, `push_trig` pin, slow), +0.207 ns in shift (`spec_clk` pin), +0.801 ns in bscan (readout's `bin_q[0]` to bank 0's `a_addr[0]`); hold +0.065 ns in every mode at the fast corner (bank 7's scan link from `b_dout_q[14]` into `b_din[14]`), and at the slow corner +0.093 ns in func and mbist (`adc_data[3]` into `rise_q[3]`) and +0.198 ns in shift and bscan | release 2.3, signoff |
+| port timing | ADC and spectrum budgets with `adc_clk` at 51.5 MHz (19.416 ns), port registers near their clock's mean (the specification's limit for each clock, 0.5 ns on clk_core, 0.583 ns on clk_adc) | all port budgets met; ADC capture setup +2.111 ns and hold +0.093 ns, spectrum bus setup +14.789 ns and hold +0.967 ns; clocks 41 of 41 | release 2.3, signoff |
+| push trigger | fixed latency, at most 3 core cycles from sequencer match to pad | `trig_q` 1 cycle after the match, then clock pad to `push_trig` pad within one period, through the boundary multiplexer: output slack +0.466 ns (slow) | release 2.3, signoff |
 | SPI | up to 10 MHz, oversampled | every bench run drives SPI mode 0 at 10 MHz | signoff bench |
-| boundary scan | IEEE 1149.1 TAP: BYPASS, IDCODE, SAMPLE/PRELOAD and EXTEST over every signal pin but the TAP's; pins under EXTEST within the `bscan` budgets against `jtag_tck` | bench run `bscan` passes on RTL and both netlists; test mode and EXTEST never on together, proved by `scripts/prove_tap.py` (CI); the BSDL run on the final netlist drives 20 of 20 outputs to 0 and 1, floats `spi_miso` and captures 27 of 27 inputs at 0 and 1; the `bscan` mode meets setup and hold at every corner (+0.806 ns at the slow corner) | release 2.2, signoff and `make checks` |
-| revision | metal-programmable, read through IDCODE and SPI | IDCODE 0x3EF04001 and REVISION 3 on RTL and both netlists (bench), on the final netlist (MBIST run); the layout reads 3 from the ID cells (`scripts/check_spares.py`) | release 2.2, signoff and `make checks` |
-| spare cells | every cell within 150 um of a spare group | 130 groups of 20 (2,600 cells), 30,887 cells within 144.0 um; 8 chains of 552 to 553 with the 260 spare flops off them | release 2.2, `make checks` |
-| decap | every free site of the channel band and strip, at least 5 pF in each 100 um window of the channel, plain fill at most 8% | 94,097 `decap_8` and 5,562 `decap_4`, 3.27 nF at the slow corner; windows from 7.50 pF to a mean of 15.91 pF; plain fill 5.75% | release 2.2, `make checks` |
-| core and layers | 4:1 rectangle, long side south, Metal1 to TopMetal2 | core 4812.96 x 1205.82 um (3.99:1), routed on Metal1 to TopMetal2 | release 2.2, signoff figures and routing; `scripts/check_floorplan.py` on release 2.1 |
-| electrical | slew, capacitance and fanout limits | 12 slew items open, pending on the `tool:` row: in each mode and corner the 21 bond-pad pins and no other pin are over the SDC's 1 ns under the board load (worst 5.595 ns slow, 3.626 ns typical, 2.537 ns fast); capacitance, fanout and port buffers pass; `make slew-items` passes | release 2.2, signoff and `make slew-items` |
-| rate | 2 samples and 8 read-modify-writes per cycle (goals 1.99 and 7.96) | 2.000 samples and 9.94 read-modify-writes per cycle at D = 5, with `adc_clk` at half the core clock | release 2.2, signoff goals (bench run `rate`) |
-| bench | every run passes, on RTL and on both netlists | 12 of 12 runs (17 of 17 items), `reset_acq` with the START refused in the acquisition reset; gatesim 24 of 24 | release 2.2, signoff |
-| coverage | 90% of lines and branches | 3 of 3 coverage items pass | release 2.2, signoff |
-| mutants | 26 of 30, 14 of 20 in control logic | 2 of 2 items pass (survivors 3, 9, 22 and 23, as on release 2.1) | release 2.2, signoff |
-| cells | 17,300 planned, set at 34,600 in the specification's limits | 19,576 cells with the flow's buffers in the synthesised netlist, 17,659 without buffers and ties (release 2.1: 19,472); the spare groups (2,600), decap and fill come after synthesis | release 2.2, signoff size |
-| outline | die at most 10,700,000 um2, fixed at RTL freeze | 5538.72 x 1931.58 um (10,698,481 um2), core 4812.96 x 1205.82 um, unchanged | release 2.2, signoff goals; `scripts/check_floorplan.py` on release 2.1 |
-| utilization | 53% at the floorplan | 56.41% routed, decap and fill left out | release 2.2, `scripts/clock_report.tcl` |
-| power | workload power over the full-rate window | 119.5 mW, 79.1 mW of it in the macros (the power check passes 5 of 5) | release 2.2, signoff power and record |
-| static IR drop | under 1.6% per rail at the workload's power | 0.63% (6.78 mV) on VSS, 0.51% (5.53 mV) on VDD, from the sign-off's solver logs (the ir check passes 2 of 2) | release 2.2, signoff ir |
-| scan-shift IR (review S4) | each rail under 2% at 1.25 times the worse of shift and workload | workload 116.50 mW, shift 17.87 mW; worst 6.76 mV on VSS in func, 8.45 mV at 1.25 times (0.78% of 1.08 V) | release 2.2, `make checks`, `scripts/shift_power.tcl` |
-| memory BIST | March C- on both ports of every macro, under 40,000 cycles | 20,480 cycles of march at the macro pins, DONE 20,519 core cycles after the TCK edge that sets RUN on the final netlist; an injected stuck bit in bank 3 is flagged on bank 3 alone | release 2.2, `make checks`, signoff bench |
-| scan | 8 chains within 2%, lockup latch at each domain change, each chain's box under a quarter of the core | 8 chains of 552 to 553 flops, 7 lockup latches, largest box 13.9% of the core (chain 7); the TAP, boundary and spare flops on no chain; all 8 shift on the final netlist, and the shift fails with two chain links exchanged or with the scan enable's test mode inverted | release 2.2, `make checks` |
-| chain leakage | per-region estimate for the delta-IDDQ program | 77.1 uA in all at the typical corner, 63.9 uA of it in the decap; estimates from the Liberty leakage tables | release 2.2, `make checks`, *Ocanaridge-EFP production test* |
-| four-state | no output unknown from power-up with `jtag_trst_n` low (review B5) | pass on RTL (CI) and on release 2.2's final netlist; with TRST high from power-up or the core reset left out, both fail | `scripts/four_state.py` in `make checks` |
+| boundary scan | IEEE 1149.1 TAP: BYPASS, IDCODE, SAMPLE/PRELOAD and EXTEST over every signal pin but the TAP's; pins under EXTEST within the `bscan` budgets against `jtag_tck` | bench run `bscan` passes on RTL and both netlists; test mode and EXTEST never on together, proved by `scripts/prove_tap.py` (CI); the BSDL run on the final netlist drives 20 of 20 outputs to 0 and 1, floats `spi_miso` and captures 27 of 27 inputs at 0 and 1; the `bscan` mode meets setup and hold at every corner (+0.801 ns at the slow corner) | release 2.3, signoff and `make checks` |
+| revision | metal-programmable, read through IDCODE and SPI | IDCODE 0x3EF04001 and REVISION 3 on RTL and both netlists (bench), on the final netlist (MBIST run); the layout reads 3 from the ID cells (`scripts/check_spares.py`) | release 2.3, signoff and `make checks` |
+| spare cells | every cell within 150 um of a spare group | 130 groups of 20 (2,600 cells), 30,889 cells within 144.0 um; 8 chains of 552 to 553 with the 260 spare flops off them | release 2.3, `make checks` |
+| decap | every free site of the channel band and strip, at least 5 pF in each 100 um window of the channel, plain fill at most 8% | 94,095 `decap_8` and 5,562 `decap_4`, 3.27 nF at the slow corner; windows from 7.50 pF to a mean of 15.91 pF; plain fill 5.76% | release 2.3, `make checks` |
+| core and layers | 4:1 rectangle, long side south, Metal1 to TopMetal2 | core 4812.96 x 1205.82 um (3.99:1), routed on Metal1 to TopMetal2 | release 2.3, signoff figures and routing; `scripts/check_floorplan.py` on release 2.1 |
+| electrical | slew, capacitance and fanout limits | 12 slew items open, pending on the `tool:` row: in each mode and corner the 21 bond-pad pins and no other pin are over the SDC's 1 ns under the board load (worst 5.595 ns slow, 3.626 ns typical, 2.537 ns fast); capacitance, fanout and port buffers pass; `make slew-items` passes | release 2.3, signoff and `make slew-items` |
+| rate | 2 samples and 8 read-modify-writes per cycle (goals 1.99 and 7.96) | 2.000 samples and 9.94 read-modify-writes per cycle at D = 5, with `adc_clk` at half the core clock | release 2.3, signoff goals (bench run `rate`) |
+| bench | every run passes, on RTL and on both netlists | 12 of 12 runs (17 of 17 items), `reset_acq` with the START refused in the acquisition reset; gatesim 24 of 24 | release 2.3, signoff |
+| coverage | 90% of lines and branches | 3 of 3 coverage items pass | release 2.3, signoff |
+| mutants | 26 of 30, 14 of 20 in control logic | 2 of 2 items pass (survivors 3, 9, 22 and 23, as on release 2.1) | release 2.3, signoff |
+| cells | 17,300 planned, set at 34,600 in the specification's limits | 19,576 cells with the flow's buffers in the synthesised netlist, 17,659 without buffers and ties (release 2.1: 19,472); the spare groups (2,600), decap and fill come after synthesis | release 2.3, signoff size |
+| outline | die at most 10,700,000 um2, fixed at RTL freeze | 5538.72 x 1931.58 um (10,698,481 um2), core 4812.96 x 1205.82 um, unchanged | release 2.3, signoff goals; `scripts/check_floorplan.py` on release 2.1 |
+| utilization | 53% at the floorplan | 56.41% routed, decap and fill left out | release 2.3, `scripts/clock_report.tcl` |
+| power | workload power over the full-rate window | 119.5 mW, 79.1 mW of it in the macros (the power check passes 5 of 5) | release 2.3, signoff power and record |
+| static IR drop | under 1.6% per rail at the workload's power | 0.63% (6.78 mV) on VSS, 0.51% (5.53 mV) on VDD, from the sign-off's solver logs (the ir check passes 2 of 2) | release 2.3, signoff ir |
+| scan-shift IR (review S4) | each rail under 2% at 1.25 times the worse of shift and workload | workload 116.50 mW, shift 17.87 mW; worst 6.76 mV on VSS in func, 8.45 mV at 1.25 times (0.78% of 1.08 V) | release 2.3, `make checks`, `scripts/shift_power.tcl` |
+| memory BIST | March C- on both ports of every macro, under 40,000 cycles | 20,480 cycles of march at the macro pins, DONE 20,519 core cycles after the TCK edge that sets RUN on the final netlist; an injected stuck bit in bank 3 is flagged on bank 3 alone | release 2.3, `make checks`, signoff bench |
+| scan | 8 chains within 2%, lockup latch at each domain change, each chain's box under a quarter of the core | 8 chains of 552 to 553 flops, 7 lockup latches, largest box 13.9% of the core (chain 7); the TAP, boundary and spare flops on no chain; all 8 shift on the final netlist, and the shift fails with two chain links exchanged or with the scan enable's test mode inverted | release 2.3, `make checks` |
+| chain leakage | per-region estimate for the delta-IDDQ program | 77.1 uA in all at the typical corner, 63.9 uA of it in the decap; estimates from the Liberty leakage tables | release 2.3, `make checks`, *Ocanaridge-EFP production test* |
+| four-state | no output unknown from power-up with `jtag_trst_n` low (review B5) | pass on RTL (CI) and on release 2.3's final netlist; with TRST high from power-up or the core reset left out, both fail | `scripts/four_state.py` in `make checks` |
 | clock tree | IHP fanout of 8, SRAM clock lead of 0.3 ns (R13) | see the clock table below | `make checks`, `scripts/clock_report.tcl` |
-| layout | placement, routing, grid, antennas, LVS | placement 3 of 3, routing 5 of 5, grid 11 of 11, antenna 1 of 1, LVS 25 of 25 (the SRAM, pad, bond-pad and I/O filler cells as the kit's black boxes); the strict antenna deck fails: 6 gate shapes inside banks 8, 0 and 5 at 206.7 to 234.9 against 200 | release 2.2, signoff and `make antenna-strict` |
-| DRC | no marker | 0 markers with the kit's extra rules (7,801 s); 842 markers inside the black boxes, where a bond pad meets its I/O cell, are not counted | release 2.2, signoff drc |
+| layout | placement, routing, grid, antennas, LVS | placement 3 of 3, routing 5 of 5, grid 11 of 11, antenna 1 of 1, LVS 25 of 25 (the SRAM, pad, bond-pad and I/O filler cells as the kit's black boxes); the strict antenna deck passes (release 2.2 failed it on 6 gate shapes inside banks 8, 0 and 5) | release 2.3, signoff and `make antenna-strict` |
+| DRC | no marker | 0 markers with the kit's extra rules (6,498 s); 842 markers inside the black boxes, where a bond pad meets its I/O cell, are not counted | release 2.3, signoff drc |
 
 Clock insertion at the pins of each clock's registers, from `scripts/clock_report.tcl` on
-release 2.2 (`make checks` inside `make signoff`):
+release 2.3 (`make checks`):
 
 | clock | corner | pins | min (ns) | mean (ns) | max (ns) | skew (ns) |
 |---|---|---|---|---|---|---|
 | clk_core | slow | 4,300 | 2.039 | 3.623 | 3.916 | 1.876 |
 | clk_core macro pins | slow | 40 | 2.039 | 2.120 | 2.210 | 0.170 |
 | clk_adc | slow | 380 | 2.309 | 3.177 | 3.367 | 1.058 |
-| clk_tck | slow | 134 | 1.616 | 3.030 | 5.471 | 3.855 |
+| clk_tck | slow | 134 | 1.616 | 3.030 | 5.472 | 3.856 |
 | clk_spec | slow | 38 | 6.274 | 6.330 | 6.501 | 0.227 |
 | clk_core | fast | 4,300 | 0.950 | 1.682 | 1.902 | 0.952 |
 | clk_core macro pins | fast | 40 | 0.950 | 1.013 | 1.085 | 0.135 |
 | clk_adc | fast | 380 | 1.036 | 1.406 | 1.482 | 0.446 |
-| clk_tck | fast | 134 | 0.738 | 1.409 | 2.619 | 1.882 |
+| clk_tck | fast | 134 | 0.738 | 1.409 | 2.620 | 1.882 |
 | clk_spec | fast | 38 | 2.789 | 2.819 | 2.920 | 0.132 |
 
 The clk_core tree reaches the 260 spare flops, which lie over the whole core, the row ends
 and the south strip among it, so its registers sit at 3.623 ns on average at the slow corner.
 The worst setup item of func and mbist is the `push_trig` pin (+0.466 ns), of shift the
-`spec_clk` pin (+0.207 ns) and of bscan readout's `bin_q[0]` into `running_q[4][12]`
-(+0.806 ns). The worst hold item of every mode at the fast corner is the scan link from bank
+`spec_clk` pin (+0.207 ns) and of bscan readout's `bin_q[0]` into bank 0's `a_addr[0]`
+(+0.801 ns). The worst hold item of every mode at the fast corner is the scan link from bank
 7's `b_dout_q[14]` into `b_din[14]` (SCD, +0.065 ns), and at the slow corner `adc_data[3]`
 into `rise_q[3]` (+0.093 ns) in func and mbist. With `clk_adc` at 19.416 ns the ADC capture
 registers keep +2.111 ns of setup (`adc_data[8]` into a falling-edge register) and the FIFO's
@@ -123,6 +125,14 @@ The macro clock pins lead the registers, as R13 asks: at the slow corner they re
 
 ## Closed since route 5
 
+- `make checks` on release 2.2 stopped twice on the traced workload's former limit of 1,500 s,
+  while its netlist simulation built beside the sign-off (2,774 s by hand). The limit is now
+  4,800 s (commit c07c3c7), and `make checks` passed on releases 2.2 and 2.3.
+- Strict antenna deck on release 2.2: it failed on six gate shapes inside the macros of banks
+  8, 0 and 5 (234.9 on Metal3, 213.1 on Metal4 and 206.7 on Metal3, against 200). Release 2.3
+  has the ECO's diodes beside the three pins that their nets reach inside the macros (bank 8
+  `B_ADDR[1]`, bank 0 `A_ADDR[4]`, bank 5 `B_DIN[1]`, commit 8ae4368) and passes the deck
+  (`runs/release_2_3.rst`).
 - Core slew on release 2.1: the fourth build left `_25189_/Y` and `wire11480/A` 2.08 ns
   against the SDC's 1 ns at the slow and typical corners, since the ECO cleared decap for a
   new buffer in the row under the buffer's lower edge, which repair leaves off the rows, and
@@ -217,11 +227,10 @@ The macro clock pins lead the registers, as R13 asks: at the slow corner they re
 
 ## Open items
 
-- Strict antenna deck on release 2.2: it fails on six gate shapes inside the macros of banks
-  8, 0 and 5 (234.9 on Metal3, 213.1 on Metal4 and 206.7 on Metal3, against 200), so `make
-  signoff` fails on release 2.2. Release 2.3 has the ECO's diodes beside the three traced
-  pins (bank 8 `B_ADDR[1]`, bank 0 `A_ADDR[4]`, bank 5 `B_DIN[1]`, commit 8ae4368) and passes
-  the deck; its sign-off had not ended when this was written.
+- On release 2.3, `make signoff` as one command was not run: its four parts (the sign-off with
+  its record, `make checks`, `make antenna-strict`, then `make slew-items`) were started by
+  hand, the first three side by side, on the release's build. `make signoff` ran whole on
+  release 2.2's build, where it failed on the strict deck alone.
 - The strict antenna deck sees gates inside the SRAM macros that OpenROAD's check and the
   sign-off's antenna check do not, so the ECO's diodes on macro pins are listed by name in
   `flow/eco.mk` from the deck's findings, and a change that moves the routing needs the deck
@@ -240,10 +249,7 @@ The macro clock pins lead the registers, as R13 asks: at the slow corner they re
   the `push_trig` pin in func and mbist, and hold +0.065 ns on a scan link into bank 7's
   accumulator at the fast corner, which the ECO repairs only to its margins (0.05 and
   0.03 ns) on its own extraction.
-- The traced workload's netlist simulation did not build within its former 1,500 s limit in
-  `make checks` on release 2.2, twice, beside the sign-off's runs; with a limit of 4,800 s it
-  built in 2,774 s and passed. The limit in `scripts/workload_sim.py` is now 4,800 s.
-- The revision reads 3 on release 2.2 as on release 2.1, although the new layout changes
+- The revision reads 3 on releases 2.2 and 2.3 as on release 2.1, although the new layout changes
   every layer; it was left as it was, since no change beyond the three faults was made.
 - Detailed routing of release 2.2 took 1 h 51 min, with three rounds of the router's diodes
   after 47 antenna violations in its first pass.
