@@ -366,7 +366,7 @@ ADC and spectrum buses
 
 The figures are the worst over the three corners in the functional mode, with
 ``adc_clk`` at 51.5 MHz (19.416 ns), from the sign-off's timing run on release
-2.2. Setup and the ADC hold are worst at the slow corner and the spectrum hold
+2.3. Setup and the ADC hold are worst at the slow corner and the spectrum hold
 at the fast one. The ADC figures are the worst into the receiver's rising and
 falling capture registers: a falling-edge register for setup
 (``adc_data[8]``) and a rising-edge one for hold (``adc_data[3]``).
@@ -392,7 +392,7 @@ analysed.
 Open items
 ==========
 
-The chip is not signed off. Sign-off timing on release 2.2 gives a setup slack
+The chip is not signed off. Sign-off timing on release 2.3 gives a setup slack
 of +0.207 ns (``shift``, the ``spec_clk`` pin; +0.466 ns in ``func`` and
 ``mbist``, the ``push_trig`` pin) and a hold slack of +0.065 ns over its four
 modes and every corner, with ``adc_clk`` at 51.5 MHz. These items are open:
