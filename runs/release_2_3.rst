@@ -139,3 +139,11 @@ The record (``runs/signoff.csv``) differs from release 2.2's in cell area
 against this sign-off run (``VIEWS CHECK PASS``; port slack of the views
 within 0.001 ns of the sign-off, worst setup 2.1112 ns on the ADC ports and
 14.7891 ns on the spectrum bus).
+
+CI
+--
+
+``.ci/run`` on a fresh clone of bd9d3f3, whose flow inputs are release
+2.3's, with an empty HOME on seven cores beside the ECO: 8 passed, 0 failed
+(16 min 30 s). On a fresh clone of cd2d3fa, after the records: 8 passed,
+0 failed (15 min 35 s on eight cores).

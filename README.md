@@ -43,8 +43,8 @@ Release 2.2 is a new layout from synthesis, with one flow step added for a fixed
 boundary-scan instance that repair widens (`flow/scripts/boundary_repack.tcl`, commit
 722cfcc); its build and runs are in `runs/release_2_2.rst`. The figures below come from
 release 2.3 unless a row names release 2.1, whose figures were not measured again. `.ci/run`
-passed on a fresh clone of bd9d3f3, whose flow inputs are release 2.3's (8 passed, 16 min
-30 s on seven cores beside the ECO, empty HOME). The revision still reads 3, as on release 2.1, although releases 2.2 and 2.3 change
+passed on a fresh clone of cd2d3fa, the commit before this line's (8 passed, 15 min 35 s on
+eight cores, empty HOME). The revision still reads 3, as on release 2.1, although releases 2.2 and 2.3 change
 every layer.
 
 **RTL freeze** was declared at commit 5447ab1. Four RTL changes followed, each with its
