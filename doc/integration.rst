@@ -406,18 +406,8 @@ modes and every corner, with ``adc_clk`` at 51.5 MHz. These items are open:
   reason given at the top.
 
 The kit's antenna deck, with a diode counted only on the layers where it is
-joined, flagged 12 gate shapes on four nets of release 1.2's GDS, which is
-also release 1.1's, at cumulative ratios of 203 to 255 against 200 (three nets
-inside banks 8 and 9 behind address pins, one at a flop's reset input). Release 1.3 has a
-diode beside each of them and passes that deck. The first build of release 2.0
-failed it on two more gate shapes inside bank 8 (ratio 243.6 on Metal3); release
-2.0 has diodes beside the two nearest pins as well and passes. The second build
-of release 2.1 failed it on four gates inside the macros of banks 8 and 4
-(205.8 to 225.3 on Metal3). Release 2.1 has a diode on the pin that each gate's
-net reaches inside the macro (``B_ADDR[6]``, ``A_MEN`` and ``B_DIN[30]`` of
-bank 8, ``A_REN`` of bank 4) and passes. Release 2.2, a new layout, fails it
-on six gate shapes inside banks 8, 0 and 5 (206.7 to 234.9); the pins that
-their nets reach inside the macros (``B_ADDR[1]`` of bank 8, ``A_ADDR[4]`` of
-bank 0, ``B_DIN[1]`` of bank 5) are given diodes in release 2.3, whose GDS
-passes the deck. The diodes are placed by pin name, so a
-layout that moves the routing must be run through the deck again.
+joined, also judges gates inside the SRAM macros, which the router's antenna
+check does not see. The ECO stage places a diode beside each macro pin named
+in the flow's ECO settings, and release 2.3's GDS passes the deck. The diodes
+are placed by pin name, so a layout that moves the routing must be run through
+the deck again.

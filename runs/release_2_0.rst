@@ -33,6 +33,14 @@ a flow stage, and no stage was out of date. On that build it ran::
 and, after the record was committed as 15a856e and pulled, the release run
 and ``make views`` side by side.
 
+The TAP proof proves by k-induction (SymbiYosys, depth 64, with both TCK
+edges and the asynchronous TRST* modelled) that test mode and EXTEST are
+never on together once TRST* has been low, on a copy of the TAP with the
+property added. With the clear of the scan mode bit on EXTEST left out of the
+copy (``--bad``), the base case fails at step 41, the figure given since
+commit 709e4e9; a run on commit 5c3844d, whose TAP has since taken its
+revision from the ID cells, fails at the same step.
+
 Hashes
 ------
 

@@ -129,6 +129,12 @@ the macros); static drop 6.78 mV (0.63%) on VSS and 5.53 mV (0.51%) on VDD.
 The record (``runs/signoff.csv``) differs from release 2.2's in cell area
 (632,407 um2), wire length and the fifth digit of the slacks.
 
+The ``tool:`` row was tried again on this build (signoff 1.6d): a copy of
+the configuration with the 21 bond pads' ``IO_BOND_*/pad`` pins added to
+``[[timing.macro_pin]]``, run with ``--only electrical`` into its own output
+folder, gave ``ERROR electrical`` in 84 s: "IO_BOND_g_pad_spec_data[0].u_pad/pad
+matches no macro or pad pin (INSTANCE/PIN)". The copy was not kept.
+
 ``make slew-items`` then passed, and failed on its bad input as it must::
 
     SLEW ITEMS PASS: 12 slew items, every mode and corner timed; no pin over

@@ -66,6 +66,11 @@ committed from it.
      - 2.000 samples and 9.94 read-modify-writes per cycle (at least 1.99
        and 7.96); die 10,698,481 um2 (at most 10,700,000)
 
+The sign-off's power report puts 79.1 mW of the 115.8 mW in the macros. The
+macro Liberty at the power corner (slow, 1.08 V, 125 C) gives 36.08 pJ per
+read and 46.03 pJ per write at the clock pin, 84.6 mW for ten banks that read
+and write every cycle at 103 MHz.
+
 Own checks
 ----------
 

@@ -451,7 +451,7 @@ is standard cells plus macros.
      - release_2_2.rst
    * - release 2.3
      - 8ae4368, make final on release 2.2's build folder (ECO and final stages), the parts of make signoff side by side
-     - ECO with three more diodes on macro pins (17 listed diodes, 89 nets rerouted, largest move 39.8 um), filled, sealed GDS; SIGNOFF OPEN (28 pass, electrical open on the tool: row alone), record written; make checks pass; make slew-items pass; strict antenna deck PASS; make views pass
+     - ECO with three more diodes on macro pins (17 listed diodes, 89 nets rerouted, largest move 39.8 um), filled, sealed GDS; SIGNOFF OPEN (28 pass, electrical open on the tool: row alone), record written; make checks pass; make slew-items pass; strict antenna deck PASS; make views pass; the tool: row tried again with the bond pads listed, refused (signoff 1.6d)
      - +0.207 (signoff, shift, slow); +0.466 func
      - 0
      - +0.065 (signoff, fast)

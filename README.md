@@ -19,33 +19,12 @@ logic of the channel, the pad ring and the seal ring outline. `runs/place_units.
 same placement before the clock tree.
 
 **Status: release 2.3 (release commit f305b18, flow inputs of 8ae4368) is SIGNOFF OPEN and
-not signed off: its only open item is the bond-pad `tool:` row.** The sign-off passed 28
-checks, with DRC at 0 markers under the kit's extra rules, and left electrical open on the
-row's 12 slew items, where the 21 bond pads alone are over the SDC's 1 ns under the board
-load. `make checks`, `make slew-items`, the strict antenna deck and `make views` passed on
-the same build. Release 2.3 is release 2.2's routed database with the ECO stage run again on
-three more diode pins (commit 8ae4368): on release 2.2 (release commit b5f16ce, the same
-sign-off verdict) the strict antenna deck had flagged six gate shapes inside the macros of
-banks 8, 0 and 5 (206.7 to 234.9 against 200), and `scripts/macro_pin_of_gate.py` traced
-them to bank 8's `B_ADDR[1]`, bank 0's `A_ADDR[4]` and bank 5's `B_DIN[1]`. The four parts
-of `make signoff` ran side by side by hand on release 2.3, so that the deck ran beside `make
-checks` (`runs/release_2_3.rst`).
-Release 2.2 mends three faults of release 2.1. A START refused in the acquisition reset now
-sets INTERVAL_SHORT when an interval is short, since the interval table and FRAMES are judged
-under the core reset (commit 32b1d25; bench run `reset_acq` expects FLAGS 0x03 there and
-fails on release 2.1's RTL). `clk_adc` is timed at its documented maximum, 19.416 ns
-(51.5 MHz) with 0.583 ns of setup uncertainty, in func, mbist, bscan and the flow's SDC
-(commit f8c8a7f), and setup and hold are met at every corner. The stand-in of the bond-pad
-`tool:` row, `make slew-items`, reads the sign-off's slew items and reports in every mode and
-corner and fails on any pin over the limit other than the 21 bond pads (commit 2f7b36f);
-`make signoff` runs it after the sign-off, and it fails on a core pin added to a report.
-Release 2.2 is a new layout from synthesis, with one flow step added for a fixed
-boundary-scan instance that repair widens (`flow/scripts/boundary_repack.tcl`, commit
-722cfcc); its build and runs are in `runs/release_2_2.rst`. The figures below come from
-release 2.3 unless a row names release 2.1, whose figures were not measured again. `.ci/run`
-passed on a fresh clone of cd2d3fa, the commit before this line's (8 passed, 15 min 35 s on
-eight cores, empty HOME). The revision still reads 3, as on release 2.1, although releases 2.2 and 2.3 change
-every layer.
+not signed off: its one open item is the bond-pad `tool:` row.** The four parts of `make
+signoff` (the sign-off with its record, `make checks`, `make antenna-strict`, then `make
+slew-items`) were started by hand on the release's build, each once, the first three side by
+side, and not as the one command (`runs/release_2_3.rst`). The figures below come from release
+2.3 unless a row names another run. `.ci/run` passed on a fresh clone of cd2d3fa (8 passed,
+15 min 35 s on eight cores, empty HOME).
 
 **RTL freeze** was declared at commit 5447ab1. Four RTL changes followed, each with its
 reason: the sequencer's frame count, from a slack report (commit 5d38f72), the IEEE 1149.1
@@ -58,10 +37,9 @@ flow's settings and stayed.
 
 ## Targets and results
 
-Each row names its run. "Release run" is `signoff run signoff/efp_chip.toml --release` on the
-clean checkout of release 2.1, in full, and "signoff" is `make signoff` on the clean checkout
-of the release that the row names (on release 2.3, its four parts side by side on the
-release's build). Slack is the worst over func, mbist, shift and bscan at the
+Each row names its run: "signoff" is `signoff run signoff/efp_chip.toml --record` on the build
+of the release that the row names, and a `make` target is that target's run on the same build.
+Slack is the worst over func, mbist, shift and bscan at the
 slow, typical and fast corners, with extracted parasitics and 5% OCV.
 
 | target | specification | measured | run |
@@ -79,8 +57,8 @@ slow, typical and fast corners, with extracted parasitics and 5% OCV.
 | rate | 2 samples and 8 read-modify-writes per cycle (goals 1.99 and 7.96) | 2.000 samples and 9.94 read-modify-writes per cycle at D = 5, with `adc_clk` at half the core clock | release 2.3, signoff goals (bench run `rate`) |
 | bench | every run passes, on RTL and on both netlists | 12 of 12 runs (17 of 17 items), `reset_acq` with the START refused in the acquisition reset; gatesim 24 of 24 | release 2.3, signoff |
 | coverage | 90% of lines and branches | 3 of 3 coverage items pass | release 2.3, signoff |
-| mutants | 26 of 30, 14 of 20 in control logic | 2 of 2 items pass (survivors 3, 9, 22 and 23, as on release 2.1) | release 2.3, signoff |
-| cells | 17,300 planned, set at 34,600 in the specification's limits | 19,576 cells with the flow's buffers in the synthesised netlist, 17,659 without buffers and ties (release 2.1: 19,472); the spare groups (2,600), decap and fill come after synthesis | release 2.3, signoff size |
+| mutants | 26 of 30, 14 of 20 in control logic | 2 of 2 items pass (survivors 3, 9, 22 and 23) | release 2.3, signoff |
+| cells | 17,300 planned, set at 34,600 in the specification's limits | 19,576 cells with the flow's buffers in the synthesised netlist, 17,659 without buffers and ties; the spare groups (2,600), decap and fill come after synthesis | release 2.3, signoff size |
 | outline | die at most 10,700,000 um2, fixed at RTL freeze | 5538.72 x 1931.58 um (10,698,481 um2), core 4812.96 x 1205.82 um, unchanged | release 2.3, signoff goals; `scripts/check_floorplan.py` on release 2.1 |
 | utilization | 53% at the floorplan | 56.41% routed, decap and fill left out | release 2.3, `scripts/clock_report.tcl` |
 | power | workload power over the full-rate window | 119.5 mW, 79.1 mW of it in the macros (the power check passes 5 of 5) | release 2.3, signoff power and record |
@@ -91,7 +69,7 @@ slow, typical and fast corners, with extracted parasitics and 5% OCV.
 | chain leakage | per-region estimate for the delta-IDDQ program | 77.1 uA in all at the typical corner, 63.9 uA of it in the decap; estimates from the Liberty leakage tables | release 2.3, `make checks`, *Ocanaridge-EFP production test* |
 | four-state | no output unknown from power-up with `jtag_trst_n` low (review B5) | pass on RTL (CI) and on release 2.3's final netlist; with TRST high from power-up or the core reset left out, both fail | `scripts/four_state.py` in `make checks` |
 | clock tree | IHP fanout of 8, SRAM clock lead of 0.3 ns (R13) | see the clock table below | `make checks`, `scripts/clock_report.tcl` |
-| layout | placement, routing, grid, antennas, LVS | placement 3 of 3, routing 5 of 5, grid 11 of 11, antenna 1 of 1, LVS 25 of 25 (the SRAM, pad, bond-pad and I/O filler cells as the kit's black boxes); the strict antenna deck passes (release 2.2 failed it on 6 gate shapes inside banks 8, 0 and 5) | release 2.3, signoff and `make antenna-strict` |
+| layout | placement, routing, grid, antennas, LVS | placement 3 of 3, routing 5 of 5, grid 11 of 11, antenna 1 of 1, LVS 25 of 25 (the SRAM, pad, bond-pad and I/O filler cells as the kit's black boxes); the strict antenna deck passes | release 2.3, signoff and `make antenna-strict` |
 | DRC | no marker | 0 markers with the kit's extra rules (6,498 s); 842 markers inside the black boxes, where a bond pad meets its I/O cell, are not counted | release 2.3, signoff drc |
 
 Clock insertion at the pins of each clock's registers, from `scripts/clock_report.tcl` on
@@ -123,114 +101,8 @@ read side +3.085 ns.
 The macro clock pins lead the registers, as R13 asks: at the slow corner they reach at most
 2.210 ns and the registers start at 3.339 ns.
 
-## Closed since route 5
-
-- `make checks` on release 2.2 stopped twice on the traced workload's former limit of 1,500 s,
-  while its netlist simulation built beside the sign-off (2,774 s by hand). The limit is now
-  4,800 s (commit c07c3c7), and `make checks` passed on releases 2.2 and 2.3.
-- Strict antenna deck on release 2.2: it failed on six gate shapes inside the macros of banks
-  8, 0 and 5 (234.9 on Metal3, 213.1 on Metal4 and 206.7 on Metal3, against 200). Release 2.3
-  has the ECO's diodes beside the three pins that their nets reach inside the macros (bank 8
-  `B_ADDR[1]`, bank 0 `A_ADDR[4]`, bank 5 `B_DIN[1]`, commit 8ae4368) and passes the deck
-  (`runs/release_2_3.rst`).
-- Core slew on release 2.1: the fourth build left `_25189_/Y` and `wire11480/A` 2.08 ns
-  against the SDC's 1 ns at the slow and typical corners, since the ECO cleared decap for a
-  new buffer in the row under the buffer's lower edge, which repair leaves off the rows, and
-  the legalizer then put the buffer 520 um from its net. The ECO now clears the row under the
-  cell's centre, moves back and legalizes again any new or resized cell that moved over 40 um
-  (with decap cleared and its neighbours free within 20 um), and stops on a cell still moved
-  that far (FLW 976) and on any slew, capacitance or fanout miss that it leaves at either
-  corner (FLW 975); each stop was seen to fail once (`runs/release_2_1_fifth_build.rst`).
-
-- The decap window minimum of release 2.1 (review E4): a floor of decap, two `decap_8` every
-  64 sites of each channel row, is placed before global placement, and the smallest 100 um
-  window of the channel now holds 7.36 pF against the specification's 5 pF (4.62 pF on the
-  first build), with 3.28 nF in all. A lower target density alone freed too little room
-  (`runs/release_2_1_second_build.rst`).
-- The views read-back exempts a driver whose net has no load and no port (the unused tie of
-  each ID pair); a slow SPEF with one loaded net removed still fails its parasitics item.
-- An input pad's tap buffer that placement repair leaves behind its own buffer is moved back
-  onto the pad's net before the placement check (`flow/scripts/boundary_taps.tcl`), since the
-  boundary cell must capture the pad.
-- Release 2.1's late-fix base: spare groups, decap and the metal-programmable revision, with an
-  own placement check (`scripts/check_spares.py`) in `make ci-place` and `make checks` that
-  counts the groups and their mix, measures the 150 um reach, reads the revision from the ID
-  cells and measures the decap; it fails on a moved or removed group and on an ID bit joined to
-  its other tie (`runs/release_2_1.rst`, review rows E1 to E5 in `doc/design_review.rst`).
-- Repeatability of release 2.1: two clean checkouts of 58dc9b7 rebuilt every stage from
-  synthesis on this machine with the same synthesis, floorplan, placement, clock-tree,
-  global-route, routed and final databases, final GDS and netlist, and these are the hashes
-  that two clean checkouts of 58dc9b7 gave on an earlier machine when rebuilt from the ECO
-  stage on the second build's placement, clock tree and global route
-  (`runs/release_2_1_fifth_build.rst`).
-- Strict antenna deck on release 2.1: the second build failed it on four gates inside the
-  macros of banks 8 and 4 (205.8 to 225.3 on Metal3). Diodes beside the nearest pins cleared
-  three; the fourth lies 47 um inside bank 8 on the wiring of `B_ADDR[6]`, which
-  `scripts/macro_pin_of_gate.py` found by tracing the gate through the macro's own layout to
-  its pin. With the diodes on the traced pins the release build passes the deck
-  (`runs/release_2_1_third_build.rst`).
-- Release 2.0's departure from a readable revision: IDCODE's version field and the REVISION
-  register come from the ID cells; the bench reads 3 from both on RTL and on both netlists, and
-  fails with a revision of 2.
-- Strict antenna deck on release 2.0: the first build failed it on two gate shapes inside
-  bank 8's macro (ratio 243.6 on Metal3); with ECO diodes beside `A_ADDR[5]` and
-  `A_BIST_ADDR[5]` of bank 8 the release build passes it (`runs/release_2_0.rst`).
-- Test mode and EXTEST are never on together once TRST* has been low (review B5):
-  `scripts/prove_tap.py` proves it by k-induction (SymbiYosys, depth 64, both TCK edges and
-  the asynchronous TRST* modelled) on a copy of the TAP with the property added, and with the
-  clear of the scan mode bit on EXTEST left out of the copy the proof fails at step 41. Both
-  runs are in `make ci`; the bench run `bscan` shows the same at the pins.
-- IEEE 1149.1 boundary scan (release 2.0): SAMPLE/PRELOAD and EXTEST over 48 cells beside
-  their pads, updates on the falling TCK edge, a BSDL written from the final netlist and read
-  back by a netlist run, and the `bscan` mode closed at every corner (`runs/release_2_0.rst`).
-- Setup margin: +0.029 to +0.660 ns, from an RTL change in the sequencer, gated clock branches
-  balanced after the tree (225 to 39 hold buffers) and scan inputs taken off the ADC pads'
-  delay cells (`runs/route_7_8.rst`, with the ten worst paths before and after).
-- DRC: TM2.bR (7 markers) with 4.8 um TopMetal2 straps, and M5Fil.b (2) with the own fill kept
-  0.5 um from all other fill.
-- An ECO stage (`make eco`) on the routed database, with each corner extracted and timed on its
-  own; on route 6 it took setup from -0.367 to +0.079 ns, and on releases 1.1 and 1.2 it
-  cleared 14 slew misses and 2 antenna nets.
-- Power over the workload's full-rate window (114.2 mW on releases 1.3 and 1.4, 79.1 mW of it
-  in the macros, against the Liberty's 84.6 mW for ten banks reading and writing every cycle),
-  and the scan-shift IR check on the traced workload.
-- Clock insertion by branch in `scripts/clock_report.tcl`; the readout's gated branch no longer
-  comes 0.7 ns late, and since release 1.1 no macro clock pin hangs on a leaf far from its
-  macro, so the SRAM lead step adds no buffer and bank 5's registers are no longer 0.45 ns late
-  (`runs/release_1_1.rst`).
-- Mutant 90 is caught (20 of 20 in control logic); coverage runs in CI.
-- Repeatability: clean checkouts of b88fd55, cffc960 and 5f9d12b rebuilt route 8's
-  floorplan, placement, clock-tree, global-route and routed databases, final GDS and netlist
-  with the same hashes (`runs/route_7_8.rst`).
-- The four-state run now fails on the final netlist as well as on RTL when the TAP reset or
-  the core reset is left out; before, the bench's declared-low resets acted as a reset of
-  no width on the netlist's flops.
-- The corner blocks stay in the channel, with the figures of two region trials in the
-  specification's floorplan section.
-- Hand-off views and test program data, read back by `make views` on releases 1.0 to 1.4 and
-  2.0 (VIEWS CHECK PASS), with the production test and integration notes in `doc/`, which name
-  the release of each figure. Since release 1.2 the Liberty views leave out the constraints'
-  board driver, which `write_timing_model` had counted into every arc (0.36 ns on `adc_clk`).
-- The release run's record check passes (releases 1.2 to 1.4 and 2.0).
-- The own IR check read lower than the sign-off (4.98 against 5.44 mV on VDD, 4.86 against
-  6.64 mV on VSS on release 1.3) because it fed each rail over the pad straps, and the solver
-  joins a source only to TopMetal2, so the VSS pads' TopMetal1 straps carried no current. It
-  feeds each rail at its supply pads' bond pads since release 1.4, and comes within 0.07 mV of
-  the sign-off at every cell pin (`runs/ir_compare.rst`).
-- Antennas under the kit's deck with a diode counted only on the layers where it is joined
-  (`make antenna-strict`). On release 1.2's GDS it flagged 12 gate shapes over the ratio of
-  200 (cumulative ratios 203 to 255) on four nets whose drivers join only on Metal4 or Metal5:
-  three behind address pins inside banks 8 and 9 and one flop's reset input. The ECO stage puts
-  a diode beside each of the four pins (`runs/antenna_diodes.rst`), and the deck passes on
-  release 1.3's GDS (`runs/release_1_3.rst`). The pins are named in `flow/eco.mk`, so a change
-  that moves the routing needs the deck again.
-
 ## Open items
 
-- On release 2.3, `make signoff` as one command was not run: its four parts (the sign-off with
-  its record, `make checks`, `make antenna-strict`, then `make slew-items`) were started by
-  hand, the first three side by side, on the release's build. `make signoff` ran whole on
-  release 2.2's build, where it failed on the strict deck alone.
 - The strict antenna deck sees gates inside the SRAM macros that OpenROAD's check and the
   sign-off's antenna check do not, so the ECO's diodes on macro pins are listed by name in
   `flow/eco.mk` from the deck's findings, and a change that moves the routing needs the deck
@@ -278,8 +150,8 @@ The macro clock pins lead the registers, as R13 asks: at the slow corner they re
   tables. The kit's bond-pad instances on the same nets (`IO_BOND_*/pad`) are refused there
   ("matches no macro or pad pin"; the platform's `bondpad_70x70` LEF is CLASS COVER and has no
   Liberty), so they stay held to the SDC's 1 ns (worst 5.6 ns on the 4 mA pads into 5 pF); a
-  run with those pins listed was tried again on release 2.2's build and refused in the same
-  words (`runs/release_2_2.rst`). The
+  run with those pins listed was tried again on release 2.3's build and refused in the same
+  words (`runs/release_2_3.rst`). The
   pending row takes every slew item, so two own checks stand in: `make slew-items` fails on
   any other pin over the limit in any mode and corner, from the sign-off's own items and slew
   reports, and `scripts/check_bond_pads.tcl` shows every bond pad driven by one listed pad and
