@@ -23,8 +23,8 @@ not signed off: its one open item is the bond-pad `tool:` row.** The four parts 
 signoff` (the sign-off with its record, `make checks`, `make antenna-strict`, then `make
 slew-items`) were started by hand on the release's build, each once, the first three side by
 side, and not as the one command (`runs/release_2_3.rst`). The figures below come from release
-2.3 unless a row names another run. `.ci/run` passed on a fresh clone of cd2d3fa (8 passed,
-15 min 35 s on eight cores, empty HOME).
+2.3 unless a row names another run. `.ci/run` passed on a fresh clone of cebb21d, the commit
+before this line's (8 passed, 15 min 8 s on eight cores, empty HOME).
 
 **RTL freeze** was declared at commit 5447ab1. Four RTL changes followed, each with its
 reason: the sequencer's frame count, from a slack report (commit 5d38f72), the IEEE 1149.1
