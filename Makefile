@@ -43,7 +43,7 @@ ROUTE_INPUTS = $(STAMP_DIR)/grt.done $(DESIGN_CONFIG) $(CURDIR)/flow/route.mk $(
 ECO_INPUTS = $(STAMP_DIR)/route.done $(DESIGN_CONFIG) $(CURDIR)/flow/eco.mk \
   $(addprefix $(FLOW_SCRIPTS)/,eco.tcl eco_corner.tcl)
 FINAL_INPUTS = $(STAMP_DIR)/eco.done $(DESIGN_CONFIG) $(CURDIR)/flow/finish.mk \
-  $(FLOW_SCRIPTS)/active_fill.py
+  $(addprefix $(FLOW_SCRIPTS)/,ring_space.tcl active_fill.py)
 
 YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null | head -n 1)

@@ -54,7 +54,8 @@ slew-items:
 # chain lengths and leakage; the bench workload traced over its full-rate
 # window, and the static drop of each rail at 1.25 times the worse of that
 # workload and scan shift; the clock insertion by branch at the slow and fast
-# corners. All on the final netlist and database.
+# corners; the kit's rule TM2.bR on the final GDS, with two wide lines too
+# close as the bad input. All on the final netlist, database and GDS.
 CHECKS_DIR = $(BUILD_DIR)/checks
 
 # SPARES, ID CELLS AND DECAP
@@ -116,6 +117,9 @@ checks: $(STAMP_DIR)/final.done $(BSDL_FILE)
 	  --window-min $(DECAP_WINDOW_MIN) --fill-share-max $(DECAP_FILL_SHARE_MAX) \
 	  --report $(CHECKS_DIR)/spares.json 2>&1 | tee $(CHECKS_DIR)/spares.log
 	$(call bad_spares,$(RESULTS_DIR)/6_final.odb,$(CHECKS_DIR))
+	python3 scripts/check_tm2_wide_space.py --gds $(RESULTS_DIR)/6_final.gds --top efp_chip \
+	  2>&1 | tee $(CHECKS_DIR)/tm2_wide_space.log
+	python3 scripts/check_tm2_wide_space.py --bad 2>&1 | tee $(CHECKS_DIR)/tm2_wide_space_bad.log
 
 # STRICT ANTENNA DECK
 # The kit's antenna deck with a diode counted only on the layers where it is

@@ -468,7 +468,11 @@ through the macro rows, to the spectrum pads in the south-east.
 - **Power.** A core ring and straps on TopMetal1 and TopMetal2 are fed by the
   core supply pads. Metal1 rails feed the cells. Metal5 straps over each macro
   cross its Metal4 ``VDD``, ``VDDARRAY`` and ``VSS`` pins, and ``VDDARRAY`` is
-  tied to VDD. Strap width and pitch come from the IR budget.
+  tied to VDD. Strap width and pitch come from the IR budget. A TopMetal2
+  line wider than 5.0 um keeps 5.0 um to any other TopMetal2 beside it over
+  a run of more than 50 um (the kit's rule TM2.bR): the straps stay under
+  5 um wide, and the ring's two TopMetal2 lines on the north and south sides
+  are 8.5 um wide and 5.0 um apart.
 - **Routing.** Signals may use Metal1 to TopMetal2. The die adds the pad ring,
   a seal ring and fill.
 

@@ -28,6 +28,7 @@ run_step four_state_bad_trst python3 scripts/four_state.py --bad trst --out "$CI
 run_step four_state_bad_rst python3 scripts/four_state.py --bad rst --out "$CI_DIR/four_state_bad_rst"
 run_step tap_proof python3 scripts/prove_tap.py --out "$CI_DIR/tap_proof"
 run_step tap_proof_bad python3 scripts/prove_tap.py --bad --out "$CI_DIR/tap_proof_bad"
+run_step tm2_wide_space_bad python3 scripts/check_tm2_wide_space.py --bad
 wait
 
 # SUMMARY
