@@ -459,3 +459,13 @@ is standard cells plus macros.
      - DRC 0 markers (6,498 s); LVS 25 of 25; antenna 1 of 1; strict deck 0 shapes
      - 3,274,080 (6_report)
      - release_2_3.rst
+   * - release 2.4
+     - 0ad2577, one clean build from synthesis on a new machine (release 2.3's databases to the ECO), make signoff as one command
+     - release 2.3's routed database with the core ring's TopMetal2 lines cut back to 5.0 um apart in the final stage (TM2.bR; 262 TopVia2 arrays redrawn), filled, sealed GDS; SIGNOFF OPEN (28 pass, electrical open on the tool: row alone), record equal to release 2.3's; make checks pass, TM2.bR check 0 markers; make slew-items pass; strict antenna deck PASS; make views pass; the tool: row tried again, refused (signoff 1.6d)
+     - +0.207 (signoff, shift, slow); +0.466 func
+     - 0
+     - +0.065 (signoff, fast)
+     - 0
+     - DRC 0 markers (6,052 s); LVS 25 of 25; antenna 1 of 1; strict deck 0 shapes
+     - 3,274,080 (6_report)
+     - release_2_4.rst
