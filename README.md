@@ -11,20 +11,20 @@ a ring of 70 pads on a die of 5538.7 x 1931.6 um.
 ![Routed layout without fill, cells coloured by unit](runs/final_units.png)
 
 The picture shows release 2.2's routed database without fill cells or wires (release 2.3 adds
-three diode cells to it): the ten macros
+three diode cells to it, and the supply grid, whose ring release 2.4 narrows, is not drawn): the ten macros
 in two facing rows, the logic in the channel between them, coloured by unit, the 48
 boundary-scan cells (green), the 130 spare groups (dark red), the ID cells (blue, beside the
 TAP's data register) and the decap (light blue), whose floor shows as a regular grid among the
 logic of the channel, the pad ring and the seal ring outline. `runs/place_units.png` shows the
 same placement before the clock tree.
 
-**Status: release 2.3 (release commit f305b18, flow inputs of 8ae4368) is SIGNOFF OPEN and
-not signed off: its one open item is the bond-pad `tool:` row.** The four parts of `make
-signoff` (the sign-off with its record, `make checks`, `make antenna-strict`, then `make
-slew-items`) were started by hand on the release's build, each once, the first three side by
-side, and not as the one command (`runs/release_2_3.rst`). The figures below come from release
-2.3 unless a row names another run. `.ci/run` passed on a fresh clone of cebb21d, the commit
-before this line's (8 passed, 15 min 8 s on eight cores, empty HOME).
+**Status: release 2.4 (release commit 3b80c3b, flow inputs of 0ad2577) is SIGNOFF OPEN and
+not signed off: its one open item is the bond-pad `tool:` row.** Release 2.4 is release 2.3's
+routed database with the core ring's two TopMetal2 lines on the north and south sides cut
+back to 5.0 um apart in the final stage, for the kit's rule TM2.bR; a clean build from
+synthesis gave release 2.3's databases up to the ECO. `make signoff` ran as one command on the
+release's build and passed (`runs/release_2_4.rst`). The figures below come from release 2.4
+unless a row names another run.
 
 **RTL freeze** was declared at commit 5447ab1. Four RTL changes followed, each with its
 reason: the sequencer's frame count, from a slack report (commit 5d38f72), the IEEE 1149.1
@@ -44,36 +44,36 @@ slow, typical and fast corners, with extracted parasitics and 5% OCV.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns), setup and hold in every mode at slow and fast | setup +0.466 ns (func and mbist, `push_trig` pin, slow), +0.207 ns in shift (`spec_clk` pin), +0.801 ns in bscan (readout's `bin_q[0]` to bank 0's `a_addr[0]`); hold +0.065 ns in every mode at the fast corner (bank 7's scan link from `b_dout_q[14]` into `b_din[14]`), and at the slow corner +0.093 ns in func and mbist (`adc_data[3]` into `rise_q[3]`) and +0.198 ns in shift and bscan | release 2.3, signoff |
-| port timing | ADC and spectrum budgets with `adc_clk` at 51.5 MHz (19.416 ns), port registers near their clock's mean (the specification's limit for each clock, 0.5 ns on clk_core, 0.583 ns on clk_adc) | all port budgets met; ADC capture setup +2.111 ns and hold +0.093 ns, spectrum bus setup +14.789 ns and hold +0.967 ns; clocks 41 of 41 | release 2.3, signoff |
-| push trigger | fixed latency, at most 3 core cycles from sequencer match to pad | `trig_q` 1 cycle after the match, then clock pad to `push_trig` pad within one period, through the boundary multiplexer: output slack +0.466 ns (slow) | release 2.3, signoff |
+| core clock | 103 MHz (9.708 ns), setup and hold in every mode at slow and fast | setup +0.466 ns (func and mbist, `push_trig` pin, slow), +0.207 ns in shift (`spec_clk` pin), +0.801 ns in bscan (readout's `bin_q[0]` to bank 0's `a_addr[0]`); hold +0.065 ns in every mode at the fast corner (bank 7's scan link from `b_dout_q[14]` into `b_din[14]`), and at the slow corner +0.093 ns in func and mbist (`adc_data[3]` into `rise_q[3]`) and +0.198 ns in shift and bscan | release 2.4, signoff |
+| port timing | ADC and spectrum budgets with `adc_clk` at 51.5 MHz (19.416 ns), port registers near their clock's mean (the specification's limit for each clock, 0.5 ns on clk_core, 0.583 ns on clk_adc) | all port budgets met; ADC capture setup +2.111 ns and hold +0.093 ns, spectrum bus setup +14.789 ns and hold +0.967 ns; clocks 41 of 41 | release 2.4, signoff |
+| push trigger | fixed latency, at most 3 core cycles from sequencer match to pad | `trig_q` 1 cycle after the match, then clock pad to `push_trig` pad within one period, through the boundary multiplexer: output slack +0.466 ns (slow) | release 2.4, signoff |
 | SPI | up to 10 MHz, oversampled | every bench run drives SPI mode 0 at 10 MHz | signoff bench |
-| boundary scan | IEEE 1149.1 TAP: BYPASS, IDCODE, SAMPLE/PRELOAD and EXTEST over every signal pin but the TAP's; pins under EXTEST within the `bscan` budgets against `jtag_tck` | bench run `bscan` passes on RTL and both netlists; test mode and EXTEST never on together, proved by `scripts/prove_tap.py` (CI); the BSDL run on the final netlist drives 20 of 20 outputs to 0 and 1, floats `spi_miso` and captures 27 of 27 inputs at 0 and 1; the `bscan` mode meets setup and hold at every corner (+0.801 ns at the slow corner) | release 2.3, signoff and `make checks` |
-| revision | metal-programmable, read through IDCODE and SPI | IDCODE 0x3EF04001 and REVISION 3 on RTL and both netlists (bench), on the final netlist (MBIST run); the layout reads 3 from the ID cells (`scripts/check_spares.py`) | release 2.3, signoff and `make checks` |
-| spare cells | every cell within 150 um of a spare group | 130 groups of 20 (2,600 cells), 30,889 cells within 144.0 um; 8 chains of 552 to 553 with the 260 spare flops off them | release 2.3, `make checks` |
-| decap | every free site of the channel band and strip, at least 5 pF in each 100 um window of the channel, plain fill at most 8% | 94,095 `decap_8` and 5,562 `decap_4`, 3.27 nF at the slow corner; windows from 7.50 pF to a mean of 15.91 pF; plain fill 5.76% | release 2.3, `make checks` |
-| core and layers | 4:1 rectangle, long side south, Metal1 to TopMetal2 | core 4812.96 x 1205.82 um (3.99:1), routed on Metal1 to TopMetal2 | release 2.3, signoff figures and routing; `scripts/check_floorplan.py` on release 2.1 |
-| electrical | slew, capacitance and fanout limits | 12 slew items open, pending on the `tool:` row: in each mode and corner the 21 bond-pad pins and no other pin are over the SDC's 1 ns under the board load (worst 5.595 ns slow, 3.626 ns typical, 2.537 ns fast); capacitance, fanout and port buffers pass; `make slew-items` passes | release 2.3, signoff and `make slew-items` |
-| rate | 2 samples and 8 read-modify-writes per cycle (goals 1.99 and 7.96) | 2.000 samples and 9.94 read-modify-writes per cycle at D = 5, with `adc_clk` at half the core clock | release 2.3, signoff goals (bench run `rate`) |
-| bench | every run passes, on RTL and on both netlists | 12 of 12 runs (17 of 17 items), `reset_acq` with the START refused in the acquisition reset; gatesim 24 of 24 | release 2.3, signoff |
-| coverage | 90% of lines and branches | 3 of 3 coverage items pass | release 2.3, signoff |
-| mutants | 26 of 30, 14 of 20 in control logic | 2 of 2 items pass (survivors 3, 9, 22 and 23) | release 2.3, signoff |
-| cells | 17,300 planned, set at 34,600 in the specification's limits | 19,576 cells with the flow's buffers in the synthesised netlist, 17,659 without buffers and ties; the spare groups (2,600), decap and fill come after synthesis | release 2.3, signoff size |
-| outline | die at most 10,700,000 um2, fixed at RTL freeze | 5538.72 x 1931.58 um (10,698,481 um2), core 4812.96 x 1205.82 um, unchanged | release 2.3, signoff goals; `scripts/check_floorplan.py` on release 2.1 |
-| utilization | 53% at the floorplan | 56.41% routed, decap and fill left out | release 2.3, `scripts/clock_report.tcl` |
-| power | workload power over the full-rate window | 119.5 mW, 79.1 mW of it in the macros (the power check passes 5 of 5) | release 2.3, signoff power and record |
-| static IR drop | under 1.6% per rail at the workload's power | 0.63% (6.78 mV) on VSS, 0.51% (5.53 mV) on VDD, from the sign-off's solver logs (the ir check passes 2 of 2) | release 2.3, signoff ir |
-| scan-shift IR (review S4) | each rail under 2% at 1.25 times the worse of shift and workload | workload 116.50 mW, shift 17.87 mW; worst 6.76 mV on VSS in func, 8.45 mV at 1.25 times (0.78% of 1.08 V) | release 2.3, `make checks`, `scripts/shift_power.tcl` |
-| memory BIST | March C- on both ports of every macro, under 40,000 cycles | 20,480 cycles of march at the macro pins, DONE 20,519 core cycles after the TCK edge that sets RUN on the final netlist; an injected stuck bit in bank 3 is flagged on bank 3 alone | release 2.3, `make checks`, signoff bench |
-| scan | 8 chains within 2%, lockup latch at each domain change, each chain's box under a quarter of the core | 8 chains of 552 to 553 flops, 7 lockup latches, largest box 13.9% of the core (chain 7); the TAP, boundary and spare flops on no chain; all 8 shift on the final netlist, and the shift fails with two chain links exchanged or with the scan enable's test mode inverted | release 2.3, `make checks` |
-| chain leakage | per-region estimate for the delta-IDDQ program | 77.1 uA in all at the typical corner, 63.9 uA of it in the decap; estimates from the Liberty leakage tables | release 2.3, `make checks`, *Ocanaridge-EFP production test* |
-| four-state | no output unknown from power-up with `jtag_trst_n` low (review B5) | pass on RTL (CI) and on release 2.3's final netlist; with TRST high from power-up or the core reset left out, both fail | `scripts/four_state.py` in `make checks` |
+| boundary scan | IEEE 1149.1 TAP: BYPASS, IDCODE, SAMPLE/PRELOAD and EXTEST over every signal pin but the TAP's; pins under EXTEST within the `bscan` budgets against `jtag_tck` | bench run `bscan` passes on RTL and both netlists; test mode and EXTEST never on together, proved by `scripts/prove_tap.py` (CI); the BSDL run on the final netlist drives 20 of 20 outputs to 0 and 1, floats `spi_miso` and captures 27 of 27 inputs at 0 and 1; the `bscan` mode meets setup and hold at every corner (+0.801 ns at the slow corner) | release 2.4, signoff and `make checks` |
+| revision | metal-programmable, read through IDCODE and SPI | IDCODE 0x3EF04001 and REVISION 3 on RTL and both netlists (bench), on the final netlist (MBIST run); the layout reads 3 from the ID cells (`scripts/check_spares.py`) | release 2.4, signoff and `make checks` |
+| spare cells | every cell within 150 um of a spare group | 130 groups of 20 (2,600 cells), 30,889 cells within 144.0 um; 8 chains of 552 to 553 with the 260 spare flops off them | release 2.4, `make checks` |
+| decap | every free site of the channel band and strip, at least 5 pF in each 100 um window of the channel, plain fill at most 8% | 94,095 `decap_8` and 5,562 `decap_4`, 3.27 nF at the slow corner; windows from 7.50 pF to a mean of 15.91 pF; plain fill 5.76% | release 2.4, `make checks` |
+| core and layers | 4:1 rectangle, long side south, Metal1 to TopMetal2 | core 4812.96 x 1205.82 um (3.99:1), routed on Metal1 to TopMetal2 | release 2.4, signoff figures and routing; `scripts/check_floorplan.py` on release 2.1 |
+| electrical | slew, capacitance and fanout limits | 12 slew items open, pending on the `tool:` row: in each mode and corner the 21 bond-pad pins and no other pin are over the SDC's 1 ns under the board load (worst 5.595 ns slow, 3.626 ns typical, 2.537 ns fast); capacitance, fanout and port buffers pass; `make slew-items` passes | release 2.4, signoff and `make slew-items` |
+| rate | 2 samples and 8 read-modify-writes per cycle (goals 1.99 and 7.96) | 2.000 samples and 9.94 read-modify-writes per cycle at D = 5, with `adc_clk` at half the core clock | release 2.4, signoff goals (bench run `rate`) |
+| bench | every run passes, on RTL and on both netlists | 12 of 12 runs (17 of 17 items), `reset_acq` with the START refused in the acquisition reset; gatesim 24 of 24 | release 2.4, signoff |
+| coverage | 90% of lines and branches | 3 of 3 coverage items pass | release 2.4, signoff |
+| mutants | 26 of 30, 14 of 20 in control logic | 2 of 2 items pass (survivors 3, 9, 22 and 23) | release 2.4, signoff |
+| cells | 17,300 planned, set at 34,600 in the specification's limits | 19,576 cells with the flow's buffers in the synthesised netlist, 17,659 without buffers and ties; the spare groups (2,600), decap and fill come after synthesis | release 2.4, signoff size |
+| outline | die at most 10,700,000 um2, fixed at RTL freeze | 5538.72 x 1931.58 um (10,698,481 um2), core 4812.96 x 1205.82 um, unchanged | release 2.4, signoff goals; `scripts/check_floorplan.py` on release 2.1 |
+| utilization | 53% at the floorplan | 56.41% routed, decap and fill left out | release 2.4, `scripts/clock_report.tcl` |
+| power | workload power over the full-rate window | 119.5 mW, 79.1 mW of it in the macros (the power check passes 5 of 5) | release 2.4, signoff power and record |
+| static IR drop | under 1.6% per rail at the workload's power | 0.67% (7.20 mV) on VSS, 0.54% (5.83 mV) on VDD, from the sign-off's solver logs (the ir check passes 2 of 2) | release 2.4, signoff ir |
+| scan-shift IR (review S4) | each rail under 2% at 1.25 times the worse of shift and workload | workload 116.50 mW, shift 17.87 mW; worst 7.18 mV on VSS in func, 8.97 mV at 1.25 times (0.83% of 1.08 V) | release 2.4, `make checks`, `scripts/shift_power.tcl` |
+| memory BIST | March C- on both ports of every macro, under 40,000 cycles | 20,480 cycles of march at the macro pins, DONE 20,519 core cycles after the TCK edge that sets RUN on the final netlist; an injected stuck bit in bank 3 is flagged on bank 3 alone | release 2.4, `make checks`, signoff bench |
+| scan | 8 chains within 2%, lockup latch at each domain change, each chain's box under a quarter of the core | 8 chains of 552 to 553 flops, 7 lockup latches, largest box 13.9% of the core (chain 7); the TAP, boundary and spare flops on no chain; all 8 shift on the final netlist, and the shift fails with two chain links exchanged or with the scan enable's test mode inverted | release 2.4, `make checks` |
+| chain leakage | per-region estimate for the delta-IDDQ program | 77.1 uA in all at the typical corner, 63.9 uA of it in the decap; estimates from the Liberty leakage tables | release 2.4, `make checks`, *Ocanaridge-EFP production test* |
+| four-state | no output unknown from power-up with `jtag_trst_n` low (review B5) | pass on RTL (CI) and on release 2.4's final netlist; with TRST high from power-up or the core reset left out, both fail | `scripts/four_state.py` in `make checks` |
 | clock tree | IHP fanout of 8, SRAM clock lead of 0.3 ns (R13) | see the clock table below | `make checks`, `scripts/clock_report.tcl` |
-| layout | placement, routing, grid, antennas, LVS | placement 3 of 3, routing 5 of 5, grid 11 of 11, antenna 1 of 1, LVS 25 of 25 (the SRAM, pad, bond-pad and I/O filler cells as the kit's black boxes); the strict antenna deck passes | release 2.3, signoff and `make antenna-strict` |
-| DRC | no marker | 0 markers with the kit's extra rules (6,498 s); 842 markers inside the black boxes, where a bond pad meets its I/O cell, are not counted | release 2.3, signoff drc |
+| layout | placement, routing, grid, antennas, LVS | placement 3 of 3, routing 5 of 5, grid 11 of 11, antenna 1 of 1, LVS 25 of 25 (the SRAM, pad, bond-pad and I/O filler cells as the kit's black boxes); the strict antenna deck passes | release 2.4, signoff and `make antenna-strict` |
+| DRC | no marker | 0 markers with the kit's extra rules (6,052 s); 842 markers inside the black boxes, where a bond pad meets its I/O cell, are not counted; TM2.bR, which the kit's deck does not flag, 0 markers from `scripts/check_tm2_wide_space.py` on the final GDS | release 2.4, signoff drc and `make checks` |
 
 Clock insertion at the pins of each clock's registers, from `scripts/clock_report.tcl` on
-release 2.3 (`make checks`):
+release 2.4 (`make checks`):
 
 | clock | corner | pins | min (ns) | mean (ns) | max (ns) | skew (ns) |
 |---|---|---|---|---|---|---|
@@ -103,6 +103,17 @@ The macro clock pins lead the registers, as R13 asks: at the slow corner they re
 
 ## Open items
 
+- The kit's rule TM2.bR (5.0 um beside a TopMetal2 line wider than 5.0 um over a run of more
+  than 50 um) is not flagged by the kit's deck, which runs it as a separation between TopMetal2
+  and its own wide part, and KLayout reports no pair between shapes that lie on both layers; so
+  the sign-off's DRC does not judge it. `scripts/check_tm2_wide_space.py` (`make checks`)
+  measures it on the final GDS, with two wide lines 2 um apart as its bad input. pdngen draws
+  the core ring's north and south TopMetal2 lines 10 um wide and 2 um apart, and the final
+  stage (`flow/scripts/ring_space.tcl`) cuts their facing edges back to 8.5 um wide and 5.0 um
+  apart on the routed database, with the pad straps' fingers and the TopVia2 arrays in them;
+  the ring's settings in `flow/scripts/power_grid.tcl` were left as they are, since a change
+  there reruns every stage. The narrower ring raises the static drop by 0.42 mV on VSS and
+  0.30 mV on VDD.
 - The strict antenna deck sees gates inside the SRAM macros that OpenROAD's check and the
   sign-off's antenna check do not, so the ECO's diodes on macro pins are listed by name in
   `flow/eco.mk` from the deck's findings, and a change that moves the routing needs the deck
@@ -121,8 +132,9 @@ The macro clock pins lead the registers, as R13 asks: at the slow corner they re
   the `push_trig` pin in func and mbist, and hold +0.065 ns on a scan link into bank 7's
   accumulator at the fast corner, which the ECO repairs only to its margins (0.05 and
   0.03 ns) on its own extraction.
-- The revision reads 3 on releases 2.2 and 2.3 as on release 2.1, although the new layout changes
-  every layer; it was left as it was, since no change beyond the three faults was made.
+- The revision reads 3 on releases 2.2 to 2.4 as on release 2.1, although release 2.2's layout
+  changes every layer and release 2.4 changes TopMetal2 and TopVia2; it was left as it was,
+  since no change beyond the faults and the ring was made.
 - Detailed routing of release 2.2 took 1 h 51 min, with three rounds of the router's diodes
   after 47 antenna violations in its first pass.
 - The flow is slower than on release 2.0: on release 2.1 global route takes 17 to 18 min,
@@ -150,8 +162,8 @@ The macro clock pins lead the registers, as R13 asks: at the slow corner they re
   tables. The kit's bond-pad instances on the same nets (`IO_BOND_*/pad`) are refused there
   ("matches no macro or pad pin"; the platform's `bondpad_70x70` LEF is CLASS COVER and has no
   Liberty), so they stay held to the SDC's 1 ns (worst 5.6 ns on the 4 mA pads into 5 pF); a
-  run with those pins listed was tried again on release 2.3's build and refused in the same
-  words (`runs/release_2_3.rst`). The
+  run with those pins listed was tried again on release 2.4's build and refused in the same
+  words (`runs/release_2_4.rst`). The
   pending row takes every slew item, so two own checks stand in: `make slew-items` fails on
   any other pin over the limit in any mode and corner, from the sign-off's own items and slew
   reports, and `scripts/check_bond_pads.tcl` shows every bond pad driven by one listed pad and
@@ -232,12 +244,12 @@ either.
 | `make cts`, `make route`, `make eco`, `make final` | clock tree, routing, the ECO on the routed database, and the finished GDS with seal ring and fill |
 | `make signoff` | every stage to the GDS, then the whole sign-off with its record (`signoff run signoff/efp_chip.toml --record`) and, beside it on the same build, `make checks` followed by `make antenna-strict`, and after it `make slew-items`; it fails if any of them fails |
 | `make slew-items` | the stand-in of the bond-pad `tool:` row: every slew item and slew report of the sign-off's output (`SIGNOFF_OUT`, default `build/signoff/efp_chip`) in every mode and corner, failing on any pin over the limit but the 21 bond pads, with a core pin added to a report as the bad input |
-| `make checks` | the own checks on the final layout: scan shift, MBIST with and without a fault, four-state, SAMPLE/PRELOAD and EXTEST from the BSDL, chains and leakage, the traced workload and shift power with IR, clock insertion by branch, bond pads, and the spare groups, ID cells and decap figures with three bad inputs |
+| `make checks` | the own checks on the final layout: scan shift, MBIST with and without a fault, four-state, SAMPLE/PRELOAD and EXTEST from the BSDL, chains and leakage, the traced workload and shift power with IR, clock insertion by branch, bond pads, the spare groups, ID cells and decap figures with three bad inputs, and the kit's rule TM2.bR on the final GDS with its bad input |
 | `make views` | the hand-off views (with the BSDL and the `bscan` constraints) and the test program data, read back against the sign-off's timing |
 | `make antenna-strict` | the kit's antenna deck with a diode counted only on the layers where it is joined, on the final GDS (about an hour) |
 | `make place-image`, `make final-image` | the pictures, cells coloured by unit |
 | `make ci-place` | placement, then the floorplan, scan and spare checks, the last with its bad inputs |
-| `make ci` | the CI test command: the function checks of `signoff` (lock, design, bench, mutants, coverage), the flow through placement with `signoff --early`, the model tests, the four-state simulation and the TAP proof, each with its bad input |
+| `make ci` | the CI test command: the function checks of `signoff` (lock, design, bench, mutants, coverage), the flow through placement with `signoff --early`, the model tests, the four-state simulation and the TAP proof, each with its bad input, and the bad input of the TM2.bR check |
 
 `.ci/run` installs what the tests need and calls `make ci`. A stage reruns when the content of
 its inputs changes. Run one `make` at a time in a build folder: two at once can both start a stage
